@@ -1,0 +1,311 @@
+Seixal-WSU interface
+====================
+
+This document lists what is seen at the ports and registers of the unit and of its two partitions, with the outcome wherever requests can meet on one address or resource. The function behind them is in the specification (doc/spec.rst).
+
+Top ports
+---------
+
+All ports except the AXI4-Lite channels are sampled and driven on the rising edge of ``clk``. The AXI4-Lite channels use ``cfg_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.25 ns
+   * - ``cfg_clk``
+     - in
+     - 1
+     - ``clk`` divided by two, synchronous, rising edges on every other ``clk`` rising edge
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, synchronous, active low, at least 16 ``clk`` cycles
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - configuration reset, synchronous to ``cfg_clk``, active low, at least 8 ``cfg_clk`` cycles
+   * - ``lft_valid``, ``lft_ready``
+     - in, out
+     - 1, 1
+     - left decoder stream handshake. A beat moves when both are 1
+   * - ``lft_data``
+     - in
+     - 256
+     - four record slots
+   * - ``lft_last``
+     - in
+     - 1
+     - final beat of the window from this side
+   * - ``rgt_valid``, ``rgt_ready``, ``rgt_data``, ``rgt_last``
+     - 
+     - 
+     - right decoder stream, as left
+   * - ``cor_valid``, ``cor_ready``
+     - out, in
+     - 1, 1
+     - correction stream handshake
+   * - ``cor_data``
+     - out
+     - 128
+     - 32 vertices, 4 edge bits each
+   * - ``cor_last``
+     - out
+     - 1
+     - beat 127 of a window
+   * - ``s_axil_*``
+     - 
+     - 
+     - AXI4-Lite slave, 12-bit address, 32-bit data, all five channels. ``awprot`` and ``arprot`` are ignored
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 during scan test, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chains: bits 3b to 3b+2 bank b, 12 and 13 the ingress, 14 the top's ``clk`` registers, 15 its ``cfg_clk`` registers
+
+Stream rules
+~~~~~~~~~~~~
+
+- ``lft_ready`` and ``rgt_ready`` are 0 during ``rst_n`` and until the sequencer opens a window. A beat offered in the first cycle after the reset waits.
+- A side's ``ready`` falls after its ``last`` beat and rises again when the next window opens. The two sides may finish in either order.
+- ``cor_valid`` stays 1 from the first beat of a window's drain to its ``cor_last`` beat, and each beat waits for ``cor_ready``. Back-pressure on ``cor_ready`` stalls only the drain. The next window loads while it waits, and a third window waits until a bitmap half is free.
+
+Registers
+---------
+
+Byte addresses on the AXI4-Lite slave. Every register is 32 bits and word aligned. Reads of unmapped addresses return 0, and writes to read-only or unmapped addresses are ignored. Both answer OKAY. Byte strobes are honoured on CTRL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5753_0100
+     - unit identifier and version
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0000_4001
+     - [0] ENABLE: windows are opened only while 1. [15:8] MAX_ROUNDS: grow rounds before the round-limit error, 1 to 255
+   * - 0x008
+     - COMMAND
+     - WO
+     - 
+     - [0] write 1 to clear the status registers 0x010 to 0x03C
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0
+     - [0] BUSY: a window is between its start and its drain command. [1] DRAINING: a correction stream is in progress
+   * - 0x010
+     - WINDOWS
+     - RO
+     - 0
+     - windows finished since reset or clear
+   * - 0x014
+     - RECORDS
+     - RO
+     - 0
+     - last window: records accepted
+   * - 0x018
+     - IGNORED
+     - RO
+     - 0
+     - last window: records with crossing growth below 2
+   * - 0x01C
+     - ROUNDS
+     - RO
+     - 0
+     - last window: grow rounds
+   * - 0x020
+     - CLUSTERS
+     - RO
+     - 0
+     - last window: clusters
+   * - 0x024
+     - ODD
+     - RO
+     - 0
+     - last window: odd clusters without boundary left at the end of growth
+   * - 0x028
+     - BOUNDARY
+     - RO
+     - 0
+     - last window: clusters with a boundary
+   * - 0x02C
+     - LINKS
+     - RO
+     - 0
+     - last window: successful links
+   * - 0x030
+     - RESIDUAL
+     - RO
+     - 0
+     - last window: vertices with charge left after the peel
+   * - 0x034
+     - CYCLES
+     - RO
+     - 0
+     - last window: cycles from the first accepted record beat to the drain command
+   * - 0x038
+     - MAX_CYCLES
+     - RO
+     - 0
+     - largest CYCLES since reset or clear
+   * - 0x03C
+     - ERRORS
+     - RO
+     - 0
+     - sticky: [0] a window ended growth stuck, [1] a window hit MAX_ROUNDS, [2] a window had residual charge
+
+The status registers belong to the core domain and reset with ``rst_n``. CTRL and the AXI4-Lite slave reset with ``cfg_rst_n``. A read returns the register's level at the ``cfg_clk`` edge that samples it.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two unions on one root
+     - Both compare-and-sets are serialised in the root's bank. The first that finds the root with the size it read links. The second fails and restarts its finds, and then links under the new root or finds both ends in one cluster. Which union links first is free. Membership is the same either way.
+   * - A halving write against a link
+     - The halving write sets the parent of a non-root only, to a vertex read earlier on the same path, which is still an ancestor. It never changes a root, so it cannot undo a link. It may be dropped.
+   * - Two merge-adds on one root in consecutive cycles
+     - The second reads the first's result through write forwarding. Sizes add, parities XOR and boundaries OR, in either order.
+   * - A repeated root in one beat
+     - Records are taken in slot order. The first record of a new root writes the root-seen bit and the root map. Later records of that root, in the same beat or the next, read the mapped vertex through write forwarding and become children.
+   * - Two corrections in one bitmap word
+     - Toggles to one word are merged in the ingress's write buffer, and a read compares with it, so no toggle is lost in any order.
+   * - Both ends of an edge peel at once
+     - The peel messages cross. The end with the lower vertex number, or the decoder root, applies the toggle once. The outcome satisfies the correction property either way.
+   * - An AXI4-Lite write during a window
+     - ENABLE and MAX_ROUNDS are sampled when a window starts, so a write affects the next window. A COMMAND clear takes effect within 4 ``clk`` cycles. The window in progress still latches its figures when it drains.
+   * - An AXI4-Lite read during a window
+     - Returns the registers' current levels. The last-window registers change together when a window drains. A read in the same ``cfg_clk`` cycle may return either the old or the new set for each register.
+   * - Both AXI4-Lite channels at once
+     - A write and a read are served independently. A read of COMMAND returns 0.
+
+Bank ports
+----------
+
+The bank's ports are register outputs or register inputs with at most one gate between. Flow control uses credits: the sender may send while it holds a credit, and the receiver pulses ``*_credit`` for one cycle each time an entry leaves its buffer. Each sender starts with 4 credits after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and registered core reset
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 
+     - 1, 1, 3, 3
+     - scan, three chains
+   * - ``bank_id``
+     - in
+     - 2
+     - tied at the top to the bank number
+   * - ``req_o_valid``, ``req_o_data``, ``req_o_credit``
+     - out, out, in
+     - 1, 64, 1
+     - request network output
+   * - ``req_i_valid``, ``req_i_data``, ``req_i_credit``
+     - in, in, out
+     - 1, 64, 1
+     - request network input
+   * - ``rsp_o_valid``, ``rsp_o_data``, ``rsp_o_credit``
+     - out, out, in
+     - 1, 64, 1
+     - response network output
+   * - ``rsp_i_valid``, ``rsp_i_data``, ``rsp_i_credit``
+     - in, in, out
+     - 1, 64, 1
+     - response network input
+   * - ``cmd_valid``, ``cmd_data``, ``cmd_credit``
+     - in, in, out
+     - 1, 48, 1
+     - commands from the sequencer
+   * - ``sts_idle``
+     - out
+     - 1
+     - no scan, context, buffered message or pending write
+   * - ``sts_grew``
+     - out
+     - 1
+     - an edge changed state in the last grow pass
+   * - ``sts_stalled``
+     - out
+     - 1
+     - a scan is waiting for a context
+   * - ``sts_active``, ``sts_links``, ``sts_clusters``, ``sts_odd``, ``sts_boundary``, ``sts_residual``
+     - out
+     - 11, 12, 11, 11, 11, 11
+     - the bank's figures: active vertices of the last query pass, links of the window, cluster counts of the last preparation, residual charges of the last check
+   * - ``upd_o_valid``, ``upd_o_data``, ``upd_o_credit``
+     - out, out, in
+     - 1, 32, 1
+     - updates to the ingress
+
+Ingress ports
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``lft_*``, ``rgt_*``, ``cor_*``
+     - 
+     - 
+     - as at the top
+   * - ``rec_o_valid``, ``rec_o_data``, ``rec_o_credit``
+     - out, out, in
+     - 1, 48, 1
+     - record operations and answers to the sequencer
+   * - ``rec_o_idle``
+     - out
+     - 1
+     - no record, update, scan or pending leaf in the ingress
+   * - ``rec_o_half_free``
+     - out
+     - 1
+     - a bitmap half is free for a new window
+   * - ``rec_o_records``, ``rec_o_ignored``
+     - out
+     - 13, 13
+     - counts of the window being loaded
+   * - ``ctl_valid``, ``ctl_data``
+     - in
+     - 1, 8
+     - commands from the sequencer, always accepted
+   * - ``upd_i_valid``, ``upd_i_data``, ``upd_i_credit``
+     - in, in, out
+     - 1, 32, 1
+     - updates from the banks, through the top's arbiter

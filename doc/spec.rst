@@ -1,0 +1,476 @@
+Seixal-WSU specification
+========================
+
+The seam-window stitching unit (WSU) resolves the clusters that touch the cut between two window decoders running in parallel. Each decoder sends boundary records for the seam vertices that its clusters touch. We keep the seam's 4,096 vertices in four SRAM banks as a union-find forest, join the vertices that one decoder cluster touches, grow the odd clusters round by round until every seam cluster is even or touches a boundary, peel a spanning forest of each cluster into corrections, and send the corrections as a bitmap of 128 beats.
+
+The target is ASAP7 at 800 MHz (SS, 0.63 V, 100 C), raised to 833 MHz later by timing ECO on the routed databases. Ports and registers are listed in the interface document (doc/interface.rst). This document gives the function, the protocol between the partitions, the clocks and the resets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed
+     - Contents
+     - Estimate
+   * - ``wsu_bank``
+     - 4 times (``u_bank0`` to ``u_bank3``)
+     - 1,024 vertices, find contexts, record and growth SRAMs, scans
+     - 21,000 cells, 3 SRAMs
+   * - ``wsu_ingress``
+     - once (``u_ingress``)
+     - both decoder streams, root maps, correction bitmap, correction stream
+     - 18,000 cells, 3 SRAMs
+   * - ``wsu_top``
+     - top
+     - request and response crossbars, sequencer, update arbiter, AXI4-Lite slave and registers
+     - 13,000 cells of its own
+
+``FIND_CONTEXTS`` is a parameter of ``wsu_bank`` (4 to 12, planned 8). It sets how many find, union, merge and peel chains a bank can have in flight.
+
+Vertex numbering and memories
+-----------------------------
+
+A seam vertex is ``v[11:0] = {row[5:0], col[5:0]}``. The column is the position along the cut and the row is the syndrome round. The bank of a vertex is ``col[1:0]``, and its local index inside the bank is ``local = v[11:2]``. A vertex has four owned edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Edge
+     - Exists when
+   * - 0 (E)
+     - to ``col + 1``, same row
+     - ``col < 63``
+   * - 1 (N)
+     - to ``row + 1``, same column
+     - ``row < 63``
+   * - 2 (L)
+     - left crossing, into the left decoder's cluster
+     - the vertex is a member of a left decoder root
+   * - 3 (R)
+     - right crossing, into the right decoder's cluster
+     - the vertex is a member of a right decoder root
+
+The E neighbour of a vertex in bank ``b`` lies in bank ``(b + 1) mod 4``, and the N neighbour in the same bank. The W and S edges of a vertex are the E and N edges of its neighbours, and they are stored there.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Macro
+     - Where
+     - Use
+     - Address
+   * - ``fakeram_256x64`` (2)
+     - bank
+     - vertex records, two of 32 bits per word
+     - SRAM ``local[0]``, word ``local[9:2]``, half ``local[1]``
+   * - ``fakeram7_256x32`` (1)
+     - bank
+     - growth bytes, four per word
+     - word ``local[9:2]``, byte ``local[1:0]``
+   * - ``fakeram7_256x32`` (2)
+     - ingress
+     - root maps, one per side, one entry per decoder root
+     - root number
+   * - ``fakeram_256x128`` (1)
+     - ingress
+     - correction bitmap, two halves of 128 words used alternately
+     - ``{half, v[11:5]}``, bit ``{v[4:0], edge}``
+
+One word address reads the records and growth bytes of the four vertices ``local[9:2]`` in one cycle. The macros are single-port and have no bit mask, so every record or growth update is a read-modify-write of its word. A read returns data in the cycle after its access.
+
+Flop maps
+~~~~~~~~~
+
+No SRAM content is trusted unless a flop map says that it was written in the current window:
+
+- Each bank has a live-word map of 256 bits. A read of a word that is not live returns empty records and zero growth bytes for all four vertices. The first write to a word in a window writes all three SRAMs at that address, and sets the bit.
+- The ingress has a root-seen map of 256 bits per side. An entry of a root that is not seen is never read.
+- The ingress has a written-word map of 128 bits per bitmap half. An update to a word that is not written starts from zero, and the drain sends zeros for it. The map of a half is cleared when its drain ends.
+
+The live-word and root-seen maps are cleared at window start and by ``rst_n``. The written-word maps are cleared by ``rst_n`` and at the end of each half's drain. Power-up contents and scan shift therefore never leak into a window.
+
+Record
+~~~~~~
+
+.. list-table:: Record, 32 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - root
+     - 1 for a root
+   * - 30:19
+     - parent or size
+     - parent vertex of a non-root, cluster size of a root (saturates at 4,095)
+   * - 18:11
+     - left root number
+     - valid when bit 2 is set
+   * - 10:3
+     - right root number
+     - valid when bit 1 is set
+   * - 2
+     - left member
+     - the vertex has a forest edge to its left decoder root
+   * - 1
+     - right member
+     - the vertex has a forest edge to its right decoder root
+   * - 0
+     - E pending
+     - the E edge became full in the last grow pass and its union is not issued yet
+
+The empty record is a singleton root of size 1 with all other bits zero (``0x8008_0000``).
+
+Growth byte
+~~~~~~~~~~~
+
+The growth byte has two layouts. The first holds from window start to the end of the last union pass, and the peel preparation converts it to the second.
+
+.. list-table:: Growth byte, grow and union phases
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:6
+     - E state
+     - 0 empty, 1 half, 2 full, 3 full and a forest edge
+   * - 5:4
+     - N state
+     - as E
+   * - 3
+     - active
+     - answer latched by the last query pass: the cluster is odd and touches no boundary
+   * - 2
+     - cluster parity
+     - root only
+   * - 1
+     - cluster boundary
+     - root only
+   * - 0
+     - N pending
+     - as E pending, for the N edge
+
+.. list-table:: Growth byte, peel phase
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7
+     - forest edge E
+   * - 6
+     - forest edge N
+   * - 5
+     - forest edge W
+   * - 4
+     - forest edge S
+   * - 3
+     - charge still to be moved
+   * - 2
+     - cluster parity, kept
+   * - 1
+     - cluster boundary, kept
+   * - 0
+     - unused, 0
+
+Record bits 2 and 1 are the forest edges L and R in both phases. The peel degree of a vertex is the number of set bits among E, N, W, S, L and R.
+
+Root map entry
+~~~~~~~~~~~~~~
+
+.. list-table:: Root map entry, 32 bits
+   :header-rows: 1
+
+   * - Bits
+     - Load phase
+     - Peel phase
+   * - 11:0
+     - mapped vertex (the root's first vertex)
+     - XOR of the member vertices whose forest edge is still present
+   * - 24:12
+     - 0
+     - peel degree
+   * - 25
+     - charge (the record's parity)
+     - charge still to be moved
+   * - 26
+     - boundary
+     - boundary
+   * - 27
+     - 0
+     - leaf sent
+   * - 31:28
+     - 0
+     - 0
+
+Decoder streams
+---------------
+
+Each side sends one window as a sequence of 256-bit beats on a valid/ready stream, and marks the window's final beat with ``last``. A side with nothing to report sends a single beat with ``last`` and no valid record. A beat holds four 64-bit record slots, slot ``k`` in ``data[64k+63:64k]``, taken in slot order:
+
+.. list-table:: Record slot
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - valid
+   * - 62:51
+     - seam vertex
+   * - 50:43
+     - decoder root number (0 to 255, per side and window)
+   * - 42
+     - root parity (1 odd)
+   * - 41
+     - root touches a boundary
+   * - 40:39
+     - growth of the crossing edge as the decoder sees it (0 empty, 1 half, 2 full)
+   * - 38:0
+     - reserved, 0
+
+A record whose crossing growth is below 2 is counted as ignored and has no other effect, because the decoder cluster does not yet reach the seam vertex. Every record of one root carries the same parity and boundary bit, and the unit takes them from the root's first record. A side must not send two records for one vertex in a window. If it does, the second is processed as a further member of its root, and the vertex's root number for that side is overwritten.
+
+The two sides run independently within a window. The ingress accepts beats of a side only while a window is open and that side's ``last`` beat has not been taken, so the next window's beats wait at ``ready`` low until the sequencer opens the next window.
+
+Corrections
+-----------
+
+Each window's corrections leave on the 128-bit correction stream as exactly 128 beats, beat ``k`` holding the correction bits of vertices ``32k`` to ``32k + 31``, bit ``4i + e`` for edge ``e`` of vertex ``32k + i``. ``cor_last`` marks beat 127. Windows drain in the order they were loaded.
+
+A correction bit on edge E or N flips that in-plane edge. A correction bit on edge L or R flips the crossing edge, which the decoder on that side completes along its own cluster to the decoder root. The decoder roots are therefore nodes of the seam graph. A root has the record's parity as its charge and may absorb a charge when it touches a boundary. Seam vertices carry no charge of their own.
+
+Correction property
+~~~~~~~~~~~~~~~~~~~
+
+Let the syndrome of the corrections be computed on the graph whose nodes are the seam vertices and the decoder roots (per side), where an L or R bit joins its vertex to the vertex's root on that side. For every cluster that the unit resolved:
+
+- each seam vertex has syndrome 0,
+- a decoder root without boundary has syndrome equal to its charge,
+- a decoder root with boundary may differ from its charge, and
+- every set bit lies on an edge of the cluster: an in-plane edge that is full at the end of growth with both ends in the cluster, or a crossing edge of a member vertex.
+
+Any forest of the cluster gives a valid correction, so the exact bits may differ between implementations.
+
+Processing of a window
+----------------------
+
+The sequencer runs each window through four phases. The load of window N+1 overlaps the drain of window N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+     - Budget (cycles)
+   * - load
+     - records become vertex initialisations and unions
+     - 450
+   * - grow
+     - rounds of a query pass, a grow pass and a union pass, until no cluster is active
+     - 1,250 for all rounds
+   * - peel
+     - preparation, leaf peeling, boundary release, residual check
+     - 400
+   * - drain
+     - 128 beats
+     - 128
+
+The budgets are for the worst window at the design defect density (1% of the window's detectors flagged). For the workload this means that each seam vertex is touched by a left record with probability 5% and by a right record with probability 5%, in runs of one to six neighbouring vertices along the cut that share a decoder root, about 200 records a side. Each root is odd with probability one half, and one root in ten touches a boundary. The total of about 2,230 cycles must stay under the requirement of 2,500, measured from the first accepted record beat to the accepted ``cor_last`` beat.
+
+Sequencer steps
+~~~~~~~~~~~~~~~
+
+"Quiescent" means that every bank reports ``sts_idle``, both crossbars and the update arbiter are empty, the ingress reports ``rec_o_idle``, and no command is waiting in the sequencer, for 4 consecutive cycles.
+
+1. Wait for ``CTRL.ENABLE``, a free bitmap half (``rec_o_half_free``) and the end of the previous window's peel. Send ``CMD_WIN_START`` to every bank and ``CTL_WIN_START`` to the ingress. Clear the window's counters.
+2. Load. Forward every record operation from the ingress to the bank of its vertex ``va``, until ``REC_LOAD_END`` arrives, then wait until quiescent.
+3. Rounds, starting with round count 0:
+
+   a. ``CMD_QUERY`` to every bank, wait until quiescent. If the sum of ``sts_active`` is 0, growth ends.
+   b. If the round count equals ``CTRL.MAX_ROUNDS``, growth ends with the round-limit error.
+   c. ``CMD_GROW``, wait until quiescent. If no bank reports ``sts_grew``, growth ends with the stuck error, because no active cluster can grow further.
+   d. ``CMD_UNION``, wait until quiescent, increment the round count, and go to a.
+
+4. Peel. ``CTL_PREP`` to the ingress and wait until quiescent. ``CMD_PREP`` to every bank, wait until quiescent. ``CMD_LINKS``, wait until quiescent. ``CMD_LEAVES`` to every bank and ``CTL_PEEL`` to the ingress, wait until quiescent. Then send ``CTL_RELEASE`` until the ingress answers ``REC_RELEASED`` with ``par = 0``, waiting until quiescent after each answer with ``par = 1``. Last, ``CMD_CHECK`` and wait until quiescent.
+5. Send ``CTL_DRAIN``, latch the window's counters into the status registers, and return to step 1.
+
+Load
+~~~~
+
+The ingress handles each side's records in slot order, one root-map access per cycle per side, so a full beat takes four cycles.
+
+- A record whose root is not seen marks it seen, writes the root map entry (mapped vertex = the record's vertex, charge, boundary) and sends ``REC_NEWROOT``.
+- A record whose root is seen reads the entry and sends ``REC_CHILD`` with ``vb`` = the mapped vertex.
+
+The root-seen bit is set in the cycle that the record is taken, and root map reads compare their address with the writes still in flight (write forwarding), so four records of one new root in one beat give one ``REC_NEWROOT`` and three ``REC_CHILD``.
+
+In the bank, ``CMD_NEWROOT`` for vertex ``v`` sets ``v``'s member bit and root number for the side. It then adds the root's charge and boundary to ``v``'s cluster: if ``v`` is a root this happens in the same update (cluster parity XOR charge, cluster boundary OR boundary), and otherwise a merge-add of size 0 follows the parent pointers from ``v``. A vertex that is already in a cluster, for example one that the other side's record initialised, thereby keeps both roots' charges.
+
+``CMD_CHILD`` for vertex ``v`` with mapped vertex ``u``:
+
+- If ``v`` is a singleton (a root of size 1 with no member bit), it becomes a child of ``u``, its member bit and root number are set, and a merge-add of size 1, parity 0 and boundary 0 follows the parent pointers from ``u``.
+- Otherwise a full union of ``v`` and ``u`` runs. If it links, ``v``'s member bit and root number are set. If ``v`` and ``u`` are already in one cluster, nothing is written, and the crossing edge of ``v`` is not a forest edge.
+
+Grow rounds
+~~~~~~~~~~~
+
+A round has three passes. Each pass is a scan of the bank's live words in address order, one word per cycle when nothing stalls.
+
+- Query pass. For every live vertex, the answer "its cluster is odd and touches no boundary" is latched in the active bit. A root answers from its own growth byte. A non-root runs a find and writes the answer to its growth byte.
+- Grow pass. Every active vertex grows each of its existing in-plane edges by one step: E and N in its own growth byte, W and S by a ``REQ_GROW`` to the owner. An edge goes from empty to half and from half to full. When it becomes full, the owner sets its pending bit. ``sts_grew`` is set when any edge of the bank changed state in the pass. A vertex reached by growth makes its word live, with empty records.
+- Union pass. Every vertex with a pending bit clears it and runs a union of the edge's two ends. If the union links, the edge state becomes 3 (forest).
+
+Answers are latched and unions deferred, so cluster membership, parity, boundary state and the number of rounds do not depend on message timing. Only the order of unions inside a pass is free, and with it which full edges are forest edges.
+
+The growth phase ends when no vertex is active. It also ends when a grow pass changes no edge (stuck error), for example a single odd cluster without boundary that has grown over the whole seam, or when the round count reaches ``CTRL.MAX_ROUNDS`` (round-limit error). Rounds are not capped at four, and the budget counts all of them.
+
+Peel
+~~~~
+
+- ``CTL_PREP``: the ingress clears the peel fields of every seen root's entry, keeping charge and boundary.
+- ``CMD_PREP``: every live vertex's growth byte is converted to the peel layout (E and N from states equal to 3, W and S zero, charge 0). For each set member bit, ``UPD_VDEG`` goes to the ingress, which adds 1 to the root's degree and XORs the vertex into the member sum. The bank counts clusters here: a root with size above 1 or a member bit is a cluster, odd when its parity is 1 and its boundary bit 0, and a boundary cluster when its boundary bit is 1.
+- ``CMD_LINKS``: every vertex with forest edge E sends ``REQ_SETWS`` to set W at its E neighbour, and with forest edge N sets S at its N neighbour.
+- ``CMD_LEAVES`` and ``CTL_PEEL``: every vertex of degree 1 and every decoder root of degree 1 without boundary is a leaf and sends its charge over its only edge, as below.
+
+A leaf removes its last edge from its own state, clears its charge and sends a peel message with the charge to the other end: ``REQ_PEEL`` to a seam vertex, ``UPD_VPEEL`` to a decoder root, and ``REC_VPEEL`` (which becomes ``CMD_VPEEL``) from a decoder root to its remaining member, whose number is the member sum. The receiver of a peel message removes the edge, XORs the charge into its own, and sends ``UPD_TOGGLE`` for the edge when the charge is 1. If its degree is now 1, it is a leaf in turn. A decoder root with boundary is never a leaf, so the charge of its cluster ends there.
+
+Both ends of a tree's last edge can be leaves at once, so their peel messages cross. The receiver of a peel message for an edge that it has already removed resolves the crossing: a decoder root, or else the end with the lower vertex number, sends ``UPD_TOGGLE`` when the incoming charge is 1, and the other end does nothing. Neither adds the charge.
+
+A tree with two or more boundary roots stops with all its leaves at boundary roots. ``CTL_RELEASE`` makes the ingress pick one boundary root of degree 1, in root order, left side first, and peel it as an ordinary leaf. It answers ``REC_RELEASED`` with ``par = 1``, or with ``par = 0`` when there is none. Releasing one root at a time keeps at least one boundary root in each tree.
+
+``CMD_CHECK`` counts the vertices whose charge is still 1. The count is 0 for every window that ended without error.
+
+Union-find protocol
+-------------------
+
+The banks talk over two 4x4 networks, each with 64-bit messages (``msg_t``). The request network carries operations to the bank of the target vertex ``va``. The response network carries answers to the origin bank and context (``org``, ``ctx``). Every bank accepts one response per cycle without condition, because each response belongs to a context slot that is reserved for it.
+
+.. list-table:: Request operations
+   :header-rows: 1
+
+   * - Op
+     - At the bank of ``va``
+     - Answer or forward
+   * - ``REQ_FIND``
+     - reads ``va``. ``vb`` is the vertex to halve when ``flag`` is 1
+     - root: ``RSP_FOUND`` with ``va``, size, parity, boundary. Otherwise forward ``REQ_FIND`` to the parent, and when ``flag`` is 1 also send ``REQ_HALVE`` (``vb``'s parent := ``va``'s parent)
+   * - ``REQ_HALVE``
+     - sets ``va``'s parent to ``vb`` if ``va`` is not a root
+     - none. Dropped when the request output is full
+   * - ``REQ_LINK``
+     - compare-and-set: if ``va`` is a root of size ``num``, its parent becomes ``vb``
+     - ``RSP_LINK_OK`` with the root's size, parity and boundary at that moment, or ``RSP_LINK_FAIL``
+   * - ``REQ_MERGE``
+     - if ``va`` is a root: size += ``num`` (saturating), parity ^= ``par``, boundary \|= ``bnd``
+     - root: ``RSP_MERGE_OK``. Otherwise forward to the parent
+   * - ``REQ_GROW``
+     - grows ``va``'s E edge (``flag`` 0) or N edge (``flag`` 1) by one step
+     - none
+   * - ``REQ_SETWS``
+     - sets forest edge W (``flag`` 0) or S (``flag`` 1) of ``va``
+     - none
+   * - ``REQ_PEEL``
+     - removes edge ``num[2:0]`` (a direction as seen from ``va``) and takes charge ``par`` from ``vb``
+     - forward as a leaf, or ``RSP_PEEL_END``
+   * - ``REQ_SETBITS``
+     - sets the active bit, an E or N forest state, or a member bit and root number (``num[1:0]``)
+     - none
+
+A find hops with path halving. The message ``{x, node, halve}`` reads ``node``. On the first hop ``node`` is the start vertex and ``halve`` is 0. At each later hop the reader forwards to its parent, and every second hop halves: ``x``'s parent becomes the parent of the node just read, and the next hop starts from that grandparent. The halving write is best effort, because any ancestor is a valid parent.
+
+Union is by size. A union context finds both ends' roots one after the other. Equal roots end the union without a link. Otherwise the smaller root is linked to the larger by ``REQ_LINK``, the root with the lower vertex number being linked when the sizes are equal. ``RSP_LINK_FAIL`` restarts both finds. ``RSP_LINK_OK`` is followed by a merge-add of the linked root's size, parity and boundary, as the link returned them, to the larger root, which follows parent pointers if that root was linked meanwhile. The context is freed when ``RSP_MERGE_OK`` arrives, and then writes the forest state or member bit with ``REQ_SETBITS``.
+
+Every chain (find, merge, peel) belongs to one context of its origin bank and has exactly one message in flight. A bank that processes a message and cannot put the forward on its request output returns the forward whole to the origin (``RSP_RET_FIND``, ``RSP_RET_MERGE``, ``RSP_RET_PEEL``), and the origin sends it again. The request network therefore never waits on itself, and the response network always drains. ``REQ_GROW``, ``REQ_SETWS`` and ``REQ_SETBITS`` produce nothing on the networks, so their scans may simply stall. Updates to the ingress never wait on the networks, and the ingress never stalls its update input on its record output, so no cycle of waits exists.
+
+Write forwarding
+~~~~~~~~~~~~~~~~
+
+Each bank keeps a pending-write buffer that merges writes to one word. Every read compares its word address with the buffer and with every update between its own read and its entry into the buffer, and takes the newest value. An operation that reads a word whose update by an earlier operation is still being computed waits until that value can be forwarded. Two merge-adds or two compare-and-sets on one root in consecutive cycles therefore see each other's results. The ingress does the same for each root map and for the bitmap.
+
+Find hop pipeline
+-----------------
+
+A find hop takes 6 cycles without contention, from the parent read in one bank to the SRAM read in the next pointer's bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Where
+     - Work
+   * - 1
+     - source bank
+     - SRAM read of the record, root test and write-forward compare, result registered
+   * - 2
+     - source bank
+     - message formed, bank output port register
+   * - 3
+     - crossbar
+     - round-robin arbitration and select for each output, crossbar register
+   * - 4
+     - target bank
+     - input port register
+   * - 5
+     - target bank
+     - issue select, SRAM address and enable registered at the macro pins
+   * - 6
+     - target bank
+     - SRAM read of the next pointer
+
+Flow control on every partition port is by credits. The receiver returns one credit per entry that leaves its input buffer, and the sender starts with as many credits as the receiver's buffer has entries (``NET_DEPTH``, ``CMD_DEPTH``, ``UPD_DEPTH``, ``REC_DEPTH``, all 4). No ready signal crosses the spine.
+
+Clocks and resets
+-----------------
+
+``clk`` drives everything but the AXI4-Lite slave and the configuration registers, which run on ``cfg_clk``. ``cfg_clk`` is ``clk`` divided by two outside the unit, with its rising edges on every other ``clk`` rising edge, and the two are timed as one synchronous family. The core cannot tell which ``clk`` edge coincides with a ``cfg_clk`` edge, so every signal between the domains is a level. The status counters live in the core and are read as levels. Commands from the registers are toggles that the core detects by edge.
+
+Both resets are synchronous and active low, and reach the logic only through two registers of their own domain. A register behind a clock gate gets its reset through the gate's enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - clears the banks, ingress, crossbars, sequencer and status counters. Open windows are lost, the correction stream stops without ``cor_last``, and no stream accepts a beat until the sequencer opens a window after the reset. The configuration registers keep their values.
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+     - returns the configuration registers to their reset values and clears the AXI4-Lite slave, whose channels accept nothing while it lasts. The core carries on with the window in progress.
+
+While either reset is asserted, the core's copy of each command toggle follows the toggle and no command is taken, so a reset of either domain alone never issues a command. The configuration reset reaches the core as a registered level that changes on the same ``cfg_clk`` edge as the toggles.
+
+Status counters
+---------------
+
+The sequencer latches these figures of each window when it sends ``CTL_DRAIN``. They do not depend on message timing, so a model computes them exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+   * - records
+     - records accepted on both sides, crossing growth 2
+   * - ignored
+     - records with crossing growth below 2
+   * - rounds
+     - grow passes run
+   * - clusters
+     - clusters at the end of growth
+   * - odd
+     - clusters left odd and without boundary (0 unless an error ended growth)
+   * - boundary
+     - clusters with a boundary
+   * - links
+     - successful links in the window (live vertices minus roots)
+   * - residual
+     - vertices with charge left after the peel
+   * - cycles
+     - cycles from the window's first accepted record beat to its ``CTL_DRAIN``
