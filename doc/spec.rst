@@ -176,7 +176,7 @@ The growth byte has two layouts. The first holds from window start to the end of
    * - 1
      - cluster boundary, kept
    * - 0
-     - unused, 0
+     - leaf sent
 
 Record bits 2 and 1 are the forest edges L and R in both phases. The peel degree of a vertex is the number of set bits among E, N, W, S, L and R.
 
@@ -252,7 +252,9 @@ Let the syndrome of the corrections be computed on the graph whose nodes are the
 - each seam vertex has syndrome 0,
 - a decoder root without boundary has syndrome equal to its charge,
 - a decoder root with boundary may differ from its charge, and
-- every set bit lies on an edge of the cluster: an in-plane edge that is full at the end of growth with both ends in the cluster, or a crossing edge of a member vertex.
+- every set bit lies on an edge of the cluster: an in-plane edge that is full at the end of growth with both ends in the cluster, or the crossing edge of a vertex that has an accepted record on that side.
+
+Which vertex of a shared pair gets the member bit depends on the order of the two sides' records, so the property names the crossing edges by the records and not by the member bits.
 
 Any forest of the cluster gives a valid correction, so the exact bits may differ between implementations.
 
@@ -293,8 +295,8 @@ Sequencer steps
 
    a. ``CMD_QUERY`` to every bank, wait until quiescent. If the sum of ``sts_active`` is 0, growth ends.
    b. If the round count equals ``CTRL.MAX_ROUNDS``, growth ends with the round-limit error.
-   c. ``CMD_GROW``, wait until quiescent. If no bank reports ``sts_grew``, growth ends with the stuck error, because no active cluster can grow further.
-   d. ``CMD_UNION``, wait until quiescent, increment the round count, and go to a.
+   c. ``CMD_GROW`` and increment the round count, so that the round count is the number of grow passes run. Wait until quiescent. If no bank reports ``sts_grew``, growth ends with the stuck error, because no active cluster can grow further.
+   d. ``CMD_UNION``, wait until quiescent, and go to a.
 
 4. Peel. ``CTL_PREP`` to the ingress and wait until quiescent. ``CMD_PREP`` to every bank, wait until quiescent. ``CMD_LINKS``, wait until quiescent. ``CMD_LEAVES`` to every bank and ``CTL_PEEL`` to the ingress, wait until quiescent. Then send ``CTL_RELEASE`` until the ingress answers ``REC_RELEASED`` with ``par = 0``, waiting until quiescent after each answer with ``par = 1``. Last, ``CMD_CHECK`` and wait until quiescent.
 5. Send ``CTL_DRAIN``, latch the window's counters into the status registers, and return to step 1.
@@ -449,7 +451,7 @@ While either reset is asserted, the core's copy of each command toggle follows t
 Status counters
 ---------------
 
-The sequencer latches these figures of each window when it sends ``CTL_DRAIN``. They do not depend on message timing, so a model computes them exactly.
+The sequencer latches these figures of each window when it sends ``CTL_DRAIN``. Apart from the residual after an error, they do not depend on message timing, so a model computes them exactly.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +463,7 @@ The sequencer latches these figures of each window when it sends ``CTL_DRAIN``. 
    * - ignored
      - records with crossing growth below 2
    * - rounds
-     - grow passes run
+     - grow passes run, including a grow pass that ends growth as stuck
    * - clusters
      - clusters at the end of growth
    * - odd
@@ -469,8 +471,50 @@ The sequencer latches these figures of each window when it sends ``CTL_DRAIN``. 
    * - boundary
      - clusters with a boundary
    * - links
-     - successful links in the window (live vertices minus roots)
+     - vertices that stopped being roots in the window, that is live vertices minus roots. A singleton made a child by ``CMD_CHILD`` counts as a link
    * - residual
-     - vertices with charge left after the peel
+     - vertices with charge left after the peel. It is 0 for a window that ended growth without error. After the stuck or round-limit error it depends on the order of peel messages and is not compared
    * - cycles
      - cycles from the window's first accepted record beat to its ``CTL_DRAIN``
+
+Floorplan
+---------
+
+The top is a rectangle of three columns. The left decoder enters on the west edge, the right decoder on the east edge, and the corrections, AXI4-Lite, scan, clocks and resets leave on the south edge.
+
+.. code-block:: text
+
+                          north
+    +--------------+ +------------+ +--------------+
+    |  u_bank0     | |   spine    | |  u_bank1     |
+    |  R0          | | sequencer, | |  MY          |
+    |  SRAMs west  | | registers, | |  SRAMs east  |
+    |        ports>| | crossbars  | |<ports        |
+    +--------------+ +------------+ +--------------+
+    |        ports>| |            | |<ports        |
+ lft|  u_bank2     | | u_ingress  | |  u_bank3     |rgt
+  ->|  MX          | | root maps  | |  R180        |<-
+    |  SRAMs west  | | at W and E,| |  SRAMs east  |
+    |              | | bitmap S   | |              |
+    +--------------+ +------------+ +--------------+
+                  south: cor_, s_axil_, scan_
+
+- ``wsu_bank`` is hardened once and placed in four orientations, so that every copy's ports face the middle column. Its ports sit on its inner edge within 15 um of the die's horizontal centre line, and the crossbar stands at the lower end of the spine, so no wire from a bank port to the crossbar is longer than 120 um.
+- In a bank the two record SRAMs are stacked on the outer edge, and the growth SRAM stands on the far edge at least 10 um inside the record column, so that the upper record SRAM's pins stay reachable. SRAM signal pins are all on the macro's left edge on M4, so macros stand upright (R0 or MY), every pin edge faces the logic that reads it, and each has a keep-out with room for about five hold buffers on each input.
+- In the ingress the root maps stand at its west and east edges beside their streams, and the bitmap at its south edge beside the correction port.
+- Both partitions start at 56% utilization counting macros. Channels between partitions are under 10 um and carry the crossbar wires on M3 to M7. A 5 um strip along the west, east and south edges holds the port buffers.
+- The decoder streams cross ``u_bank2`` and ``u_bank3`` on M6 to the ingress's west and east edges. The AXI4-Lite wires cross the ingress on M7 to the spine.
+
+Layers and power
+----------------
+
+Partitions route on M2 to M5 and the top on M2 to M7. M8 and M9 carry power only. A partition's grid has M1 and M2 rails and M5 straps over the rows and the SRAMs (whose supply pins are on M4), and the M5 straps are its supply pins. The top has M6 and M7 straps, an M8 and M9 mesh, and M5 to M6 connections onto each partition.
+
+The static IR-drop limit of under 3% per rail is shared between the levels, because their drops add: 0.7% inside a partition and 2.2% at the top, with 0.1% in reserve. SRAM power for the analysis is 4 mW per 256x64, 3 mW per 256x32 and 6 mW per 256x128.
+
+SLVT cells are at most 32% of the cells at every level, and LVT is unrestricted. We close the base with SLVT under about 20% so that the 833 MHz ECO has room for its swaps and buffers within 3% of the cells.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. There are 16 chains: 3 per bank, 2 in the ingress, 1 on the top's ``clk`` registers and 1 on its ``cfg_clk`` registers, so no chain crosses clocks. The scan enable also enables every clock gate (its test enable), so shift reaches every flop. Clock gates are the kit's integrated clock gate behind ``wsu_clock_gate``. In shift mode both clock ports carry the 100 MHz shift clock.

@@ -1,0 +1,207 @@
+Seixal-WSU reference model
+==========================
+
+The reference model (``model/wsu_model.py``) computes what the unit does with one window and estimates how many cycles each phase takes in the microarchitecture that the specification describes. We use it to fix the status figures that the bench compares exactly, to check corrections by property, and to measure the phase budgets before the RTL exists. It needs Python 3 and nothing else. ``model/test_wsu_model.py`` holds its own consistency tests.
+
+What the model computes
+-----------------------
+
+For each window the model runs the phases of the specification's section "Processing of a window" in order.
+
+- Load. Records with crossing growth below 2 are counted as ignored. The first record of a root gives ``REC_NEWROOT`` and the others ``REC_CHILD`` with the mapped vertex. The bank rules follow the specification's section "Load": a singleton becomes a child with a merge-add of size 1, any other vertex gets a full union, and a new root on a vertex that is already a child adds its charge and boundary by a merge-add of size 0. The two sides alternate, one record operation at a time.
+- Rounds. The query pass latches the active bit from the state at the start of the round. The grow pass grows E and N of every active vertex and, through the neighbours, W and S, so an edge between two active vertices goes from empty to full in one pass. The union pass unions the ends of every edge that became full, by size with ties linked at the lower vertex number, and marks the edge forest when it links. Finds use path halving as in the specification's section "Union-find protocol". Growth ends resolved, stuck or at ``CTRL.MAX_ROUNDS`` (64 by default).
+- Figures. records, ignored, rounds (grow passes run), clusters, odd and boundary (counted as ``CMD_PREP`` counts them), links (live vertices minus roots), residual and cycles.
+- Peel. The preparation, links, leaf peeling with crossing messages, boundary release one root at a time and the residual check run as events in cycle order, so the bitmap comes out of the same protocol that the RTL runs. ``Window.beats()`` gives the 128 beats.
+- Checker. ``check_corrections()`` tests the correction property on the model's bitmap or on any 128 beats. A crossing bit is accepted on any vertex that has an accepted record of that side, because member bits depend on the order in which the two sides' records reach the banks.
+
+A ``union_seed`` shuffles the union order inside each union pass. Membership, figures and full edges stay the same, and only the forest and the exact bits change.
+
+Workload
+~~~~~~~~
+
+``generate_window(seed, index)`` draws each side independently. Along each row, runs of 1 to 6 neighbouring columns share a decoder root, and the run start probability is set so that each vertex is touched with probability 5%. Each root is odd with probability 1/2 and touches a boundary with probability 1/10, and all records have crossing growth 2. Over 1,000 windows of seed 1 a window has 397.8 records on average and 553 at most, with 116.8 decoder roots and 11.6 boundary roots on average.
+
+Timing assumptions
+------------------
+
+The timing is cycle-approximate. Each pass is scheduled on its own, from the sequencer's command to quiescence, and its operations reserve the resources below in scan order.
+
+- A bank has one SRAM access a cycle for its three macros together. A scan reads one live word a cycle in address order and stalls for a context, for its request output or behind other accesses.
+- A read-modify-write takes a read and, unless the word is in the 4-entry pending-write buffer, a write two cycles later. A hit in the buffer merges the write.
+- ``FIND_CONTEXTS`` contexts per bank (8 unless stated). A context is held from the start of its chain to its last response.
+- A message takes 6 cycles from the read that sends it to the read that it causes in the target bank, including the target's contention. The specification's pipeline puts the next read in the hop's sixth cycle, 5 cycles after the first read, so this counts one cycle of margin per hop. Responses also take 6 cycles. Compare-and-set and merge-add are one hop and one response each, and a merge-add follows parent pointers one hop at a time.
+- Path lengths come from the model's own forest with path halving, taken in scan order. Halving writes are never dropped. Compare-and-set failures are not modelled, because the model's unions run one after the other.
+- Each bank sends one request a cycle. Crossbar arbitration is not modelled apart from that.
+- The ingress takes one record a cycle a side. One record operation a cycle reaches the sequencer and the banks, with 4 credits at each buffer. The bank takes one command a cycle.
+- One update a cycle reaches the ingress through the arbiter. A root-map update costs a read and a write unless it hits the entry of the previous update on that side. A bitmap toggle costs a write to an unwritten word and a read and a write otherwise.
+- The ingress preparation takes a read and a write per seen root on the longer side. A release reads the seen roots in order, both sides in parallel with the left preferred.
+- Every pass costs 2 cycles of command issue and 5 cycles of quiescence detection.
+- The drain takes 128 beats and 2 cycles of bitmap read latency, with ``cor_ready`` high.
+
+Measured phase budgets
+----------------------
+
+Run: ``python3 model/wsu_model.py --windows 1000 --seed 1 --check``. All 1,000 windows ended resolved and all passed the correction property. The forest and cluster figures in this note come from the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Budget
+     - Mean
+     - Worst
+     - Windows over budget
+   * - load
+     - 450
+     - 423
+     - 575
+     - 248
+   * - grow
+     - 1,250
+     - 52,410
+     - 147,185
+     - 1,000
+   * - peel
+     - 400
+     - 3,746
+     - 5,621
+     - 1,000
+   * - drain
+     - 128
+     - 130
+     - 130
+     - 1,000
+   * - window
+     - 2,500
+     - 56,709
+     - 152,460
+     - 1,000
+
+The model prints ``FIGURE window_cycles 152460``.
+
+.. list-table:: Grow phase by round, same run
+   :header-rows: 1
+
+   * - Round
+     - Mean
+     - Worst
+   * - 1
+     - 891
+     - 1,182
+   * - 2
+     - 1,512
+     - 2,008
+   * - 3
+     - 1,644
+     - 2,291
+   * - 4
+     - 2,308
+     - 3,294
+   * - 10
+     - 3,028
+     - 4,776
+   * - 20
+     - 3,201
+     - 5,836
+   * - closing query pass
+     - 2,381
+     - 4,671
+
+.. list-table:: Peel steps, same run
+   :header-rows: 1
+
+   * - Step
+     - Mean
+     - Worst
+   * - ingress preparation
+     - 132
+     - 173
+   * - bank preparation
+     - 506
+     - 588
+   * - links
+     - 1,034
+     - 1,453
+   * - leaves
+     - 1,507
+     - 2,852
+   * - release
+     - 338
+     - 1,694
+   * - check
+     - 229
+     - 259
+
+Round counts
+~~~~~~~~~~~~
+
+The round count does not depend on timing, so these figures are exact for the workload. The worst of the 1,000 windows needs 52 rounds. The mean is 19.3 and the median 18. No window ended stuck or at the round limit.
+
+.. list-table:: Rounds per window, same run
+   :header-rows: 1
+
+   * - Rounds
+     - Windows
+   * - 10 to 12
+     - 54
+   * - 13 to 16
+     - 330
+   * - 17 to 20
+     - 310
+   * - 21 to 24
+     - 165
+   * - 25 to 30
+     - 112
+   * - 31 to 40
+     - 28
+   * - 52
+     - 1
+
+962 windows need an even number of rounds. The last odd cluster of a window usually has no odd partner left and grows alone into a boundary cluster, half an edge a round, so each edge of distance costs two rounds. A window ends stuck only when it has no boundary root at all and an odd total charge, which happens a few times in a million windows. Even then a lone odd cluster needs about 129 grow passes to cover the seam, so at ``MAX_ROUNDS`` 64 such a window ends at the round limit, not stuck.
+
+Sensitivity
+~~~~~~~~~~~
+
+Same workload and seed, one option changed from the run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Load worst
+     - Grow mean
+     - Grow worst
+     - Peel worst
+   * - ``--contexts 4``
+     - 575
+     - 57,813
+     - 164,431
+     - 5,857
+   * - ``--contexts 12``
+     - 575
+     - 51,620
+     - 143,712
+     - 5,567
+   * - ``--record-lanes 2``
+     - 446
+     - 52,410
+     - 147,185
+     - 5,621
+
+Verdicts
+--------
+
+- Load misses by 125 cycles in the worst window, and 248 of 1,000 windows are over. All record operations of both sides pass one at a time from the ingress through the sequencer to the banks, so the load takes about one cycle per record plus the tail of the last unions. Two record lanes, one per side, from the ingress through the sequencer to the banks bring the worst window to 446 cycles (``--record-lanes 2``).
+- Grow misses by a factor of about 120 in the worst window. The budget was set for about four rounds, and the workload needs 10 to 52. A round costs 900 to 3,300 cycles, because each of its three passes scans every live word (at the end the fullest bank has 223 of its 256 words live on average) and the query pass runs a find for every non-root. All finds of one cluster read its root, so the root's bank serialises them, and the largest cluster of a window has 859 vertices on average. More contexts do not help. If every pass only read its live words, one a cycle with nothing else, the grow phase would still take 11,753 cycles in the mean window and 31,690 in the worst (the model prints this as the grow scan floor), and the command and quiescence overhead of three passes alone is 1,092 cycles in a window of 52 rounds. No change of contexts, hop latency or port count meets 1,250 cycles. The round count itself has to come down, or a round has to cost about 24 cycles in the worst window, which three quiescent passes cannot do. Both need a change of the growth scheme in the specification, for example rounds that touch only the clusters' frontier with the active state held per cluster, and we keep the workload as it is.
+- Peel misses by 5,221 cycles in the worst window. Its work grows with the forest, which has 1,854 in-plane edges and 393 member edges on average because the clusters grew for about 19 rounds. The links pass sends one ``REQ_SETWS`` per forest edge, the bank preparation sends one ``UPD_VDEG`` per member edge, and the leaf peeling sends a ``UPD_VPEEL`` for most member edges and every toggle, all through the one update input of the ingress, and each release costs a root-map search and a quiescence wait. Deriving W and S from the neighbours' words in the leaf scan, four update inputs with the degrees and member sums held in flops, and a flop map of boundary roots of degree 1 per side would each remove one of these costs. They do not bring the peel near 400 cycles while the forests stay this large.
+- Drain misses by 2 cycles. The 128 beats take 128 cycles, and the first beat leaves 2 cycles after ``CTL_DRAIN`` because of the bitmap read and the output register. Reading the first word during the residual check, when the bitmap is already final, hides them.
+
+Open points in the specification
+--------------------------------
+
+- Residual depends on timing. The section "Status counters" says that no figure depends on message timing, but after an error the residual does. A single odd root at (row 40, column 0) with ``MAX_ROUNDS`` 1 ends at the round limit. If the bank's leaf scan reaches the vertex before the root's ``CMD_VPEEL`` arrives, the two peel messages cross, neither end adds the charge, and the residual is 0. If 30 even single-vertex roots at column 0 of rows 0 to 29 push the vertex later in the scan, the ``CMD_VPEEL`` arrives first, the vertex keeps the charge, and the residual is 1. The model reports its own order's value, and the bench can compare the residual exactly only for windows that ended without error.
+- Links has two definitions. "Successful links" and "live vertices minus roots" differ when a singleton becomes a child by ``CMD_CHILD`` without a ``REQ_LINK``. One beat of four records of a new root gives 3 by the second definition and 0 successful compare-and-sets. The model uses live vertices minus roots.
+- Rounds in the stuck case. The figure is "grow passes run", while the round count behind ``MAX_ROUNDS`` is incremented after the union pass. A window that ends stuck ran one grow pass more than its round count. The lone odd root at (32, 32) with ``MAX_ROUNDS`` 255 gives 129 grow passes and a round count of 128. The model reports grow passes.
+- "A crossing edge of a member vertex" in the correction property. Member bits depend on the order in which the two sides' records reach the banks. With left records (5, 5) then (5, 6) of one root and right records (5, 6) then (5, 5) of another, either (5, 6) gets the left member bit or (5, 5) gets the right one, depending on which side's record is handled first. The model's checker therefore accepts a crossing bit on any vertex with an accepted record of that side.
+- Bit 0 of the peel-phase growth byte is "unused, 0" in the specification and ``PEEL_DONE`` in the package.
+- The specification's total of about 2,230 cycles fits about four rounds. The workload needs 19.3 rounds on average.

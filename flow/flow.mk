@@ -1,0 +1,137 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := $(FLOW_ROOT)/build/flow
+FLOW_THREADS ?= 8
+FLOW_LEVELS := wsu_bank wsu_ingress wsu_top
+
+# SOURCES
+# Files are named by level: wsu_bank*, wsu_ingress*, and the top's own. At the top the partitions
+# are black boxes from their Liberty views, so only their port declarations are read.
+FLOW_RTL_DIR ?= $(FLOW_ROOT)/rtl
+flow_shared = $(addprefix $(FLOW_RTL_DIR)/,wsu_pkg.sv wsu_clock_gate.sv wsu_reset_sync.sv)
+RTL_wsu_bank ?= $(flow_shared) $(sort $(wildcard $(FLOW_RTL_DIR)/wsu_bank*.sv)) \
+	$(addprefix $(FLOW_RTL_DIR)/,wsu_sram_256x64.sv wsu_sram_256x32.sv)
+RTL_wsu_ingress ?= $(flow_shared) $(sort $(wildcard $(FLOW_RTL_DIR)/wsu_ingress*.sv)) \
+	$(addprefix $(FLOW_RTL_DIR)/,wsu_sram_256x32.sv wsu_sram_256x128.sv)
+RTL_wsu_top ?= $(filter-out $(RTL_wsu_bank) $(RTL_wsu_ingress),$(sort $(wildcard $(FLOW_RTL_DIR)/*.sv))) \
+	$(flow_shared) $(addprefix $(FLOW_RTL_DIR)/,wsu_bank_pkg.sv wsu_bank.sv wsu_ingress.sv)
+
+# The platform overwrites DONT_USE_CELLS from a design's configuration, so it goes on ORFS's command
+# line. Yosys maps flops to DFFHQx4 unless barred, and DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(FLOW_BUILD)/$(1) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	VERILOG_FILES='$(RTL_$(1))'
+
+# INPUT HASHES
+# A stage runs again when the content of its inputs changes, never for a date alone: each .hash file
+# is rewritten only when the digest of its inputs differs from the one it holds.
+flow_settings = $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$(1)/config.mk
+flow_floorplan_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_swap.tcl sram_floorplan.tcl pin_rows.tcl \
+	partition_pdn.tcl top_pdn.tcl $(1)_macros.tcl $(1)_pins.tcl)
+flow_place_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl supply_connect.tcl)
+
+define flow_hash
+	@mkdir -p $(dir $(2))
+	@{ echo '$(FLOW_DONT_USE)'; sha256sum $(sort $(wildcard $(1))); } | sha256sum > $(2).new
+	@if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); echo "$(notdir $(2)): inputs changed"; fi
+endef
+
+FORCE:
+
+define flow_level
+$(FLOW_BUILD)/$(1)/synth.hash: FORCE $(flow_views_$(1))
+	$$(call flow_hash,$(RTL_$(1)) $(FLOW_ROOT)/constraints/$(1).sdc $(call flow_settings,$(1)) $(flow_view_files_$(1)),$$@)
+
+$(FLOW_BUILD)/$(1)/floorplan.hash: FORCE
+	$$(call flow_hash,$(call flow_settings,$(1)) $(call flow_floorplan_scripts,$(1)),$$@)
+
+$(FLOW_BUILD)/$(1)/place.hash: FORCE
+	$$(call flow_hash,$(call flow_settings,$(1)) $(flow_place_scripts),$$@)
+
+$(FLOW_BUILD)/$(1)/synth.done: $(FLOW_BUILD)/$(1)/synth.hash
+	rm -f $(call flow_results,$(1))/1_* $(call flow_results,$(1))/clock_period.txt
+	$(call flow_orfs,$(1)) $(call flow_results,$(1))/clock_period.txt do-yosys-canonicalize do-yosys do-1_synth
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/floorplan.done: $(FLOW_BUILD)/$(1)/synth.done $(FLOW_BUILD)/$(1)/floorplan.hash
+	$(call flow_orfs,$(1)) do-floorplan
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/global_place.done: $(FLOW_BUILD)/$(1)/floorplan.done $(FLOW_BUILD)/$(1)/place.hash
+	$(call flow_orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/place.done: $(FLOW_BUILD)/$(1)/global_place.done
+	$(call flow_orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+	touch $$@
+
+# Cell count, utilization and slow-corner timing of the placed level, again.
+report-place-$(1): $(FLOW_BUILD)/$(1)/place.done
+	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) report-place-$(1) check-floorplan-$(1)
+synth-$(1): $(FLOW_BUILD)/$(1)/synth.done
+floorplan-$(1): $(FLOW_BUILD)/$(1)/floorplan.done
+global-place-$(1): $(FLOW_BUILD)/$(1)/global_place.done
+place-$(1): $(FLOW_BUILD)/$(1)/place.done
+
+# Checks the placed database, or the one named by CHECK_ODB.
+check-floorplan-$(1): $(if $(CHECK_ODB),,$(FLOW_BUILD)/$(1)/place.done)
+	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		WSU_CHECK_ODB=$(or $(CHECK_ODB),$(call flow_results,$(1))/3_place.odb) WSU_LEVEL=$(1)
+	grep -q '^CHECK_FLOORPLAN PASS' $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base/check_floorplan.log
+endef
+
+# PARTITION VIEWS
+# The top reads each partition as a macro from its LEF and its Liberty. Each corner's view is written
+# in a session of its own: with both corners loaded, the fast view gets the slow clock-to-output.
+flow_views_wsu_top = $(FLOW_BUILD)/wsu_bank/views.done $(FLOW_BUILD)/wsu_ingress/views.done
+flow_view_files_wsu_top = $(foreach part,wsu_bank wsu_ingress,$(addprefix $(call flow_results,$(part))/,$(part).lef $(part)_slow.lib $(part)_fast.lib))
+
+define flow_views
+$(FLOW_BUILD)/$(1)/views.done: $(FLOW_BUILD)/$(1)/place.done
+	$(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	touch $$@
+
+.PHONY: views-$(1)
+views-$(1): $(FLOW_BUILD)/$(1)/views.done
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+$(foreach part,wsu_bank wsu_ingress,$(eval $(call flow_views,$(part))))
+
+# CI
+# wsu_bank through global placement, then the checks that stop a landing.
+.PHONY: ci-flow
+ci-flow: $(FLOW_BUILD)/wsu_bank/global_place.done
+	$(call flow_orfs,wsu_bank) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	grep -q '^CI_CHECKS PASS' $(FLOW_BUILD)/wsu_bank/logs/asap7/wsu_bank/base/ci_checks.log
+
+# FLOORPLAN CHECK ON A BAD INPUT
+# The placed bank with one record SRAM turned to R90: check-floorplan must fail on it.
+.PHONY: check-floorplan-demo
+check-floorplan-demo: $(FLOW_BUILD)/wsu_bank/place.done
+	$(call flow_orfs,wsu_bank) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/turn_macro.tcl RUN_LOG_NAME_STEM=turn_macro \
+		WSU_TURNED_ODB=$(FLOW_BUILD)/wsu_bank/turned.odb
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan-wsu_bank CHECK_ODB=$(FLOW_BUILD)/wsu_bank/turned.odb
+	grep '^FAIL' $(FLOW_BUILD)/wsu_bank/logs/asap7/wsu_bank/base/check_floorplan.log
+
+# LAYOUT PICTURES
+define flow_picture
+.PHONY: picture-$(1)
+picture-$(1): $(FLOW_BUILD)/$(1)/place.done
+	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
+		WSU_PICTURE_ODB=$(call flow_results,$(1))/3_place.odb WSU_PICTURE_DEF=$(FLOW_BUILD)/$(1)/3_place.def
+	cd $(FLOW_BUILD)/$(1) && DEF=3_place.def PNG=$(FLOW_ROOT)/runs/$(1)_place.png \
+		LEFS="$$$$($(call flow_orfs,$(1)) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\\n' ' ')" \
+		klayout -zz -r $(FLOW_ROOT)/flow/scripts/layout_picture.py
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture,$(level))))

@@ -1,0 +1,49 @@
+# PIN ROWS
+# Ports are placed along one die edge, on the routing tracks of their layer.
+
+set ::track_grid {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
+
+# Port names matching the patterns, buses in bit order.
+proc ports_matching {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set group {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]] && [$bterm getName] ni $names} {
+        lappend group [$bterm getName]
+      }
+    }
+    lappend names {*}[lsort -dictionary $group]
+  }
+  return $names
+}
+
+# Places a port on edge W, E, S or N at the track of its layer nearest to position (um along the edge).
+proc place_pin_at {name edge layer position} {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  lassign [dict get $::track_grid $layer] offset pitch
+  set position [expr {$offset + $pitch * round(($position - $offset) / $pitch)}]
+  switch $edge {
+    W { set location [list [expr {[$die xMin] / double($scale)}] $position]; set size {0.240 0.024} }
+    E { set location [list [expr {[$die xMax] / double($scale)}] $position]; set size {0.240 0.024} }
+    S { set location [list $position [expr {[$die yMin] / double($scale)}]]; set size {0.024 0.240} }
+    N { set location [list $position [expr {[$die yMax] / double($scale)}]]; set size {0.024 0.240} }
+  }
+  if {$layer in {M6 M7}} {
+    set size [lmap value $size {expr {$value == 0.024 ? 0.032 : $value}}]
+  }
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+}
+
+# Places ports in a row from start with a pitch of tracks, and returns where the next row can start.
+proc place_pin_row {names edge layer start tracks} {
+  lassign [dict get $::track_grid $layer] offset pitch
+  set position [expr {$offset + $pitch * ceil(($start - $offset) / $pitch - 1e-6)}]
+  foreach name $names {
+    place_pin_at $name $edge $layer $position
+    set position [expr {$position + $pitch * $tracks}]
+  }
+  return $position
+}

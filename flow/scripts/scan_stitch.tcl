@@ -1,0 +1,123 @@
+# SCAN CHAIN STITCHING
+# After global placement, the scan flops of each clock are cut into chains by location and joined
+# QN to SI. WSU_SCAN_CHAINS pairs a clock with the index of its scan_in and scan_out ports, so no
+# chain crosses clocks. SDFH has only QN, so every stage inverts, which the shift patterns allow for.
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+
+proc center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_$pin]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The net behind a scan_in port, past the port buffer if there is one.
+proc chain_head {port} {
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$port getName]]
+    $port connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [output_net [[lindex $loads 0] getInst] Y]
+  }
+  return $net
+}
+
+# The scan_out port's sink that the last flop takes over: the port buffer's input, or the port.
+proc chain_tail {port} {
+  set net [$port getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]
+          && [llength [$net getITerms]] == 1} {
+        return [[$iterm getInst] findITerm A]
+      }
+    }
+  }
+  return $port
+}
+
+proc move_sink {sink net} {
+  set old [$sink getNet]
+  $sink disconnect
+  $sink connect $net
+  if {$old eq "NULL" || [llength [$old getBTerms]] || [llength [$old getITerms]] != 1} return
+  set driver [[lindex [$old getITerms] 0] getInst]
+  if {[string match TIE* [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+  }
+}
+
+# Rows of flops in bands of 2.16 um, walked east and west in turn.
+proc serpentine {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [center $inst] x y
+    set band [expr {int($y / (2.16 * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+set chains {}
+foreach {clock index} $::env(WSU_SCAN_CHAINS) {
+  dict lappend chains $clock $index
+}
+
+set stitched 0
+dict for {clock indices} $chains {
+  set flops {}
+  foreach register [all_registers -clock [get_clocks $clock] -edge_triggered] {
+    set inst [sta::sta_to_db_inst $register]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  if {![llength $flops]} {
+    utl::error FLW 920 "no scan flops on clock $clock"
+  }
+
+  # Vertical stripes of equal count, one a chain, west to east.
+  set by_x [lmap entry [lsort -integer -index 0 [lmap inst $flops {list [lindex [center $inst] 0] $inst}]] {lindex $entry 1}]
+  set count [llength $indices]
+  set size [expr {int(ceil([llength $by_x] / double($count)))}]
+  for {set k 0} {$k < $count} {incr k} {
+    set index [lindex $indices $k]
+    set order [serpentine [lrange $by_x [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]]
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+
+    # Start at the end nearer the scan_in pin.
+    lassign [center $scan_in] px py
+    lassign [center [lindex $order 0]] fx fy
+    lassign [center [lindex $order end]] lx ly
+    if {abs($lx - $px) + abs($ly - $py) < abs($fx - $px) + abs($fy - $py)} {
+      set order [lreverse $order]
+    }
+
+    set previous [chain_head $scan_in]
+    foreach inst $order {
+      move_sink [$inst findITerm SI] $previous
+      set previous [output_net $inst QN]
+    }
+    move_sink [chain_tail $scan_out] $previous
+    incr stitched [llength $order]
+    utl::info FLW 921 "Scan chain $index on $clock: [llength $order] flops."
+  }
+}
+utl::info FLW 922 "Stitched $stitched scan flops."
+
+# New repair buffers and the stitched flops get their supply pins here.
+global_connect

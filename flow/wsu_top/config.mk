@@ -1,0 +1,27 @@
+export DESIGN_NAME = wsu_top
+export DESIGN_NICKNAME = wsu_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# HARDENED PARTITIONS
+# Each corner's view was written in a session of its own.
+WSU_BANK_VIEWS = $(WSU_ROOT)/build/flow/wsu_bank/results/asap7/wsu_bank/base
+WSU_INGRESS_VIEWS = $(WSU_ROOT)/build/flow/wsu_ingress/results/asap7/wsu_ingress/base
+export WSU_MACRO_LEFS = $(WSU_BANK_VIEWS)/wsu_bank.lef $(WSU_INGRESS_VIEWS)/wsu_ingress.lef
+export WSU_SLOW_VIEWS = $(WSU_BANK_VIEWS)/wsu_bank_slow.lib $(WSU_INGRESS_VIEWS)/wsu_ingress_slow.lib
+export WSU_FAST_VIEWS = $(WSU_BANK_VIEWS)/wsu_bank_fast.lib $(WSU_INGRESS_VIEWS)/wsu_ingress_fast.lib
+
+# FLOORPLAN
+# West to east: a 5.184 um port strip, a bank, a 7.776 um channel, the ingress (82.08 um), a channel,
+# a bank and the east strip. South to north: a 6.48 um strip, a bank, an 8.64 um channel, a bank and
+# 2.16 um. The spine takes the middle column above the ingress.
+export DIE_AREA = 0 0 278.208 216.0
+export CORE_AREA = 1.08 1.08 277.128 214.92
+export WSU_UTILIZATION = 56
+export WSU_SCAN_CHAINS = clk 14 cfg_clk 15
+export MACRO_PLACEMENT_TCL = $(WSU_SCRIPTS)/wsu_top_macros.tcl
+export PDN_TCL = $(WSU_SCRIPTS)/top_pdn.tcl
+
+# ROUTING LAYERS
+# M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,399 @@
+// Window sequencer: record forwarding, growth rounds, peel and drain commands.
+module wsu_sequencer
+  import wsu_pkg::*;
+#(
+  parameter int CYCLES_W = 20
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // CONFIGURATION
+  input  logic ctrl_enable,
+  input  logic [7:0] ctrl_max_rounds,
+
+  // BANKS
+  output logic [3:0] cmd_valid,
+  output logic [CMD_W-1:0] cmd_data,           // one bus for the four banks
+  input  logic [3:0] cmd_credit,
+  input  logic [3:0] sts_idle,
+  input  logic [3:0] sts_grew,
+  input  logic [3:0][10:0] sts_active,
+
+  // INGRESS
+  input  logic rec_valid,
+  input  logic [REC_W-1:0] rec_data,
+  output logic rec_credit,
+  input  logic rec_idle,
+  input  logic rec_half_free,
+  output logic ctl_valid,
+  output logic [CTL_W-1:0] ctl_data,
+
+  // NETWORKS
+  input  logic request_idle,
+  input  logic response_idle,
+  input  logic update_idle,
+
+  // STREAM HANDSHAKES
+  input  logic record_beat,                    // a decoder beat taken on either side
+  input  logic correction_last,                // the cor_last beat taken
+
+  // WINDOW FIGURES
+  output logic window_done,                    // figures of the drained window are valid
+  output logic [7:0] window_rounds,
+  output logic [CYCLES_W-1:0] window_cycles,
+  output logic window_stuck,
+  output logic window_round_limit,
+  output logic status_busy,
+  output logic status_draining
+);
+
+  localparam int SPARE_W = 6;                  // spare bits of a record operation, not kept
+  localparam int KEEP_W = REC_W - SPARE_W;
+  localparam int CREDIT_W = $clog2(CMD_DEPTH + 1);
+  localparam logic [2:0] QUIET_CYCLES = 3'd4;
+
+  typedef enum logic [3:0] {
+    STEP_START,
+    STEP_LOAD,
+    STEP_QUERY,
+    STEP_GROW,
+    STEP_UNION,
+    STEP_CTL_PREP,
+    STEP_PREP,
+    STEP_LINKS,
+    STEP_LEAVES,
+    STEP_RELEASE,
+    STEP_RELEASE_ANSWER,
+    STEP_CHECK,
+    STEP_DRAIN
+  } step_t;
+
+  step_t step;
+  step_t step_next;
+  logic issue_bank;
+  logic issue_ctl;
+  logic [3:0] bank_op;
+  logic [3:0] ctl_op;
+  logic set_stuck;
+  logic set_round_limit;
+  logic window_start;
+  logic drain;
+
+  logic head_valid;
+  logic [KEEP_W-1:0] head_bits;
+  rec_t head;
+  logic head_forward;
+  logic head_taken;
+  logic forward;
+  logic load_end;
+  logic released;
+
+  logic [3:0][CREDIT_W-1:0] credits;
+  logic [3:0] bank_credit;
+  logic [3:0] credits_full;
+  logic [3:0] sent;
+
+  logic [2:0] quiet_count;
+  logic quiet_now;
+  logic quiet;
+  logic active_any;
+  logic grew_any;
+
+  logic [7:0] max_rounds;
+  logic counting;
+  logic [1:0] drains;
+
+  // RECORD BUFFER
+  wsu_top_fifo #(
+    .WIDTH(KEEP_W),
+    .DEPTH(REC_DEPTH)
+  ) u_records (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .in_valid(rec_valid),
+    .in_data(rec_data[REC_W-1:SPARE_W]),
+    .head_valid(head_valid),
+    .head_data(head_bits),
+    .head_taken(head_taken),
+    .empty()
+  );
+
+  assign head = rec_t'({head_bits, {SPARE_W{1'b0}}});
+  assign head_forward = head_valid && (head.op == REC_NEWROOT || head.op == REC_CHILD || head.op == REC_VPEEL);
+
+  // A broadcast goes out only while the record buffer is empty, so it never
+  // meets a forward on the command bus.
+  assign forward = head_forward && bank_credit[head.va[1:0]];
+
+  // Answers and unknown operations leave the buffer at once.
+  assign head_taken = forward || (head_valid && !head_forward);
+  assign load_end = head_valid && (head.op == REC_LOAD_END);
+  assign released = head_valid && (head.op == REC_RELEASED);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_credit <= 1'b0;
+    end else begin
+      rec_credit <= head_taken;
+    end
+  end
+
+  // QUIESCENCE
+  // A command counts as waiting until its credit is back, so a bank's
+  // registered idle cannot hide it. A control command has no credit, and the
+  // ingress drops its idle within two cycles of one, inside the quiet window.
+  assign active_any = |sts_active;
+  assign grew_any = |sts_grew;
+  assign quiet_now = (&sts_idle) && request_idle && response_idle && update_idle && rec_idle
+                     && !head_valid && !(|cmd_valid) && (&credits_full) && !ctl_valid;
+  assign quiet = (quiet_count == QUIET_CYCLES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_count <= '0;
+    end else if (issue_bank || issue_ctl || !quiet_now) begin
+      quiet_count <= '0;
+    end else if (!quiet) begin
+      quiet_count <= quiet_count + 1'b1;
+    end
+  end
+
+  // STEPS
+  always_comb begin
+    step_next = step;
+    issue_bank = 1'b0;
+    issue_ctl = 1'b0;
+    bank_op = CMD_WIN_START;
+    ctl_op = CTL_WIN_START;
+    set_stuck = 1'b0;
+    set_round_limit = 1'b0;
+    case (step)
+      STEP_START: begin
+        if (ctrl_enable && rec_half_free) begin
+          issue_bank = 1'b1;
+          issue_ctl = 1'b1;
+          step_next = STEP_LOAD;
+        end
+      end
+      STEP_LOAD: begin
+        if (load_end) begin
+          step_next = STEP_QUERY;
+        end
+      end
+      STEP_QUERY: begin
+        if (quiet) begin
+          issue_bank = 1'b1;
+          bank_op = CMD_QUERY;
+          step_next = STEP_GROW;
+        end
+      end
+      STEP_GROW: begin
+        if (quiet) begin
+          if (!active_any) begin
+            step_next = STEP_CTL_PREP;
+          end else if (window_rounds == max_rounds) begin
+            set_round_limit = 1'b1;
+            step_next = STEP_CTL_PREP;
+          end else begin
+            issue_bank = 1'b1;
+            bank_op = CMD_GROW;
+            step_next = STEP_UNION;
+          end
+        end
+      end
+      STEP_UNION: begin
+        if (quiet) begin
+          if (!grew_any) begin
+            set_stuck = 1'b1;
+            step_next = STEP_CTL_PREP;
+          end else begin
+            issue_bank = 1'b1;
+            bank_op = CMD_UNION;
+            step_next = STEP_QUERY;
+          end
+        end
+      end
+      STEP_CTL_PREP: begin
+        if (quiet) begin
+          issue_ctl = 1'b1;
+          ctl_op = CTL_PREP;
+          step_next = STEP_PREP;
+        end
+      end
+      STEP_PREP: begin
+        if (quiet) begin
+          issue_bank = 1'b1;
+          bank_op = CMD_PREP;
+          step_next = STEP_LINKS;
+        end
+      end
+      STEP_LINKS: begin
+        if (quiet) begin
+          issue_bank = 1'b1;
+          bank_op = CMD_LINKS;
+          step_next = STEP_LEAVES;
+        end
+      end
+      STEP_LEAVES: begin
+        if (quiet) begin
+          issue_bank = 1'b1;
+          bank_op = CMD_LEAVES;
+          issue_ctl = 1'b1;
+          ctl_op = CTL_PEEL;
+          step_next = STEP_RELEASE;
+        end
+      end
+      STEP_RELEASE: begin
+        if (quiet) begin
+          issue_ctl = 1'b1;
+          ctl_op = CTL_RELEASE;
+          step_next = STEP_RELEASE_ANSWER;
+        end
+      end
+      STEP_RELEASE_ANSWER: begin
+        if (released && head.par) begin
+          step_next = STEP_RELEASE;
+        end else if (released) begin
+          step_next = STEP_CHECK;
+        end
+      end
+      STEP_CHECK: begin
+        if (quiet) begin
+          issue_bank = 1'b1;
+          bank_op = CMD_CHECK;
+          step_next = STEP_DRAIN;
+        end
+      end
+      STEP_DRAIN: begin
+        if (quiet) begin
+          issue_ctl = 1'b1;
+          ctl_op = CTL_DRAIN;
+          step_next = STEP_START;
+        end
+      end
+      default: begin
+        step_next = STEP_START;
+      end
+    endcase
+  end
+
+  assign window_start = (step == STEP_START) && issue_bank;
+  assign drain = (step == STEP_DRAIN) && issue_ctl;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= STEP_START;
+    end else begin
+      step <= step_next;
+    end
+  end
+
+  // COMMAND REGISTERS
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    assign sent[b] = issue_bank || (forward && (head.va[1:0] == 2'(b)));
+    assign bank_credit[b] = (credits[b] != '0);
+    assign credits_full[b] = (credits[b] == CREDIT_W'(CMD_DEPTH));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits[b] <= CREDIT_W'(CMD_DEPTH);
+      end else if (cmd_credit[b] && !sent[b]) begin
+        credits[b] <= credits[b] + 1'b1;
+      end else if (!cmd_credit[b] && sent[b]) begin
+        credits[b] <= credits[b] - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid <= '0;
+    end else begin
+      cmd_valid <= sent;
+    end
+  end
+
+  // Record operations carry the bank command codes, so they pass unchanged.
+  always_ff @(posedge clk) begin
+    if (issue_bank) begin
+      cmd_data <= {bank_op, {(CMD_W - 4){1'b0}}};
+    end else begin
+      cmd_data <= {head_bits, {SPARE_W{1'b0}}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctl_valid <= 1'b0;
+    end else begin
+      ctl_valid <= issue_ctl;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ctl_data <= {{(CTL_W - 4){1'b0}}, ctl_op};
+  end
+
+  // WINDOW FIGURES
+  // These registers need no reset, because every window starts by loading them.
+  always_ff @(posedge clk) begin
+    if (window_start) begin
+      max_rounds <= ctrl_max_rounds;
+      window_rounds <= '0;
+      window_stuck <= 1'b0;
+      window_round_limit <= 1'b0;
+    end else begin
+      if (issue_bank && (bank_op == CMD_GROW)) begin
+        window_rounds <= window_rounds + 1'b1;
+      end
+      if (set_stuck) begin
+        window_stuck <= 1'b1;
+      end
+      if (set_round_limit) begin
+        window_round_limit <= 1'b1;
+      end
+    end
+  end
+
+  // Cycles run from the first decoder beat taken to CTL_DRAIN, saturating.
+  always_ff @(posedge clk) begin
+    if (!rst_n || drain) begin
+      counting <= 1'b0;
+    end else if (record_beat) begin
+      counting <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!counting) begin
+      window_cycles <= CYCLES_W'(1);
+    end else if (window_cycles != '1) begin
+      window_cycles <= window_cycles + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_done <= 1'b0;
+    end else begin
+      window_done <= drain;
+    end
+  end
+
+  // STATUS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drains <= '0;
+    end else if (drain && !correction_last) begin
+      drains <= drains + 1'b1;
+    end else if (!drain && correction_last) begin
+      drains <= drains - 1'b1;
+    end
+  end
+
+  assign status_busy = (step != STEP_START) || window_done;
+  assign status_draining = (drains != '0);
+
+endmodule

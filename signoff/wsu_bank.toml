@@ -1,0 +1,29 @@
+include = "signoff/wsu_bank.limits.toml"
+design = "designs/wsu_bank.json"
+
+[files]
+synth = "build/flow/wsu_bank/results/1_synth.v"
+odb = "build/flow/wsu_bank/results/6_final.odb"
+gds = "build/flow/wsu_bank/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wsu_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wsu_bank.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after placement"

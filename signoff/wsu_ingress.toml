@@ -1,0 +1,29 @@
+include = "signoff/wsu_ingress.limits.toml"
+design = "designs/wsu_ingress.json"
+
+[files]
+synth = "build/flow/wsu_ingress/results/1_synth.v"
+odb = "build/flow/wsu_ingress/results/6_final.odb"
+gds = "build/flow/wsu_ingress/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wsu_ingress.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wsu_ingress.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after placement"

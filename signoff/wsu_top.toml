@@ -1,0 +1,46 @@
+include = "signoff/wsu_top.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "cfg_clk"]]
+
+[files]
+synth = "build/flow/wsu_top/results/1_synth.v"
+odb = "build/flow/wsu_top/results/6_final.odb"
+gds = "build/flow/wsu_top/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wsu_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wsu_top.sdc"]
+
+[[macro]]
+name = "wsu_bank"
+lef = "build/flow/wsu_bank/results/wsu_bank.lef"
+gds = "build/flow/wsu_bank/results/6_final.gds"
+lib = { slow = "build/flow/wsu_bank/results/wsu_bank_slow.lib", fast = "build/flow/wsu_bank/results/wsu_bank_fast.lib" }
+
+[[macro]]
+name = "wsu_ingress"
+lef = "build/flow/wsu_ingress/results/wsu_ingress.lef"
+gds = "build/flow/wsu_ingress/results/6_final.gds"
+lib = { slow = "build/flow/wsu_ingress/results/wsu_ingress_slow.lib", fast = "build/flow/wsu_ingress/results/wsu_ingress_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after placement"

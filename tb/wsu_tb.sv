@@ -1,0 +1,1175 @@
+// Self-checking top-level testbench of the seam-window stitching unit.
+module wsu_tb;
+
+  typedef wsu_tb_model::seam_window window_t;
+
+  localparam int LEFT = wsu_tb_model::LEFT;
+  localparam int RIGHT = wsu_tb_model::RIGHT;
+  localparam int BEATS = wsu_tb_model::BEATS;
+
+  // REGISTERS
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_COMMAND = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_WINDOWS = 12'h010;
+  localparam logic [11:0] REG_RECORDS = 12'h014;
+  localparam logic [11:0] REG_IGNORED = 12'h018;
+  localparam logic [11:0] REG_ROUNDS = 12'h01C;
+  localparam logic [11:0] REG_CLUSTERS = 12'h020;
+  localparam logic [11:0] REG_ODD = 12'h024;
+  localparam logic [11:0] REG_BOUNDARY = 12'h028;
+  localparam logic [11:0] REG_LINKS = 12'h02C;
+  localparam logic [11:0] REG_RESIDUAL = 12'h030;
+  localparam logic [11:0] REG_CYCLES = 12'h034;
+  localparam logic [11:0] REG_MAX_CYCLES = 12'h038;
+  localparam logic [11:0] REG_ERRORS = 12'h03C;
+  localparam logic [31:0] ID_VALUE = 32'h5753_0100;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_4001;
+  localparam logic [31:0] CTRL_FIELDS = 32'h0000_FF01;
+
+  // CLOCKS AND RESETS
+  real period_ns = 1.25;
+  real drive_delay_ns = 0.15;
+  logic clk = 0;
+  logic cfg_clk = 0;
+  logic rst_n = 0;
+  logic cfg_rst_n = 0;
+  longint cycle = 0;
+  int rst_low_count = 0;
+  int cfg_rst_low_count = 0;
+
+  // PORTS
+  logic stream_valid[2];
+  logic [255:0] stream_data[2];
+  logic stream_last[2];
+  logic stream_ready[2];
+  logic cor_valid;
+  logic cor_ready;
+  logic [127:0] cor_data;
+  logic cor_last;
+  logic [11:0] s_axil_awaddr;
+  logic [2:0] s_axil_awprot;
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [11:0] s_axil_araddr;
+  logic [2:0] s_axil_arprot;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+  logic [15:0] scan_out;
+
+  // TEST STATE
+  string test_name = "workload";
+  int seed = 1;
+  int failures = 0;
+  int epoch = 0;
+  window_t side_queue[2][$];
+  window_t drain_queue[$];
+  window_t status_queue[$];
+  int epoch_windows = 0;
+  int epoch_status_done = 0;
+  int window_count = 0;
+  int current_max_rounds = 64;
+  logic [31:0] ctrl_expected = CTRL_RESET;
+  int windows_since_clear = 0;
+  longint max_cycles_seen = 0;
+  logic [2:0] errors_expected = 0;
+  longint worst_window_cycles = 0;
+  int drain_phase_seen[2] = '{0, 0};
+  longint last_progress_cycle = 0;
+  longint cycle_limit = 3000000;
+  longint progress_limit = 200000;
+
+  // STIMULUS KNOBS
+  int stream_gap_permille = 0;
+  int empty_slot_permille = 0;
+  int cor_ready_permille = 1000;
+  bit cor_hold = 0;
+  bit offer_in_reset = 0;
+  bit background_reads = 0;
+
+  // CLOCK GENERATION
+  // cfg_clk toggles on every clk rising edge, so its rising edges fall on every other clk rising edge.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_delay_ns = period_ns / 8.0;
+    u_axil.drive_delay_ns = drive_delay_ns;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      cfg_clk = !cfg_clk;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    rst_low_count <= rst_n ? 0 : rst_low_count + 1;
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_rst_low_count <= cfg_rst_n ? 0 : cfg_rst_low_count + 1;
+  end
+
+  // DESIGN
+  wsu_top dut (
+    .clk(clk),
+    .cfg_clk(cfg_clk),
+    .rst_n(rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .lft_valid(stream_valid[LEFT]),
+    .lft_ready(stream_ready[LEFT]),
+    .lft_data(stream_data[LEFT]),
+    .lft_last(stream_last[LEFT]),
+    .rgt_valid(stream_valid[RIGHT]),
+    .rgt_ready(stream_ready[RIGHT]),
+    .rgt_data(stream_data[RIGHT]),
+    .rgt_last(stream_last[RIGHT]),
+    .cor_valid(cor_valid),
+    .cor_ready(cor_ready),
+    .cor_data(cor_data),
+    .cor_last(cor_last),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awprot(s_axil_awprot),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arprot(s_axil_arprot),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(16'd0),
+    .scan_out(scan_out)
+  );
+
+  wsu_tb_axil u_axil (
+    .clk(clk),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awprot(s_axil_awprot),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arprot(s_axil_arprot),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready)
+  );
+
+  // REPORTING
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 60) $display("BENCH FAIL %s at %0.3f ns (cycle %0d): %s", test_name, $realtime, cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f ns, cycle %0d] %s", $realtime, cycle, message);
+  endfunction
+
+  // TIMING POINTS
+  // Resets change on the clk falling edge, and streams, sink and registers are sampled and driven a little later
+  // in the same low phase, so the design sees settled inputs at the next rising edge.
+  task automatic tick();
+    @(negedge clk);
+    #(drive_delay_ns);
+  endtask
+
+  task automatic ticks(int count);
+    repeat (count) tick();
+  endtask
+
+  // The clk rising edge after this falling edge is a cfg_clk rising edge when phase is 0.
+  task automatic align_core(int phase);
+    @(negedge clk);
+    if (phase < 0) phase = $urandom_range(1);
+    while (cfg_clk != phase[0]) @(negedge clk);
+  endtask
+
+  task automatic align_cfg();
+    do @(negedge clk); while (cfg_clk);
+  endtask
+
+  // REGISTER ACCESS
+  task automatic write_reg(logic [11:0] address, logic [31:0] data, logic [3:0] strobes = 4'hF);
+    bit done;
+    logic [1:0] response;
+    do u_axil.write(address, data, strobes, done, response); while (!done);
+    if (response != 2'b00) fail($sformatf("write of 0x%03h answered %0d, not OKAY", address, response));
+  endtask
+
+  task automatic read_reg(logic [11:0] address, output logic [31:0] data);
+    bit done;
+    logic [1:0] response;
+    do u_axil.read(address, data, done, response); while (!done);
+    if (response != 2'b00) fail($sformatf("read of 0x%03h answered %0d, not OKAY", address, response));
+  endtask
+
+  task automatic expect_reg(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    read_reg(address, value);
+    if ((value & mask) !== (expected & mask)) fail($sformatf("%s: register 0x%03h expected 0x%08h got 0x%08h", what, address, expected & mask, value & mask));
+  endtask
+
+  task automatic write_ctrl(logic [31:0] value);
+    write_reg(REG_CTRL, value);
+    ctrl_expected = value & CTRL_FIELDS;
+  endtask
+
+  // The clear takes effect within 4 clk cycles of the write.
+  task automatic clear_status();
+    write_reg(REG_COMMAND, 32'h1);
+    ticks(6);
+    windows_since_clear = 0;
+    max_cycles_seen = 0;
+    errors_expected = 0;
+  endtask
+
+  task automatic expect_status_clear(string what);
+    for (int address = REG_WINDOWS; address <= REG_ERRORS; address += 4) begin
+      expect_reg(12'(address), 0, '1, what);
+    end
+  endtask
+
+  // WINDOWS
+  function automatic window_t make_window(string label);
+    window_t window = new(-1);
+    window.label = label;
+    window.max_rounds = current_max_rounds;
+    return window;
+  endfunction
+
+  function automatic window_t density_window(string label, window_t previous = null, int reuse_permille = 0,
+                                             int ignored_permille = 0, int shuffle_permille = 0,
+                                             int start_permille = 15, int round_ceiling = 30);
+    window_t window;
+    do begin
+      window = make_window(label);
+      window.fill_density(start_permille, ignored_permille, previous, reuse_permille, shuffle_permille);
+      window.resolve();
+    end while (window.rounds > round_ceiling || window.stuck || window.round_limit);
+    return window;
+  endfunction
+
+  function automatic window_t quick_window(string label, int events = 25);
+    window_t window = make_window(label);
+    window.fill_quick(events);
+    return window;
+  endfunction
+
+  task automatic submit(window_t window);
+    window.pack(LEFT, empty_slot_permille);
+    window.pack(RIGHT, empty_slot_permille);
+    window.resolve();
+    window.number = window_count++;
+    window.epoch = epoch;
+    window.epoch_index = epoch_windows++;
+    side_queue[LEFT].push_back(window);
+    side_queue[RIGHT].push_back(window);
+    drain_queue.push_back(window);
+    note($sformatf("window %0d %s: %0d left and %0d right roots, %s", window.number, window.label,
+                   window.root_count(LEFT), window.root_count(RIGHT), window.summary()));
+  endtask
+
+  function automatic void flush_windows();
+    side_queue[LEFT].delete();
+    side_queue[RIGHT].delete();
+    drain_queue.delete();
+    status_queue.delete();
+    epoch_windows = 0;
+    epoch_status_done = 0;
+  endfunction
+
+  function automatic bit last_released(window_t window);
+    if (window.hold_last) return 0;
+    if (window.has_ctrl_write && !window.ctrl_written) return 0;
+    return epoch_status_done >= window.epoch_index;
+  endfunction
+
+  task automatic wait_idle();
+    while (drain_queue.size() > 0 || epoch_status_done < epoch_windows) tick();
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) begin
+      tick();
+      last_progress_cycle = cycle;
+    end
+  endtask
+
+  // DECODER STREAMS
+  // The last beat of a window waits until the figures of the window before it have been read, so that no
+  // later window can overwrite them first.
+  task automatic drive_side(int side);
+    forever begin
+      window_t window;
+      int my_epoch;
+      int beat = 0;
+      bit offered = 0;
+      stream_valid[side] = 0;
+      stream_last[side] = 0;
+      tick();
+      if (side_queue[side].size() == 0) continue;
+      if (!rst_n && !(offer_in_reset && rst_low_count >= 3)) continue;
+      window = side_queue[side][0];
+      my_epoch = epoch;
+      for (int k = 0; k < window.skew && epoch == my_epoch; k++) tick();
+      while (epoch == my_epoch && beat < window.beats[side].size()) begin
+        bit final_beat = beat == window.beats[side].size() - 1;
+        if (stream_ready[side] && rst_n) window.opened = 1;
+        if (!offered) begin
+          if ((stream_gap_permille > 0 && $urandom_range(999) < stream_gap_permille) || (final_beat && !last_released(window))) begin
+            window.holding[side] = final_beat;
+            stream_valid[side] = 0;
+            tick();
+            continue;
+          end
+          offered = 1;
+          window.holding[side] = 0;
+          stream_valid[side] = 1;
+          stream_data[side] = window.beats[side][beat];
+          stream_last[side] = final_beat;
+        end
+        if (stream_ready[side]) begin
+          if (window.first_beat_cycle < 0) window.first_beat_cycle = cycle + 1;
+          if (final_beat) window.last_beat_cycle[side] = cycle + 1;
+          last_progress_cycle = cycle;
+          offered = 0;
+          beat++;
+        end
+        tick();
+      end
+      if (epoch != my_epoch) continue;
+      void'(side_queue[side].pop_front());
+      if (stream_ready[side]) fail($sformatf("%s ready still 1 in the cycle after the last beat of window %0d", side == LEFT ? "lft" : "rgt", window.number));
+    end
+  endtask
+
+  // CORRECTION STREAM
+  task automatic collect_corrections();
+    window_t window;
+    bit draining = 0;
+    int beat = 0;
+    bit stalled = 0;
+    bit orphan_reported = 0;
+    logic [127:0] held_data;
+    logic held_last;
+    logic [127:0] data[BEATS];
+    forever begin
+      tick();
+      if (!rst_n) begin
+        draining = 0;
+        beat = 0;
+        stalled = 0;
+        cor_ready = 0;
+        continue;
+      end
+
+      if (stalled && (cor_valid !== 1 || cor_data !== held_data || cor_last !== held_last)) fail("correction beat changed while cor_ready was 0");
+      if (draining && cor_valid !== 1) fail($sformatf("cor_valid fell at beat %0d of window %0d", beat, window.number));
+
+      if (cor_valid === 1 && !draining) begin
+        if (drain_queue.size() == 0) begin
+          if (!orphan_reported) fail("correction beat with no window loaded");
+          orphan_reported = 1;
+        end else begin
+          window = drain_queue[0];
+          draining = 1;
+          if (window.last_beat_cycle[LEFT] < 0 || window.last_beat_cycle[RIGHT] < 0) fail($sformatf("window %0d drains before both last beats were taken", window.number));
+          window.drain_cycle = cycle;
+          window.drain_phase = cfg_clk;
+          drain_phase_seen[cfg_clk]++;
+          status_queue.push_back(window);
+        end
+      end
+
+      cor_ready = !cor_hold && (cor_ready_permille >= 1000 || $urandom_range(999) < cor_ready_permille);
+      if (cor_valid === 1 && cor_ready && draining) begin
+        data[beat] = cor_data;
+        if (cor_last !== (beat == BEATS - 1)) fail($sformatf("cor_last is %b at beat %0d of window %0d", cor_last, beat, window.number));
+        last_progress_cycle = cycle;
+        beat++;
+        stalled = 0;
+        if (beat == BEATS) begin
+          window.done_cycle = cycle + 1;
+          finish_window(window, data);
+          void'(drain_queue.pop_front());
+          draining = 0;
+          beat = 0;
+        end
+      end else begin
+        stalled = cor_valid === 1 && draining;
+        held_data = cor_data;
+        held_last = cor_last;
+      end
+    end
+  endtask
+
+  function automatic void finish_window(window_t window, ref logic [127:0] data[BEATS]);
+    string messages[$];
+    int errors = window.check_corrections(data, messages);
+    longint cycles = window.done_cycle - window.first_beat_cycle;
+    foreach (messages[k]) begin
+      if (k < 8) fail($sformatf("window %0d corrections: %s", window.number, messages[k]));
+    end
+    if (errors > 8) fail($sformatf("window %0d corrections: %0d errors in all", window.number, errors));
+    if (cycles > worst_window_cycles) worst_window_cycles = cycles;
+    note($sformatf("window %0d drained: %0d cycles from first record beat to cor_last, %0d correction bits, %0d correction errors",
+                   window.number, cycles, count_bits(data), errors));
+  endfunction
+
+  function automatic int count_bits(ref logic [127:0] data[BEATS]);
+    int count = 0;
+    foreach (data[k]) count += $countones(data[k]);
+    return count;
+  endfunction
+
+  // STATUS FIGURES
+  task automatic read_status(output logic [31:0] value[16]);
+    for (int index = 3; index < 16; index++) read_reg(12'(4 * index), value[index]);
+  endtask
+
+  task automatic read_figures();
+    forever begin
+      window_t window;
+      int my_epoch;
+      logic [31:0] value[16];
+      tick();
+      if (status_queue.size() == 0) continue;
+      window = status_queue[0];
+      my_epoch = epoch;
+      read_status(value);
+      if (epoch != my_epoch) continue;
+      void'(status_queue.pop_front());
+      compare_figures(window, value);
+      epoch_status_done++;
+    end
+  endtask
+
+  function automatic void expect_figure(window_t window, string name, logic [31:0] got, longint expected);
+    if (got !== 32'(expected)) fail($sformatf("window %0d %s: %s expected %0d got %0d", window.number, window.label, name, expected, got));
+  endfunction
+
+  // The figures are read after the first correction beat, before the window's cor_last, so WINDOWS may or may
+  // not count the window yet. CYCLES must lie between the window's last record beat and its first correction
+  // beat. RESIDUAL after a growth error depends on the order of peel messages and is not compared.
+  function automatic void compare_figures(window_t window, logic [31:0] value[16]);
+    int expected_windows = windows_since_clear + 1;
+    longint low = window.last_beat_cycle[LEFT] > window.last_beat_cycle[RIGHT] ? window.last_beat_cycle[LEFT] : window.last_beat_cycle[RIGHT];
+    longint cycles = value[REG_CYCLES / 4];
+    logic [2:0] errors;
+    low -= window.first_beat_cycle;
+    if (window.done_cycle < 0 && !value[REG_STATUS / 4][1]) fail($sformatf("window %0d: STATUS.DRAINING is 0 during its drain", window.number));
+    if (value[REG_WINDOWS / 4] != expected_windows && value[REG_WINDOWS / 4] != expected_windows - 1) fail($sformatf("window %0d: WINDOWS expected %0d or %0d got %0d", window.number, expected_windows - 1, expected_windows, value[REG_WINDOWS / 4]));
+    expect_figure(window, "RECORDS", value[REG_RECORDS / 4], window.record_count);
+    expect_figure(window, "IGNORED", value[REG_IGNORED / 4], window.ignored_count);
+    expect_figure(window, "ROUNDS", value[REG_ROUNDS / 4], window.rounds);
+    expect_figure(window, "CLUSTERS", value[REG_CLUSTERS / 4], window.cluster_count);
+    expect_figure(window, "ODD", value[REG_ODD / 4], window.odd_count);
+    expect_figure(window, "BOUNDARY", value[REG_BOUNDARY / 4], window.boundary_count);
+    expect_figure(window, "LINKS", value[REG_LINKS / 4], window.link_count);
+    if (!window.stuck && !window.round_limit) expect_figure(window, "RESIDUAL", value[REG_RESIDUAL / 4], 0);
+    if (cycles < low || cycles > window.drain_cycle - window.first_beat_cycle + 1) fail($sformatf("window %0d: CYCLES %0d outside %0d to %0d", window.number, cycles, low, window.drain_cycle - window.first_beat_cycle + 1));
+    if (cycles > max_cycles_seen) max_cycles_seen = cycles;
+    expect_figure(window, "MAX_CYCLES", value[REG_MAX_CYCLES / 4], max_cycles_seen);
+    errors = errors_expected | {value[REG_RESIDUAL / 4] != 0, window.round_limit, window.stuck};
+    expect_figure(window, "ERRORS", value[REG_ERRORS / 4], errors);
+    errors_expected = errors;
+    windows_since_clear = expected_windows;
+  endfunction
+
+  task automatic expect_windows(string what);
+    expect_reg(REG_WINDOWS, windows_since_clear, '1, what);
+  endtask
+
+  // CONFIGURATION WRITES TIED TO A WINDOW
+  // The write goes out once the window is open and before its last beats, so the window keeps the values it
+  // sampled at its start and the next window takes the new ones.
+  task automatic apply_window_writes();
+    forever begin
+      int found = -1;
+      tick();
+      foreach (drain_queue[k]) begin
+        if (found < 0 && drain_queue[k].has_ctrl_write && !drain_queue[k].ctrl_written && drain_queue[k].opened) found = k;
+      end
+      if (found < 0) continue;
+      begin
+        window_t window = drain_queue[found];
+        write_ctrl(window.ctrl_write);
+        window.ctrl_written = 1;
+      end
+    end
+  endtask
+
+  // RESET RULES
+  // A reset passes two registers of its domain before it reaches the logic, so the outputs are judged from
+  // the third rising edge of the reset on.
+  task automatic check_reset_outputs();
+    forever begin
+      tick();
+      if (rst_low_count >= 3) begin
+        if (stream_ready[LEFT] !== 0 || stream_ready[RIGHT] !== 0) fail($sformatf("stream ready is still 1 after %0d clk edges of rst_n", rst_low_count));
+        if (cor_valid !== 0) fail($sformatf("cor_valid is still 1 after %0d clk edges of rst_n", rst_low_count));
+      end
+      if (cfg_rst_low_count >= 3 && !cfg_clk) begin
+        if (s_axil_bvalid !== 0 || s_axil_rvalid !== 0) fail($sformatf("AXI4-Lite response valid still 1 after %0d cfg_clk edges of cfg_rst_n", cfg_rst_low_count));
+      end
+    end
+  endtask
+
+  task automatic core_reset(int length, int phase, window_t after[$] = {});
+    align_core(phase);
+    note($sformatf("rst_n low for %0d clk cycles, first sampled on clk cycle %0d of the cfg_clk period", length, cfg_clk));
+    rst_n = 0;
+    epoch++;
+    flush_windows();
+    stream_valid[LEFT] = 0;
+    stream_valid[RIGHT] = 0;
+    windows_since_clear = 0;
+    max_cycles_seen = 0;
+    errors_expected = 0;
+    foreach (after[k]) submit(after[k]);
+    repeat (length) @(negedge clk);
+    if (rst_low_count != length) $fatal(1, "bench: rst_n was sampled low on %0d edges, not %0d", rst_low_count, length);
+    rst_n = 1;
+    last_progress_cycle = cycle;
+  endtask
+
+  // With probe set, the master offers a transfer on every channel in the middle of the reset, and none may be
+  // taken. With access_after set, a read and a write of CTRL go out in the first cfg_clk cycle after it.
+  task automatic cfg_reset(int length, bit probe = 0, bit access_after = 0);
+    align_cfg();
+    note($sformatf("cfg_rst_n low for %0d cfg_clk cycles", length));
+    cfg_rst_n = 0;
+    u_axil.reserved = 1;
+    u_axil.abort();
+    for (int k = 0; k < length; k++) begin
+      align_cfg();
+      if (!probe) continue;
+      #(drive_delay_ns);
+      if (cfg_rst_low_count >= 3 && k < length - 2) begin
+        if (u_axil.probing && (s_axil_awready !== 0 || s_axil_wready !== 0 || s_axil_arready !== 0)) fail("an AXI4-Lite channel is ready during cfg_rst_n");
+        u_axil.probe(1);
+      end else begin
+        u_axil.probe(0);
+      end
+    end
+    if (cfg_rst_low_count != length) $fatal(1, "bench: cfg_rst_n was sampled low on %0d edges, not %0d", cfg_rst_low_count, length);
+    cfg_rst_n = 1;
+    ctrl_expected = CTRL_RESET;
+    current_max_rounds = 64;
+    if (access_after) begin
+      logic [31:0] value;
+      bit read_done;
+      bit write_done;
+      logic [1:0] read_response;
+      logic [1:0] write_response;
+      fork
+        u_axil.read(REG_CTRL, value, read_done, read_response, 1);
+        u_axil.write(REG_CTRL, 32'h0000_4101, 4'hF, write_done, write_response, 1);
+      join
+      if (!read_done || !write_done || read_response != 0 || write_response != 0) fail("access in the first cfg_clk cycle after cfg_rst_n did not complete with OKAY");
+      if (value !== CTRL_RESET && value !== 32'h0000_4101) fail($sformatf("CTRL read in the first cycle after cfg_rst_n returned 0x%08h", value));
+      ctrl_expected = 32'h0000_4101;
+      current_max_rounds = 65;
+    end
+    u_axil.reserved = 0;
+    last_progress_cycle = cycle;
+  endtask
+
+  // A reader of the identifier and of unmapped addresses that runs beside the traffic.
+  task automatic read_in_background();
+    logic [11:0] unmapped[4] = '{12'h040, 12'h100, 12'h804, 12'hFFC};
+    forever begin
+      logic [31:0] value;
+      bit done;
+      logic [1:0] response;
+      tick();
+      if (!background_reads) continue;
+      u_axil.read(REG_ID, value, done, response);
+      if (done && value !== ID_VALUE) fail($sformatf("ID read 0x%08h", value));
+      u_axil.read(unmapped[$urandom_range(3)], value, done, response);
+      if (done && value !== 0) fail($sformatf("unmapped read returned 0x%08h", value));
+      ticks($urandom_range(20));
+    end
+  endtask
+
+  // WATCHDOG
+  task automatic watchdog();
+    forever begin
+      tick();
+      if (cycle - last_progress_cycle > progress_limit || cycle > cycle_limit) begin
+        fail($sformatf("watchdog: no progress since cycle %0d; %0d windows waiting to drain, %0d and %0d beats in the next left and right windows, lft_ready %b rgt_ready %b cor_valid %b",
+                       last_progress_cycle, drain_queue.size(), side_queue[LEFT].size() > 0 ? side_queue[LEFT][0].beats[LEFT].size() : 0,
+                       side_queue[RIGHT].size() > 0 ? side_queue[RIGHT][0].beats[RIGHT].size() : 0,
+                       stream_ready[LEFT], stream_ready[RIGHT], cor_valid));
+        foreach (drain_queue[k]) note($sformatf("waiting: window %0d %s, first beat cycle %0d, last beats %0d and %0d, drain cycle %0d",
+                                                drain_queue[k].number, drain_queue[k].label, drain_queue[k].first_beat_cycle,
+                                                drain_queue[k].last_beat_cycle[LEFT], drain_queue[k].last_beat_cycle[RIGHT], drain_queue[k].drain_cycle));
+        finish();
+      end
+    end
+  endtask
+
+  task automatic finish();
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d mismatches", test_name, failures);
+    $finish;
+  endtask
+
+  task automatic power_on_reset(logic [31:0] ctrl_value = CTRL_RESET);
+    rst_n = 0;
+    cfg_rst_n = 0;
+    repeat (20) @(negedge clk);
+    align_cfg();
+    cfg_rst_n = 1;
+    if (ctrl_value != CTRL_RESET) begin
+      write_ctrl(ctrl_value);
+      current_max_rounds = ctrl_value[15:8];
+    end
+    @(negedge clk);
+    rst_n = 1;
+    last_progress_cycle = cycle;
+  endtask
+
+  task automatic end_test();
+    wait_idle();
+    wait_cycles(20);
+    expect_windows("final window count");
+    note($sformatf("drains started on both cfg_clk phases: %0d on a cfg_clk edge, %0d between", drain_phase_seen[1], drain_phase_seen[0]));
+    finish();
+  endtask
+
+  // DIRECTED WINDOWS
+  function automatic window_t pair_window(string label, int row_a, int col_a, int row_b, int col_b,
+                                          bit boundary_b = 0);
+    window_t window = make_window(label);
+    window.add_run(LEFT, row_a, col_a, 1, $urandom_range(255), 1, 0);
+    window.add_run(RIGHT, row_b, col_b, 1, $urandom_range(255), 1, boundary_b);
+    return window;
+  endfunction
+
+  // Every vertex lies next to a record vertex of one odd root, so growth covers the seam in two rounds and the
+  // third grow pass finds nothing left to grow.
+  function automatic window_t stuck_window();
+    window_t window = make_window("single odd cluster without boundary");
+    bit chosen[wsu_tb_model::VERTICES];
+    int root = $urandom_range(255);
+    for (int vertex = 0; vertex < wsu_tb_model::VERTICES; vertex++) begin
+      chosen[vertex] = (vertex / 64 + 2 * (vertex % 64)) % 5 == 0;
+    end
+    for (int vertex = 0; vertex < wsu_tb_model::VERTICES; vertex++) begin
+      int row = vertex / 64;
+      int col = vertex % 64;
+      bit covered = chosen[vertex];
+      if (col > 0) covered |= chosen[vertex - 1];
+      if (col < 63) covered |= chosen[vertex + 1];
+      if (row > 0) covered |= chosen[vertex - 64];
+      if (row < 63) covered |= chosen[vertex + 64];
+      if (!covered) chosen[vertex] = 1;
+    end
+    for (int vertex = 0; vertex < wsu_tb_model::VERTICES; vertex++) begin
+      if (chosen[vertex]) window.add_record(LEFT, vertex, root, 1, 0);
+    end
+    return window;
+  endfunction
+
+  // Two hundred single-vertex roots a side, apart from each other on each side.
+  function automatic window_t singleton_window();
+    window_t window = make_window("200 single-vertex roots a side");
+    for (int side = 0; side < 2; side++) begin
+      int placed = 0;
+      while (placed < 200) begin
+        int vertex = $urandom_range(wsu_tb_model::VERTICES - 1);
+        if (window.used[side][vertex]) continue;
+        window.add_run(side, vertex / 64, vertex % 64, 1, window.next_root(side), $urandom_range(1), $urandom_range(9) == 0);
+        placed++;
+      end
+    end
+    return window;
+  endfunction
+
+  // TESTS
+  task automatic test_workload();
+    window_t previous = null;
+    for (int k = 0; k < 8; k++) begin
+      window_t window = density_window("design density", previous, k == 0 ? 0 : 400);
+      submit(window);
+      previous = window;
+    end
+    wait_idle();
+    $display("FIGURE window_cycles %0d", worst_window_cycles);
+  endtask
+
+  task automatic test_backpressure();
+    window_t previous = null;
+    stream_gap_permille = 300;
+    empty_slot_permille = 150;
+    cor_ready_permille = 500;
+    u_axil.gap_permille = 400;
+    for (int k = 0; k < 6; k++) begin
+      window_t window = density_window("design density under back-pressure", previous, 300, 100, 500);
+      submit(window);
+      previous = window;
+    end
+  endtask
+
+  task automatic test_collide();
+    window_t window;
+    int root;
+
+    // one new root four times in one beat and again in the next, both sides on the same vertices
+    window = make_window("one new root in consecutive beats, both sides on its vertices");
+    window.add_run(LEFT, 10, 4, 8, 42, 1, 0);
+    window.add_run(RIGHT, 10, 6, 8, 17, 0, 0);
+    window.add_run(LEFT, 10, 15, 1, 43, 1, 0);
+    window.add_run(LEFT, 40, 30, 4, 7, 0, 0);
+    window.add_run(RIGHT, 40, 30, 4, 9, 1, 1);
+    submit(window);
+
+    // many records of one root
+    window = make_window("one root over three rows");
+    for (int row = 30; row < 33; row++) window.add_run(LEFT, row, 0, 64, 200, 1, 0);
+    window.add_run(RIGHT, 31, 10, 40, 3, 0, 0);
+    window.add_run(RIGHT, 36, 20, 1, 4, 1, 0);
+    window.add_run(LEFT, 50, 5, 3, 201, 1, 1);
+    window.add_run(RIGHT, 52, 5, 2, 5, 1, 0);
+    submit(window);
+
+    // a new root whose first vertex is already live from the other side
+    window = make_window("new roots on vertices already live from the other side");
+    for (int k = 0; k < 40; k++) window.add_run(LEFT, 2 + (k % 8), 8 * (k / 8), 1, 100 + k, 0, 0);
+    window.add_run(RIGHT, 50, 10, 4, 11, 1, 0);
+    window.add_run(LEFT, 50, 12, 4, 12, 1, 0);
+    window.add_run(RIGHT, 20, 40, 2, 13, 0, 0);
+    window.add_run(LEFT, 20, 41, 4, 14, 1, 0);
+    window.add_run(RIGHT, 20, 47, 1, 15, 1, 0);
+    window.add_run(RIGHT, 60, 30, 3, 16, 1, 0);
+    window.add_run(LEFT, 60, 32, 1, 17, 0, 0);
+    window.add_run(LEFT, 60, 34, 1, 18, 1, 1);
+    submit(window);
+
+    // joined at load and peeled through crossing edges only
+    window = make_window("clusters joined at load, peeled through crossing edges");
+    window.add_run(LEFT, 5, 20, 2, 1, 1, 0);
+    window.add_run(RIGHT, 5, 21, 3, 2, 0, 0);
+    window.add_run(LEFT, 5, 23, 2, 3, 1, 0);
+    window.add_run(LEFT, 40, 40, 2, 4, 1, 0);
+    window.add_run(RIGHT, 40, 41, 1, 5, 0, 1);
+    window.add_run(LEFT, 25, 10, 1, 6, 1, 0);
+    window.add_record(LEFT, wsu_tb_model::vertex_of(25, 14), 6, 1, 0);
+    window.add_run(RIGHT, 25, 14, 1, 7, 1, 0);
+    window.add_run(RIGHT, 55, 50, 1, 8, 1, 0);
+    window.add_run(RIGHT, 55, 53, 1, 9, 1, 0);
+    window.add_run(LEFT, 55, 50, 1, 10, 0, 0);
+    window.add_run(LEFT, 55, 53, 1, 10, 0, 0);
+    submit(window);
+
+    // charged singletons merged by the tie rule, a boundary cluster with an odd neighbour
+    window = make_window("tie-rule merge of charged singletons and a boundary cluster");
+    window.add_run(LEFT, 20, 8, 1, 30, 1, 0);
+    window.add_run(RIGHT, 20, 9, 1, 31, 1, 0);
+    window.add_run(LEFT, 45, 50, 1, 32, 1, 1);
+    window.add_run(RIGHT, 45, 52, 1, 33, 1, 0);
+    window.add_run(LEFT, 12, 33, 1, 34, 1, 0);
+    window.add_run(LEFT, 13, 33, 1, 35, 1, 0);
+    submit(window);
+
+    // consecutive corrections in one bitmap word
+    window = make_window("pairs along one bitmap word");
+    root = 0;
+    for (int col = 0; col < 30; col += 3) begin
+      window.add_run(LEFT, 60, col, 1, root++, 1, 0);
+      window.add_run(RIGHT, 60, col + 1, 1, root++, 1, 0);
+    end
+    for (int col = 0; col < 32; col += 2) begin
+      window.add_run(LEFT, 62, col, 1, root++, 1, 0);
+      window.add_run(RIGHT, 63, col, 1, root++, 1, 0);
+    end
+    submit(window);
+
+    submit(singleton_window());
+    submit(quick_window("short window, records of all roots interleaved", 40));
+  endtask
+
+  task automatic test_rounds();
+    window_t window;
+    submit(pair_window("odd singletons 1 apart along the cut", 20, 8, 20, 9));
+    submit(pair_window("odd singletons 2 apart along the cut", 20, 8, 20, 10));
+    submit(pair_window("odd singletons 3 apart along the cut", 20, 8, 20, 11));
+    submit(pair_window("odd singletons 1 apart across rounds", 20, 8, 21, 8));
+    submit(pair_window("odd singletons 2 apart across rounds", 20, 8, 22, 8));
+    submit(pair_window("odd singletons 3 apart across rounds", 20, 8, 23, 8));
+    submit(pair_window("odd singleton 3 from a boundary singleton", 40, 30, 40, 33, 1));
+    submit(pair_window("odd singletons 2 apart on the last column", 61, 63, 63, 63));
+    submit(pair_window("odd singletons 6 apart, more than four rounds", 30, 10, 30, 16));
+
+    window = pair_window("odd singletons 2 apart diagonally", 10, 60, 11, 61);
+    window.has_ctrl_write = 1;
+    window.ctrl_write = 32'h0000_0301;
+    submit(window);
+    current_max_rounds = 3;
+    window = pair_window("MAX_ROUNDS 3 against a pair 6 apart", 30, 10, 30, 16);
+    window.has_ctrl_write = 1;
+    window.ctrl_write = CTRL_RESET;
+    submit(window);
+    current_max_rounds = 64;
+    submit(pair_window("odd singletons 5 apart after the round limit", 0, 0, 0, 5));
+    submit(stuck_window());
+    submit(quick_window("short window after the errors"));
+    wait_idle();
+    clear_status();
+    expect_status_clear("after a clear that follows both growth errors");
+    submit(pair_window("odd singletons 4 apart after the clear", 50, 50, 54, 50));
+  endtask
+
+  task automatic test_core_reset();
+    window_t window;
+    window_t lost;
+    window_t after[$];
+    offer_in_reset = 1;
+
+    // reset during the load
+    lost = quick_window("lost in its load");
+    lost.hold_last = 1;
+    submit(lost);
+    while (!lost.holding[LEFT] || !lost.holding[RIGHT]) tick();
+    wait_cycles($urandom_range(50));
+    window = make_window("same roots and vertices after a reset in the load");
+    window.fill_reused(lost);
+    window.hold_last = 1;
+    after = '{window};
+    core_reset(16 + $urandom_range(4), -1, after);
+    expect_status_clear("after rst_n in the load");
+    expect_reg(REG_CTRL, ctrl_expected, CTRL_FIELDS, "CTRL kept through rst_n");
+    window.hold_last = 0;
+    wait_idle();
+
+    // reset during growth
+    lost = quick_window("lost in its growth");
+    submit(lost);
+    while (lost.last_beat_cycle[LEFT] < 0 || lost.last_beat_cycle[RIGHT] < 0) tick();
+    wait_cycles($urandom_range(500, 30));
+    window = make_window("same roots and vertices after a reset in growth");
+    window.fill_reused(lost);
+    window.hold_last = 1;
+    after = '{window, quick_window("short window after a reset in growth")};
+    core_reset(16, 0, after);
+    expect_status_clear("after rst_n in growth");
+    window.hold_last = 0;
+    wait_idle();
+
+    // reset in a slow drain while the next window loads
+    cor_ready_permille = 250;
+    lost = quick_window("lost in its drain");
+    submit(lost);
+    submit(quick_window("lost in its load behind a drain"));
+    while (lost.drain_cycle < 0) tick();
+    wait_cycles($urandom_range(150, 10));
+    window = make_window("same roots and vertices after a reset in the drain");
+    window.fill_reused(lost);
+    window.hold_last = 1;
+    after = '{window};
+    core_reset(17, 1, after);
+    cor_ready_permille = 1000;
+    expect_status_clear("after rst_n in a drain");
+    window.hold_last = 0;
+    wait_idle();
+
+    // odd number of clears, then rst_n alone
+    clear_status();
+    clear_status();
+    clear_status();
+    submit(quick_window("before rst_n after three clears"));
+    wait_idle();
+    expect_windows("after three clears and a window");
+    core_reset(16, 1);
+    expect_status_clear("after rst_n that followed three clears");
+    submit(quick_window("first after rst_n that followed three clears"));
+    wait_idle();
+    wait_cycles(8);
+    expect_windows("window after rst_n is counted");
+    clear_status();
+    expect_status_clear("clear after rst_n");
+    submit(quick_window("after the clear that followed rst_n"));
+  endtask
+
+  task automatic test_cfg_reset();
+    window_t window;
+    window_t paused;
+    background_reads = 1;
+
+    // mid-traffic, with transfers offered during the reset and an access in the first cycle after
+    for (int k = 0; k < 4; k++) submit(quick_window("carried through cfg_rst_n"));
+    while (drain_queue[1].first_beat_cycle < 0) tick();
+    wait_cycles($urandom_range(600, 50));
+    cfg_reset(8 + $urandom_range(4), 1, 1);
+    expect_reg(REG_CTRL, ctrl_expected, CTRL_FIELDS, "CTRL written in the first cycle after cfg_rst_n");
+    wait_idle();
+    expect_windows("window count kept through cfg_rst_n");
+
+    // ENABLE is 0 until cfg_rst_n returns it to 1
+    window = quick_window("last before ENABLE 0");
+    window.has_ctrl_write = 1;
+    window.ctrl_write = 32'h0000_4000;
+    submit(window);
+    paused = quick_window("waits for ENABLE");
+    submit(paused);
+    while (window.done_cycle < 0) tick();
+    wait_cycles(400);
+    if (paused.first_beat_cycle >= 0) fail("a window opened while ENABLE was 0");
+    expect_reg(REG_STATUS, 0, 32'h3, "STATUS with ENABLE 0 and nothing in flight");
+    cfg_reset(8);
+    wait_idle();
+    expect_reg(REG_CTRL, CTRL_RESET, CTRL_FIELDS, "CTRL after cfg_rst_n");
+
+    // odd number of clears, then cfg_rst_n alone
+    clear_status();
+    clear_status();
+    clear_status();
+    submit(quick_window("before cfg_rst_n after three clears"));
+    wait_idle();
+    cfg_reset(8);
+    wait_cycles(8);
+    expect_windows("cfg_rst_n after three clears issues no clear");
+    submit(quick_window("after cfg_rst_n that followed three clears"));
+    wait_idle();
+    clear_status();
+    expect_status_clear("clear after cfg_rst_n");
+    submit(quick_window("after the clear that followed cfg_rst_n"));
+  endtask
+
+  // Each reset at its minimum length from a random state: a window in any phase, random configuration and a
+  // random number of clears, with rst_n starting on either clk cycle of a cfg_clk period.
+  task automatic test_reset_min();
+    background_reads = 1;
+    for (int k = 0; k < 7; k++) begin
+      window_t window;
+      window_t after[$];
+      bit core = k != 2 && k != 6;
+      bit configuration = k >= 2;
+      int phase = k % 2;
+      int offset = k == 5 ? $urandom_range(8) : (k == 4 ? 1 : 0);
+      repeat ($urandom_range(2)) clear_status();
+      if ($urandom_range(1)) write_ctrl({16'd0, 8'($urandom_range(255, 32)), 8'd1});
+      window = quick_window($sformatf("random start state %0d", k));
+      submit(window);
+      if ($urandom_range(1)) submit(quick_window($sformatf("second window of start state %0d", k)));
+      while (window.first_beat_cycle < 0) tick();
+      wait_cycles($urandom_range(2600));
+      after = '{quick_window($sformatf("first after minimum reset %0d", k), 10)};
+      after[0].hold_last = 1;
+      if (core && configuration) begin
+        fork
+          core_reset(16, phase, after);
+          begin
+            repeat (offset) @(negedge clk);
+            cfg_reset(8, 0, 1);
+          end
+        join
+      end else if (core) begin
+        core_reset(16, phase, after);
+      end else begin
+        cfg_reset(8, 0, 1);
+        foreach (after[j]) submit(after[j]);
+      end
+      if (core) expect_reg(REG_WINDOWS, 0, '1, "WINDOWS after a minimum rst_n");
+      if (!configuration) expect_reg(REG_CTRL, ctrl_expected, CTRL_FIELDS, "CTRL kept through a minimum rst_n");
+      after[0].hold_last = 0;
+      wait_idle();
+      expect_windows("window count after a minimum reset");
+    end
+  endtask
+
+  task automatic test_registers();
+    window_t window;
+    logic [31:0] value;
+    logic [31:0] id_value;
+    bit read_done;
+    bit write_done;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    logic [11:0] unmapped[5] = '{12'h040, 12'h0FC, 12'h400, 12'h804, 12'hFFC};
+
+    // map
+    expect_reg(REG_ID, ID_VALUE, '1, "ID");
+    expect_reg(REG_CTRL, CTRL_RESET, '1, "CTRL reset value");
+    expect_reg(REG_COMMAND, 0, '1, "COMMAND read");
+    expect_status_clear("status after power-on reset");
+    wait_cycles(20);
+    expect_reg(REG_STATUS, 32'h1, 32'h3, "STATUS with an open window and no records");
+    foreach (unmapped[k]) expect_reg(unmapped[k], 0, '1, "unmapped read");
+    write_reg(REG_ID, 32'hFFFF_FFFF);
+    write_reg(REG_WINDOWS, 32'h0000_0055);
+    write_reg(REG_ERRORS, 32'h0000_0007);
+    write_reg(12'h804, 32'h0000_0000);
+    write_reg(12'h200, 32'h0000_0000);
+    expect_reg(REG_ID, ID_VALUE, '1, "ID after a write");
+    expect_status_clear("status after writes to read-only registers");
+    expect_reg(REG_CTRL, CTRL_RESET, '1, "CTRL after writes elsewhere");
+
+    // byte strobes
+    write_reg(REG_CTRL, 32'hFFFF_FF00, 4'b0010);
+    expect_reg(REG_CTRL, 32'h0000_FF01, CTRL_FIELDS, "CTRL after a byte 1 write");
+    write_reg(REG_CTRL, 32'h0000_0000, 4'b0001);
+    expect_reg(REG_CTRL, 32'h0000_FF00, CTRL_FIELDS, "CTRL after a byte 0 write");
+    write_reg(REG_CTRL, 32'hFFFF_FFFF, 4'b1100);
+    expect_reg(REG_CTRL, 32'h0000_FF00, CTRL_FIELDS, "CTRL after a byte 2 and 3 write");
+
+    // both channels at once
+    fork
+      u_axil.write(REG_CTRL, 32'h0000_3001, 4'hF, write_done, write_response);
+      u_axil.read(REG_ID, id_value, read_done, read_response);
+    join
+    if (!write_done || !read_done || write_response != 0 || read_response != 0 || id_value !== ID_VALUE) fail("write and read at once");
+    expect_reg(REG_CTRL, 32'h0000_3001, CTRL_FIELDS, "CTRL after a write beside a read");
+    write_ctrl(CTRL_RESET);
+
+    // a clear acts exactly once
+    submit(quick_window("before the first clear"));
+    wait_idle();
+    clear_status();
+    expect_status_clear("after one clear");
+    submit(quick_window("after one clear"));
+    wait_idle();
+    wait_cycles(8);
+    expect_windows("window after one clear is counted once");
+    clear_status();
+    clear_status();
+    expect_status_clear("after two clears");
+    submit(quick_window("after two clears"));
+    wait_idle();
+    wait_cycles(8);
+    expect_windows("window after two clears");
+
+    // drains that start on either clk cycle of a cfg_clk period
+    for (int k = 0; k < 8; k++) begin
+      window = quick_window("short window, drain phase", 6);
+      window.skew = $urandom_range(1);
+      submit(window);
+    end
+    wait_idle();
+    if (drain_phase_seen[0] == 0 || drain_phase_seen[1] == 0) fail("drains did not start on both clk cycles of a cfg_clk period");
+
+    // STATUS while loading and draining
+    window = quick_window("held in its load");
+    window.hold_last = 1;
+    submit(window);
+    while (window.first_beat_cycle < 0) tick();
+    expect_reg(REG_STATUS, 32'h1, 32'h1, "STATUS.BUSY while loading");
+    cor_hold = 1;
+    window.hold_last = 0;
+    while (window.drain_cycle < 0) tick();
+    wait_cycles(100);
+    expect_reg(REG_STATUS, 32'h2, 32'h2, "STATUS.DRAINING while cor_ready is 0");
+    cor_hold = 0;
+    wait_idle();
+
+    // ENABLE 0 holds the next window back
+    window = quick_window("last before ENABLE 0");
+    window.has_ctrl_write = 1;
+    window.ctrl_write = 32'h0000_4000;
+    submit(window);
+    submit(quick_window("waits for ENABLE 1"));
+    while (window.done_cycle < 0) tick();
+    wait_cycles(300);
+    if (stream_ready[LEFT] !== 0 || stream_ready[RIGHT] !== 0) fail("a stream is ready while ENABLE is 0");
+    expect_reg(REG_STATUS, 0, 32'h3, "STATUS with ENABLE 0");
+    write_ctrl(CTRL_RESET);
+  endtask
+
+  // MAIN
+  initial begin
+    stream_valid = '{0, 0};
+    stream_last = '{0, 0};
+    stream_data = '{'0, '0};
+    cor_ready = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $timeformat(-9, 3, " ns", 0);
+    note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
+    fork
+      drive_side(LEFT);
+      drive_side(RIGHT);
+      collect_corrections();
+      read_figures();
+      apply_window_writes();
+      check_reset_outputs();
+      read_in_background();
+      watchdog();
+    join_none
+
+    case (test_name)
+      "workload": begin
+        power_on_reset();
+        test_workload();
+      end
+      "backpressure": begin
+        power_on_reset();
+        test_backpressure();
+      end
+      "collide": begin
+        power_on_reset();
+        test_collide();
+      end
+      "rounds": begin
+        power_on_reset();
+        test_rounds();
+      end
+      "core_reset": begin
+        power_on_reset(32'h0000_5001);
+        test_core_reset();
+      end
+      "cfg_reset": begin
+        power_on_reset(32'h0000_2001);
+        test_cfg_reset();
+      end
+      "reset_min": begin
+        power_on_reset();
+        test_reset_min();
+      end
+      "registers": begin
+        power_on_reset();
+        test_registers();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    end_test();
+  end
+
+endmodule
