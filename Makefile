@@ -30,9 +30,9 @@ lock:
 	signoff lock
 
 early: place-wsu_bank synth-wsu_ingress synth-wsu_top
-	signoff run signoff/wsu_bank.toml --early build/flow/wsu_bank/results/3_place.odb
-	signoff run signoff/wsu_ingress.toml --early build/flow/wsu_ingress/results/1_synth.v
-	signoff run signoff/wsu_top.toml --early build/flow/wsu_top/results/1_synth.v
+	signoff run signoff/wsu_bank.toml --early build/flow/wsu_bank/results/asap7/wsu_bank/base/3_place.odb
+	signoff run signoff/wsu_ingress.toml --early build/flow/wsu_ingress/results/asap7/wsu_ingress/base/1_2_yosys.v
+	signoff run signoff/wsu_top.toml --early build/flow/wsu_top/results/asap7/wsu_top/base/1_2_yosys.v
 
 signoff:
 	for config in $(SIGNOFF_CONFIGS); do signoff run $$config --out build/signoff/$$(basename $$config .toml) || exit 1; done

@@ -313,10 +313,9 @@ The root-seen bit is set in the cycle that the record is taken, and root map rea
 
 In the bank, ``CMD_NEWROOT`` for vertex ``v`` sets ``v``'s member bit and root number for the side. It then adds the root's charge and boundary to ``v``'s cluster: if ``v`` is a root this happens in the same update (cluster parity XOR charge, cluster boundary OR boundary), and otherwise a merge-add of size 0 follows the parent pointers from ``v``. A vertex that is already in a cluster, for example one that the other side's record initialised, thereby keeps both roots' charges.
 
-``CMD_CHILD`` for vertex ``v`` with mapped vertex ``u``:
+``CMD_CHILD`` for vertex ``v`` with mapped vertex ``u`` runs a full union of ``v`` and ``u``, and the command's read of ``v`` serves as the first hop of ``v``'s find. If the union links, ``v``'s member bit and root number are set. If ``v`` and ``u`` are already in one cluster, nothing is written, and the crossing edge of ``v`` is not a forest edge.
 
-- If ``v`` is a singleton (a root of size 1 with no member bit), it becomes a child of ``u``, its member bit and root number are set, and a merge-add of size 1, parity 0 and boundary 0 follows the parent pointers from ``u``.
-- Otherwise a full union of ``v`` and ``u`` runs. If it links, ``v``'s member bit and root number are set. If ``v`` and ``u`` are already in one cluster, nothing is written, and the crossing edge of ``v`` is not a forest edge.
+A singleton ``v`` is not simply made a child of ``u``, because that can close a cycle. Suppose ``CMD_NEWROOT`` for ``v`` still waits in ``v``'s bank while a ``CMD_CHILD`` from one side has linked a singleton ``x`` under ``v``. A ``CMD_CHILD`` of ``v`` toward ``x`` from the other side would then find ``v`` a singleton and set its parent to ``x``, giving ``x``, ``v``, ``x``, and the merge-add would circle for ever.
 
 Grow rounds
 ~~~~~~~~~~~
@@ -407,7 +406,7 @@ A find hop takes 6 cycles without contention, from the parent read in one bank t
      - Work
    * - 1
      - source bank
-     - SRAM read of the record, root test and write-forward compare, result registered
+     - SRAM read of the record, root test and forwarding from the write buffer, result registered
    * - 2
      - source bank
      - message formed, bank output port register
@@ -423,6 +422,8 @@ A find hop takes 6 cycles without contention, from the parent read in one bank t
    * - 6
      - target bank
      - SRAM read of the next pointer
+
+The word compares against the write buffer run in cycle 5 and are registered, so that cycle 1 only selects between the SRAM data and the buffered word.
 
 Flow control on every partition port is by credits. The receiver returns one credit per entry that leaves its input buffer, and the sender starts with as many credits as the receiver's buffer has entries (``NET_DEPTH``, ``CMD_DEPTH``, ``UPD_DEPTH``, ``REC_DEPTH``, all 4). No ready signal crosses the spine.
 

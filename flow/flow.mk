@@ -5,16 +5,16 @@ FLOW_THREADS ?= 8
 FLOW_LEVELS := wsu_bank wsu_ingress wsu_top
 
 # SOURCES
-# Files are named by level: wsu_bank*, wsu_ingress*, and the top's own. At the top the partitions
-# are black boxes from their Liberty views, so only their port declarations are read.
+# Files are named by level: wsu_bank*, wsu_ingress*, and the top's own. The top reads none of the
+# partitions' files, so that it takes them as black boxes from their Liberty views.
 FLOW_RTL_DIR ?= $(FLOW_ROOT)/rtl
 flow_shared = $(addprefix $(FLOW_RTL_DIR)/,wsu_pkg.sv wsu_clock_gate.sv wsu_reset_sync.sv)
 RTL_wsu_bank ?= $(flow_shared) $(sort $(wildcard $(FLOW_RTL_DIR)/wsu_bank*.sv)) \
 	$(addprefix $(FLOW_RTL_DIR)/,wsu_sram_256x64.sv wsu_sram_256x32.sv)
 RTL_wsu_ingress ?= $(flow_shared) $(sort $(wildcard $(FLOW_RTL_DIR)/wsu_ingress*.sv)) \
 	$(addprefix $(FLOW_RTL_DIR)/,wsu_sram_256x32.sv wsu_sram_256x128.sv)
-RTL_wsu_top ?= $(filter-out $(RTL_wsu_bank) $(RTL_wsu_ingress),$(sort $(wildcard $(FLOW_RTL_DIR)/*.sv))) \
-	$(flow_shared) $(addprefix $(FLOW_RTL_DIR)/,wsu_bank_pkg.sv wsu_bank.sv wsu_ingress.sv)
+RTL_wsu_top ?= $(filter-out %/wsu_sram_256x64.sv %/wsu_sram_256x32.sv %/wsu_sram_256x128.sv \
+	$(wildcard $(FLOW_RTL_DIR)/wsu_bank*.sv $(FLOW_RTL_DIR)/wsu_ingress*.sv),$(sort $(wildcard $(FLOW_RTL_DIR)/*.sv)))
 
 # The platform overwrites DONT_USE_CELLS from a design's configuration, so it goes on ORFS's command
 # line. Yosys maps flops to DFFHQx4 unless barred, and DFFHQx4 has no scan twin.

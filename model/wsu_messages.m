@@ -8,10 +8,10 @@ const
   QUEUE_DEPTH: 1;
   COMMAND_DEPTH: 2;
 
-  -- false: one grow round with colliding unions. true: the load of two
-  -- decoder roots, one a side, that both touch vertices 0 to LOAD_VERTICES-1.
-  LOAD_SCENARIO: false;
-  LOAD_VERTICES: 3;
+  -- 0: a query pass, a grow pass and a union pass with colliding unions.
+  -- 1, 2, 3: a load, with the decoder roots that the SCENARIO section lists.
+  SCENARIO: 0;
+  DECODER_ROOTS: 3;
 
   -- The singleton shortcut of CMD_CHILD as specified (false), or only when
   -- the child's vertex number is below the mapped vertex's (true).
@@ -35,7 +35,7 @@ type
   command_slot_t: 0..COMMAND_DEPTH-1;
   command_count_t: 0..COMMAND_DEPTH;
   scan_t: 0..VERTICES + BANKS;
-  record_count_t: 0..LOAD_VERTICES;
+  decoder_root_t: 0..DECODER_ROOTS-1;
 
   request_op_t: enum { REQ_FIND, REQ_HALVE, REQ_LINK, REQ_MERGE };
   response_op_t: enum { RSP_FOUND, RSP_LINK_OK, RSP_LINK_FAIL, RSP_MERGE_OK,
@@ -135,17 +135,16 @@ var
   edge: array [edge_t] of edge_state_t;
   bank: array [bank_t] of bank_r;
 
-  -- ingress, load scenario only
-  sent: array [side_t] of array [vertex_t] of boolean;
-  records: array [side_t] of record_count_t;
-  mapped: array [side_t] of vertex_t;
+  -- ingress, load scenarios only
+  sent: array [decoder_root_t] of array [vertex_t] of boolean;
+  mapped: array [decoder_root_t] of vertex_t;
 
   -- reference state: the clusters that the specification defines, kept apart
   -- from the forest
   cluster: array [vertex_t] of vertex_t;
   charge: array [vertex_t] of boolean;
   touches_boundary: array [vertex_t] of boolean;
-  decoder_seen: array [side_t] of boolean;
+  decoder_seen: array [decoder_root_t] of boolean;
   initial_links: 0..VERTICES;
   links: 0..VERTICES;
 
@@ -179,18 +178,55 @@ begin
   endswitch;
 end;
 
--- Load scenario. Each side sends one record for each of the vertices 0 to
--- LOAD_VERTICES-1, all of one decoder root, in any order. The left root has
--- charge 1 and the right root a boundary.
-
-function decoder_charge(s: side_t): boolean;
+-- Load scenarios. Each decoder root sends one record for each vertex that it
+-- touches, and the records of all roots arrive in any order.
+--   1: left root 0 and right root 1 both touch vertices 0 and 1.
+--   2: left root 0 touches 0 and 1, right root 1 touches 0 and has charge 1,
+--      right root 2 touches 1 and 2.
+--   3: left root 0 and right root 1 both touch vertices 0, 1 and 2.
+function load(): boolean;
 begin
-  return s = 0;
+  return SCENARIO != 0;
 end;
 
-function decoder_boundary(s: side_t): boolean;
+function touches(r: decoder_root_t; v: vertex_t): boolean;
 begin
-  return s = 1;
+  switch SCENARIO
+  case 1:
+    return r < 2 & v < 2;
+  case 2:
+    switch r
+    case 0: return v < 2;
+    case 1: return v = 0;
+    else return v = 1 | v = 2;
+    endswitch;
+  case 3:
+    return r < 2 & v < 3;
+  else
+    return false;
+  endswitch;
+end;
+
+function decoder_side(r: decoder_root_t): side_t;
+begin
+  if r = 0 then return 0; else return 1; endif;
+end;
+
+function decoder_charge(r: decoder_root_t): boolean;
+begin
+  if SCENARIO = 2 then return r = 1; else return r = 0; endif;
+end;
+
+function decoder_boundary(r: decoder_root_t): boolean;
+begin
+  return r = 2 | (SCENARIO != 2 & r = 1);
+end;
+
+function all_sent(): boolean;
+begin
+  return forall r: decoder_root_t do
+           forall v: vertex_t do touches(r, v) -> sent[r][v] end
+         end;
 end;
 
 -- FOREST
@@ -316,7 +352,7 @@ var
   n: 0..VERTICES * 3;
 begin
   n := initial_links;
-  if !LOAD_SCENARIO then
+  if !load() then
     for e: edge_t do
       if edge[e] = EDGE_FOREST then n := n + 1; endif;
     end;
@@ -338,8 +374,8 @@ begin
   for v: vertex_t do
     if cluster[v] != v then n := n + 1; endif;
   end;
-  for s: side_t do
-    if decoder_seen[s] then n := n + 1; endif;
+  for r: decoder_root_t do
+    if decoder_seen[r] then n := n + 1; endif;
   end;
   return n;
 end;
@@ -394,13 +430,21 @@ begin
   end;
 end;
 
+-- The origin puts a message on its request output at once when the target
+-- has room, and otherwise holds it in the context.
 procedure send(b: bank_t; ctx: context_t; m: message_t);
 begin
   alias c: bank[b].context[ctx] do
     c.held := m;
     c.held.org := b;
     c.held.ctx := ctx;
-    c.place := AT_ORIGIN;
+    if room(bank_of(m.va)) then
+      push(bank_of(m.va), c.held);
+      undefine c.held;
+      c.place := IN_REQUEST;
+    else
+      c.place := AT_ORIGIN;
+    endif;
   end;
 end;
 
@@ -517,7 +561,6 @@ begin
   undefine edge;
   undefine bank;
   undefine sent;
-  undefine records;
   undefine mapped;
   round := 0;
   links := 0;
@@ -543,17 +586,16 @@ begin
     charge[v] := false;
     touches_boundary[v] := false;
   end;
-  for s: side_t do
-    decoder_seen[s] := false;
+  for r: decoder_root_t do
+    decoder_seen[r] := false;
   end;
 
-  if LOAD_SCENARIO then
+  if load() then
     phase := PHASE_LOAD;
     initial_links := 0;
-    for s: side_t do
-      records[s] := 0;
+    for r: decoder_root_t do
       for v: vertex_t do
-        sent[s][v] := false;
+        sent[r][v] := false;
       end;
     end;
   else
@@ -587,12 +629,13 @@ end;
 
 -- INGRESS AND SEQUENCER, LOAD
 
--- The ingress takes each side's records in order and the sequencer forwards
--- each operation to the command input of the bank of va. The two sides run
--- independently, so their operations interleave in any order.
-ruleset s: side_t; v: vertex_t do
+-- The ingress turns the first record of a root into CMD_NEWROOT and the others
+-- into CMD_CHILD with the mapped vertex, and the sequencer forwards each to the
+-- command input of the bank of va. Both sides run independently, so the
+-- records of all roots interleave.
+ruleset r: decoder_root_t; v: vertex_t do
   rule "record"
-    phase = PHASE_LOAD & v < LOAD_VERTICES & !sent[s][v]
+    phase = PHASE_LOAD & touches(r, v) & !sent[r][v]
     & bank[bank_of(v)].command_count < COMMAND_DEPTH
   ==>
   var
@@ -600,32 +643,31 @@ ruleset s: side_t; v: vertex_t do
   begin
     undefine k;
     k.va := v;
-    k.side := s;
-    if records[s] = 0 then
+    k.side := decoder_side(r);
+    if !decoder_seen[r] then
       k.op := CMD_NEWROOT;
-      k.par := decoder_charge(s);
-      k.bnd := decoder_boundary(s);
-      mapped[s] := v;
-      decoder_seen[s] := true;
-      if decoder_charge(s) then
+      k.par := decoder_charge(r);
+      k.bnd := decoder_boundary(r);
+      mapped[r] := v;
+      decoder_seen[r] := true;
+      if decoder_charge(r) then
         charge[cluster[v]] := !charge[cluster[v]];
       endif;
-      if decoder_boundary(s) then
+      if decoder_boundary(r) then
         touches_boundary[cluster[v]] := true;
       endif;
     else
       k.op := CMD_CHILD;
-      k.vb := mapped[s];
+      k.vb := mapped[r];
       join_reference(k.vb, v);
     endif;
     alias kb: bank[bank_of(v)] do
       kb.command[kb.command_count] := k;
       kb.command_count := kb.command_count + 1;
     end;
-    sent[s][v] := true;
-    records[s] := records[s] + 1;
-    if records[s] = LOAD_VERTICES then
-      undefine mapped[s];
+    sent[r][v] := true;
+    if forall w: vertex_t do touches(r, w) -> sent[r][w] end then
+      undefine mapped[r];
     endif;
   end;
 end;
@@ -753,8 +795,7 @@ end;
 
 -- ORIGIN SEND
 
--- The first message of a step and every returned forward wait at the origin
--- until the target's input has room.
+-- A held message goes out when the target's input has room.
 ruleset b: bank_t; ctx: context_t do
   rule "send"
     bank[b].context[ctx].chain != CHAIN_IDLE
@@ -898,11 +939,11 @@ ruleset b: bank_t; ctx: context_t do
       case RSP_RET_FIND:
         assert c.chain = CHAIN_QUERY | c.chain = CHAIN_FIND_A | c.chain = CHAIN_FIND_B
           "RSP_RET_FIND not expected";
-        c.place := AT_ORIGIN;
+        send(b, ctx, c.held);
 
       case RSP_RET_MERGE:
         assert c.chain = CHAIN_MERGE "RSP_RET_MERGE not expected";
-        c.place := AT_ORIGIN;
+        send(b, ctx, c.held);
 
       case RSP_FOUND:
         switch c.chain
@@ -978,8 +1019,7 @@ begin
 end;
 
 rule "load end"
-  phase = PHASE_LOAD & records[0] = LOAD_VERTICES & records[1] = LOAD_VERTICES
-  & quiescent()
+  phase = PHASE_LOAD & all_sent() & quiescent()
 ==>
 begin
   assert forest_matches() "load lost a union or a merge-add";

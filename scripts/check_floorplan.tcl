@@ -77,6 +77,19 @@ foreach {name orient} $orientations {
   }
 }
 
+# Every macro and partition keeps a halo free of rows.
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    if {[$r xMin] < [$box xMax] + $halo_x && [$box xMin] - $halo_x < [$r xMax]
+        && [$r yMin] < [$box yMax] + $halo_y && [$box yMin] - $halo_y < [$r yMax]} {
+      fail "[$inst getName] has row [$row getName] inside its halo"
+      break
+    }
+  }
+}
+
 foreach inst $srams {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -122,15 +135,7 @@ foreach inst $srams {
     }
   }
 
-  # Keep-outs: no row within the halo, and the hold-buffer strip in front of the pins.
-  foreach row [$block getRows] {
-    set r [$row getBBox]
-    if {[$r xMin] < [$box xMax] + $halo_x && [$box xMin] - $halo_x < [$r xMax]
-        && [$r yMin] < [$box yMax] + $halo_y && [$box yMin] - $halo_y < [$r yMax]} {
-      fail "$name has row [$row getName] inside its halo"
-      break
-    }
-  }
+  # The hold-buffer strip in front of the pins.
   set strip 0
   foreach blockage [$block getBlockages] {
     set b [$blockage getBBox]

@@ -2,9 +2,9 @@ include = "signoff/wsu_bank.limits.toml"
 design = "designs/wsu_bank.json"
 
 [files]
-synth = "build/flow/wsu_bank/results/1_synth.v"
-odb = "build/flow/wsu_bank/results/6_final.odb"
-gds = "build/flow/wsu_bank/results/6_final.gds"
+synth = "build/flow/wsu_bank/results/asap7/wsu_bank/base/1_2_yosys.v"
+odb = "build/flow/wsu_bank/results/asap7/wsu_bank/base/6_final.odb"
+gds = "build/flow/wsu_bank/results/asap7/wsu_bank/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -2,9 +2,9 @@ include = "signoff/wsu_ingress.limits.toml"
 design = "designs/wsu_ingress.json"
 
 [files]
-synth = "build/flow/wsu_ingress/results/1_synth.v"
-odb = "build/flow/wsu_ingress/results/6_final.odb"
-gds = "build/flow/wsu_ingress/results/6_final.gds"
+synth = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/1_2_yosys.v"
+odb = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/6_final.odb"
+gds = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,9 +3,9 @@ design = "design.json"
 related_clocks = [["clk", "cfg_clk"]]
 
 [files]
-synth = "build/flow/wsu_top/results/1_synth.v"
-odb = "build/flow/wsu_top/results/6_final.odb"
-gds = "build/flow/wsu_top/results/6_final.gds"
+synth = "build/flow/wsu_top/results/asap7/wsu_top/base/1_2_yosys.v"
+odb = "build/flow/wsu_top/results/asap7/wsu_top/base/6_final.odb"
+gds = "build/flow/wsu_top/results/asap7/wsu_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,15 +17,15 @@ sdc = ["constraints/wsu_top.sdc"]
 
 [[macro]]
 name = "wsu_bank"
-lef = "build/flow/wsu_bank/results/wsu_bank.lef"
-gds = "build/flow/wsu_bank/results/6_final.gds"
-lib = { slow = "build/flow/wsu_bank/results/wsu_bank_slow.lib", fast = "build/flow/wsu_bank/results/wsu_bank_fast.lib" }
+lef = "build/flow/wsu_bank/results/asap7/wsu_bank/base/wsu_bank.lef"
+gds = "build/flow/wsu_bank/results/asap7/wsu_bank/base/6_final.gds"
+lib = { slow = "build/flow/wsu_bank/results/asap7/wsu_bank/base/wsu_bank_slow.lib", fast = "build/flow/wsu_bank/results/asap7/wsu_bank/base/wsu_bank_fast.lib" }
 
 [[macro]]
 name = "wsu_ingress"
-lef = "build/flow/wsu_ingress/results/wsu_ingress.lef"
-gds = "build/flow/wsu_ingress/results/6_final.gds"
-lib = { slow = "build/flow/wsu_ingress/results/wsu_ingress_slow.lib", fast = "build/flow/wsu_ingress/results/wsu_ingress_fast.lib" }
+lef = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/wsu_ingress.lef"
+gds = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/6_final.gds"
+lib = { slow = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/wsu_ingress_slow.lib", fast = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/wsu_ingress_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -253,7 +253,7 @@ module wsu_tb;
   // The clear takes effect within 4 clk cycles of the write.
   task automatic clear_status();
     write_reg(REG_COMMAND, 32'h1);
-    ticks(6);
+    ticks(4);
     windows_since_clear = 0;
     max_cycles_seen = 0;
     errors_expected = 0;

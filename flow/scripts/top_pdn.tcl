@@ -6,16 +6,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # M1 and M2 rails under the top's own cells, M6 and M7 straps over the whole die, and an M8 and M9
-# mesh for the bumps. The rails reach M7 through stacked vias, since M6 runs parallel to them.
+# mesh for the bumps. The rails rise on M5 straps that stop at the partitions. At a pitch of 5.4 um
+# and an offset of 1.3 um, one lands in each 3 um port strip and in every channel, which the M7
+# straps alone missed (PDN-0179).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 3.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 3.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
 
 # The stock via arrays break the deck's cut spacing on V6 and V8.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in it and got only the requirements and the plan. A second reading of the plan and requirements added the cases marked S. Cases marked M were found later by the reference model, the protocol models or the RTL's own tests, and went through the same fix. Each row names the bench run (``+test=NAME`` of the top-level bench) or the flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Edges grew only from their owner, so odd singletons (20, 8) and (20, 9) fused a round late, or never when the owner's cluster was inactive.
+     - serious
+     - Every active vertex grows all four in-plane edges, W and S by a message to their owner.
+     - ``rounds`` (pairs 1, 2 and 3 apart along the cut and across rounds, one beside a boundary singleton), round counts compared exactly
+   * - R2
+     - Activity was read while the same round's unions landed, so (20, 8), (20, 9), (20, 10) ended as one or two clusters depending on timing.
+     - serious
+     - Query pass latches answers, grow pass grows from them, unions run after the grow pass.
+     - every run compares membership figures exactly, ``backpressure`` under random back-pressure, and the Murphi message model
+   * - R3
+     - A merge-add overwrote the root's own charge, so the peel lost a charge.
+     - serious
+     - Charges sit on the decoder roots, which are peel nodes. Cluster parity and boundary are separate root-only bits.
+     - ``collide`` (charged singletons merged by the tie rule, a boundary cluster), correction property in every run
+   * - R4
+     - The load phase overran its budget with one union per repeated root.
+     - serious
+     - Root-seen map and one root-map access per record. Load budgeted at 450 cycles.
+     - ``workload`` and the reference model's load figure. Open: the load still takes about 930 cycles in the RTL (see M1)
+   * - R5
+     - Growth bytes kept the previous window's state.
+     - serious
+     - Live-word map per bank, and the first write to a word writes all three SRAMs.
+     - ``workload`` and ``backpressure`` (back-to-back windows on overlapping vertices). Gate-level runs from random memory are not run yet
+   * - R6
+     - The correction bitmap was never cleared, so window 3 drained window 1's bits.
+     - serious
+     - Written-word map per bitmap half, cleared when its drain ends.
+     - ``workload`` (eight consecutive windows, each checked on its own)
+   * - R7
+     - Read-after-write in the root map and the bitmap lost records and toggles.
+     - serious
+     - Write forwarding in both, root-seen bit set when the record is taken.
+     - ``collide`` (one new root four times in a beat and again in the next beat, consecutive corrections in one bitmap word)
+   * - R8
+     - State after ``rst_n`` alone leaked stale SRAM contents into the next window.
+     - serious
+     - Nothing in an SRAM is trusted without a flop-map bit, and the maps clear on ``rst_n``.
+     - ``core_reset`` (reset during load, growth and drain, then windows reusing the same roots, and an access in the first cycle after the reset)
+   * - R9
+     - Events and commands crossed between ``clk`` and ``cfg_clk`` as pulses and were missed or doubled.
+     - moderate
+     - Counters read as levels, commands sent as toggles.
+     - ``registers`` and ``reset_min`` (clears in both ``clk`` phases of a ``cfg_clk`` period, a clear acts exactly once)
+   * - R10
+     - Gated registers missed the synchronous reset.
+     - moderate
+     - Each clock gate's enable is ORed with the reset.
+     - ``core_reset`` and ``reset_min``. Reset mutants are not run yet
+   * - R11
+     - Three upright SRAMs did not fit on the bank's west edge.
+     - serious
+     - Record SRAMs stacked on the outer edge, growth SRAM on the far edge 10 um inside.
+     - first floorplan of ``wsu_bank``, held by the floorplan check (runs/wsu_bank_place.rst)
+   * - R12
+     - The lower banks' crossbar wires reached 114 um against 100 um.
+     - moderate
+     - Bank ports within 15 um of the centre line, cycles 3 and 4 sized for 120 um.
+     - open: the top is not placed yet
+   * - R13
+     - The IR-drop shares added up to exactly 3.0%.
+     - moderate
+     - 0.7% per partition, 2.2% at the top, 0.1% in reserve.
+     - open: needs routed levels and the sign-off ``ir`` check
+   * - S1
+     - A new decoder root whose first vertex is already live lost its parity and boundary.
+     - serious
+     - ``CMD_NEWROOT`` adds the root's charge and boundary to the vertex's cluster by a merge-add, and the decoder root is its own peel node.
+     - ``collide`` (a new root on a vertex already live from the other side)
+   * - S2
+     - A queue of full edges could fill during the grow pass and hang the unit.
+     - serious
+     - Pending bits per owned edge in the record and growth byte, and a union pass that scans for them.
+     - ``collide`` (one root over many vertices)
+   * - S3
+     - Write forwarding missed a read-modify-write between its read and its buffer entry.
+     - serious
+     - Reads compare with the buffer and with every update in flight, and wait when the value is not ready.
+     - ``collide``, and the Murphi pipeline model
+   * - S4
+     - Four rounds cannot resolve the workload, and a lone odd cluster never ends.
+     - serious
+     - Rounds run until resolved. Stuck and round-limit exits with error flags.
+     - ``rounds`` (a pair six apart, MAX_ROUNDS 3, a stuck window). Open: the budget (see M1)
+   * - S5
+     - Vertices joined at load had no forest edge, so the peel could not move charge between them.
+     - serious
+     - Decoder roots are peel nodes joined to their member vertices by the crossing edges.
+     - ``collide`` (vertices joined at load and peeled through crossing edges only)
+   * - S6
+     - A reset of one domain alone repeated the last command.
+     - serious
+     - While either reset is asserted, the core's copy follows the toggle and no command is taken.
+     - ``core_reset`` and ``cfg_reset`` (an odd number of clears, then each reset alone)
+   * - M1
+     - The workload needs 10 to 52 grow rounds (mean 19), not about four. Every round scans all live words three times and runs a find for every non-root, so a window takes about 90,000 cycles in the RTL and up to 152,000 in the reference model, against 2,500.
+     - serious
+     - None yet. The per-round cost and the round count both need a change to the growth scheme, which is an architecture decision. More find contexts change little (reference model, 4 to 12 contexts).
+     - ``workload`` (``FIGURE window_cycles``) and ``python3 model/wsu_model.py --windows 1000 --seed 1``. Open
+   * - M2
+     - ``CMD_CHILD`` made a singleton a child without a union, which could close a cycle when the other side's ``CMD_CHILD`` crossed a waiting ``CMD_NEWROOT``.
+     - serious
+     - ``CMD_CHILD`` always runs a full union.
+     - ``collide`` (both sides on the same vertices)

@@ -1,0 +1,74 @@
+wsu_bank through placement
+==========================
+
+The bank was synthesized with ``FIND_CONTEXTS`` = 8 and taken through detailed placement with
+``make -f flow/flow.mk place-wsu_bank`` (8 threads), then checked with ``ci-flow`` and
+``check-floorplan-wsu_bank``. Timing is at the slow corner with the 5% cell and net derates, 10% on
+the SRAMs, the scan flops swapped in and the chains stitched, ideal clocks and placement parasitics.
+The SRAM figures rest on the kit's typical-only fakeram views, so every slack here is an estimate.
+
+Synthesis gave 19,718 cells against the estimate of 21,000, of which 3,493 flops, 30 clock gates
+and the three SRAMs: 2,568 um2 of cells, 2,823 um2 once every DFFHQNx1 became an SDFHx1. With
+1,756 um2 of SRAMs at 56% this asks for a core of 8,100 um2, so the plan's 90 x 106 um outline
+shrank to 85.104 x 99.36 um at the same aspect::
+
+    synthesis   Chip area for module '\wsu_bank': 4324.148280
+    floorplan   [INFO FLW-0902] Swapped 3493 flops to scan flops.
+    place       [INFO FLW-0921] Scan chain 0 on clk: 1165 flops.
+
+Cause and fix
+-------------
+
+The first placement stopped in legalization with ``DPL-0033``, with 468 row-end caps failing the
+"placed in rows" check. The strips that reserve room for hold buffers in front of the SRAM pins
+were hard partial blockages, and the legalizer takes any blockage out of its rows. They are now
+soft blockages at 50% density, which global placement honours and legalization ignores.
+
+The second run placed with a setup miss on two input ports. ``req_i_valid`` and ``cmd_valid``
+drove the write enables of the request and command FIFOs through a decoder and a 64-bit fan-out,
+against the budget that leaves 25% of the period inside the partition. The RTL then registered
+those inputs, and the third run met timing.
+
+The CI checks then failed on 2,182 supply pins of repair buffers, which the flow adds after the
+grid is built. ``global_connect`` now runs after scan stitching and after repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - result
+     - WNS (ps)
+     - TNS (ps)
+     - failing endpoints
+   * - 1
+     - first body
+     - DPL-0033 in detailed placement
+     - n/a
+     - n/a
+     - n/a
+   * - 2
+     - first body
+     - placed, 57.0% utilization
+     - -8.0
+     - -23.1
+     - 15
+   * - 3
+     - inputs registered
+     - placed, 56.8% utilization, SLVT 18.4%
+     - +44.0
+     - 0
+     - 0
+
+The worst remaining path runs from ``u_pipe.live_word[0]``, which a BUFx10 spreads over 59 loads,
+to the ``u_pipe.s2_data`` registers through 20 levels of logic (``runs/wsu_bank_place_paths.txt``).
+
+Not checked
+-----------
+
+Hold, the fast corner, the clock tree and routing were not run. The shift mode reads cleanly, but
+OpenSTA leaves the flops behind the clock gates untimed there (1,986 endpoints), because an ICG with
+SE held at 1 passes no edge in it. 110 ``PDN-0110`` warnings remain where an M5 strap straddles the
+record SRAMs' east edge, and those vias are simply left out. The network ports reach 14.2 um from
+the bank's centre-line edge; placed at the top, that is up to 20.7 um from the die's centre line
+for ``u_bank0`` and ``u_bank1``.
