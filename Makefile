@@ -18,7 +18,7 @@ help:
 	@echo "signoff          every level to GDS and the full sign-off run"
 
 include tb/bench.mk
-include model/model.mk
+-include model/model.mk
 include flow/flow.mk
 
 # REFERENCE MODEL

@@ -32,8 +32,11 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # A stage runs again when the content of its inputs changes, never for a date alone: each .hash file
 # is rewritten only when the digest of its inputs differs from the one it holds.
 flow_settings = $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$(1)/config.mk
+flow_pdn_wsu_bank = partition_pdn.tcl
+flow_pdn_wsu_ingress = partition_pdn.tcl
+flow_pdn_wsu_top = top_pdn.tcl
 flow_floorplan_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_swap.tcl sram_floorplan.tcl pin_rows.tcl \
-	partition_pdn.tcl top_pdn.tcl $(1)_macros.tcl $(1)_pins.tcl)
+	$(flow_pdn_$(1)) $(1)_macros.tcl $(1)_pins.tcl)
 flow_place_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl supply_connect.tcl)
 
 define flow_hash

@@ -430,21 +430,15 @@ begin
   end;
 end;
 
--- The origin puts a message on its request output at once when the target
--- has room, and otherwise holds it in the context.
+-- A context's message waits at the origin until the request output takes
+-- it. Forwards of the bank's pipeline can overtake it there.
 procedure send(b: bank_t; ctx: context_t; m: message_t);
 begin
   alias c: bank[b].context[ctx] do
     c.held := m;
     c.held.org := b;
     c.held.ctx := ctx;
-    if room(bank_of(m.va)) then
-      push(bank_of(m.va), c.held);
-      undefine c.held;
-      c.place := IN_REQUEST;
-    else
-      c.place := AT_ORIGIN;
-    endif;
+    c.place := AT_ORIGIN;
   end;
 end;
 
@@ -795,7 +789,8 @@ end;
 
 -- ORIGIN SEND
 
--- A held message goes out when the target's input has room.
+-- The first message of a step and every returned forward go out when the
+-- target's input has room.
 ruleset b: bank_t; ctx: context_t do
   rule "send"
     bank[b].context[ctx].chain != CHAIN_IDLE
@@ -939,11 +934,11 @@ ruleset b: bank_t; ctx: context_t do
       case RSP_RET_FIND:
         assert c.chain = CHAIN_QUERY | c.chain = CHAIN_FIND_A | c.chain = CHAIN_FIND_B
           "RSP_RET_FIND not expected";
-        send(b, ctx, c.held);
+        c.place := AT_ORIGIN;
 
       case RSP_RET_MERGE:
         assert c.chain = CHAIN_MERGE "RSP_RET_MERGE not expected";
-        send(b, ctx, c.held);
+        c.place := AT_ORIGIN;
 
       case RSP_FOUND:
         switch c.chain

@@ -7,14 +7,15 @@ The bank was synthesized with ``FIND_CONTEXTS`` = 8 and taken through detailed p
 the SRAMs, the scan flops swapped in and the chains stitched, ideal clocks and placement parasitics.
 The SRAM figures rest on the kit's typical-only fakeram views, so every slack here is an estimate.
 
-Synthesis gave 19,718 cells against the estimate of 21,000, of which 3,493 flops, 30 clock gates
-and the three SRAMs: 2,568 um2 of cells, 2,823 um2 once every DFFHQNx1 became an SDFHx1. With
-1,756 um2 of SRAMs at 56% this asks for a core of 8,100 um2, so the plan's 90 x 106 um outline
-shrank to 85.104 x 99.36 um at the same aspect::
+The first synthesis gave 19,718 cells against the estimate of 21,000, of which 3,493 flops, 30
+clock gates and the three SRAMs: 2,534 um2 of cells, 2,781 um2 once every DFFHQNx1 became an
+SDFHx1. With 1,756 um2 of SRAMs at 56% this asks for a core of 8,100 um2, so the plan's 90 x 106 um
+outline shrank to 85.104 x 99.36 um at the same aspect. The RTL has grown since, and the latest run
+synthesized 20,280 cells with 3,499 flops::
 
-    synthesis   Chip area for module '\wsu_bank': 4324.148280
-    floorplan   [INFO FLW-0902] Swapped 3493 flops to scan flops.
-    place       [INFO FLW-0921] Scan chain 0 on clk: 1165 flops.
+    synthesis   Chip area for module '\wsu_bank': 4390.195680
+    floorplan   [INFO FLW-0902] Swapped 3499 flops to scan flops.
+    place       [INFO FLW-0921] Scan chain 0 on clk: 1167 flops.
 
 Cause and fix
 -------------
@@ -59,9 +60,18 @@ grid is built. ``global_connect`` now runs after scan stitching and after repair
      - +44.0
      - 0
      - 0
+   * - 4
+     - latest
+     - placed, 19,443 cells, 57.4% utilization, SLVT 18.9%
+     - +78.7
+     - 0
+     - 0
 
-The worst remaining path runs from ``u_pipe.live_word[0]``, which a BUFx10 spreads over 59 loads,
-to the ``u_pipe.s2_data`` registers through 20 levels of logic (``runs/wsu_bank_place_paths.txt``).
+In run 3 the worst path ran from ``u_pipe.live_word[0]``, which a BUFx10 spread over 59 loads, to
+the ``u_pipe.s2_data`` registers through 20 levels of logic. In run 4 the ports bind (``scan_out[0]``
+at +78.7 ps, then ``sts_active`` and ``req_o_valid``), and inside the bank the SRAM address of the
+issue stage, 20 cells from an unnamed flop to ``u_growth.u_macro/addr_in[3]`` at +183.2 ps
+(``runs/wsu_bank_place_paths.txt``).
 
 Not checked
 -----------

@@ -379,6 +379,7 @@ package wsu_tb_model;
             if (col > 0) grew |= grow_edge(vertex - 1, EDGE_E);
             if (row > 0) grew |= grow_edge(vertex - COLUMNS, EDGE_N);
           end
+          round_count++;
           if (!grew) begin
             stuck = 1;
             break;
@@ -390,7 +391,6 @@ package wsu_tb_model;
               if (union_vertices(vertex, vertex + (edge_code == EDGE_E ? 1 : COLUMNS))) edge_state[vertex][edge_code] = 3;
             end
           end
-          round_count++;
         end
         rounds = round_count;
       end
