@@ -36,7 +36,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
@@ -72,8 +72,7 @@ set_output_delay {*}$outside -min $hold_share [get_ports {upd_o_valid upd_o_data
 # rst_n reaches the logic through registers of its own, so it takes the ports' budget.
 set_input_delay {*}$outside -max $top_share [get_ports rst_n]
 set_input_delay {*}$outside -min $hold_share [get_ports rst_n]
-set bank_id_share 0.0 ;# bank_id is tied off at the top and never switches, so it gets a tie cell's arrival
-set_input_delay {*}$outside -max $bank_id_share [get_ports {bank_id[*]}]
+set_input_delay {*}$outside -max $top_share [get_ports {bank_id[*]}]
 set_input_delay {*}$outside -min $hold_share [get_ports {bank_id[*]}]
 
 # SCAN

@@ -179,11 +179,13 @@ begin
 end;
 
 -- Load scenarios. Each decoder root sends one record for each vertex that it
--- touches, and the records of all roots arrive in any order.
---   1: left root 0 and right root 1 both touch vertices 0 and 1.
---   2: left root 0 touches 0 and 1, right root 1 touches 0 and has charge 1,
---      right root 2 touches 1 and 2.
---   3: left root 0 and right root 1 both touch vertices 0, 1 and 2.
+-- touches, and the records of all roots arrive in any order. Roots without a
+-- stated charge or boundary have neither.
+--   1: left root 0 (charge 1) and right root 1 (boundary) both touch vertices
+--      0 and 1.
+--   2: left root 0 touches 0 and 1, right root 1 (charge 1) touches 0, right
+--      root 2 touches 1 and 2.
+--   3: as 1, with vertices 0, 1 and 2.
 function load(): boolean;
 begin
   return SCENARIO != 0;
@@ -219,7 +221,7 @@ end;
 
 function decoder_boundary(r: decoder_root_t): boolean;
 begin
-  return r = 2 | (SCENARIO != 2 & r = 1);
+  return SCENARIO != 2 & r = 1;
 end;
 
 function all_sent(): boolean;

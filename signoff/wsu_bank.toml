@@ -27,3 +27,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement"
+
+# PORT BUDGETS
+# Every port is a register or one gate from one, so the top keeps 75% of the period.
+[[timing.port]]
+name = "*"
+input_pct = [0, 75]
+output_pct = [0, 75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

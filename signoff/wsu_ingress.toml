@@ -27,3 +27,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement"
+
+# PORT BUDGETS
+# The correction port keeps the top's 50%, the others leave 75% of the period to the top.
+[[timing.port]]
+name = "cor_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 75]
+output_pct = [0, 75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

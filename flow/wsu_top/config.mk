@@ -16,7 +16,9 @@ export WSU_FAST_VIEWS = $(WSU_BANK_VIEWS)/wsu_bank_fast.lib $(WSU_INGRESS_VIEWS)
 # 2.16 um. The spine takes the middle column above the ingress.
 export DIE_AREA = 0 0 278.208 216.0
 export CORE_AREA = 1.08 1.08 277.128 214.92
-export WSU_UTILIZATION = 56
+# Utilization counts the partitions: 43,929 um2 of them and about 2,400 um2 of the top's own cells
+# after the scan swap, over a core of 59,030 um2.
+export WSU_UTILIZATION = 78
 export WSU_SCAN_CHAINS = clk 14 cfg_clk 15
 export MACRO_PLACEMENT_TCL = $(WSU_SCRIPTS)/wsu_top_macros.tcl
 export PDN_TCL = $(WSU_SCRIPTS)/top_pdn.tcl
