@@ -117,3 +117,18 @@ The plan was reviewed before any design work by readers who had no part in it an
      - serious
      - ``CMD_CHILD`` always runs a full union.
      - ``collide`` (both sides on the same vertices)
+   * - M3
+     - The singleton shortcut of ``CMD_CHILD`` closed a forest cycle when the two sides listed the same two vertices in opposite order (message model, 15 steps).
+     - serious
+     - ``CMD_CHILD`` always runs a full union (as M2).
+     - ``collide`` (both sides on the same vertices in both orders), and the message model's load scenarios
+   * - M4
+     - The shortcut's merge-add carried parity 0 and lost a charge that a size-0 merge-add had already added to the child (message model, 26 steps).
+     - serious
+     - As M2: no shortcut, so every link goes through a compare-and-set that returns the parity and boundary as linked.
+     - ``collide`` (a new root on a vertex already live from the other side) and the message model
+   * - M5
+     - Four consecutive read-modify-writes of three words filled the pending-write buffer with no cycle left to empty it (pipeline model, 5 cycles).
+     - serious
+     - Issue select reserves buffer entries, and the oldest entry is written in every cycle without a read.
+     - the pipeline model (``make model``), and ``workload`` and ``backpressure`` for the RTL

@@ -13,16 +13,19 @@ MODEL_BUILD := $(MODEL_ROOT)/build/model
 
 # CONFIGURATIONS
 
-# Each configuration names a model and the constants it sets. The fixed
-# variants check the protocol changes proposed in the protocol models note.
+# Each configuration names a model and the constants it sets. MODEL_CONFIGS is
+# the protocol as the specification states it now. MODEL_FAULT_CONFIGS is the
+# protocol as first written, whose counterexamples C1 to C3 must still show.
 MODEL_CONFIGS := \
   messages_round \
-  messages_crossing \
   messages_crossing_fixed \
-  messages_three_roots \
   messages_three_roots_fixed \
-  pipeline \
   pipeline_fixed
+
+MODEL_FAULT_CONFIGS := \
+  messages_crossing \
+  messages_three_roots \
+  pipeline
 
 messages_round := wsu_messages SCENARIO=0
 messages_crossing := wsu_messages SCENARIO=1
@@ -82,10 +85,15 @@ cat $$summary; \
 exit $$failed
 endef
 
-.PHONY: model model-long
+.PHONY: model model-long model-faults
 
 model:
 	@$(call model_check,$(MODEL_CONFIGS),summary,$(MODEL_TIME_LIMIT))
 
 model-long:
 	@$(call model_check,$(MODEL_LONG_CONFIGS),summary_long,$(MODEL_LONG_TIME_LIMIT))
+
+# Passes when every fault configuration stops at an error.
+model-faults:
+	@( $(call model_check,$(MODEL_FAULT_CONFIGS),summary_faults,$(MODEL_TIME_LIMIT)) ) || true
+	@test $$(grep -c ' fail ' $(MODEL_BUILD)/summary_faults.txt) -eq $(words $(MODEL_FAULT_CONFIGS))

@@ -4,13 +4,14 @@ const
   BUFFER_DEPTH: 2;
   WORDS: 3;
 
-  -- As planned (false), a full pending-write buffer stops nothing. With the
+  -- As specified (false), a full pending-write buffer stops nothing. With the
   -- fix (true), issue select does not issue a read-modify-write while the
   -- entries and the updates in flight fill the buffer, and the free cycle
   -- drains the oldest entry.
   FIX_BUFFER_FULL: false;
 
-  -- Choices that the plan leaves to the design, set to the ones that work.
+  -- Choices that the specification leaves to the design, set to the ones
+  -- that work.
   -- WAIT_FOR_ANY: a read waits for any earlier operation on its word in the
   -- update stage, written or not, and compares with the buffer only when it
   -- moves on. DRAIN_DROPS_MERGE: an entry written to the SRAM leaves the
