@@ -72,8 +72,11 @@ set_output_delay {*}$outside -min $hold_share [get_ports {upd_o_valid upd_o_data
 # rst_n reaches the logic through registers of its own, so it takes the ports' budget.
 set_input_delay {*}$outside -max $top_share [get_ports rst_n]
 set_input_delay {*}$outside -min $hold_share [get_ports rst_n]
-set_input_delay {*}$outside -max $top_share [get_ports {bank_id[*]}]
-set_input_delay {*}$outside -min $hold_share [get_ports {bank_id[*]}]
+# Each copy ties bank_id to its own constant at the top, so no transition ever starts on it. Its paths
+# through the request decode are bounded by one period from the pin instead of taking a port budget,
+# and have no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports {bank_id[*]}] $period
+set_false_path -hold -from [get_ports {bank_id[*]}]
 
 # SCAN
 set_input_delay {*}$outside -max $top_share [get_ports {scan_in[*]}]

@@ -73,8 +73,11 @@ set_output_delay {*}$outside -max $top_share [get_ports upd_i_credit]
 set_output_delay {*}$outside -min $hold_share [get_ports upd_i_credit]
 
 # RESET
-# rst_n reaches the logic through registers of its own, so it takes the ports' budget.
-set_input_delay {*}$outside -max $top_share [get_ports rst_n]
+# rst_n also clears the stream readies directly, so that no beat is taken once a reset has passed
+# the top's two registers. The top's last reset register sits at the ingress's north edge, so the
+# top keeps 50% here and the readies get the rest.
+set reset_share [expr {0.50 * $period}]
+set_input_delay {*}$outside -max $reset_share [get_ports rst_n]
 set_input_delay {*}$outside -min $hold_share [get_ports rst_n]
 
 # SCAN

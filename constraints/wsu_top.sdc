@@ -84,9 +84,13 @@ set_input_delay {*}$config -min $hold_share [get_ports cfg_rst_n]
 
 # SCAN
 # Chains 0 to 14 shift on clk registers and chain 15 on cfg_clk registers.
-set scan_share [expr {0.50 * $clk_period}] ;# half the period, as for the chip's other slow pins
-set core_scan_in [get_ports -regexp {scan_in\[([0-9]|1[0-4])\]}]
-set core_scan_out [get_ports -regexp {scan_out\[([0-9]|1[0-4])\]}]
+set scan_share [expr {0.50 * $clk_period}] ;# half the period: scan pins meet only the first and last flop of a chain
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$core -max $scan_share $core_scan_in
 set_input_delay {*}$core -min $hold_share $core_scan_in
 set_output_delay {*}$core -max $scan_share $core_scan_out

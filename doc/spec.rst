@@ -28,7 +28,7 @@ Levels
      - request and response crossbars, sequencer, update arbiter, AXI4-Lite slave and registers
      - 13,000 cells of its own
 
-``FIND_CONTEXTS`` is a parameter of ``wsu_bank`` (4 to 12, planned 8). It sets how many find, union, merge and peel chains a bank can have in flight.
+``FIND_CONTEXTS`` is a parameter of ``wsu_bank`` (4 to 12). It sets how many find, union, merge and peel chains a bank can have in flight. It is 9, the value that brings the synthesized bank nearest its estimate (21,114 cells, against 20,280 at 8).
 
 Vertex numbering and memories
 -----------------------------

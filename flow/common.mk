@@ -18,11 +18,15 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(WSU_MACRO_LIBS) $(WSU_SLOW_VIEWS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WSU_MACRO_LIBS) $(WSU_FAST_VIEWS)
+# The typical view serves only the sign-off command's typical corner of the partitions.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(WSU_MACRO_LIBS) $(WSU_TYPICAL_VIEWS)
 export ADDITIONAL_LIBS = $(WSU_MACRO_LIBS) $(WSU_SLOW_VIEWS)
 export ADDITIONAL_LEFS = $(WSU_MACRO_LEFS)
 
 # SYNTHESIS
 # The stock adder map and RVT-first mapping leave ASAP7 logic well short of 800 MHz after placement.
+# Synthesis stays flat: cell names keep their module paths, and the find loop's stages gain from
+# optimization across module boundaries. At the top the partitions remain black boxes.
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

@@ -1,7 +1,6 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := $(FLOW_ROOT)/build/flow
-FLOW_THREADS ?= 8
 FLOW_LEVELS := wsu_bank wsu_ingress wsu_top
 
 # SOURCES
@@ -20,11 +19,17 @@ RTL_wsu_top ?= $(filter-out %/wsu_sram_256x64.sv %/wsu_sram_256x32.sv %/wsu_sram
 # line. Yosys maps flops to DFFHQx4 unless barred, and DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
+# THREADS
+# Placement and repair can differ with the thread count, so every stage runs on 8 threads, and the
+# stages run one at a time (make without -j). Reports, checks and pictures read a database on one.
+FLOW_THREADS := 8
+FLOW_SESSION_THREADS := 1
+
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/$(1) \
-	NUM_CORES=$(FLOW_THREADS) \
+	NUM_CORES=$(2) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	VERILOG_FILES='$(RTL_$(1))'
 
@@ -59,25 +64,25 @@ $(FLOW_BUILD)/$(1)/place.hash: FORCE
 
 $(FLOW_BUILD)/$(1)/synth.done: $(FLOW_BUILD)/$(1)/synth.hash
 	rm -f $(call flow_results,$(1))/1_* $(call flow_results,$(1))/clock_period.txt
-	$(call flow_orfs,$(1)) $(call flow_results,$(1))/clock_period.txt do-yosys-canonicalize do-yosys do-1_synth
+	$(call flow_orfs,$(1),$(FLOW_THREADS)) $(call flow_results,$(1))/clock_period.txt do-yosys-canonicalize do-yosys do-1_synth
 	touch $$@
 
 $(FLOW_BUILD)/$(1)/floorplan.done: $(FLOW_BUILD)/$(1)/synth.done $(FLOW_BUILD)/$(1)/floorplan.hash
-	$(call flow_orfs,$(1)) do-floorplan
+	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-floorplan
 	touch $$@
 
 $(FLOW_BUILD)/$(1)/global_place.done: $(FLOW_BUILD)/$(1)/floorplan.done $(FLOW_BUILD)/$(1)/place.hash
-	$(call flow_orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $$@
 
 $(FLOW_BUILD)/$(1)/place.done: $(FLOW_BUILD)/$(1)/global_place.done
-	$(call flow_orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 	touch $$@
 
 # Cell count, utilization and slow-corner timing of the placed level, again.
 report-place-$(1): $(FLOW_BUILD)/$(1)/place.done
-	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 
 .PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) report-place-$(1) check-floorplan-$(1)
 synth-$(1): $(FLOW_BUILD)/$(1)/synth.done
@@ -87,7 +92,7 @@ place-$(1): $(FLOW_BUILD)/$(1)/place.done
 
 # Checks the placed database, or the one named by CHECK_ODB.
 check-floorplan-$(1): $(if $(CHECK_ODB),,$(FLOW_BUILD)/$(1)/place.done)
-	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		WSU_CHECK_ODB=$(or $(CHECK_ODB),$(call flow_results,$(1))/3_place.odb) WSU_LEVEL=$(1)
 	grep -q '^CHECK_FLOORPLAN PASS' $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base/check_floorplan.log
 endef
@@ -95,13 +100,18 @@ endef
 # PARTITION VIEWS
 # The top reads each partition as a macro from its LEF and its Liberty. Each corner's view is written
 # in a session of its own: with both corners loaded, the fast view gets the slow clock-to-output.
+# The views come from the placed partitions, whose clock nets are not yet buffered.
 flow_views_wsu_top = $(FLOW_BUILD)/wsu_bank/views.done $(FLOW_BUILD)/wsu_ingress/views.done
 flow_view_files_wsu_top = $(foreach part,wsu_bank wsu_ingress,$(addprefix $(call flow_results,$(part))/,$(part).lef $(part)_slow.lib $(part)_fast.lib))
 
 define flow_views
 $(FLOW_BUILD)/$(1)/views.done: $(FLOW_BUILD)/$(1)/place.done
-	$(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
+	for corner in slow fast typical; do \
+		tclsh $(FLOW_ROOT)/flow/scripts/drop_clock_tree_paths.tcl $(call flow_results,$(1))/$(1)_$$$$corner.lib || exit 1; \
+	done
 	touch $$@
 
 .PHONY: views-$(1)
@@ -115,14 +125,14 @@ $(foreach part,wsu_bank wsu_ingress,$(eval $(call flow_views,$(part))))
 # wsu_bank through global placement, then the checks that stop a landing.
 .PHONY: ci-flow
 ci-flow: $(FLOW_BUILD)/wsu_bank/global_place.done
-	$(call flow_orfs,wsu_bank) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	$(call flow_orfs,wsu_bank,$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
 	grep -q '^CI_CHECKS PASS' $(FLOW_BUILD)/wsu_bank/logs/asap7/wsu_bank/base/ci_checks.log
 
 # FLOORPLAN CHECK ON A BAD INPUT
 # The placed bank with one record SRAM turned to R90: check-floorplan must fail on it.
 .PHONY: check-floorplan-demo
 check-floorplan-demo: $(FLOW_BUILD)/wsu_bank/place.done
-	$(call flow_orfs,wsu_bank) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/turn_macro.tcl RUN_LOG_NAME_STEM=turn_macro \
+	$(call flow_orfs,wsu_bank,$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/turn_macro.tcl RUN_LOG_NAME_STEM=turn_macro \
 		WSU_TURNED_ODB=$(FLOW_BUILD)/wsu_bank/turned.odb
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan-wsu_bank CHECK_ODB=$(FLOW_BUILD)/wsu_bank/turned.odb
 	grep '^FAIL' $(FLOW_BUILD)/wsu_bank/logs/asap7/wsu_bank/base/check_floorplan.log
@@ -131,10 +141,10 @@ check-floorplan-demo: $(FLOW_BUILD)/wsu_bank/place.done
 define flow_picture
 .PHONY: picture-$(1)
 picture-$(1): $(FLOW_BUILD)/$(1)/place.done
-	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
+	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
 		WSU_PICTURE_ODB=$(call flow_results,$(1))/3_place.odb WSU_PICTURE_DEF=$(FLOW_BUILD)/$(1)/3_place.def
 	cd $(FLOW_BUILD)/$(1) && DEF=3_place.def PNG=$(FLOW_ROOT)/runs/$(1)_place.png \
-		LEFS="$$$$($(call flow_orfs,$(1)) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\\n' ' ')" \
+		LEFS="$$$$($(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\\n' ' ')" \
 		klayout -zz -r $(FLOW_ROOT)/flow/scripts/layout_picture.py
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture,$(level))))

@@ -3,7 +3,7 @@ module wsu_bank
   import wsu_pkg::*;
   import wsu_bank_pkg::*;
 #(
-  parameter int FIND_CONTEXTS = 8
+  parameter int FIND_CONTEXTS = 9
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -30,14 +30,20 @@ drove the write enables of the request and command FIFOs through a decoder and a
 against the budget that leaves 25% of the period inside the partition. The RTL then registered
 those inputs, and the third run met timing.
 
-The CI checks then failed on 2,182 supply pins of repair buffers, which the flow adds after the
-grid is built. ``global_connect`` now runs after scan stitching and after repair.
+When ``bank_id`` took the same 75% budget as the other ports, its decode into the request pipeline
+(``u_pipe.s2_write``, ``u_pipe.s2_data``) missed by up to 82.6 ps. Each copy ties ``bank_id`` to a
+constant at the top, so the SDC now declares a false path from it, with that reason beside it.
+Run 5 also ran on one thread. Every flow stage is now pinned to 8 threads, and run 6 on 8 threads
+repeated run 4 cell for cell.
+
+Between runs 2 and 3 the CI checks failed on 2,182 supply pins of repair buffers, which the flow
+adds after the grid is built. ``global_connect`` now runs after scan stitching and after repair.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - RTL
+     - RTL or constraint
      - result
      - WNS (ps)
      - TNS (ps)
@@ -66,6 +72,29 @@ grid is built. ``global_connect`` now runs after scan stitching and after repair
      - +78.7
      - 0
      - 0
+   * - 5
+     - ``bank_id`` given 75% outside
+     - placed on one thread
+     - -82.6
+     - -421.8
+     - 8
+   * - 6
+     - false path from ``bank_id``
+     - placed, as run 4
+     - +78.7
+     - 0
+     - 0
+   * - 7
+     - ``FIND_CONTEXTS`` = 9 (21,114 cells synthesized)
+     - placed, 20,164 cells, 58.9% utilization, SLVT 21.7%
+     - +78.2
+     - 0
+     - 0
+
+Run 7 sets ``FIND_CONTEXTS`` to 9, which brings the synthesized bank to 21,114 cells, the count
+nearest the estimate of 21,000 (8 contexts gave 20,280). The outline was kept from the first
+synthesis, so utilization rose to 58.9%. The worst internal path now starts at the response input
+register ``rsp_data_q[54]`` and ends in the context state, at +211.8 ps.
 
 In run 3 the worst path ran from ``u_pipe.live_word[0]``, which a BUFx10 spread over 59 loads, to
 the ``u_pipe.s2_data`` registers through 20 levels of logic. In run 4 the ports bind (``scan_out[0]``

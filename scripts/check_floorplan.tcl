@@ -1,5 +1,5 @@
-# Holds a placed database to the floorplan and scan targets of its level. It runs inside the flow's
-# environment (make run), which gives the level's settings, and reads WSU_CHECK_ODB.
+# DATABASE AND SETTINGS
+# The flow's environment (make run) supplies the level's settings, WSU_LEVEL and WSU_CHECK_ODB.
 set level $::env(WSU_LEVEL)
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(WSU_CHECK_ODB)

@@ -36,3 +36,9 @@ input_pct = [0, 75]
 output_pct = [0, 75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# STATIC INPUTS
+[[crossing]]
+scheme = "static"
+from = ["bank_id"]
+reason = "each copy of the bank has bank_id tied to its own constant at the top"

@@ -19,13 +19,13 @@ sdc = ["constraints/wsu_top.sdc"]
 name = "wsu_bank"
 lef = "build/flow/wsu_bank/results/asap7/wsu_bank/base/wsu_bank.lef"
 gds = "build/flow/wsu_bank/results/asap7/wsu_bank/base/6_final.gds"
-lib = { slow = "build/flow/wsu_bank/results/asap7/wsu_bank/base/wsu_bank_slow.lib", fast = "build/flow/wsu_bank/results/asap7/wsu_bank/base/wsu_bank_fast.lib" }
+lib = { slow = "build/flow/wsu_bank/results/asap7/wsu_bank/base/wsu_bank_slow.lib", typical = "build/flow/wsu_bank/results/asap7/wsu_bank/base/wsu_bank_typical.lib", fast = "build/flow/wsu_bank/results/asap7/wsu_bank/base/wsu_bank_fast.lib" }
 
 [[macro]]
 name = "wsu_ingress"
 lef = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/wsu_ingress.lef"
 gds = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/6_final.gds"
-lib = { slow = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/wsu_ingress_slow.lib", fast = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/wsu_ingress_fast.lib" }
+lib = { slow = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/wsu_ingress_slow.lib", typical = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/wsu_ingress_typical.lib", fast = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/wsu_ingress_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -44,3 +44,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement"
+
+# PORT BUDGETS
+# Resets and scan take half of their clock's period outside in the functional mode, and every port
+# keeps 40% outside in the shift mode.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

@@ -1,6 +1,4 @@
-# CI CHECKS AT GLOBAL PLACEMENT
-# Fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro and an
-# unconnected supply pin. The SDC is read from its source, since the flow's copies drop what matched nothing.
+# DATABASE
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
@@ -13,6 +11,7 @@ proc fail {message} {
 }
 
 # CONSTRAINTS
+# The SDC is read from its source, since the flow's written copies drop whatever matched nothing.
 sta::redirect_string_begin
 read_sdc $::env(WSU_SDC)
 set messages [sta::redirect_string_end]

@@ -1,4 +1,3 @@
-# Renders a DEF with its LEFs to a PNG: klayout -zz -r layout_picture.py, with DEF, LEFS and PNG set.
 import os
 import klayout.db as db
 import klayout.lay as lay
@@ -6,6 +5,8 @@ import klayout.lay as lay
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = os.environ["LEFS"].split()
 options.lefdef_config.macro_resolution_mode = 1
+# The supply mesh would hide the macros and partitions, so special nets are left out.
+options.lefdef_config.produce_special_routing = False
 
 view = lay.LayoutView()
 view.load_layout(os.environ["DEF"], options, True)

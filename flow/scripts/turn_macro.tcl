@@ -1,6 +1,7 @@
-# A copy of the placed bank with one record SRAM turned a quarter, for the floorplan check's failing run.
 read_db $::env(RESULTS_DIR)/3_place.odb
 source $::env(WSU_SCRIPTS)/sram_floorplan.tcl
+
+# A record SRAM turned a quarter, which the floorplan check must refuse
 set inst [lindex [sram_instances fakeram_256x64] 0]
 set box [$inst getBBox]
 $inst setPlacementStatus PLACED

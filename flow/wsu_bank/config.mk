@@ -2,7 +2,7 @@ export DESIGN_NAME = wsu_bank
 export DESIGN_NICKNAME = wsu_bank
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
-export VERILOG_TOP_PARAMS = FIND_CONTEXTS 8
+export VERILOG_TOP_PARAMS = FIND_CONTEXTS 9
 
 export WSU_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export WSU_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib

@@ -1,0 +1,130 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is setup at the slow corner with 5% derates on cells and nets, 10% on the SRAMs, the uncertainty, scan flops swapped and chained, ideal clocks and placement parasitics. The SRAMs have typical-only views, so every slack is an estimate. No run has reached the clock tree, so hold, global-route overflow and DRC have no figures yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells placed
+     - Utilization
+     - Record
+   * - wsu_bank 1
+     - detailed placement failed (DPL-0033)
+     - 
+     - 
+     - not run
+     - not run
+     - not run
+     - 
+     - 
+     - wsu_bank_place.rst
+   * - wsu_bank 2
+     - detailed placement
+     - -8.0
+     - -23.1
+     - not run
+     - not run
+     - not run
+     - 
+     - 57.0%
+     - wsu_bank_place.rst
+   * - wsu_bank 4
+     - detailed placement, 8 contexts
+     - +78.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,443
+     - 57.4%
+     - wsu_bank_place.rst
+   * - wsu_bank 5
+     - detailed placement, ``bank_id`` budget without exception
+     - -82.6
+     - -421.8
+     - not run
+     - not run
+     - not run
+     - 
+     - 
+     - wsu_bank_place.rst
+   * - wsu_bank 7
+     - detailed placement, 9 contexts
+     - +78.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,164
+     - 58.9%
+     - wsu_bank_place.rst
+   * - wsu_ingress 1
+     - detailed placement
+     - -47.9
+     - -4,080.2
+     - not run
+     - not run
+     - not run
+     - 22,253
+     - 54.2%
+     - wsu_ingress_place.rst
+   * - wsu_ingress 3
+     - detailed placement
+     - -39.5
+     - -39.5
+     - not run
+     - not run
+     - not run
+     - 22,443
+     - 54.3%
+     - wsu_ingress_place.rst
+   * - wsu_ingress 4
+     - detailed placement, reset budget 50%
+     - +9.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 22,438
+     - 54.3%
+     - wsu_ingress_place.rst
+   * - wsu_top 3
+     - detailed placement, views with clock tree paths
+     - -2,242.7
+     - -1,037,357.8
+     - not run
+     - not run
+     - not run
+     - 
+     - 
+     - wsu_top_place.rst
+   * - wsu_top 6
+     - detailed placement
+     - +121.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 15,794 own
+     - 78.7% with partitions
+     - wsu_top_place.rst
+   * - ci-flow
+     - wsu_bank global placement and checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci_flow.rst
+
+Utilization counts cells, taps and macros over the core. At the top it counts the partitions as macros.
