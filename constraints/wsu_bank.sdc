@@ -75,6 +75,7 @@ set_input_delay {*}$outside -min $hold_share [get_ports rst_n]
 # Each copy ties bank_id to its own constant at the top, so no transition ever starts on it. Its paths
 # through the request decode are bounded by one period from the pin instead of taking a port budget,
 # and have no hold check.
+set_input_delay {*}$outside 0.0 [get_ports {bank_id[*]}]
 set_max_delay -ignore_clock_latency -from [get_ports {bank_id[*]}] $period
 set_false_path -hold -from [get_ports {bank_id[*]}]
 

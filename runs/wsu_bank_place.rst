@@ -91,6 +91,11 @@ adds after the grid is built. ``global_connect`` now runs after scan stitching a
      - 0
      - 0
 
+After run 7 the false path from ``bank_id`` became a zero input delay with ``set_max_delay`` of one
+period and no hold check, because the sign-off command fails an input that is cut in every mode.
+``make ci-flow`` passed with it, and the early sign-off of the placed bank passes. Detailed
+placement was not run again with it.
+
 Run 7 sets ``FIND_CONTEXTS`` to 9, which brings the synthesized bank to 21,114 cells, the count
 nearest the estimate of 21,000 (8 contexts gave 20,280). The outline was kept from the first
 synthesis, so utilization rose to 58.9%. The worst internal path now starts at the response input

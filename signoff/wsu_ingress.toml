@@ -37,6 +37,13 @@ output_pct = [0, 50]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# The core reset keeps 50% outside: the top's last reset register stands at the ingress's edge.
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 input_pct = [0, 75]
