@@ -71,7 +71,7 @@ The plan was reviewed before any design work by readers who had no part in it an
      - The lower banks' crossbar wires reached 114 um against 100 um.
      - moderate
      - Bank ports within 15 um of the centre line, cycles 3 and 4 sized for 120 um.
-     - open: the top is not placed yet
+     - first placed top (runs/wsu_top_place.rst): longest bank pin to crossbar stretch 117.1 um, crossbar stages at +223.7 ps and +907.2 ps at SS. Open: the bank ports reach 20.7 um from the centre line, against 15 um
    * - R13
      - The IR-drop shares added up to exactly 3.0%.
      - moderate
