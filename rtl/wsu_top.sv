@@ -85,11 +85,13 @@ module wsu_top
   logic [3:0][10:0] sts_residual;
   logic [3:0] upd_o_valid;
   logic [3:0][UPD_W-1:0] upd_o_data;
+  upd_t [3:0] upd_taken;
   logic [3:0] upd_o_credit;
 
   // INGRESS
   logic rec_o_valid;
   logic [REC_W-1:0] rec_o_data;
+  rec_t rec_taken;
   logic rec_o_credit;
   logic rec_o_idle;
   logic rec_o_half_free;
@@ -367,13 +369,31 @@ module wsu_top
     .idle(response_idle)
   );
 
+  // CONSTANT PARTITION OUTPUTS
+  // Every record op code has bit 1 set and every record dir bit 1 clear, and no update uses op bit 2
+  // or the spare bits. The partitions drive these pins from tie cells, so their timing views have no
+  // arc to them, and the top takes the constants instead of storing the pins.
+  always_comb begin
+    rec_taken = rec_t'(rec_o_data);
+    rec_taken.op[1] = 1'b1;
+    rec_taken.dir[1] = 1'b0;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      upd_taken[i] = upd_t'(upd_o_data[i]);
+      upd_taken[i].op[2] = 1'b0;
+      upd_taken[i].spare = '0;
+    end
+  end
+
   // CORRECTION UPDATES
   wsu_upd_arbiter u_upd_arbiter (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .in_valid(upd_o_valid),
-    .in_data(upd_o_data),
+    .in_data(upd_taken),
     .in_credit(upd_o_credit),
     .out_valid(upd_i_valid),
     .out_data(upd_i_data),
@@ -397,7 +417,7 @@ module wsu_top
     .sts_grew(sts_grew),
     .sts_active(sts_active),
     .rec_valid(rec_o_valid),
-    .rec_data(rec_o_data),
+    .rec_data(rec_taken),
     .rec_credit(rec_o_credit),
     .rec_idle(rec_o_idle),
     .rec_half_free(rec_o_half_free),
