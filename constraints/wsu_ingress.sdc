@@ -36,7 +36,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x32 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x128}]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The partition's timing views are written without it, because write_timing_model would count the
+# driving cell into every arc that the top reads.
+if {![info exists ::wsu_writing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # PORT BUDGETS

@@ -515,9 +515,20 @@ Partitions route on M2 to M5 and the top on M2 to M7. M8 and M9 carry power only
 
 The static IR-drop limit of under 3% per rail is shared between the levels, because their drops add: 0.7% inside a partition and 2.2% at the top, with 0.1% in reserve. SRAM power for the analysis is 4 mW per 256x64, 3 mW per 256x32 and 6 mW per 256x128.
 
+The top is fed from bumps on M9. VDD and VSS bumps are 16 um pads in rows 43.2 um apart, each on every other M9 strap of its rail, so that along a row the bumps alternate between the rails. A partition is fed through its M5 straps from the top's grid.
+
 SLVT cells are at most 32% of the cells at every level, and LVT is unrestricted. We close the base with SLVT under about 20% so that the 833 MHz ECO has room for its swaps and buffers within 3% of the cells.
 
 Scan and clock gating
 ---------------------
 
 Every flop is a scan flop. There are 16 chains: 3 per bank, 2 in the ingress, 1 on the top's ``clk`` registers and 1 on its ``cfg_clk`` registers, so no chain crosses clocks. The scan enable also enables every clock gate (its test enable), so shift reaches every flop. Clock gates are the kit's integrated clock gate behind ``wsu_clock_gate``. In shift mode both clock ports carry the 100 MHz shift clock.
+
+Clock trees
+-----------
+
+Each partition builds its own ``clk`` tree of BUFx12 buffers, estimated and routed on M4 and above. The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the registers that read them, so their clock pins are taken off the net for the tree and then joined to the nearest ungated leaf buffer. The SDC is read again once the tree exists, so that the port budgets count from the mean clock arrival at the registers, and timing is repaired against it.
+
+The top's ``clk`` tree drives its own registers and the partitions' clock pins, balanced against the insertion delay that the partitions' timing views give. Its ``cfg_clk`` tree is much smaller and comes out early, and paths between the two clocks are timed as synchronous. Buffers are therefore added at the ``cfg_clk`` root after the tree is built, until its mean arrival at the slow corner is within 15 ps of that of ``clk``.
+
+Hold is repaired to 5 ps above zero at both corners. The SRAM inputs need about 50 ps of hold, which the kit's HB delay cells give in one or two cells, so these are allowed in hold repair although the platform bars every other cell of their size class.

@@ -43,9 +43,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(WSU_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(WSU_SCRIPTS)/supply_connect.tcl
 
-# CLOCK TREE
-# Port budgets follow the built tree, so the SDC is read again before timing repair.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(WSU_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
-export SKIP_REPORT_METRICS = 1
+# CLOCK TREE AND ROUTING
+# Their settings are hashed only into the stages from the clock tree on.
+include $(WSU_ROOT)/flow/backend.mk

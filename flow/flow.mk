@@ -43,6 +43,8 @@ flow_pdn_wsu_top = top_pdn.tcl
 flow_floorplan_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_swap.tcl sram_floorplan.tcl pin_rows.tcl \
 	$(flow_pdn_$(1)) $(1)_macros.tcl $(1)_pins.tcl)
 flow_place_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl supply_connect.tcl)
+flow_cts_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,cts_prepare.tcl post_cts.tcl)
+flow_route_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,global_route_prepare.tcl final_prepare.tcl)
 
 define flow_hash
 	@mkdir -p $(dir $(2))
@@ -77,14 +79,54 @@ $(FLOW_BUILD)/$(1)/global_place.done: $(FLOW_BUILD)/$(1)/floorplan.done $(FLOW_B
 
 $(FLOW_BUILD)/$(1)/place.done: $(FLOW_BUILD)/$(1)/global_place.done
 	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=3_report_place WSU_STAGE=3_place
 	touch $$@
 
-# Cell count, utilization and slow-corner timing of the placed level, again.
-report-place-$(1): $(FLOW_BUILD)/$(1)/place.done
-	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+$(FLOW_BUILD)/$(1)/cts.hash: FORCE
+	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/constraints/$(1).sdc $(flow_cts_scripts),$$@)
 
-.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) report-place-$(1) check-floorplan-$(1)
+$(FLOW_BUILD)/$(1)/route.hash: FORCE
+	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(flow_route_scripts),$$@)
+
+$(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/place.done $(FLOW_BUILD)/$(1)/cts.hash
+	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-cts
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/grt.done: $(FLOW_BUILD)/$(1)/cts.done $(FLOW_BUILD)/$(1)/route.hash
+	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-5_1_grt
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
+	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/route.done
+	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-finish
+	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-gds
+	touch $$@
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+cts-$(1): $(FLOW_BUILD)/$(1)/cts.done
+grt-$(1): $(FLOW_BUILD)/$(1)/grt.done
+route-$(1): $(FLOW_BUILD)/$(1)/route.done
+final-$(1): $(FLOW_BUILD)/$(1)/final.done
+
+# Cell count, utilization, setup at SS and hold at FF of a level's database at one stage. The
+# reports after placement do not build their stage, so that they can read a database while a later
+# stage of the same level runs.
+report-place-$(1): $(FLOW_BUILD)/$(1)/place.done
+	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=3_report_place WSU_STAGE=3_place
+
+report-cts-$(1):
+	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=4_report_cts WSU_STAGE=4_cts
+
+report-grt-$(1):
+	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=5_report_grt WSU_STAGE=5_1_grt
+
+report-final-$(1):
+	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=6_report_final WSU_STAGE=6_final
+
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) report-place-$(1) report-cts-$(1) report-grt-$(1) report-final-$(1) check-floorplan-$(1)
 synth-$(1): $(FLOW_BUILD)/$(1)/synth.done
 floorplan-$(1): $(FLOW_BUILD)/$(1)/floorplan.done
 global-place-$(1): $(FLOW_BUILD)/$(1)/global_place.done
@@ -98,28 +140,36 @@ check-floorplan-$(1): $(if $(CHECK_ODB),,$(FLOW_BUILD)/$(1)/place.done)
 endef
 
 # PARTITION VIEWS
-# The top reads each partition as a macro from its LEF and its Liberty. Each corner's view is written
-# in a session of its own: with both corners loaded, the fast view gets the slow clock-to-output.
-# The views come from the placed partitions, whose clock nets are not yet buffered.
-flow_views_wsu_top = $(FLOW_BUILD)/wsu_bank/views.done $(FLOW_BUILD)/wsu_ingress/views.done
+# The top reads each partition as a macro from its abstract LEF and its Liberty, written from the
+# final database. Each corner's view is written in a session of its own: with several corners
+# loaded, the fast view gets the slow clock-to-output. CI, which does not route the partitions,
+# sets FLOW_VIEW_STAGE to 3_place for views of the placed partitions with ideal clocks, which serve
+# only the top's synthesis and its early check.
+FLOW_VIEW_STAGE ?= 6_final
+flow_view_done_6_final = final.done
+flow_view_done_3_place = place.done
+flow_views_wsu_top = $(FLOW_BUILD)/wsu_bank/views_$(FLOW_VIEW_STAGE).done $(FLOW_BUILD)/wsu_ingress/views_$(FLOW_VIEW_STAGE).done
 flow_view_files_wsu_top = $(foreach part,wsu_bank wsu_ingress,$(addprefix $(call flow_results,$(part))/,$(part).lef $(part)_slow.lib $(part)_fast.lib))
 
 define flow_views
-$(FLOW_BUILD)/$(1)/views.done: $(FLOW_BUILD)/$(1)/place.done
-	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
-	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
+$(FLOW_BUILD)/$(1)/views_$(FLOW_VIEW_STAGE).done: $(FLOW_BUILD)/$(1)/$(flow_view_done_$(FLOW_VIEW_STAGE)) $(FLOW_ROOT)/flow/scripts/write_views.tcl
+	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_lef \
+		WSU_VIEW=lef WSU_VIEW_STAGE=$(FLOW_VIEW_STAGE) CORNERS=slow
 	for corner in slow fast typical; do \
-		tclsh $(FLOW_ROOT)/flow/scripts/drop_clock_tree_paths.tcl $(call flow_results,$(1))/$(1)_$$$$corner.lib || exit 1; \
+		$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
+			WSU_VIEW=$$$$corner WSU_VIEW_STAGE=$(FLOW_VIEW_STAGE) CORNERS=$$$$corner || exit 1; \
+		if [ $(FLOW_VIEW_STAGE) = 3_place ]; then \
+			tclsh $(FLOW_ROOT)/flow/scripts/drop_clock_tree_paths.tcl $(call flow_results,$(1))/$(1)_$$$$corner.lib || exit 1; \
+		fi; \
 	done
 	touch $$@
 
 .PHONY: views-$(1)
-views-$(1): $(FLOW_BUILD)/$(1)/views.done
+views-$(1): $(FLOW_BUILD)/$(1)/views_$(FLOW_VIEW_STAGE).done
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
-$(foreach part,wsu_bank wsu_ingress,$(eval $(call flow_views,$(part))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level))))
 
 # CI
 # wsu_bank through global placement, then the checks that stop a landing.

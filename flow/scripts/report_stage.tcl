@@ -1,10 +1,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage $::env(WSU_STAGE)
+load_design $stage.odb $stage.sdc
+
+# PARASITICS
+# The final database has extracted parasitics, and earlier stages are estimated from placement.
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+  if {[string index $stage 0] >= 4} {
+    set_propagated_clock [all_clocks]
+  }
+}
 
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
-set out [open $::env(REPORTS_DIR)/3_place_summary.txt w]
+set out [open $::env(REPORTS_DIR)/${stage}_summary.txt w]
 
 # CELLS AND AREA
 set cells 0
@@ -50,6 +62,20 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
   if {[llength $inside] < 15 && [string first / $start] >= 0 && [string first / $end] >= 0} { lappend inside $line }
 }
 puts $out [format "setup WNS %.1f ps, TNS %.1f ps, %d failing endpoints (slow corner, derated, scan flops in)" $worst $total $failing]
+
+# HOLD AT THE FAST CORNER
+set hold_worst 1e9
+set hold_total 0.0
+set hold_failing 0
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+  set slack [get_property $path slack]
+  set hold_worst [expr {min($hold_worst, $slack)}]
+  if {$slack < 0} {
+    set hold_total [expr {$hold_total + $slack}]
+    incr hold_failing
+  }
+}
+puts $out [format "hold worst %.1f ps, TNS %.1f ps, %d failing endpoints (fast corner, derated)" $hold_worst $hold_total $hold_failing]
 puts $out "\nworst endpoints: slack (ps), start point, end point"
 puts $out [join $listed \n]
 puts $out "\nworst endpoints inside the level (register or SRAM to register or SRAM)"
@@ -57,7 +83,11 @@ puts $out [join $inside \n]
 close $out
 
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout cap slew} -digits 1 \
-  > $::env(REPORTS_DIR)/3_place_paths.rpt
+  > $::env(REPORTS_DIR)/${stage}_paths.rpt
 report_checks -path_delay max -scenes slow -from [all_registers] -to [all_registers] -group_path_count 3 \
-  -fields {fanout cap slew} -digits 1 >> $::env(REPORTS_DIR)/3_place_paths.rpt
-puts [exec cat $::env(REPORTS_DIR)/3_place_summary.txt]
+  -fields {fanout cap slew} -digits 1 >> $::env(REPORTS_DIR)/${stage}_paths.rpt
+if {[string index $stage 0] >= 4} {
+  report_clock_skew -setup -digits 1 >> $::env(REPORTS_DIR)/${stage}_paths.rpt
+  report_clock_min_period >> $::env(REPORTS_DIR)/${stage}_paths.rpt
+}
+puts [exec cat $::env(REPORTS_DIR)/${stage}_summary.txt]

@@ -1,0 +1,15 @@
+# CLOCK TREE
+# Port budgets follow the built tree, so the SDC is read again before timing repair. The SRAM clock
+# pins are kept off the tree builder's macro tree and hung on the register tree afterwards.
+export PRE_CTS_TCL = $(WSU_SCRIPTS)/cts_prepare.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(WSU_SCRIPTS)/post_cts.tcl
+# Hold is repaired to 5 ps over sign-off, for the few picoseconds by which flat timing can read a
+# partition worse than its own run.
+export HOLD_SLACK_MARGIN = 5
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(WSU_SCRIPTS)/global_route_prepare.tcl
+export PRE_FINAL_REPORT_TCL = $(WSU_SCRIPTS)/final_prepare.tcl
