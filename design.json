@@ -83,7 +83,10 @@
       "+test=core_reset +seed=5",
       "+test=cfg_reset +seed=6",
       "+test=reset_min +seed=7",
-      "+test=registers +seed=8"
+      "+test=registers +seed=8",
+      "+test=dense +seed=9",
+      "+test=clear_drain +seed=10",
+      "+test=long_window +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -46,7 +46,7 @@ The plan was reviewed before any design work by readers who had no part in it an
      - Read-after-write in the root map and the bitmap lost records and toggles.
      - serious
      - Write forwarding in both, root-seen bit set when the record is taken.
-     - ``collide`` (one new root four times in a beat and again in the next beat, consecutive corrections in one bitmap word)
+     - ``collide`` (one new root four times in a beat and again in the next beat, consecutive corrections in one bitmap word), ``dense`` (whole rows of distinct roots, whose toggles fill the update path into the bitmap)
    * - R8
      - State after ``rst_n`` alone leaked stale SRAM contents into the next window.
      - serious
@@ -56,7 +56,7 @@ The plan was reviewed before any design work by readers who had no part in it an
      - Events and commands crossed between ``clk`` and ``cfg_clk`` as pulses and were missed or doubled.
      - moderate
      - Counters read as levels, commands sent as toggles.
-     - ``registers`` and ``reset_min`` (clears in both ``clk`` phases of a ``cfg_clk`` period, a clear acts exactly once)
+     - ``registers`` and ``reset_min`` (clears in both ``clk`` phases of a ``cfg_clk`` period, a clear acts exactly once), ``clear_drain`` (a clear swept across a window's drain on both ``clk`` cycles of a ``cfg_clk`` period, the window counted once or cleared)
    * - R10
      - Gated registers missed the synchronous reset.
      - moderate
@@ -86,7 +86,7 @@ The plan was reviewed before any design work by readers who had no part in it an
      - A queue of full edges could fill during the grow pass and hang the unit.
      - serious
      - Pending bits per owned edge in the record and growth byte, and a union pass that scans for them.
-     - ``collide`` (one root over many vertices)
+     - ``collide`` (one root over many vertices), ``dense`` (four whole rows of odd singletons, so that most of their edges become full in the same grow pass)
    * - S3
      - Write forwarding missed a read-modify-write between its read and its buffer entry.
      - serious

@@ -53,7 +53,7 @@ module wsu_top
   output logic [15:0] scan_out
 );
 
-  localparam int CYCLES_W = 20;                // window cycles, saturating
+  localparam int CYCLES_W = 32;                // window cycles, as wide as the CYCLES register
 
   // RESETS
   logic core_rst_n;

@@ -63,3 +63,9 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "wsu_sequencer"
+text = ["default: begin"]
+reason = "the step register resets to STEP_START and every transition names one of the 13 defined steps, so in functional mode no input leads to the three unused codes"

@@ -7,12 +7,17 @@ BENCH_BINARY := $(BENCH_DIR)/obj/Vwsu_tb
 BENCH_PERIOD_NS := 1.25
 
 # one run per entry, test:seed
-BENCH_RUNS := workload:1 backpressure:2 collide:3 rounds:4 core_reset:5 cfg_reset:6 reset_min:7 registers:8
+BENCH_RUNS := workload:1 backpressure:2 collide:3 rounds:4 core_reset:5 cfg_reset:6 reset_min:7 registers:8 dense:9 \
+  clear_drain:10 long_window:11
+
+# PENDING RUNS
+# Runs that fail on the RTL as it stands stay out of BENCH_RUNS and design.json until it is fixed.
+PENDING_RUNS :=
 
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module wsu_tb -Mdir $(BENCH_DIR)/obj -o Vwsu_tb
 
-.PHONY: sim sim-one sim-build
+.PHONY: sim sim-one sim-build sim-pending
 
 sim-build: $(BENCH_BINARY)
 
@@ -38,7 +43,15 @@ sim: $(BENCH_BINARY)
 	@failed=0; total=0; \
 	for run in $(BENCH_RUNS); do $(bench_run); done; \
 	printf 'all runs %.2f s, %d failed\n' $$total $$failed; \
+	[ -z "$(PENDING_RUNS)" ] || echo "not run, pending: $(PENDING_RUNS) (make sim-pending)"; \
 	[ $$failed -eq 0 ]
+
+# A pending run that passes is reported, so that it can go back into BENCH_RUNS.
+sim-pending: $(BENCH_BINARY)
+	@failed=0; total=0; \
+	for run in $(PENDING_RUNS); do $(bench_run); done; \
+	printf '%d of %d pending runs still fail\n' $$failed $(words $(PENDING_RUNS)); \
+	[ $$failed -eq $(words $(PENDING_RUNS)) ] || echo "a pending run passes now, move it to BENCH_RUNS"
 
 sim-one: $(BENCH_BINARY)
 	@failed=0; total=0; \

@@ -87,6 +87,8 @@ module wsu_tb;
   logic [2:0] errors_expected = 0;
   longint worst_window_cycles = 0;
   int drain_phase_seen[2] = '{0, 0};
+  int clear_after_drain = 0;
+  int clear_before_drain = 0;
   longint last_progress_cycle = 0;
   longint cycle_limit = 3000000;
   longint progress_limit = 200000;
@@ -317,7 +319,7 @@ module wsu_tb;
   function automatic bit last_released(window_t window);
     if (window.hold_last) return 0;
     if (window.has_ctrl_write && !window.ctrl_written) return 0;
-    return epoch_status_done >= window.epoch_index;
+    return window.early_last || epoch_status_done >= window.epoch_index;
   endfunction
 
   task automatic wait_idle();
@@ -472,10 +474,12 @@ module wsu_tb;
       if (status_queue.size() == 0) continue;
       window = status_queue[0];
       my_epoch = epoch;
+      while (window.clear_sweep && epoch == my_epoch && (window.done_cycle < 0 || window.clear_pending)) tick();
       read_status(value);
       if (epoch != my_epoch) continue;
       void'(status_queue.pop_front());
-      compare_figures(window, value);
+      if (window.clear_sweep) compare_after_clear(window, value);
+      else compare_figures(window, value);
       epoch_status_done++;
     end
   endtask
@@ -510,6 +514,29 @@ module wsu_tb;
     expect_figure(window, "ERRORS", value[REG_ERRORS / 4], errors);
     errors_expected = errors;
     windows_since_clear = expected_windows;
+  endfunction
+
+  // A clear aimed at a drain acts either after the window latched its figures, leaving every status register
+  // at 0, or before or with it, leaving the window counted once with its own figures.
+  function automatic void compare_after_clear(window_t window, logic [31:0] value[16]);
+    if (value[REG_WINDOWS / 4] == 0) begin
+      for (int index = REG_RECORDS / 4; index <= REG_ERRORS / 4; index++) begin
+        if (value[index] != 0) fail($sformatf("window %0d: register 0x%03h is 0x%08h after a clear that left WINDOWS 0", window.number, 4 * index, value[index]));
+      end
+      clear_after_drain++;
+      windows_since_clear = 0;
+      max_cycles_seen = 0;
+      errors_expected = 0;
+    end else if (value[REG_WINDOWS / 4] == 1) begin
+      clear_before_drain++;
+      windows_since_clear = 0;
+      max_cycles_seen = 0;
+      errors_expected = 0;
+      compare_figures(window, value);
+    end else begin
+      fail($sformatf("window %0d: WINDOWS is %0d after a clear aimed at its drain, not 0 or 1", window.number, value[REG_WINDOWS / 4]));
+      windows_since_clear = value[REG_WINDOWS / 4];
+    end
   endfunction
 
   task automatic expect_windows(string what);
@@ -723,6 +750,27 @@ module wsu_tb;
     return window;
   endfunction
 
+  // Whole rows of left and right runs on the same vertices, each pair of runs an even cluster at load.
+  function automatic window_t paired_rows_window(string label, int first_row, int rows, int length);
+    window_t window = make_window(label);
+    for (int row = first_row; row < first_row + rows; row++) begin
+      for (int col = 0; col + length <= wsu_tb_model::COLUMNS; col += length) begin
+        window.add_run(LEFT, row, col, length, window.next_root(LEFT), 1, 0);
+        window.add_run(RIGHT, row, col, length, window.next_root(RIGHT), 1, 0);
+      end
+    end
+    return window;
+  endfunction
+
+  // A window is offered only once both streams are ready, on the chosen clk cycle of a cfg_clk period, so that
+  // copies of one window pass through the unit in the same number of cycles.
+  task automatic submit_aligned(window_t window, int phase);
+    while (stream_ready[LEFT] !== 1 || stream_ready[RIGHT] !== 1) tick();
+    align_core(phase);
+    #(drive_delay_ns);
+    submit(window);
+  endtask
+
   // TESTS
   task automatic test_workload();
     window_t previous = null;
@@ -824,6 +872,121 @@ module wsu_tb;
 
     submit(singleton_window());
     submit(quick_window("short window, records of all roots interleaved", 40));
+  endtask
+
+  // Rows packed with distinct roots give bursts of degree, peel and toggle updates from all four banks at once,
+  // more than the ingress retires, so the update credits run out.
+  task automatic test_dense();
+    window_t window;
+    window_t previous;
+
+    submit(paired_rows_window("paired runs of two over four whole rows", 20, 4, 2));
+
+    window = make_window("odd single-vertex left roots over four whole rows");
+    for (int row = 40; row < 44; row++) begin
+      for (int col = 0; col < wsu_tb_model::COLUMNS; col++) window.add_run(LEFT, row, col, 1, window.next_root(LEFT), 1, 0);
+    end
+    window.add_run(RIGHT, 41, 30, 4, 7, 1, 1);
+    window.add_run(RIGHT, 46, 10, 3, 8, 1, 0);
+    submit(window);
+
+    window = make_window("paired runs of three, shuffled, with boundary roots");
+    for (int row = 8; row < 12; row++) begin
+      for (int col = 0; col + 3 <= wsu_tb_model::COLUMNS; col += 3) begin
+        bit boundary = $urandom_range(7) == 0;
+        window.add_run(LEFT, row, col, 3, window.next_root(LEFT), $urandom_range(1), boundary);
+        window.add_run(RIGHT, row, col + 1, 3, window.next_root(RIGHT), $urandom_range(1), 0);
+      end
+    end
+    window.records[LEFT].shuffle();
+    window.records[RIGHT].shuffle();
+    submit(window);
+
+    // slow correction stream
+    cor_ready_permille = 600;
+    for (int k = 0; k < 3; k++) begin
+      submit(paired_rows_window($sformatf("paired runs over whole rows behind a slow drain %0d", k), 4 + 6 * k, 3, 1 + k));
+    end
+    wait_idle();
+    cor_ready_permille = 1000;
+
+    for (int k = 0; k < 2; k++) begin
+      window = paired_rows_window("left and right roots on every vertex of four rows, in random order", 50 + 4 * k, 4, 1);
+      window.records[LEFT].shuffle();
+      window.records[RIGHT].shuffle();
+      submit(window);
+    end
+
+    // A short window sent in full as soon as it opens reaches its peel while the window before it still drains,
+    // and the drain holds its toggles back. Its own drain comes long after the figures of the window before are
+    // read, so its last beat need not wait for them.
+    cor_ready_permille = 800;
+    for (int k = 0; k < 4; k++) begin
+      submit(quick_window("short window ahead of a peel during its drain", 6));
+      window = make_window($sformatf("left and right roots on %0d vertices of one row", 6 + 2 * k));
+      for (int col = 0; col < 6 + 2 * k; col++) begin
+        window.add_run(LEFT, 30 + k, 5 * col, 1, window.next_root(LEFT), 1, 0);
+        window.add_run(RIGHT, 30 + k, 5 * col, 1, window.next_root(RIGHT), 1, 0);
+      end
+      window.early_last = 1;
+      submit(window);
+      wait_idle();
+    end
+    cor_ready_permille = 1000;
+
+    previous = null;
+    for (int k = 0; k < 2; k++) begin
+      window = density_window("every column a run start", previous, k == 0 ? 0 : 500, 0, 1000, 1000, 20);
+      submit(window);
+      previous = window;
+    end
+  endtask
+
+  // The same window is sent again and again with a status clear started one cycle earlier each time, from the
+  // cycle its first correction beat appeared in the measured copy, on both clk cycles of a cfg_clk period.
+  task automatic test_clear_drain();
+    window_t reference = quick_window("clear sweep reference", 8);
+    submit(quick_window("before the sweep", 40));
+    wait_idle();
+    for (int phase = 0; phase < 2; phase++) begin
+      window_t window = make_window($sformatf("measured copy, phase %0d", phase));
+      longint latency;
+      window.fill_copy(reference);
+      submit_aligned(window, phase);
+      wait_idle();
+      latency = window.drain_cycle - window.first_beat_cycle;
+      note($sformatf("first correction beat %0d cycles after the first record beat", latency));
+      for (int offset = 0; offset < 16; offset++) begin
+        window = make_window($sformatf("clear %0d cycles ahead of the drain, phase %0d", offset, phase));
+        window.fill_copy(reference);
+        window.clear_sweep = 1;
+        window.clear_pending = 1;
+        submit_aligned(window, phase);
+        while (window.first_beat_cycle < 0) tick();
+        while (cycle < window.first_beat_cycle + latency - offset) tick();
+        write_reg(REG_COMMAND, 32'h1);
+        ticks(4);
+        window.clear_pending = 0;
+        wait_idle();
+        if (window.drain_cycle - window.first_beat_cycle != latency) begin
+          latency = window.drain_cycle - window.first_beat_cycle;
+          note($sformatf("copy drained %0d cycles after its first record beat, and the next aims at that", latency));
+        end
+      end
+    end
+    note($sformatf("clears aimed at a drain: %0d acted after it, %0d before or with it", clear_after_drain, clear_before_drain));
+    if (clear_after_drain == 0 || clear_before_drain == 0) fail("the clear sweep did not reach across the drain");
+  endtask
+
+  // CYCLES and MAX_CYCLES are 32-bit registers, so a window held in its load past 2^20 cycles reads its full count.
+  task automatic test_long_window();
+    window_t window = quick_window("held in its load past 2^20 cycles", 6);
+    window.hold_last = 1;
+    submit(window);
+    while (window.first_beat_cycle < 0) tick();
+    wait_cycles(1100000);
+    window.hold_last = 0;
+    submit(quick_window("short window after the long one", 6));
   endtask
 
   task automatic test_rounds();
@@ -1166,6 +1329,18 @@ module wsu_tb;
       "registers": begin
         power_on_reset();
         test_registers();
+      end
+      "dense": begin
+        power_on_reset();
+        test_dense();
+      end
+      "clear_drain": begin
+        power_on_reset();
+        test_clear_drain();
+      end
+      "long_window": begin
+        power_on_reset();
+        test_long_window();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

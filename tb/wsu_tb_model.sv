@@ -95,6 +95,9 @@ package wsu_tb_model;
     bit has_ctrl_write;
     logic [31:0] ctrl_write;
     bit ctrl_written;
+    bit early_last;                            // the last beat goes out without waiting for earlier figures
+    bit clear_sweep;                           // a status clear is aimed at the window's drain
+    bit clear_pending;
 
     function new(int number);
       this.number = number;
@@ -235,6 +238,17 @@ package wsu_tb_model;
           run_t run = previous.runs[side][k];
           record_t first = first_record(previous, side, k);
           add_run(side, run.row, run.col, run.length, roots[k], first.parity, first.boundary);
+        end
+      end
+    endfunction
+
+    // Same records in the same order, so the copy runs through the unit in the same number of cycles.
+    function void fill_copy(seam_window previous);
+      for (int side = 0; side < 2; side++) begin
+        runs[side] = previous.runs[side];
+        foreach (previous.records[side][k]) begin
+          record_t record = previous.records[side][k];
+          add_record(side, record.vertex, record.root, record.parity, record.boundary, record.growth);
         end
       end
     endfunction

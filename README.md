@@ -25,7 +25,7 @@ Figures are from commit `c27d9d6`, with the runs named in the last column.
 | Bank port to crossbar wire | at most 120 um | 117.1 um | `runs/wsu_top_place.rst` |
 | Find hop | at most 6 cycles | 6 by construction, not measured by a test | `doc/spec.rst` |
 | Static IR drop | 0.7% partition, 2.2% top | not run | |
-| Bench on RTL | every run passes | 8 of 8 pass, 16.9 s | `make sim` |
+| Bench on RTL | every run passes | 11 of 11 pass, 23.9 s with `long_window` at 15.3 s (machine loaded) | `make sim` |
 | Mutants | 26 of 30 and 14 of 20 | passed with 2 survivors | `signoff run signoff/wsu_top.toml --only bench,mutants` |
 | Protocol models | no counterexample | pass as specified now; C1 to C3 found in the first protocol | `make model`, `make model-faults` |
 | Sign-off | SIGNOFF PASS at every level | not run: no level is routed | |
@@ -36,7 +36,8 @@ The project needs these tools on the path: the installed `signoff` command (the 
 
 | Command | What it does |
 |---|---|
-| `make sim` | builds the top-level bench with Verilator and runs its eight runs |
+| `make sim` | builds the top-level bench with Verilator and runs its eleven runs |
+| `make sim-pending` | bench runs that fail on the RTL as it stands, listed in `tb/bench.mk` with the reason (none now) |
 | `make model-test` | tests of the reference model (`model/wsu_model.py`) |
 | `make model` | the Murphi protocol models as specified now (about 4 minutes, outside CI) |
 | `make model-faults` | the first protocol's counterexamples, which must still show |
