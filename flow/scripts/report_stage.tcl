@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($scale * $scale)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match TAPCELL* [$master getName]]} {
+  } elseif {![string match TAPCELL* [$master getName]] && [$master getType] ne "CORE_SPACER"} {
     incr cells
     set cell_area [expr {$cell_area + $area}]
     if {[string match *_SL [$master getName]]} { incr slvt }
@@ -36,14 +36,14 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($scale * $scale)}]
-puts $out [format "cells %d, cell area %.0f um2, macro area %.0f um2, core %.0f um2" $cells $cell_area $macro_area $core_area]
+puts $out [format "cells %d (no fill or taps), cell area %.0f um2, macro area %.0f um2, core %.0f um2" $cells $cell_area $macro_area $core_area]
 puts $out [format "utilization %.1f%% (cells and macros over the core), SLVT %.1f%% of cells" \
   [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $slvt / max($cells, 1)}]]
 
 # TIMING AT THE SLOW CORNER
 # One search serves every figure: a second find_timing_paths in the same session has returned
 # a list that missed the worst endpoints.
-set worst 0.0
+set worst 1e9
 set total 0.0
 set failing 0
 set listed {}
@@ -52,8 +52,8 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
   set slack [get_property $path slack]
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
+  set worst [expr {min($worst, $slack)}]
   if {$slack < 0} {
-    set worst [expr {min($worst, $slack)}]
     set total [expr {$total + $slack}]
     incr failing
   }
@@ -61,7 +61,7 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
   if {[llength $listed] < 20} { lappend listed $line }
   if {[llength $inside] < 15 && [string first / $start] >= 0 && [string first / $end] >= 0} { lappend inside $line }
 }
-puts $out [format "setup WNS %.1f ps, TNS %.1f ps, %d failing endpoints (slow corner, derated, scan flops in)" $worst $total $failing]
+puts $out [format "setup worst %.1f ps, TNS %.1f ps, %d failing endpoints (slow corner, derated, scan flops in)" $worst $total $failing]
 
 # HOLD AT THE FAST CORNER
 set hold_worst 1e9

@@ -48,16 +48,44 @@ proc chain_tail {port} {
   return $port
 }
 
+# A buffer of its own between the chain's last flop and the scan_out port, so that the port meets no
+# other logic. It is kept out of timing repair, which removes port buffers from paths that the
+# functional clock times as tight.
+proc port_buffer {port net} {
+  set block [ord::get_db_block]
+  set name "[string map {[ _ ] {}} [$port getName]]_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set port_net [odb::dbNet_create $block ${name}_out]
+  set old [$port getNet]
+  $port disconnect
+  $port connect $port_net
+  drop_tie $old
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  lassign [center $port] x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+}
+
+# A tie cell left with no load goes, with its net.
+proc drop_tie {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
+  set driver [[lindex [$net getITerms] 0] getInst]
+  if {[string match TIE* [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+
 proc move_sink {sink net} {
   set old [$sink getNet]
   $sink disconnect
   $sink connect $net
-  if {$old eq "NULL" || [llength [$old getBTerms]] || [llength [$old getITerms]] != 1} return
-  set driver [[lindex [$old getITerms] 0] getInst]
-  if {[string match TIE* [[$driver getMaster] getName]]} {
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old
-  }
+  drop_tie $old
 }
 
 # Rows of flops in bands of 2.16 um, walked east and west in turn.
@@ -112,7 +140,13 @@ dict for {clock indices} $chains {
       move_sink [$inst findITerm SI] $previous
       set previous [output_net $inst QN]
     }
-    move_sink [chain_tail $scan_out] $previous
+    set tail [chain_tail $scan_out]
+    if {$tail eq $scan_out} {
+      port_buffer $scan_out $previous
+    } else {
+      move_sink $tail $previous
+      [$tail getInst] setDoNotTouch 1
+    }
     incr stitched [llength $order]
     utl::info FLW 921 "Scan chain $index on $clock: [llength $order] flops."
   }

@@ -2,7 +2,9 @@ source $::env(WSU_SCRIPTS)/sram_floorplan.tcl
 lassign [core_box] core_left core_bottom core_right core_top
 
 # RECORD SRAMS
-# Stacked on the outer (west) edge, mirrored so that their pins face the bank's logic.
+# Stacked on the outer (west) edge, mirrored so that their pins face the bank's logic. The upper
+# SRAM's lowest pin lies 48 nm above its edge, so the two stand 1.08 um apart: abutted, the router
+# left an M4 spacing violation between that pin's wire and the lower SRAM.
 set records [sram_instances fakeram_256x64]
 if {[llength $records] != 2} {
   utl::error FLW 912 "expected 2 record SRAMs, found [llength $records]"
@@ -10,7 +12,7 @@ if {[llength $records] != 2} {
 set y [snap $core_bottom 0.048 ceil]
 foreach inst $records {
   place_sram $inst $core_left $y MY
-  set y [expr {$y + [[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set y [expr {$y + [[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron]) + 1.08}]
 }
 
 # GROWTH SRAM
