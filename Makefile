@@ -15,11 +15,16 @@ help:
 	@echo "place-LEVEL      through detailed placement"
 	@echo "ci-flow          wsu_bank through global placement with its checks"
 	@echo "early            signoff --early on every level"
-	@echo "signoff          every level to GDS and the full sign-off run"
+	@echo "final-LEVEL      through routing, fill and GDS"
+	@echo "signoff          every level to GDS, the sign-off runs and the own checks"
+	@echo "handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of every level"
 
 include tb/bench.mk
 -include model/model.mk
 include flow/flow.mk
+include scripts/scan_shift.mk
+include scripts/xcheck.mk
+include scripts/physical.mk
 
 # REFERENCE MODEL
 model-test:
@@ -34,5 +39,34 @@ early: place-wsu_bank synth-wsu_ingress synth-wsu_top
 	signoff run signoff/wsu_ingress.toml --early build/flow/wsu_ingress/results/asap7/wsu_ingress/base/1_2_yosys.v
 	signoff run signoff/wsu_top.toml --early build/flow/wsu_top/results/asap7/wsu_top/base/1_2_yosys.v
 
-signoff:
-	for config in $(SIGNOFF_CONFIGS); do signoff run $$config --out build/signoff/$$(basename $$config .toml) || exit 1; done
+# Each level is routed and judged, the partitions first, because the top's run reads theirs. A run's
+# verdict is kept beside its report, and the target fails unless every level passes.
+define signoff_level
+.PHONY: signoff-$(1)
+signoff-$(1): final-$(1) $(2)
+	mkdir -p build/signoff
+	signoff run signoff/$(1).toml --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; echo $$$$? > build/signoff/$(1).status
+	tail -n 1 build/signoff/$(1).log
+endef
+$(eval $(call signoff_level,wsu_bank,))
+$(eval $(call signoff_level,wsu_ingress,))
+$(eval $(call signoff_level,wsu_top,signoff-wsu_bank signoff-wsu_ingress views-wsu_top))
+
+signoff: signoff-wsu_top handoff
+	-$(MAKE) --no-print-directory scan-shift
+	-$(MAKE) --no-print-directory xcheck
+	-$(MAKE) --no-print-directory physical-checks
+	for level in $(LEVELS); do echo "$$level: $$(tail -n 1 build/signoff/$$level.log)"; done
+	for level in $(LEVELS); do tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || exit 1; done
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC of every level.
+.PHONY: handoff
+handoff: views-wsu_bank views-wsu_ingress views-wsu_top
+	for level in $(LEVELS); do \
+		mkdir -p build/handoff/$$level; \
+		results=build/flow/$$level/results/asap7/$$level/base; \
+		cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$results/6_final.sdc \
+			$$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typical.lib \
+			build/handoff/$$level/ || exit 1; \
+	done

@@ -5,9 +5,9 @@ export PRE_CTS_TCL = $(WSU_SCRIPTS)/cts_prepare.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(WSU_SCRIPTS)/post_cts.tcl
-# Hold is repaired to 5 ps over sign-off, for the few picoseconds by which flat timing can read a
-# partition worse than its own run.
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired to 10 ps. At 5 ps the first routed partitions read +0.8 and +2.9 ps in sign-off,
+# and flat timing can read a partition's hold a few picoseconds worse than its own run.
+export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING

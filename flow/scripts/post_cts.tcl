@@ -62,19 +62,18 @@ estimate_parasitics -placement
 # ahead of the clk tree. Buffers go in at the cfg_clk root until its mean arrival at the slow corner
 # is within one buffer delay of clk's.
 if {[llength [get_clocks -quiet cfg_clk]]} {
-  set root_port [get_ports cfg_clk]
   set bterm [[ord::get_db_block] findBTerm cfg_clk]
   set location [[lindex [$bterm getBPins] 0] getBBox]
   set root_x [expr {[$location xCenter] / 1000.0}]
   set root_y [expr {[$location yCenter] / 1000.0 + 4.0}]
-  for {set count 0} {$count < 20} {incr count} {
+  for {set count 0} {$count < 40} {incr count} {
     estimate_parasitics -placement
     set lag [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival cfg_clk slow]}]
     puts "WSU: cfg_clk arrives [format %.1f $lag] ps ahead of clk"
     if {$lag < 15.0} {
       break
     }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $root_port] \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
       -location [list $root_x $root_y] -buffer_name cfg_clk_delay_$count -net_name cfg_clk_delay_$count
   }
   detailed_placement

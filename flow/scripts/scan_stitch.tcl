@@ -50,8 +50,9 @@ proc chain_tail {port} {
 
 # A buffer of its own between the chain's last flop and the scan_out port, so that the port meets no
 # other logic. It is kept out of timing repair, which removes port buffers from paths that the
-# functional clock times as tight.
-proc port_buffer {port net} {
+# functional clock times as tight. It stands beside the flop, so that the long wire is the one to the
+# port, which repair may still buffer: a load pin that is kept blocks buffering of its net.
+proc port_buffer {port net flop} {
   set block [ord::get_db_block]
   set name "[string map {[ _ ] {}} [$port getName]]_buffer"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
@@ -62,7 +63,7 @@ proc port_buffer {port net} {
   drop_tie $old
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
-  lassign [center $port] x y
+  lassign [center $flop] x y
   set core [$block getCoreArea]
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
@@ -142,7 +143,7 @@ dict for {clock indices} $chains {
     }
     set tail [chain_tail $scan_out]
     if {$tail eq $scan_out} {
-      port_buffer $scan_out $previous
+      port_buffer $scan_out $previous [lindex $order end]
     } else {
       move_sink $tail $previous
       [$tail getInst] setDoNotTouch 1

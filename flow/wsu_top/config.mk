@@ -14,10 +14,10 @@ export WSU_FAST_VIEWS = $(WSU_BANK_VIEWS)/wsu_bank_fast.lib $(WSU_INGRESS_VIEWS)
 # West to east: a 5.184 um port strip, a bank, a 7.776 um channel, the ingress (82.08 um), a channel,
 # a bank and the east strip. South to north: a 6.48 um strip, a bank, an 8.64 um channel, a bank and
 # 2.16 um. The spine takes the middle column above the ingress.
-export DIE_AREA = 0 0 278.208 216.0
-export CORE_AREA = 1.08 1.08 277.128 214.92
-# Utilization counts the partitions: 43,929 um2 of them and about 2,400 um2 of the top's own cells
-# after the scan swap, over a core of 59,030 um2.
+export DIE_AREA = 0 0 284.256 220.32
+export CORE_AREA = 1.08 1.08 283.176 219.24
+# Utilization counts the partitions: 45,892 um2 of them and about 2,400 um2 of the top's own cells
+# after the scan swap, over a core of 61,542 um2.
 export WSU_UTILIZATION = 78
 export WSU_SCAN_CHAINS = clk 14 cfg_clk 15
 export MACRO_PLACEMENT_TCL = $(WSU_SCRIPTS)/wsu_top_macros.tcl
