@@ -3,6 +3,10 @@
 # pins are kept off the tree builder's macro tree and hung on the register tree afterwards.
 export PRE_CTS_TCL = $(WSU_SCRIPTS)/cts_prepare.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# With the tool's own clustering one bank leaf of ten flops reached 63.8 ps of clock slew at the
+# typical corner, over the 60 ps that sign-off allows, so leaves are kept smaller.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(WSU_SCRIPTS)/post_cts.tcl
 # Hold is repaired to 10 ps. At 5 ps the first routed partitions read +0.8 and +2.9 ps in sign-off,

@@ -86,7 +86,7 @@ $(FLOW_BUILD)/$(1)/cts.hash: FORCE
 	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/constraints/$(1).sdc $(flow_cts_scripts),$$@)
 
 $(FLOW_BUILD)/$(1)/route.hash: FORCE
-	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(flow_route_scripts),$$@)
+	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(flow_route_scripts) $(wildcard $(FLOW_ROOT)/flow/scripts/$(1)_route.tcl),$$@)
 
 $(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/place.done $(FLOW_BUILD)/$(1)/cts.hash
 	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-cts
@@ -188,13 +188,24 @@ check-floorplan-demo: $(FLOW_BUILD)/wsu_bank/place.done
 	grep '^FAIL' $(FLOW_BUILD)/wsu_bank/logs/asap7/wsu_bank/base/check_floorplan.log
 
 # LAYOUT PICTURES
+# The routed level by default; PICTURE_STAGE=3_place for the placed one.
+PICTURE_STAGE ?= 6_final
+flow_picture_name_6_final = route
+flow_picture_name_3_place = place
 define flow_picture
 .PHONY: picture-$(1)
-picture-$(1): $(FLOW_BUILD)/$(1)/place.done
+picture-$(1):
 	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
-		WSU_PICTURE_ODB=$(call flow_results,$(1))/3_place.odb WSU_PICTURE_DEF=$(FLOW_BUILD)/$(1)/3_place.def
-	cd $(FLOW_BUILD)/$(1) && DEF=3_place.def PNG=$(FLOW_ROOT)/runs/$(1)_place.png \
+		WSU_PICTURE_ODB=$(call flow_results,$(1))/$(PICTURE_STAGE).odb WSU_PICTURE_DEF=$(FLOW_BUILD)/$(1)/$(PICTURE_STAGE).def
+	cd $(FLOW_BUILD)/$(1) && DEF=$(PICTURE_STAGE).def PNG=$(FLOW_ROOT)/runs/$(1)_$(flow_picture_name_$(PICTURE_STAGE)).png \
 		LEFS="$$$$($(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\\n' ' ')" \
 		klayout -zz -r $(FLOW_ROOT)/flow/scripts/layout_picture.py
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture,$(level))))
+
+# BUMP SOURCES
+# Prints the power.sources table of signoff/wsu_top.toml from the top's final database.
+.PHONY: bump-sources
+bump-sources:
+	$(call flow_orfs,wsu_top,$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources \
+		| sed -n '/^BUMP_SOURCES_BEGIN/,/^BUMP_SOURCES_END/p' | grep '^sources'

@@ -1,6 +1,7 @@
 include = "signoff/wsu_top.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "cfg_clk"]]
+patience = 3                       # about 115,000 placed cells with the partitions
 
 [files]
 synth = "build/flow/wsu_top/results/asap7/wsu_top/base/1_2_yosys.v"

@@ -69,6 +69,10 @@ proc port_buffer {port net flop} {
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+
+  # global_connect passes over kept instances, so the supply pins are tied here.
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
   $buffer setDoNotTouch 1
 }
 

@@ -27,3 +27,6 @@ export PDN_TCL = $(WSU_SCRIPTS)/top_pdn.tcl
 # M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# GLOBAL ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(WSU_SCRIPTS)/wsu_top_route.tcl
