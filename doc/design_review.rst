@@ -66,7 +66,7 @@ The plan was reviewed before any design work by readers who had no part in it an
      - Three upright SRAMs did not fit on the bank's west edge.
      - serious
      - Record SRAMs stacked on the outer edge, growth SRAM on the far edge 10 um inside.
-     - first floorplan of ``wsu_bank``, held by the floorplan check (runs/wsu_bank_place.rst)
+     - first floorplan of ``wsu_bank``, held by the floorplan check (runs/wsu_bank_place.rst); routed bank with no router marker once the stacked record SRAMs stood 1.08 um apart (runs/partitions_route.rst)
    * - R12
      - The lower banks' crossbar wires reached 114 um against 100 um.
      - moderate
@@ -76,7 +76,7 @@ The plan was reviewed before any design work by readers who had no part in it an
      - The IR-drop shares added up to exactly 3.0%.
      - moderate
      - 0.7% per partition, 2.2% at the top, 0.1% in reserve.
-     - open: needs routed levels and the sign-off ``ir`` check
+     - sign-off ``ir`` on the routed partitions (bank 0.26%, ingress 0.54%, runs/partitions_route.rst) and at the top (runs/wsu_top_route.rst), with ``make physical-ir-sum`` for the sum
    * - S1
      - A new decoder root whose first vertex is already live lost its parity and boundary.
      - serious

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Timing is setup at the slow corner with 5% derates on cells and nets, 10% on the SRAMs, the uncertainty, scan flops swapped and chained, ideal clocks and placement parasitics. The SRAMs have typical-only views, so every slack is an estimate. No run has reached the clock tree, so hold, global-route overflow and DRC have no figures yet.
+Each row is a run that decided something. Placement rows give setup at the slow corner with 5% derates on cells and nets, 10% on the SRAMs, the uncertainty, scan flops swapped and chained, ideal clocks and placement parasitics. Routed rows give sign-off's figures, with propagated clocks and extracted parasitics: setup in func at SS and hold at FF. The SRAMs have typical-only views, so every slack through them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +116,66 @@ Each row is a run that decided something. Timing is setup at the slow corner wit
      - 15,794 own
      - 78.7% with partitions
      - wsu_top_place.rst
+   * - wsu_bank route 1
+     - routed, sign-off FAIL (structure, routing, electrical, record)
+     - +36.8
+     - 0
+     - +2.9
+     - 0
+     - 1 router marker, 0 DRC
+     - 22,487
+     - 62.9%
+     - partitions_route.rst
+   * - wsu_ingress route 1
+     - routed, sign-off FAIL (structure, record)
+     - +13.6
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 23,938
+     - 56.8%
+     - partitions_route.rst
+   * - wsu_bank route 2
+     - routed, sign-off FAIL (grid, ir, clocks)
+     - +37.1
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 23,177
+     - 60.3%
+     - partitions_route.rst
+   * - wsu_ingress route 2
+     - routed, sign-off FAIL (grid, ir)
+     - +22.3
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 24,261
+     - 57.2%
+     - partitions_route.rst
+   * - wsu_bank route 3
+     - routed, sign-off FAIL (clocks: slew, listed)
+     - +43.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 22,972
+     - 59.9%
+     - partitions_route.rst
+   * - wsu_ingress route 3
+     - routed, SIGNOFF PASS
+     - +31.8
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 23,826
+     - 56.6%
+     - partitions_route.rst
    * - ci-flow
      - wsu_bank global placement and checks
      - 

@@ -151,3 +151,66 @@ The grid check found the new scan_out buffers' supply pins on no net::
 them itself, and the IR analysis, which stopped on those pins, can run. One bank leaf of ten flops
 behind a BUFx12 reached 63.8 ps of clock slew at the typical corner against 60 ps, so the tree's
 leaves are now kept to 20 sinks within 30 um.
+
+
+Third run
+---------
+
+With the supply pins tied and smaller tree leaves (commit ``d06a06e``), both partitions were built
+again from global placement and judged with ``--record``, which wrote ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - wsu_bank
+     - wsu_ingress
+   * - Verdict
+     - FAIL: clocks (slew at TT)
+     - SIGNOFF PASS
+   * - Setup, func, SS
+     - +43.0 ps
+     - +31.8 ps
+   * - Hold, func and shift, FF
+     - +6.5 ps
+     - +0.4 ps
+   * - Setup, shift, SS
+     - +2,231 ps
+     - +2,219 ps
+   * - Placed cells, SLVT
+     - 22,972, 19.3%
+     - 23,826, 8.2%
+   * - Utilization, floorplanned and routed
+     - 56.3%, 59.5%
+     - 55.4%, 56.0%
+   * - Clock latency, skew, slew at TT
+     - 257 ps, 34 ps, 61.3 ps
+     - 245 ps, 37 ps, 58.5 ps
+   * - Port register skew
+     - 9.2 ps
+     - 18.3 ps
+   * - Power (top's workload), leakage
+     - 22.2 mW, 0.45 mW
+     - 22.0 mW, 0.43 mW
+   * - IR drop (limit 0.7%)
+     - 0.26%
+     - 0.54%
+   * - Router markers, DRC, stock markers not judged
+     - 0, 0, 10,811
+     - 0, 0, 9,625
+   * - Coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - Mutants, all and control
+     - 26 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+The bank's remaining failure::
+
+    fail slew/func/TT: 61.327 ps (at most 60), u_pipe.s2_data[78]$_DFFE_PP_/CLK; 4 of 3608 pins over
+
+The pin sits on a leaf of 15 flops behind a BUFx12, itself one of eight loads of the buffer above.
+Smaller clusters lowered the worst pin from 63.8 ps but spread the miss over four pins. It is listed
+in ``signoff/pending``; a shorter distance between tree buffers or a scripted ECO on the routed
+bank is the next step. The ingress passes hold with only 0.4 ps to spare, which flat timing may
+not confirm.
