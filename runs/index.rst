@@ -176,6 +176,26 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 23,826
      - 56.6%
      - partitions_route.rst
+   * - wsu_top route 1
+     - global route, did not converge (1,356 overflows at the spine's lower corners)
+     - 
+     - 
+     - 
+     - 1,356
+     - not run
+     - 
+     - 
+     - wsu_top_route.rst
+   * - wsu_top route 2
+     - detailed route stopped at 1,067 markers (global route: no overflow)
+     - +34.8 at global route, estimate
+     - 0
+     - -25.7, estimate
+     - 0
+     - 1,067 router markers
+     - 20,346 own
+     - 79.5% with partitions
+     - wsu_top_route.rst
    * - ci-flow
      - wsu_bank global placement and checks
      - 
