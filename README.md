@@ -32,7 +32,7 @@ Partition figures are from commit `d06a06e` (runs recorded in `runs/partitions_r
 | Power, top workload | | 22.2 mW (bank), 22.0 mW (ingress); top not run | sign-off `power` |
 | Channels between partitions | under 10 um | 7.776 um (columns), 8.64 um (rows) | `flow/wsu_top/config.mk` |
 | Find hop | at most 6 cycles | 6 by construction, not measured by a test | `doc/spec.rst` |
-| Bench on RTL | every run passes | 11 of 11 pass, about 39 s with `long_window` | `make sim` |
+| Bench on RTL | every run passes, under 40 s together | 11 of 11 pass; 47 s in CI's sign-off bench step, of which `long_window` about 15 s | `make sim` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (one exclusion) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 at the top, 2 survivors | sign-off `mutants` |
 | Scan chains | 16, each flushed | all pass: routed bank (3) and ingress (2), placed top with the partitions (16) | `make scan-shift` |
@@ -62,7 +62,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make early` | `signoff run --early` on every level |
 | `bash .ci/run` | what CI runs on every landing |
 
-The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On commit `d06a06e` it passed all 11 steps in about 22 minutes from a clean checkout, with other runs loading the machine.
+The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On commit `84cd129` it passed all 11 steps in 22 minutes from a clean checkout. Its bench step took 47 s for the 11 runs, over the 40 s that the bench aims at, mostly for `long_window` (about 15 s).
 
 ## Documents
 
