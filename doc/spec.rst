@@ -454,7 +454,7 @@ While either reset is asserted, the core's copy of each command toggle follows t
 Status counters
 ---------------
 
-The sequencer latches these figures of each window when it sends ``CTL_DRAIN``. Apart from the residual after an error, they do not depend on message timing, so a model computes them exactly.
+The sequencer latches these figures of each window when it sends ``CTL_DRAIN``. Apart from the cycle count, and the residual after an error, they do not depend on message timing, so a model computes them exactly.
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +505,24 @@ The top is a rectangle of three columns. The left decoder enters on the west edg
 - ``wsu_bank`` is hardened once and placed in four orientations, so that every copy's ports face the middle column. Its ports sit on its inner edge within 15 um of the die's horizontal centre line, and the crossbar stands at the lower end of the spine, so no wire from a bank port to the crossbar is longer than 120 um.
 - In a bank the two record SRAMs are stacked on the outer edge, and the growth SRAM stands on the far edge at least 10 um inside the record column, so that the upper record SRAM's pins stay reachable. SRAM signal pins are all on the macro's left edge on M4, so macros stand upright (R0 or MY), every pin edge faces the logic that reads it, and each has a keep-out with room for about five hold buffers on each input.
 - In the ingress the root maps stand at its west and east edges beside their streams, and the bitmap at its south edge beside the correction port.
-- Both partitions start at 56% utilization counting macros. Channels between partitions are under 10 um and carry the crossbar wires on M3 to M7. A 5 um strip along the west, east and south edges holds the port buffers.
+- The ingress is wider than it is tall (97.632 by 103.68 um), so that its north edge, and with it the spine's lower end, lies at the die's centre line. With a taller ingress (82.08 by 123.12 um) the spine began 20 um above the centre line, and the lower banks' buses had to climb the channels beside the ingress to reach the crossbar, where detailed routing could not finish.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Placed at
+   * - ``wsu_top``
+     - 303.264 x 220.32
+     -
+   * - ``wsu_bank``
+     - 88.128 x 101.52
+     - x 5.184 and 209.952, y 6.48 and 116.64
+   * - ``wsu_ingress``
+     - 97.632 x 103.68
+     - x 102.816, y 6.48
+- Both partitions start at 56% utilization counting macros. Channels between partitions are under 10 um (9.504 um between the columns, 8.64 um between the bank rows) and carry the crossbar wires on M3 to M7. A 5 um strip along the west, east and south edges holds the port buffers.
 - The decoder streams cross ``u_bank2`` and ``u_bank3`` on M6 to the ingress's west and east edges. The AXI4-Lite wires cross the ingress on M7 to the spine.
 
 Layers and power

@@ -30,7 +30,7 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) tb/bench.mk
 define bench_run
 name=$${run%%:*}; seed=$${run##*:}; \
 start=$$(date +%s.%N); \
-./$(BENCH_BINARY) +test=$$name +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
+$(abspath $(BENCH_BINARY)) +test=$$name +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
 end=$$(date +%s.%N); \
 verdict=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | grep -v '^$$' | tail -n 1); \
 seconds=$$(echo "$$end - $$start" | bc); \

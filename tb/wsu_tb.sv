@@ -93,6 +93,15 @@ module wsu_tb;
   longint cycle_limit = 3000000;
   longint progress_limit = 200000;
 
+  // PARKING
+  localparam int THREADS = 9;                  // the eight forked threads and the test itself
+  int resting = 0;
+  longint resting_cycle = -1;
+  bit parked = 0;
+  int park_count = 0;
+  longint idle_until = -1;                     // end of the test's wait_cycles, -1 outside one
+  event unparked;
+
   // STIMULUS KNOBS
   int stream_gap_permille = 0;
   int empty_slot_permille = 0;
@@ -207,9 +216,55 @@ module wsu_tb;
   // Resets change on the clk falling edge, and streams, sink and registers are sampled and driven a little later
   // in the same low phase, so the design sees settled inputs at the next rising edge.
   task automatic tick();
+    if (parked) unpark();
     @(negedge clk);
     #(drive_delay_ns);
   endtask
+
+  // A thread rests instead of ticking when its last step changed nothing and only a port or another thread can
+  // give it work. Once every thread rests at one drive point they all sleep and clk runs alone, because a drive
+  // point costs the simulator about a third of what the unit costs. A change of either stream ready or of
+  // cor_valid wakes them in the cycle it shows, so they see every cycle that a polling bench would act on. So
+  // does any thread that ticks, and a timer wakes them for the watchdog and for the end of the test's wait.
+  task automatic rest();
+    if (resting_cycle != cycle) begin
+      resting_cycle = cycle;
+      resting = 0;
+    end
+    resting++;
+    if (resting == THREADS && !parked) park();
+    if (parked) @(unparked);
+    @(negedge clk);
+    #(drive_delay_ns);
+  endtask
+
+  task automatic park();
+    longint deadline = idle_until >= 0 ? idle_until : last_progress_cycle + progress_limit + 1;
+    int serial;
+    real delay_ns;
+    if (deadline > cycle_limit + 1) deadline = cycle_limit + 1;
+    if (deadline <= cycle) return;
+    serial = ++park_count;
+    delay_ns = real'(deadline - cycle - 1) * period_ns + period_ns / 2.0 - drive_delay_ns + period_ns / 4.0;
+    parked = 1;
+    fork
+      begin
+        #(delay_ns);
+        if (parked && park_count == serial) unpark();
+      end
+    join_none
+  endtask
+
+  // The test's own wait counts as progress in every cycle.
+  function automatic void unpark();
+    parked = 0;
+    if (idle_until >= 0) last_progress_cycle = cycle;
+    -> unparked;
+  endfunction
+
+  always @(stream_ready[LEFT] or stream_ready[RIGHT] or cor_valid) begin
+    if (parked) unpark();
+  end
 
   task automatic ticks(int count);
     repeat (count) tick();
@@ -323,20 +378,24 @@ module wsu_tb;
   endfunction
 
   task automatic wait_idle();
-    while (drain_queue.size() > 0 || epoch_status_done < epoch_windows) tick();
+    while (drain_queue.size() > 0 || epoch_status_done < epoch_windows) rest();
   endtask
 
   task automatic wait_cycles(int count);
-    repeat (count) begin
-      tick();
+    longint end_cycle = cycle + count;
+    idle_until = end_cycle;
+    while (cycle < end_cycle) begin
+      rest();
       last_progress_cycle = cycle;
     end
+    idle_until = -1;
   endtask
 
   // DECODER STREAMS
   // The last beat of a window waits until the figures of the window before it have been read, so that no
   // later window can overwrite them first.
   task automatic drive_side(int side);
+    bit empty = 0;
     forever begin
       window_t window;
       int my_epoch;
@@ -344,20 +403,26 @@ module wsu_tb;
       bit offered = 0;
       stream_valid[side] = 0;
       stream_last[side] = 0;
-      tick();
-      if (side_queue[side].size() == 0) continue;
+      if (empty) rest();
+      else tick();
+      empty = side_queue[side].size() == 0;
+      if (empty) continue;
       if (!rst_n && !(offer_in_reset && rst_low_count >= 3)) continue;
       window = side_queue[side][0];
       my_epoch = epoch;
       for (int k = 0; k < window.skew && epoch == my_epoch; k++) tick();
       while (epoch == my_epoch && beat < window.beats[side].size()) begin
         bit final_beat = beat == window.beats[side].size() - 1;
+        bit was_opened = window.opened;
+        bit was_offered = offered;
         if (stream_ready[side] && rst_n) window.opened = 1;
         if (!offered) begin
           if ((stream_gap_permille > 0 && $urandom_range(999) < stream_gap_permille) || (final_beat && !last_released(window))) begin
+            bit was_holding = window.holding[side];
             window.holding[side] = final_beat;
             stream_valid[side] = 0;
-            tick();
+            if (stream_gap_permille == 0 && was_holding && was_opened == window.opened) rest();
+            else tick();
             continue;
           end
           offered = 1;
@@ -373,7 +438,8 @@ module wsu_tb;
           offered = 0;
           beat++;
         end
-        tick();
+        if (was_offered && offered && was_opened == window.opened) rest();
+        else tick();
       end
       if (epoch != my_epoch) continue;
       void'(side_queue[side].pop_front());
@@ -391,8 +457,14 @@ module wsu_tb;
     logic [127:0] held_data;
     logic held_last;
     logic [127:0] data[BEATS];
+    bit quiet = 0;
     forever begin
-      tick();
+      logic ready_before;
+      bit idle_before;
+      if (quiet) rest();
+      else tick();
+      quiet = 0;
+      ready_before = cor_ready;
       if (!rst_n) begin
         draining = 0;
         beat = 0;
@@ -401,6 +473,7 @@ module wsu_tb;
         continue;
       end
 
+      idle_before = !draining && !stalled;
       if (stalled && (cor_valid !== 1 || cor_data !== held_data || cor_last !== held_last)) fail("correction beat changed while cor_ready was 0");
       if (draining && cor_valid !== 1) fail($sformatf("cor_valid fell at beat %0d of window %0d", beat, window.number));
 
@@ -438,6 +511,10 @@ module wsu_tb;
         held_data = cor_data;
         held_last = cor_last;
       end
+
+      // held_data follows cor_data only to be compared once stalled, so it may lag while the thread sleeps
+      quiet = idle_before && !draining && !stalled && cor_valid !== 1 && cor_ready === ready_before &&
+              (cor_hold || cor_ready_permille >= 1000);
     end
   endtask
 
@@ -466,12 +543,15 @@ module wsu_tb;
   endtask
 
   task automatic read_figures();
+    bit empty = 0;
     forever begin
       window_t window;
       int my_epoch;
       logic [31:0] value[16];
-      tick();
-      if (status_queue.size() == 0) continue;
+      if (empty) rest();
+      else tick();
+      empty = status_queue.size() == 0;
+      if (empty) continue;
       window = status_queue[0];
       my_epoch = epoch;
       while (window.clear_sweep && epoch == my_epoch && (window.done_cycle < 0 || window.clear_pending)) tick();
@@ -547,13 +627,16 @@ module wsu_tb;
   // The write goes out once the window is open and before its last beats, so the window keeps the values it
   // sampled at its start and the next window takes the new ones.
   task automatic apply_window_writes();
+    bit none = 0;
     forever begin
       int found = -1;
-      tick();
+      if (none) rest();
+      else tick();
       foreach (drain_queue[k]) begin
         if (found < 0 && drain_queue[k].has_ctrl_write && !drain_queue[k].ctrl_written && drain_queue[k].opened) found = k;
       end
-      if (found < 0) continue;
+      none = found < 0;
+      if (none) continue;
       begin
         window_t window = drain_queue[found];
         write_ctrl(window.ctrl_write);
@@ -567,7 +650,8 @@ module wsu_tb;
   // the third rising edge of the reset on.
   task automatic check_reset_outputs();
     forever begin
-      tick();
+      if (rst_n && cfg_rst_n && rst_low_count == 0 && cfg_rst_low_count == 0) rest();
+      else tick();
       if (rst_low_count >= 3) begin
         if (stream_ready[LEFT] !== 0 || stream_ready[RIGHT] !== 0) fail($sformatf("stream ready is still 1 after %0d clk edges of rst_n", rst_low_count));
         if (cor_valid !== 0) fail($sformatf("cor_valid is still 1 after %0d clk edges of rst_n", rst_low_count));
@@ -645,7 +729,8 @@ module wsu_tb;
       logic [31:0] value;
       bit done;
       logic [1:0] response;
-      tick();
+      if (!background_reads) rest();
+      else tick();
       if (!background_reads) continue;
       u_axil.read(REG_ID, value, done, response);
       if (done && value !== ID_VALUE) fail($sformatf("ID read 0x%08h", value));
@@ -658,7 +743,7 @@ module wsu_tb;
   // WATCHDOG
   task automatic watchdog();
     forever begin
-      tick();
+      rest();
       if (cycle - last_progress_cycle > progress_limit || cycle > cycle_limit) begin
         fail($sformatf("watchdog: no progress since cycle %0d; %0d windows waiting to drain, %0d and %0d beats in the next left and right windows, lft_ready %b rgt_ready %b cor_valid %b",
                        last_progress_cycle, drain_queue.size(), side_queue[LEFT].size() > 0 ? side_queue[LEFT][0].beats[LEFT].size() : 0,
