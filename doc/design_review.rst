@@ -132,3 +132,8 @@ The plan was reviewed before any design work by readers who had no part in it an
      - serious
      - Issue select reserves buffer entries, and the oldest entry is written in every cycle without a read.
      - the pipeline model (``make model``), and ``workload`` and ``backpressure`` for the RTL
+   * - M6
+     - The ingress at the plan's proportions (82.08 by 123.12 um once sized) put the spine's lower end 20 um above the centre line. The lower banks' buses climbed the channels beside the ingress, and the top's first global route overflowed 1,356 times at the spine's lower corners, where detailed routing later stalled at 1,067 markers.
+     - serious
+     - The ingress is 97.632 by 103.68 um, so its north edge lies at the centre line, and the column channels are 9.504 um wide.
+     - the top's route runs (runs/wsu_top_route.rst)

@@ -23,10 +23,11 @@ proc place_partition {name x y orient} {
 
 # PARTITIONS
 # Banks at the corners, mirrored so that their ports meet at the middle column near the centre
-# line. The ingress sits in the middle at the bottom, and the spine above it.
+# line. The ingress sits in the middle at the bottom, and the spine above it. The column channels
+# carry the lower banks' buses up to the spine, so they are kept as wide as the 10 um limit allows.
 set west_strip 5.184
 set south_strip 6.48
-set column_channel 7.776
+set column_channel 9.504
 set row_channel 8.64
 lassign [size_of u_bank0] bank_width bank_height
 lassign [size_of u_ingress] ingress_width ingress_height

@@ -1,13 +1,12 @@
 source $::env(WSU_SCRIPTS)/global_route_prepare.tcl
 
-# CROSSBAR CORNERS
-# The lower banks' port buses climb the channels beside the ingress and meet the crossbar at the
-# spine's lower corners, where the first global route of the top left 1,356 overflows (vertical
-# mostly) at an overall usage of 18%. With the stock 25% derate lowered to 10% on every layer, 257
-# were left, and with 5% on M2 to M4 and none on M5 to M7, where the partitions leave the top's
-# tracks free, 2 in ten iterations.
-set_global_routing_layer_adjustment M2-M4 0.05
-set_global_routing_layer_adjustment M5-M7 0.0
+# LAYER DERATES
+# The partitions leave M6 and M7 to the top and the channels carry the crossbar buses, so the
+# stock 25% derate is lowered to 10%. On the first floorplan the lower banks' buses climbed the
+# channels to a spine that began 20 um above the centre line. There the stock derate left 1,356
+# overflows, and 5% on M2 to M4 with none above left 2 but moved them into detailed routing,
+# which stalled at 1,067 markers. The ingress is now shorter, so the spine meets the banks' ports.
+set_global_routing_layer_adjustment M2-M7 0.10
 
 # The tree's root nets carry a double-spacing rule, which the router gave up one net at a time,
 # in rounds of 30 iterations, in the same corners.
