@@ -34,6 +34,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend partitions [[$inst getMaster] getName]
   }
 }
+# The halo is half the rows' keep-out. At the full 1.08 um the core straps stopped short of the first
+# rail beside each partition, whose via stack would have reached into the halo, and the rows along
+# the ingress's north and south edges drew their VSS over 100 um of rail (43.7 mV of drop).
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -unique $partitions] \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid partitions -layers {M5 M6}

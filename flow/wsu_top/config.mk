@@ -9,16 +9,18 @@ WSU_INGRESS_VIEWS = $(WSU_ROOT)/build/flow/wsu_ingress/results/asap7/wsu_ingress
 export WSU_MACRO_LEFS = $(WSU_BANK_VIEWS)/wsu_bank.lef $(WSU_INGRESS_VIEWS)/wsu_ingress.lef
 export WSU_SLOW_VIEWS = $(WSU_BANK_VIEWS)/wsu_bank_slow.lib $(WSU_INGRESS_VIEWS)/wsu_ingress_slow.lib
 export WSU_FAST_VIEWS = $(WSU_BANK_VIEWS)/wsu_bank_fast.lib $(WSU_INGRESS_VIEWS)/wsu_ingress_fast.lib
+# The GDS merge takes each partition's layout from its own final GDS.
+export ADDITIONAL_GDS = $(WSU_BANK_VIEWS)/6_final.gds $(WSU_INGRESS_VIEWS)/6_final.gds
 
 # FLOORPLAN
-# West to east: a 5.184 um port strip, a bank, a 7.776 um channel, the ingress (82.08 um), a channel,
+# West to east: a 5.184 um port strip, a bank, a 9.504 um channel, the ingress (97.632 um), a channel,
 # a bank and the east strip. South to north: a 6.48 um strip, a bank, an 8.64 um channel, a bank and
-# 2.16 um. The spine takes the middle column above the ingress.
-export DIE_AREA = 0 0 284.256 220.32
-export CORE_AREA = 1.08 1.08 283.176 219.24
-# Utilization counts the partitions: 45,892 um2 of them and about 2,400 um2 of the top's own cells
-# after the scan swap, over a core of 61,542 um2.
-export WSU_UTILIZATION = 78
+# 2.16 um. The ingress ends at the centre line, and the spine takes the middle column above it.
+export DIE_AREA = 0 0 303.264 220.32
+export CORE_AREA = 1.08 1.08 302.184 219.24
+# Utilization counts the partitions: 45,909 um2 of them and about 2,400 um2 of the top's own cells
+# after the scan swap, over a core of 65,689 um2.
+export WSU_UTILIZATION = 74
 export WSU_SCAN_CHAINS = clk 14 cfg_clk 15
 export MACRO_PLACEMENT_TCL = $(WSU_SCRIPTS)/wsu_top_macros.tcl
 export PDN_TCL = $(WSU_SCRIPTS)/top_pdn.tcl
@@ -30,3 +32,8 @@ export MAX_ROUTING_LAYER = M7
 
 # GLOBAL ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(WSU_SCRIPTS)/wsu_top_route.tcl
+# The sequencer's command bus reaches all four banks on nets of about 120 by 45 um. Repaired to the
+# slew limit with global-route parasitics, 34 of them still read up to 414 ps at SS once routed,
+# against 320 ps, so the repair keeps a margin.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
