@@ -1,13 +1,13 @@
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the ungated leaf buffer nearest to it, so that the SRAM is clocked with
-# the registers that read it.
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from the branch that feeds
+# the nearest ungated leaf, so that the SRAM is clocked at the depth of the registers that read it.
+# Hung on a flop leaf, the long wire and the SRAM's pin load took that leaf's slew over 60 ps.
 proc wsu_is_gated {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       return 0
     }
-    set master [[$driver getInst] getName]
     if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
       return 1
     }
@@ -21,32 +21,141 @@ proc wsu_is_gated {net} {
 }
 
 set block [ord::get_db_block]
+set sram_count 0
 foreach entry $::wsu_sram_clock_pins {
   lassign $entry name root_net
   set iterm [[$block findInst $name] findITerm clk]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best_net NULL
+  set best_leaf NULL
   set best_distance 1e12
   foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf* [$inst getName]]} {
       continue
     }
-    set out_net [[$inst findITerm Y] getNet]
-    if {[wsu_is_gated $out_net]} {
+    if {[wsu_is_gated [[$inst findITerm Y] getNet]]} {
       continue
     }
     lassign [$inst getLocation] inst_x inst_y
     set distance [expr {abs($inst_x - $pin_x) + abs($inst_y - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best_net $out_net
+      set best_leaf $inst
     }
   }
-  if {$best_net eq "NULL"} {
-    set best_net [$block findNet $root_net]
+  if {$best_leaf eq "NULL"} {
+    $iterm connect [$block findNet $root_net]
+    puts "WSU: $name/clk on its root net $root_net, no ungated leaf found"
+    continue
   }
-  $iterm connect $best_net
-  puts "WSU: $name/clk on [$best_net getName], [expr {$best_distance / 1000.0}] um from its buffer"
+
+  set branch [[$best_leaf findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best_leaf getMaster] clkbuf_sram_$sram_count]
+  set leaf_net [odb::dbNet_create $block clknet_sram_$sram_count]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "WSU: $name/clk on clkbuf_sram_$sram_count, fed from [$branch getName] like [$best_leaf getName]"
+  incr sram_count
+}
+if {$sram_count} {
+  global_connect
+  detailed_placement
+}
+
+# WIDE LEAVES
+# A leaf whose sinks spread wider than the tree's cluster diameter is split at the widest gap between
+# them, and the far group gets a buffer of the leaf's master at its centre, fed from the same
+# branch. The tree builder clusters by distance alone, so one ingress leaf drove flops on both sides
+# of the bitmap SRAM (80 ps of clock slew at TT), and a top cfg_clk leaf reached 56 um up a channel.
+proc wsu_sink_box {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+set diameter [expr {$::env(CTS_CLUSTER_DIAMETER) * $scale}]
+set split_count 0
+set pending {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_sram_* [$inst getName]]} {
+    lappend pending $inst
+  }
+}
+while {[llength $pending] && $split_count < 200} {
+  set buffer [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set net [[$buffer findITerm Y] getNet]
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    if {[string match clkbuf_* $name] || [string match *ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    if {![string match clkload* $name]} {
+      lappend sinks $iterm
+    }
+  }
+  if {!$leaf || [llength $sinks] < 2} {
+    continue
+  }
+  lassign [wsu_sink_box $sinks] x0 y0 x1 y1
+  if {($x1 - $x0) + ($y1 - $y0) <= $diameter} {
+    continue
+  }
+
+  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 1 : 2}]
+  set sorted [lsort -real -index 1 [lmap iterm $sinks {list $iterm [lindex [$iterm getAvgXY] $axis]}]]
+  set gap -1
+  set cut 1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set step [expr {[lindex $sorted $index 1] - [lindex $sorted [expr {$index - 1}] 1]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $index
+    }
+  }
+  set low [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 0}]
+  set high [lmap entry [lrange $sorted $cut end] {lindex $entry 0}]
+  set driver_position [lindex [$buffer getLocation] [expr {$axis - 1}]]
+  if {abs($driver_position - [lindex $sorted 0 1]) <= abs($driver_position - [lindex $sorted end 1])} {
+    set far $high
+  } else {
+    set far $low
+  }
+
+  lassign [wsu_sink_box $far] fx0 fy0 fx1 fy1
+  set clone [odb::dbInst_create $block [$buffer getMaster] clkbuf_split_$split_count]
+  set clone_net [odb::dbNet_create $block clknet_split_$split_count]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$buffer findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  foreach iterm $far {
+    $iterm connect $clone_net
+  }
+  $clone setLocation [expr {int(($fx0 + $fx1) / 2)}] [expr {int(($fy0 + $fy1) / 2)}]
+  $clone setPlacementStatus PLACED
+  puts "WSU: [$buffer getName] split, [llength $far] of [llength $sinks] sinks to clkbuf_split_$split_count"
+  lappend pending $buffer $clone
+  incr split_count
+}
+if {$split_count} {
+  global_connect
+  detailed_placement
 }
 
 # PORT BUDGETS AFTER THE TREE
