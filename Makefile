@@ -22,6 +22,7 @@ help:
 include tb/bench.mk
 -include model/model.mk
 include flow/flow.mk
+include flow/eco.mk
 include scripts/scan_shift.mk
 include scripts/xcheck.mk
 include scripts/physical.mk

@@ -1,0 +1,417 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# LIBRARIES
+# Sign-off judges clock slew at the typical corner, so that corner is loaded beside the flow's two.
+set corners {slow fast typical}
+set ::env(CORNERS) $corners
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# DATABASE
+read_db $::env(WSU_ECO_ODB)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# PARASITICS
+# Extracting in this session before routing spoils the wires for the router, which then reports
+# broken nets (checkConnectivity) and crashes. The routed database's parasitics are read from its
+# SPEF instead, beside it or named by WSU_ECO_SPEF_SLOW, _FAST and _TYPICAL, and extraction waits
+# until the result is written. The kit has one set of extraction rules for every corner.
+foreach corner $corners {
+  set variable WSU_ECO_SPEF_[string toupper $corner]
+  set spef [expr {[info exists ::env($variable)] ? $::env($variable) : "[file rootname $::env(WSU_ECO_ODB)].spef"}]
+  read_spef -corner $corner $spef
+  puts "WSU: $corner parasitics before from $spef"
+}
+
+proc typical_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -corner typical $pin
+  set text [sta::redirect_string_end]
+  set worst 0.0
+  foreach {all early late} [regexp -all -inline {([0-9.]+):([0-9.]+)} $text] {
+    set worst [expr {max($worst, $late)}]
+  }
+  return $worst
+}
+
+# Slew limit for clock pins at the typical corner: sign-off allows 60 ps on ASAP7. Leaves that this
+# session changes are timed without wires until they are routed, hence the margin.
+set slew_target [expr {[info exists ::env(WSU_ECO_CLOCK_SLEW)] ? $::env(WSU_ECO_CLOCK_SLEW) : 56.0}]
+
+proc report_figures {when} {
+  foreach corner $::corners {
+    foreach {side word} {max setup min hold} {
+      set worst 1e9
+      set failing [llength [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1]]
+      foreach path [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+      puts [format "WSU: %s %s %s worst %.1f ps, %d failing endpoints" $when $word $corner $worst $failing]
+    }
+  }
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set pins [all_registers -clock_pins]
+  foreach pin $pins {
+    set slew [typical_slew $pin]
+    if {$slew > $::slew_target} { incr over }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "WSU: %s clock slew typical worst %.1f ps at %s, %d of %d clock pins over %.0f ps" \
+    $when $worst $worst_pin $over [llength $pins] $::slew_target]
+}
+
+proc count_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_SPACER" && ![string match TAPCELL* [$master getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# CONSTRAINTS
+# Port budgets count from the built tree's mean arrival, taken from the parasitics just read.
+set ::clock_tree_built 1
+source $::env(WSU_SDC)
+set_propagated_clock [all_clocks]
+
+report_figures before
+
+# SNAPSHOT
+remove_fillers
+set cells_before [count_cells]
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set connected([$net getName]) [net_pins $net]
+  }
+}
+
+# GLOBAL ROUTING SETUP
+source_env_var_if_exists FASTROUTE_TCL
+source_step_tcl PRE GLOBAL_ROUTE
+global_route -start_incremental
+
+# CLOCK SLEW
+# A leaf over the limit hands its far sinks to a new buffer of its own master, fed from the leaf's
+# input net and placed among them, so the tree above keeps its depth. The far sinks are one half of
+# a two-way split of the leaf's sinks by location.
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+  if {[typical_slew $pin] > $slew_target} {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[lsearch -exact $leaves $net] < 0} {
+      lappend leaves $net
+    }
+  }
+}
+
+set split_count 0
+foreach net $leaves {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"
+      || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts "WSU: clock net [$net getName] left as it is, not driven by a buffer"
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set branch [[$driver_inst findITerm A] getNet]
+  lassign [$driver getAvgXY] found driver_x driver_y
+
+  set sinks {}
+  set nearest {}
+  set farthest {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    lappend sinks [list $iterm $x $y]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $x $y] }
+    if {$farthest eq "" || $distance > [lindex $farthest 0]} { set farthest [list $distance $x $y] }
+  }
+  set near_center [lrange $nearest 1 2]
+  set far_center [lrange $farthest 1 2]
+  for {set round 0} {$round < 10} {incr round} {
+    set near {}
+    set far {}
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set to_near [expr {abs($x - [lindex $near_center 0]) + abs($y - [lindex $near_center 1])}]
+      set to_far [expr {abs($x - [lindex $far_center 0]) + abs($y - [lindex $far_center 1])}]
+      if {$to_far < $to_near} { lappend far $sink } else { lappend near $sink }
+    }
+    if {![llength $near] || ![llength $far]} break
+    foreach group {near far} {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink [set $group] {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set ${group}_center [list [expr {$sum_x / [llength [set $group]]}] [expr {$sum_y / [llength [set $group]]}]]
+    }
+  }
+  if {![llength $near] || ![llength $far]} {
+    puts "WSU: clock net [$net getName] left as it is, its sinks do not split"
+    continue
+  }
+
+  while {[$block findInst eco_clkbuf_$split_count] ne "NULL"} { incr split_count }
+  set master [$driver_inst getMaster]
+  set buffer [odb::dbInst_create $block $master eco_clkbuf_$split_count]
+  set leaf [odb::dbNet_create $block eco_clknet_$split_count]
+  $leaf setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $leaf setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $leaf
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  $buffer setLocation [expr {int([lindex $far_center 0]) - [$master getWidth] / 2}] \
+    [expr {int([lindex $far_center 1]) - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "WSU: clock net %s split, %d of %d sinks on eco_clkbuf_%d (%s) at %.1f %.1f um, fed from %s" \
+    [$net getName] [llength $far] [llength $sinks] $split_count [$master getName] \
+    [expr {[lindex $far_center 0] / 1000.0}] [expr {[lindex $far_center 1] / 1000.0}] [$branch getName]]
+  incr split_count
+}
+
+# TIMING REPAIR
+# Changed nets keep no parasitics until they are routed and extracted, while all others keep the
+# extracted ones (EST-0027 warns of it). The HB delay cells are freed as in the clock tree stage.
+set_dont_use $::env(DONT_USE_CELLS)
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# LEFTOVER HOLD
+# repair_timing -hold can leave a few endpoints short (RSZ-0064): each gets a delay cell of its own.
+set hold_count 0
+set hold_pins {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  if {$name in $hold_pins || [llength [get_ports -quiet $name]]} continue
+  lappend hold_pins $name
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  while {[$block findInst eco_hold_$hold_count] ne "NULL"} { incr hold_count }
+  insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
+  puts [format "WSU: hold at %s %.1f ps, delay cell eco_hold_%d" $name [get_property $path slack] $hold_count]
+  incr hold_count
+}
+
+# PLACEMENT
+# Unchanged cells are held LOCKED, so that only new and resized cells move.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists placed($name)]
+      && [lindex $placed($name) 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGES
+set added 0
+set resized 0
+set moved 0
+set touched {}
+set masters {}
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![info exists placed($name)]} {
+    incr added
+    dict incr masters [lindex $now 0]
+    dict set new_cells $name 1
+  } elseif {[lindex $placed($name) 0] ne [lindex $now 0]} {
+    incr resized
+  } elseif {$placed($name) ne $now} {
+    incr moved
+  } else {
+    unset placed($name)
+    continue
+  }
+  unset -nocomplain placed($name)
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+set removed [array size placed]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![info exists connected($name)] || $connected($name) ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set cells_after [count_cells]
+puts "WSU: cells $cells_before before, $cells_after after: $added added, $removed removed, $resized resized, $moved moved"
+dict for {master count} $masters {
+  puts "WSU: added $count $master"
+}
+puts [format "WSU: changed cells %.2f%% (added, removed and resized over the cells before)" \
+  [expr {100.0 * ($added + $removed + $resized) / $cells_before}]]
+
+# ROUTING
+# Every net whose pins changed or moved loses its wires; global routing then gives it new guides.
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "WSU: [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set drc_report $::env(REPORTS_DIR)/5_eco_route_drc.rpt
+lappend route_args -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+
+# On a routed block the router can stop at a pin with no access point (DRT-1231) on a net that the
+# ECO did not touch. That net loses its wires too and the route starts again; after three such
+# stops every signal net is routed afresh on its guides.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {![string match *DRT-1231* $message] || ![llength $pins]} {
+    error $message
+  }
+  foreach {all pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 on $pin, which names no connected pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "WSU: detailed route stopped at DRT-1231 on $pin, net [$net getName] rerouted too"
+  }
+  if {$attempt == 3} {
+    puts "WSU: every signal net rerouted after three stops at DRT-1231"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  if {$attempt > 3} {
+    error "detailed route stopped at DRT-1231 after every net was rerouted"
+  }
+}
+
+# ANTENNAS
+# Rerouted long nets can break the antenna rules again, so they are repaired before fill.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+if {![design_is_routed]} {
+  error "ECO leaves unrouted nets"
+}
+# ROUTER VIOLATIONS
+# A fresh detailed_route on the untouched bank reports 209 spacing markers between the tree's root
+# and delay nets, which carry its non-default rule, and the rails; sign-off holds those nets to the
+# LEF's spacing and finds none. Only markers on a net or cell that this round changed stop it.
+set violations 0
+set own_violations 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  foreach line [split [read $report] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    incr violations
+    foreach source [split [string trim $sources]] {
+      if {![regexp {^(net|inst):(.*)$} $source -> kind name]} continue
+      if {($kind eq "net" && [dict exists $touched $name]) || ($kind eq "inst" && [dict exists $new_cells $name])} {
+        incr own_violations
+        break
+      }
+    }
+  }
+  close $report
+}
+puts "WSU: $violations router violations after the ECO, $own_violations of them on nets or cells it changed"
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+# RESULT
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco_after.spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner $corners {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/eco_after.spef
+}
+report_figures after
+if {$own_violations} {
+  error "ECO leaves $own_violations router violations on its own nets and cells"
+}
+puts "WSU: ECO round complete"
