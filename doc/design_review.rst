@@ -76,7 +76,7 @@ The plan was reviewed before any design work by readers who had no part in it an
      - The IR-drop shares added up to exactly 3.0%.
      - moderate
      - 0.7% per partition, 2.2% at the top, 0.1% in reserve.
-     - sign-off ``ir`` on the routed partitions (bank 0.26%, ingress 0.54%, runs/partitions_route.rst) and at the top (runs/wsu_top_route.rst), with ``make physical-ir-sum`` for the sum
+     - sign-off ``ir`` on the routed partitions (bank 0.38%, ingress 0.33%, runs/partitions_route.rst) and at the top (5.14%, runs/wsu_top_route.rst), with ``make physical-ir-sum`` for the sum (5.52%). Open: the top's drop
    * - S1
      - A new decoder root whose first vertex is already live lost its parity and boundary.
      - serious

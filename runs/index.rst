@@ -196,6 +196,66 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 20,346 own
      - 79.5% with partitions
      - wsu_top_route.rst
+   * - wsu_bank route 4
+     - sign-off FAIL: setup at SS on input ports (20 ps hold margin)
+     - -48.3
+     - -281.3
+     - +15.6
+     - 0
+     - 0
+     - 24,387
+     - 61.6%
+     - partitions_route.rst
+   * - wsu_ingress route 4
+     - sign-off FAIL: setup at SS on input ports (20 ps hold margin), run stopped
+     - -45.8
+     - -2,639
+     - not read
+     - 0
+     - not run
+     - 
+     - 
+     - partitions_route.rst
+   * - wsu_top route 3
+     - probe on the second floorplan: routed, 0 markers, GDS; sign-off in part, FAIL
+     - +29.1
+     - 0
+     - -2.2
+     - 0
+     - 0 router markers, DRC not run
+     - 
+     - 
+     - wsu_top_route.rst
+   * - wsu_bank route 5
+     - SIGNOFF PASS
+     - +45.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 22,951
+     - 59.9%
+     - partitions_route.rst
+   * - wsu_ingress route 5
+     - SIGNOFF PASS
+     - +13.8
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 23,923
+     - 56.5%
+     - partitions_route.rst
+   * - wsu_top route 4
+     - SIGNOFF OPEN: hold, clock slew and port skew, IR drop (listed)
+     - +45.8
+     - 0
+     - -9.7
+     - 0
+     - 0
+     - 19,913 own
+     - 74.7% with partitions
+     - wsu_top_route.rst
    * - ci-flow
      - wsu_bank global placement and checks
      - 

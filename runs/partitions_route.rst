@@ -214,3 +214,97 @@ Smaller clusters lowered the worst pin from 63.8 ps but spread the miss over fou
 in ``signoff/pending``; a shorter distance between tree buffers or a scripted ECO on the routed
 bank is the next step. The ingress passes hold with only 0.4 ps to spare, which flat timing may
 not confirm.
+
+
+Fourth run: SRAM leaves, a 20 ps hold margin and the shorter ingress
+--------------------------------------------------------------------
+
+The bank's slew pins sat on ``clkbuf_leaf_12_clk_regs``, whose net also carried the clock pins of
+the upper record SRAM and the growth SRAM, 30 to 45 um away (the net's box was 29.7 by 45.2 um).
+``post_cts.tcl`` now gives each SRAM a leaf buffer of its own beside its clock pin, fed from the
+branch that feeds the nearest ungated leaf::
+
+    WSU: g_record\[1\].u_record.u_macro/clk on clkbuf_sram_1, fed from clknet_3_5__leaf_clk_regs like clkbuf_leaf_12_clk_regs
+
+The ingress was reshaped to 97.632 by 103.68 um for the top's floorplan (``runs/wsu_top_route.rst``),
+and the hold margin was raised from 10 to 20 ps for the ingress's thin +0.4 ps. The macro placer,
+which still checks the placed SRAMs against its own halo, stopped on the new outline until the
+ingress's ``MACRO_PLACE_HALO`` was set to the keep-out of 1.08 um::
+
+    [ERROR MPL-0006] Found macro that does not fit in the core.
+
+Both levels were rebuilt from the clock tree (the bank) and from synthesis (the ingress) and judged.
+The bank's clock slew fell from 61.3 to 35.7 ps, so its pending row was removed. But the larger
+hold margin put delay cells on input port paths, whose hold budget starts at 0% of the period, and
+both levels then missed setup at SS on those ports::
+
+    wsu_bank     fail setup/func/SS: -0.048258 ns (at least 0), req_i_data[22] to u_request_fifo.port_data[22]$_DFF_P_/D; 10 of 7437 endpoints miss, by 0.2813 ns in all
+    wsu_ingress  fail setup/func/SS: -0.045808 ns (at least 0), lft_data[124] to u_left.u_stream.beat_fields[44]$_DFF_P_/D; 99 of 8038 endpoints miss, by 2.639 ns in all
+
+The bank's path ran through ``hold5783`` (BUFx2) and ``hold2238`` (HB4xp67, 162 ps at SS) ahead of
+the input buffer. The bank's hold at FF rose to +15.6 ps and its utilization to 61.6%. The ingress
+run was stopped after its slack check. The margin went back to 10 ps, and the remaining hold misses
+are left to an ECO stage on the routed databases.
+
+
+Fifth run: 10 ps hold margin, split clock leaves
+-------------------------------------------------
+
+With the margin back at 10 ps, the reshaped ingress's clock tree came out with one leaf on both
+sides of the bitmap SRAM::
+
+    fail slew/func/TT: 80.245 ps (at most 60), u_bitmap.drain_word[6]$_SDFFE_PN0P_/CLK; 5 of 3909 pins over
+
+Its buffer ``clkbuf_leaf_97_clk_regs`` stood at x 58.4 um, east of the bitmap, and five of its
+twelve flops at x 37 um, west of it, so the leaf's wire went round or over the SRAM. After the
+tree, ``post_cts.tcl`` now splits every leaf whose sinks span more than the cluster diameter
+(30 um, half perimeter) at the widest gap between them, and gives the far group a buffer of the
+same master fed from the same branch::
+
+    WSU: clkbuf_leaf_11_clk_regs split, 5 of 20 sinks to clkbuf_split_7
+
+The bank split 10 leaves and the ingress 6. Both were rebuilt from the clock tree and judged with
+``--record``; both give SIGNOFF PASS in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - wsu_bank
+     - wsu_ingress
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup, func, SS / TT / FF
+     - +45.7 / +120.5 / +158.9 ps
+     - +13.8 / +102.3 / +149.9 ps
+   * - Hold, func and shift, SS / TT / FF
+     - +26.6 / +13.4 / +5.8 ps
+     - +27.3 / +15.1 / +7.6 ps
+   * - Setup, shift, SS
+     - +2,233 ps
+     - +2,201 ps
+   * - Placed cells
+     - 22,951
+     - 23,923
+   * - Utilization, sign-off's count
+     - 59.9%
+     - 56.5%
+   * - Clock latency, skew, slew at TT
+     - 258 ps, 21 ps, 37.6 ps
+     - 259 ps, 51 ps, 24.0 ps
+   * - Port register skew
+     - 8.5 ps
+     - 16.6 ps
+   * - Power (top's workload), leakage
+     - 22.2 mW, 0.45 mW
+     - 22.1 mW, 0.43 mW
+   * - IR drop (limit 0.7%)
+     - 0.38%
+     - 0.33%
+   * - Router markers, DRC, stock markers not judged
+     - 0, 0, 10,786
+     - 0, 0, 11,138
+
+The ingress's setup fell from +31.8 to +13.8 ps. Its worst paths now start at the ``lft_valid``
+and ``lft_data`` ports on the shorter west edge. Hold at FF rose from +0.4 to +7.6 ps.

@@ -1,28 +1,41 @@
 name,figure,value
 wsu_bank,bench_window_cycles,87470
-wsu_bank,cell_area_um2,3323.1
+wsu_bank,cell_area_um2,3322.74
 wsu_bank,core_area_um2,8541.78
 wsu_bank,die_area_um2,8946.75
 wsu_bank,excepted_endpoints,48
 wsu_bank,exceptions,4
-wsu_bank,hold_slack_ns,0.006466
+wsu_bank,hold_slack_ns,0.005793
 wsu_bank,max_delays_ns,11.25
 wsu_bank,period_ns,1.25
-wsu_bank,power_mw,22.172
-wsu_bank,setup_slack_ns,0.043005
+wsu_bank,power_mw,22.2035
+wsu_bank,setup_slack_ns,0.045698
 wsu_bank,synth_cells,21111
 wsu_bank,timed_endpoints,15340
-wsu_bank,wire_length_um,135384
+wsu_bank,wire_length_um,135197
 wsu_ingress,bench_window_cycles,87470
-wsu_ingress,cell_area_um2,3311.05
-wsu_ingress,core_area_um2,9667.12
-wsu_ingress,die_area_um2,10105.7
+wsu_ingress,cell_area_um2,3317.77
+wsu_ingress,core_area_um2,9692.32
+wsu_ingress,die_area_um2,10122.5
 wsu_ingress,excepted_endpoints,0
 wsu_ingress,exceptions,2
-wsu_ingress,hold_slack_ns,0.000382
+wsu_ingress,hold_slack_ns,0.007586
 wsu_ingress,period_ns,1.25
-wsu_ingress,power_mw,22.0493
-wsu_ingress,setup_slack_ns,0.031848
+wsu_ingress,power_mw,22.1388
+wsu_ingress,setup_slack_ns,0.013809
 wsu_ingress,synth_cells,24086
 wsu_ingress,timed_endpoints,16484
-wsu_ingress,wire_length_um,119500
+wsu_ingress,wire_length_um,121708
+wsu_top,bench_window_cycles,87470
+wsu_top,cell_area_um2,2972.92
+wsu_top,core_area_um2,65688.8
+wsu_top,die_area_um2,66815.1
+wsu_top,excepted_endpoints,0
+wsu_top,exceptions,2
+wsu_top,hold_slack_ns,-0.009663
+wsu_top,period_ns,1.25
+wsu_top,power_mw,114.551
+wsu_top,setup_slack_ns,0.045822
+wsu_top,synth_cells,15017
+wsu_top,timed_endpoints,17180
+wsu_top,wire_length_um,345206

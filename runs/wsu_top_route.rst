@@ -93,3 +93,151 @@ x 90 to 100 um, y 120 to 130 um alone). The underrated global route moved the ov
 detailed routing rather than removing it. The corners need room, not settings: wider channels
 beside the ingress's top, or the crossbar and the lower banks' ports moved so that their buses do
 not share the channel mouths. No routed database, GDS or sign-off run of the top exists yet.
+
+
+Second floorplan: the spine at the centre line
+-----------------------------------------------
+
+The ingress was reshaped from 82.08 by 123.12 um to 97.632 by 103.68 um, so that its north edge,
+and the spine's lower end with the crossbar, lie at the die's centre line beside the banks' ports.
+The column channels grew from 7.776 to 9.504 um, under the 10 um limit, and the die from
+284.256 to 303.264 um wide (``flow/wsu_top/config.mk``, ``flow/scripts/wsu_top_macros.tcl``). The
+global-route derate went back from 5% (M2 to M4) and none (M5 to M7) to 10% on every layer, so
+that detailed routing meets what global routing planned.
+
+A first top on this floorplan was built against the partitions of their fourth run
+(``runs/partitions_route.rst``), which were later replaced, and detailed routing was started on
+its global-routed database by hand. It was kept as a probe of the floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First floorplan
+     - Second floorplan
+   * - Global route overflow, derate
+     - 1,356 at 25%, 2 at 5% and 0%
+     - 0 at 10% (usage 11.6%, M2 23%, M3 19%, M4 21%)
+   * - Setup at SS, hold at FF after global route (estimate)
+     - +34.8 ps, -25.7 ps
+     - +32.7 ps, -47.5 ps (46 endpoints)
+   * - Detailed route markers by iteration
+     - 9,599, 2,974, 2,800, 1,319, ..., 1,067 (stopped)
+     - 7,561, 1,056, 588, 18, 0
+   * - Detailed route time, 8 threads
+     - about 40 minutes, not finished
+     - 25 minutes
+
+The ``cor_ready`` path into the ingress, which missed by 11.9 ps on the first floorplan, now has
++32.7 ps at global route. The GDS merge then stopped because the top had no layout for the
+partitions, which now come from their own final GDS (``ADDITIONAL_GDS``)::
+
+    [ERROR] LEF Cell 'wsu_bank' has no matching GDS/OAS cell. Cell will be empty.
+
+Sign-off of the probe
+---------------------
+
+The probe was judged by ``signoff run`` with a copy of ``signoff/wsu_top.toml`` pointed at copies of
+its databases, with every group but the bench, coverage, mutants, gate simulation, RTL matching,
+DRC and LVS, which were not run. It failed five groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause, and what followed
+   * - structure
+     - 4 constant outputs, 35 unread inputs
+     - the AXI4-Lite response codes, which are always OKAY, and the address, protection, data and
+       strobe bits that no register uses. Listed under ``[[allow]]`` with the reason.
+   * - electrical
+     - slew at SS 414 ps on 34 pins, against 320 ps
+     - the sequencer's command bus, one INVx2 per bit to all four banks over about 120 by 45 um. The
+       global-route repair had met the limit with its estimate. The top's repair now keeps a slew
+       margin of 30% and a capacitance margin of 20%.
+   * - slack
+     - hold -2.2 ps at FF on 2 endpoints
+     - scan inputs in the update arbiter, from ``u_status.rounds[4]``
+   * - clocks
+     - port register skew 64.3 ps at SS against 62.5 ps; clock slew at TT 83.4 ps on 38 ``cfg_clk``
+       pins against 60 ps
+     - ``u_sequencer.counting`` arrives 64 ps after the mean of the top's port registers. The
+       ``cfg_clk`` leaf ``clkbuf_3_2__f_cfg_clk`` drives 7 flops over a box of 26.7 by 56.2 um from
+       the south strip, where the tree's root buffers sit beside the port.
+   * - ir
+     - VDD 5.14%, VSS 6.25%, against 2.2%
+     - see below
+
+IR drop. The tool feeds each partition's current into its M5 supply pins near the partition's
+centre (the worst VDD node is ``u_bank1`` at 256.008, 167.4 um, 36.0 mV). The pins are straps
+0.12 um wide, and the top's M6 straps cross them every 10.8 um, so a bank's 31.7 mA meets up to
+5.4 um of 3.9 ohm/um strap on its way to a via. The worst VSS node, 43.7 mV at
+``delaybuf_51_clk`` (160.65, 111.24), is on the first row above the ingress: the core grid's M5
+straps began at the second VSS rail, because the via stack of the first would have reached into
+the partition's halo, so that rail drew its current over about 100 um of M1 and M2. The rows
+along the ingress's south edge showed the same, 36.6 mV. The partitions' grid halo at the top is
+now half the rows' keep-out (0.54 um). The partitions' part needs wider or more M5 supply
+straps in the partitions and closer M6 straps over them, which rebuilds every level.
+
+
+Third run on the second floorplan: the top signed off as OPEN
+-------------------------------------------------------------
+
+The top was rebuilt from synthesis with ``make final-wsu_top`` (8 threads, 33 minutes) against the
+partitions of their fifth run, with the slew margin, the grid halo of 0.54 um and the clock leaf
+split of commit ``d526379``. Global routing had no overflow (11.5% usage) and detailed routing
+reached 0 markers in seven iterations (7,661, 1,119, 614, 14, 1, 1, 0). The tree split 41 leaves.
+
+``signoff run signoff/wsu_top.toml --record`` then ran every check in both modes in 16 minutes.
+The first run read FAIL on slack, clocks and ir; with their rows in ``signoff/pending`` the second
+gave::
+
+    SIGNOFF OPEN wsu_top (not signed off): 25 passed; open: ir, slack, clocks, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - wsu_top
+   * - Setup, func, SS / TT / FF
+     - +45.8 / +207.2 / +290.0 ps
+   * - Hold, func and shift, SS / TT / FF
+     - +4.9 / -6.7 / -9.7 ps (10 endpoints at FF)
+   * - Setup, shift, SS
+     - +4,065 ps
+   * - Own cells placed, with all levels
+     - 19,913, 111,544
+   * - Utilization with the partitions (sign-off's count)
+     - 74.7%
+   * - Clock latency, skew, slew at TT
+     - 531 ps, 141 ps, 90.2 ps (36 pins over)
+   * - Port register skew at SS
+     - 68.0 ps (1 of 6 over 62.5 ps)
+   * - Power (workload), of it in the partitions
+     - 114.6 mW, 111.0 mW
+   * - IR drop, VDD / VSS (limit 2.2%)
+     - 5.14% / 4.98%
+   * - Router markers, DRC, LVS
+     - 0, 0 (65,607 stock markers not judged), pass
+   * - Electrical, structure, crossings, equivalence, gate simulation, mutants
+     - pass
+
+What failed, and why:
+
+- Hold. The worst five endpoints run from ``u_status``'s counters on ``clk`` into
+  ``u_axil_slave.s_axil_rdata`` on ``cfg_clk``. The root delay buffers matched the two trees at SS
+  (13 ps), but at FF ``cfg_clk`` reaches its registers about 29 ps after ``clk``. The other five
+  endpoints miss by under 3 ps inside ``clk``.
+- Clock slew. The worst pins (``u_status.clear_seen`` and others) hang directly on
+  ``clknet_2_2__leaf_clk_regs``, a net of 21 loads spanning 42.9 by 172.5 um that also drives
+  buffers, which the leaf split leaves alone.
+- IR drop. The spine's worst VSS drop above the ingress is gone with the smaller halo; the worst
+  nodes are now the banks' supply pins (36.0 mV at ``u_bank1``), for the reason given for the probe,
+  and the top's own cells in the east strip (23.1 mV), 38 um beyond the last bump column.
+
+The project's own checks on these databases: scan shift passes on all 16 chains (22,085 scan flops),
+the four-state reset check passes, the SLVT share is 3.3% at the top, and utilization passes.
+Flat timing reads setup +70.2 ps at SS and hold -16.9 ps at FF on the same ``clk`` to ``cfg_clk``
+paths, port skew across the levels 65.6 ps for the top's ``clk`` registers, and the IR sum 5.52%;
+these three fail and are listed.
