@@ -241,3 +241,34 @@ the four-state reset check passes, the SLVT share is 3.3% at the top, and utiliz
 Flat timing reads setup +70.2 ps at SS and hold -16.9 ps at FF on the same ``clk`` to ``cfg_clk``
 paths, port skew across the levels 65.6 ps for the top's ``clk`` registers, and the IR sum 5.52%;
 these three fail and are listed.
+
+
+ECO round on the routed top (not yet judged)
+--------------------------------------------
+
+``make eco-wsu_top`` ran the ECO round of commit ``d526379`` on this top's final database. It needs
+the partitions' typical views for its typical corner, which the top's configuration does not name
+yet, so they were given on the command line (``WSU_TYPICAL_VIEWS``); without them it stops with
+``STA-1112 Liberty cell wsu_bank/wsu_bank for corner typical/min not found``. It split five clock
+nets (among them ``clknet_2_2__leaf_clk_regs``, one far sink at y 4.7 um), added 182 cells and
+resized 111 (1.5% of the top's own cells), and detailed routing ended with 0 markers. Its own
+figures, from its extraction after routing, are estimates until sign-off reads the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Setup at SS
+     - +46.6 ps
+     - +47.8 ps
+   * - Hold at FF
+     - -9.7 ps (10 endpoints)
+     - +6.6 ps
+   * - Clock slew at TT, worst pin
+     - 90.2 ps (40 pins over 56 ps)
+     - 61.4 ps (3 pins over 56 ps)
+
+Sign-off has not been run on the ECO database, and the sign-off configuration still reads the
+base database, so the verdict above stands.

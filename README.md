@@ -78,7 +78,7 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 
 - **Seam throughput (review M1).** The workload needs 10 to 52 grow rounds, where the plan assumed about four, and each round scans every live word three times and runs a find for every non-root vertex. A window takes about 87,000 cycles against 2,500. More find contexts change little. The growth scheme needs an architecture decision, which has not been made, so the RTL is not frozen.
 - **Load phase.** The RTL's load takes about 930 cycles for 300 records against its budget of 450, because every repeated root runs a full union (review M2).
-- **Top hold.** 10 endpoints miss at FF by up to 9.7 ps (16.9 ps in flat timing). The worst run from the status counters into the AXI4-Lite read data, because the `cfg_clk` tree, matched to `clk` at SS by delay buffers at its root, arrives about 29 ps after `clk` at FF. The ECO round (`make eco-wsu_top`) is written for this but has not been run on the top.
+- **Top hold.** 10 endpoints miss at FF by up to 9.7 ps (16.9 ps in flat timing). The worst run from the status counters into the AXI4-Lite read data, because the `cfg_clk` tree, matched to `clk` at SS by delay buffers at its root, arrives about 29 ps after `clk` at FF. One ECO round on the routed top (`make eco-wsu_top`, with the partitions' typical views given on the command line, which the top's configuration does not name yet) read hold at FF +6.6 ps and the worst clock pin 61.4 ps by its own extraction; sign-off has not judged that database (`runs/wsu_top_route.rst`).
 - **Top clock tree.** 36 clock pins reach 90.2 ps of slew at TT, on flops that hang directly on a mid-level net spanning 42.9 by 172.5 um; the split of wide leaves after the tree takes only nets that drive no clock buffer. One port register of the top is clocked 68.0 ps after the mean of the six (62.5 ps allowed).
 - **Top IR drop.** 5.14% on VDD and 4.98% on VSS against 2.2%. Each bank's current enters its 0.12 um M5 supply straps near its centre, up to 5.4 um from the nearest M6 strap of the top, and the top's own cells in the east strip lie 38 um beyond the last bump column. Wider or more M5 straps in the partitions, closer M6 straps over them and a bump column at the east edge are the next grid changes; they rebuild every level.
 - **Bank network ports** reach 20.7 um from the die's centre line, where the plan asks for 15 um.
