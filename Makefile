@@ -44,7 +44,7 @@ early: place-wsu_bank synth-wsu_ingress synth-wsu_top
 # verdict is kept beside its report, and the target fails unless every level passes.
 define signoff_level
 .PHONY: signoff-$(1)
-signoff-$(1): final-$(1) $(2)
+signoff-$(1): $(call flow_final_done,$(1)) $(2)
 	mkdir -p build/signoff
 	signoff run signoff/$(1).toml --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; echo $$$$? > build/signoff/$(1).status
 	tail -n 1 build/signoff/$(1).log
@@ -64,9 +64,10 @@ signoff: signoff-wsu_top handoff
 # GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC of every level.
 .PHONY: handoff
 handoff: views-wsu_bank views-wsu_ingress views-wsu_top
-	for level in $(LEVELS); do \
+	for entry in $(foreach level,$(LEVELS),$(level)=$(call flow_final_results,$(level))); do \
+		level=$${entry%%=*}; \
+		results=$${entry#*=}; \
 		mkdir -p build/handoff/$$level; \
-		results=build/flow/$$level/results/asap7/$$level/base; \
 		cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$results/6_final.sdc \
 			$$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typical.lib \
 			build/handoff/$$level/ || exit 1; \

@@ -26,6 +26,14 @@ FLOW_THREADS := 8
 FLOW_SESSION_THREADS := 1
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+# FINAL DATABASE
+# The top's last hold and clock slew misses are fixed by an ECO round on its routed database
+# (flow/eco.mk), so its hand-off views and sign-off read the ECO's flow variant.
+FLOW_ECO_LEVELS := wsu_top
+flow_final_variant = $(if $(filter $(1),$(FLOW_ECO_LEVELS)),eco,base)
+flow_final_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(call flow_final_variant,$(1))
+flow_final_done = $(FLOW_BUILD)/$(1)/$(if $(filter $(1),$(FLOW_ECO_LEVELS)),eco.done,final.done)
 flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/$(1) \
@@ -146,17 +154,19 @@ endef
 # sets FLOW_VIEW_STAGE to 3_place for views of the placed partitions with ideal clocks, which serve
 # only the top's synthesis and its early check.
 FLOW_VIEW_STAGE ?= 6_final
-flow_view_done_6_final = final.done
-flow_view_done_3_place = place.done
+flow_view_done_6_final = $(call flow_final_done,$(1))
+flow_view_done_3_place = $(FLOW_BUILD)/$(1)/place.done
+flow_view_variant_6_final = $(call flow_final_variant,$(1))
+flow_view_variant_3_place = base
 flow_views_wsu_top = $(FLOW_BUILD)/wsu_bank/views_$(FLOW_VIEW_STAGE).done $(FLOW_BUILD)/wsu_ingress/views_$(FLOW_VIEW_STAGE).done
 flow_view_files_wsu_top = $(foreach part,wsu_bank wsu_ingress,$(addprefix $(call flow_results,$(part))/,$(part).lef $(part)_slow.lib $(part)_fast.lib))
 
 define flow_views
-$(FLOW_BUILD)/$(1)/views_$(FLOW_VIEW_STAGE).done: $(FLOW_BUILD)/$(1)/$(flow_view_done_$(FLOW_VIEW_STAGE)) $(FLOW_ROOT)/flow/scripts/write_views.tcl
-	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_lef \
+$(FLOW_BUILD)/$(1)/views_$(FLOW_VIEW_STAGE).done: $(call flow_view_done_$(FLOW_VIEW_STAGE),$(1)) $(FLOW_ROOT)/flow/scripts/write_views.tcl
+	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) FLOW_VARIANT=$(call flow_view_variant_$(FLOW_VIEW_STAGE),$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_lef \
 		WSU_VIEW=lef WSU_VIEW_STAGE=$(FLOW_VIEW_STAGE) CORNERS=slow
 	for corner in slow fast typical; do \
-		$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
+		$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) FLOW_VARIANT=$(call flow_view_variant_$(FLOW_VIEW_STAGE),$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
 			WSU_VIEW=$$$$corner WSU_VIEW_STAGE=$(FLOW_VIEW_STAGE) CORNERS=$$$$corner || exit 1; \
 		if [ $(FLOW_VIEW_STAGE) = 3_place ]; then \
 			tclsh $(FLOW_ROOT)/flow/scripts/drop_clock_tree_paths.tcl $(call flow_results,$(1))/$(1)_$$$$corner.lib || exit 1; \

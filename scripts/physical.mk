@@ -21,7 +21,7 @@ PHYSICAL_IR_BUDGET_PCT := 3 # worst partition and top together, per rail
 # LEVEL.spef instead, such as the placed views that physical-placed-views writes.
 PHYSICAL_VIEWS ?=
 physical_results = build/flow/$(1)/results/asap7/$(1)/base
-physical_view = $(if $(PHYSICAL_VIEWS),$(PHYSICAL_VIEWS)/$(1).$(2),$(call physical_results,$(1))/6_final.$(2))
+physical_view = $(if $(PHYSICAL_VIEWS),$(PHYSICAL_VIEWS)/$(1).$(2),$(call flow_final_results,$(1))/6_final.$(2))
 
 # FLAT SESSION
 # Both partitions' configurations give the corner Liberty and the SRAM views. The top's would add the

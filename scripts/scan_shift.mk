@@ -9,8 +9,9 @@ SCAN_SHIFT_LIBERTY := $(foreach group,AO OA SIMPLE INVBUF SEQ,$(foreach vt,LVT R
 SCAN_SHIFT_MODELS := $(addprefix tb/models/,fakeram7_256x32.sv fakeram_256x64.sv fakeram_256x128.sv)
 SCAN_SHIFT_CELLS := $(SCAN_SHIFT_WORK)/cells/cells.json
 
-# A level's database is 6_final once routed and 3_place before, unless SCAN_SHIFT_STAGE names another.
-scan_shift_results = build/flow/$(1)/results/asap7/$(1)/base
+# A level's database is its final one once routed (the ECO variant at the top) and 3_place before,
+# unless SCAN_SHIFT_STAGE names another.
+scan_shift_results = $(if $(wildcard $(call flow_final_results,$(1))/6_final.odb),$(call flow_final_results,$(1)),build/flow/$(1)/results/asap7/$(1)/base)
 scan_shift_stage = $(or $(SCAN_SHIFT_STAGE),$(if $(wildcard $(call scan_shift_results,$(1))/6_final.odb),6_final,3_place))
 scan_shift_database = $(call scan_shift_results,$(1))/$(call scan_shift_stage,$(1)).odb
 scan_shift_parts_wsu_bank = wsu_bank

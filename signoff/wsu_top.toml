@@ -5,8 +5,8 @@ patience = 3                       # about 115,000 placed cells with the partiti
 
 [files]
 synth = "build/flow/wsu_top/results/asap7/wsu_top/base/1_2_yosys.v"
-odb = "build/flow/wsu_top/results/asap7/wsu_top/base/6_final.odb"
-gds = "build/flow/wsu_top/results/asap7/wsu_top/base/6_final.gds"
+odb = "build/flow/wsu_top/results/asap7/wsu_top/eco/6_final.odb"
+gds = "build/flow/wsu_top/results/asap7/wsu_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -6,11 +6,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD CELL GRID
 # The M5 straps run over rows and SRAMs alike and are the partition's supply pins, which the
-# top reaches from its M6 straps.
+# top reaches from its M6 straps. The top's analysis feeds a partition's whole current into these
+# straps along the partition's centre line. At 0.12 um they carried it 3 um to the next M6 strap
+# at 3.9 ohm/um, 15 mV of the top's 36 mV, so they are 0.312 um wide.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

@@ -65,11 +65,7 @@ if {$sram_count} {
   detailed_placement
 }
 
-# WIDE LEAVES
-# A leaf whose sinks spread wider than the tree's cluster diameter is split at the widest gap between
-# them, and the far group gets a buffer of the leaf's master at its centre, fed from the same
-# branch. The tree builder clusters by distance alone, so one ingress leaf drove flops on both sides
-# of the bitmap SRAM (80 ps of clock slew at TT), and a top cfg_clk leaf reached 56 um up a channel.
+# SINK BOX
 proc wsu_sink_box {iterms} {
   set xs {}
   set ys {}
@@ -81,7 +77,66 @@ proc wsu_sink_box {iterms} {
   return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
+# MIXED NETS
+# The tree builder can hang a register on a net that otherwise feeds clock buffers. At the top one
+# flop sat 131 um south of its level-2 driver, and that net's 21 pins read up to 90 ps of slew at TT.
+# The registers of such a net move to a buffer of their own, of the driver's master, fed from the
+# net and placed at the edge of its buffers' box nearest to them. They then sit one level deeper,
+# like the registers on the leaves beside them, and the net spans its buffers only.
 set block [ord::get_db_block]
+set mixed_count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    set master [$sink getMaster]
+    if {[$master isBlock] || [string match clkload* [$sink getName]]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    } else {
+      lappend buffers $iterm
+    }
+  }
+  if {![llength $buffers] || ![llength $registers]} {
+    continue
+  }
+
+  lassign [wsu_sink_box $buffers] bx0 by0 bx1 by1
+  lassign [wsu_sink_box $registers] rx0 ry0 rx1 ry1
+  set x [expr {min(max(($rx0 + $rx1) / 2, $bx0), $bx1)}]
+  set y [expr {min(max(($ry0 + $ry1) / 2, $by0), $by1)}]
+  set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_mixed_$mixed_count]
+  set leaf_net [odb::dbNet_create $block clknet_mixed_$mixed_count]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf_net
+  foreach iterm $registers {
+    $iterm connect $leaf_net
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "WSU: [llength $registers] registers of [$net getName] moved to clkbuf_mixed_$mixed_count beside its [llength $buffers] buffers"
+  incr mixed_count
+}
+
+# WIDE LEAVES
+# A leaf whose sinks spread wider than the tree's cluster diameter is split at the widest gap between
+# them, and the far group gets a buffer of the leaf's master at its centre, fed from the same
+# branch. The tree builder clusters by distance alone, so one ingress leaf drove flops on both sides
+# of the bitmap SRAM (80 ps of clock slew at TT), and a top cfg_clk leaf reached 56 um up a channel.
 set scale [$block getDbUnitsPerMicron]
 set diameter [expr {$::env(CTS_CLUSTER_DIAMETER) * $scale}]
 set split_count 0
@@ -153,7 +208,7 @@ while {[llength $pending] && $split_count < 200} {
   lappend pending $buffer $clone
   incr split_count
 }
-if {$split_count} {
+if {$mixed_count || $split_count} {
   global_connect
   detailed_placement
 }

@@ -104,6 +104,18 @@ proc serpentine {insts} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# With WSU_SCAN_FOLD, a chain walks north through the west half of its flops and back south through
+# the east half, so that both of its ends lie near the scan ports on the south edge. Ending at the
+# far end of the top, the last flop of the clk chain was clocked 68 ps after the mean of the top's
+# port registers.
+proc folded {insts} {
+  set by_x [lmap entry [lsort -integer -index 0 [lmap inst $insts {list [lindex [center $inst] 0] $inst}]] {lindex $entry 1}]
+  set half [expr {[llength $by_x] / 2}]
+  set west [serpentine [lrange $by_x 0 [expr {$half - 1}]]]
+  set east [serpentine [lrange $by_x $half end]]
+  return [concat $west [lreverse $east]]
+}
+
 set chains {}
 foreach {clock index} $::env(WSU_SCAN_CHAINS) {
   dict lappend chains $clock $index
@@ -128,7 +140,12 @@ dict for {clock indices} $chains {
   set size [expr {int(ceil([llength $by_x] / double($count)))}]
   for {set k 0} {$k < $count} {incr k} {
     set index [lindex $indices $k]
-    set order [serpentine [lrange $by_x [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]]
+    set stripe [lrange $by_x [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+    if {[info exists ::env(WSU_SCAN_FOLD)] && $::env(WSU_SCAN_FOLD)} {
+      set order [folded $stripe]
+    } else {
+      set order [serpentine $stripe]
+    }
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
 

@@ -9,13 +9,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # mesh for the bumps. The rails rise on M5 straps that stop at the partitions. At a pitch of 5.4 um
 # and an offset of 1.3 um, one lands in each 3 um port strip and in every channel, which the M7
 # straps alone missed (PDN-0179).
+# Each partition draws about 32 mA, which the top's analysis feeds in along its centre line. With
+# M6 and M7 at a 10.8 um pitch and M8 at 21.6 um the banks' pins dropped 36 mV against the 15.4 mV
+# of the top's share. M6 and M7 at 5.4 um and M8, which carries no signals, at 5.4 um bring an
+# estimate with the partitions' power alone to 10.9 mV. M6 and M7 keep about three quarters of
+# their tracks, where the top's signals use 9% and 1%.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid top -layer M5 -width 0.312 -spacing 0.072 -pitch 5.4 -offset 1.3
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 3.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 3.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

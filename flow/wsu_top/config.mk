@@ -9,6 +9,8 @@ WSU_INGRESS_VIEWS = $(WSU_ROOT)/build/flow/wsu_ingress/results/asap7/wsu_ingress
 export WSU_MACRO_LEFS = $(WSU_BANK_VIEWS)/wsu_bank.lef $(WSU_INGRESS_VIEWS)/wsu_ingress.lef
 export WSU_SLOW_VIEWS = $(WSU_BANK_VIEWS)/wsu_bank_slow.lib $(WSU_INGRESS_VIEWS)/wsu_ingress_slow.lib
 export WSU_FAST_VIEWS = $(WSU_BANK_VIEWS)/wsu_bank_fast.lib $(WSU_INGRESS_VIEWS)/wsu_ingress_fast.lib
+# The ECO round judges clock slew at the typical corner, as sign-off does.
+export WSU_TYPICAL_VIEWS = $(WSU_BANK_VIEWS)/wsu_bank_typical.lib $(WSU_INGRESS_VIEWS)/wsu_ingress_typical.lib
 # The GDS merge takes each partition's layout from its own final GDS.
 export ADDITIONAL_GDS = $(WSU_BANK_VIEWS)/6_final.gds $(WSU_INGRESS_VIEWS)/6_final.gds
 
@@ -22,6 +24,7 @@ export CORE_AREA = 1.08 1.08 302.184 219.24
 # after the scan swap, over a core of 65,689 um2.
 export WSU_UTILIZATION = 74
 export WSU_SCAN_CHAINS = clk 14 cfg_clk 15
+export WSU_SCAN_FOLD = 1
 export MACRO_PLACEMENT_TCL = $(WSU_SCRIPTS)/wsu_top_macros.tcl
 export PDN_TCL = $(WSU_SCRIPTS)/top_pdn.tcl
 
