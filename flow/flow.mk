@@ -132,7 +132,7 @@ report-grt-$(1):
 	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=5_report_grt WSU_STAGE=5_1_grt
 
 report-final-$(1):
-	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=6_report_final WSU_STAGE=6_final
+	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) FLOW_VARIANT=$(call flow_final_variant,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=6_report_final WSU_STAGE=6_final
 
 .PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) report-place-$(1) report-cts-$(1) report-grt-$(1) report-final-$(1) check-floorplan-$(1)
 synth-$(1): $(FLOW_BUILD)/$(1)/synth.done
@@ -206,7 +206,7 @@ define flow_picture
 .PHONY: picture-$(1)
 picture-$(1):
 	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
-		WSU_PICTURE_ODB=$(call flow_results,$(1))/$(PICTURE_STAGE).odb WSU_PICTURE_DEF=$(FLOW_BUILD)/$(1)/$(PICTURE_STAGE).def
+		WSU_PICTURE_ODB=$(if $(filter 6_final,$(PICTURE_STAGE)),$(call flow_final_results,$(1)),$(call flow_results,$(1)))/$(PICTURE_STAGE).odb WSU_PICTURE_DEF=$(FLOW_BUILD)/$(1)/$(PICTURE_STAGE).def
 	cd $(FLOW_BUILD)/$(1) && DEF=$(PICTURE_STAGE).def PNG=$(FLOW_ROOT)/runs/$(1)_$(flow_picture_name_$(PICTURE_STAGE)).png \
 		LEFS="$$$$($(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\\n' ' ')" \
 		klayout -zz -r $(FLOW_ROOT)/flow/scripts/layout_picture.py
@@ -217,5 +217,5 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture,$(level))))
 # Prints the power.sources table of signoff/wsu_top.toml from the top's final database.
 .PHONY: bump-sources
 bump-sources:
-	$(call flow_orfs,wsu_top,$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources \
+	$(call flow_orfs,wsu_top,$(FLOW_SESSION_THREADS)) FLOW_VARIANT=$(call flow_final_variant,wsu_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources \
 		| sed -n '/^BUMP_SOURCES_BEGIN/,/^BUMP_SOURCES_END/p' | grep '^sources'
