@@ -530,6 +530,36 @@ Layers and power
 
 Partitions route on M2 to M5 and the top on M2 to M7. M8 and M9 carry power only. A partition's grid has M1 and M2 rails and M5 straps over the rows and the SRAMs (whose supply pins are on M4), and the M5 straps are its supply pins. The top has M6 and M7 straps, an M8 and M9 mesh, and M5 to M6 connections onto each partition.
 
+.. list-table:: Supply straps
+   :header-rows: 1
+
+   * - Layer
+     - Where
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+   * - M5
+     - partitions, and the top's own rows
+     - 0.312
+     - 5.4
+   * - M6
+     - top
+     - 0.544
+     - 5.4
+   * - M7
+     - top
+     - 0.544
+     - 5.4
+   * - M8
+     - top
+     - 1.6
+     - 5.4
+   * - M9
+     - top
+     - 1.6
+     - 21.6
+
+The sizes come from the top's drop. Each partition draws about 32 mA, and the analysis feeds it in along the partition's centre line, so the current runs along the M5 straps to the nearest M6 strap and then up through M7 to M8. With 0.12 um M5 straps, M6 and M7 at a 10.8 um pitch and M8 at 21.6 um, the banks' pins dropped 36 mV against the top's share of 15.4 mV (2.2% of 0.7 V). A floorplan-stage estimate of the present grid with the partitions' power alone gives 10.5 mV. The straps take about a quarter of the M6 and M7 tracks, where the top's signals use 9% and 1%.
+
 The static IR-drop limit of under 3% per rail is shared between the levels, because their drops add: 0.7% inside a partition and 2.2% at the top, with 0.1% in reserve. SRAM power for the analysis is 4 mW per 256x64, 3 mW per 256x32 and 6 mW per 256x128.
 
 The top is fed from bumps on M9. VDD and VSS bumps are 16 um pads in rows 43.2 um apart, each on every other M9 strap of its rail, so that along a row the bumps alternate between the rails. A partition is fed through its M5 straps from the top's grid.

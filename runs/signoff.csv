@@ -1,31 +1,31 @@
 name,figure,value
 wsu_bank,bench_window_cycles,87470
-wsu_bank,cell_area_um2,3322.74
+wsu_bank,cell_area_um2,3325.36
 wsu_bank,core_area_um2,8541.78
 wsu_bank,die_area_um2,8946.75
 wsu_bank,excepted_endpoints,48
 wsu_bank,exceptions,4
-wsu_bank,hold_slack_ns,0.005793
+wsu_bank,hold_slack_ns,0.007328
 wsu_bank,max_delays_ns,11.25
 wsu_bank,period_ns,1.25
-wsu_bank,power_mw,22.2035
-wsu_bank,setup_slack_ns,0.045698
+wsu_bank,power_mw,22.2079
+wsu_bank,setup_slack_ns,0.032468
 wsu_bank,synth_cells,21111
 wsu_bank,timed_endpoints,15340
-wsu_bank,wire_length_um,135197
+wsu_bank,wire_length_um,135997
 wsu_ingress,bench_window_cycles,87470
-wsu_ingress,cell_area_um2,3317.77
+wsu_ingress,cell_area_um2,3311.54
 wsu_ingress,core_area_um2,9692.32
 wsu_ingress,die_area_um2,10122.5
 wsu_ingress,excepted_endpoints,0
 wsu_ingress,exceptions,2
-wsu_ingress,hold_slack_ns,0.007586
+wsu_ingress,hold_slack_ns,0.008363
 wsu_ingress,period_ns,1.25
-wsu_ingress,power_mw,22.1388
-wsu_ingress,setup_slack_ns,0.013809
+wsu_ingress,power_mw,22.1153
+wsu_ingress,setup_slack_ns,-0.000934
 wsu_ingress,synth_cells,24086
 wsu_ingress,timed_endpoints,16484
-wsu_ingress,wire_length_um,121708
+wsu_ingress,wire_length_um,122765
 wsu_top,bench_window_cycles,87470
 wsu_top,cell_area_um2,2972.92
 wsu_top,core_area_um2,65688.8

@@ -48,7 +48,7 @@ physical-utilization:
 	$(PHYSICAL_CHECK) utilization --work $(PHYSICAL_WORK)/utilization --threads $(PHYSICAL_THREADS) \
 		--start-pct $(PHYSICAL_UTILIZATION_START_PCT) --low-pct $(word 1,$(PHYSICAL_UTILIZATION_RANGE)) --high-pct $(word 2,$(PHYSICAL_UTILIZATION_RANGE)) \
 		$(foreach part,$(PHYSICAL_PARTITIONS),--floorplan $(part)=$(call physical_results,$(part))/2_floorplan.odb \
-			--routed $(part)=$(call physical_results,$(part))/6_final.odb)
+			--routed $(part)=$(call flow_final_results,$(part))/6_final.odb)
 
 physical-ir-sum:
 	$(PHYSICAL_CHECK) ir-sum --reports build/signoff --limits signoff --budget-pct $(PHYSICAL_IR_BUDGET_PCT) \
