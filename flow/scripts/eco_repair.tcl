@@ -211,17 +211,18 @@ foreach net $leaves {
 # extracted ones (EST-0027 warns of it). A buffer that repair_design puts on a long net therefore
 # sees no wire behind it: at the top six BUFx2 so placed drove 490 ps once routed, against 320 ps.
 # Buffers below BUFx6f are barred for that step. Sign-off's own extraction read the ingress 1.6 ps
-# and 3% worse than this session's, so setup and slew are repaired with margins of 5 ps and 10%.
+# worse on setup than this session's, and one net 330 ps that a 10% slew margin did not catch, so
+# setup and slew are repaired with margins of 5 ps and at least 20%. Hold keeps 5 ps: at the flow's
+# 10 ps the ingress, at +8.4 ps, took 39 delay cells that its reroute could not fit.
 # The HB delay cells are freed as in the clock tree stage.
 set_dont_use $::env(DONT_USE_CELLS)
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
-if {![info exists ::env(SLEW_MARGIN)] || $::env(SLEW_MARGIN) < 10} {
-  set ::env(SLEW_MARGIN) 10
+if {![info exists ::env(SLEW_MARGIN)] || $::env(SLEW_MARGIN) < 20} {
+  set ::env(SLEW_MARGIN) 20
 }
-if {![info exists ::env(SETUP_SLACK_MARGIN)] || $::env(SETUP_SLACK_MARGIN) < 5} {
-  set ::env(SETUP_SLACK_MARGIN) 5
-}
+set ::env(SETUP_SLACK_MARGIN) 5
+set ::env(HOLD_SLACK_MARGIN) 5
 set weak_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_* */BUFx4_ASAP7_75t_* */BUFx4f_ASAP7_75t_* */BUFx5_ASAP7_75t_*}]
 set_dont_use $weak_buffers
 repair_design_helper
