@@ -196,6 +196,63 @@ Verdicts
 - Peel misses by 5,221 cycles in the worst window. Its work grows with the forest, which has 1,854 in-plane edges and 393 member edges on average because the clusters grew for about 19 rounds. The links pass sends one ``REQ_SETWS`` per forest edge, the bank preparation sends one ``UPD_VDEG`` per member edge, and the leaf peeling sends a ``UPD_VPEEL`` for most member edges and every toggle, all through the one update input of the ingress, and each release costs a root-map search and a quiescence wait. Deriving W and S from the neighbours' words in the leaf scan, four update inputs with the degrees and member sums held in flops, and a flop map of boundary roots of degree 1 per side would each remove one of these costs. They do not bring the peel near 400 cycles while the forests stay this large.
 - Drain misses by 2 cycles. The 128 beats take 128 cycles, and the first beat leaves 2 cycles after ``CTL_DRAIN`` because of the bitmap read and the output register. Reading the first word during the residual check, when the bitmap is already final, hides them.
 
+Growth scheme for the next revision
+-----------------------------------
+
+The verdicts above need a change of the growth scheme (review table, M1). The model has options for a frontier scheme, and ``model/window_floor.py`` bounds what any schedule of the present rounds can reach. Neither is in the RTL.
+
+- ``--growth frontier``. A round is one pass over the words of vertices that still grow (a 256-bit awake-word map per bank). Each cluster's active state at round start is a bit at its root, which the sequencer rewrites between rounds for every root that changed. Vertices of inactive clusters wait in a per-bank sleeper table keyed by their root and wake when a broadcast names the root active. A vertex learns its answer from its own byte, from the last broadcast, from an 8-entry answer cache or by one ``REQ_PEEK`` to its parent. A fresh single-vertex root is linked in the read-modify-write that grows the edge, and every other join goes through the specification's union. Growth ends when the sequencer's count of active clusters reaches 0, so no closing query pass runs.
+- ``--step full`` grows an edge from empty to full in one round, where the specification grows half an edge.
+- ``--peel merged`` runs the bank preparation and the links in one scan, ``--update-inputs 4`` gives the ingress one update input per bank, and ``--record-lanes 2`` gives each side its own record lane.
+- ``--compare`` counts the windows whose clusters differ from half-edge growth.
+
+.. list-table:: 1,000 windows of seed 1 (cycles)
+   :header-rows: 1
+
+   * - Run
+     - Load worst
+     - Grow mean / worst
+     - Peel worst
+     - Window mean / worst
+   * - specification (the run above)
+     - 575
+     - 52,410 / 147,185
+     - 5,621
+     - 56,709 / 152,460
+   * - ``--growth frontier``
+     - 575
+     - 8,794 / 15,257
+     - 5,566
+     - 13,076 / 20,849
+   * - ``--growth frontier --step full --peel merged --update-inputs 4 --record-lanes 2``
+     - 446
+     - 5,912 / 9,920
+     - 5,003
+     - 9,543 / 14,650
+
+The floor assumes that every round overlaps perfectly. It counts the command (2 cycles), quiescence (5), one read, ``REQ_GROW`` and read-modify-write (8), a merge-add hop (7) in a round where any vertex joined, and a read and a write of every word that holds a growing or a joined vertex, since the SRAMs have no bit mask. Load, one peel read of every cluster word and the 128 drain beats are added. Shared means one SRAM access a cycle for a bank's three macros, as the model assumes. Split gives the growth SRAM an access slot of its own.
+
+.. list-table:: ``python3 model/window_floor.py --windows 1000 --step STEP``
+   :header-rows: 1
+
+   * - Step
+     - Shared mean / worst
+     - Windows over 2,500
+     - Split mean / worst
+     - Windows over 2,500
+   * - half (the specification)
+     - 2,683 / 3,976
+     - 674
+     - 2,254 / 3,234
+     - 211
+   * - full
+     - 1,967 / 2,724
+     - 14
+     - 1,514 / 2,020
+     - 0
+
+With half-edge growth no schedule meets 2,500 cycles in the worst window. Frontier vertices are sparse, about one per four-vertex word, so every growing vertex costs about a word's read and write, and the worst window needs 52 rounds. Latency is not the limit: a round with a join takes 56 cycles through the specification's union (2 + 1 + 6 + 18 for the find + 12 for ``REQ_LINK`` + 12 for the merge-add + 5), and the 52-round window needs 1,820 against the grow budget of 1,250, or 1,040 with links at grow time. With a full edge a round the floor is met once the growth SRAM has its own slot, but the best scheme measured stays at 14,650 cycles, and cluster membership changes from half-edge growth in all 1,000 windows (990 of them pair decoder roots differently). The gap to the floor is work that the floor leaves out: about half of the 3,170 ``REQ_GROW`` of a window reach edges that are already full, and a window also takes 710 size-add merges (1,160 more were merged in the per-bank table), 700 answer lookups and 100 full unions (the event counts that the model prints for the last run).
+
 Open points in the specification
 --------------------------------
 

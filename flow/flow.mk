@@ -28,10 +28,9 @@ FLOW_SESSION_THREADS := 1
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
 # FINAL DATABASE
-# The last misses of the ingress (setup on an input port by 0.9 ps, one slew) and of the top (hold
-# and clock slew) are fixed by an ECO round on the routed database (flow/eco.mk), so their hand-off
-# views and sign-off read the ECO's flow variant.
-FLOW_ECO_LEVELS := wsu_ingress wsu_top
+# The top's last hold and clock slew misses are fixed by an ECO round on its routed database
+# (flow/eco.mk), so its hand-off views and sign-off read the ECO's flow variant.
+FLOW_ECO_LEVELS := wsu_top
 flow_final_variant = $(if $(filter $(1),$(FLOW_ECO_LEVELS)),eco,base)
 flow_final_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(call flow_final_variant,$(1))
 flow_final_done = $(FLOW_BUILD)/$(1)/$(if $(filter $(1),$(FLOW_ECO_LEVELS)),eco.done,final.done)
@@ -40,9 +39,7 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(FLOW_BUILD)/$(1) \
 	NUM_CORES=$(2) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	VERILOG_FILES='$(RTL_$(1))' \
-	WSU_BANK_VARIANT=$(call flow_view_variant_$(FLOW_VIEW_STAGE),wsu_bank) \
-	WSU_INGRESS_VARIANT=$(call flow_view_variant_$(FLOW_VIEW_STAGE),wsu_ingress)
+	VERILOG_FILES='$(RTL_$(1))'
 
 # INPUT HASHES
 # A stage runs again when the content of its inputs changes, never for a date alone: each .hash file
@@ -162,7 +159,7 @@ flow_view_done_3_place = $(FLOW_BUILD)/$(1)/place.done
 flow_view_variant_6_final = $(call flow_final_variant,$(1))
 flow_view_variant_3_place = base
 flow_views_wsu_top = $(FLOW_BUILD)/wsu_bank/views_$(FLOW_VIEW_STAGE).done $(FLOW_BUILD)/wsu_ingress/views_$(FLOW_VIEW_STAGE).done
-flow_view_files_wsu_top = $(foreach part,wsu_bank wsu_ingress,$(addprefix $(FLOW_BUILD)/$(part)/results/asap7/$(part)/$(call flow_view_variant_$(FLOW_VIEW_STAGE),$(part))/,$(part).lef $(part)_slow.lib $(part)_fast.lib))
+flow_view_files_wsu_top = $(foreach part,wsu_bank wsu_ingress,$(addprefix $(call flow_results,$(part))/,$(part).lef $(part)_slow.lib $(part)_fast.lib))
 
 define flow_views
 $(FLOW_BUILD)/$(1)/views_$(FLOW_VIEW_STAGE).done: $(call flow_view_done_$(FLOW_VIEW_STAGE),$(1)) $(FLOW_ROOT)/flow/scripts/write_views.tcl

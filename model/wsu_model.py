@@ -41,8 +41,14 @@ Record = namedtuple("Record", "vertex root parity boundary growth")
 
 class Timing:
     def __init__(self, contexts=8, hop=6, quiesce=5, command=2, drain_latency=2, write_buffer=4,
-                 record_lanes=1):
+                 record_lanes=1, growth="passes", step="half", peel="passes", answer_cache=8,
+                 update_inputs=1):
         self.contexts = contexts
+        self.growth = growth
+        self.step = step
+        self.peel = peel
+        self.answer_cache = answer_cache
+        self.update_inputs = update_inputs
         self.write_buffer = write_buffer
         self.record_lanes = record_lanes
         self.hop = hop
@@ -141,6 +147,7 @@ class Pass:
         self.contexts = [[0] * timing.contexts for _ in range(BANKS)]
         self.buffers = [OrderedDict() for _ in range(BANKS)]
         self.arbiter = Port()
+        self.arbiters = [Port() for _ in range(BANKS)]
         self.record_out = Port()
         self.root_map = (Port(), Port())
         self.bitmap = Port()
@@ -150,7 +157,7 @@ class Pass:
         self.end = 0
 
     def finish(self):
-        ports = self.sram + self.request + self.update_out + [
+        ports = self.sram + self.request + self.update_out + self.arbiters + [
             self.arbiter, self.record_out, self.bitmap, *self.root_map]
         return max([self.end] + [port.last for port in ports])
 
@@ -210,6 +217,8 @@ class Pass:
     def update(self, bank, cycle):
         """Sends an update to the ingress and returns the cycle the ingress takes it."""
         sent = self.update_out[bank].take(cycle + 1)
+        if self.timing.update_inputs > 1:
+            return self.arbiters[bank].take(sent + 1) + 1
         return self.arbiter.take(sent + 1) + 1
 
     def root_map_modify(self, side, root, cycle):
@@ -470,6 +479,10 @@ class Window:
 
     def grow(self):
         timing = self.timing
+        if timing.growth == "frontier":
+            self.frontier_grow()
+            self.mark_full_edges()
+            return
         rounds = 0
         grow_passes = 0
         while True:
@@ -494,6 +507,9 @@ class Window:
 
         self.figures["rounds"] = grow_passes
         self.cycles["grow"] = sum(self.round_cycles) + self.closing_cycles
+        self.mark_full_edges()
+
+    def mark_full_edges(self):
         for vertex in range(VERTICES):
             if self.east[vertex] >= FULL:
                 self.full_edges.add((vertex, EDGE_E))
@@ -553,7 +569,7 @@ class Window:
                     states = self.east if edge == EDGE_E else self.north
                     self.write(owner)
                     if states[owner] < FULL:
-                        states[owner] += 1
+                        states[owner] = FULL if self.timing.step == "full" else states[owner] + 1
                         changed = True
                         if states[owner] == FULL:
                             pending = self.east_pending if edge == EDGE_E else self.north_pending
@@ -627,6 +643,363 @@ class Window:
 
         cycles = clock.scan(self.live_words(), visit)
         return self.timing.command + cycles + self.timing.quiesce
+
+    # FRONTIER GROWTH
+
+    def in_cluster(self, vertex):
+        return (self.parent[vertex] != vertex or self.size[vertex] > 1
+                or self.member[LEFT][vertex] or self.member[RIGHT][vertex])
+
+    def open_edges(self, vertex):
+        for direction in (DIR_E, DIR_N, DIR_W, DIR_S):
+            if neighbour(vertex, direction) is None:
+                continue
+            owner, edge = edge_of(vertex, direction)
+            if (self.east if edge == EDGE_E else self.north)[owner] < FULL:
+                return True
+        return False
+
+    def cluster_active(self, root):
+        return self.parity[root] and not self.boundary[root]
+
+    def any_active(self):
+        return any(self.parent[vertex] == vertex and self.cluster_active(vertex)
+                   and self.in_cluster(vertex) for vertex in range(VERTICES))
+
+    def classify(self, vertex, root):
+        if not self.open_edges(vertex):
+            return "interior"
+        if self.cluster_active(root):
+            return "grow"
+        if self.boundary[root]:
+            return "drop"
+        return "sleep"
+
+    def settle(self, vertex, decision):
+        if decision == "grow" and self.open_edges(vertex):
+            self.awake.add(vertex)
+            return
+        self.awake.discard(vertex)
+        if decision == "sleep":
+            self.sleepers.add(vertex)
+
+    def merge_path(self, start):
+        steps = []
+        node = start
+        while self.parent[node] != node:
+            steps.append((READ, node))
+            node = self.parent[node]
+        return steps + [(MODIFY, node), (RESPONSE, None)]
+
+    def frontier_grow(self):
+        self.awake = set()
+        self.known = set()
+        self.sleepers = set()
+        self.frontier_stats = Counter()
+        self.sleeper_entries = 0
+        self.awake_words = []
+        query_cycles = self.frontier_query()
+        self.closing_cycles = query_cycles
+        rounds = 0
+        broadcast = set()
+        while True:
+            if not self.any_active():
+                self.exit = RESOLVED
+                break
+            if rounds == self.max_rounds:
+                self.exit = ROUND_LIMIT
+                break
+            changed, cycles, broadcast = self.frontier_round(broadcast)
+            rounds += 1
+            self.round_cycles.append(cycles)
+            if not changed:
+                self.exit = STUCK
+                break
+        self.figures["rounds"] = rounds
+        self.cycles["grow"] = query_cycles + sum(self.round_cycles)
+
+    def frontier_query(self):
+        """One pass over the loaded words: roots latch their answer, members find their root."""
+        plan = {}
+        for index in self.scan_order():
+            entries = []
+            for vertex in word_vertices(index):
+                if not self.written[vertex] or not self.in_cluster(vertex):
+                    continue
+                if self.parent[vertex] == vertex:
+                    root, steps, key = vertex, None, None
+                else:
+                    key = self.parent[vertex]
+                    root, steps = self.find(vertex, local=True)
+                decision = self.classify(vertex, root)
+                self.settle(vertex, decision)
+                if decision == "grow":
+                    self.known.add(vertex)
+                entries.append((key, steps))
+            plan[index] = entries
+        self.frontier_stats["query vertices"] += sum(len(entries) for entries in plan.values())
+        if not self.timed:
+            return 0
+
+        clock = Pass(self.timing)
+        caches = [OrderedDict() for _ in range(BANKS)]
+
+        def visit(bank, index, read):
+            clock.write(bank, read, index)
+            cycle = read
+            for key, steps in plan.get(index, ()):
+                if steps is None:
+                    continue
+                answer = self.cached(caches[bank], key)
+                if answer is not None:
+                    self.frontier_stats["query hits"] += 1
+                    clock.modify(bank, max(read, answer), index)
+                    continue
+                cycle = clock.acquire(bank, cycle)
+                free = clock.chain(bank, cycle, steps + [(RESPONSE, None), (LOCAL, word_vertices(index)[0])])
+                clock.release(bank, free)
+                self.remember(caches[bank], key, free)
+            return cycle + 1
+
+        cycles = clock.scan(self.live_words(), visit)
+        return self.timing.command + cycles + self.timing.quiesce
+
+    def cached(self, cache, key):
+        if key in cache:
+            cache.move_to_end(key)
+            return cache[key]
+        return None
+
+    def remember(self, cache, key, cycle):
+        cache[key] = cycle
+        if len(cache) > self.timing.answer_cache:
+            cache.popitem(last=False)
+
+    def frontier_round(self, broadcast):
+        timing = self.timing
+        full = timing.step == "full"
+        stats = self.frontier_stats
+
+        # wake and release sleepers from the broadcast
+        woken = set()
+        for vertex in list(self.sleepers):
+            root = self.root_of(vertex)
+            if self.cluster_active(root):
+                self.sleepers.discard(vertex)
+                self.awake.add(vertex)
+                woken.add(vertex)
+            elif self.boundary[root]:
+                self.sleepers.discard(vertex)
+        stats["woken"] += len(woken)
+
+        # answers as at round start
+        decisions = {}
+        for vertex in self.awake:
+            parent = self.parent[vertex]
+            root = self.root_of(vertex)
+            lookup = None
+            if parent != vertex and vertex not in self.known and vertex not in woken:
+                if full:
+                    lookup = [(READ, parent), (RESPONSE, None)]
+                else:
+                    path = []
+                    node = parent
+                    while True:
+                        path.append((READ, node))
+                        if self.parent[node] == node:
+                            break
+                        node = self.parent[node]
+                    lookup = path + [(RESPONSE, None)]
+            hint_ok = parent != vertex or self.size[vertex] >= 2
+            decisions[vertex] = (self.classify(vertex, root), lookup, parent, hint_ok)
+        self.known = set()
+
+        words = {}
+        for vertex in self.awake:
+            words.setdefault(word_index(vertex), []).append(vertex)
+        order = sorted(words, key=lambda index: (index & 255, index >> 8))
+        self.awake_words.append(max(sum(1 for index in words if index >> 8 == bank) for bank in range(BANKS)))
+
+        # growth and joins in scan order
+        changed = False
+        changed_roots = set()
+        joined = set()
+        events = {}
+        for index in order:
+            records = []
+            for vertex in sorted(words[index]):
+                decision, lookup, hint, hint_ok = decisions[vertex]
+                actions = []
+                if decision == "grow":
+                    for direction in (DIR_E, DIR_N, DIR_W, DIR_S):
+                        other = neighbour(vertex, direction)
+                        if other is None:
+                            continue
+                        owner, edge = edge_of(vertex, direction)
+                        states = self.east if edge == EDGE_E else self.north
+                        self.write(owner)
+                        if states[owner] >= FULL:
+                            if direction in (DIR_W, DIR_S):
+                                actions.append((direction, other, owner, "none", None))
+                            continue
+                        states[owner] = FULL if full else states[owner] + 1
+                        changed = True
+                        if states[owner] < FULL:
+                            actions.append((direction, other, owner, "grow", None))
+                            continue
+                        kind, steps = self.frontier_join(vertex, other, owner, edge, hint, hint_ok,
+                                                         changed_roots, joined)
+                        stats[kind] += 1
+                        actions.append((direction, other, owner, kind, steps))
+                records.append((vertex, decision, lookup, hint, actions))
+            events[index] = records
+
+        for vertex, (decision, _, _, _) in decisions.items():
+            self.settle(vertex, decision)
+        for vertex in joined:
+            if vertex not in self.sleepers and self.open_edges(vertex):
+                self.awake.add(vertex)
+        self.sleeper_entries = max(self.sleeper_entries, max(
+            len({(word_index(vertex), self.root_of(vertex)) for vertex in self.sleepers if vertex & 3 == bank})
+            for bank in range(BANKS)))
+        stats["broadcast"] += len(broadcast)
+        if not self.timed:
+            return changed, 0, changed_roots
+
+        clock = Pass(timing)
+        hop = timing.hop
+        start = timing.command + len(broadcast)
+        for position, root in enumerate(sorted(broadcast)):
+            clock.modify(bank_of(root), timing.command + position, word_index(root))
+        caches = [OrderedDict() for _ in range(BANKS)]
+        opened = [{} for _ in range(BANKS)]
+        scan_end = [start] * BANKS
+
+        # Size adds wait in a per-bank table, one entry per hint, until the bank's scan is over.
+        def defer(bank, hint, cycle, steps):
+            entry = opened[bank].get(hint)
+            if entry is not None:
+                stats["merges coalesced"] += 1
+                entry[0] = max(entry[0], cycle)
+                return
+            opened[bank][hint] = [cycle, steps]
+
+        def visit(bank, index, read):
+            resume = read + 1
+            cycle = read
+            written = False
+            answered = 0
+            for vertex, decision, lookup, hint, actions in events[index]:
+                when = read
+                if lookup is not None:
+                    answer = self.cached(caches[bank], hint)
+                    if answer is None:
+                        stats["lookups"] += 1
+                        cycle = clock.acquire(bank, cycle)
+                        answer = clock.chain(bank, cycle, lookup)
+                        clock.release(bank, answer)
+                        self.remember(caches[bank], hint, answer)
+                        resume = max(resume, cycle + 1)
+                    else:
+                        stats["lookup hits"] += 1
+                    when = max(read, answer)
+                    answered = max(answered, when)
+                elif decision != "interior":
+                    written = True
+                for direction, other, owner, kind, steps in actions:
+                    if direction in (DIR_W, DIR_S):
+                        stats["grow requests"] += 1
+                        if kind == "none":
+                            stats["grow requests to full edges"] += 1
+                        arrival = clock.send(bank, when)
+                        resume = max(resume, arrival - hop - 1)
+                        target = bank_of(owner)
+                        if kind == "none":
+                            clock.sram[target].take(arrival)
+                            continue
+                        owner_read = clock.modify(target, arrival, word_index(owner))
+                        if kind == "shortcut":
+                            defer(target, hint, owner_read, steps)
+                        elif kind in ("union", "same"):
+                            context = clock.acquire(target, owner_read)
+                            clock.release(target, clock.chain(target, context, steps))
+                        continue
+                    if kind in ("grow", "none"):
+                        continue
+                    context = clock.acquire(bank, when)
+                    resume = max(resume, context + 1 - (when - read))
+                    if kind == "redundant":
+                        free = clock.chain(bank, context, [(READ, other), (RESPONSE, None)])
+                    elif kind == "shortcut":
+                        arrival = clock.send(bank, context)
+                        other_read = clock.modify(bank_of(other), arrival, word_index(other))
+                        defer(bank_of(other), hint, other_read, steps)
+                        free = other_read + hop
+                        answered = max(answered, free)
+                    else:
+                        free = clock.chain(bank, context, [(MODIFY, other)] + steps + [(RESPONSE, None)])
+                        answered = max(answered, free)
+                    clock.release(bank, free)
+            # The word stays in the pending-write buffer until its joins answer, so the forest
+            # marks of E and N go out with the growth in one write.
+            if answered:
+                clock.write(bank, answered, index)
+            elif written:
+                clock.write(bank, read, index)
+            scan_end[bank] = max(scan_end[bank], read)
+            return resume
+
+        words_by_bank = [sorted(index for index in order if index >> 8 == bank) for bank in range(BANKS)]
+        queue = [(start, bank, 0) for bank in range(BANKS) if words_by_bank[bank]]
+        heapq.heapify(queue)
+        while queue:
+            cycle, bank, position = heapq.heappop(queue)
+            read = clock.sram[bank].take(cycle)
+            resume = visit(bank, words_by_bank[bank][position], read)
+            if position + 1 < len(words_by_bank[bank]):
+                heapq.heappush(queue, (max(read + 1, resume), bank, position + 1))
+        for bank in range(BANKS):
+            for cycle, steps in opened[bank].values():
+                stats["merges"] += 1
+                context = clock.acquire(bank, max(cycle, scan_end[bank]) + 1)
+                clock.release(bank, clock.chain(bank, context, steps))
+        stats["sram cycles"] += sum(sum(port.busy) for port in clock.sram)
+        return changed, max(start, clock.finish()) + timing.quiesce, changed_roots
+
+    def frontier_join(self, vertex, other, owner, edge, hint, hint_ok, changed_roots, joined):
+        """Union of a newly full edge at its far end, with the grower's root hint."""
+        states = self.east if edge == EDGE_E else self.north
+        if other == hint or self.parent[other] == hint:
+            return "redundant", None
+        fresh = not self.in_cluster(other)
+        if self.parent[other] == other and self.size[other] == 1 and hint_ok:
+            charged = self.parity[other] or self.boundary[other] or not fresh
+            self.parent[other] = hint
+            self.write(other)
+            steps = self.merge_path(hint)
+            root = self.root_of(hint)
+            self.size[root] = min(SIZE_MAX, self.size[root] + 1)
+            self.parity[root] ^= self.parity[other]
+            self.boundary[root] |= self.boundary[other]
+            self.write(root)
+            states[owner] = FOREST
+            if charged:
+                changed_roots.update((other, root))
+            if fresh:
+                joined.add(other)
+            return "shortcut", steps
+        first, second = self.root_of(other), self.root_of(vertex)
+        steps, linked = self.union(other, vertex)
+        if steps and steps[-1][0] == LOCAL:
+            steps = steps[:-1]
+        if linked:
+            states[owner] = FOREST
+            if not fresh or self.parity[first] or self.boundary[first]:
+                changed_roots.update((first, second))
+            if fresh:
+                joined.add(other)
+        return ("union" if linked else "same"), steps
+
 
     # PEEL
 
@@ -724,6 +1097,10 @@ class Peel:
                 self.roots[side][number] = PeelRoot(side, number, root.charge, root.boundary)
         seen = max(len(self.roots[LEFT]), len(self.roots[RIGHT]))
         self.cycles["ingress preparation"] = timing.command + 2 * seen + timing.quiesce
+        merged = timing.peel == "merged"
+        if merged:
+            # The root maps are idle during growth, so the ingress clears them then.
+            self.cycles["ingress preparation"] = 0
 
         # bank preparation
         for bank_words in self.words:
@@ -740,7 +1117,8 @@ class Peel:
                             root = self.roots[side][window.root_number[side][vertex]]
                             root.members.add(vertex)
                     self.edges[vertex] = bits
-        self.cycles["bank preparation"] = self.preparation_cycles()
+        if not merged:
+            self.cycles["bank preparation"] = self.preparation_cycles()
 
         # forest links
         for bank_words in self.words:
@@ -750,7 +1128,11 @@ class Peel:
                         self.edges[vertex + 1] |= 1 << DIR_W
                     if self.edges[vertex] & (1 << DIR_N):
                         self.edges[vertex + COLUMNS] |= 1 << DIR_S
-        self.cycles["links"] = self.links_cycles()
+        if merged:
+            self.cycles["bank preparation"] = self.merged_preparation_cycles()
+            self.cycles["links"] = 0
+        else:
+            self.cycles["links"] = self.links_cycles()
 
         # leaves
         events = PeelEvents(self)
@@ -780,6 +1162,9 @@ class Peel:
                             for index in bank_words for vertex in word_vertices(index))
         clock = Pass(timing)
         self.cycles["check"] = timing.command + clock.scan(self.words, lambda *_: 0) + timing.quiesce
+        if merged:
+            # per-bank charge counters, read by the sequencer after the last release
+            self.cycles["check"] = 0
 
     def degree(self, vertex):
         return bin(self.edges[vertex]).count("1")
@@ -808,6 +1193,23 @@ class Peel:
                         taken = clock.update(bank, read)
                         clock.root_map_modify(side, window.root_number[side][vertex], taken)
                         resume = max(resume, taken - 4)
+            return resume
+
+        return self.timing.command + clock.scan(self.words, visit) + self.timing.quiesce
+
+    def merged_preparation_cycles(self):
+        """Layout conversion and REQ_SETWS in one scan. UPD_VDEG went to the ingress during growth."""
+        clock = Pass(self.timing)
+
+        def visit(bank, index, read):
+            clock.write(bank, read, index)
+            resume = read + 1
+            for vertex in word_vertices(index):
+                for direction, other in ((DIR_E, vertex + 1), (DIR_N, vertex + COLUMNS)):
+                    if self.edges[vertex] & (1 << direction):
+                        arrival = clock.send(bank, read)
+                        clock.modify(bank_of(other), arrival, word_index(other))
+                        resume = max(resume, arrival - self.timing.hop - 1)
             return resume
 
         return self.timing.command + clock.scan(self.words, visit) + self.timing.quiesce
@@ -1137,6 +1539,34 @@ def generate_window(seed, index):
     return generate_side(rng), generate_side(rng)
 
 
+# COMPARISON
+
+def cluster_partition(window):
+    groups = {}
+    for vertex in range(VERTICES):
+        if window.written[vertex] and window.in_cluster(vertex):
+            groups.setdefault(window.root_of(vertex), []).append(vertex)
+    return sorted(tuple(group) for group in groups.values())
+
+
+def root_partition(window):
+    groups = {}
+    for side in (LEFT, RIGHT):
+        for vertex in range(VERTICES):
+            number = window.record_root[side][vertex]
+            if number >= 0:
+                groups.setdefault(window.root_of(vertex), set()).add((side, number))
+    return sorted(tuple(sorted(group)) for group in groups.values())
+
+
+def compare_clusters(left, right, window):
+    """Which of the window's results differ from the reference model's half-edge growth."""
+    reference = Window(left, right, max_rounds=window.max_rounds, timed=False).run()
+    return {"vertices": cluster_partition(reference) != cluster_partition(window),
+            "roots": root_partition(reference) != root_partition(window),
+            "corrections": bytes(reference.corrections) != bytes(window.corrections)}
+
+
 # COMMAND LINE
 
 def summary(values):
@@ -1153,9 +1583,24 @@ def main(argv=None):
     parser.add_argument("--record-lanes", type=int, choices=(1, 2), default=1,
                         help="record operations a cycle from the ingress to the banks")
     parser.add_argument("--check", action="store_true", help="check the correction property of every window")
+    parser.add_argument("--growth", choices=("passes", "frontier"), default="passes",
+                        help="three passes over all live words, or frontier rounds")
+    parser.add_argument("--step", choices=("half", "full"), default="half", help="growth of an edge per round")
+    parser.add_argument("--peel", choices=("passes", "merged"), default="passes")
+    parser.add_argument("--answer-cache", type=int, default=8, help="answer cache entries per bank")
+    parser.add_argument("--update-inputs", type=int, choices=(1, 4), default=1, help="update inputs of the ingress")
+    parser.add_argument("--compare", action="store_true",
+                        help="count windows whose clusters differ from half-edge growth")
     arguments = parser.parse_args(argv)
 
-    timing = Timing(contexts=arguments.contexts, hop=arguments.hop, record_lanes=arguments.record_lanes)
+    timing = Timing(contexts=arguments.contexts, hop=arguments.hop, record_lanes=arguments.record_lanes,
+                    growth=arguments.growth, step=arguments.step, peel=arguments.peel,
+                    answer_cache=arguments.answer_cache,
+                    update_inputs=arguments.update_inputs)
+    frontier = Counter()
+    awake_words = []
+    sleeper_entries = []
+    differ = Counter()
     phases = {phase: [] for phase in ("load", "grow", "peel", "drain", "window")}
     budgets = dict(BUDGETS, window=WINDOW_BUDGET)
     peel_steps = {}
@@ -1182,6 +1627,12 @@ def main(argv=None):
         for name, value in window.shape().items():
             shapes.setdefault(name, []).append(value)
         records.append(window.figures["records"])
+        if arguments.growth == "frontier":
+            frontier.update(window.frontier_stats)
+            awake_words.append(max(window.awake_words, default=0))
+            sleeper_entries.append(window.sleeper_entries)
+        if arguments.compare:
+            differ.update(compare_clusters(left, right, window))
         rounds[window.figures["rounds"]] += 1
         exits[window.exit] += 1
         if arguments.check and check_corrections(window):
@@ -1224,6 +1675,19 @@ def main(argv=None):
     print(f"exits: resolved {exits[RESOLVED]}, stuck {exits[STUCK]}, round limit {exits[ROUND_LIMIT]}")
     if arguments.check:
         print(f"correction property: {arguments.windows - failures} windows hold, {failures} fail")
+    if arguments.growth == "frontier":
+        print()
+        print("frontier events per window: " + ", ".join(
+            f"{name} {value / arguments.windows:.1f}" for name, value in sorted(frontier.items())))
+        print(f"awake words in the busiest bank and round: mean {statistics.fmean(awake_words):.1f}, "
+              f"most {max(awake_words)}")
+        print(f"sleeper table entries in the fullest bank: mean {statistics.fmean(sleeper_entries):.1f}, "
+              f"most {max(sleeper_entries)}")
+    if arguments.compare:
+        print()
+        print(f"against half-edge growth: {differ['vertices']} windows differ in cluster vertices, "
+              f"{differ['roots']} in which decoder roots share a cluster, "
+              f"{differ['corrections']} in the corrections of the reference order")
     return 0
 
 

@@ -3,10 +3,6 @@ design = "design.json"
 related_clocks = [["clk", "cfg_clk"]]
 patience = 3                       # about 115,000 placed cells with the partitions
 
-# The ingress is final after its ECO round. CI reads the placed views: -D ingress_variant=base.
-[vars]
-ingress_variant = "eco"
-
 [files]
 synth = "build/flow/wsu_top/results/asap7/wsu_top/base/1_2_yosys.v"
 odb = "build/flow/wsu_top/results/asap7/wsu_top/eco/6_final.odb"
@@ -28,9 +24,9 @@ lib = { slow = "build/flow/wsu_bank/results/asap7/wsu_bank/base/wsu_bank_slow.li
 
 [[macro]]
 name = "wsu_ingress"
-lef = "build/flow/wsu_ingress/results/asap7/wsu_ingress/$ingress_variant/wsu_ingress.lef"
-gds = "build/flow/wsu_ingress/results/asap7/wsu_ingress/$ingress_variant/6_final.gds"
-lib = { slow = "build/flow/wsu_ingress/results/asap7/wsu_ingress/$ingress_variant/wsu_ingress_slow.lib", typical = "build/flow/wsu_ingress/results/asap7/wsu_ingress/$ingress_variant/wsu_ingress_typical.lib", fast = "build/flow/wsu_ingress/results/asap7/wsu_ingress/$ingress_variant/wsu_ingress_fast.lib" }
+lef = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/wsu_ingress.lef"
+gds = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/6_final.gds"
+lib = { slow = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/wsu_ingress_slow.lib", typical = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/wsu_ingress_typical.lib", fast = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/wsu_ingress_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
