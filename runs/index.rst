@@ -256,6 +256,56 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 19,913 own
      - 74.7% with partitions
      - wsu_top_route.rst
+   * - wsu_bank route 6, denser grid
+     - SIGNOFF PASS
+     - +32.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 22,963
+     - 60.0%
+     - grid_rebuild.rst
+   * - wsu_ingress route 6, denser grid
+     - SIGNOFF OPEN: setup -0.9 ps on one input port, one slew (listed)
+     - -0.9
+     - -0.9
+     - +8.4
+     - 0
+     - 0
+     - 23,861
+     - 56.4%
+     - grid_rebuild.rst
+   * - wsu_ingress ECO 1 and 2
+     - ECO detailed routing ended with 40 and 72 markers after a DRT-1231 stop; not judged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - grid_rebuild.rst
+   * - wsu_top route 5, denser grid, first ECO
+     - SIGNOFF FAIL: slew on 16 pins up to 490 ps
+     - TOP5_SETUP
+     - 0
+     - TOP5_HOLD
+     - 0
+     - 0
+     - TOP5_CELLS
+     - TOP5_UTIL
+     - grid_rebuild.rst
+   * - wsu_top route 5, second ECO
+     - TOP6_VERDICT
+     - TOP6_SETUP
+     - TOP6_TNS
+     - TOP6_HOLD
+     - 0
+     - TOP6_DRC
+     - TOP6_CELLS
+     - TOP6_UTIL
+     - grid_rebuild.rst
    * - ci-flow
      - wsu_bank global placement and checks
      - 

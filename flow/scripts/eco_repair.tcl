@@ -214,10 +214,10 @@ foreach net $leaves {
 # worse on setup than this session's, and one net 330 ps that a 10% slew margin did not catch, so
 # setup and slew are repaired with margins of 5 ps and at least 20%. Hold keeps 5 ps: at the flow's
 # 10 ps the ingress, at +8.4 ps, took 39 delay cells that its reroute could not fit.
-# The HB delay cells are freed as in the clock tree stage.
+# The HB delay cells are freed for hold repair only, as in the clock tree stage: freed before
+# repair_design, HB1 cells became its long-wire buffers and drove 507 ps at the top.
 set_dont_use $::env(DONT_USE_CELLS)
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-unset_dont_use $hold_cells
 if {![info exists ::env(SLEW_MARGIN)] || $::env(SLEW_MARGIN) < 20} {
   set ::env(SLEW_MARGIN) 20
 }
@@ -228,6 +228,7 @@ set_dont_use $weak_buffers
 repair_design_helper
 unset_dont_use $weak_buffers
 repair_timing_helper -setup
+unset_dont_use $hold_cells
 repair_timing_helper -hold
 
 # LEFTOVER HOLD
