@@ -251,7 +251,7 @@ The floor assumes that every round overlaps perfectly. It counts the command (2 
      - 1,514 / 2,020
      - 0
 
-With half-edge growth no schedule meets 2,500 cycles in the worst window. Frontier vertices are sparse, about one per four-vertex word, so every growing vertex costs about a word's read and write, and the worst window needs 52 rounds. Latency is not the limit: a round with a join takes 56 cycles through the specification's union (2 + 1 + 6 + 18 for the find + 12 for ``REQ_LINK`` + 12 for the merge-add + 5), and the 52-round window needs 1,820 against the grow budget of 1,250, or 1,040 with links at grow time. With a full edge a round the floor is met once the growth SRAM has its own slot, but the best scheme measured stays at 14,650 cycles, and cluster membership changes from half-edge growth in all 1,000 windows (990 of them pair decoder roots differently). The gap to the floor is work that the floor leaves out: about half of the 3,170 ``REQ_GROW`` of a window reach edges that are already full, and a window also takes 710 size-add merges (1,160 more were merged in the per-bank table), 700 answer lookups and 100 full unions (the event counts that the model prints for the last run).
+The frontier scheme with half edges gives the specification's clusters in all 1,000 windows (``--growth frontier --compare``); only the forest, and with it the correction bits, differ, as union order may. With half-edge growth no schedule meets 2,500 cycles in the worst window. Frontier vertices are sparse, about one per four-vertex word, so every growing vertex costs about a word's read and write, and the worst window needs 52 rounds. Latency is not the limit: a round with a join takes 56 cycles through the specification's union (2 + 1 + 6 + 18 for the find + 12 for ``REQ_LINK`` + 12 for the merge-add + 5), and the 52-round window needs 1,820 against the grow budget of 1,250, or 1,040 with links at grow time. With a full edge a round the floor is met once the growth SRAM has its own slot, but the best scheme measured stays at 14,650 cycles, and cluster membership changes from half-edge growth in all 1,000 windows (990 of them pair decoder roots differently). The gap to the floor is work that the floor leaves out: about half of the 3,170 ``REQ_GROW`` of a window reach edges that are already full, and a window also takes 710 size-add merges (1,160 more were merged in the per-bank table), 700 answer lookups and 100 full unions (the event counts that the model prints for the last run).
 
 Open points in the specification
 --------------------------------

@@ -122,3 +122,95 @@ Fixes in commit ``4980433``: the ECO round repairs setup with a 5 ps margin and 
 10%, and its ``repair_design`` may not use buffers below BUFx6f. The ingress now has an ECO round
 too, and the top reads its views. The top's slew margin rose from 30% to 50%, so that fewer long
 nets are left to the ECO round.
+
+ECO rounds after the first rebuild
+----------------------------------
+
+Ingress. Two rounds were tried on the rebuilt ingress, one with the flow's 10 ps hold margin (41
+cells added, 39 of them delay cells for endpoints already at +8.4 ps) and one at 5 ps (4 added, 2
+resized). Both times detailed routing first stopped at a pin that the round had not touched::
+
+   [ERROR DRT-1231] Pin u_left.write_entry\[14\]$_DFFE_PP_/SE does not have access point
+
+The script then drops that net's wires and routes again, as it did on the bank, but here the second
+route ended at 40 and then 72 markers, among them 10 and 24 shorts on nets the round had changed::
+
+   WSU: 72 router violations after the ECO, 50 of them on nets or cells it changed
+   Error: eco_repair.tcl, 430 ECO leaves 50 router violations on its own nets and cells
+
+Neither result was judged. The ingress stays on its base database, OPEN with its setup miss of
+0.9 ps and its one slew miss listed, and the top reads its base views. Why the router cannot reach
+that pin after the round's placement, and why the second route does not converge, was not found.
+
+Top. The round that followed the margins fix still put buffers on long nets that it could not see:
+with the weak buffers barred, ``repair_design`` chose HB1 delay cells, which the round had freed for
+hold repair, as long-wire buffers, and sign-off read 507 ps on 27 pins and two capacitance misses at
+their outputs (``wire6045``, an HB1xp67 halfway along a 100 um net). The delay cells are now freed
+only for hold repair (commit after ``d0c696d``).
+
+Result (commit ``b8dee8c``)
+---------------------------
+
+The third top round added 104 cells (72 HB4 delay cells and 28 BUFx6f among them) and resized
+241, 1.7% of the top's own cells. Detailed routing ended with no marker. Sign-off on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - wsu_bank
+     - wsu_ingress
+     - wsu_top
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF OPEN (setup, one slew; listed)
+     - SIGNOFF OPEN (levels, throughput)
+   * - Setup func SS / TT / FF (ps)
+     - +32.5 / +112.3 / +158.1
+     - -0.9 (1 endpoint, TNS -0.9)
+     - +7.3 / +173.0 / +260.5
+   * - Hold func SS / TT / FF (ps), shift the same
+     - +27.6 / +15.8 / +7.3
+     - +8.4 at FF
+     - +26.3 / +11.2 / +1.4
+   * - Setup shift SS (ps)
+     - +2,220
+     - 
+     - +3,989
+   * - Static IR drop (limit)
+     - 0.34% (0.7%)
+     - 0.30% (0.7%)
+     - 1.51% VDD, 10.6 mV (2.2%); was 5.14%
+   * - Clock slew at TT, worst
+     - 41.0 ps
+     - 26.3 ps
+     - 50.7 ps; was 90.2 ps
+   * - Port register skew
+     - 8.8 ps
+     - 28.6 ps
+     - 46.7 ps; was 68.0 ps
+   * - Router markers, DRC, LVS
+     - 0, 0, pass
+     - 0, 0, pass
+     - 0, 0, pass
+   * - Cells placed, utilization
+     - 22,963, 60.0%
+     - 23,861, 56.4%
+     - 19,974 own, 74.7% with partitions
+   * - Power (workload)
+     - 22.2 mW
+     - 22.1 mW
+     - 114.6 mW with partitions
+
+The top's setup margin at SS fell from +45.8 to +7.3 ps. Its worst path is ``cor_ready`` into the
+ingress's ``cor_ready`` pin, a port-to-partition path that the flow's own report gives as +5.6 ps.
+Why it lost 38 ps in this rebuild was not traced.
+
+The project's own checks on these databases: scan shift passes on all 16 chains (22,085 scan
+flops), the four-state reset check passes, SLVT is 19.3%, 8.3% and 3.3%, utilization passes, and
+the IR sum is 0.34% + 1.51% = 1.85% against 3% (pass). Flat timing passes setup (+39.5 ps at SS)
+and fails hold at FF by 16.8 ps on ``scan_in[14]`` into the head of the top's ``clk`` chain, because
+the flat session takes port budgets from the mean arrival of every level's registers, about 11 ps
+earlier at FF than the top's own mean that sign-off uses. Port skew across the levels fails at SS:
+the top's ``clk`` registers arrive about 70 ps after the partitions' (77.2 ps from the common mean
+against 62.5 ps), and passes at FF (52.2 ps). Both are listed in ``signoff/pending``.

@@ -288,23 +288,23 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - grid_rebuild.rst
    * - wsu_top route 5, denser grid, first ECO
      - SIGNOFF FAIL: slew on 16 pins up to 490 ps
-     - TOP5_SETUP
+     - +7.3
      - 0
-     - TOP5_HOLD
+     - +8.6
      - 0
      - 0
-     - TOP5_CELLS
-     - TOP5_UTIL
+     - 19,969 own
+     - 74.7% with partitions
      - grid_rebuild.rst
-   * - wsu_top route 5, second ECO
-     - TOP6_VERDICT
-     - TOP6_SETUP
-     - TOP6_TNS
-     - TOP6_HOLD
+   * - wsu_top route 5, third ECO
+     - SIGNOFF OPEN: levels (the ingress is OPEN) and throughput (listed)
+     - +7.3
      - 0
-     - TOP6_DRC
-     - TOP6_CELLS
-     - TOP6_UTIL
+     - +1.4
+     - 0
+     - 0
+     - 19,974 own
+     - 74.7% with partitions
      - grid_rebuild.rst
    * - ci-flow
      - wsu_bank global placement and checks

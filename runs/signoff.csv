@@ -27,15 +27,15 @@ wsu_ingress,synth_cells,24086
 wsu_ingress,timed_endpoints,16484
 wsu_ingress,wire_length_um,122765
 wsu_top,bench_window_cycles,87470
-wsu_top,cell_area_um2,2990.9
+wsu_top,cell_area_um2,2998.77
 wsu_top,core_area_um2,65688.8
 wsu_top,die_area_um2,66815.1
 wsu_top,excepted_endpoints,0
 wsu_top,exceptions,2
-wsu_top,hold_slack_ns,0.008577
+wsu_top,hold_slack_ns,0.001416
 wsu_top,period_ns,1.25
-wsu_top,power_mw,114.552
-wsu_top,setup_slack_ns,0.007259
+wsu_top,power_mw,114.556
+wsu_top,setup_slack_ns,0.007286
 wsu_top,synth_cells,15017
 wsu_top,timed_endpoints,17180
-wsu_top,wire_length_um,341274
+wsu_top,wire_length_um,340535
