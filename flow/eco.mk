@@ -1,19 +1,22 @@
 # ECO
 # One repair round on a level's final database, in the flow variant eco of the same work folder:
 # eco_repair.tcl writes 5_route.odb and .sdc there, and ORFS finishes them to 6_final.odb and .gds.
-# It reads the macros of flow.mk, which is included first.
-FLOW_ECO_SCRIPT := $(FLOW_ROOT)/flow/scripts/eco_repair.tcl
+# It reads the macros of flow.mk, which is included first. The ingress's round swaps threshold
+# voltages only and keeps every wire; the top's repairs by sizing, buffers and delay cells.
+FLOW_ECO_SCRIPT_wsu_ingress := eco_vt_swap.tcl
+FLOW_ECO_SCRIPT_wsu_top := eco_repair.tcl
+flow_eco_script = $(FLOW_ROOT)/flow/scripts/$(FLOW_ECO_SCRIPT_$(1))
 FLOW_ECO_VARIANT := eco
 flow_eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_ECO_VARIANT)
 flow_eco_log = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/$(FLOW_ECO_VARIANT)/5_eco.log
 
 define flow_eco
 $(FLOW_BUILD)/$(1)/eco.hash: FORCE
-	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(FLOW_ECO_SCRIPT) $(wildcard $(FLOW_ROOT)/flow/scripts/$(1)_route.tcl),$$@)
+	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/scripts/eco_common.tcl $(call flow_eco_script,$(1)) $(wildcard $(FLOW_ROOT)/flow/scripts/$(1)_route.tcl),$$@)
 
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/final.done $(FLOW_BUILD)/$(1)/eco.hash
 	rm -f $(call flow_eco_results,$(1))/5_route.* $(call flow_eco_results,$(1))/6_*
-	$(call flow_orfs,$(1),$(FLOW_THREADS)) FLOW_VARIANT=$(FLOW_ECO_VARIANT) run RUN_SCRIPT=$(FLOW_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_eco \
+	$(call flow_orfs,$(1),$(FLOW_THREADS)) FLOW_VARIANT=$(FLOW_ECO_VARIANT) run RUN_SCRIPT=$(call flow_eco_script,$(1)) RUN_LOG_NAME_STEM=5_eco \
 		WSU_ECO_ODB=$(call flow_results,$(1))/6_final.odb
 	grep -q '^WSU: ECO round complete' $(call flow_eco_log,$(1))
 	$(call flow_orfs,$(1),$(FLOW_THREADS)) FLOW_VARIANT=$(FLOW_ECO_VARIANT) do-finish
@@ -24,4 +27,4 @@ $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/final.done $(FLOW_BUILD)/$(1)/ec
 eco-$(1): $(FLOW_BUILD)/$(1)/eco.done
 endef
 
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_eco,$(level))))
+$(foreach level,$(FLOW_ECO_LEVELS),$(eval $(call flow_eco,$(level))))

@@ -28,9 +28,9 @@ FLOW_SESSION_THREADS := 1
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
 # FINAL DATABASE
-# The top's last hold and clock slew misses are fixed by an ECO round on its routed database
-# (flow/eco.mk), so its hand-off views and sign-off read the ECO's flow variant.
-FLOW_ECO_LEVELS := wsu_top
+# The last misses of the ingress and the top are fixed by an ECO round on the routed database
+# (flow/eco.mk), so their hand-off views and sign-off read the ECO's flow variant.
+FLOW_ECO_LEVELS := wsu_ingress wsu_top
 flow_final_variant = $(if $(filter $(1),$(FLOW_ECO_LEVELS)),eco,base)
 flow_final_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(call flow_final_variant,$(1))
 flow_final_done = $(FLOW_BUILD)/$(1)/$(if $(filter $(1),$(FLOW_ECO_LEVELS)),eco.done,final.done)
@@ -38,6 +38,8 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/$(1) \
 	NUM_CORES=$(2) \
+	WSU_BANK_VIEWS=$(call flow_view_results,wsu_bank) \
+	WSU_INGRESS_VIEWS=$(call flow_view_results,wsu_ingress) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	VERILOG_FILES='$(RTL_$(1))'
 
@@ -91,7 +93,7 @@ $(FLOW_BUILD)/$(1)/place.done: $(FLOW_BUILD)/$(1)/global_place.done
 	touch $$@
 
 $(FLOW_BUILD)/$(1)/cts.hash: FORCE
-	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/constraints/$(1).sdc $(flow_cts_scripts),$$@)
+	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/constraints/$(1).sdc $(flow_cts_scripts) $(wildcard $(FLOW_ROOT)/flow/scripts/$(1)_cts.tcl),$$@)
 
 $(FLOW_BUILD)/$(1)/route.hash: FORCE
 	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(flow_route_scripts) $(wildcard $(FLOW_ROOT)/flow/scripts/$(1)_route.tcl),$$@)
@@ -159,7 +161,8 @@ flow_view_done_3_place = $(FLOW_BUILD)/$(1)/place.done
 flow_view_variant_6_final = $(call flow_final_variant,$(1))
 flow_view_variant_3_place = base
 flow_views_wsu_top = $(FLOW_BUILD)/wsu_bank/views_$(FLOW_VIEW_STAGE).done $(FLOW_BUILD)/wsu_ingress/views_$(FLOW_VIEW_STAGE).done
-flow_view_files_wsu_top = $(foreach part,wsu_bank wsu_ingress,$(addprefix $(call flow_results,$(part))/,$(part).lef $(part)_slow.lib $(part)_fast.lib))
+flow_view_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(call flow_view_variant_$(FLOW_VIEW_STAGE),$(1))
+flow_view_files_wsu_top = $(foreach part,wsu_bank wsu_ingress,$(addprefix $(call flow_view_results,$(part))/,$(part).lef $(part)_slow.lib $(part)_fast.lib))
 
 define flow_views
 $(FLOW_BUILD)/$(1)/views_$(FLOW_VIEW_STAGE).done: $(call flow_view_done_$(FLOW_VIEW_STAGE),$(1)) $(FLOW_ROOT)/flow/scripts/write_views.tcl

@@ -3,8 +3,8 @@ design = "designs/wsu_ingress.json"
 
 [files]
 synth = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/1_2_yosys.v"
-odb = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/6_final.odb"
-gds = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/6_final.gds"
+odb = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco/6_final.odb"
+gds = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -24,9 +24,9 @@ lib = { slow = "build/flow/wsu_bank/results/asap7/wsu_bank/base/wsu_bank_slow.li
 
 [[macro]]
 name = "wsu_ingress"
-lef = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/wsu_ingress.lef"
-gds = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/6_final.gds"
-lib = { slow = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/wsu_ingress_slow.lib", typical = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/wsu_ingress_typical.lib", fast = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/wsu_ingress_fast.lib" }
+lef = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco/wsu_ingress.lef"
+gds = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco/6_final.gds"
+lib = { slow = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco/wsu_ingress_slow.lib", typical = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco/wsu_ingress_typical.lib", fast = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco/wsu_ingress_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

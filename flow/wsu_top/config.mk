@@ -3,7 +3,8 @@ export DESIGN_NICKNAME = wsu_top
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # HARDENED PARTITIONS
-# Each corner's view was written in a session of its own.
+# Each corner's view was written in a session of its own. flow.mk names the folders on the command
+# line, the ECO variant's for a level that has one, and these are the base variant's.
 WSU_BANK_VIEWS = $(WSU_ROOT)/build/flow/wsu_bank/results/asap7/wsu_bank/base
 WSU_INGRESS_VIEWS = $(WSU_ROOT)/build/flow/wsu_ingress/results/asap7/wsu_ingress/base
 export WSU_MACRO_LEFS = $(WSU_BANK_VIEWS)/wsu_bank.lef $(WSU_INGRESS_VIEWS)/wsu_ingress.lef
@@ -40,3 +41,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(WSU_SCRIPTS)/wsu_top_route.tcl
 # against 320 ps, so the repair keeps a margin.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
+
+# CLOCK TREE
+# After the shared post-tree steps, the partitions' clk pins are delayed to the top's mean arrival.
+export POST_CTS_TCL = $(WSU_SCRIPTS)/wsu_top_cts.tcl

@@ -1,0 +1,67 @@
+source $::env(WSU_SCRIPTS)/post_cts.tcl
+
+# PARTITION CLOCK LATENCY
+# The tree builder left each partition's registers, at the arrival on its clk pin plus the insertion
+# delay of its timing view, 50 to 70 ps ahead of the top's own registers at the slow corner. The
+# partitions' port budgets count from their own mean arrival, and the top's from its own, so that
+# gap came off every path between them, and across the levels the port registers were 77.9 ps apart.
+# Delay buffers go in front of each partition's clk pin until its registers are within half a buffer
+# delay of the top's mean at the slow corner.
+proc wsu_view_insertion {cell corner} {
+  foreach file $::env(WSU_[string toupper $corner]_VIEWS) {
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    if {![regexp "cell \\(\"$cell\"\\)" $text]} {
+      continue
+    }
+    set values {}
+    foreach side {min max} {
+      if {![regexp "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+        error "no ${side}_clock_tree_path rise in $file"
+      }
+      lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  }
+  error "no $corner view of $cell"
+}
+
+proc wsu_pin_arrival {pin scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin] in: $text"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+set delay_cell BUFx4_ASAP7_75t_L
+set tolerance 10.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set pin [get_pins $name/clk]
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  for {set count 0} {$count < 12} {incr count} {
+    estimate_parasitics -placement
+    set lag [expr {[mean_clock_arrival clk slow] - [wsu_pin_arrival $pin slow] - [wsu_view_insertion [[$inst getMaster] getName] slow]}]
+    puts [format "WSU: %s registers %.1f ps ahead of the top's at the slow corner, after %d delay buffers" $name $lag $count]
+    if {$lag < $tolerance} {
+      break
+    }
+    set buffer partition_clk_delay_${name}_$count
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    [[$inst findITerm clk] getNet] setSigType CLOCK
+  }
+  puts [format "WSU: %s registers %.1f ps ahead of the top's at the fast corner" $name \
+    [expr {[mean_clock_arrival clk fast] - [wsu_pin_arrival $pin fast] - [wsu_view_insertion [[$inst getMaster] getName] fast]}]]
+}
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
