@@ -23,6 +23,7 @@ include tb/bench.mk
 -include model/model.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/eco833.mk
 include scripts/scan_shift.mk
 include scripts/xcheck.mk
 include scripts/physical.mk
@@ -53,22 +54,35 @@ $(eval $(call signoff_level,wsu_bank,))
 $(eval $(call signoff_level,wsu_ingress,))
 $(eval $(call signoff_level,wsu_top,signoff-wsu_bank signoff-wsu_ingress views-wsu_top))
 
-signoff: signoff-wsu_top handoff
+# The 833 MHz ECO is judged by the same configurations with the variant eco833.
+define signoff_eco833
+.PHONY: signoff-eco833-$(1)
+signoff-eco833-$(1): $(FLOW_BUILD)/$(1)/eco833.done $(2)
+	mkdir -p build/signoff
+	signoff run signoff/$(1).toml -D variant=eco833 --out build/signoff/$(1)-eco833 > build/signoff/$(1)-eco833.log 2>&1; echo $$$$? > build/signoff/$(1)-eco833.status
+	tail -n 1 build/signoff/$(1)-eco833.log
+endef
+$(eval $(call signoff_eco833,wsu_bank,))
+$(eval $(call signoff_eco833,wsu_ingress,))
+$(eval $(call signoff_eco833,wsu_top,signoff-eco833-wsu_bank signoff-eco833-wsu_ingress views-eco833-wsu_top))
+
+SIGNOFF_RUNS := $(LEVELS) $(addsuffix -eco833,$(LEVELS))
+
+signoff: signoff-wsu_top signoff-eco833-wsu_top handoff
 	-$(MAKE) --no-print-directory scan-shift
 	-$(MAKE) --no-print-directory xcheck
 	-$(MAKE) --no-print-directory physical-checks
-	for level in $(LEVELS); do echo "$$level: $$(tail -n 1 build/signoff/$$level.log)"; done
-	for level in $(LEVELS); do tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || exit 1; done
+	for run in $(SIGNOFF_RUNS); do echo "$$run: $$(tail -n 1 build/signoff/$$run.log)"; done
+	for run in $(SIGNOFF_RUNS); do tail -n 1 build/signoff/$$run.log | grep -q '^SIGNOFF PASS' || exit 1; done
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC of every level.
 .PHONY: handoff
-handoff: views-wsu_bank views-wsu_ingress views-wsu_top
-	for entry in $(foreach level,$(LEVELS),$(level)=$(call flow_final_results,$(level))); do \
-		level=$${entry%%=*}; \
-		results=$${entry#*=}; \
-		mkdir -p build/handoff/$$level; \
+handoff: views-wsu_bank views-wsu_ingress views-wsu_top $(foreach level,$(LEVELS),views-eco833-$(level))
+	for entry in $(foreach level,$(LEVELS),$(level):$(level):$(call flow_final_results,$(level)) $(level)-eco833:$(level):$(call eco833_results,$(level))); do \
+		IFS=: read -r folder level results <<< "$$entry"; \
+		mkdir -p build/handoff/$$folder; \
 		cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$results/6_final.sdc \
 			$$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typical.lib \
-			build/handoff/$$level/ || exit 1; \
+			build/handoff/$$folder/ || exit 1; \
 	done

@@ -578,4 +578,14 @@ Each partition builds its own ``clk`` tree of BUFx12 buffers, estimated and rout
 
 The top's ``clk`` tree drives its own registers and the partitions' clock pins, balanced against the insertion delay that the partitions' timing views give. Its ``cfg_clk`` tree is much smaller and comes out early, and paths between the two clocks are timed as synchronous. Buffers are therefore added at the ``cfg_clk`` root after the tree is built, until its mean arrival at the slow corner is within 15 ps of that of ``clk``.
 
+The tree builder still clocked each partition's registers 50 to 70 ps ahead of the top's own registers at the slow corner, counting the partition's registers at its clock pin's arrival plus the mean of the minimum and maximum insertion delay of its slow view. Every partition port budget counts from the partition's own mean arrival and every top budget from the top's, so that gap came off the paths between the levels. Delay buffers (BUFx4) therefore go in front of each partition's clock pin after the tree is built, until its registers are within 10 ps of the top's mean at the slow corner. Two or three buffers a partition do it, and the fast corner then lands within 17 ps.
+
 Hold is repaired to 5 ps above zero at both corners. The SRAM inputs need about 50 ps of hold, which the kit's HB delay cells give in one or two cells, so these are allowed in hold repair although the platform bars every other cell of their size class.
+
+Revisions
+---------
+
+RTL freeze for the 800 MHz base is declared at commit ``a4c8872``, the last commit that changed ``rtl/``. Every level closes timing at 800 MHz on that RTL, and the runs called for no further RTL change. The seam throughput stays below the requirement, with its best figure and cause listed in the pending list and in the reference model's document ("Growth scheme for the next revision"). Three growth schemes were measured there and all miss 2,500 cycles, and a floor shows that no schedule of half-edge rounds on single-port SRAMs of four vertices a word can meet it. A different growth step or memory organisation is a new revision of the architecture, which needs the customer's decision and a review of its own. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+The 833 MHz revision is a timing ECO on the routed databases of the base. Its constraints are the base's with the periods of ``clk`` and ``cfg_clk`` at 1.2 ns and 2.4 ns (``eco/833/constraints.patch``, applied to a copy), and every port budget keeps its share of the period. Each level's round swaps the threshold-voltage flavor of cells only (LVT, RVT and SLVT share one layout), so RTL, floorplan, pins, macros, grid, clock tree and every wire stay as the base has them. Registers, clock gates and cells that drive a clock net keep their flavor, and at most 3% of a level's cells may change. The top's round reads the partitions' views from their own rounds. Each round is judged by the level's sign-off configuration with the variant ``eco833``, which holds the result to the base by its frozen table and proves it equivalent to the frozen RTL.
+

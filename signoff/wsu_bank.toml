@@ -1,18 +1,10 @@
-include = "signoff/wsu_bank.limits.toml"
+include = ["signoff/wsu_bank.limits.toml", "signoff/wsu_bank.$variant.toml"]
 design = "designs/wsu_bank.json"
 
-[files]
-synth = "build/flow/wsu_bank/results/asap7/wsu_bank/base/1_2_yosys.v"
-odb = "build/flow/wsu_bank/results/asap7/wsu_bank/base/6_final.odb"
-gds = "build/flow/wsu_bank/results/asap7/wsu_bank/base/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/wsu_bank.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/wsu_bank.sdc"]
+# VARIANTS
+# base is the 800 MHz database; eco833 is the 833 MHz timing ECO on it (-D variant=eco833).
+[vars]
+variant = "base"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,18 +1,10 @@
-include = "signoff/wsu_ingress.limits.toml"
+include = ["signoff/wsu_ingress.limits.toml", "signoff/wsu_ingress.$variant.toml"]
 design = "designs/wsu_ingress.json"
 
-[files]
-synth = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/1_2_yosys.v"
-odb = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco/6_final.odb"
-gds = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/wsu_ingress.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/wsu_ingress.sdc"]
+# VARIANTS
+# base is the 800 MHz database; eco833 is the 833 MHz timing ECO on it (-D variant=eco833).
+[vars]
+variant = "base"
 
 [[macro]]
 name = "fakeram_256x128"

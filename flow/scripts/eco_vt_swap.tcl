@@ -39,13 +39,39 @@ proc same_layout {old new} {
   return 1
 }
 
+# Registers, clock gates and every cell that drives a clock net keep their flavor, so that the clock
+# tree stays as it was built.
+proc swappable {inst} {
+  set master [get_property $inst ref_name]
+  if {[faster_flavor $master] eq "" || [dict exists $::refused [get_full_name $inst]]} {
+    return 0
+  }
+  foreach pattern {*DFF* *SDF* ICG* DHL* DLL*} {
+    if {[string match $pattern $master]} {
+      return 0
+    }
+  }
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# At most WSU_ECO_CHANGE_LIMIT percent of the cells change, 3% by default as the specification allows.
+set change_limit [expr {[info exists ::env(WSU_ECO_CHANGE_LIMIT)] ? $::env(WSU_ECO_CHANGE_LIMIT) : 3.0}]
+set swap_budget [expr {int($change_limit / 100.0 * [count_cells])}]
 set swapped {}
 set refused {}
 proc swap_faster {inst why} {
   set name [get_full_name $inst]
   set master [get_property $inst ref_name]
   set faster [faster_flavor $master]
-  if {$faster eq "" || [dict exists $::refused $name] || [string match {*DFF*} $master] || [string match {*SDF*} $master]} {
+  if {![swappable $inst]} {
+    return 0
+  }
+  if {![dict exists $::swapped $name] && [dict size $::swapped] >= $::swap_budget} {
     return 0
   }
   if {![same_layout $master $faster]} {
@@ -64,7 +90,7 @@ proc swap_faster {inst why} {
 # 10 ps below a session with the slow corner alone, so paths are mended to a margin of 15 ps. Each
 # pass takes the slowest stage of every such path one flavor faster.
 set setup_margin 15.0
-for {set pass 0} {$pass < 12} {incr pass} {
+for {set pass 0} {$pass < 40} {incr pass} {
   set count 0
   foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
                   -group_path_count 1000 -endpoint_path_count 1] {
@@ -77,8 +103,7 @@ for {set pass 0} {$pass < 12} {incr pass} {
       if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
         set inst [get_cells -of_objects $pin]
         set delay [expr {$arrival - $previous}]
-        if {$delay > $slowest_delay && [faster_flavor [get_property $inst ref_name]] ne ""
-            && ![dict exists $refused [get_full_name $inst]]} {
+        if {$delay > $slowest_delay && [swappable $inst]} {
           set slowest $inst
           set slowest_delay $delay
         }
@@ -93,6 +118,9 @@ for {set pass 0} {$pass < 12} {incr pass} {
   if {!$count} {
     break
   }
+}
+if {[dict size $swapped] >= $swap_budget} {
+  puts "WSU: swaps stopped at the budget of $swap_budget cells ($change_limit%)"
 }
 
 # SLEW
@@ -111,7 +139,7 @@ foreach line [split $text \n] {
     continue
   }
   if {![swap_faster [get_cells -of_objects $driver] [format "slew %.1f ps of %.0f at %s" $slew $limit $name]]} {
-    puts "WSU: slew at $name left at [format %.1f $slew] ps, its driver has no faster flavor"
+    puts "WSU: slew at $name left at [format %.1f $slew] ps, its driver keeps its flavor"
   }
 }
 

@@ -1,0 +1,28 @@
+# 833 MHZ ECO
+# The threshold-voltage swaps of flow/eco833.mk on the signed-off 800 MHz database, timed at 1.2 ns
+# with the constraints of eco/833/constraints.patch.
+name = "wsu_bank-eco833"
+
+[files]
+synth = "build/flow/wsu_bank/results/asap7/wsu_bank/base/1_2_yosys.v"
+odb = "build/flow/wsu_bank/results/asap7/wsu_bank/eco833/6_final.odb"
+gds = "build/flow/wsu_bank/results/asap7/wsu_bank/eco833/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/eco833/constraints/wsu_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco833/constraints/wsu_bank.sdc"]
+
+# Only cell flavors change, so placement, clock tree and every wire stay as they were.
+[frozen]
+start = "build/flow/wsu_bank/results/asap7/wsu_bank/base/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
+reason = "a timing ECO of the second stepping: RTL, floorplan, pins, macros, grid and clock tree are frozen"
+
+[[goal]]
+figure = "period_ns"
+max = 1.2

@@ -1,0 +1,42 @@
+# 833 MHZ ECO
+# The threshold-voltage swaps of flow/eco833.mk on the signed-off 800 MHz database, timed at 1.2 ns
+# with the constraints of eco/833/constraints.patch.
+name = "wsu_top-eco833"
+
+[files]
+synth = "build/flow/wsu_top/results/asap7/wsu_top/base/1_2_yosys.v"
+odb = "build/flow/wsu_top/results/asap7/wsu_top/eco833/6_final.odb"
+gds = "build/flow/wsu_top/results/asap7/wsu_top/eco833/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/eco833/constraints/wsu_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco833/constraints/wsu_top.sdc"]
+
+# Only cell flavors change, so placement, clock tree and every wire stay as they were.
+[frozen]
+start = "build/flow/wsu_top/results/asap7/wsu_top/eco/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "a timing ECO of the second stepping: RTL, floorplan, pins, macros, grid and clock tree are frozen"
+
+[[goal]]
+figure = "period_ns"
+max = 1.2
+
+[[macro]]
+name = "wsu_bank"
+lef = "build/flow/wsu_bank/results/asap7/wsu_bank/eco833/wsu_bank.lef"
+gds = "build/flow/wsu_bank/results/asap7/wsu_bank/eco833/6_final.gds"
+lib = { slow = "build/flow/wsu_bank/results/asap7/wsu_bank/eco833/wsu_bank_slow.lib", typical = "build/flow/wsu_bank/results/asap7/wsu_bank/eco833/wsu_bank_typical.lib", fast = "build/flow/wsu_bank/results/asap7/wsu_bank/eco833/wsu_bank_fast.lib" }
+report = "build/signoff/wsu_bank-eco833/report.json"
+
+[[macro]]
+name = "wsu_ingress"
+lef = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco833/wsu_ingress.lef"
+gds = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco833/6_final.gds"
+lib = { slow = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco833/wsu_ingress_slow.lib", typical = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco833/wsu_ingress_typical.lib", fast = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco833/wsu_ingress_fast.lib" }
+report = "build/signoff/wsu_ingress-eco833/report.json"
