@@ -740,6 +740,78 @@ module wsu_tb;
     end
   endtask
 
+  // PARTITION PORTS
+  // Checks on the ports of the four banks and the ingress, sampled at every clk rising edge, so they see
+  // every cycle also while the bench's threads rest.
+  localparam int UPDATE_CREDITS = 4;
+
+  logic [3:0] bank_rst_n;
+  logic [3:0] bank_idle;
+  logic [3:0] bank_input;
+  logic [3:0] bank_update_valid;
+  logic [3:0] bank_update_credit;
+
+  assign bank_rst_n = {dut.u_bank3.rst_n, dut.u_bank2.rst_n, dut.u_bank1.rst_n, dut.u_bank0.rst_n};
+  assign bank_idle = {dut.u_bank3.sts_idle, dut.u_bank2.sts_idle, dut.u_bank1.sts_idle, dut.u_bank0.sts_idle};
+  assign bank_input = {dut.u_bank3.cmd_valid | dut.u_bank3.req_i_valid | dut.u_bank3.rsp_i_valid,
+                       dut.u_bank2.cmd_valid | dut.u_bank2.req_i_valid | dut.u_bank2.rsp_i_valid,
+                       dut.u_bank1.cmd_valid | dut.u_bank1.req_i_valid | dut.u_bank1.rsp_i_valid,
+                       dut.u_bank0.cmd_valid | dut.u_bank0.req_i_valid | dut.u_bank0.rsp_i_valid};
+  assign bank_update_valid = {dut.u_bank3.upd_o_valid, dut.u_bank2.upd_o_valid, dut.u_bank1.upd_o_valid, dut.u_bank0.upd_o_valid};
+  assign bank_update_credit = {dut.u_bank3.upd_o_credit, dut.u_bank2.upd_o_credit, dut.u_bank1.upd_o_credit, dut.u_bank0.upd_o_credit};
+
+  // Idle bank
+  // sts_idle means that no scan, context, buffered message or pending write is left, so an idle bank stays
+  // idle unless a command or message reached its inputs one cycle earlier. A bank that reports idle one
+  // cycle too early, as its scan takes the first word, shows it only here, because the sequencer waits for
+  // four idle cycles. The bank registers its reset once more, so the check starts on the third cycle after
+  // its rst_n rises.
+  int bank_up_cycles[4] = '{0, 0, 0, 0};
+  bit [3:0] idle_before;
+  bit [3:0] input_before;
+  bit [3:0] input_earlier;
+
+  always @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      bank_up_cycles[b] = bank_rst_n[b] === 1 ? bank_up_cycles[b] + 1 : 0;
+      if (bank_up_cycles[b] >= 3 && idle_before[b] && !input_earlier[b] && bank_idle[b] !== 1) begin
+        fail($sformatf("bank %0d dropped sts_idle with no command or message at its inputs", b));
+      end
+      idle_before[b] = bank_idle[b] === 1;
+      input_earlier[b] = input_before[b];
+      input_before[b] = bank_input[b] !== 0;
+    end
+  end
+
+  // Update credits
+  // The arbiter's credits toward the ingress and the updates waiting in its input buffers follow from the
+  // bank and ingress ports. A grant shows one cycle later as upd_i_valid and as the bank's upd_o_credit.
+  // While a credit and a waiting update are both there, an update must reach the ingress in the next cycle.
+  int update_credits = UPDATE_CREDITS;
+  int update_waiting[4] = '{0, 0, 0, 0};
+  int update_due_credits = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_ingress.rst_n !== 1) begin
+      update_credits = UPDATE_CREDITS;
+      update_waiting = '{0, 0, 0, 0};
+      update_due_credits = 0;
+    end else begin
+      bit waiting;
+      waiting = 0;
+      if (update_due_credits > 0 && dut.u_ingress.upd_i_valid !== 1) begin
+        fail($sformatf("no update reached the ingress after a cycle with %0d credits and a bank's update waiting", update_due_credits));
+      end
+      if (dut.u_ingress.upd_i_valid === 1) update_credits--;
+      for (int b = 0; b < 4; b++) begin
+        update_waiting[b] += int'(bank_update_valid[b] === 1) - int'(bank_update_credit[b] === 1);
+        waiting |= update_waiting[b] > 0;
+      end
+      update_due_credits = waiting ? update_credits : 0;
+      if (dut.u_ingress.upd_i_credit === 1) update_credits++;
+    end
+  end
+
   // WATCHDOG
   task automatic watchdog();
     forever begin
