@@ -13,6 +13,19 @@ wsu_bank,setup_slack_ns,0.032468
 wsu_bank,synth_cells,21111
 wsu_bank,timed_endpoints,15340
 wsu_bank,wire_length_um,135997
+wsu_bank-eco833,bench_window_cycles,87470
+wsu_bank-eco833,cell_area_um2,3325.36
+wsu_bank-eco833,core_area_um2,8541.78
+wsu_bank-eco833,die_area_um2,8946.75
+wsu_bank-eco833,excepted_endpoints,48
+wsu_bank-eco833,exceptions,4
+wsu_bank-eco833,hold_slack_ns,0.007328
+wsu_bank-eco833,max_delays_ns,11.2
+wsu_bank-eco833,period_ns,1.2
+wsu_bank-eco833,setup_slack_ns,0.019968
+wsu_bank-eco833,synth_cells,21111
+wsu_bank-eco833,timed_endpoints,15340
+wsu_bank-eco833,wire_length_um,135997
 wsu_ingress,bench_window_cycles,87470
 wsu_ingress,cell_area_um2,3311.54
 wsu_ingress,core_area_um2,9692.32
@@ -26,6 +39,18 @@ wsu_ingress,setup_slack_ns,-0.000934
 wsu_ingress,synth_cells,24086
 wsu_ingress,timed_endpoints,16484
 wsu_ingress,wire_length_um,122765
+wsu_ingress-eco833,bench_window_cycles,87470
+wsu_ingress-eco833,cell_area_um2,3311.54
+wsu_ingress-eco833,core_area_um2,9692.32
+wsu_ingress-eco833,die_area_um2,10122.5
+wsu_ingress-eco833,excepted_endpoints,0
+wsu_ingress-eco833,exceptions,2
+wsu_ingress-eco833,hold_slack_ns,0.008024
+wsu_ingress-eco833,period_ns,1.2
+wsu_ingress-eco833,setup_slack_ns,0.015535
+wsu_ingress-eco833,synth_cells,24086
+wsu_ingress-eco833,timed_endpoints,16484
+wsu_ingress-eco833,wire_length_um,122765
 wsu_top,bench_window_cycles,87470
 wsu_top,cell_area_um2,2998.77
 wsu_top,core_area_um2,65688.8

@@ -23,6 +23,10 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
 reason = "a timing ECO of the second stepping: RTL, floorplan, pins, macros, grid and clock tree are frozen"
 
+# The workload runs at the ECO's period.
+[power]
+workload = "test=workload,seed=1 +period_ns=1.2"
+
 [[goal]]
 figure = "period_ns"
 max = 1.2
