@@ -110,7 +110,7 @@ The plan was reviewed before any design work by readers who had no part in it an
    * - M1
      - The workload needs 10 to 52 grow rounds (mean 19), not about four. Every round scans all live words three times and runs a find for every non-root, so a window takes about 90,000 cycles in the RTL and up to 152,000 in the reference model, against 2,500.
      - serious
-     - None in the RTL. Three schemes were measured on the reference model: the specification's (worst window 152,460 cycles), frontier rounds with the active state held at the root (20,849), and frontier rounds with a full edge a round, a merged peel preparation, four update inputs and two record lanes (14,650). A floor of any schedule of half-edge rounds is 3,976 cycles in the worst window (3,234 with a separate growth SRAM slot), so the requirement's 2,500 cycles cannot be met with half-edge growth on single-port SRAMs of four vertices a word. With a full edge a round the floor is 2,724 (2,020), but cluster membership then differs from half-edge growth in every window. The choice between these needs the customer's decision, and the RTL keeps the specification's scheme until then (``doc/model.rst``, "Growth scheme for the next revision").
+     - None in the RTL. Three schemes were measured on the reference model: the specification's (worst window 152,460 cycles), frontier rounds with the active state held at the root (20,849), and frontier rounds with a full edge a round, a merged peel preparation, four update inputs and two record lanes (14,650). A floor of any schedule of half-edge rounds is 3,976 cycles in the worst window (3,234 with a separate growth SRAM slot), so the requirement's 2,500 cycles cannot be met with half-edge growth on single-port SRAMs of four vertices a word. With a full edge a round the floor is 2,724 (2,020), but cluster membership then differs from half-edge growth in every window. The choice between these needs the customer's decision, and the RTL keeps the specification's scheme until then (``doc/model.rst``, "Growth scheme for the next revision"). RTL freeze for the 800 MHz base is declared with this row open; a new growth scheme is a new revision of the architecture.
      - ``workload`` (``FIGURE window_cycles``), ``python3 model/wsu_model.py --windows 1000 --seed 1`` with the options of ``doc/model.rst``, and ``python3 model/window_floor.py --windows 1000 --step half`` and ``--step full``. Open
    * - M2
      - ``CMD_CHILD`` made a singleton a child without a union, which could close a cycle when the other side's ``CMD_CHILD`` crossed a waiting ``CMD_NEWROOT``.

@@ -306,6 +306,56 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 19,974 own
      - 74.7% with partitions
      - grid_rebuild.rst
+   * - wsu_ingress ECO, threshold-voltage swaps (3 cells)
+     - SIGNOFF PASS
+     - +15.1
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 23,861
+     - 55.9%
+     - closing_rounds.rst
+   * - wsu_top route 6, partition clock pins delayed, ECO
+     - SIGNOFF OPEN: throughput (listed)
+     - +28.4
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 19,865 own
+     - 74.7% with partitions
+     - closing_rounds.rst
+   * - wsu_bank 833 MHz ECO (no cell swapped)
+     - SIGNOFF PASS at 1.2 ns
+     - +20.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 22,963
+     - 59.5%
+     - closing_rounds.rst
+   * - wsu_ingress 833 MHz ECO (4 cells swapped)
+     - SIGNOFF PASS at 1.2 ns
+     - +15.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 23,861
+     - 55.9%
+     - closing_rounds.rst
+   * - wsu_top 833 MHz ECO (25 cells swapped)
+     - SIGNOFF OPEN at 1.2 ns: throughput (listed)
+     - +28.4
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 19,865 own
+     - 74.7% with partitions
+     - closing_rounds.rst
    * - ci-flow
      - wsu_bank global placement and checks
      - 

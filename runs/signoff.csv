@@ -22,6 +22,7 @@ wsu_bank-eco833,exceptions,4
 wsu_bank-eco833,hold_slack_ns,0.007328
 wsu_bank-eco833,max_delays_ns,11.2
 wsu_bank-eco833,period_ns,1.2
+wsu_bank-eco833,power_mw,22.6562
 wsu_bank-eco833,setup_slack_ns,0.019968
 wsu_bank-eco833,synth_cells,21111
 wsu_bank-eco833,timed_endpoints,15340
@@ -35,7 +36,7 @@ wsu_ingress,exceptions,2
 wsu_ingress,hold_slack_ns,0.008363
 wsu_ingress,period_ns,1.25
 wsu_ingress,power_mw,22.1153
-wsu_ingress,setup_slack_ns,-0.000934
+wsu_ingress,setup_slack_ns,0.015114
 wsu_ingress,synth_cells,24086
 wsu_ingress,timed_endpoints,16484
 wsu_ingress,wire_length_um,122765
@@ -47,20 +48,34 @@ wsu_ingress-eco833,excepted_endpoints,0
 wsu_ingress-eco833,exceptions,2
 wsu_ingress-eco833,hold_slack_ns,0.008024
 wsu_ingress-eco833,period_ns,1.2
+wsu_ingress-eco833,power_mw,22.519
 wsu_ingress-eco833,setup_slack_ns,0.015535
 wsu_ingress-eco833,synth_cells,24086
 wsu_ingress-eco833,timed_endpoints,16484
 wsu_ingress-eco833,wire_length_um,122765
 wsu_top,bench_window_cycles,87470
-wsu_top,cell_area_um2,2998.77
+wsu_top,cell_area_um2,3000.36
 wsu_top,core_area_um2,65688.8
 wsu_top,die_area_um2,66815.1
 wsu_top,excepted_endpoints,0
 wsu_top,exceptions,2
-wsu_top,hold_slack_ns,0.001416
+wsu_top,hold_slack_ns,0.003354
 wsu_top,period_ns,1.25
-wsu_top,power_mw,114.556
-wsu_top,setup_slack_ns,0.007286
+wsu_top,power_mw,114.584
+wsu_top,setup_slack_ns,0.028425
 wsu_top,synth_cells,15017
 wsu_top,timed_endpoints,17180
-wsu_top,wire_length_um,340535
+wsu_top,wire_length_um,342102
+wsu_top-eco833,bench_window_cycles,87470
+wsu_top-eco833,cell_area_um2,3000.36
+wsu_top-eco833,core_area_um2,65688.8
+wsu_top-eco833,die_area_um2,66815.1
+wsu_top-eco833,excepted_endpoints,0
+wsu_top-eco833,exceptions,2
+wsu_top-eco833,hold_slack_ns,0.003354
+wsu_top-eco833,period_ns,1.2
+wsu_top-eco833,power_mw,116.932
+wsu_top-eco833,setup_slack_ns,0.028398
+wsu_top-eco833,synth_cells,15017
+wsu_top-eco833,timed_endpoints,17180
+wsu_top-eco833,wire_length_um,342102

@@ -4,39 +4,41 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 ![wsu_top routed: four banks at the corners, the ingress below the spine in the middle column](runs/wsu_top_route.png)
 
-**Status: not signed off.** Every level is routed to GDS and judged by the `signoff` command in both modes. `wsu_bank` gives SIGNOFF PASS. `wsu_top`, judged on the database of its ECO round, passes all 27 of its checks that ran, among them setup, hold, clock slew, port skew, static IR drop, DRC and LVS; its verdict is OPEN for two listed items: the ingress's verdict and the seam throughput. `wsu_ingress` is OPEN: after the rebuild on the denser supply grid it misses setup on one input port by 0.9 ps and one slew limit by 10 ps, and both ECO rounds tried on it ended with router markers. The seam throughput misses the specification by a factor of 35, and no growth scheme measured on the reference model meets it (see Open items), so the RTL is not frozen.
+**Status: not signed off.** Every level is routed to GDS and judged by the `signoff` command in both modes, at 800 MHz and, after the timing ECO, at 833 MHz. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks. `wsu_top` passes every check that ran, among them setup, hold, clock slew, port skew, static IR drop, DRC, LVS, equivalence and the partitions' verdicts, and is OPEN at both clocks for one listed item: the seam throughput misses the requirement by a factor of 35, and no growth scheme measured on the reference model meets it. RTL freeze for the 800 MHz base is declared at commit `a4c8872` (see `doc/spec.rst`, "Revisions"), with the throughput left open for the customer's decision. Of the project's own checks, port skew across the levels fails at SS inside the top's own clock tree.
 
 ## Targets and measured results
 
-All figures are from the runs recorded in `runs/grid_rebuild.rst` (flow scripts of commit `d952bb7` for the partitions, ECO script of commit `b8dee8c` for the top) and `runs/signoff.csv`. Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
+Figures are from the runs recorded in `runs/closing_rounds.rst`, made with the flow and sign-off files of commit `00bc587` (the bank's database is that of `d952bb7`, unchanged), and from `runs/signoff.csv`. Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | bank PASS, ingress OPEN (setup, one slew; listed), top OPEN (the ingress's verdict, throughput; listed) | `make signoff-LEVEL` |
-| Core clock, setup at SS | 1.25 ns, func | +32.5 ps (bank), **-0.9 ps** (ingress, one endpoint), +7.3 ps (top) | sign-off `slack` |
-| Hold at FF | at least 0 | +7.3 ps (bank), +8.4 ps (ingress), +1.4 ps (top) | sign-off `slack` |
-| Shift mode, 10 ns | setup and hold met | +2.22 ns and +7.3 ps (bank), +3.99 ns and +1.4 ps (top); the ingress as in func for hold | sign-off `slack` |
-| Flat timing across levels | setup at SS and hold at FF met | setup +39.5 ps, **hold -16.8 ps** (`scan_in[14]` into the top's chain head, see Open items) | `make physical-flat-timing` |
-| ECO clock | 1.20 ns | not started | |
+| Sign-off at 800 MHz | SIGNOFF PASS at every level | bank PASS, ingress PASS, top OPEN (throughput; listed) | `make signoff-LEVEL` |
+| Sign-off at 833 MHz (ECO) | SIGNOFF PASS at every level | bank PASS, ingress PASS, top OPEN (throughput; listed) | `make signoff-eco833-LEVEL` |
+| Core clock, setup at SS | 1.25 ns, func | +32.5 ps (bank), +15.1 ps (ingress), +28.4 ps (top) | sign-off `slack` |
+| ECO clock, setup at SS | 1.20 ns, func | +20.0 ps (bank), +15.5 ps (ingress), +28.4 ps (top) | sign-off `slack`, variant `eco833` |
+| Hold at FF | at least 0 | +7.3 ps (bank), +8.4 ps (ingress), +3.4 ps (top); the same at 833 MHz within 0.4 ps | sign-off `slack` |
+| Shift mode, 10 ns | setup and hold met | +2.22 ns (bank), +2.20 ns (ingress), +3.99 ns (top); hold as in func | sign-off `slack` |
+| ECO changes | at most 3% of cells, clock tree as the base | 0 (bank), 4 (ingress, 0.02%), 25 (top, 0.13%) flavor swaps; no cell added, moved or rerouted | sign-off `frozen` |
+| SLVT share | at most 32% per level | 19.3% (bank), 8.3% (ingress), 3.3% (top) at 800 MHz | `make physical-slvt-share` |
+| Flat timing across levels | setup at SS and hold at FF met | setup +20.6 ps, hold +1.5 ps | `make physical-flat-timing` |
+| Port register skew | 5% of the period | 8.8 ps (bank), 28.6 ps (ingress), 52.5 ps (top); across levels **81.9 ps** at SS against 62.5 ps, 42.9 ps at FF | sign-off `clocks`, `make physical-port-skew` |
 | Seam window at design density | at most 2,500 cycles | **87,470** cycles (worst workload window) | bench `+test=workload` |
 | Seam window, reference model | at most 2,500 cycles | worst 152,460 as specified; 14,650 with the nearest scheme measured; floor of half-edge growth 3,976 | `doc/model.rst` |
 | Bank cells | 21,000 estimated | 21,111 synthesized with `FIND_CONTEXTS` = 9, 22,963 routed | sign-off `size`, `placement` |
 | Ingress cells | 18,000 estimated | 24,086 synthesized, 23,861 routed | sign-off `size`, `placement` |
-| Top's own cells | 13,000 estimated | 15,017 synthesized, 19,974 routed (no fill or taps) | `make report-final-wsu_top` |
-| Placed cells in all | about 115,000 | 111,544 over every level, the four banks counted each | sign-off figure `all_levels_cells` at the top |
+| Top's own cells | 13,000 estimated | 15,017 synthesized, 19,865 routed | sign-off `size`, `placement` |
+| Placed cells in all | about 115,000 | 111,544 over every level, the four banks counted each | sign-off figure `all_levels_cells` |
 | Utilization | 56% at start | bank 56.3% floorplanned, 59.5% routed; ingress 55.2% and 55.9% | `make physical-utilization` |
-| SLVT share | at most 32% per level | 19.3% (bank), 8.3% (ingress), 3.3% (top) | `make physical-slvt-share` |
 | Static IR drop | 0.7% partition, 2.2% top, under 3% summed | 0.34% (bank), 0.30% (ingress), 1.51% (top); sum 1.85% | sign-off `ir`, `make physical-ir-sum` |
-| Clock slew at TT | at most 60 ps | 41.0 ps (bank), 26.3 ps (ingress), 50.7 ps (top) | sign-off `clocks` |
-| Port register skew | 5% of the period or 30 ps | 8.8 ps (bank), 28.6 ps (ingress), 46.7 ps (top); across levels **77.9 ps** at SS | sign-off `clocks`, `make physical-port-skew` |
+| Clock slew at TT | at most 60 ps | 41.0 ps (bank), 26.3 ps (ingress), 47.9 ps (top) | sign-off `clocks` |
 | Router markers, DRC, LVS | none beyond a stock block's | 0, 0, pass at every level | sign-off `routing`, `drc`, `lvs` |
-| Power, top workload | | 22.2 mW (bank), 22.1 mW (ingress), 114.6 mW (top with partitions) | sign-off `power` |
+| Power, top workload | | 22.2 mW (bank), 22.1 mW (ingress), 114.6 mW (top with partitions); 116.9 mW at 833 MHz | sign-off `power` |
 | Channels between partitions | under 10 um | 9.504 um (columns), 8.64 um (rows) | `flow/wsu_top/config.mk` |
 | Find hop | at most 6 cycles | 6 by construction, not measured by a test | `doc/spec.rst` |
-| Bench on RTL | every run passes, under 40 s together | 11 of 11 pass in 20.1 s (CI's sign-off bench step) | `make sim` |
+| Bench on RTL | every run passes, under 40 s together | 11 of 11 pass in 28 s | `make sim` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (one exclusion) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 at the top, 2 survivors | sign-off `mutants` |
-| Scan chains | 16, each flushed | all pass: 22,085 scan flops in the routed top with its routed partitions | `make scan-shift` |
+| Scan chains | 16, each flushed | all pass through the routed top with its routed partitions | `make scan-shift` |
 | Four-state reset check | no unknown control output | pass on the synthesized netlists | `make xcheck` |
 | Protocol models | no counterexample | pass as specified now; C1 to C3 found in the first protocol | `make model`, `make model-faults` |
 
@@ -54,10 +56,11 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make model-faults` | the first protocol's counterexamples, which must still show |
 | `make synth-LEVEL`, `make place-LEVEL`, `make final-LEVEL` | synthesis, placement, and routing through fill and GDS of `wsu_bank`, `wsu_ingress` or `wsu_top` |
 | `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL` | the stages between, each redone only when its inputs' content changes |
-| `make eco-LEVEL` | one ECO round on a level's routed database (clock leaf splits, design, setup and hold repair, reroute), written as the flow variant `eco`; the top's sign-off, views and hand-off read it |
+| `make eco-LEVEL` | the base's ECO round on a routed database, written as the flow variant `eco`: threshold-voltage swaps only on the ingress, clock leaf splits, repair and reroute on the top; their sign-off, views and hand-off read it |
+| `make eco833-LEVEL`, `make signoff-eco833-LEVEL` | the 833 MHz timing ECO (flow variant `eco833`, constraints from `eco/833/constraints.patch`) and its sign-off run with `-D variant=eco833` |
 | `make report-final-LEVEL` | cells, utilization, setup at SS and hold at FF of the routed level |
-| `make views-LEVEL`, `make handoff` | timing views (one corner a session) and abstract LEF, and the hand-off set of every level in `build/handoff/` |
-| `make signoff-LEVEL`, `make signoff` | the sign-off run of one level, or every level rebuilt and judged with the own checks below (hours) |
+| `make views-LEVEL`, `make handoff` | timing views (one corner a session) and abstract LEF, and the hand-off set of every level, base and 833 MHz ECO, in `build/handoff/` |
+| `make signoff-LEVEL`, `make signoff` | the sign-off run of one level, or every level rebuilt, the 833 MHz ECO included, and judged with the own checks below (hours) |
 | `make scan-shift`, `make xcheck`, `make physical-checks` | the own checks: scan shift through all 16 chains, the four-state reset check in Icarus, and flat timing, port skew, SLVT share, utilization and the IR-drop sum |
 | `make scan-shift-demo`, `make xcheck-demo`, `make physical-demo` | each own check on a bad input, where it must fail |
 | `make ci-flow` | `wsu_bank` through global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros or unconnected supplies |
@@ -65,7 +68,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make early` | `signoff run --early` on every level |
 | `bash .ci/run` | what CI runs on every landing |
 
-The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On commit `b8dee8c` it passed all 11 steps in 17 minutes from a clean checkout, beside a running flow (later commits change records and text only).
+The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On commit `b8dee8c` it passed all 11 steps in 17 minutes from a clean checkout, beside a running flow (later commits change records and text only).
 
 ## Documents
 
@@ -77,14 +80,12 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 
 ## Open items
 
-- **Seam throughput (review M1).** The workload needs 10 to 52 grow rounds, where the plan assumed about four, and each round scans every live word three times and runs a find for every non-root vertex. A window takes about 87,000 cycles in the RTL against 2,500. Three growth schemes were measured on the reference model: as specified (152,460 cycles in the worst window), frontier rounds with the active state held at each root (20,849, the same clusters), and frontier rounds with a full edge a round plus a merged peel, four update inputs and two record lanes (14,650). A floor of any schedule of half-edge rounds on single-port SRAMs of four vertices a word is 3,976 cycles (`model/window_floor.py`), so the requirement cannot be met with the specified growth step. A full edge a round lowers the floor to 2,724 but changes cluster membership in every window. This needs the customer's decision, so the RTL keeps the specified scheme and is not frozen (`doc/model.rst`, "Growth scheme for the next revision").
+- **Seam throughput (review M1).** The workload needs 10 to 52 grow rounds, where the plan assumed about four, and each round scans every live word three times and runs a find for every non-root vertex. A window takes about 87,000 cycles in the RTL against 2,500. Three growth schemes were measured on the reference model: as specified (152,460 cycles in the worst window), frontier rounds with the active state held at each root (20,849, the same clusters), and frontier rounds with a full edge a round plus a merged peel, four update inputs and two record lanes (14,650). A floor of any schedule of half-edge rounds on single-port SRAMs of four vertices a word is 3,976 cycles (`model/window_floor.py`), so the requirement cannot be met with the specified growth step. A full edge a round lowers the floor to 2,724 but changes cluster membership in every window. The growth step or the memories need the customer's decision, and a new growth scheme is a new revision with its own review (`doc/model.rst`, "Growth scheme for the next revision").
 - **Load phase.** The RTL's load takes about 930 cycles for 300 records against its budget of 450, because every repeated root runs a full union (review M2). Two record lanes bring the model's worst window to 446.
-- **Ingress timing after the rebuild.** Setup misses by 0.9 ps at SS on `lft_valid` into `u_left.u_stream.stream_ready`, and one pin reads 330 ps of slew against 320 ps. The flow's own extraction reads both as met. Two ECO rounds were tried: both times detailed routing stopped at a pin that the round had not touched (DRT-1231 on `u_left.write_entry[14]`) and the second route ended with markers, shorts among them, so neither was judged. The top reads the ingress's base views (`runs/grid_rebuild.rst`).
-- **Top setup margin** fell from +45.8 to +7.3 ps at SS in the rebuild, on `cor_ready` into the ingress; the cause was not traced. The top's hold margin at FF is +1.4 ps after its ECO round.
-- **Across the levels.** Port skew at SS: the top's `clk` registers are clocked about 70 ps after the partitions' (77.9 ps from the common mean, 62.5 ps allowed; FF passes). Flat timing misses hold at FF by 16.8 ps on `scan_in[14]`, because the flat session references port budgets to the mean arrival of every level's registers, 11 ps earlier than the top's own mean that sign-off uses.
+- **Port skew across the levels** fails at SS by 19.4 ps inside the top's own tree: the branch behind the status counters' clock gate reaches `u_status.links[13]` 81.9 ps ahead of the common mean. The levels' means now agree within 8.5 ps. The next fix is delay buffers at the output of each clock gate whose branch is early, which rebuilds the top from the clock tree.
 - **Bank network ports** reach 20.7 um from the die's centre line, where the plan asks for 15 um.
 - **Ingress** is a third over its cell estimate, and `rst_n` clears the stream readies directly with 50% of the period left to the top.
 - **Scan chain balance.** The top's own `clk` chain has 3,675 flops against about 1,200 in a bank chain, so it sets the shift time.
-- **Not run yet:** the 833 MHz ECO.
-- **Mutant survivors.** `u_bank0.u_command.scanning` stuck at 0 changes only one cycle of the bank's idle output, which the sequencer's four-cycle quiet test never sees, so no port or register shows it. An inverted credit bit of `u_upd_arbiter` leaves three credits in place of four, which only slows the update path; the specification sets no update rate that a test could hold it to.
+- **Mutant survivors.** `u_bank0.u_command.scanning` stuck at 0 makes the bank's idle output a one-cycle pulse while a scan takes its first word; the sequencer waits for four idle cycles, and the logs of all eleven runs are identical to those of the unmutated RTL. An inverted credit bit of `u_upd_arbiter` stops requests at one credit left, so the fourth update credit is never used, which only slows the update path. Both show only at the partitions' ports, which the bench may not reach inside the unit, and the specification sets no update rate that a test could hold it to.
+- **833 MHz own checks.** Flat timing, port skew and scan shift were run on the 800 MHz databases only.
 - **Protocol models** leave out peel chains, grow traffic, the ingress and more than one round (`doc/protocol_models.rst`). The frontier growth scheme has no protocol model yet.
