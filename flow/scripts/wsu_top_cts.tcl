@@ -61,6 +61,76 @@ foreach inst [[ord::get_db_block] getInsts] {
   puts [format "WSU: %s registers %.1f ps ahead of the top's at the fast corner" $name \
     [expr {[mean_clock_arrival clk fast] - [wsu_pin_arrival $pin fast] - [wsu_view_insertion [[$inst getMaster] getName] fast]}]]
 }
+
+# GATED BRANCHES
+# The tree builder balances the branches behind the 53 clock gates coarsely: their registers' mean
+# arrivals spread from 45 ps ahead of the top's mean to 39 ps behind it at the slow corner, and once
+# routed the status counters' branch reached registers 82 ps ahead, over the port skew allowed
+# across the levels. A branch more than 15 ps ahead gets delay buffers at its gate's output until
+# it is within 15 ps; a late branch is left as it is.
+proc wsu_gated_registers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  return $found
+}
+
+set gate_tolerance 15.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate [$inst getName]
+  set gate_output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set gate_output $iterm
+    }
+  }
+  if {$gate_output eq "NULL"} {
+    continue
+  }
+  for {set count 0} {$count < 6} {incr count} {
+    estimate_parasitics -placement
+    set output [$gate_output getNet]
+    set arrivals [lmap pin [wsu_gated_registers $output] {wsu_pin_arrival $pin slow}]
+    if {![llength $arrivals]} {
+      break
+    }
+    set lag [expr {[mean_clock_arrival clk slow] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "WSU: %s branch, %d registers %.1f ps ahead of the top's mean, after %d delay buffers" \
+      $gate [llength $arrivals] $lag $count]
+    if {$lag < $gate_tolerance} {
+      break
+    }
+    set load NULL
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set load $iterm
+      }
+    }
+    lassign [$gate_output getAvgXY] found gate_x gate_y
+    insert_buffer -buffer_cell $delay_cell -net [get_nets [$output getName]] \
+      -location [list [expr {$gate_x / 1000.0}] [expr {$gate_y / 1000.0}]] \
+      -buffer_name gate_clk_delay_$count -net_name gate_clk_delay_net_$count
+    [$load getNet] setSigType CLOCK
+  }
+}
+
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
