@@ -580,6 +580,8 @@ The top's ``clk`` tree drives its own registers and the partitions' clock pins, 
 
 The tree builder still clocked each partition's registers 50 to 70 ps ahead of the top's own registers at the slow corner, counting the partition's registers at its clock pin's arrival plus the mean of the minimum and maximum insertion delay of its slow view. Every partition port budget counts from the partition's own mean arrival and every top budget from the top's, so that gap came off the paths between the levels. Delay buffers (BUFx4) therefore go in front of each partition's clock pin after the tree is built, until its registers are within 10 ps of the top's mean at the slow corner. Two or three buffers a partition do it, and the fast corner then lands within 17 ps.
 
+The tree builder also balances the 53 branches behind the top's clock gates coarsely, so after the partitions' pins each gate's branch is measured the same way. A branch whose registers' mean arrival at the slow corner is more than 15 ps ahead of the top's mean gets BUFx4 delay buffers at the gate's output until it is within 15 ps. A late branch is left as it is.
+
 Hold is repaired to 5 ps above zero at both corners. The SRAM inputs need about 50 ps of hold, which the kit's HB delay cells give in one or two cells, so these are allowed in hold repair although the platform bars every other cell of their size class.
 
 Revisions

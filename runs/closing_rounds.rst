@@ -1,9 +1,10 @@
 Ingress ECO, partition clock latency at the top, and the 833 MHz ECO
 =====================================================================
 
-This record covers the runs of commits ``9a44efb`` to ``00bc587``. The ingress was closed by an ECO
-round that swaps threshold-voltage flavors only, the top was rebuilt with the partitions' clock pins
-delayed to its own mean arrival, and the 833 MHz ECO was run on every level.
+This record covers the runs of commits ``9a44efb`` to ``b925428``. The ingress was closed by an ECO
+round that swaps threshold-voltage flavors only, the top was rebuilt twice, first with the
+partitions' clock pins delayed to its own mean arrival and then with its early gated branches
+delayed too, and the 833 MHz ECO was run on every level.
 
 Ingress: threshold-voltage swaps only
 -------------------------------------
@@ -113,12 +114,55 @@ Hold repair after the tree then found 16 endpoints. The ECO round changed 1.91% 
      - 52.2 ps
      - 42.9 ps
 
-Port skew across the levels still fails, now inside the top's own tree: the status counters' branch
-behind ``u_status.u_gate`` reaches ``u_status.links[13]`` at 474.3 ps, 81.9 ps ahead of the common
+Port skew across the levels still failed, now inside the top's own tree: the status counters' branch
+behind ``u_status.u_gate`` reached ``u_status.links[13]`` at 474.3 ps, 81.9 ps ahead of the common
 mean. On the placed database the 53 branches behind clock gates spread from 45 ps ahead of the top's
-mean to 39 ps behind it, because the tree builder balances gated branches coarsely. That is the next
-fix (delay buffers at the output of each gate whose branch is early), and it rebuilds the top from
-the clock tree.
+mean to 39 ps behind it, because the tree builder balances gated branches coarsely.
+
+Top: early gated branches delayed
+---------------------------------
+
+``wsu_top_cts.tcl`` (commit ``b925428``) then walks each clock gate's branch to its registers and puts
+BUFx4 delay buffers at the gate's output until the branch's mean arrival at SS is within 15 ps of the
+top's mean. A late branch is left as it is. The top was rebuilt from the clock tree. On that tree
+24 of the 53 branches were more than 15 ps ahead, up to 70.9 ps, and took 32 buffers in all::
+
+   WSU: u_status.u_gate.u_icg branch, 199 registers 53.9 ps ahead of the top's mean, after 1 delay buffers
+   WSU: u_status.u_gate.u_icg branch, 199 registers 8.2 ps ahead of the top's mean, after 3 delay buffers
+
+Afterwards the branches lay between 33.4 ps behind and 14.5 ps ahead. The ECO round changed 1.85% of
+the top's cells.
+
+.. list-table:: wsu_top, sign-off and own checks
+   :header-rows: 1
+
+   * - Figure
+     - Partition pins delayed
+     - Gated branches delayed too
+   * - Setup func SS
+     - +28.4 ps
+     - +48.5 ps (``cor_ready`` to ``u_ingress/cor_ready``)
+   * - Hold at FF
+     - +3.4 ps
+     - +5.2 ps
+   * - Port register skew (sign-off)
+     - 52.5 ps
+     - 34.8 ps
+   * - Clock skew (sign-off)
+     - 129.5 ps
+     - 64.8 ps
+   * - Clock slew at TT
+     - 47.9 ps
+     - 52.9 ps
+   * - Verdict
+     - OPEN (goals only)
+     - OPEN (goals only)
+   * - Flat timing
+     - setup +20.6 ps, hold +1.5 ps
+     - setup +24.8 ps, hold +1.8 ps, PASS
+   * - Port skew across the levels, SS / FF
+     - 81.9 / 42.9 ps, FAIL
+     - 38.5 / 35.4 ps, PASS
 
 833 MHz ECO
 -----------
@@ -148,10 +192,15 @@ most 1.2.
      - +15.5 ps
      - +8.0 ps
      - PASS
-   * - wsu_top
+   * - wsu_top, partition pins delayed
      - 25 of 19,865 (0.13%)
      - +28.4 ps
      - +3.4 ps
+     - OPEN, throughput only
+   * - wsu_top, gated branches delayed too
+     - 3 of 19,939 (0.02%)
+     - +23.5 ps (``cor_ready`` to ``u_ingress/cor_ready``)
+     - +5.2 ps
      - OPEN, throughput only
 
 The partitions' worst paths at 1.25 ns were port paths, whose budgets shrink by only 25% of the
@@ -165,7 +214,9 @@ Not done
 - The top's 833 MHz round keeps the base's worst path, a bank's status port into the top's residual
   counter, whose budget scales with the period. Its frozen table finds no change of ports, logic,
   clock tree, placement, pins or any layer, and ``equiv`` proves it against the frozen RTL.
-- No own check (flat timing, port skew, scan shift) was run on the 833 MHz databases.
+- No own check (flat timing, port skew, scan shift) was run on the 833 MHz databases. On the rebuilt
+  800 MHz databases every own check passes: flat timing, port skew across the levels, scan shift
+  through all 16 chains, the four-state reset check, SLVT share, utilization and the IR-drop sum.
 - The first runs of the two partitions' 833 MHz configurations failed ``power`` and ``ir``, because
   the workload ran at 1.25 ns, and the bank's ``frozen``, as above. Both were fixed in the
   configurations before the runs in the table.

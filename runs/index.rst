@@ -356,6 +356,26 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 19,865 own
      - 74.7% with partitions
      - closing_rounds.rst
+   * - wsu_top route 7, gated branches delayed, ECO
+     - SIGNOFF OPEN: throughput (listed)
+     - +48.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 19,939 own
+     - 74.8% with partitions
+     - closing_rounds.rst
+   * - wsu_top route 7, 833 MHz ECO (3 cells swapped)
+     - SIGNOFF OPEN at 1.2 ns: throughput (listed)
+     - +23.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 19,939 own
+     - 74.8% with partitions
+     - closing_rounds.rst
    * - ci-flow
      - wsu_bank global placement and checks
      - 

@@ -54,28 +54,28 @@ wsu_ingress-eco833,synth_cells,24086
 wsu_ingress-eco833,timed_endpoints,16484
 wsu_ingress-eco833,wire_length_um,122765
 wsu_top,bench_window_cycles,87470
-wsu_top,cell_area_um2,3000.36
+wsu_top,cell_area_um2,3008.22
 wsu_top,core_area_um2,65688.8
 wsu_top,die_area_um2,66815.1
 wsu_top,excepted_endpoints,0
 wsu_top,exceptions,2
-wsu_top,hold_slack_ns,0.003354
+wsu_top,hold_slack_ns,0.005152
 wsu_top,period_ns,1.25
-wsu_top,power_mw,114.584
-wsu_top,setup_slack_ns,0.028425
+wsu_top,power_mw,114.593
+wsu_top,setup_slack_ns,0.048485
 wsu_top,synth_cells,15017
 wsu_top,timed_endpoints,17180
-wsu_top,wire_length_um,342102
+wsu_top,wire_length_um,344440
 wsu_top-eco833,bench_window_cycles,87470
-wsu_top-eco833,cell_area_um2,3000.36
+wsu_top-eco833,cell_area_um2,3008.22
 wsu_top-eco833,core_area_um2,65688.8
 wsu_top-eco833,die_area_um2,66815.1
 wsu_top-eco833,excepted_endpoints,0
 wsu_top-eco833,exceptions,2
-wsu_top-eco833,hold_slack_ns,0.003354
+wsu_top-eco833,hold_slack_ns,0.005152
 wsu_top-eco833,period_ns,1.2
-wsu_top-eco833,power_mw,116.932
-wsu_top-eco833,setup_slack_ns,0.028398
+wsu_top-eco833,power_mw,116.941
+wsu_top-eco833,setup_slack_ns,0.023485
 wsu_top-eco833,synth_cells,15017
 wsu_top-eco833,timed_endpoints,17180
-wsu_top-eco833,wire_length_um,342102
+wsu_top-eco833,wire_length_um,344440

@@ -4,33 +4,33 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 ![wsu_top routed: four banks at the corners, the ingress below the spine in the middle column](runs/wsu_top_route.png)
 
-**Status: not signed off.** Every level is routed to GDS and judged by the `signoff` command in both modes, at 800 MHz and, after the timing ECO, at 833 MHz. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks. `wsu_top` passes every check that ran, among them setup, hold, clock slew, port skew, static IR drop, DRC, LVS, equivalence and the partitions' verdicts, and is OPEN at both clocks for one listed item: the seam throughput misses the requirement by a factor of 35, and no growth scheme measured on the reference model meets it. RTL freeze for the 800 MHz base is declared at commit `a4c8872` (see `doc/spec.rst`, "Revisions"), with the throughput left open for the customer's decision. Of the project's own checks, port skew across the levels fails at SS inside the top's own clock tree.
+**Status: not signed off.** Every level is routed to GDS and judged by the `signoff` command in both modes, at 800 MHz and, after the timing ECO, at 833 MHz. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks. `wsu_top` passes every check that ran, among them setup, hold, clock slew, port skew, static IR drop, DRC, LVS, equivalence and the partitions' verdicts, and is OPEN at both clocks for one listed item: the seam throughput misses the requirement by a factor of 35, and no growth scheme measured on the reference model meets it. RTL freeze for the 800 MHz base is declared at commit `a4c8872` (see `doc/spec.rst`, "Revisions"), with the throughput left open for the customer's decision. Every one of the project's own checks passes on the 800 MHz databases.
 
 ## Targets and measured results
 
-Figures are from the runs recorded in `runs/closing_rounds.rst`, made with the flow and sign-off files of commit `00bc587` (the bank's database is that of `d952bb7`, unchanged), and from `runs/signoff.csv`. Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
+Figures are from the runs recorded in `runs/closing_rounds.rst`, made with the flow and sign-off files of commit `b925428` (the bank's database is that of `d952bb7`, unchanged), and from `runs/signoff.csv`. Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sign-off at 800 MHz | SIGNOFF PASS at every level | bank PASS, ingress PASS, top OPEN (throughput; listed) | `make signoff-LEVEL` |
 | Sign-off at 833 MHz (ECO) | SIGNOFF PASS at every level | bank PASS, ingress PASS, top OPEN (throughput; listed) | `make signoff-eco833-LEVEL` |
-| Core clock, setup at SS | 1.25 ns, func | +32.5 ps (bank), +15.1 ps (ingress), +28.4 ps (top) | sign-off `slack` |
-| ECO clock, setup at SS | 1.20 ns, func | +20.0 ps (bank), +15.5 ps (ingress), +28.4 ps (top) | sign-off `slack`, variant `eco833` |
-| Hold at FF | at least 0 | +7.3 ps (bank), +8.4 ps (ingress), +3.4 ps (top); the same at 833 MHz within 0.4 ps | sign-off `slack` |
-| Shift mode, 10 ns | setup and hold met | +2.22 ns (bank), +2.20 ns (ingress), +3.99 ns (top); hold as in func | sign-off `slack` |
-| ECO changes | at most 3% of cells, clock tree as the base | 0 (bank), 4 (ingress, 0.02%), 25 (top, 0.13%) flavor swaps; no cell added, moved or rerouted | sign-off `frozen` |
-| SLVT share | at most 32% per level | 19.3% (bank), 8.3% (ingress), 3.3% (top) at 800 MHz | `make physical-slvt-share` |
-| Flat timing across levels | setup at SS and hold at FF met | setup +20.6 ps, hold +1.5 ps | `make physical-flat-timing` |
-| Port register skew | 5% of the period | 8.8 ps (bank), 28.6 ps (ingress), 52.5 ps (top); across levels **81.9 ps** at SS against 62.5 ps, 42.9 ps at FF | sign-off `clocks`, `make physical-port-skew` |
+| Core clock, setup at SS | 1.25 ns, func | +32.5 ps (bank), +15.1 ps (ingress), +48.5 ps (top) | sign-off `slack` |
+| ECO clock, setup at SS | 1.20 ns, func | +20.0 ps (bank), +15.5 ps (ingress), +23.5 ps (top) | sign-off `slack`, variant `eco833` |
+| Hold at FF | at least 0 | +7.3 ps (bank), +8.4 ps (ingress), +5.2 ps (top); the same at 833 MHz within 0.4 ps | sign-off `slack` |
+| Shift mode, 10 ns | setup and hold met | +2.22 ns (bank), +2.20 ns (ingress), +4.08 ns (top); hold as in func | sign-off `slack` |
+| ECO changes | at most 3% of cells, clock tree as the base | 0 (bank), 4 (ingress, 0.02%), 3 (top, 0.02%) flavor swaps; no cell added, moved or rerouted | sign-off `frozen` |
+| SLVT share | at most 32% per level | 19.3% (bank), 8.3% (ingress), 3.2% (top) at 800 MHz | `make physical-slvt-share` |
+| Flat timing across levels | setup at SS and hold at FF met | setup +24.8 ps, hold +1.8 ps | `make physical-flat-timing` |
+| Port register skew | 5% of the period | 8.8 ps (bank), 28.6 ps (ingress), 34.8 ps (top); across levels 38.5 ps at SS and 35.4 ps at FF against 62.5 ps | sign-off `clocks`, `make physical-port-skew` |
 | Seam window at design density | at most 2,500 cycles | **87,470** cycles (worst workload window) | bench `+test=workload` |
 | Seam window, reference model | at most 2,500 cycles | worst 152,460 as specified; 14,650 with the nearest scheme measured; floor of half-edge growth 3,976 | `doc/model.rst` |
 | Bank cells | 21,000 estimated | 21,111 synthesized with `FIND_CONTEXTS` = 9, 22,963 routed | sign-off `size`, `placement` |
 | Ingress cells | 18,000 estimated | 24,086 synthesized, 23,861 routed | sign-off `size`, `placement` |
-| Top's own cells | 13,000 estimated | 15,017 synthesized, 19,865 routed | sign-off `size`, `placement` |
+| Top's own cells | 13,000 estimated | 15,017 synthesized, 19,939 routed | sign-off `size`, `placement` |
 | Placed cells in all | about 115,000 | 111,544 over every level, the four banks counted each | sign-off figure `all_levels_cells` |
 | Utilization | 56% at start | bank 56.3% floorplanned, 59.5% routed; ingress 55.2% and 55.9% | `make physical-utilization` |
 | Static IR drop | 0.7% partition, 2.2% top, under 3% summed | 0.34% (bank), 0.30% (ingress), 1.51% (top); sum 1.85% | sign-off `ir`, `make physical-ir-sum` |
-| Clock slew at TT | at most 60 ps | 41.0 ps (bank), 26.3 ps (ingress), 47.9 ps (top) | sign-off `clocks` |
+| Clock slew at TT | at most 60 ps | 41.0 ps (bank), 26.3 ps (ingress), 52.9 ps (top) | sign-off `clocks` |
 | Router markers, DRC, LVS | none beyond a stock block's | 0, 0, pass at every level | sign-off `routing`, `drc`, `lvs` |
 | Power, top workload | | 22.2 mW (bank), 22.1 mW (ingress), 114.6 mW (top with partitions); 116.9 mW at 833 MHz | sign-off `power` |
 | Channels between partitions | under 10 um | 9.504 um (columns), 8.64 um (rows) | `flow/wsu_top/config.mk` |
@@ -68,7 +68,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make early` | `signoff run --early` on every level |
 | `bash .ci/run` | what CI runs on every landing |
 
-The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On commit `b8dee8c` it passed all 11 steps in 17 minutes from a clean checkout, beside a running flow (later commits change records and text only).
+The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On commit `1e00ac7` it passed all 11 steps in 21 minutes from a clean checkout, beside a running flow (later commits change records and text only).
 
 ## Documents
 
@@ -82,7 +82,6 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 
 - **Seam throughput (review M1).** The workload needs 10 to 52 grow rounds, where the plan assumed about four, and each round scans every live word three times and runs a find for every non-root vertex. A window takes about 87,000 cycles in the RTL against 2,500. Three growth schemes were measured on the reference model: as specified (152,460 cycles in the worst window), frontier rounds with the active state held at each root (20,849, the same clusters), and frontier rounds with a full edge a round plus a merged peel, four update inputs and two record lanes (14,650). A floor of any schedule of half-edge rounds on single-port SRAMs of four vertices a word is 3,976 cycles (`model/window_floor.py`), so the requirement cannot be met with the specified growth step. A full edge a round lowers the floor to 2,724 but changes cluster membership in every window. The growth step or the memories need the customer's decision, and a new growth scheme is a new revision with its own review (`doc/model.rst`, "Growth scheme for the next revision").
 - **Load phase.** The RTL's load takes about 930 cycles for 300 records against its budget of 450, because every repeated root runs a full union (review M2). Two record lanes bring the model's worst window to 446.
-- **Port skew across the levels** fails at SS by 19.4 ps inside the top's own tree: the branch behind the status counters' clock gate reaches `u_status.links[13]` 81.9 ps ahead of the common mean. The levels' means now agree within 8.5 ps. The next fix is delay buffers at the output of each clock gate whose branch is early, which rebuilds the top from the clock tree.
 - **Bank network ports** reach 20.7 um from the die's centre line, where the plan asks for 15 um.
 - **Ingress** is a third over its cell estimate, and `rst_n` clears the stream readies directly with 50% of the period left to the top.
 - **Scan chain balance.** The top's own `clk` chain has 3,675 flops against about 1,200 in a bank chain, so it sets the shift time.
