@@ -68,12 +68,18 @@ $(eval $(call signoff_eco833,wsu_top,signoff-eco833-wsu_bank signoff-eco833-wsu_
 
 SIGNOFF_RUNS := $(LEVELS) $(addsuffix -eco833,$(LEVELS))
 
+# Every own check runs, whatever the ones before it gave, and each one that fails fails the target.
+SIGNOFF_OWN_CHECKS := scan-shift scan-shift-eco833 xcheck physical-checks physical-checks-eco833
+
 signoff: signoff-wsu_top signoff-eco833-wsu_top handoff
-	-$(MAKE) --no-print-directory scan-shift
-	-$(MAKE) --no-print-directory xcheck
-	-$(MAKE) --no-print-directory physical-checks
-	for run in $(SIGNOFF_RUNS); do echo "$$run: $$(tail -n 1 build/signoff/$$run.log)"; done
-	for run in $(SIGNOFF_RUNS); do tail -n 1 build/signoff/$$run.log | grep -q '^SIGNOFF PASS' || exit 1; done
+	@failed=""; \
+	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for run in $(SIGNOFF_RUNS); do \
+		echo "$$run: $$(tail -n 1 build/signoff/$$run.log)"; \
+		tail -n 1 build/signoff/$$run.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
+	echo "signed off: $(SIGNOFF_RUNS), own checks $(SIGNOFF_OWN_CHECKS)"
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC of every level.

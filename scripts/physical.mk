@@ -1,7 +1,14 @@
 # PHYSICAL
 PHYSICAL_PYTHON ?= python3
 PHYSICAL_CHECK = $(PHYSICAL_PYTHON) scripts/physical/physical.py
-PHYSICAL_WORK := build/physical
+
+# REVISION
+# PHYSICAL_REVISION = eco833 judges the 833 MHz ECO's databases and constraints, against its 1.2 ns
+# period and the sign-off runs of that variant.
+PHYSICAL_REVISION ?= base
+physical_eco833 = $(filter eco833,$(PHYSICAL_REVISION))
+physical_suffix = $(if $(physical_eco833),-eco833)
+PHYSICAL_WORK := build/physical$(physical_suffix)
 PHYSICAL_CASES := tests/cases/physical
 PHYSICAL_THREADS := 2
 PHYSICAL_TOP := wsu_top
@@ -10,7 +17,7 @@ PHYSICAL_LEVELS := $(PHYSICAL_PARTITIONS) $(PHYSICAL_TOP)
 PHYSICAL_NAMES := flat-timing port-skew slvt-share utilization ir-sum
 
 # LIMITS
-PHYSICAL_PORT_SKEW_PS := 62.5 # 5% of the 1.25 ns period, from the mean of each clock
+PHYSICAL_PORT_SKEW_PS := $(if $(physical_eco833),60,62.5)# 5% of the period, from the mean of each clock
 PHYSICAL_SLVT_PCT := 32 # of each level's standard cells
 PHYSICAL_UTILIZATION_START_PCT := 56
 PHYSICAL_UTILIZATION_RANGE := 54 58 # as floorplanned
@@ -21,7 +28,10 @@ PHYSICAL_IR_BUDGET_PCT := 3 # worst partition and top together, per rail
 # LEVEL.spef instead, such as the placed views that physical-placed-views writes.
 PHYSICAL_VIEWS ?=
 physical_results = build/flow/$(1)/results/asap7/$(1)/base
-physical_view = $(if $(PHYSICAL_VIEWS),$(PHYSICAL_VIEWS)/$(1).$(2),$(call flow_final_results,$(1))/6_final.$(2))
+physical_final_results = $(if $(physical_eco833),$(call eco833_results,$(1)),$(call flow_final_results,$(1)))
+physical_view = $(if $(PHYSICAL_VIEWS),$(PHYSICAL_VIEWS)/$(1).$(2),$(call physical_final_results,$(1))/6_final.$(2))
+physical_sdc = $(if $(physical_eco833),$(ECO833_DIR)/constraints/$(PHYSICAL_TOP).sdc,constraints/$(PHYSICAL_TOP).sdc)
+physical_sdc_done = $(if $(physical_eco833),$(ECO833_DIR)/constraints.done)
 
 # FLAT SESSION
 # Both partitions' configurations give the corner Liberty and the SRAM views. The top's would add the
@@ -29,14 +39,14 @@ physical_view = $(if $(PHYSICAL_VIEWS),$(PHYSICAL_VIEWS)/$(1).$(2),$(call flow_f
 physical_flat = --work $(1) --threads $(PHYSICAL_THREADS) --flow-home $(FLOW_HOME) \
 	--top $(PHYSICAL_TOP) $(foreach part,$(PHYSICAL_PARTITIONS),--level $(part) --lib-config flow/$(part)/config.mk)
 physical_flat_views = $(foreach level,$(PHYSICAL_LEVELS),--netlist $(level)=$(call physical_view,$(level),v) \
-	--spef $(level)=$(call physical_view,$(level),spef)) --sdc constraints/$(PHYSICAL_TOP).sdc
+	--spef $(level)=$(call physical_view,$(level),spef)) --sdc $(physical_sdc)
 
-.PHONY: physical-checks physical-demo physical-placed-views $(addprefix physical-,$(PHYSICAL_NAMES))
+.PHONY: physical-checks physical-checks-eco833 physical-demo physical-placed-views $(addprefix physical-,$(PHYSICAL_NAMES))
 
-physical-flat-timing:
+physical-flat-timing: $(physical_sdc_done)
 	$(PHYSICAL_CHECK) flat-timing $(call physical_flat,$(PHYSICAL_WORK)/flat) $(physical_flat_views)
 
-physical-port-skew:
+physical-port-skew: $(physical_sdc_done)
 	$(PHYSICAL_CHECK) port-skew $(call physical_flat,$(PHYSICAL_WORK)/flat) $(physical_flat_views) \
 		--limit-ps $(PHYSICAL_PORT_SKEW_PS)
 
@@ -48,10 +58,10 @@ physical-utilization:
 	$(PHYSICAL_CHECK) utilization --work $(PHYSICAL_WORK)/utilization --threads $(PHYSICAL_THREADS) \
 		--start-pct $(PHYSICAL_UTILIZATION_START_PCT) --low-pct $(word 1,$(PHYSICAL_UTILIZATION_RANGE)) --high-pct $(word 2,$(PHYSICAL_UTILIZATION_RANGE)) \
 		$(foreach part,$(PHYSICAL_PARTITIONS),--floorplan $(part)=$(call physical_results,$(part))/2_floorplan.odb \
-			--routed $(part)=$(call flow_final_results,$(part))/6_final.odb)
+			--routed $(part)=$(call physical_final_results,$(part))/6_final.odb)
 
 physical-ir-sum:
-	$(PHYSICAL_CHECK) ir-sum --reports build/signoff --limits signoff --budget-pct $(PHYSICAL_IR_BUDGET_PCT) \
+	$(PHYSICAL_CHECK) ir-sum --reports build/signoff --run-suffix '$(physical_suffix)' --limits signoff --budget-pct $(PHYSICAL_IR_BUDGET_PCT) \
 		--top $(PHYSICAL_TOP) $(addprefix --partition ,$(PHYSICAL_PARTITIONS))
 
 # Every check runs, whatever the ones before it gave.
@@ -60,6 +70,9 @@ physical-checks:
 	for name in $(PHYSICAL_NAMES); do $(MAKE) --no-print-directory physical-$$name || status=1; done; \
 	if [ $$status = 0 ]; then echo "PHYSICAL_CHECKS PASS"; else echo "PHYSICAL_CHECKS FAIL"; fi; \
 	exit $$status
+
+physical-checks-eco833:
+	@$(MAKE) --no-print-directory physical-checks PHYSICAL_REVISION=eco833
 
 # PLACED VIEWS
 # Netlists and placement-estimated SPEF from each 3_place.odb, to try the flat session before routing.

@@ -1,6 +1,8 @@
 # SCAN SHIFT
 SCAN_SHIFT_LEVELS := wsu_bank wsu_ingress wsu_top
-SCAN_SHIFT_WORK := build/scan
+# SCAN_SHIFT_VARIANT names a flow variant whose final databases are shifted instead, such as eco833.
+SCAN_SHIFT_VARIANT ?=
+SCAN_SHIFT_WORK := build/scan$(if $(SCAN_SHIFT_VARIANT),-$(SCAN_SHIFT_VARIANT))
 SCAN_SHIFT_SCRIPTS := scripts/scan_shift
 SCAN_SHIFT_PYTHON ?= python3 -B
 SCAN_SHIFT_KIT ?= /opt/orfs/flow/platforms/asap7
@@ -11,14 +13,16 @@ SCAN_SHIFT_CELLS := $(SCAN_SHIFT_WORK)/cells/cells.json
 
 # A level's database is its final one once routed (the ECO variant at the top) and 3_place before,
 # unless SCAN_SHIFT_STAGE names another.
-scan_shift_results = $(if $(wildcard $(call flow_final_results,$(1))/6_final.odb),$(call flow_final_results,$(1)),build/flow/$(1)/results/asap7/$(1)/base)
-scan_shift_stage = $(or $(SCAN_SHIFT_STAGE),$(if $(wildcard $(call scan_shift_results,$(1))/6_final.odb),6_final,3_place))
+scan_shift_variant_results = build/flow/$(1)/results/asap7/$(1)/$(SCAN_SHIFT_VARIANT)
+scan_shift_results = $(if $(SCAN_SHIFT_VARIANT),$(call scan_shift_variant_results,$(1)),$(call scan_shift_base_results,$(1)))
+scan_shift_base_results = $(if $(wildcard $(call flow_final_results,$(1))/6_final.odb),$(call flow_final_results,$(1)),build/flow/$(1)/results/asap7/$(1)/base)
+scan_shift_stage = $(or $(SCAN_SHIFT_STAGE),$(if $(SCAN_SHIFT_VARIANT)$(wildcard $(call scan_shift_results,$(1))/6_final.odb),6_final,3_place))
 scan_shift_database = $(call scan_shift_results,$(1))/$(call scan_shift_stage,$(1)).odb
 scan_shift_parts_wsu_bank = wsu_bank
 scan_shift_parts_wsu_ingress = wsu_ingress
 scan_shift_parts_wsu_top = wsu_top wsu_bank wsu_ingress
 
-.PHONY: scan-shift scan-shift-demo $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS))
+.PHONY: scan-shift scan-shift-eco833 scan-shift-demo $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS))
 
 # CELL MODELS
 $(SCAN_SHIFT_CELLS): $(SCAN_SHIFT_SCRIPTS)/liberty_cells.py
@@ -61,6 +65,9 @@ scan-shift: $(SCAN_SHIFT_CELLS)
 	done; \
 	if [ -n "$$failed" ]; then echo "SCAN_SHIFT FAIL:$$failed"; exit 1; fi; \
 	echo "SCAN_SHIFT PASS: $(SCAN_SHIFT_LEVELS)"
+
+scan-shift-eco833:
+	@$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_VARIANT=eco833
 
 # DEMONSTRATION
 scan-shift-demo: $(SCAN_SHIFT_CELLS)

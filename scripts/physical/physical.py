@@ -403,7 +403,8 @@ def utilization(args, result):
 
 # IR DROP
 def ir_share(args, level, result):
-    path = args.reports / level / "report.json"
+    run = level + args.run_suffix
+    path = args.reports / run / "report.json"
     if not path.is_file():
         result.item(level, f"missing: {path}", False)
         return None
@@ -411,8 +412,8 @@ def ir_share(args, level, result):
         report = json.loads(path.read_text())
     except json.JSONDecodeError as error:
         raise CheckError(f"{path} is not JSON: {error}")
-    if report.get("name") != level:
-        result.item(level, f"{path} reports {report.get('name')!r}, not {level}", False)
+    if report.get("name") != run:
+        result.item(level, f"{path} reports {report.get('name')!r}, not {run}", False)
         return None
     if "ir" not in report.get("checks", {}):
         how = "was not run" if "ir" in report.get("not_run", []) else "is missing"
@@ -512,6 +513,7 @@ def main():
     ir = commands.add_parser("ir-sum")
     ir.set_defaults(name="IR_SUM")
     ir.add_argument("--reports", type=Path, required=True)
+    ir.add_argument("--run-suffix", default="")
     ir.add_argument("--limits", type=Path, required=True)
     ir.add_argument("--partition", action="append", required=True)
     ir.add_argument("--top", required=True)

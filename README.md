@@ -62,6 +62,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make views-LEVEL`, `make handoff` | timing views (one corner a session) and abstract LEF, and the hand-off set of every level, base and 833 MHz ECO, in `build/handoff/` |
 | `make signoff-LEVEL`, `make signoff` | the sign-off run of one level, or every level rebuilt, the 833 MHz ECO included, and judged with the own checks below (hours) |
 | `make scan-shift`, `make xcheck`, `make physical-checks` | the own checks: scan shift through all 16 chains, the four-state reset check in Icarus, and flat timing, port skew, SLVT share, utilization and the IR-drop sum |
+| `make scan-shift-eco833`, `make physical-checks-eco833` | the same scan shift and physical checks on the 833 MHz ECO's databases, with its constraints, its 60 ps port-skew bar and its sign-off runs |
 | `make scan-shift-demo`, `make xcheck-demo`, `make physical-demo` | each own check on a bad input, where it must fail |
 | `make ci-flow` | `wsu_bank` through global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros or unconnected supplies |
 | `make check-floorplan-LEVEL` | holds a placed level to its floorplan and scan targets |
