@@ -429,6 +429,8 @@ The word compares against the write buffer run in cycle 5 and are registered, so
 
 Flow control on every partition port is by credits. The receiver returns one credit per entry that leaves its input buffer, and the sender starts with as many credits as the receiver's buffer has entries (``NET_DEPTH``, ``CMD_DEPTH``, ``UPD_DEPTH``, ``REC_DEPTH``, all 4). No ready signal crosses the spine.
 
+The update arbiter regains a credit five cycles after the grant that spent it if the ingress takes the update from its queue at once, so while updates wait the update path carries four updates in every five cycles. Updates for different roots leave a side's queue in the ingress at one every two cycles, because each is a read-modify-write of that side's single-port root map.
+
 Clocks and resets
 -----------------
 

@@ -847,6 +847,19 @@ module wsu_tb;
     return window;
   endfunction
 
+  // Single-vertex boundary roots on every vertex of four rows. Split, the side follows col[0] ^ col[2], so that
+  // the arbiter's round robin over the banks alternates between the two root maps.
+  function automatic window_t boundary_rows_window(string label, bit split);
+    window_t window = make_window(label);
+    for (int row = 20; row < 24; row++) begin
+      for (int col = 0; col < wsu_tb_model::COLUMNS; col++) begin
+        int side = split ? ((col ^ (col >> 2)) & 1) : LEFT;
+        window.add_run(side, row, col, 1, window.next_root(side), $urandom_range(1), 1);
+      end
+    end
+    return window;
+  endfunction
+
   // A window is offered only once both streams are ready, on the chosen clk cycle of a cfg_clk period, so that
   // copies of one window pass through the unit in the same number of cycles.
   task automatic submit_aligned(window_t window, int phase);
@@ -1025,6 +1038,32 @@ module wsu_tb;
       submit(window);
       previous = window;
     end
+
+    test_update_rate();
+  endtask
+
+  // UPDATE RATE
+  // Each vertex sends one UPD_VDEG and, as a leaf, one UPD_VPEEL to its boundary root, and the two windows differ
+  // in nothing else. On one side the updates wait for one root map at two cycles each, and split they move at four
+  // in five cycles, 3/4 of a cycle sooner. The check asks for half a cycle, which three credits could not give.
+  task automatic test_update_rate();
+    window_t window[2];
+    longint tail_cycles[2];
+    int updates = 2 * 4 * wsu_tb_model::COLUMNS;
+    longint saved;
+    wait_idle();
+    for (int split = 0; split < 2; split++) begin
+      window[split] = boundary_rows_window(split ? "boundary roots on four rows, sides alternating"
+                                                 : "boundary roots on four rows, all on the left", split);
+      submit_aligned(window[split], 0);
+      wait_idle();
+      tail_cycles[split] = window[split].drain_cycle - (window[split].last_beat_cycle[LEFT] > window[split].last_beat_cycle[RIGHT] ?
+                                                        window[split].last_beat_cycle[LEFT] : window[split].last_beat_cycle[RIGHT]);
+    end
+    saved = tail_cycles[0] - tail_cycles[1];
+    note($sformatf("last record beat to first correction beat: %0d cycles on one side, %0d split, %0d saved for %0d updates",
+                   tail_cycles[0], tail_cycles[1], saved, updates));
+    if (2 * saved < updates) fail($sformatf("splitting %0d updates between the sides saved %0d cycles, less than %0d", updates, saved, updates / 2));
   endtask
 
   // The same window is sent again and again with a status clear started one cycle earlier each time, from the
