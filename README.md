@@ -35,9 +35,9 @@ Figures are from the runs recorded in `runs/closing_rounds.rst`, made with the f
 | Power, top workload | | 22.2 mW (bank), 22.1 mW (ingress), 114.6 mW (top with partitions); 116.9 mW at 833 MHz | sign-off `power` |
 | Channels between partitions | under 10 um | 9.504 um (columns), 8.64 um (rows) | `flow/wsu_top/config.mk` |
 | Find hop | at most 6 cycles | 6 by construction, not measured by a test | `doc/spec.rst` |
-| Bench on RTL | every run passes, under 40 s together | 11 of 11 pass in 28 s | `make sim` |
+| Bench on RTL | every run passes, under 40 s together | 11 of 11 pass in 29 s | `make sim` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (one exclusion) | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 at the top, 2 survivors | sign-off `mutants` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 at the top, 1 survivor | sign-off `mutants` |
 | Scan chains | 16, each flushed | all pass through the routed top with its routed partitions | `make scan-shift` |
 | Four-state reset check | no unknown control output | pass on the synthesized netlists | `make xcheck` |
 | Protocol models | no counterexample | pass as specified now; C1 to C3 found in the first protocol | `make model`, `make model-faults` |
@@ -86,6 +86,6 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Bank network ports** reach 20.7 um from the die's centre line, where the plan asks for 15 um.
 - **Ingress** is a third over its cell estimate, and `rst_n` clears the stream readies directly with 50% of the period left to the top.
 - **Scan chain balance.** The top's own `clk` chain has 3,675 flops against about 1,200 in a bank chain, so it sets the shift time.
-- **Mutant survivors.** `u_bank0.u_command.scanning` stuck at 0 makes the bank's idle output a one-cycle pulse while a scan takes its first word; the sequencer waits for four idle cycles, and the logs of all eleven runs are identical to those of the unmutated RTL. An inverted credit bit of `u_upd_arbiter` stops requests at one credit left, so the fourth update credit is never used, which only slows the update path. Both show only at the partitions' ports, which the bench may not reach inside the unit, and the specification sets no update rate that a test could hold it to.
+- **Mutant survivor.** `u_bank0.u_command.scanning` stuck at 0 in the bank's quiet term raises its idle output for single cycles, when a scan issues a word into an otherwise empty pipeline. The cycles before and after each such cycle have idle low, and the sequencer acts only after four consecutive quiet cycles, so the pulse reaches no port of the unit. The bank's other uses of quiet, the map clear and the pop of a window start, are already gated by the scan flag. The port activity of all eleven runs is identical to that of the unmutated RTL. The update arbiter's inverted credit bit, which left the fourth update credit unused, is caught by the `dense` run, which holds the update path to the rate given in the specification, "Find hop pipeline".
 - **833 MHz own checks.** Flat timing, port skew and scan shift were run on the 800 MHz databases only.
 - **Protocol models** leave out peel chains, grow traffic, the ingress and more than one round (`doc/protocol_models.rst`). The frontier growth scheme has no protocol model yet.
