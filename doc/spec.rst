@@ -586,6 +586,11 @@ The tree builder also balances the 53 branches behind the top's clock gates coar
 
 Hold is repaired to 5 ps above zero at both corners. The SRAM inputs need about 50 ps of hold, which the kit's HB delay cells give in one or two cells, so these are allowed in hold repair although the platform bars every other cell of their size class.
 
+Partition timing views
+----------------------
+
+The top reads each partition from Liberty views written by ``write_timing_model``, one corner a session, from an SDC without the input driving cell. These views carry no OCV derate. The ingress's slow view comes out byte-identical with and without the 5% derates, while the ``cor_ready`` path inside it moves by 37.7 ps. A path that starts or ends at a partition therefore reads better at the top than in flat timing by up to 5% of the partition's own clock latency and path. On ``cor_ready`` into the ingress that was 23.7 ps at 1.2 ns, where the top's sign-off read +23.5 ps and flat timing -0.2 ps. Flat timing of all levels with their own netlists and parasitics is the check for those paths, and it is run on both revisions. The 833 MHz round at the top holds every path that starts or ends at a partition to 30 ps more setup margin and 10 ps more hold margin than its own paths.
+
 Revisions
 ---------
 

@@ -85,6 +85,24 @@ proc swap_faster {inst why} {
   return 1
 }
 
+# PARTITION VIEWS
+# write_timing_model leaves the OCV derates out of a partition's view, so at the top a path that
+# starts or ends at a partition reads better than in flat timing of the whole design: 23.7 ps on
+# cor_ready into the ingress at 1.2 ns, where 5% of the ingress's own clock latency and path is
+# 29 ps. Such paths are held to 30 ps more margin for setup and 10 ps more for hold.
+set view_masters {wsu_bank wsu_ingress}
+set view_setup_margin 30.0
+set view_hold_margin 10.0
+proc through_view {path} {
+  foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+    if {[get_property $pin is_port]} continue
+    if {[lsearch -exact $::view_masters [get_property [get_cells -of_objects $pin] ref_name]] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # SETUP
 # Sign-off read the ingress's worst port path 1.6 ps below this session's three-corner figure, and
 # 10 ps below a session with the slow corner alone, so paths are mended to a margin of 15 ps. Each
@@ -92,8 +110,9 @@ proc swap_faster {inst why} {
 set setup_margin 15.0
 for {set pass 0} {$pass < 40} {incr pass} {
   set count 0
-  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max [expr {$setup_margin + $view_setup_margin}] \
                   -group_path_count 1000 -endpoint_path_count 1] {
+    if {[get_property $path slack] >= $setup_margin && ![through_view $path]} continue
     set slowest ""
     set slowest_delay 0.0
     set previous ""
@@ -144,13 +163,15 @@ foreach line [split $text \n] {
 }
 
 # HOLD
-# A swap that leaves a hold path at either corner under 5 ps is taken back.
+# A swap that leaves a hold path at any corner under 5 ps, or a path through a partition view under
+# 15 ps, is taken back.
 set hold_margin 5.0
 for {set pass 0} {$pass < 4} {incr pass} {
   set undone 0
   foreach scene {fast slow typical} {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_margin \
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max [expr {$hold_margin + $view_hold_margin}] \
                     -group_path_count 1000 -endpoint_path_count 1] {
+      if {[get_property $path slack] >= $hold_margin && ![through_view $path]} continue
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin is_port]} continue
