@@ -376,6 +376,26 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 19,939 own
      - 74.8% with partitions
      - closing_rounds.rst
+   * - all levels rebuilt from an empty build folder
+     - SIGNOFF PASS (bank, ingress), OPEN for throughput only (top); same figures as route 7
+     - +48.5 (top)
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 111,544 over all levels
+     - 74.8% with partitions
+     - clean_rebuild.rst
+   * - wsu_top 833 MHz ECO, partition paths held to 30 ps more margin (8 cells swapped)
+     - SIGNOFF OPEN at 1.2 ns: throughput (listed); flat setup -0.2 to +10.3 ps
+     - +33.4
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 19,939 own
+     - 74.8% with partitions
+     - clean_rebuild.rst
    * - ci-flow
      - wsu_bank global placement and checks
      - 

@@ -75,7 +75,7 @@ wsu_top-eco833,exceptions,2
 wsu_top-eco833,hold_slack_ns,0.005152
 wsu_top-eco833,period_ns,1.2
 wsu_top-eco833,power_mw,116.941
-wsu_top-eco833,setup_slack_ns,0.023485
+wsu_top-eco833,setup_slack_ns,0.033402
 wsu_top-eco833,synth_cells,15017
 wsu_top-eco833,timed_endpoints,17180
 wsu_top-eco833,wire_length_um,344440

@@ -61,7 +61,7 @@ physical-utilization:
 			--routed $(part)=$(call physical_final_results,$(part))/6_final.odb)
 
 physical-ir-sum:
-	$(PHYSICAL_CHECK) ir-sum --reports build/signoff --run-suffix '$(physical_suffix)' --limits signoff --budget-pct $(PHYSICAL_IR_BUDGET_PCT) \
+	$(PHYSICAL_CHECK) ir-sum --reports build/signoff --run-suffix='$(physical_suffix)' --limits signoff --budget-pct $(PHYSICAL_IR_BUDGET_PCT) \
 		--top $(PHYSICAL_TOP) $(addprefix --partition ,$(PHYSICAL_PARTITIONS))
 
 # Every check runs, whatever the ones before it gave.

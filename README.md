@@ -4,24 +4,24 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 ![wsu_top routed: four banks at the corners, the ingress below the spine in the middle column](runs/wsu_top_route.png)
 
-**Status: not signed off.** Every level is routed to GDS and judged by the `signoff` command in both modes, at 800 MHz and, after the timing ECO, at 833 MHz. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks. `wsu_top` passes every check that ran, among them setup, hold, clock slew, port skew, static IR drop, DRC, LVS, equivalence and the partitions' verdicts, and is OPEN at both clocks for one listed item: the seam throughput misses the requirement by a factor of 35, and no growth scheme measured on the reference model meets it. RTL freeze for the 800 MHz base is declared at commit `a4c8872` (see `doc/spec.rst`, "Revisions"), with the throughput left open for the customer's decision. Every one of the project's own checks passes on the 800 MHz databases.
+**Status: not signed off.** Every level is routed to GDS and judged by the `signoff` command in both modes, at 800 MHz and, after the timing ECO, at 833 MHz. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks. `wsu_top` passes every check that ran, among them setup, hold, clock slew, port skew, static IR drop, DRC, LVS, equivalence and the partitions' verdicts, and is OPEN at both clocks for one listed item: the seam throughput misses the requirement by a factor of 35, and no growth scheme measured on the reference model meets it. RTL freeze for the 800 MHz base is declared at commit `a4c8872` (see `doc/spec.rst`, "Revisions"), with the throughput left open for the customer's decision. Every one of the project's own checks passes on the databases of both revisions.
 
 ## Targets and measured results
 
-Figures are from the runs recorded in `runs/closing_rounds.rst`, made with the flow and sign-off files of commit `b925428` (the bank's database is that of `d952bb7`, unchanged), and from `runs/signoff.csv`. Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
+Figures are from the clean rebuild recorded in `runs/clean_rebuild.rst`: every level was rebuilt from an empty build folder with the flow files of commit `b925428`, the top's 833 MHz round again with those of `0e02cab`, and judged by sign-off and the own checks on the files of `0e02cab` (`runs/signoff.csv`). The rebuild repeated the earlier figures exactly. Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sign-off at 800 MHz | SIGNOFF PASS at every level | bank PASS, ingress PASS, top OPEN (throughput; listed) | `make signoff-LEVEL` |
 | Sign-off at 833 MHz (ECO) | SIGNOFF PASS at every level | bank PASS, ingress PASS, top OPEN (throughput; listed) | `make signoff-eco833-LEVEL` |
 | Core clock, setup at SS | 1.25 ns, func | +32.5 ps (bank), +15.1 ps (ingress), +48.5 ps (top) | sign-off `slack` |
-| ECO clock, setup at SS | 1.20 ns, func | +20.0 ps (bank), +15.5 ps (ingress), +23.5 ps (top) | sign-off `slack`, variant `eco833` |
+| ECO clock, setup at SS | 1.20 ns, func | +20.0 ps (bank), +15.5 ps (ingress), +33.4 ps (top) | sign-off `slack`, variant `eco833` |
 | Hold at FF | at least 0 | +7.3 ps (bank), +8.4 ps (ingress), +5.2 ps (top); the same at 833 MHz within 0.4 ps | sign-off `slack` |
 | Shift mode, 10 ns | setup and hold met | +2.22 ns (bank), +2.20 ns (ingress), +4.08 ns (top); hold as in func | sign-off `slack` |
-| ECO changes | at most 3% of cells, clock tree as the base | 0 (bank), 4 (ingress, 0.02%), 3 (top, 0.02%) flavor swaps; no cell added, moved or rerouted | sign-off `frozen` |
+| ECO changes | at most 3% of cells, clock tree as the base | 0 (bank), 4 (ingress, 0.02%), 8 (top, 0.04%) flavor swaps; no cell added, moved or rerouted | sign-off `frozen` |
 | SLVT share | at most 32% per level | 19.3% (bank), 8.3% (ingress), 3.2% (top) at 800 MHz | `make physical-slvt-share` |
-| Flat timing across levels | setup at SS and hold at FF met | setup +24.8 ps, hold +1.8 ps | `make physical-flat-timing` |
-| Port register skew | 5% of the period | 8.8 ps (bank), 28.6 ps (ingress), 34.8 ps (top); across levels 38.5 ps at SS and 35.4 ps at FF against 62.5 ps | sign-off `clocks`, `make physical-port-skew` |
+| Flat timing across levels | setup at SS and hold at FF met | setup +24.8 ps, hold +1.8 ps; at 833 MHz +10.3 ps and +1.8 ps | `make physical-flat-timing`, `make physical-checks-eco833` |
+| Port register skew | 5% of the period | 8.8 ps (bank), 28.6 ps (ingress), 34.8 ps (top); across levels 38.5 ps at SS and 35.4 ps at FF against 62.5 ps, the same at 833 MHz against 60 ps | sign-off `clocks`, `make physical-port-skew` |
 | Seam window at design density | at most 2,500 cycles | **87,470** cycles (worst workload window) | bench `+test=workload` |
 | Seam window, reference model | at most 2,500 cycles | worst 152,460 as specified; 14,650 with the nearest scheme measured; floor of half-edge growth 3,976 | `doc/model.rst` |
 | Bank cells | 21,000 estimated | 21,111 synthesized with `FIND_CONTEXTS` = 9, 22,963 routed | sign-off `size`, `placement` |
@@ -29,7 +29,7 @@ Figures are from the runs recorded in `runs/closing_rounds.rst`, made with the f
 | Top's own cells | 13,000 estimated | 15,017 synthesized, 19,939 routed | sign-off `size`, `placement` |
 | Placed cells in all | about 115,000 | 111,544 over every level, the four banks counted each | sign-off figure `all_levels_cells` |
 | Utilization | 56% at start | bank 56.3% floorplanned, 59.5% routed; ingress 55.2% and 55.9% | `make physical-utilization` |
-| Static IR drop | 0.7% partition, 2.2% top, under 3% summed | 0.34% (bank), 0.30% (ingress), 1.51% (top); sum 1.85% | sign-off `ir`, `make physical-ir-sum` |
+| Static IR drop | 0.7% partition, 2.2% top, under 3% summed | 0.34% (bank), 0.30% (ingress), 1.51% (top); sum 1.85%, 1.90% at 833 MHz | sign-off `ir`, `make physical-ir-sum` |
 | Clock slew at TT | at most 60 ps | 41.0 ps (bank), 26.3 ps (ingress), 52.9 ps (top) | sign-off `clocks` |
 | Router markers, DRC, LVS | none beyond a stock block's | 0, 0, pass at every level | sign-off `routing`, `drc`, `lvs` |
 | Power, top workload | | 22.2 mW (bank), 22.1 mW (ingress), 114.6 mW (top with partitions); 116.9 mW at 833 MHz | sign-off `power` |
@@ -38,7 +38,7 @@ Figures are from the runs recorded in `runs/closing_rounds.rst`, made with the f
 | Bench on RTL | every run passes, under 40 s together | 11 of 11 pass in 29 s | `make sim` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (one exclusion) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 at the top, 1 survivor | sign-off `mutants` |
-| Scan chains | 16, each flushed | all pass through the routed top with its routed partitions | `make scan-shift` |
+| Scan chains | 16, each flushed | all pass through the routed top with its routed partitions, at both revisions | `make scan-shift`, `make scan-shift-eco833` |
 | Four-state reset check | no unknown control output | pass on the synthesized netlists | `make xcheck` |
 | Protocol models | no counterexample | pass as specified now; C1 to C3 found in the first protocol | `make model`, `make model-faults` |
 
@@ -87,5 +87,5 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Ingress** is a third over its cell estimate, and `rst_n` clears the stream readies directly with 50% of the period left to the top.
 - **Scan chain balance.** The top's own `clk` chain has 3,675 flops against about 1,200 in a bank chain, so it sets the shift time.
 - **Mutant survivor.** `u_bank0.u_command.scanning` stuck at 0 in the bank's quiet term raises its idle output for single cycles, when a scan issues a word into an otherwise empty pipeline. The cycles before and after each such cycle have idle low, and the sequencer acts only after four consecutive quiet cycles, so the pulse reaches no port of the unit. The bank's other uses of quiet, the map clear and the pop of a window start, are already gated by the scan flag. The port activity of all eleven runs is identical to that of the unmutated RTL. The update arbiter's inverted credit bit, which left the fourth update credit unused, is caught by the `dense` run, which holds the update path to the rate given in the specification, "Find hop pipeline".
-- **833 MHz own checks.** Flat timing, port skew and scan shift were run on the 800 MHz databases only.
+- **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. A hand-off to the chip must use the views with the same care.
 - **Protocol models** leave out peel chains, grow traffic, the ingress and more than one round (`doc/protocol_models.rst`). The frontier growth scheme has no protocol model yet.
