@@ -81,7 +81,7 @@ Stream rules
 
 - ``lft_ready`` and ``rgt_ready`` are 0 during ``rst_n`` and until the sequencer opens a window. A beat offered in the first cycle after the reset waits.
 - A side's ``ready`` falls after its ``last`` beat and rises again when the next window opens. The two sides may finish in either order.
-- ``cor_valid`` stays 1 from the first beat of a window's drain to its ``cor_last`` beat, and each beat waits for ``cor_ready``. Back-pressure on ``cor_ready`` stalls only the drain. The next window loads while it waits, and a third window waits until a bitmap half is free.
+- ``cor_valid`` stays 1 from the first beat of a window's drain to its ``cor_last`` beat, and each beat waits for ``cor_ready``. Back-pressure on ``cor_ready`` stalls only the drain. The next window loads, grows and peels while it waits, up to its own drain, and a third window waits until a bitmap half is free.
 
 Registers
 ---------

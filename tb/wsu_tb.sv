@@ -1383,6 +1383,17 @@ module wsu_tb;
     while (window.drain_cycle < 0) tick();
     wait_cycles(100);
     expect_reg(REG_STATUS, 32'h2, 32'h2, "STATUS.DRAINING while cor_ready is 0");
+
+    // next window resolved behind the held drain
+    window = quick_window("resolved while the drain before it is held");
+    submit(window);
+    while (window.first_beat_cycle < 0) tick();
+    begin
+      logic [31:0] value;
+      longint deadline = cycle + 40000;
+      do read_reg(REG_STATUS, value); while (value[0] && cycle < deadline);
+      if (value[1:0] !== 2'b10) fail($sformatf("STATUS 0x%08h, not DRAINING alone, with the next window peeled behind a held drain", value));
+    end
     cor_hold = 0;
     wait_idle();
 
