@@ -393,7 +393,7 @@ Write forwarding
 
 Each bank keeps a pending-write buffer that merges writes to one word. Every read compares its word address with the buffer and with every update between its own read and its entry into the buffer, and takes the newest value. An operation that reads a word whose update by an earlier operation is still being computed waits until that value can be forwarded. Two merge-adds or two compare-and-sets on one root in consecutive cycles therefore see each other's results. The ingress does the same for each root map and for the bitmap.
 
-Issue select counts the buffer entries that the operations in flight will need and issues a read-modify-write only while one is left for it. In every cycle that issues no read, the oldest entry is written to the SRAM. Without the reservation, four consecutive updates of three words fill the buffer with no free cycle to empty it. A pass that rewrites every word it reads therefore runs at one word every two cycles.
+Issue select counts the buffer entries that the operations in flight will need and issues a read-modify-write only while one is left for it. In every cycle that issues no read, the oldest entry is written to the SRAM. Without the reservation, four consecutive updates of three words fill the buffer with no free cycle to empty it. A pass that rewrites every word it reads therefore runs at one word every two cycles. An operation that leaves its word unchanged puts nothing in the buffer, so a pass that changes no word runs at one word a cycle.
 
 Find hop pipeline
 -----------------

@@ -1142,6 +1142,68 @@ module wsu_tb;
     clear_status();
     expect_status_clear("after a clear that follows both growth errors");
     submit(pair_window("odd singletons 4 apart after the clear", 50, 50, 54, 50));
+    wait_idle();
+    test_scan_rate();
+  endtask
+
+  // SCAN RATE
+  // Even single-vertex roots make one word in four live over the upper half of the seam, and one odd singleton far
+  // below them grows until MAX_ROUNDS. Two copies that differ only in MAX_ROUNDS differ by their extra rounds, in
+  // which the three passes only read the even roots' words. The same pair of copies without the even roots takes
+  // out the cost of the commands and of the singleton's growth. At a word a cycle the even roots add 3 cycles a
+  // round for each of their words in the busiest bank, and 2 cycles a word in each pass would add 6. The check
+  // allows 4.5.
+  task automatic test_scan_rate();
+    localparam int FIRST_LIMIT = 2;
+    localparam int EXTRA_ROUNDS = 6;
+    window_t lead;
+    window_t window;
+    longint latency[2][2];
+    longint extra[2];
+    int words[4] = '{0, 0, 0, 0};
+    int busiest = 0;
+    longint allowed;
+
+    lead = quick_window("sets MAX_ROUNDS for the scan rate windows", 6);
+    lead.has_ctrl_write = 1;
+    lead.ctrl_write = {16'd0, 8'(FIRST_LIMIT), 8'd1};
+    submit(lead);
+    wait_idle();
+
+    for (int even_roots = 0; even_roots < 2; even_roots++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        bit last = even_roots == 1 && copy == 1;
+        string place = even_roots ? "below even roots" : "alone";
+        current_max_rounds = FIRST_LIMIT + copy * EXTRA_ROUNDS;
+        window = make_window($sformatf("odd singleton %0s, MAX_ROUNDS %0d", place, current_max_rounds));
+        if (even_roots) begin
+          int root[2] = '{0, 0};
+          for (int row = 32; row < wsu_tb_model::ROWS - 1; row++) begin
+            int side = row < 47 ? LEFT : RIGHT;
+            for (int col = 0; col < wsu_tb_model::COLUMNS; col++) begin
+              if ((col / 4) % 4 != 0) continue;
+              window.add_run(side, row, col, 1, root[side]++, 0, 0);
+              if (copy == 0) words[col % 4]++;
+            end
+          end
+        end
+        window.add_run(LEFT, 4, 30, 1, 255, 1, 0);
+        window.has_ctrl_write = 1;
+        window.ctrl_write = last ? CTRL_RESET : {16'd0, 8'(FIRST_LIMIT + (1 - copy) * EXTRA_ROUNDS), 8'd1};
+        submit(window);
+        wait_idle();
+        latency[even_roots][copy] = window.drain_cycle - window.first_beat_cycle;
+      end
+      extra[even_roots] = latency[even_roots][1] - latency[even_roots][0];
+    end
+    current_max_rounds = 64;
+
+    foreach (words[bank]) if (words[bank] > busiest) busiest = words[bank];
+    allowed = longint'(EXTRA_ROUNDS) * busiest * 9 / 2;
+    note($sformatf("%0d extra rounds took %0d cycles alone and %0d with %0d live words a bank of even roots, %0d allowed for them",
+                   EXTRA_ROUNDS, extra[0], extra[1], busiest, allowed));
+    if (extra[1] - extra[0] > allowed) fail($sformatf("even roots on %0d words a bank added %0d cycles to %0d rounds, more than %0d",
+                                                      busiest, extra[1] - extra[0], EXTRA_ROUNDS, allowed));
   endtask
 
   task automatic test_core_reset();
