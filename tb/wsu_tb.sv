@@ -1147,12 +1147,10 @@ module wsu_tb;
   endtask
 
   // SCAN RATE
-  // Even single-vertex roots make one word in four live over the upper half of the seam, and one odd singleton far
-  // below them grows until MAX_ROUNDS. Two copies that differ only in MAX_ROUNDS differ by their extra rounds, in
-  // which the three passes only read the even roots' words. The same pair of copies without the even roots takes
-  // out the cost of the commands and of the singleton's growth. At a word a cycle the even roots add 3 cycles a
-  // round for each of their words in the busiest bank, and 2 cycles a word in each pass would add 6. The check
-  // allows 4.5.
+  // Two copies of one window that differ only in MAX_ROUNDS differ by their extra rounds. With even single-vertex
+  // roots on one word in four of the upper half, the three passes of each extra round read those words and write
+  // none, so at a word a cycle they add 3 cycles a word, against 6 if every word went back through the write buffer.
+  // The same pair without the even roots takes out the commands and the odd singleton's own growth. 4.5 is allowed.
   task automatic test_scan_rate();
     localparam int FIRST_LIMIT = 2;
     localparam int EXTRA_ROUNDS = 6;
