@@ -35,9 +35,9 @@ Figures are from the clean rebuild recorded in `runs/clean_rebuild.rst`: every l
 | Power, top workload | | 22.2 mW (bank), 22.1 mW (ingress), 114.6 mW (top with partitions); 116.9 mW at 833 MHz | sign-off `power` |
 | Channels between partitions | under 10 um | 9.504 um (columns), 8.64 um (rows) | `flow/wsu_top/config.mk` |
 | Find hop | at most 6 cycles | 6 by construction, not measured by a test | `doc/spec.rst` |
-| Bench on RTL | every run passes, under 40 s together | 11 of 11 pass in 29 s | `make sim` |
+| Bench on RTL | every run passes, under 40 s together | 11 of 11 pass in 29.6 s | `make sim` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (one exclusion) | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 at the top, 1 survivor | sign-off `mutants` |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; bank 26 of 30 and 19 of 20; ingress 29 of 30 and 18 of 20 (all draws, control draws); 9 survivors, none seen at a port | sign-off `mutants` |
 | Scan chains | 16, each flushed | all pass through the routed top with its routed partitions, at both revisions | `make scan-shift`, `make scan-shift-eco833` |
 | Four-state reset check | no unknown control output | pass on the synthesized netlists | `make xcheck` |
 | Protocol models | no counterexample | pass as specified now; C1 to C3 found in the first protocol | `make model`, `make model-faults` |
@@ -69,7 +69,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make early` | `signoff run --early` on every level |
 | `bash .ci/run` | what CI runs on every landing |
 
-The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On commit `1e00ac7` it passed all 11 steps in 21 minutes from a clean checkout, beside a running flow (later commits change records and text only).
+The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On commit `edaca51` it passed all 11 steps in 24 minutes from a clean checkout on a loaded machine.
 
 ## Documents
 
@@ -86,6 +86,9 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Bank network ports** reach 20.7 um from the die's centre line, where the plan asks for 15 um.
 - **Ingress** is a third over its cell estimate, and `rst_n` clears the stream readies directly with 50% of the period left to the top.
 - **Scan chain balance.** The top's own `clk` chain has 3,675 flops against about 1,200 in a bank chain, so it sets the shift time.
-- **Mutant survivor.** `u_bank0.u_command.scanning` stuck at 0 in the bank's quiet term raises its idle output for single cycles, when a scan issues a word into an otherwise empty pipeline. The cycles before and after each such cycle have idle low, and the sequencer acts only after four consecutive quiet cycles, so the pulse reaches no port of the unit. The bank's other uses of quiet, the map clear and the pop of a window start, are already gated by the scan flag. The port activity of all eleven runs is identical to that of the unmutated RTL. The update arbiter's inverted credit bit, which left the fourth update credit unused, is caught by the `dense` run, which holds the update path to the rate given in the specification, "Find hop pipeline".
+- **Mutant survivors.** Each survivor was applied by hand to a copy of the RTL and all eleven bench runs compared cycle by cycle at the unit's ports, and the bench may not reach inside the unit. The update arbiter's inverted credit bit, the bitmap's inverted `drain_clear` and the bank pipeline's `s2_write` stuck at 1 are now caught, by the update-rate check in `dense`, a window resolved behind a held drain in `registers` and a scan-rate check in `rounds`. Nine survive:
+  - with port activity identical to the RTL's in every run: `u_command.scanning` stuck at 0 in the bank's quiet term and `compute_toggle` in the ingress's busy term (one-cycle idle pulses, where the sequencer waits for four quiet cycles), `sts_stalled` stuck at 1 (not connected at the top), the reset of `req_i_credit` (only a crossbar still in reset could see the stray credit), `forward_valid` in the emitter's grant (no forward exists in the passes where the emitter sends), the reset of the ingress's `seen_enable` (the map is cleared when a window opens) and the peel start term (acts only while the pending map is empty);
+  - with only timing that the specification leaves free: a constant in lane 3's single-edge test (a few cycles, and the correction bits of one window that ends at the round limit) and the halving slot's condition (stale halving writes, which the specification allows as best effort, make windows up to 11% slower).
+  The bank's and ingress's mutant figures come from the draws at `7b18baf`; the level sign-off runs in `runs/clean_rebuild.rst` were made before these three bench checks.
 - **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. A hand-off to the chip must use the views with the same care.
 - **Protocol models** leave out peel chains, grow traffic, the ingress and more than one round (`doc/protocol_models.rst`). The frontier growth scheme has no protocol model yet.
