@@ -69,7 +69,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make early` | `signoff run --early` on every level |
 | `bash .ci/run` | what CI runs on every landing |
 
-The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On commit `edaca51` it passed all 11 steps in 24 minutes from a clean checkout on a loaded machine.
+The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On commit `7908ebe` it passed all 11 steps in 20 minutes from a clean checkout (24 minutes on `edaca51` on a loaded machine); later commits change README text only.
 
 ## Documents
 
