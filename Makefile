@@ -11,6 +11,7 @@ help:
 	@echo "sim              every bench run on the RTL"
 	@echo "model            Murphi protocol models (outside CI)"
 	@echo "model-test       reference model tests"
+	@echo "find-hop         find hop length and peak step rate, measured on the RTL"
 	@echo "synth-LEVEL      synthesis of wsu_bank, wsu_ingress or wsu_top"
 	@echo "place-LEVEL      through detailed placement"
 	@echo "ci-flow          wsu_bank through global placement with its checks"
@@ -26,6 +27,7 @@ include flow/eco.mk
 include flow/eco833.mk
 include scripts/scan_shift.mk
 include scripts/xcheck.mk
+include scripts/find_hop.mk
 include scripts/physical.mk
 
 # REFERENCE MODEL
@@ -69,7 +71,7 @@ $(eval $(call signoff_eco833,wsu_top,signoff-eco833-wsu_bank signoff-eco833-wsu_
 SIGNOFF_RUNS := $(LEVELS) $(addsuffix -eco833,$(LEVELS))
 
 # Every own check runs, whatever the ones before it gave, and each one that fails fails the target.
-SIGNOFF_OWN_CHECKS := scan-shift scan-shift-eco833 xcheck physical-checks physical-checks-eco833
+SIGNOFF_OWN_CHECKS := scan-shift scan-shift-eco833 xcheck find-hop physical-checks physical-checks-eco833
 
 signoff: signoff-wsu_top signoff-eco833-wsu_top handoff
 	@failed=""; \
