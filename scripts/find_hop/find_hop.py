@@ -11,6 +11,7 @@ PERIOD_NS = '1.25'
 HOP_LIMIT = 6
 PEAK = 4
 STEP = re.compile(r'(\d+) ([0-3]) (find|link|merge) ([0-3]) (\d+) (\d+) (-1|\d+)')
+RESET = re.compile(r'\d+ reset')
 
 
 # Status 2 means that the check could not run, and 1 that it ran and found a miss.
@@ -52,9 +53,13 @@ def measure(trace, hops, steps_per_cycle):
     busy = collections.Counter()
     with open(trace) as handle:
         for number, line in enumerate(handle, 1):
-            match = STEP.fullmatch(line.rstrip('\n'))
+            line = line.rstrip('\n')
+            if RESET.fullmatch(line):
+                last_find.clear()
+                continue
+            match = STEP.fullmatch(line)
             if not match:
-                give_up('%s:%d: unparsed probe line %r' % (trace, number, line.strip()))
+                give_up('%s:%d: unparsed probe line %r' % (trace, number, line))
             cycle, bank, kind, origin, context, vertex, pointer = match.groups()
             cycle, bank, vertex, pointer = int(cycle), int(bank), int(vertex), int(pointer)
             chain = (origin, context)

@@ -4,6 +4,7 @@ module find_hop_probe
   import wsu_bank_pkg::*;
 (
   input logic clk,
+  input logic reset_n,                         // the banks' own reset stage
   input logic [3:0] read_valid,                // read stage of each bank's pipeline
   input pipe_op_t [3:0] read_op,
   input logic [3:0] forward_valid,
@@ -12,6 +13,7 @@ module find_hop_probe
 
   longint cycle = 0;
   int trace = 0;
+  logic reset_before = 1'b0;
 
   initial begin
     string path;
@@ -23,9 +25,12 @@ module find_hop_probe
 
   // STEPS
   // The line gives the cycle, bank, step, origin bank and context, vertex read, and the next
-  // pointer when the step forwards, else -1.
+  // pointer when the step forwards, else -1. A reset of the banks ends every chain, and its first
+  // cycle gives a line of its own.
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    reset_before <= !reset_n;
+    if (trace != 0 && !reset_n && !reset_before) $fwrite(trace, "%0d reset\n", cycle);
     for (int bank = 0; bank < 4; bank++) begin
       msg_t message;
       string step;
