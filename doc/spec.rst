@@ -427,6 +427,8 @@ A find hop takes 6 cycles without contention, from the parent read in one bank t
 
 The word compares against the write buffer run in cycle 5 and are registered, so that cycle 1 only selects between the SRAM data and the buffered word.
 
+Both end cycles are counted, so the SRAM reads of two consecutive find steps of a chain are five clock edges apart. A forward to a vertex of the same bank also passes the crossbar, and in RTL simulation the fastest hop is 6 cycles for each of the 16 ordered pairs of banks, a bank to itself included.
+
 Flow control on every partition port is by credits. The receiver returns one credit per entry that leaves its input buffer, and the sender starts with as many credits as the receiver's buffer has entries (``NET_DEPTH``, ``CMD_DEPTH``, ``UPD_DEPTH``, ``REC_DEPTH``, all 4). No ready signal crosses the spine.
 
 The update arbiter regains a credit five cycles after the grant that spent it if the ingress takes the update from its queue at once, so while updates wait the update path carries four updates in every five cycles. Updates for different roots leave a side's queue in the ingress at one every two cycles, because each is a read-modify-write of that side's single-port root map.
