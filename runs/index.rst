@@ -396,6 +396,16 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 19,939 own
      - 74.8% with partitions
      - clean_rebuild.rst
+   * - flat timing of all levels, one corner a session (800 and 833 MHz)
+     - own check PASS; setup +25.5 and +11.0, hold +5.2 at both (was +1.8)
+     - +25.5 / +11.0
+     - 0
+     - +5.2
+     - 
+     - 
+     - 135,667 leaf cells
+     - 
+     - flat_timing_corners.rst
    * - ci-flow
      - wsu_bank global placement and checks
      - 

@@ -4,8 +4,12 @@ load_design $stage.odb $stage.sdc
 
 # PARASITICS
 # The final database has extracted parasitics, and earlier stages are estimated from placement.
+# The SPEF is read once for each corner: read once for all, it left hold at the fast corner about a
+# picosecond off sign-off's.
 if {$stage eq "6_final"} {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
   set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement

@@ -3,9 +3,11 @@ sta::set_thread_count $::env(FLAT_THREADS)
 set figures [open $::env(FLAT_FIGURES).new w]
 
 # LIBRARIES
-define_corners ss ff
-foreach library $::env(FLAT_SLOW_LIBS) { read_liberty -corner ss $library }
-foreach library $::env(FLAT_FAST_LIBS) { read_liberty -corner ff $library }
+# One corner a session: with both loaded, a SPEF read without -corner gave hold at FF 1.0 ps off
+# in a bank alone, and with -corner only the last SPEF read by -path stayed annotated.
+set corner $::env(FLAT_CORNER)
+define_corners $corner
+foreach library $::env(FLAT_LIBS) { read_liberty -corner $corner $library }
 
 # NETLISTS
 # Every level is linked from its netlist, so that paths run through the partitions' own cells.
@@ -43,25 +45,24 @@ source $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # SLACK
-set setup [sta::worst_slack -max -scene ss]
-set setup_total [sta::total_negative_slack -max -scene ss]
-set hold [sta::worst_slack -min -scene ff]
-foreach {check corner delay worst} [list setup ss max $setup hold ff min $hold] {
-  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
-  set ends [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-  if {$check eq "setup"} {
-    puts $figures [format "setup ss %.2f %.2f %s %s" $worst $setup_total {*}$ends]
-  } else {
-    puts $figures [format "hold ff %.2f %s %s" $worst {*}$ends]
-  }
-  report_checks -path_delay $delay -scenes $corner -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-    > [file dirname $::env(FLAT_FIGURES)]/$check.rpt
+# Setup at SS, hold at FF.
+set check [expr {$corner eq "ss" ? "setup" : "hold"}]
+set delay [expr {$corner eq "ss" ? "max" : "min"}]
+set worst [sta::worst_slack -$delay -scene $corner]
+set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+set ends [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+if {$check eq "setup"} {
+  puts $figures [format "setup ss %.2f %.2f %s %s" $worst [sta::total_negative_slack -max -scene ss] {*}$ends]
+} else {
+  puts $figures [format "hold ff %.2f %s %s" $worst {*}$ends]
 }
+report_checks -path_delay $delay -scenes $corner -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+  > [file dirname $::env(FLAT_FIGURES)]/$check.rpt
 
 # ANNOTATION
 # Unused inputs and unread macro outputs drive nets without loads, which carry no parasitics. Only
 # drivers with a load count against the check.
-set report [file dirname $::env(FLAT_FIGURES)]/annotation.rpt
+set report [file dirname $::env(FLAT_FIGURES)]/annotation_$corner.rpt
 report_parasitic_annotation -report_unannotated > $report
 set file [open $report]
 set annotation [read $file]
@@ -84,7 +85,7 @@ foreach line [split $annotation \n] {
   $connected finish
   if {$loads} { incr loaded }
 }
-puts $figures "unannotated $unannotated $loaded"
+puts $figures "unannotated $corner $unannotated $loaded"
 
 # REGISTERS ON PORT PATHS
 # Ports of the top and of every partition copy. A partition's pin is searched both ways, so that the
@@ -124,30 +125,29 @@ foreach source [get_fanin -to $outputs -startpoints_only -flat -trace_arcs enabl
 }
 
 # CLOCK ARRIVALS
-# Late arrival at SS and early arrival at FF, of the rising edge at the register's clock pin. A path
+# Late arrival at SS or early arrival at FF, of the rising edge at the register's clock pin. A path
 # tag names its corner and clock: "INDEX CORNER EDGE CLOCK EDGE (clock prop) ...".
+set side [expr {$corner eq "ss" ? "max" : "min"}]
 set levels [dict create {*}$partitions]
 foreach name [lsort [dict keys $found]] {
   set pin [dict get $clock_pins $name]
   set head [lindex [split $name /] 0]
   set level [expr {[dict exists $levels $head] ? [dict get $levels $head] : $::env(FLAT_TOP)}]
   set vertex [lindex [$pin vertices] 0]
-  foreach {corner side} {ss max ff min} {
-    set arrival ""
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> tag_corner clock]} continue
-      if {$tag_corner ne $corner} continue
-      set time [sta::time_sta_ui [$path arrival]]
-      if {$arrival eq "" || ($side eq "max" ? $time > $arrival : $time < $arrival)} { set arrival $time }
-    }
-    $paths finish
-    if {$arrival eq ""} {
-      puts $figures "unclocked $corner $level $name"
-    } else {
-      puts $figures [format "arrival %s %s %s %s %.2f" $corner $clock $level $name $arrival]
-    }
+  set arrival ""
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> tag_corner clock]} continue
+    if {$tag_corner ne $corner} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$arrival eq "" || ($side eq "max" ? $time > $arrival : $time < $arrival)} { set arrival $time }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    puts $figures "unclocked $corner $level $name"
+  } else {
+    puts $figures [format "arrival %s %s %s %s %.2f" $corner $clock $level $name $arrival]
   }
 }
 

@@ -7,6 +7,7 @@ import os
 import re
 import subprocess
 import sys
+import threading
 import tomllib
 from pathlib import Path
 
@@ -49,6 +50,21 @@ def require(paths, result=None):
         raise CheckError(f"{len(missing)} input files missing")
     if missing:
         raise CheckError("missing: " + ", ".join(missing))
+
+
+class Session(threading.Thread):
+    """A tool run in a thread of its own, which keeps its error for the caller."""
+
+    def __init__(self, command, log, timeout, env):
+        super().__init__()
+        self.arguments = (command, log, timeout, env)
+        self.error = None
+
+    def run(self):
+        try:
+            run(*self.arguments)
+        except CheckError as error:
+            self.error = str(error)
 
 
 def run(command, log, timeout, env=None):
@@ -128,25 +144,50 @@ def flat_session(args, result):
 
     stamp_file.unlink(missing_ok=True)
     figures.unlink(missing_ok=True)
-    env = {
-        "FLAT_THREADS": str(args.threads),
-        "FLAT_FIGURES": str(figures),
-        "FLAT_TOP": args.top,
-        "FLAT_NETLISTS": " ".join(str(netlists[level]) for level in levels),
-        "FLAT_SLOW_LIBS": " ".join(slow),
-        "FLAT_FAST_LIBS": " ".join(fast),
-        "FLAT_SPEF": " ".join(f"{level} {path}" for level, path in parasitics.items()),
-        "FLAT_SDC": str(args.sdc),
-    }
-    run(["sta", "-no_init", "-no_splash", "-exit", str(script)], args.work / "sta.log", args.timeout, env)
-    if not figures.is_file():
-        raise CheckError(f"sta wrote no figures, log {args.work / 'sta.log'}")
+
+    # One session a corner, side by side, each with its own figures and log.
+    sessions = {}
+    for corner, libraries in (("ss", slow), ("ff", fast)):
+        corner_figures = args.work / f"figures_{corner}.txt"
+        corner_figures.unlink(missing_ok=True)
+        env = {
+            "FLAT_CORNER": corner,
+            "FLAT_THREADS": str(args.threads),
+            "FLAT_FIGURES": str(corner_figures),
+            "FLAT_TOP": args.top,
+            "FLAT_NETLISTS": " ".join(str(netlists[level]) for level in levels),
+            "FLAT_LIBS": " ".join(libraries),
+            "FLAT_SPEF": " ".join(f"{level} {path}" for level, path in parasitics.items()),
+            "FLAT_SDC": str(args.sdc),
+        }
+        log = args.work / f"sta_{corner}.log"
+        sessions[corner] = (corner_figures, log, Session(
+            ["sta", "-no_init", "-no_splash", "-exit", str(script)], log, args.timeout, env))
+    for _, _, session in sessions.values():
+        session.start()
+    for _, _, session in sessions.values():
+        session.join()
+    for corner, (corner_figures, log, session) in sessions.items():
+        if session.error:
+            raise CheckError(session.error)
+        if not corner_figures.is_file():
+            raise CheckError(f"sta wrote no figures at {corner}, log {log}")
+
+    # The netlist lines of both sessions must agree, and each keeps its own corner's lines.
+    shared = [[line for line in path.read_text().splitlines() if line.split(" ", 1)[0] in ("cells", "parasitics")]
+              for path, _, _ in sessions.values()]
+    if shared[0] != shared[1]:
+        raise CheckError(f"the sessions at ss and ff linked different designs, logs in {args.work}")
+    lines = shared[0]
+    for path, _, _ in sessions.values():
+        lines += [line for line in path.read_text().splitlines() if line.split(" ", 1)[0] not in ("cells", "parasitics")]
+    figures.write_text("\n".join(lines) + "\n")
     stamp_file.write_text(json.dumps(stamp))
     return figures, "run"
 
 
 def read_figures(path):
-    figures = {"cells": None, "parasitics": [], "setup": None, "hold": None, "unannotated": None,
+    figures = {"cells": None, "parasitics": [], "setup": None, "hold": None, "unannotated": {},
                "arrival": [], "unclocked": []}
     number = r"(-?\d+(?:\.\d+)?)"
     for line in Path(path).read_text().splitlines():
@@ -158,8 +199,8 @@ def read_figures(path):
             figures["setup"] = (float(match.group(1)), float(match.group(2)), match.group(3), match.group(4))
         elif match := re.fullmatch(rf"hold ff {number} (\S+) (\S+)", line):
             figures["hold"] = (float(match.group(1)), match.group(2), match.group(3))
-        elif match := re.fullmatch(r"unannotated (\d+) (\d+)", line):
-            figures["unannotated"] = (int(match.group(1)), int(match.group(2)))
+        elif match := re.fullmatch(r"unannotated (ss|ff) (\d+) (\d+)", line):
+            figures["unannotated"][match.group(1)] = (int(match.group(2)), int(match.group(3)))
         elif match := re.fullmatch(rf"arrival (ss|ff) (\S+) (\S+) (\S+) {number}", line):
             figures["arrival"].append((match.group(1), match.group(2), match.group(3), match.group(4),
                                        float(match.group(5))))
@@ -167,9 +208,11 @@ def read_figures(path):
             figures["unclocked"].append(match.groups())
         else:
             raise CheckError(f"unparsed line in {path}: {line!r}")
-    for key in ("cells", "setup", "hold", "unannotated"):
+    for key in ("cells", "setup", "hold"):
         if figures[key] is None:
             raise CheckError(f"{path} has no {key} figure")
+    if sorted(figures["unannotated"]) != ["ff", "ss"]:
+        raise CheckError(f"{path} lacks the annotation count of a corner")
     return figures
 
 
@@ -178,7 +221,7 @@ def flat_timing(args, result):
     figures = read_figures(path)
     leaves, copies = figures["cells"]
     result.item("session", f"{how}: {leaves:,} leaf cells, {copies} partition copies linked from netlists, "
-                f"log {args.work / 'sta.log'}", copies > 0)
+                f"logs {args.work}/sta_ss.log and sta_ff.log", copies > 0)
 
     read = figures["parasitics"]
     if read == [("none", None)]:
@@ -187,9 +230,9 @@ def flat_timing(args, result):
         result.item("parasitics", f"{len(read)} SPEF files read: "
                     + ", ".join(level if instance == level else f"{level} at {instance}" for level, instance in read),
                     True)
-        drivers, loaded = figures["unannotated"]
-        result.item("annotation", f"{loaded} loaded nets without parasitics ({drivers - loaded} unannotated "
-                    f"drivers have no load, {args.work / 'annotation.rpt'})", loaded == 0)
+        for corner, (drivers, loaded) in sorted(figures["unannotated"].items(), reverse=True):
+            result.item(f"annotation {corner}", f"{loaded} loaded nets without parasitics ({drivers - loaded} "
+                        f"unannotated drivers have no load, {args.work / f'annotation_{corner}.rpt'})", loaded == 0)
 
     worst, total, start, end = figures["setup"]
     result.item("setup ss", f"WNS {worst:+.1f} ps, TNS {total:.1f} ps, worst {start} -> {end}", worst >= 0)
@@ -200,7 +243,7 @@ def flat_timing(args, result):
 def port_skew(args, result):
     path, how = flat_session(args, result)
     figures = read_figures(path)
-    result.item("session", f"{how}: {len(figures['arrival']) // 2:,} registers on port paths, log {args.work / 'sta.log'}",
+    result.item("session", f"{how}: {len(figures['arrival']) // 2:,} registers on port paths, logs {args.work}/sta_ss.log and sta_ff.log",
                 True)
     if figures["parasitics"] == [("none", None)]:
         result.item("parasitics", "none read, so wires are left out (a trial run only)", False)
