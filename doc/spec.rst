@@ -427,7 +427,7 @@ A find hop takes 6 cycles without contention, from the parent read in one bank t
 
 The word compares against the write buffer run in cycle 5 and are registered, so that cycle 1 only selects between the SRAM data and the buffered word.
 
-Both end cycles are counted, so the SRAM reads of two consecutive find steps of a chain are five clock edges apart. A forward to a vertex of the same bank also passes the crossbar, and in RTL simulation the fastest hop is 6 cycles for each of the 16 ordered pairs of banks, a bank to itself included.
+Both end cycles are counted, so the SRAM reads of two consecutive find steps of a chain are five clock edges apart. A forward to a vertex of the same bank also passes the crossbar and takes the same 6 cycles. ``make find-hop`` measures the fastest hop of every ordered pair of banks in RTL simulation.
 
 Flow control on every partition port is by credits. The receiver returns one credit per entry that leaves its input buffer, and the sender starts with as many credits as the receiver's buffer has entries (``NET_DEPTH``, ``CMD_DEPTH``, ``UPD_DEPTH``, ``REC_DEPTH``, all 4). No ready signal crosses the spine.
 
