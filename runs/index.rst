@@ -406,6 +406,16 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 135,667 leaf cells
      - 
      - flat_timing_corners.rst
+   * - find hop and peak step rate on the RTL (workload, collide, dense)
+     - own check PASS; fastest hop 6 cycles on all 16 bank pairs, peak 4 steps a cycle
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - find_hop.rst
    * - ci-flow
      - wsu_bank global placement and checks
      - 

@@ -1,0 +1,174 @@
+Seixal-WSU integration notes
+============================
+
+These notes are for the team that places ``wsu_top`` on the decoder die. The ports and registers
+are specified in "Seixal-WSU interface", and the clocks, resets, floorplan and grid in
+"Seixal-WSU specification". The unit is not signed off: its seam throughput misses the requirement
+(see "Status" below), and every other check passes at both revisions.
+
+Hand-off set
+------------
+
+``make handoff`` writes one folder a level and revision under ``build/handoff/``. The chip takes
+``wsu_top`` for the 800 MHz base or ``wsu_top-eco833`` for the 833 MHz revision. The two have the
+same outline, pins, macros, grid and clock tree, and differ only in the threshold-voltage flavor of
+12 cells (4 in the ingress, 8 in the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``6_final.gds``
+     - layout, with the partitions' layouts merged in
+   * - ``wsu_top.lef``
+     - abstract, pins and obstructions
+   * - ``wsu_top_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - timing views at SS, FF and TT, written one corner a session
+   * - ``6_final.v``
+     - netlist, which instantiates ``wsu_bank`` four times and ``wsu_ingress`` once
+   * - ``6_final.spef``
+     - parasitics of the top's own nets
+   * - ``6_final.sdc``
+     - constraints of the top as the flow wrote them
+
+A flat netlist or flat parasitics need the partitions' folders too: each copy of a partition takes
+its level's SPEF under its instance name (``u_bank0`` to ``u_bank3``, ``u_ingress``), as
+``make physical-flat-timing`` does.
+
+Outline, pins and layers
+------------------------
+
+- The outline is 303.264 x 220.32 um. Signals use M1 to M7, and M8 and M9 carry only the supply
+  mesh.
+- The left decoder stream enters on the west edge and the right one on the east edge, both on M6.
+  Corrections, clocks, resets and scan leave on the south edge on M5, and AXI4-Lite on the south
+  edge on M7, under the west half of the ingress.
+- VDD and VSS are reached through the M9 straps (1.6 um wide, a VDD and VSS pair every 21.6 um).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Period (ns)
+     - Mean arrival at the registers on port paths, SS / FF (ps)
+     - Note
+   * - ``clk``
+     - 1.25 (1.20 after the ECO), 10 in shift
+     - 564.9 / 283.2
+     - the unit's own tree, the partitions included
+   * - ``cfg_clk``
+     - 2.5 (2.4), 10 in shift
+     - 587.0 / 304.8
+     - ``clk`` divided by two outside the unit, rising with every other ``clk`` rising edge
+
+Both clocks are timed from their ports with no source latency, as one synchronous family with 35 ps
+of setup and 10 ps of hold uncertainty. The chip must therefore bring ``cfg_clk`` to its port in
+phase with ``clk`` at its own port, and any skew between the two ports comes out of that
+uncertainty. In shift mode both ports carry the same 100 MHz shift clock.
+
+``rst_n`` and ``cfg_rst_n`` are synchronous and active low, and each is registered twice in its own
+domain inside the unit. ``rst_n`` must be held for at least 16 ``clk`` cycles and ``cfg_rst_n`` for at
+least 8 ``cfg_clk`` cycles. What each does alone is given in the specification, "Clocks and resets".
+
+Port budgets
+------------
+
+The unit's constraints leave the share below to the chip, outside the unit, counted from the mean
+arrival of the port's clock at the unit's registers. A chip register that launches into the unit, or
+captures from it, should therefore be clocked near that arrival. Every input is assumed driven by a
+``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF. Minimum delays outside are 0, so hold at a
+port is met by the unit for a chip register clocked at the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, inputs and outputs
+   * - ``lft_``, ``rgt_``
+     - ``clk``
+     - 40% (500 ps, 480 ps at 833 MHz)
+   * - ``cor_``
+     - ``clk``
+     - 50% (625 ps, 600 ps)
+   * - ``s_axil_``
+     - ``cfg_clk``
+     - 50% (1.25 ns, 1.2 ns)
+   * - ``rst_n``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 50%
+   * - ``cfg_rst_n``, ``scan_in[15]``, ``scan_out[15]``
+     - ``cfg_clk``
+     - 50%
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - 0, so that their trees inside get the whole period
+   * - every port, shift mode
+     - 10 ns shift clock
+     - 40%
+
+Timing views
+------------
+
+The Liberty views are written by ``write_timing_model``, which leaves out the 5% OCV derates
+(specification, "Partition timing views"). An arc of a view therefore reads up to 5% of the unit's
+internal clock latency and port path better than flat timing does, which is at least 28 ps at SS and
+14 ps at FF from the clock latency alone. The chip should either keep that margin on the unit's ports or
+time them flat from the hand-off netlists and SPEF files. The SRAM views exist at the typical corner
+only and are derated by 10%, so paths through an SRAM are estimates at every corner.
+
+Scan
+----
+
+There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` and ``test_mode``
+at 1. Each SDFH scan flop gives only its inverted output, so some chains invert the data they
+shift. The figures below come from ``make scan-shift``, which flushes every chain through the routed
+netlists and reports the same for the 833 MHz revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Flops each
+     - Inverting
+   * - 0 to 11
+     - three a bank, ``u_bank0`` to ``u_bank3`` in order
+     - 1,203, 1,203 and 1,202
+     - the first two of each bank
+   * - 12, 13
+     - ``u_ingress``
+     - 1,955 and 1,954
+     - 12
+   * - 14
+     - the top's ``clk`` registers
+     - 3,675
+     - yes
+   * - 15
+     - the top's ``cfg_clk`` registers
+     - 69
+     - yes
+
+Chain 14 sets the shift time, 3,675 cycles a load.
+
+Power
+-----
+
+- The unit draws 114.6 mW at 800 MHz and 116.9 mW at 833 MHz at the typical corner, with the
+  bench's sustained workload as activity, partitions included.
+- Static IR drop was analysed with 16 um VDD and VSS bumps in rows 43.2 um apart, each on every other
+  M9 strap of its rail. The top's own drop is 1.51% and the worst partition's 0.34%, against 2.2% and
+  0.7%. Bumps placed differently need a new analysis, since the drop depends on where they stand.
+
+Status
+------
+
+- A 4,096-vertex seam window at the design defect density takes up to 87,470 cycles in the
+  bench's workload, against 2,500 in the requirement. The growth step or the memories need the
+  customer's decision, and a new scheme is a new revision of the unit.
+- The load phase takes about 930 cycles against its budget of 450.
+- Every other sign-off check passes at both revisions, and so do the project's own checks.

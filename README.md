@@ -4,11 +4,11 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 ![wsu_top routed: four banks at the corners, the ingress below the spine in the middle column](runs/wsu_top_route.png)
 
-**Status: not signed off.** Every level is routed to GDS and judged by the `signoff` command in both modes, at 800 MHz and, after the timing ECO, at 833 MHz. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks. `wsu_top` passes every check that ran, among them setup, hold, clock slew, port skew, static IR drop, DRC, LVS, equivalence and the partitions' verdicts, and is OPEN at both clocks for one listed item: the seam throughput misses the requirement by a factor of 35, and no growth scheme measured on the reference model meets it. RTL freeze for the 800 MHz base is declared at commit `a4c8872` (see `doc/spec.rst`, "Revisions"), with the throughput left open for the customer's decision. Every one of the project's own checks passes on the databases of both revisions.
+**Status: not signed off.** Every level is routed to GDS and judged by the `signoff` command in both modes, at 800 MHz and, after the timing ECO, at 833 MHz. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks. `wsu_top` passes every check that ran, among them setup, hold, clock slew, port skew, static IR drop, DRC, LVS, equivalence and the partitions' verdicts, and is OPEN at both clocks for one listed item: the seam throughput misses the requirement by a factor of 35, and no growth scheme measured on the reference model meets it. RTL freeze for the 800 MHz base is declared at commit `a4c8872` (see `doc/spec.rst`, "Revisions"), with the throughput left open for the customer's decision. Every one of the project's own checks passes on the databases of both revisions. Integration notes for the chip are in `doc/integration.rst`.
 
 ## Targets and measured results
 
-Figures are from the clean rebuild recorded in `runs/clean_rebuild.rst`: every level was rebuilt from an empty build folder with the flow files of commit `b925428`, the top's 833 MHz round again with those of `0e02cab`, and judged by sign-off and the own checks on the files of `0e02cab` (`runs/signoff.csv`). The rebuild repeated the earlier figures exactly. Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
+Figures are from the clean rebuild recorded in `runs/clean_rebuild.rst`: every level was rebuilt from an empty build folder with the flow files of commit `b925428`, the top's 833 MHz round again with those of `0e02cab`. Every level was judged again by sign-off at both revisions on the files of `0dbd646`, with the present bench (`runs/signoff_rerun.rst`, `runs/signoff.csv`), and the own checks ran on the same databases with the scripts of `2fb87a3` and `97b2af9`. The rebuild and the new runs repeated the earlier sign-off figures exactly. Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -20,8 +20,8 @@ Figures are from the clean rebuild recorded in `runs/clean_rebuild.rst`: every l
 | Shift mode, 10 ns | setup and hold met | +2.22 ns (bank), +2.20 ns (ingress), +4.08 ns (top); hold as in func | sign-off `slack` |
 | ECO changes | at most 3% of cells, clock tree as the base | 0 (bank), 4 (ingress, 0.02%), 8 (top, 0.04%) flavor swaps; no cell added, moved or rerouted | sign-off `frozen` |
 | SLVT share | at most 32% per level | 19.3% (bank), 8.3% (ingress), 3.2% (top) at 800 MHz | `make physical-slvt-share` |
-| Flat timing across levels | setup at SS and hold at FF met | setup +24.8 ps, hold +1.8 ps; at 833 MHz +10.3 ps and +1.8 ps | `make physical-flat-timing`, `make physical-checks-eco833` |
-| Port register skew | 5% of the period | 8.8 ps (bank), 28.6 ps (ingress), 34.8 ps (top); across levels 38.5 ps at SS and 35.4 ps at FF against 62.5 ps, the same at 833 MHz against 60 ps | sign-off `clocks`, `make physical-port-skew` |
+| Flat timing across levels | setup at SS and hold at FF met | setup +25.5 ps, hold +5.2 ps; at 833 MHz +11.0 ps and +5.2 ps (one corner a session, `runs/flat_timing_corners.rst`) | `make physical-flat-timing`, `make physical-checks-eco833` |
+| Port register skew | 5% of the period | 8.8 ps (bank), 28.6 ps (ingress), 34.8 ps (top); across levels 38.5 ps at SS and 35.1 ps at FF against 62.5 ps, the same at 833 MHz against 60 ps | sign-off `clocks`, `make physical-port-skew` |
 | Seam window at design density | at most 2,500 cycles | **87,470** cycles (worst workload window) | bench `+test=workload` |
 | Seam window, reference model | at most 2,500 cycles | worst 152,460 as specified; 14,650 with the nearest scheme measured; floor of half-edge growth 3,976 | `doc/model.rst` |
 | Bank cells | 21,000 estimated | 21,111 synthesized with `FIND_CONTEXTS` = 9, 22,963 routed | sign-off `size`, `placement` |
@@ -34,7 +34,8 @@ Figures are from the clean rebuild recorded in `runs/clean_rebuild.rst`: every l
 | Router markers, DRC, LVS | none beyond a stock block's | 0, 0, pass at every level | sign-off `routing`, `drc`, `lvs` |
 | Power, top workload | | 22.2 mW (bank), 22.1 mW (ingress), 114.6 mW (top with partitions); 116.9 mW at 833 MHz | sign-off `power` |
 | Channels between partitions | under 10 um | 9.504 um (columns), 8.64 um (rows) | `flow/wsu_top/config.mk` |
-| Find hop | at most 6 cycles | 6 by construction, not measured by a test | `doc/spec.rst` |
+| Find hop | at most 6 cycles without contention | fastest hop 6 cycles for each of the 16 ordered pairs of banks (78,790 hops in three bench runs, RTL) | `make find-hop`, `runs/find_hop.rst` |
+| Peak rate | four find or union steps a cycle | 4, in 1,748 cycles of the three runs; 1.38 on average in cycles with a step | `make find-hop` |
 | Bench on RTL | every run passes, under 40 s together | 11 of 11 pass in 29.6 s | `make sim` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (one exclusion) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; bank 26 of 30 and 19 of 20; ingress 29 of 30 and 18 of 20 (all draws, control draws); 9 survivors, none seen at a port | sign-off `mutants` |
@@ -63,7 +64,8 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make signoff-LEVEL`, `make signoff` | the sign-off run of one level, or every level rebuilt, the 833 MHz ECO included, and judged with the own checks below (hours) |
 | `make scan-shift`, `make xcheck`, `make physical-checks` | the own checks: scan shift through all 16 chains, the four-state reset check in Icarus, and flat timing, port skew, SLVT share, utilization and the IR-drop sum |
 | `make scan-shift-eco833`, `make physical-checks-eco833` | the same scan shift and physical checks on the 833 MHz ECO's databases, with its constraints, its 60 ps port-skew bar and its sign-off runs |
-| `make scan-shift-demo`, `make xcheck-demo`, `make physical-demo` | each own check on a bad input, where it must fail |
+| `make find-hop` | the find hop length between every pair of banks and the peak step rate, from the bench with a probe in the banks (RTL) |
+| `make scan-shift-demo`, `make xcheck-demo`, `make physical-demo`, `make find-hop-demo` | each own check on a bad input, where it must fail |
 | `make ci-flow` | `wsu_bank` through global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros or unconnected supplies |
 | `make check-floorplan-LEVEL` | holds a placed level to its floorplan and scan targets |
 | `make early` | `signoff run --early` on every level |
@@ -75,6 +77,7 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 
 - `doc/spec.rst` is the specification: numbering, memories and layouts, streams, processing of a window, the union-find protocol, the find hop pipeline, clocks and resets, floorplan, layers, power and scan.
 - `doc/interface.rst` lists the ports of every level and the registers, with the outcome wherever requests meet.
+- `doc/integration.rst` gives the chip's integrators the hand-off set, pins, clocks, port budgets, scan chains, power and the views' limits.
 - `doc/design_review.rst` is the review table: each fault found in the plan and since, its fix and the test or run that covers it.
 - `doc/model.rst` describes the reference model and its phase estimates, and `doc/protocol_models.rst` the Murphi models.
 - `runs/` holds the run records, layout pictures and path excerpts, with the table of runs in `runs/index.rst`.
@@ -89,6 +92,6 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Mutant survivors.** Each survivor was applied by hand to a copy of the RTL and all eleven bench runs compared cycle by cycle at the unit's ports, and the bench may not reach inside the unit. The update arbiter's inverted credit bit, the bitmap's inverted `drain_clear` and the bank pipeline's `s2_write` stuck at 1 are now caught, by the update-rate check in `dense`, a window resolved behind a held drain in `registers` and a scan-rate check in `rounds`. Nine survive:
   - with port activity identical to the RTL's in every run: `u_command.scanning` stuck at 0 in the bank's quiet term and `compute_toggle` in the ingress's busy term (one-cycle idle pulses, where the sequencer waits for four quiet cycles), `sts_stalled` stuck at 1 (not connected at the top), the reset of `req_i_credit` (only a crossbar still in reset could see the stray credit), `forward_valid` in the emitter's grant (no forward exists in the passes where the emitter sends), the reset of the ingress's `seen_enable` (the map is cleared when a window opens) and the peel start term (acts only while the pending map is empty);
   - with only timing that the specification leaves free: a constant in lane 3's single-edge test (a few cycles, and the correction bits of one window that ends at the round limit) and the halving slot's condition (stale halving writes, which the specification allows as best effort, make windows up to 11% slower).
-  The bank's and ingress's mutant figures come from the draws at `50a0c84`; the level sign-off runs in `runs/clean_rebuild.rst` were made before these three bench checks.
-- **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. A hand-off to the chip must use the views with the same care.
+  The level sign-off runs of `runs/signoff_rerun.rst` include these three bench checks and drew the same survivors.
+- **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. The unit's own views have the same limit, and `doc/integration.rst` ("Timing views") gives the margin a chip should keep on them.
 - **Protocol models** leave out peel chains, grow traffic, the ingress and more than one round (`doc/protocol_models.rst`). The frontier growth scheme has no protocol model yet.
