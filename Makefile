@@ -84,13 +84,13 @@ signoff: signoff-wsu_top signoff-eco833-wsu_top handoff
 	echo "signed off: $(SIGNOFF_RUNS), own checks $(SIGNOFF_OWN_CHECKS)"
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC of every level.
+# Database, GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC of every level.
 .PHONY: handoff
 handoff: views-wsu_bank views-wsu_ingress views-wsu_top $(foreach level,$(LEVELS),views-eco833-$(level))
 	for entry in $(foreach level,$(LEVELS),$(level):$(level):$(call flow_final_results,$(level)) $(level)-eco833:$(level):$(call eco833_results,$(level))); do \
 		IFS=: read -r folder level results <<< "$$entry"; \
 		mkdir -p build/handoff/$$folder; \
-		cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$results/6_final.sdc \
+		cp $$results/6_final.odb $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$results/6_final.sdc \
 			$$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typical.lib \
 			build/handoff/$$folder/ || exit 1; \
 	done

@@ -19,6 +19,8 @@ same outline, pins, macros, grid and clock tree, and differ only in the threshol
 
    * - File
      - Contents
+   * - ``6_final.odb``
+     - routed OpenROAD database, from which the ECO rounds start
    * - ``6_final.gds``
      - layout, with the partitions' layouts merged in
    * - ``wsu_top.lef``
@@ -35,6 +37,49 @@ same outline, pins, macros, grid and clock tree, and differ only in the threshol
 A flat netlist or flat parasitics need the partitions' folders too: each copy of a partition takes
 its level's SPEF under its instance name (``u_bank0`` to ``u_bank3``, ``u_ingress``), as
 ``make physical-flat-timing`` does.
+
+ECO rounds
+----------
+
+The rounds run as scripts on the routed databases (``flow/eco.mk``, ``flow/eco833.mk`` and
+``flow/scripts/eco_*.tcl``, with the 833 MHz constraints as ``eco/833/constraints.patch``). Each
+round's own session reports the worst setup at SS before and after, and sign-off judges the result.
+No round had a failing endpoint before or after it, so TNS is 0 throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and round
+     - Cells changed
+     - Setup at SS in the round, before and after (ps)
+     - Sign-off after: setup at SS, TNS, hold at FF (ps)
+   * - ``wsu_bank``, base
+     - no round
+     -
+     - +32.5, 0, +7.3
+   * - ``wsu_ingress``, base (``eco``)
+     - 3 flavor swaps (0.01%)
+     - +0.7, +16.7
+     - +15.1, 0, +8.4
+   * - ``wsu_top``, base (``eco``)
+     - clock leaf splits, repair and reroute (1.85%)
+     - +15.9, +49.6
+     - +48.5, 0, +5.2
+   * - ``wsu_bank``, 833 MHz
+     - none
+     - +21.5, +21.5
+     - +20.0, 0, +7.3
+   * - ``wsu_ingress``, 833 MHz
+     - 4 flavor swaps (0.02%)
+     - +4.2, +17.1
+     - +15.5, 0, +8.0
+   * - ``wsu_top``, 833 MHz
+     - 8 flavor swaps (0.04%)
+     - +1.3, +33.4
+     - +33.4, 0, +5.2
+
+The 833 MHz rounds start from the base's databases and change no cell's place, wire or clock
+net. The base's figures are at 1.25 ns and the 833 MHz figures at 1.2 ns.
 
 Outline, pins and layers
 ------------------------

@@ -200,6 +200,15 @@ check-floorplan-demo: $(FLOW_BUILD)/wsu_bank/place.done
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan-wsu_bank CHECK_ODB=$(FLOW_BUILD)/wsu_bank/turned.odb
 	grep '^FAIL' $(FLOW_BUILD)/wsu_bank/logs/asap7/wsu_bank/base/check_floorplan.log
 
+# The routed top with one lower bank moved 1 um east: check-floorplan must fail on that channel.
+.PHONY: check-floorplan-demo-top
+check-floorplan-demo-top: $(call flow_final_done,wsu_top)
+	$(call flow_orfs,wsu_top,$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/widen_channel.tcl RUN_LOG_NAME_STEM=widen_channel \
+		WSU_CHECK_SOURCE=$(call flow_final_results,wsu_top)/6_final.odb WSU_WIDENED_ODB=$(FLOW_BUILD)/wsu_top/widened.odb
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan-wsu_top CHECK_ODB=$(FLOW_BUILD)/wsu_top/widened.odb
+	grep -q '^FAIL channel u_ingress to u_bank3 is 10.50 um wide' $(FLOW_BUILD)/wsu_top/logs/asap7/wsu_top/base/check_floorplan.log
+	grep '^FAIL' $(FLOW_BUILD)/wsu_top/logs/asap7/wsu_top/base/check_floorplan.log
+
 # LAYOUT PICTURES
 # The routed level by default; PICTURE_STAGE=3_place for the placed one.
 PICTURE_STAGE ?= 6_final

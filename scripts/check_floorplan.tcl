@@ -39,6 +39,11 @@ switch $level {
     set orientations {u_bank0 R0 u_bank1 MY u_bank2 MX u_bank3 R180 u_ingress R0}
   }
 }
+# Plain channels between partitions, as west or south partition, east or north partition and axis.
+# The spine between the upper banks holds the top's own logic and is no channel.
+set channels [expr {$level eq "wsu_top"
+  ? {u_bank2 u_ingress x u_ingress u_bank3 x u_bank2 u_bank0 y u_bank3 u_bank1 y} : {}}]
+set channel_limit 10.0
 set band {-3 8} ;# placed utilization may sit 3 points under or 8 over its floorplan target
 
 # UTILIZATION
@@ -146,6 +151,31 @@ foreach inst $srams {
   }
   if {!$strip} {
     fail "$name has no hold-buffer keep-out in front of its pins"
+  }
+}
+
+# CHANNELS
+foreach {first second axis} $channels {
+  set one [$block findInst $first]
+  set other [$block findInst $second]
+  if {$one eq "NULL" || $other eq "NULL"} {
+    fail "channel $first to $second: a partition is missing"
+    continue
+  }
+  set a [$one getBBox]
+  set b [$other getBBox]
+  if {$axis eq "x"} {
+    set gap [expr {[$b xMin] - [$a xMax]}]
+    set overlap [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
+  } else {
+    set gap [expr {[$b yMin] - [$a yMax]}]
+    set overlap [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
+  }
+  puts "channel $first to $second [um $gap] um wide over [um $overlap] um"
+  if {$overlap <= 0} {
+    fail "$first and $second do not face each other"
+  } elseif {$gap < 0 || $gap >= round($channel_limit * $scale)} {
+    fail "channel $first to $second is [um $gap] um wide, not under $channel_limit um"
   }
 }
 
