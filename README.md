@@ -71,7 +71,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make early` | `signoff run --early` on every level |
 | `bash .ci/run` | what CI runs on every landing |
 
-The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On commit `7908ebe` it passed all 11 steps in 20 minutes from a clean checkout (24 minutes on `edaca51` on a loaded machine); later commits change README text only.
+The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, the find-hop check, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On commit `743526f` it passed all 12 steps in 22 minutes from a clean checkout, beside other runs on the machine.
 
 ## Documents
 
@@ -94,4 +94,5 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
   - with only timing that the specification leaves free: a constant in lane 3's single-edge test (a few cycles, and the correction bits of one window that ends at the round limit) and the halving slot's condition (stale halving writes, which the specification allows as best effort, make windows up to 11% slower).
   The level sign-off runs of `runs/signoff_rerun.rst` include these three bench checks and drew the same survivors.
 - **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. The unit's own views have the same limit, and `doc/integration.rst` ("Timing views") gives the margin a chip should keep on them.
+- **Find hop and peak rate** are measured on the RTL, with a probe inside the banks, and not on the netlists. The peak of four steps a cycle is reached in 0.4% of the cycles that carry any step, and the mean is 1.38 steps (`runs/find_hop.rst`).
 - **Protocol models** leave out peel chains, grow traffic, the ingress and more than one round (`doc/protocol_models.rst`). The frontier growth scheme has no protocol model yet.
