@@ -33,7 +33,7 @@ Figures are from the clean rebuild recorded in `runs/clean_rebuild.rst`: every l
 | Clock slew at TT | at most 60 ps | 41.0 ps (bank), 26.3 ps (ingress), 52.9 ps (top) | sign-off `clocks` |
 | Router markers, DRC, LVS | none beyond a stock block's | 0, 0, pass at every level | sign-off `routing`, `drc`, `lvs` |
 | Power, top workload | | 22.2 mW (bank), 22.1 mW (ingress), 114.6 mW (top with partitions); 116.9 mW at 833 MHz | sign-off `power` |
-| Channels between partitions | under 10 um | 9.504 um (columns), 8.616 um (rows) on the routed top | `make check-floorplan-wsu_top CHECK_ODB=...` |
+| Channels between partitions | under 10 um | 9.504 um (columns), 8.616 um (rows) on the routed top | `make check-floorplan-routed-top` |
 | Find hop | at most 6 cycles without contention | fastest hop 6 cycles for each of the 16 ordered pairs of banks (78,790 hops in three bench runs, RTL) | `make find-hop`, `runs/find_hop.rst` |
 | Peak rate | four find or union steps a cycle | 4, in 1,748 cycles of the three runs; 1.38 on average in cycles with a step | `make find-hop` |
 | Bench on RTL | every run passes, under 40 s together | 11 of 11 pass in 29.6 s | `make sim` |
@@ -67,7 +67,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make find-hop` | the find hop length between every pair of banks and the peak step rate, from the bench with a probe in the banks (RTL) |
 | `make scan-shift-demo`, `make xcheck-demo`, `make physical-demo`, `make find-hop-demo`, `make check-floorplan-demo`, `make check-floorplan-demo-top` | each own check on a bad input, where it must fail |
 | `make ci-flow` | `wsu_bank` through global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros or unconnected supplies |
-| `make check-floorplan-LEVEL` | holds a placed level (or `CHECK_ODB`) to its floorplan and scan targets, and the top to its channel widths |
+| `make check-floorplan-LEVEL`, `make check-floorplan-routed-top` | holds a placed level (or `CHECK_ODB`) to its floorplan and scan targets, and the routed top to them and to its channel widths |
 | `make early` | `signoff run --early` on every level |
 | `bash .ci/run` | what CI runs on every landing |
 
