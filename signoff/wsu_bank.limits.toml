@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# OUTLINE
+# The frozen floorplan at the 56% start utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 8950                         # 88.128 x 101.52 um

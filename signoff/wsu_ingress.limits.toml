@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# OUTLINE
+# The frozen floorplan at the 56% start utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 10130                        # 97.632 x 103.68 um

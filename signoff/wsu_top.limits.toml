@@ -65,3 +65,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_window_cycles"     # FIGURE window_cycles from the workload run
 max = 2500
+
+# OUTLINE
+# The frozen floorplan: partitions at their 56% start utilization, the spine, the channels and the port strips.
+[[goal]]
+figure = "die_area_um2"
+max = 66820                        # 303.264 x 220.32 um
