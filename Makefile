@@ -18,7 +18,7 @@ help:
 	@echo "early            signoff --early on every level"
 	@echo "final-LEVEL      through routing, fill and GDS"
 	@echo "signoff          every level to GDS, the sign-off runs and the own checks"
-	@echo "handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of every level"
+	@echo "handoff          database, GDS, LEF, Liberty, netlist, SPEF and SDC of each mode, every level and revision"
 
 include tb/bench.mk
 -include model/model.mk
@@ -44,12 +44,17 @@ early: place-wsu_bank synth-wsu_ingress synth-wsu_top
 	signoff run signoff/wsu_top.toml --early build/flow/wsu_top/results/asap7/wsu_top/base/1_2_yosys.v
 
 # Each level is routed and judged, the partitions first, because the top's run reads theirs. A run's
-# verdict is kept beside its report, and the target fails unless every level passes.
+# verdict is kept beside its report, and the target fails unless every level passes. SIGNOFF_JOBS sets
+# each run's cores (SIGNOFF_JOBS_LEVEL for one level), and SIGNOFF_RECORD=1 writes its figures to
+# runs/signoff.csv.
+signoff_jobs = $(or $(SIGNOFF_JOBS_$(1)),$(SIGNOFF_JOBS))
+signoff_options = $(if $(call signoff_jobs,$(1)),-j $(call signoff_jobs,$(1))) $(if $(SIGNOFF_RECORD),--record)
+
 define signoff_level
 .PHONY: signoff-$(1)
 signoff-$(1): $(call flow_final_done,$(1)) $(2)
 	mkdir -p build/signoff
-	signoff run signoff/$(1).toml --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; echo $$$$? > build/signoff/$(1).status
+	signoff run signoff/$(1).toml $$(call signoff_options,$(1)) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; echo $$$$? > build/signoff/$(1).status
 	tail -n 1 build/signoff/$(1).log
 endef
 $(eval $(call signoff_level,wsu_bank,))
@@ -61,7 +66,7 @@ define signoff_eco833
 .PHONY: signoff-eco833-$(1)
 signoff-eco833-$(1): $(FLOW_BUILD)/$(1)/eco833.done $(2)
 	mkdir -p build/signoff
-	signoff run signoff/$(1).toml -D variant=eco833 --out build/signoff/$(1)-eco833 > build/signoff/$(1)-eco833.log 2>&1; echo $$$$? > build/signoff/$(1)-eco833.status
+	signoff run signoff/$(1).toml -D variant=eco833 $$(call signoff_options,$(1)) --out build/signoff/$(1)-eco833 > build/signoff/$(1)-eco833.log 2>&1; echo $$$$? > build/signoff/$(1)-eco833.status
 	tail -n 1 build/signoff/$(1)-eco833.log
 endef
 $(eval $(call signoff_eco833,wsu_bank,))
@@ -90,13 +95,40 @@ signoff: signoff-wsu_top signoff-eco833-wsu_top handoff
 	echo "signed off: $(SIGNOFF_RUNS), own checks $(SIGNOFF_OWN_CHECKS)"
 
 # HAND-OFF VIEWS
-# Database, GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC of every level.
+# Each level at each revision: database, GDS, abstract LEF, Liberty at each corner, netlist, SPEF and
+# an SDC for each mode, written from the routed database. One SPEF serves every corner because
+# sign-off reads one set of RC rules. The ECO rounds' scripts go beside them with the 833 MHz patch.
+HANDOFF_DIR := build/handoff
+HANDOFF_MODES := func shift
+handoff_entries = $(foreach level,$(LEVELS),$(level):$(level):$(call flow_final_results,$(level)):base \
+	$(level)-eco833:$(level):$(call eco833_results,$(level)):eco833)
+handoff_orfs_base = $(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) FLOW_VARIANT=$(call flow_final_variant,$(1))
+handoff_orfs_eco833 = $(call eco833_orfs,$(1),$(FLOW_SESSION_THREADS))
+
+# folder, level, results, revision
+define handoff_sdc
+	for mode in $(HANDOFF_MODES); do \
+		$(call handoff_orfs_$(4),$(2)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+			WSU_HANDOFF_ODB=$(3)/6_final.odb WSU_HANDOFF_MODE=$$mode WSU_HANDOFF_SDC=$(FLOW_ROOT)/$(HANDOFF_DIR)/$(1)/$(2).$$mode.sdc \
+			> /dev/null || exit 1; \
+		test -s $(HANDOFF_DIR)/$(1)/$(2).$$mode.sdc || { echo "HANDOFF: no $$mode SDC for $(1)"; exit 1; }; \
+	done
+
+endef
+
 .PHONY: handoff
 handoff: views-wsu_bank views-wsu_ingress views-wsu_top $(foreach level,$(LEVELS),views-eco833-$(level))
-	for entry in $(foreach level,$(LEVELS),$(level):$(level):$(call flow_final_results,$(level)) $(level)-eco833:$(level):$(call eco833_results,$(level))); do \
-		IFS=: read -r folder level results <<< "$$entry"; \
-		mkdir -p build/handoff/$$folder; \
-		cp $$results/6_final.odb $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$results/6_final.sdc \
-			$$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typical.lib \
-			build/handoff/$$folder/ || exit 1; \
+	rm -rf $(HANDOFF_DIR)
+	for entry in $(handoff_entries); do \
+		IFS=: read -r folder level results revision <<< "$$entry"; \
+		mkdir -p $(HANDOFF_DIR)/$$folder; \
+		for kind in odb gds v spef; do cp $$results/6_final.$$kind $(HANDOFF_DIR)/$$folder/$$level.$$kind || exit 1; done; \
+		cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typical.lib \
+			$(HANDOFF_DIR)/$$folder/ || exit 1; \
 	done
+	$(foreach entry,$(handoff_entries),$(call handoff_sdc,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry))),$(word 4,$(subst :, ,$(entry)))))
+	mkdir -p $(HANDOFF_DIR)/eco/833
+	cp flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_vt_swap.tcl $(HANDOFF_DIR)/eco/
+	cp eco/833/constraints.patch $(HANDOFF_DIR)/eco/833/
+	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > ../handoff.sha256 && mv ../handoff.sha256 SHA256SUMS
+	@echo "HANDOFF: $$(find $(HANDOFF_DIR) -type f | wc -l) files in $(HANDOFF_DIR)"

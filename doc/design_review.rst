@@ -36,7 +36,7 @@ The plan was reviewed before any design work by readers who had no part in it an
      - Growth bytes kept the previous window's state.
      - serious
      - Live-word map per bank, and the first write to a word writes all three SRAMs.
-     - ``workload`` and ``backpressure`` (back-to-back windows on overlapping vertices). Gate-level runs from random memory are not run yet
+     - ``workload`` and ``backpressure`` (back-to-back windows on overlapping vertices), and sign-off's gate-level runs at every level and revision: every bench run on the synthesized and on the routed netlist, from three random starts and from all ones, which fill the SRAM models' contents as well (``gatesim``, runs/signoff_rerun.rst)
    * - R6
      - The correction bitmap was never cleared, so window 3 drained window 1's bits.
      - serious
@@ -76,7 +76,7 @@ The plan was reviewed before any design work by readers who had no part in it an
      - The IR-drop shares added up to exactly 3.0%.
      - moderate
      - 0.7% per partition, 2.2% at the top, 0.1% in reserve.
-     - sign-off ``ir`` on the routed partitions (bank 0.38%, ingress 0.33%, runs/partitions_route.rst) and at the top (5.14%, runs/wsu_top_route.rst), with ``make physical-ir-sum`` for the sum (5.52%). Open: the top's drop
+     - sign-off ``ir`` at every level with the bumps of the specification ("Layers and power"): bank 0.34%, ingress 0.30% and top 1.51% at 800 MHz, 0.35%, 0.32% and 1.55% at 833 MHz (runs/signoff_rerun.rst), and ``make physical-ir-sum`` for the sum of the top and the worst partition, 1.85% and 1.90% against 3.0% (runs/clean_rebuild.rst)
    * - S1
      - A new decoder root whose first vertex is already live lost its parity and boundary.
      - serious

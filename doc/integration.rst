@@ -19,20 +19,25 @@ same outline, pins, macros, grid and clock tree, and differ only in the threshol
 
    * - File
      - Contents
-   * - ``6_final.odb``
+   * - ``wsu_top.odb``
      - routed OpenROAD database, from which the ECO rounds start
-   * - ``6_final.gds``
+   * - ``wsu_top.gds``
      - layout, with the partitions' layouts merged in
    * - ``wsu_top.lef``
      - abstract, pins and obstructions
    * - ``wsu_top_slow.lib``, ``_fast.lib``, ``_typical.lib``
      - timing views at SS, FF and TT, written one corner a session
-   * - ``6_final.v``
+   * - ``wsu_top.v``
      - netlist, which instantiates ``wsu_bank`` four times and ``wsu_ingress`` once
-   * - ``6_final.spef``
-     - parasitics of the top's own nets
-   * - ``6_final.sdc``
-     - constraints of the top as the flow wrote them
+   * - ``wsu_top.spef``
+     - parasitics of the top's own nets, for every corner, since one set of RC rules serves them all
+   * - ``wsu_top.func.sdc``, ``wsu_top.shift.sdc``
+     - constraints of each mode, written by OpenSTA from the routed database, with the port budgets
+       given against register clock pins (``-reference_pin``)
+
+The partitions' folders hold the same files under their own names. ``eco/`` holds the ECO rounds'
+scripts and ``eco/833/constraints.patch``, and ``SHA256SUMS`` lists every file of the set. The SRAM
+macros' LEF and Liberty come from the platform.
 
 A flat netlist or flat parasitics need the partitions' folders too: each copy of a partition takes
 its level's SPEF under its instance name (``u_bank0`` to ``u_bank3``, ``u_ingress``), as
@@ -198,7 +203,11 @@ netlists and reports the same for the 833 MHz revision.
      - 69
      - yes
 
-Chain 14 sets the shift time, 3,675 cycles a load.
+Chain 14 sets the shift time. The shift mode's clocks run at 100 MHz (10 ns), and a pattern takes
+3,675 shift cycles, while the previous pattern's response shifts out, and one capture cycle. That is
+3,676 cycles or 36.76 us a pattern, and (N + 1) x 3,675 + N cycles for N patterns, so 1,000 patterns
+take 3.68 ms. With the top's registers spread over more chains (specification, "Next revision"),
+the longest chain would be 1,303 flops and a pattern 13.04 us.
 
 Power
 -----

@@ -600,3 +600,13 @@ RTL freeze for the 800 MHz base is declared at commit ``a4c8872``, the last comm
 
 The 833 MHz revision is a timing ECO on the routed databases of the base. Its constraints are the base's with the periods of ``clk`` and ``cfg_clk`` at 1.2 ns and 2.4 ns (``eco/833/constraints.patch``, applied to a copy), and every port budget keeps its share of the period. Each level's round swaps the threshold-voltage flavor of cells only (LVT, RVT and SLVT share one layout), so RTL, floorplan, pins, macros, grid, clock tree and every wire stay as the base has them. Registers, clock gates and cells that drive a clock net keep their flavor, and at most 3% of a level's cells may change. The top's round reads the partitions' views from their own rounds. Each round is judged by the level's sign-off configuration with the variant ``eco833``, which holds the result to the base by its frozen table and proves it equivalent to the frozen RTL.
 
+
+Next revision
+~~~~~~~~~~~~~
+
+The base keeps the items below because each of them needs an RTL or port change. They belong in the same new revision as the growth scheme.
+
+- **Correction handshake.** The worst setup path of both revisions enters at ``cor_ready`` and ends at ``u_ingress/u_bitmap.u_drain.cor_data[24]``. Flat timing gives it +25.5 ps at 1.25 ns and +11.0 ps at 1.2 ns, the latter after the top's 833 MHz round has added 30 ps of margin to partition paths. The port's budget leaves half the period outside the unit, and inside the ingress ``cor_ready`` selects the next state of 135 drain registers (128 data bits, valid, last, both pointers and the count). The next revision registers ``cor_ready`` at the correction stream's output, with a two-entry skid buffer at the top's ``cor_*`` ports, so that the port drives one flop and the drain sees a registered ready.
+- **Scan chains.** The top's own ``clk`` registers form one chain of 3,675 flops, against 1,203 in a bank chain and 1,955 in an ingress chain, so chain 14 sets the shift time of every pattern. The next revision spreads the top's registers over three chains of 1,225 and the ingress's over three of 1,303, which takes three more ``scan_in`` and ``scan_out`` pairs and brings the longest chain to 1,303 flops. The shift cycles and time of both are given in the integration notes ("Scan").
+- **Load lanes.** The load takes about 930 cycles in the RTL against its budget of 450, because every repeated root runs a full union. On the reference model, two record lanes (one a side, from the ingress through the sequencer to the banks) bring the worst window from 575 to 446 cycles.
+- **Bank ports.** The bank's crossbar ports reach 20.7 um from the centre line, against 15 um in the plan. The crossbar stages meet timing with them, so the pin rows stay as they are until the bank's outline changes.

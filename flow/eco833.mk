@@ -13,6 +13,8 @@ eco833_orfs = $(call flow_orfs,$(1),$(2)) FLOW_VARIANT=eco833 \
 	WSU_SDC=$(ECO833_DIR)/constraints/$(1).sdc SDC_FILE=$(ECO833_DIR)/constraints/$(1).sdc \
 	WSU_BANK_VIEWS=$(call eco833_results,wsu_bank) WSU_INGRESS_VIEWS=$(call eco833_results,wsu_ingress)
 eco833_views_wsu_top = $(FLOW_BUILD)/wsu_bank/views_eco833.done $(FLOW_BUILD)/wsu_ingress/views_eco833.done
+eco833_view_files_wsu_top = $(foreach part,wsu_bank wsu_ingress,$(addprefix $(call eco833_results,$(part))/,$(part).lef \
+	$(part)_slow.lib $(part)_fast.lib $(part)_typical.lib))
 
 $(ECO833_DIR)/constraints.hash: FORCE
 	$(call flow_hash,$(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(ECO833_PATCH),$@)
@@ -25,10 +27,11 @@ $(ECO833_DIR)/constraints.done: $(ECO833_DIR)/constraints.hash
 	touch $@
 
 define flow_eco833
-$(FLOW_BUILD)/$(1)/eco833.hash: FORCE
-	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(ECO833_SCRIPTS),$$@)
+# The top's round is redone when the content of the partitions' views changes, not their dates.
+$(FLOW_BUILD)/$(1)/eco833.hash: FORCE $(eco833_views_$(1))
+	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(ECO833_SCRIPTS) $(eco833_view_files_$(1)),$$@)
 
-$(FLOW_BUILD)/$(1)/eco833.done: $(call flow_final_done,$(1)) $(FLOW_BUILD)/$(1)/eco833.hash $(ECO833_DIR)/constraints.done $(eco833_views_$(1))
+$(FLOW_BUILD)/$(1)/eco833.done: $(call flow_final_done,$(1)) $(FLOW_BUILD)/$(1)/eco833.hash $(ECO833_DIR)/constraints.done | $(eco833_views_$(1))
 	rm -f $(call eco833_results,$(1))/5_route.* $(call eco833_results,$(1))/6_*
 	$(call eco833_orfs,$(1),$(FLOW_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_eco \
 		WSU_ECO_ODB=$(call flow_final_results,$(1))/6_final.odb
@@ -37,7 +40,7 @@ $(FLOW_BUILD)/$(1)/eco833.done: $(call flow_final_done,$(1)) $(FLOW_BUILD)/$(1)/
 	$(call eco833_orfs,$(1),$(FLOW_THREADS)) do-gds
 	touch $$@
 
-$(FLOW_BUILD)/$(1)/views_eco833.done: $(FLOW_BUILD)/$(1)/eco833.done $(FLOW_ROOT)/flow/scripts/write_views.tcl
+$(FLOW_BUILD)/$(1)/views_eco833.done: $(FLOW_BUILD)/$(1)/eco833.done $(FLOW_BUILD)/$(1)/views.hash
 	$(call eco833_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_lef \
 		WSU_VIEW=lef WSU_VIEW_STAGE=6_final CORNERS=slow
 	for corner in slow fast typical; do \

@@ -20,8 +20,9 @@ RTL_wsu_top ?= $(filter-out %/wsu_sram_256x64.sv %/wsu_sram_256x32.sv %/wsu_sram
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 # THREADS
-# Placement and repair can differ with the thread count, so every stage runs on 8 threads, and the
-# stages run one at a time (make without -j). Reports, checks and pictures read a database on one.
+# Placement and repair can differ with the thread count, so every stage runs on 8 threads, and a
+# level's stages run one at a time. The flow's own make gets -j1, so that under make -j the stages
+# named on one command line never run side by side. Reports, checks and pictures read a database on one.
 FLOW_THREADS := 8
 FLOW_SESSION_THREADS := 1
 
@@ -34,7 +35,7 @@ FLOW_ECO_LEVELS := wsu_ingress wsu_top
 flow_final_variant = $(if $(filter $(1),$(FLOW_ECO_LEVELS)),eco,base)
 flow_final_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(call flow_final_variant,$(1))
 flow_final_done = $(FLOW_BUILD)/$(1)/$(if $(filter $(1),$(FLOW_ECO_LEVELS)),eco.done,final.done)
-flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+flow_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/$(1) \
 	NUM_CORES=$(2) \
@@ -165,7 +166,10 @@ flow_view_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(call flow_view_varia
 flow_view_files_wsu_top = $(foreach part,wsu_bank wsu_ingress,$(addprefix $(call flow_view_results,$(part))/,$(part).lef $(part)_slow.lib $(part)_fast.lib))
 
 define flow_views
-$(FLOW_BUILD)/$(1)/views_$(FLOW_VIEW_STAGE).done: $(call flow_view_done_$(FLOW_VIEW_STAGE),$(1)) $(FLOW_ROOT)/flow/scripts/write_views.tcl
+$(FLOW_BUILD)/$(1)/views.hash: FORCE
+	$$(call flow_hash,$(FLOW_ROOT)/flow/scripts/write_views.tcl,$$@)
+
+$(FLOW_BUILD)/$(1)/views_$(FLOW_VIEW_STAGE).done: $(call flow_view_done_$(FLOW_VIEW_STAGE),$(1)) $(FLOW_BUILD)/$(1)/views.hash
 	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) FLOW_VARIANT=$(call flow_view_variant_$(FLOW_VIEW_STAGE),$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_lef \
 		WSU_VIEW=lef WSU_VIEW_STAGE=$(FLOW_VIEW_STAGE) CORNERS=slow
 	for corner in slow fast typical; do \

@@ -1,0 +1,13 @@
+# The hand-off SDC of one mode, written as the routed database reads it, so that the port budgets
+# are given against the register clock pins that the tree drives and the file needs no helper.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(WSU_HANDOFF_ODB)
+
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $::env(WSU_HANDOFF_MODE)
+source $::env(WSU_SDC)
+set_propagated_clock [all_clocks]
+
+write_sdc -no_timestamp $::env(WSU_HANDOFF_SDC)
+puts "WSU: wrote $::env(WSU_HANDOFF_SDC)"
