@@ -86,7 +86,7 @@ SIGNOFF_OWN_CHECKS := scan-shift scan-shift-eco833 xcheck find-hop check-floorpl
 
 signoff: signoff-wsu_top signoff-eco833-wsu_top handoff
 	@failed=""; \
-	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory -j1 $$check || failed="$$failed $$check"; done; \
 	for run in $(SIGNOFF_RUNS); do \
 		echo "$$run: $$(tail -n 1 build/signoff/$$run.log)"; \
 		tail -n 1 build/signoff/$$run.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$run"; \
