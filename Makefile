@@ -29,6 +29,7 @@ include scripts/scan_shift.mk
 include scripts/xcheck.mk
 include scripts/find_hop.mk
 include scripts/physical.mk
+include scripts/top_cells.mk
 
 # REFERENCE MODEL
 model-test:

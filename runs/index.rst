@@ -416,6 +416,26 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 
      - 
      - find_hop.rst
+   * - cells of the routed top by kind (800 MHz base, ECO)
+     - own check PASS; 19,939 own cells in 12 classes, 3,211 hold buffers (about 2,339 beyond need)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 19,939 own
+     - 
+     - top_cells.rst
+   * - open and tied partition ports of the routed top
+     - own check PASS; 83 partition pins open or tied, 76 partition cells behind them
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_unused_ports.rst
    * - ci-flow
      - wsu_bank global placement and checks
      - 
