@@ -6,10 +6,10 @@ The top's own cells grew from 15,017 synthesized to 19,939 routed. We counted th
 
 ::
 
-   make top-cells TOP_CELLS_FLOW=/var/cache/seixal-wsu/build/flow
-   make top-cells-timing TOP_CELLS_FLOW=/var/cache/seixal-wsu/build/flow
+   make top-cells
+   make top-cells-timing
 
-The database was ``wsu_top/results/asap7/wsu_top/eco/6_final.odb`` under that flow folder, and the
+The database was ``wsu_top/results/asap7/wsu_top/eco/6_final.odb`` of the clean rebuild (``clean_rebuild.rst``) under ``build/flow``, and the
 synthesized netlist ``wsu_top/results/asap7/wsu_top/base/1_2_yosys.v``. ``make top-cells`` took about
 2.5 s. With ``TOP_CELLS_VARIANT=eco833`` the 833 MHz round's database gives the same counts.
 

@@ -7,11 +7,11 @@ round, and counted the cells behind each one in the partition's own routed datab
 
 ::
 
-   make unused-ports TOP_CELLS_FLOW=/var/cache/seixal-wsu/build/flow
+   make unused-ports
 
 The databases were ``wsu_top/results/asap7/wsu_top/eco/6_final.odb``,
 ``wsu_bank/results/asap7/wsu_bank/base/6_final.odb`` and
-``wsu_ingress/results/asap7/wsu_ingress/eco/6_final.odb`` under that flow folder, the ones sign-off
+``wsu_ingress/results/asap7/wsu_ingress/eco/6_final.odb`` of the clean rebuild (``clean_rebuild.rst``) under ``build/flow``, the ones sign-off
 reads. The run takes about 3 s on one thread.
 
 Method
