@@ -12,6 +12,7 @@ help:
 	@echo "model            Murphi protocol models (outside CI)"
 	@echo "model-test       reference model tests"
 	@echo "find-hop         find hop length and peak step rate, measured on the RTL"
+	@echo "reset-mutants    the bench's reset runs on copies of the RTL without the reset in a gate's enable"
 	@echo "synth-LEVEL      synthesis of wsu_bank, wsu_ingress or wsu_top"
 	@echo "place-LEVEL      through detailed placement"
 	@echo "ci-flow          wsu_bank through global placement with its checks"
@@ -28,6 +29,7 @@ include flow/eco833.mk
 include scripts/scan_shift.mk
 include scripts/xcheck.mk
 include scripts/find_hop.mk
+include scripts/reset_mutants.mk
 include scripts/physical.mk
 include scripts/top_cells.mk
 

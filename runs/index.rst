@@ -436,6 +436,16 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 
      - 
      - top_unused_ports.rst
+   * - reset mutants of the gated registers (core_reset, cfg_reset, reset_min)
+     - own check FAIL: 3 of 6 caught, 3 survivors masked by a functional clear (listed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - reset_mutants.rst
    * - ci-flow
      - wsu_bank global placement and checks
      - 

@@ -1273,6 +1273,24 @@ module wsu_tb;
     clear_status();
     expect_status_clear("clear after rst_n");
     submit(quick_window("after the clear that followed rst_n"));
+    wait_idle();
+
+    // reset in a held drain on either bitmap half, then a window on each half
+    for (int k = 0; k < 2; k++) begin
+      window_t held;
+      if (k == 1) submit(quick_window("moves the held drain to the other half"));
+      wait_idle();
+      cor_hold = 1;
+      held = quick_window($sformatf("lost in a held drain %0d", k));
+      submit(held);
+      while (held.drain_cycle < 0) tick();
+      wait_cycles(40);
+      after = '{quick_window($sformatf("first after a held drain %0d", k)),
+                quick_window($sformatf("second after a held drain %0d", k))};
+      core_reset(16, k, after);
+      cor_hold = 0;
+      wait_idle();
+    end
   endtask
 
   task automatic test_cfg_reset();
