@@ -84,8 +84,8 @@ check-floorplan-routed-top: $(call flow_final_done,wsu_top)
 	$(MAKE) --no-print-directory check-floorplan-wsu_top CHECK_ODB=$(call flow_final_results,wsu_top)/6_final.odb
 
 # Every own check runs, whatever the ones before it gave, and each one that fails fails the target.
-SIGNOFF_OWN_CHECKS := scan-shift scan-shift-eco833 xcheck find-hop check-floorplan-routed-top physical-checks \
-	physical-checks-eco833
+SIGNOFF_OWN_CHECKS := scan-shift scan-shift-eco833 xcheck find-hop reset-mutants check-floorplan-routed-top \
+	physical-checks physical-checks-eco833 top-cells unused-ports
 
 signoff: signoff-wsu_top signoff-eco833-wsu_top handoff
 	@failed=""; \

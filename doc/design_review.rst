@@ -61,7 +61,7 @@ The plan was reviewed before any design work by readers who had no part in it an
      - Gated registers missed the synchronous reset.
      - moderate
      - Each clock gate's enable is ORed with the reset.
-     - ``core_reset`` and ``reset_min``. Reset mutants are not run yet
+     - ``core_reset`` (with a reset while a window is held in its drain, on each bitmap half) and ``reset_min``, and ``make reset-mutants``, which runs the reset runs on a copy of the RTL without the reset in each gated enable: the status gate and both written-map gates are caught. Open: the live-map, root-seen and peel-map gates' mutants survive, because each map is cleared through its own gate at window start or by ``CTL_PREP`` before anything reads it, and no run resets during the peel (runs/reset_mutants.rst)
    * - R11
      - Three upright SRAMs did not fit on the bank's west edge.
      - serious
