@@ -20,6 +20,7 @@ help:
 	@echo "final-LEVEL      through routing, fill and GDS"
 	@echo "signoff          every level to GDS, the sign-off runs and the own checks"
 	@echo "handoff          database, GDS, LEF, Liberty, netlist, SPEF and SDC of each mode, every level and revision"
+	@echo "handoff-readback every hand-off folder read back in fresh OpenROAD and OpenSTA sessions"
 
 include tb/bench.mk
 -include model/model.mk
@@ -32,6 +33,7 @@ include scripts/find_hop.mk
 include scripts/reset_mutants.mk
 include scripts/physical.mk
 include scripts/top_cells.mk
+include scripts/handoff_readback.mk
 
 # REFERENCE MODEL
 model-test:
