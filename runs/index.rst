@@ -446,6 +446,16 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 
      - 
      - reset_mutants.rst
+   * - hand-off set read back (both revisions)
+     - see the record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff_readback.rst
    * - ci-flow
      - wsu_bank global placement and checks
      - 
