@@ -610,3 +610,5 @@ The base keeps the items below because each of them needs an RTL or port change.
 - **Scan chains.** The top's own ``clk`` registers form one chain of 3,675 flops, against 1,203 in a bank chain and 1,955 in an ingress chain, so chain 14 sets the shift time of every pattern. The next revision spreads the top's registers over three chains of 1,225 and the ingress's over three of 1,303, which takes three more ``scan_in`` and ``scan_out`` pairs and brings the longest chain to 1,303 flops. The shift cycles and time of both are given in the integration notes ("Scan").
 - **Load lanes.** The load takes about 930 cycles in the RTL against its budget of 450, because every repeated root runs a full union. On the reference model, two record lanes (one a side, from the ingress through the sequencer to the banks) bring the worst window from 575 to 446 cycles.
 - **Bank ports.** The bank's crossbar ports reach 20.7 um from the centre line, against 15 um in the plan. The crossbar stages meet timing with them, so the pin rows stay as they are until the bank's outline changes.
+- **Unused partition ports.** The top leaves each bank's ``sts_stalled`` and constant output bits unconnected and ties ``cmd_data[5:0]``, ``cmd_data[7]`` and parts of the ingress's ``ctl_data`` and ``upd_i_data`` to 0. The cells behind them come to 76 over the unit, among them the five behind each ``sts_stalled`` and two registers in the ingress (run record ``top_unused_ports.rst``). The next revision either reports ``sts_stalled`` in the status registers or removes it, and drops the constant bits from the partitions' ports.
+- **Hold margin.** About 2,339 of the top's 3,211 hold buffers lie on paths whose hold slack at FF and SS, in both modes, exceeds their delay (run record ``top_cells.rst``). They were added by the flow's hold repair, which runs with a 10 ps margin on estimated parasitics before detailed routing. The next layout of the top repairs hold again after detailed routing and removes the buffers that routed parasitics no longer need.

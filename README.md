@@ -88,7 +88,11 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Load phase.** The RTL's load takes about 930 cycles for 300 records against its budget of 450, because every repeated root runs a full union (review M2). Two record lanes bring the model's worst window to 446.
 - **Bank network ports** reach 20.7 um from the die's centre line, where the plan asks for 15 um.
 - **Ingress** is a third over its cell estimate, and `rst_n` clears the stream readies directly with 50% of the period left to the top.
-- **Scan chain balance.** The top's own `clk` chain has 3,675 flops against about 1,200 in a bank chain, so it sets the shift time.
+- **Scan chain balance.** The top's own `clk` chain has 3,675 flops against 1,203 in a bank chain and 1,955 in an ingress chain, so it sets the shift time: 3,676 cycles or 36.76 us a pattern at the shift mode's 100 MHz (`doc/integration.rst`, "Scan"). Three more scan port pairs would bring the longest chain to 1,303 flops; the port list is frozen, so this waits for the next revision (`doc/spec.rst`, "Next revision").
+- **Correction handshake timing.** The worst setup path of both revisions enters at `cor_ready` and selects the next state of 135 drain registers in the ingress: flat +25.5 ps at 1.25 ns and +11.0 ps at 1.2 ns. A registered `cor_ready` at the correction stream's output is the next revision's fix.
+- **Hold buffers beyond need.** About 2,339 of the top's 3,211 hold buffers sit on paths whose hold slack at FF and SS exceeds their delay, and 307 `clkload` cells are the tree builder's dummy loads (`runs/top_cells.rst`). This is an estimate from slack and cell delay; no buffer was removed, and the base keeps them.
+- **Unused partition ports.** Each bank's `sts_stalled` and constant `upd_o_data` bits end unconnected at the top, and parts of `cmd_data`, `ctl_data` and `upd_i_data` are tied to 0: 83 pins with 76 partition cells behind them (`runs/top_unused_ports.rst`). The RTL is frozen, so they are listed for the next revision.
+- **Reset mutants.** `make reset-mutants` removes the reset from each gated enable in turn (review R10). The status gate and both written-map gates are caught; the live-map, root-seen and peel-map gates survive, because each map is cleared through its own gate at window start or by `CTL_PREP` before it is read, and no run resets during the peel (`runs/reset_mutants.rst`). The check fails and stays in `make signoff` as a listed miss.
 - **Mutant survivors.** Each survivor was applied by hand to a copy of the RTL and all eleven bench runs compared cycle by cycle at the unit's ports, and the bench may not reach inside the unit. The update arbiter's inverted credit bit, the bitmap's inverted `drain_clear` and the bank pipeline's `s2_write` stuck at 1 are now caught, by the update-rate check in `dense`, a window resolved behind a held drain in `registers` and a scan-rate check in `rounds`. Nine survive:
   - with port activity identical to the RTL's in every run: `u_command.scanning` stuck at 0 in the bank's quiet term and `compute_toggle` in the ingress's busy term (one-cycle idle pulses, where the sequencer waits for four quiet cycles), `sts_stalled` stuck at 1 (not connected at the top), the reset of `req_i_credit` (only a crossbar still in reset could see the stray credit), `forward_valid` in the emitter's grant (no forward exists in the passes where the emitter sends), the reset of the ingress's `seen_enable` (the map is cleared when a window opens) and the peel start term (acts only while the pending map is empty);
   - with only timing that the specification leaves free: a constant in lane 3's single-edge test (a few cycles, and the correction bits of one window that ends at the round limit) and the halving slot's condition (stale halving writes, which the specification allows as best effort, make windows up to 11% slower).
