@@ -12,6 +12,7 @@ help:
 	@echo "model            Murphi protocol models (outside CI)"
 	@echo "model-test       reference model tests"
 	@echo "find-hop         find hop length and peak step rate, measured on the RTL"
+	@echo "find-hop-netlist the same with the banks from the routed bank netlist"
 	@echo "reset-mutants    the bench's reset runs on copies of the RTL without the reset in a gate's enable"
 	@echo "synth-LEVEL      synthesis of wsu_bank, wsu_ingress or wsu_top"
 	@echo "place-LEVEL      through detailed placement"

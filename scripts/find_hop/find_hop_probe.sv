@@ -2,7 +2,9 @@
 module find_hop_probe
   import wsu_pkg::*;
   import wsu_bank_pkg::*;
-(
+#(
+  parameter int DELAY = 0                      // cycles by which the inputs lag the read stage
+) (
   input logic clk,
   input logic reset_n,                         // the banks' own reset stage
   input logic [3:0] read_valid,                // read stage of each bank's pipeline
@@ -30,7 +32,7 @@ module find_hop_probe
   always @(posedge clk) begin
     cycle <= cycle + 1;
     reset_before <= !reset_n;
-    if (trace != 0 && !reset_n && !reset_before) $fwrite(trace, "%0d reset\n", cycle);
+    if (trace != 0 && !reset_n && !reset_before) $fwrite(trace, "%0d reset\n", cycle - DELAY);
     for (int bank = 0; bank < 4; bank++) begin
       msg_t message;
       string step;
@@ -45,8 +47,8 @@ module find_hop_probe
         endcase
       end
       if (trace != 0 && step != "") begin
-        $fwrite(trace, "%0d %0d %s %0d %0d %0d %0d\n", cycle, bank, step, message.org, message.ctx, message.va,
-                forward_valid[bank] ? int'(forward[bank].va) : -1);
+        $fwrite(trace, "%0d %0d %s %0d %0d %0d %0d\n", cycle - DELAY, bank, step, message.org, message.ctx,
+                message.va, forward_valid[bank] ? int'(forward[bank].va) : -1);
       end
     end
   end
