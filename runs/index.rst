@@ -456,6 +456,16 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 
      - 
      - handoff_readback.rst
+   * - find hop and peak step rate with the routed bank netlist (workload, collide, dense)
+     - own check PASS; the same figures as on the RTL, traces equal but for the power-up reset line
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - find_hop_netlist.rst
    * - ci-flow
      - wsu_bank global placement and checks
      - 
