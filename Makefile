@@ -88,7 +88,7 @@ check-floorplan-routed-top: $(call flow_final_done,wsu_top)
 
 # Every own check runs, whatever the ones before it gave, and each one that fails fails the target.
 SIGNOFF_OWN_CHECKS := scan-shift scan-shift-eco833 xcheck find-hop reset-mutants check-floorplan-routed-top \
-	physical-checks physical-checks-eco833 top-cells unused-ports
+	physical-checks physical-checks-eco833 top-cells unused-ports find-hop-netlist handoff-readback
 
 signoff: signoff-wsu_top signoff-eco833-wsu_top handoff
 	@failed=""; \
