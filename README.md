@@ -60,12 +60,15 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make eco-LEVEL` | the base's ECO round on a routed database, written as the flow variant `eco`: threshold-voltage swaps only on the ingress, clock leaf splits, repair and reroute on the top; their sign-off, views and hand-off read it |
 | `make eco833-LEVEL`, `make signoff-eco833-LEVEL` | the 833 MHz timing ECO (flow variant `eco833`, constraints from `eco/833/constraints.patch`) and its sign-off run with `-D variant=eco833` |
 | `make report-final-LEVEL` | cells, utilization, setup at SS and hold at FF of the routed level |
-| `make views-LEVEL`, `make handoff` | timing views (one corner a session) and abstract LEF, and the hand-off set of every level, base and 833 MHz ECO, in `build/handoff/` |
+| `make views-LEVEL`, `make handoff` | timing views (one corner a session) and abstract LEF, and the hand-off set of every level, base and 833 MHz ECO, with an SDC for each mode and the ECO scripts, in `build/handoff/` |
 | `make signoff-LEVEL`, `make signoff` | the sign-off run of one level, or every level rebuilt, the 833 MHz ECO included, and judged with the own checks below (hours) |
 | `make scan-shift`, `make xcheck`, `make physical-checks` | the own checks: scan shift through all 16 chains, the four-state reset check in Icarus, and flat timing, port skew, SLVT share, utilization and the IR-drop sum |
 | `make scan-shift-eco833`, `make physical-checks-eco833` | the same scan shift and physical checks on the 833 MHz ECO's databases, with its constraints, its 60 ps port-skew bar and its sign-off runs |
-| `make find-hop` | the find hop length between every pair of banks and the peak step rate, from the bench with a probe in the banks (RTL) |
-| `make scan-shift-demo`, `make xcheck-demo`, `make physical-demo`, `make find-hop-demo`, `make check-floorplan-demo`, `make check-floorplan-demo-top` | each own check on a bad input, where it must fail |
+| `make find-hop`, `make find-hop-netlist` | the find hop length between every pair of banks and the peak step rate, from the bench with a probe in the banks, on the RTL and with the routed bank netlist |
+| `make reset-mutants` | the reset runs on copies of the RTL, each without the reset in one gated enable (review R10) |
+| `make top-cells`, `make top-cells-timing`, `make unused-ports` | the routed top's own cells by kind and the hold slack behind its buffers, and the partition ports that the top leaves open or ties |
+| `make handoff-readback` | reads every hand-off folder back in fresh OpenROAD and OpenSTA sessions: abstracts, netlists with SPEF and each mode's SDC, and the Liberty views |
+| `make scan-shift-demo`, `make xcheck-demo`, `make physical-demo`, `make find-hop-demo`, `make find-hop-netlist-demo`, `make reset-mutants-demo`, `make top-cells-demo`, `make unused-ports-demo`, `make handoff-readback-demo`, `make check-floorplan-demo`, `make check-floorplan-demo-top` | each own check on a bad input, where it must fail |
 | `make ci-flow` | `wsu_bank` through global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros or unconnected supplies |
 | `make check-floorplan-LEVEL`, `make check-floorplan-routed-top` | holds a placed level (or `CHECK_ODB`) to its floorplan and scan targets, and the routed top to them and to its channel widths |
 | `make early` | `signoff run --early` on every level |
