@@ -138,3 +138,13 @@ handoff: views-wsu_bank views-wsu_ingress views-wsu_top $(foreach level,$(LEVELS
 	cp eco/833/constraints.patch $(HANDOFF_DIR)/eco/833/
 	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > ../handoff.sha256 && mv ../handoff.sha256 SHA256SUMS
 	@echo "HANDOFF: $$(find $(HANDOFF_DIR) -type f | wc -l) files in $(HANDOFF_DIR)"
+
+# The ECO rounds' table of the integration notes, from the rounds' logs and the sign-off reports.
+.PHONY: eco-rounds
+eco-rounds:
+	@python3 scripts/eco_rounds.py
+
+# The sign-off runs of this build in one table, for the run records.
+.PHONY: signoff-summary
+signoff-summary:
+	@python3 scripts/signoff_summary.py
