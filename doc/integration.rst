@@ -131,7 +131,9 @@ The unit's constraints leave the share below to the chip, outside the unit, coun
 arrival of the port's clock at the unit's registers. A chip register that launches into the unit, or
 captures from it, should therefore be clocked near that arrival. Every input is assumed driven by a
 ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF. Minimum delays outside are 0, so hold at a
-port is met by the unit for a chip register clocked at the mean arrival.
+port is met by the unit for a chip register clocked at the mean arrival. The hand-off SDCs give
+each budget against the clock pin of the register nearest that arrival (``-reference_pin``), chosen
+with the routed parasitics at SS and FF.
 
 .. list-table::
    :header-rows: 1
