@@ -48,40 +48,59 @@ ECO rounds
 
 The rounds run as scripts on the routed databases (``flow/eco.mk``, ``flow/eco833.mk`` and
 ``flow/scripts/eco_*.tcl``, with the 833 MHz constraints as ``eco/833/constraints.patch``). Each
-round's own session reports the worst setup at SS before and after, and sign-off judges the result.
-No round had a failing endpoint before or after it, so TNS is 0 throughout.
+round's own session times the database it starts from and the one it writes, at SS for setup and at
+FF for hold, and sign-off then judges the written database. The table is written by
+``make eco-rounds`` from the rounds' logs and the sign-off reports of the clean run of ``2e6c1ab``
+(``runs/clean_run.rst``). Databases are named by their flow variant under the level's results:
+``base`` is the routed database, ``eco`` the base's round and ``eco833`` the 833 MHz round. No round
+had a failing endpoint before or after it, so TNS is 0 throughout. The bank's base needs no round,
+and its sign-off figures are +32.5 ps setup and +7.3 ps hold on ``base/6_final.odb``.
 
 .. list-table::
    :header-rows: 1
 
    * - Level and round
+     - Database
      - Cells changed
-     - Setup at SS in the round, before and after (ps)
-     - Sign-off after: setup at SS, TNS, hold at FF (ps)
-   * - ``wsu_bank``, base
-     - no round
-     -
-     - +32.5, 0, +7.3
-   * - ``wsu_ingress``, base (``eco``)
-     - 3 flavor swaps (0.01%)
+     - Setup at SS, before and after (ps)
+     - Hold at FF, before and after (ps)
+     - TNS after (ps)
+     - Sign-off: verdict, setup at SS, hold at FF (ps)
+   * - ``wsu_ingress``, base
+     - ``base/6_final.odb`` to ``eco/6_final.odb``
+     - 0.01%
      - +0.7, +16.7
-     - +15.1, 0, +8.4
-   * - ``wsu_top``, base (``eco``)
-     - clock leaf splits, repair and reroute (1.85%)
+     - +8.4, +8.4
+     - 0
+     - PASS, +15.1, +8.4
+   * - ``wsu_top``, base
+     - ``base/6_final.odb`` to ``eco/6_final.odb``
+     - 1.85%
      - +15.9, +49.6
-     - +48.5, 0, +5.2
+     - +2.9, +5.2
+     - 0
+     - OPEN, +48.5, +5.2
    * - ``wsu_bank``, 833 MHz
-     - none
+     - ``base/6_final.odb`` to ``eco833/6_final.odb``
+     - 0.00%
      - +21.5, +21.5
-     - +20.0, 0, +7.3
+     - +7.3, +7.3
+     - 0
+     - PASS, +20.0, +7.3
    * - ``wsu_ingress``, 833 MHz
-     - 4 flavor swaps (0.02%)
+     - ``eco/6_final.odb`` to ``eco833/6_final.odb``
+     - 0.02%
      - +4.2, +17.1
-     - +15.5, 0, +8.0
+     - +8.4, +8.4
+     - 0
+     - PASS, +15.5, +8.0
    * - ``wsu_top``, 833 MHz
-     - 8 flavor swaps (0.04%)
+     - ``eco/6_final.odb`` to ``eco833/6_final.odb``
+     - 0.04%
      - +1.3, +33.4
-     - +33.4, 0, +5.2
+     - +5.2, +5.2
+     - 0
+     - OPEN, +33.4, +5.2
 
 The 833 MHz rounds start from the base's databases and change no cell's place, wire or clock
 net. The base's figures are at 1.25 ns and the 833 MHz figures at 1.2 ns.

@@ -1,32 +1,41 @@
 Hand-off set read back
 ======================
 
-We read every folder of the hand-off set back as an integrator would, with ``make handoff-readback``
-(scripts of ``1a3775f``), in fresh sessions: one OpenROAD session for the abstract LEF, four OpenSTA
-sessions for the routed netlist (each mode, setup at SS and hold at FF) and one OpenSTA session for
-each Liberty view alone, 48 sessions in all, two at a time. The platform's LEFs and Liberty are the
-ones the partitions' flow configurations name (LVT, RVT and SLVT cells, the SRAM views), read where
-they lie.
+We read every folder of the hand-off set back as an integrator would, with ``make handoff-readback``,
+in fresh sessions: one OpenROAD session for the abstract LEF, four OpenSTA sessions for the routed
+netlist (each mode, setup at SS and hold at FF) and one OpenSTA session for each Liberty view alone,
+48 sessions in all, two at a time. The platform's LEFs and Liberty are the ones the partitions' flow
+configurations name (LVT, RVT and SLVT cells, the SRAM views), read where they lie.
 
-The set read was the one in the main build folder whose ``SHA256SUMS`` was the newest at the time.
-It already holds the SDC of each mode, the ``eco/`` folder and ``SHA256SUMS``, but still names the
-database, GDS, netlist and SPEF ``6_final.*``, where ``make handoff`` of ``a7cda60`` names them after
-the level. We cannot tell which revision of the Makefile wrote it. Read as it stands, the check fails with four missing files in each
-folder (24 lines) and runs no session. Its ``SHA256SUMS`` matches all 64 files. The figures below
-come from a copy in our own build folder with those four files renamed, and with a ``SHA256SUMS`` that
-keeps the lead's hashes under the new names; all 64 matched. The run took 3 min 1 s.
+First reading and fix
+---------------------
 
-Result
-------
+The first reading, on a set from the first version of the hand-off target (``a7cda60``) with its
+files renamed to the level's names, failed on hold in shift mode at
+FF on the ingress (-0.95 ps, and -2.44 ps at 833 MHz), on a port path. ``write_mode_sdc.tcl`` read the
+constraints before any parasitics, so ``at_mean_arrival`` measured the clock tree without wires and
+referenced the ingress's port budgets to a register 8 to 20 ps earlier than the mean arrival.
+Since ``7401db3`` the script reads the routed SPEF at each corner first, and the same set then read
+back with every figure positive.
 
-``HANDOFF_READBACK FAIL`` on two lines, both hold in shift mode at FF on the ingress::
+Result on the clean run
+-----------------------
 
-   HANDOFF_READBACK FAIL wsu_ingress shift hold: worst slack -0.95 ps
-   HANDOFF_READBACK FAIL wsu_ingress-eco833 shift hold: worst slack -2.44 ps
+The figures below come from the set that ``make signoff`` wrote in the clean run of ``2e6c1ab``
+(``clean_run.rst``), where the check ran as one of the own checks in 3 min::
 
-Every other item passed: no session crashed or timed out, no tool printed an error, every loaded net
-was annotated, every view read with the operating point of its corner, and the abstract and the three
-views of each level offer the same signal pins.
+   SHA256SUMS           64 files, 0 problems  PASS
+   wsu_bank             func setup +34.02, hold +7.33, shift setup +2225.75, hold +7.33 ps; 120 warnings, 0 errors  PASS
+   wsu_ingress          func setup +16.71, hold +8.36, shift setup +2215.85, hold +4.19 ps; 120 warnings, 0 errors  PASS
+   wsu_top              func setup +49.81, hold +5.15, shift setup +4084.91, hold +9.17 ps; 120 warnings, 0 errors  PASS
+   wsu_bank-eco833      func setup +21.52, hold +7.33, shift setup +2225.75, hold +7.33 ps; 120 warnings, 0 errors  PASS
+   wsu_ingress-eco833   func setup +17.13, hold +8.36, shift setup +2231.39, hold +2.70 ps; 120 warnings, 0 errors  PASS
+   wsu_top-eco833       func setup +33.40, hold +5.15, shift setup +4084.91, hold +9.17 ps; 120 warnings, 0 errors  PASS
+   HANDOFF_READBACK PASS
+
+No session crashed or timed out, no tool printed an error, every loaded net was annotated, every
+view read with the operating point of its corner, and the abstract and the three views of each level
+offer the same signal pins.
 
 .. list-table::
    :header-rows: 1
@@ -37,116 +46,71 @@ views of each level offer the same signal pins.
      - Unannotated drivers, with loads
    * - ``wsu_bank``, ``wsu_bank-eco833``
      - 88.128 x 101.520, 430
-     - 430 in 15 buses and single pins, 559
+     - 430, 559
      - 192, 0
    * - ``wsu_ingress``, ``wsu_ingress-eco833``
      - 97.632 x 103.680, 778
-     - 778 in 10 buses and single pins, 676
+     - 778, 676
      - 474, 0
    * - ``wsu_top``, ``wsu_top-eco833``
      - 303.264 x 220.320, 799
-     - 799 in 14 buses and single pins, 695
+     - 799, 695
      - 378, 0
-
-The top's abstract was read over the two partitions' abstracts of its own revision, and its
-netlist over their Liberty views of the corner. The unannotated drivers are unused inputs and unread
-macro outputs, whose nets have no load and so no parasitics.
 
 Timing against sign-off
 -----------------------
 
-Slack in ps, read back and, after the slash, the sign-off figure of the same run
-(``checks.slack.figures`` of each sign-off report).
+Slack in ps, read back and, after the slash, the sign-off figure of the same run:
 
 .. list-table::
    :header-rows: 1
 
    * - Folder
-     - func setup, SS
-     - func hold, FF
-     - shift setup, SS
-     - shift hold, FF
+     - func setup at SS
+     - func hold at FF
+     - shift setup at SS
+     - shift hold at FF
    * - ``wsu_bank``
-     - +28.6 / +32.5
+     - +34.0 / +32.5
      - +7.3 / +7.3
-     - +2,221.2 / +2,220.0
+     - +2225.8 / +2220.0
      - +7.3 / +7.3
    * - ``wsu_ingress``
-     - +31.5 / +15.1
-     - +1.8 / +8.4
-     - +2,222.7 / +2,202.6
-     - **-1.0** / +8.4
+     - +16.7 / +15.1
+     - +8.4 / +8.4
+     - +2215.9 / +2202.6
+     - +4.2 / +8.4
    * - ``wsu_top``
-     - +51.1 / +48.5
+     - +49.8 / +48.5
      - +5.2 / +5.2
-     - +4,081.6 / +4,084.7
+     - +4084.9 / +4084.7
      - +9.2 / +5.2
    * - ``wsu_bank-eco833``
-     - +16.1 / +20.0
+     - +21.5 / +20.0
      - +7.3 / +7.3
-     - +2,221.2 / +2,220.0
+     - +2225.8 / +2220.0
      - +7.3 / +7.3
    * - ``wsu_ingress-eco833``
-     - +24.7 / +15.5
-     - +0.3 / +8.0
-     - +2,238.3 / +2,218.2
-     - **-2.4** / +8.0
+     - +17.1 / +15.5
+     - +8.4 / +8.0
+     - +2231.4 / +2218.2
+     - +2.7 / +8.0
    * - ``wsu_top-eco833``
      - +33.4 / +33.4
      - +5.2 / +5.2
-     - +4,081.6 / +4,084.7
+     - +4084.9 / +4084.7
      - +9.2 / +5.2
 
-Paths between registers read back as sign-off gives them (top and bank hold, the top's setup at
-833 MHz). The figures differ wherever the worst path starts or ends at a port, such as
-``lft_valid`` into ``u_left.u_stream.stream_ready`` on the ingress and ``cor_ready`` into
-``u_ingress`` on the top. The hand-off SDC gives every port delay against one register's clock pin
-(``-reference_pin``), and that register is not the one the flow's own SDC of the same database
-chose, nor the same in the two modes. We measured the clock arrival of each candidate with the
-derates of the func SDC:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level, register
-     - Arrival at SS (ps)
-     - Arrival at FF (ps)
-   * - ingress, mean of 3,912 registers
-     - 266.5
-     - 132.0
-   * - ingress, ``u_left.compute_vertex[7]`` (flow's SDC)
-     - 265.1
-     - 133.0
-   * - ingress, ``u_bitmap.retire_data[100]`` (hand-off func)
-     - 250.4
-     - 124.2
-   * - ingress, ``u_right.load_new`` (hand-off shift)
-     - 246.6
-     - 121.5
-   * - bank, mean of 3,611 registers
-     - 278.9
-     - 136.4
-   * - bank, ``u_pipe.u_write_buffer.data[460]`` (flow's SDC)
-     - 280.0
-     - 136.1
-   * - bank, ``u_pipe.u_write_buffer.data[396]`` (hand-off func)
-     - 283.7
-     - 138.3
-
-The shifts match the slack changes. Read back with the flow's own SDC of the routed database (mode
-``impl``, written before the hand-off SDCs existed) in both modes, the ingress gave
-setup +16.7 and hold +8.4, and the bank +32.2 and +7.3. The hand-off SDCs thus move the ingress's
-port budgets up to 20 ps early at SS and 10.5 ps early at FF against the mean arrival, which the
-integration notes ("Port budgets") give as the reference. The likely cause is that
-``flow/scripts/write_mode_sdc.tcl`` reads the routed database without parasitics before the
-constraints pick the register nearest the mean, but we have not rerun it with parasitics to confirm
-this. Until that is fixed, an integrator who times the unit's ports from these SDCs sees hold at FF
-below zero on the ingress in shift mode.
-
-The top's hold in shift mode also reads 4 ps better than sign-off's. Its func worst path
-(``u_response_xbar`` ``value[6]`` into the scan input of ``u_request_xbar.out_data[3]``) gives
-"No paths found" under the shift SDC, whose only differences from the func SDC are the periods and
-``scan_en`` and ``test_mode`` at 1. We did not find why.
+Paths between registers read back as sign-off gives them. Paths that start or end at a port differ
+by up to 5.7 ps, because sign-off times each corner in a session of its own and picks the register
+nearest the mean arrival for that corner, while a hand-off SDC serves both corners with one register.
+For the ingress's ``lft_valid`` in shift mode, sign-off's FF session references
+``u_right.u_peel.pending[252]`` and the hand-off SDC ``u_bitmap.u_drain.storage[21]``, so the
+read-back hold on ``lft_valid`` to ``stream_ready`` is 4.2 ps (2.7 ps at 833 MHz) against 8.4 ps.
+The read-back figure is the smaller one, so an integrator who times with the hand-off SDCs is not
+misled upward there. The top's shift hold reads 4 ps better than sign-off's: under the shift SDC,
+OpenSTA finds no path into the scan input that is the top's worst func hold path, and we did not find
+why.
 
 The setup figures carry the SDC's 5% derates on cells and nets and 10% on the SRAMs, since
 ``write_sdc`` keeps them. They are therefore not the view-level figures without OCV that the
@@ -179,7 +143,7 @@ Checks on bad inputs
 
 ``make handoff-readback-demo`` copies the bank's folder, cuts the slow view short before pin
 ``sts_idle`` and removes every SPEF net whose index ends in 7 (cases in
-``tests/cases/handoff_readback/``), and writes the copy's checksums anew. On the renamed set it
+``tests/cases/handoff_readback/``), and writes the copy's checksums anew. On the main build's set it
 failed as it must::
 
    HANDOFF_READBACK FAIL wsu_bank func setup: 2310 loaded drivers without parasitics

@@ -446,8 +446,8 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 
      - 
      - reset_mutants.rst
-   * - hand-off set read back (both revisions)
-     - see the record
+   * - hand-off set read back (both revisions, clean run of 2e6c1ab)
+     - own check PASS; 6 folders, 64 files, every loaded net annotated, only the platform's STA-1212 warnings; port paths within 5.7 ps of sign-off
      - 
      - 
      - 
@@ -466,6 +466,16 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 
      - 
      - find_hop_netlist.rst
+   * - make signoff from an empty build folder on 2e6c1ab (both revisions, every own check)
+     - SIGNOFF PASS (bank, ingress, both revisions), OPEN for throughput only (top, both); outline goal passes at every level; same figures and netlists as the clean rebuild
+     - +48.5 (top), +33.4 (top, 833 MHz)
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 111,544 over all levels
+     - 74.8% with partitions
+     - clean_run.rst
    * - ci-flow
      - wsu_bank global placement and checks
      - 

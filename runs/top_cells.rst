@@ -9,7 +9,7 @@ The top's own cells grew from 15,017 synthesized to 19,939 routed. We counted th
    make top-cells
    make top-cells-timing
 
-The database was ``wsu_top/results/asap7/wsu_top/eco/6_final.odb`` of the clean rebuild (``clean_rebuild.rst``) under ``build/flow``, and the
+The database was ``wsu_top/results/asap7/wsu_top/eco/6_final.odb`` of the clean rebuild (``clean_rebuild.rst``) under ``build/flow``, and again as own checks in the clean run of ``2e6c1ab`` (``clean_run.rst``) on its byte-identical databases, with the same counts, and the
 synthesized netlist ``wsu_top/results/asap7/wsu_top/base/1_2_yosys.v``. ``make top-cells`` took about
 2.5 s. With ``TOP_CELLS_VARIANT=eco833`` the 833 MHz round's database gives the same counts.
 

@@ -11,7 +11,7 @@ round, and counted the cells behind each one in the partition's own routed datab
 
 The databases were ``wsu_top/results/asap7/wsu_top/eco/6_final.odb``,
 ``wsu_bank/results/asap7/wsu_bank/base/6_final.odb`` and
-``wsu_ingress/results/asap7/wsu_ingress/eco/6_final.odb`` of the clean rebuild (``clean_rebuild.rst``) under ``build/flow``, the ones sign-off
+``wsu_ingress/results/asap7/wsu_ingress/eco/6_final.odb`` of the clean rebuild (``clean_rebuild.rst``) under ``build/flow``, and again as own checks in the clean run of ``2e6c1ab`` (``clean_run.rst``) on its byte-identical databases, with the same counts, the ones sign-off
 reads. The run takes about 3 s on one thread.
 
 Method

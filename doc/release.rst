@@ -1,0 +1,234 @@
+Seixal-WSU release 1.0
+======================
+
+Release 1.0 of the seam-window stitching unit is the 800 MHz base and its 833 MHz timing ECO, as the
+clean run of ``make signoff`` built and judged them from an empty build folder on commit ``2e6c1ab``
+(``runs/clean_run.rst``). The release is tagged ``v1.0``, and the README names its commit. The
+commits between ``2e6c1ab`` and the tag change documents, run records, the generators of the records'
+tables and two make targets for them, and no file that the flow or sign-off reads. Both revisions have
+the same RTL, outline, pins, macros, supply grid, clock tree and wires, and differ only in the
+threshold-voltage flavor of 12 cells.
+
+Sign-off
+--------
+
+Each level was judged at both revisions in the clean run, and again with ``signoff run --release``,
+which applies the release bars and lets no item stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 800 MHz
+     - 800 MHz, release bars
+     - 833 MHz
+     - 833 MHz, release bars
+   * - ``wsu_bank``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - ``wsu_ingress``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - ``wsu_top``
+     - SIGNOFF OPEN (goals)
+     - SIGNOFF FAIL (goals)
+     - SIGNOFF OPEN (goals)
+     - SIGNOFF FAIL (goals)
+
+The release runs in detail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Checks
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Die area, um2 (outline goal)
+     - IR drop
+     - Power (mW)
+     - Mutants caught, all and control
+     - Wall time
+   * - wsu_bank
+     - SIGNOFF PASS
+     - 28 passed
+     - +32.5
+     - +7.3
+     - 8,946.8 (pass)
+     - 0.34%
+     - 22.2
+     - 86.7%, 95.0%
+     - 42 min, ending 09:28
+   * - wsu_ingress
+     - SIGNOFF PASS
+     - 28 passed
+     - +15.1
+     - +8.4
+     - 10,122.5 (pass)
+     - 0.30%
+     - 22.1
+     - 96.7%, 90.0%
+     - 33 min, ending 09:19
+   * - wsu_top
+     - SIGNOFF FAIL
+     - 28 passed; failed: goals
+     - +48.5
+     - +5.2
+     - 66,815.1 (pass)
+     - 1.51%
+     - 114.6
+     - 96.7%, 100.0%
+     - 72 min, ending 10:48
+   * - wsu_bank-eco833
+     - SIGNOFF PASS
+     - 29 passed
+     - +20.0
+     - +7.3
+     - 8,946.8 (pass)
+     - 0.35%
+     - 22.7
+     - 86.7%, 95.0%
+     - 42 min, ending 09:28
+   * - wsu_ingress-eco833
+     - SIGNOFF PASS
+     - 29 passed
+     - +15.5
+     - +8.0
+     - 10,122.5 (pass)
+     - 0.32%
+     - 22.5
+     - 96.7%, 90.0%
+     - 33 min, ending 09:18
+   * - wsu_top-eco833
+     - SIGNOFF FAIL
+     - 29 passed; failed: goals
+     - +33.4
+     - +5.2
+     - 66,815.1 (pass)
+     - 1.55%
+     - 116.9
+     - 96.7%, 100.0%
+     - 73 min, ending 10:49
+
+The partitions are signed off at both revisions. The unit as a whole is not. The open throughput
+goal keeps ``wsu_top`` from passing at either revision, and it is the only item that fails: the worst
+workload window takes 87,470 cycles against 2,500. The workload needs 10 to 52 grow rounds a window
+where the plan assumed about four, and no schedule of half-edge rounds on single-port SRAMs of four
+vertices a word can reach 2,500 cycles (the floor is 3,976). The growth step or the memories need the
+customer's decision, and a new scheme is a new revision of the unit (specification, "Next
+revision"). Every other check of the top passes at both revisions, the outline goal among them.
+
+Hand-off set
+------------
+
+``make handoff`` wrote 65 files (885 MB) into ``build/handoff/`` of the clean run, one folder a level
+and revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``wsu_bank``, ``wsu_ingress``, ``wsu_top``
+     - the 800 MHz base: ``LEVEL.odb`` (routed database), ``LEVEL.gds``, ``LEVEL.lef`` (abstract),
+       ``LEVEL_slow.lib``, ``LEVEL_fast.lib`` and ``LEVEL_typical.lib`` (SS, FF, TT), ``LEVEL.v``
+       (routed netlist), ``LEVEL.spef``, ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``
+   * - ``wsu_bank-eco833``, ``wsu_ingress-eco833``, ``wsu_top-eco833``
+     - the same files of the 833 MHz revision
+   * - ``eco``
+     - ``eco_common.tcl``, ``eco_repair.tcl`` (the base's round) and ``eco_vt_swap.tcl`` (the 833 MHz
+       round), and ``eco/833/constraints.patch``
+   * - ``SHA256SUMS``
+     - a checksum of every other file
+
+The integration notes give the ECO rounds with the setup and hold before and after, TNS and the
+sign-off figures of every round, and name the database each figure comes from. The set does not
+contain:
+
+- a second SPEF per revision, because sign-off reads one set of RC rules for the slow and the fast
+  corner, so one SPEF serves both;
+- the SRAM macros' LEF, Liberty and GDS, which come from the platform;
+- a transistor-level or LVS netlist, because the kit has no LVS deck (sign-off traces the GDS's
+  metal to the cells' pins instead);
+- timing views with OCV, because ``write_timing_model`` leaves the derates out (see the limits below);
+- a flat netlist or flat SPEF of the unit: each partition's SPEF applies under its instance names.
+
+``make handoff-readback`` read every folder back in fresh OpenROAD and OpenSTA sessions
+(``runs/handoff_readback.rst``): each abstract over the platform's technology and cell LEFs, each
+netlist linked against the platform Liberty (and, for the top, the partitions' views) with its SPEF
+and each mode's SDC, and each Liberty view alone. It passed with no error. The one warning, 120 times
+a folder, comes from the platform's cell Liberty and not from a hand-off file::
+
+   Warning 1212: /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz line 13156, timing group from output port.
+
+The OpenROAD sessions printed only ``[INFO ODB-0394]`` notes on the site that each cell LEF declares
+again. Paths between registers read back as sign-off gives them, and port paths within 5.7 ps,
+because a hand-off SDC references each port budget to one register for both corners where sign-off
+picks one a corner. The Liberty views give ``VDD`` and ``VSS`` as plain input pins, and OpenSTA's
+``report_lib_cell`` crashes on the views' clock-tree-path arcs, so a chip flow should not call it on
+them.
+
+Changes since RTL freeze
+------------------------
+
+RTL freeze was declared at ``a4c8872``, and no commit since has changed ``rtl/``. The changes are in
+the implementation, the checks and the documents:
+
+- **Floorplan and grid.** The ingress was reshaped to 97.632 by 103.68 um and the column channels
+  widened to 9.504 um, so that the spine starts at the centre line and the top routes without
+  overflow. The supply grid was made denser and is fed from bumps, which brought the top's static
+  drop from 5.14% to 1.51%.
+- **Clock trees.** Each SRAM has a clock leaf of its own, wide leaves are split, and delay buffers
+  hold clock-gate branches and partition pins near the top's mean arrival, so that port skew across
+  the levels stays within 5% of the period.
+- **ECO rounds.** The ingress and the top of the base are closed by scripted rounds on their routed
+  databases. The 833 MHz revision swaps threshold-voltage flavors only, with 30 ps more setup and
+  10 ps more hold margin on paths that start or end at a partition, because the partitions' views
+  carry no OCV.
+- **Views and flat timing.** Each timing view is written one corner a session, and flat timing and
+  port skew run one OpenSTA session a corner, after several corners in one session were found to give
+  the fast corner slow delays and to leave SPEF annotation incomplete.
+- **Testbench.** Checks of the update rate, a window resolved behind a held drain, the scan rate and a
+  reset while a window waits in its drain were added. The testbench is not part of the unit.
+- **Hand-off and checks.** The set carries both revisions, an SDC for each mode and the ECO scripts,
+  and is read back by ``make handoff-readback``. Find-hop on the routed bank netlist, reset mutants,
+  the top's cells by kind and its unused partition ports were added to the own checks.
+
+Known limits
+------------
+
+- **Throughput** (above), and the load phase at about 930 cycles against 450.
+- **Timing views without OCV.** A view's arcs read up to 5% of the unit's internal clock latency and
+  port path better than flat timing, at least 28 ps at SS and 14 ps at FF. The chip should keep that
+  margin on the unit's ports or time them flat (integration notes, "Timing views"). Flat timing of
+  all levels passes at both revisions: setup +25.5 ps and +11.0 ps, hold +5.2 ps.
+- **SRAM views** exist at the typical corner only and are derated by 10%, so every path through an
+  SRAM is an estimate.
+- **Scan balance.** The top's ``clk`` chain of 3,675 flops sets the shift time, 36.76 us a pattern at
+  100 MHz.
+- **Correction handshake.** The worst setup path at both revisions enters at ``cor_ready``, with
+  +25.5 ps and +11.0 ps in flat timing.
+- **Hold buffers.** About 2,339 of the top's 3,211 hold buffers are beyond need by an estimate from
+  slack and delay, and none was removed.
+- **Unused partition ports.** 83 pins left open or tied, with 76 partition cells behind them.
+- **Bank ports** reach 20.7 um from the centre line against 15 um in the plan, and the ingress is a
+  third over its cell estimate.
+- **Verification.** Nine mutant survivors of sign-off's draws and three reset mutants survive, each
+  listed with its reason in the README. The protocol models leave out peel chains, grow traffic, the
+  ingress and more than one round.
+
+Rebuilding and judging
+----------------------
+
+``make signoff`` builds every level of both revisions from the committed files, runs the six
+sign-off runs and the own checks, and writes and reads back the hand-off set. On this machine (15
+cores, 48 GB) the clean run took 3 h 15 min with ``make -j5 signoff SIGNOFF_JOBS=3
+SIGNOFF_JOBS_wsu_top=7 SIGNOFF_RECORD=1``. The target exits non-zero while anything is not signed
+off, and its last line lists what: ``reset-mutants wsu_top wsu_top-eco833``. The release bars are
+applied with ``signoff run signoff/LEVEL.toml [-D variant=eco833] --release``, which took 33 to 73
+minutes a run beside the build.

@@ -4,16 +4,18 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 ![wsu_top routed: four banks at the corners, the ingress below the spine in the middle column](runs/wsu_top_route.png)
 
-**Status: not signed off.** Every level is routed to GDS and judged by the `signoff` command in both modes, at 800 MHz and, after the timing ECO, at 833 MHz. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks. `wsu_top` passes every check that ran, among them setup, hold, clock slew, port skew, static IR drop, DRC, LVS, equivalence and the partitions' verdicts, and is OPEN at both clocks for one listed item: the seam throughput misses the requirement by a factor of 35, and no growth scheme measured on the reference model meets it. RTL freeze for the 800 MHz base is declared at commit `a4c8872` (see `doc/spec.rst`, "Revisions"), with the throughput left open for the customer's decision. Every one of the project's own checks passes on the databases of both revisions. Integration notes for the chip are in `doc/integration.rst`.
+**Release 1.0, not signed off as a whole.** Release 1.0 is the 800 MHz base and its 833 MHz timing ECO, tagged `v1.0`, with release notes in `doc/release.rst` and integration notes for the chip in `doc/integration.rst`. Every level was built from an empty build folder and judged by the `signoff` command at both revisions in one clean run of `make signoff` on commit `2e6c1ab` (`runs/clean_run.rst`). `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks, with and without the release bars. `wsu_top` passes every other check, among them setup, hold, clock slew, port skew, static IR drop, DRC, LVS, equivalence, the outline goal and the partitions' verdicts, and is OPEN at both clocks (FAIL under `--release`) for one listed item: the seam throughput misses the requirement by a factor of 35, and no growth scheme measured on the reference model meets it. RTL freeze for the 800 MHz base is declared at commit `a4c8872` (see `doc/spec.rst`, "Revisions"), with the throughput left open for the customer's decision. Of the project's own checks, every one passes on the clean run's databases but `make reset-mutants`, whose three survivors are listed below.
 
 ## Targets and measured results
 
-Figures are from the clean rebuild recorded in `runs/clean_rebuild.rst`: every level was rebuilt from an empty build folder with the flow files of commit `b925428`, the top's 833 MHz round again with those of `0e02cab`. Every level was judged again by sign-off at both revisions on the files of `0dbd646`, with the present bench (`runs/signoff_rerun.rst`, `runs/signoff.csv`), and the own checks ran on the same databases with the scripts of `2fb87a3` and `97b2af9`. The rebuild and the new runs repeated the earlier sign-off figures exactly. Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
+Figures are from the clean run of `make signoff` on commit `2e6c1ab` (`runs/clean_run.rst`, `runs/signoff.csv`): every level built from an empty build folder, judged by sign-off at both revisions, with and without the release bars, and by every own check. Its netlists, databases and figures are identical to those of the earlier clean rebuild (`runs/clean_rebuild.rst`). Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sign-off at 800 MHz | SIGNOFF PASS at every level | bank PASS, ingress PASS, top OPEN (throughput; listed) | `make signoff-LEVEL` |
 | Sign-off at 833 MHz (ECO) | SIGNOFF PASS at every level | bank PASS, ingress PASS, top OPEN (throughput; listed) | `make signoff-eco833-LEVEL` |
+| Release bars | SIGNOFF PASS with `--release` at every level | bank and ingress PASS at both revisions, top FAIL at both on the throughput goal alone | `signoff run --release` |
+| Outline | top 66,820 um2, bank 8,950, ingress 10,130 | 66,815.1, 8,946.8 and 10,122.5 um2, at both revisions | sign-off goal `die_area_um2` |
 | Core clock, setup at SS | 1.25 ns, func | +32.5 ps (bank), +15.1 ps (ingress), +48.5 ps (top) | sign-off `slack` |
 | ECO clock, setup at SS | 1.20 ns, func | +20.0 ps (bank), +15.5 ps (ingress), +33.4 ps (top) | sign-off `slack`, variant `eco833` |
 | Hold at FF | at least 0 | +7.3 ps (bank), +8.4 ps (ingress), +5.2 ps (top); the same at 833 MHz within 0.4 ps | sign-off `slack` |
@@ -36,7 +38,7 @@ Figures are from the clean rebuild recorded in `runs/clean_rebuild.rst`: every l
 | Channels between partitions | under 10 um | 9.504 um (columns), 8.616 um (rows) on the routed top | `make check-floorplan-routed-top` |
 | Find hop | at most 6 cycles without contention | fastest hop 6 cycles for each of the 16 ordered pairs of banks (78,790 hops in three bench runs), on the RTL and with the routed bank netlist | `make find-hop`, `make find-hop-netlist` |
 | Peak rate | four find or union steps a cycle | 4, in 1,748 cycles of the three runs; 1.38 on average in cycles with a step | `make find-hop` |
-| Bench on RTL | every run passes, under 40 s together | 11 of 11 pass in 29.6 s | `make sim` |
+| Bench on RTL | every run passes, under 40 s together | 11 of 11 pass in 32.1 s in sign-off's build (clean run, on a loaded machine) | sign-off `bench`, `make sim` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (one exclusion) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; bank 26 of 30 and 19 of 20; ingress 29 of 30 and 18 of 20 (all draws, control draws); 9 survivors, none seen at a port | sign-off `mutants` |
 | Scan chains | 16, each flushed | all pass through the routed top with its routed partitions, at both revisions | `make scan-shift`, `make scan-shift-eco833` |
@@ -80,7 +82,8 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 
 - `doc/spec.rst` is the specification: numbering, memories and layouts, streams, processing of a window, the union-find protocol, the find hop pipeline, clocks and resets, floorplan, layers, power and scan.
 - `doc/interface.rst` lists the ports of every level and the registers, with the outcome wherever requests meet.
-- `doc/integration.rst` gives the chip's integrators the hand-off set, pins, clocks, port budgets, scan chains, power and the views' limits.
+- `doc/integration.rst` gives the chip's integrators the hand-off set, the ECO rounds, pins, clocks, port budgets, scan chains, power and the views' limits.
+- `doc/release.rst` is the release note of release 1.0: what is signed off and what is not, the hand-off set and its read-back, the changes since RTL freeze, the known limits and how to rebuild.
 - `doc/design_review.rst` is the review table: each fault found in the plan and since, its fix and the test or run that covers it.
 - `doc/model.rst` describes the reference model and its phase estimates, and `doc/protocol_models.rst` the Murphi models.
 - `runs/` holds the run records, layout pictures and path excerpts, with the table of runs in `runs/index.rst`.
@@ -99,7 +102,7 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Mutant survivors.** Each survivor was applied by hand to a copy of the RTL and all eleven bench runs compared cycle by cycle at the unit's ports, and the bench may not reach inside the unit. The update arbiter's inverted credit bit, the bitmap's inverted `drain_clear` and the bank pipeline's `s2_write` stuck at 1 are now caught, by the update-rate check in `dense`, a window resolved behind a held drain in `registers` and a scan-rate check in `rounds`. Nine survive:
   - with port activity identical to the RTL's in every run: `u_command.scanning` stuck at 0 in the bank's quiet term and `compute_toggle` in the ingress's busy term (one-cycle idle pulses, where the sequencer waits for four quiet cycles), `sts_stalled` stuck at 1 (not connected at the top), the reset of `req_i_credit` (only a crossbar still in reset could see the stray credit), `forward_valid` in the emitter's grant (no forward exists in the passes where the emitter sends), the reset of the ingress's `seen_enable` (the map is cleared when a window opens) and the peel start term (acts only while the pending map is empty);
   - with only timing that the specification leaves free: a constant in lane 3's single-edge test (a few cycles, and the correction bits of one window that ends at the round limit) and the halving slot's condition (stale halving writes, which the specification allows as best effort, make windows up to 11% slower).
-  The level sign-off runs of `runs/signoff_rerun.rst` include these three bench checks and drew the same survivors.
+  The level sign-off runs of `runs/signoff_rerun.rst` and of the clean run include these three bench checks and drew the same survivors.
 - **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. The unit's own views have the same limit, and `doc/integration.rst` ("Timing views") gives the margin a chip should keep on them.
 - **Find hop and peak rate** are measured without delays, on the RTL and with the four banks from the routed bank netlist, which give the same figures (`runs/find_hop.rst`, `runs/find_hop_netlist.rst`). The 833 MHz bank netlist, the ingress's and the top's netlists are not run that way. The peak of four steps a cycle is reached in 0.4% of the cycles that carry any step, and the mean is 1.38 steps.
 - **Protocol models** leave out peel chains, grow traffic, the ingress and more than one round (`doc/protocol_models.rst`). The frontier growth scheme has no protocol model yet.
