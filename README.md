@@ -4,7 +4,7 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 ![wsu_top routed: four banks at the corners, the ingress below the spine in the middle column](runs/wsu_top_route.png)
 
-**Release 1.0, not signed off as a whole.** Release 1.0 is the 800 MHz base and its 833 MHz timing ECO, tagged `v1.0`, with release notes in `doc/release.rst` and integration notes for the chip in `doc/integration.rst`. Every level was built from an empty build folder and judged by the `signoff` command at both revisions in one clean run of `make signoff` on commit `2e6c1ab` (`runs/clean_run.rst`). `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks, with and without the release bars. `wsu_top` passes every other check, among them setup, hold, clock slew, port skew, static IR drop, DRC, LVS, equivalence, the outline goal and the partitions' verdicts, and is OPEN at both clocks (FAIL under `--release`) for one listed item: the seam throughput misses the requirement by a factor of 35, and no growth scheme measured on the reference model meets it. RTL freeze for the 800 MHz base is declared at commit `a4c8872` (see `doc/spec.rst`, "Revisions"), with the throughput left open for the customer's decision. Of the project's own checks, every one passes on the clean run's databases but `make reset-mutants`, whose three survivors are listed below.
+**Release 1.0, not signed off as a whole.** Release 1.0 is the 800 MHz base and its 833 MHz timing ECO, tagged `v1.0` on commit `a8114de`, with release notes in `doc/release.rst` and integration notes for the chip in `doc/integration.rst`. Every level was built from an empty build folder and judged by the `signoff` command at both revisions in one clean run of `make signoff` on commit `2e6c1ab` (`runs/clean_run.rst`). `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks, with and without the release bars. `wsu_top` passes every other check, among them setup, hold, clock slew, port skew, static IR drop, DRC, LVS, equivalence, the outline goal and the partitions' verdicts, and is OPEN at both clocks (FAIL under `--release`) for one listed item: the seam throughput misses the requirement by a factor of 35, and no growth scheme measured on the reference model meets it. RTL freeze for the 800 MHz base is declared at commit `a4c8872` (see `doc/spec.rst`, "Revisions"), with the throughput left open for the customer's decision. Of the project's own checks, every one passes on the clean run's databases but `make reset-mutants`, whose three survivors are listed below.
 
 ## Targets and measured results
 
@@ -76,7 +76,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make early` | `signoff run --early` on every level |
 | `bash .ci/run` | what CI runs on every landing |
 
-The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, the find-hop check, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On commit `7163be0` it passed all 12 steps in 22 minutes from a clean checkout (as on `743526f`); later commits change README text only.
+The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, the find-hop check, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On the release commit `a8114de` (tag `v1.0`) it passed all 12 steps in 22 minutes from a clean checkout with an empty HOME; the one commit after it changes README text only.
 
 ## Documents
 
