@@ -63,8 +63,11 @@ load_ff = 5
 
 # THROUGHPUT
 [[goal]]
-figure = "bench_window_cycles"     # FIGURE window_cycles from the workload run
+figure = "bench_window_cycles"     # FIGURE window_cycles from the workload run, design-density windows
 max = 2500
+
+[[goal]]
+figure = "bench_stress_window_cycles"   # FIGURE stress_window_cycles from the stress run, recorded without a bound
 
 # OUTLINE
 # The frozen floorplan: partitions at their 56% start utilization, the spine, the channels and the port strips.
