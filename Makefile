@@ -38,7 +38,7 @@ include scripts/handoff_readback.mk
 
 # REFERENCE MODEL
 model-test:
-	python3 -m pytest -q model/test_wsu_model.py
+	python3 -m pytest -q model/test_wsu_model.py model/test_seam_noise.py
 
 # SIGN-OFF
 lock:

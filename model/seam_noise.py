@@ -12,7 +12,7 @@ import stim
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from wsu_model import LEFT, RIGHT, Record, Window, vertex_at
+from wsu_model import LEFT, RIGHT, Record, Window, read_cases, vertex_at
 
 # GEOMETRY
 # a runs along the cut (seam column), b across it (b = 0 is the cut plane, the left window is b <= 0),
@@ -104,8 +104,9 @@ def flag_probability(stencil):
 class Lattice:
     """The seam window's detectors: the left window b = -depth..0, the right window b = 1..depth."""
 
-    def __init__(self, stencil, depth, ends_are_boundaries):
+    def __init__(self, stencil, depth, ends_are_boundaries, cut_time_faces=False):
         self.stencil = stencil
+        self.cut_time_faces = cut_time_faces
         self.depth = depth
         self.ends_are_boundaries = ends_are_boundaries
         self.planes = 2 * depth + 1
@@ -233,6 +234,8 @@ class Decoder:
                     # a cluster at the cut grows only a cut detector's edges to a code boundary
                     if b == 0 and where == CODE_EDGE:
                         yield None, (node, index), CODE_EDGE
+                    elif b == 0 and where == TIME_FACE and lattice.cut_time_faces:
+                        yield None, (node, index), TIME_FACE
                     continue
                 if where == INSIDE and other[1] >= 1:
                     continue
@@ -252,7 +255,7 @@ class Decoder:
             return False
         if not self.cut[root]:
             return True
-        if self.side == RIGHT or not self.lattice.ends_are_boundaries:
+        if self.side == RIGHT:
             return False
         return any(True for node in self.nodes[root] if self.in_cut(node)
                    for _ in self.edges(node, True))
@@ -317,6 +320,13 @@ def split_flags(lattice, flagged):
     return left, right
 
 
+def decode(lattice, flagged):
+    left_flags, right_flags = split_flags(lattice, flagged)
+    left = Decoder(lattice, LEFT, left_flags).run()
+    right = Decoder(lattice, RIGHT, right_flags).run()
+    return left.records(), right.records()
+
+
 def draw_window(lattice, seed):
     flagged = lattice.sample(seed)
     left_flags, right_flags = split_flags(lattice, flagged)
@@ -350,11 +360,12 @@ def window_figures(lattice, seed, rounds=True):
     return figures, streams
 
 
-def lattice_of(parameters, set_name, depth=None, stencil=None):
+def lattice_of(parameters, set_name, depth=None, stencil=None, cut_time_faces=False):
     if stencil is None:
         stencil = circuit_stencil(parameters["noise"]["p"], parameters["noise"]["distance"])
     ends = parameters["sets"][set_name]["ends_are_boundaries"]
-    return Lattice(stencil, depth if depth is not None else parameters["geometry"]["depth"], ends)
+    depth = depth if depth is not None else parameters["geometry"]["depth"]
+    return Lattice(stencil, depth, ends, cut_time_faces)
 
 
 def seed_of(parameters, set_name, index):
@@ -419,7 +430,8 @@ def fitted_share(parameters, p, windows, jobs, phenomenological=False):
 def fit(parameters, windows, jobs, phenomenological=False):
     """Bisection on p until the flagged share of the fit windows is within the tolerance of the target."""
     target = parameters["fit"]["share"]
-    low, high = parameters["fit"]["low"], parameters["fit"]["high"]
+    bounds = parameters["phenomenological"] if phenomenological else parameters["fit"]
+    low, high = bounds["low"], bounds["high"]
     for step in range(parameters["fit"]["steps"]):
         middle = (low + high) / 2
         share = fitted_share(parameters, middle, windows, jobs, phenomenological)
@@ -476,8 +488,12 @@ def command_depth(parameters, arguments):
 
 
 def command_figures(parameters, arguments):
+    """Figures of the sets, or of a sensitivity: phenomenological noise, or cut detectors that reach time faces."""
+    stencil = None
+    if arguments.phenomenological:
+        stencil = phenomenological_stencil(parameters["phenomenological"]["q"])
     for set_name in parameters["sets"]:
-        lattice = lattice_of(parameters, set_name)
+        lattice = lattice_of(parameters, set_name, stencil=stencil, cut_time_faces=arguments.cut_time_faces)
         count = arguments.windows or parameters["sets"][set_name]["windows"]
         seeds = [seed_of(parameters, set_name, index) for index in range(count)]
         results = run_windows(lattice, seeds, arguments.jobs)
@@ -506,31 +522,6 @@ def write_cases(path, comments, windows):
         for index, streams in windows:
             for word in case_words(index, streams):
                 file.write(f"{word:016x}\n")
-
-
-def read_cases(path):
-    """Windows of a case file as (index, left records, right records)."""
-    words = []
-    with open(path) as file:
-        for line in file:
-            line = line.split("//")[0].strip()
-            if line:
-                words.append(int(line, 16))
-    count, position = words[0], 1
-    windows = []
-    for _ in range(count):
-        header = words[position]
-        position += 1
-        streams = ([], [])
-        for side, length in ((LEFT, (header >> 16) & 0xFFFF), (RIGHT, header & 0xFFFF)):
-            for word in words[position:position + length]:
-                streams[side].append(Record((word >> 51) & 0xFFF, (word >> 43) & 0xFF, (word >> 42) & 1,
-                                            (word >> 41) & 1, (word >> 39) & 3))
-            position += length
-        windows.append((header >> 32, streams[LEFT], streams[RIGHT]))
-    if position != len(words):
-        raise ValueError(f"{path}: {len(words) - position} words after the last window")
-    return windows
 
 
 def _set_task(job):
@@ -588,20 +579,48 @@ def command_sets(parameters, arguments):
     return 0
 
 
+# DIRECTED CASES
+# Flagged detectors as (a, b, t): a along the cut, b = 0 on the cut plane, t the round of the window.
+CASES = {
+    "cut_ends": ("ends", [(0, 0, 20), (COLUMNS - 1, 0, 40)],
+                 "one flagged cut detector at each end of the cut, where the ends are code boundaries"),
+    "time_face": ("far", [(30, 0, ROUNDS - 1)],
+                  "one flagged cut detector in the window's last round, whose partner lies in the next window"),
+}
+
+
+def command_case(parameters, arguments):
+    folder = os.path.dirname(os.path.abspath(arguments.parameters))
+    for name, (set_name, detectors, meaning) in CASES.items():
+        lattice = lattice_of(parameters, set_name)
+        streams = decode(lattice, {lattice.node(*detector) for detector in detectors})
+        window = Window(*streams).run()
+        comments = [f"Directed case '{name}' in set '{set_name}': {meaning}.",
+                    f"Flagged detectors (along, across, round): {detectors}. Generated by "
+                    f"'python3 model/seam_noise.py case'.",
+                    f"Reference model: {window.figures['rounds']} rounds, exit {window.exit}."]
+        write_cases(os.path.join(folder, f"case_{name}.hex"), comments, [(0, streams)])
+        print(f"{name}: records {[list(map(tuple, side)) for side in streams]}")
+        print(f"  model rounds {window.figures['rounds']}, exit {window.exit}, cycles {window.cycles['window']}")
+    return 0
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Seam windows at the design defect density from a noise model")
-    parser.add_argument("command", choices=("stencil", "fit", "depth", "figures", "sets"))
+    parser.add_argument("command", choices=("stencil", "fit", "depth", "figures", "sets", "case"))
     parser.add_argument("--parameters", default=PARAMETERS)
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--p", type=float)
     parser.add_argument("--windows", type=int)
-    parser.add_argument("--phenomenological", action="store_true")
+    parser.add_argument("--phenomenological", action="store_true", help="axis edges of one probability")
+    parser.add_argument("--cut-time-faces", action="store_true",
+                        help="the left decoder also grows a cut detector's edges across a time face")
     parser.add_argument("--no-extension", action="store_true", help="sets without the model's extension run")
     parser.add_argument("--dry-run", action="store_true", help="print the figures and write nothing")
     arguments = parser.parse_args(argv)
     parameters = load_parameters(arguments.parameters)
     commands = {"stencil": command_stencil, "fit": command_fit, "depth": command_depth, "figures": command_figures,
-                "sets": command_sets}
+                "sets": command_sets, "case": command_case}
     return commands[arguments.command](parameters, arguments)
 
 

@@ -1539,6 +1539,33 @@ def generate_window(seed, index):
     return generate_side(rng), generate_side(rng)
 
 
+# CASE FILES
+
+def read_cases(path):
+    """Windows of a case file as (index, left records, right records)."""
+    words = []
+    with open(path) as file:
+        for line in file:
+            line = line.split("//")[0].strip()
+            if line:
+                words.append(int(line, 16))
+    count, position = words[0], 1
+    windows = []
+    for _ in range(count):
+        header = words[position]
+        position += 1
+        streams = ([], [])
+        for side, length in ((LEFT, (header >> 16) & 0xFFFF), (RIGHT, header & 0xFFFF)):
+            for word in words[position:position + length]:
+                streams[side].append(Record((word >> 51) & 0xFFF, (word >> 43) & 0xFF, (word >> 42) & 1,
+                                            (word >> 41) & 1, (word >> 39) & 3))
+            position += length
+        windows.append((header >> 32, streams[LEFT], streams[RIGHT]))
+    if position != len(words):
+        raise ValueError(f"{path}: {len(words) - position} words after the last window")
+    return windows
+
+
 # COMPARISON
 
 def cluster_partition(window):
@@ -1589,6 +1616,7 @@ def main(argv=None):
     parser.add_argument("--peel", choices=("passes", "merged"), default="passes")
     parser.add_argument("--answer-cache", type=int, default=8, help="answer cache entries per bank")
     parser.add_argument("--update-inputs", type=int, choices=(1, 4), default=1, help="update inputs of the ingress")
+    parser.add_argument("--cases", help="windows from a case file instead of the generator")
     parser.add_argument("--compare", action="store_true",
                         help="count windows whose clusters differ from half-edge growth")
     arguments = parser.parse_args(argv)
@@ -1613,8 +1641,11 @@ def main(argv=None):
     exits = Counter()
     failures = 0
 
-    for index in range(arguments.windows):
-        left, right = generate_window(arguments.seed, index)
+    if arguments.cases:
+        windows = [(left, right) for _, left, right in read_cases(arguments.cases)]
+    else:
+        windows = [generate_window(arguments.seed, index) for index in range(arguments.windows)]
+    for left, right in windows:
         window = Window(left, right, max_rounds=arguments.max_rounds, timing=timing).run()
         for phase in phases:
             phases[phase].append(window.cycles[phase])
@@ -1638,7 +1669,8 @@ def main(argv=None):
         if arguments.check and check_corrections(window):
             failures += 1
 
-    print(f"windows {arguments.windows}, seed {arguments.seed}, FIND_CONTEXTS {arguments.contexts}, "
+    source = arguments.cases if arguments.cases else f"seed {arguments.seed}"
+    print(f"windows {len(windows)}, {source}, FIND_CONTEXTS {arguments.contexts}, "
           f"MAX_ROUNDS {arguments.max_rounds}, hop {arguments.hop} cycles, "
           f"record lanes {arguments.record_lanes}")
     mean, worst = summary(records)
@@ -1674,11 +1706,11 @@ def main(argv=None):
         print(f"{number:<8}{rounds[number]:>8}")
     print(f"exits: resolved {exits[RESOLVED]}, stuck {exits[STUCK]}, round limit {exits[ROUND_LIMIT]}")
     if arguments.check:
-        print(f"correction property: {arguments.windows - failures} windows hold, {failures} fail")
+        print(f"correction property: {len(windows) - failures} windows hold, {failures} fail")
     if arguments.growth == "frontier":
         print()
         print("frontier events per window: " + ", ".join(
-            f"{name} {value / arguments.windows:.1f}" for name, value in sorted(frontier.items())))
+            f"{name} {value / len(windows):.1f}" for name, value in sorted(frontier.items())))
         print(f"awake words in the busiest bank and round: mean {statistics.fmean(awake_words):.1f}, "
               f"most {max(awake_words)}")
         print(f"sleeper table entries in the fullest bank: mean {statistics.fmean(sleeper_entries):.1f}, "
