@@ -73,10 +73,12 @@
       "tb/wsu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/throughput/slowest.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=stress +seed=1",
       "+test=backpressure +seed=2",
       "+test=collide +seed=3",
       "+test=rounds +seed=4",
@@ -86,7 +88,8 @@
       "+test=registers +seed=8",
       "+test=dense +seed=9",
       "+test=clear_drain +seed=10",
-      "+test=long_window +seed=11"
+      "+test=long_window +seed=11",
+      "+test=workload +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -92,6 +92,7 @@ module wsu_tb;
   longint last_progress_cycle = 0;
   longint cycle_limit = 3000000;
   longint progress_limit = 200000;
+  longint wake_cycle = -1;                     // a resting test wakes at this cycle, -1 for none
 
   // PARKING
   localparam int THREADS = 9;                  // the eight forked threads and the test itself
@@ -243,6 +244,7 @@ module wsu_tb;
     int serial;
     real delay_ns;
     if (deadline > cycle_limit + 1) deadline = cycle_limit + 1;
+    if (wake_cycle >= 0 && deadline > wake_cycle) deadline = wake_cycle;
     if (deadline <= cycle) return;
     serial = ++park_count;
     delay_ns = real'(deadline - cycle - 1) * period_ns + period_ns / 2.0 - drive_delay_ns + period_ns / 4.0;
@@ -420,6 +422,7 @@ module wsu_tb;
           if ((stream_gap_permille > 0 && $urandom_range(999) < stream_gap_permille) || (final_beat && !last_released(window))) begin
             bit was_holding = window.holding[side];
             window.holding[side] = final_beat;
+            if (final_beat && stream_ready[side] === 1 && window.hold_from[side] < 0) window.hold_from[side] = cycle;
             stream_valid[side] = 0;
             if (stream_gap_permille == 0 && was_holding && was_opened == window.opened) rest();
             else tick();
@@ -427,6 +430,7 @@ module wsu_tb;
           end
           offered = 1;
           window.holding[side] = 0;
+          if (window.hold_from[side] >= 0 && cycle - window.hold_from[side] > window.held_cycles) window.held_cycles = cycle - window.hold_from[side];
           stream_valid[side] = 1;
           stream_data[side] = window.beats[side][beat];
           stream_last[side] = final_beat;
@@ -520,6 +524,7 @@ module wsu_tb;
 
   function automatic void finish_window(window_t window, ref logic [127:0] data[BEATS]);
     string messages[$];
+    string growth_exit = "resolved";
     int errors = window.check_corrections(data, messages);
     longint cycles = window.done_cycle - window.first_beat_cycle;
     foreach (messages[k]) begin
@@ -529,6 +534,12 @@ module wsu_tb;
     if (cycles > worst_window_cycles) worst_window_cycles = cycles;
     note($sformatf("window %0d drained: %0d cycles from first record beat to cor_last, %0d correction bits, %0d correction errors",
                    window.number, cycles, count_bits(data), errors));
+    if (window.set_index < 0) return;
+    if (window.held_cycles > 0) note($sformatf("window %0d (set index %0d): a last record beat was held %0d cycles for the figures of the window before",
+                                               window.number, window.set_index, window.held_cycles));
+    if (window.stuck) growth_exit = "stuck";
+    if (window.round_limit) growth_exit = "limit";
+    $display("WINDOW %0d cycles %0d rounds %0d exit %s", window.set_index, cycles, window.rounds, growth_exit);
   endfunction
 
   function automatic int count_bits(ref logic [127:0] data[BEATS]);
@@ -869,8 +880,114 @@ module wsu_tb;
     submit(window);
   endtask
 
+  // CASE FILES
+  // A case file is read with $readmemh, a 64-bit word a line: word 0 is the number of windows, and each window
+  // is a header (bits 63:32 its index in its set, 31:16 its left and 15:0 its right record count) followed by
+  // its left and then its right records, each a record slot of the decoder streams in the order the side sends
+  // them. Words that the file does not fill keep CASE_UNREAD, which is neither a header nor a record.
+  localparam int CASE_WORDS = 2 ** 20;
+  localparam logic [63:0] CASE_UNREAD = '1;
+  localparam int CASE_AHEAD = 4;               // windows queued at once, more than the unit holds
+  localparam string CASE_SLOWEST = "tests/cases/throughput/slowest.hex";
+  logic [63:0] case_words[CASE_WORDS];
+  int case_start[$];                           // word of each window's header
+  longint window_cycle_limit = 400000;
+
+  // A malformed file ends the run before any window is sent.
+  task automatic case_error(string path, string message);
+    fail($sformatf("case file %s: %s", path, message));
+    finish();
+    forever @(negedge clk);
+  endtask
+
+  task automatic load_cases(string path);
+    int position = 1;
+    longint windows;
+    bit used[2][wsu_tb_model::VERTICES];
+    foreach (case_words[k]) case_words[k] = CASE_UNREAD;
+    $readmemh(path, case_words);
+    case_start.delete();
+    windows = case_words[0];
+    if (case_words[0] === CASE_UNREAD) case_error(path, "missing, empty or unreadable");
+    if (windows >= CASE_WORDS / 2) case_error(path, $sformatf("word 0 gives %0d windows", windows));
+    for (int window = 0; window < windows; window++) begin
+      logic [63:0] header;
+      int count[2];
+      if (position >= CASE_WORDS || case_words[position] === CASE_UNREAD) case_error(path, $sformatf("ends before window %0d of %0d", window, windows));
+      header = case_words[position];
+      count[LEFT] = header[31:16];
+      count[RIGHT] = header[15:0];
+      if (count[LEFT] > wsu_tb_model::VERTICES || count[RIGHT] > wsu_tb_model::VERTICES) case_error(path, $sformatf("window %0d (word %0d) has %0d left and %0d right records", window, position, count[LEFT], count[RIGHT]));
+      case_start.push_back(position);
+      foreach (used[side, vertex]) used[side][vertex] = 0;
+      for (int side = 0; side < 2; side++) begin
+        for (int k = 0; k < count[side]; k++) begin
+          logic [63:0] slot;
+          position++;
+          if (position >= CASE_WORDS || case_words[position] === CASE_UNREAD) case_error(path, $sformatf("ends inside window %0d of %0d", window, windows));
+          slot = case_words[position];
+          if (slot[63] !== 1 || slot[38:0] !== 0 || slot[40:39] == 3) case_error(path, $sformatf("word %0d of window %0d is no valid record slot: %016h", position, window, slot));
+          if (used[side][slot[62:51]]) case_error(path, $sformatf("window %0d repeats %s on side %0d", window, wsu_tb_model::vertex_name(slot[62:51]), side));
+          used[side][slot[62:51]] = 1;
+        end
+      end
+      position++;
+    end
+    if (position < CASE_WORDS && case_words[position] !== CASE_UNREAD) case_error(path, $sformatf("holds words after its %0d windows", windows));
+  endtask
+
+  function automatic window_t case_window(int window);
+    int position = case_start[window];
+    logic [63:0] header = case_words[position];
+    window_t result = make_window($sformatf("set index %0d", header[63:32]));
+    int count[2];
+    count[LEFT] = header[31:16];
+    count[RIGHT] = header[15:0];
+    result.set_index = header[63:32];
+    for (int side = 0; side < 2; side++) begin
+      for (int k = 0; k < count[side]; k++) begin
+        logic [63:0] slot = case_words[++position];
+        result.add_record(side, slot[62:51], slot[50:43], slot[42], slot[41], slot[40:39]);
+      end
+    end
+    return result;
+  endfunction
+
+  // The windows go back to back as in the stress run, with cor_ready high and no gaps, a few queued ahead so
+  // that the streams always have the next one. Each drained window prints its WINDOW line. A window not drained
+  // window_cycle_limit cycles after its first accepted beat prints a timeout line and ends the run.
+  task automatic play_cases(string path, int first, int count);
+    int next;
+    load_cases(path);
+    if (count < 0) count = case_start.size() - first;
+    if (first < 0 || count < 0 || first + count > case_start.size()) case_error(path, $sformatf("has %0d windows, not windows %0d to %0d", case_start.size(), first, first + count - 1));
+    note($sformatf("case file %s: windows %0d to %0d of %0d, %0d cycles a window at most", path, first, first + count - 1, case_start.size(), window_cycle_limit));
+    progress_limit = window_cycle_limit + 200000;
+    cycle_limit = cycle + longint'(count + 1) * (window_cycle_limit + progress_limit);
+    next = first;
+    while (next < first + count || drain_queue.size() > 0) begin
+      while (next < first + count && drain_queue.size() < CASE_AHEAD) submit(case_window(next++));
+      wake_cycle = -1;
+      if (drain_queue.size() > 0 && drain_queue[0].first_beat_cycle >= 0) begin
+        window_t oldest = drain_queue[0];
+        wake_cycle = oldest.first_beat_cycle + window_cycle_limit;
+        if (oldest.done_cycle < 0 && cycle >= wake_cycle) begin
+          $display("WINDOW %0d timeout %0d", oldest.set_index, window_cycle_limit);
+          fail($sformatf("window %0d (set index %0d) not drained %0d cycles after its first record beat",
+                         oldest.number, oldest.set_index, window_cycle_limit));
+          finish();
+        end
+      end
+      rest();
+    end
+    wake_cycle = -1;
+    wait_idle();
+  endtask
+
   // TESTS
-  task automatic test_workload();
+  // The stress run is release 1.0's workload: eight windows drawn at the design density by assumption, each
+  // needing at most 30 rounds.
+  task automatic test_stress();
     window_t previous = null;
     for (int k = 0; k < 8; k++) begin
       window_t window = density_window("design density", previous, k == 0 ? 0 : 400);
@@ -878,6 +995,29 @@ module wsu_tb;
       previous = window;
     end
     wait_idle();
+    $display("FIGURE stress_window_cycles %0d", worst_window_cycles);
+  endtask
+
+  // Windows of a case file: +cases=FILE, +first=I (0), +count=K (all from I on), +cycle_limit=C (400000).
+  task automatic test_replay();
+    string path = "";
+    int first = 0;
+    int count = -1;
+    void'($value$plusargs("cases=%s", path));
+    void'($value$plusargs("first=%d", first));
+    void'($value$plusargs("count=%d", count));
+    void'($value$plusargs("cycle_limit=%d", window_cycle_limit));
+    if (path == "") case_error("(none)", "no +cases=FILE given");
+    play_cases(path, first, count);
+  endtask
+
+  // The workload is every window of the slowest design-density windows measured by make throughput, and its
+  // figure is the most cycles any of them took. +cases=FILE replaces the file.
+  task automatic test_workload();
+    string path = CASE_SLOWEST;
+    void'($value$plusargs("cases=%s", path));
+    void'($value$plusargs("cycle_limit=%d", window_cycle_limit));
+    play_cases(path, 0, -1);
     $display("FIGURE window_cycles %0d", worst_window_cycles);
   endtask
 
@@ -1511,9 +1651,17 @@ module wsu_tb;
     join_none
 
     case (test_name)
+      "stress": begin
+        power_on_reset();
+        test_stress();
+      end
       "workload": begin
         power_on_reset();
         test_workload();
+      end
+      "replay": begin
+        power_on_reset();
+        test_replay();
       end
       "backpressure": begin
         power_on_reset();
