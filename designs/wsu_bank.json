@@ -65,7 +65,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=stress +seed=1",
       "+test=backpressure +seed=2",
       "+test=collide +seed=3",
       "+test=rounds +seed=4",

@@ -24,9 +24,9 @@ start = "build/flow/wsu_bank/results/asap7/wsu_bank/base/6_final.v"
 keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "a timing ECO of the second stepping: RTL, floorplan, pins, macros, grid and clock tree are frozen"
 
-# The workload runs at the ECO's period.
+# Power and IR drop take their activity from the stress run, release 1.0's workload, at the ECO's period.
 [power]
-workload = "test=workload,seed=1 +period_ns=1.2"
+workload = "test=stress,seed=1 +period_ns=1.2"
 
 [[goal]]
 figure = "period_ns"

@@ -10,3 +10,7 @@ sdc = ["constraints/wsu_ingress.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/wsu_ingress.sdc"]
+
+# Power and IR drop take their activity from the stress run, release 1.0's workload.
+[power]
+workload = "test=stress,seed=1"

@@ -22,3 +22,7 @@ name = "wsu_ingress"
 lef = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco/wsu_ingress.lef"
 gds = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco/6_final.gds"
 lib = { slow = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco/wsu_ingress_slow.lib", typical = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco/wsu_ingress_typical.lib", fast = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco/wsu_ingress_fast.lib" }
+
+# Power and IR drop take their activity from the stress run, release 1.0's workload.
+[power]
+workload = "test=stress,seed=1"

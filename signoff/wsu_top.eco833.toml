@@ -23,9 +23,9 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "a timing ECO of the second stepping: RTL, floorplan, pins, macros, grid and clock tree are frozen"
 
-# The workload runs at the ECO's period.
+# Power and IR drop take their activity from the stress run, release 1.0's workload, at the ECO's period.
 [power]
-workload = "test=workload,seed=1 +period_ns=1.2"
+workload = "test=stress,seed=1 +period_ns=1.2"
 
 [[goal]]
 figure = "period_ns"
