@@ -1,6 +1,6 @@
 # FIND HOP
 FIND_HOP_DIR := build/find_hop
-FIND_HOP_RUNS := workload:1 collide:3 dense:9
+FIND_HOP_RUNS := stress:1 collide:3 dense:9
 FIND_HOP_PROBE := scripts/find_hop/find_hop_probe.sv scripts/find_hop/find_hop_bind.sv
 FIND_HOP_FLAGS := $(filter-out -Mdir $(BENCH_DIR)/obj,$(BENCH_FLAGS))
 FIND_HOP_BINARY := $(FIND_HOP_DIR)/obj/Vwsu_tb
