@@ -14,6 +14,8 @@ help:
 	@echo "find-hop         find hop length and peak step rate, measured on the RTL"
 	@echo "find-hop-netlist the same with the banks from the routed bank netlist"
 	@echo "reset-mutants    the bench's reset runs on copies of the RTL without the reset in a gate's enable"
+	@echo "throughput       every window of the design-density case sets on the RTL, against 2,500 cycles"
+	@echo "throughput-select the workload run's case file from the last throughput measurement"
 	@echo "synth-LEVEL      synthesis of wsu_bank, wsu_ingress or wsu_top"
 	@echo "place-LEVEL      through detailed placement"
 	@echo "ci-flow          wsu_bank through global placement with its checks"
@@ -35,6 +37,7 @@ include scripts/reset_mutants.mk
 include scripts/physical.mk
 include scripts/top_cells.mk
 include scripts/handoff_readback.mk
+include scripts/throughput.mk
 
 # REFERENCE MODEL
 model-test:
@@ -88,7 +91,7 @@ check-floorplan-routed-top: $(call flow_final_done,wsu_top)
 
 # Every own check runs, whatever the ones before it gave, and each one that fails fails the target.
 SIGNOFF_OWN_CHECKS := scan-shift scan-shift-eco833 xcheck find-hop reset-mutants check-floorplan-routed-top \
-	physical-checks physical-checks-eco833 top-cells unused-ports find-hop-netlist handoff-readback
+	physical-checks physical-checks-eco833 top-cells unused-ports find-hop-netlist handoff-readback throughput
 
 signoff: signoff-wsu_top signoff-eco833-wsu_top handoff
 	@failed=""; \
