@@ -137,3 +137,43 @@ The plan was reviewed before any design work by readers who had no part in it an
      - serious
      - The ingress is 97.632 by 103.68 um, so its north edge lies at the centre line, and the column channels are 9.504 um wide.
      - the top's route runs (runs/wsu_top_route.rst)
+
+Design-density workload
+-----------------------
+
+After release 1.0 the workload of the throughput requirement was derived from a noise model (specification, "Design-density workload"). That part of the plan was reviewed in one round by one reader with no part in it, by reading alone, before any cycle count was taken on the new workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - Faults across the window's time faces were never drawn. A measurement fault between round 63 and the next window's round 0 flags seam vertex (30, 63) alone, and its odd root has no partner in the window and no boundary bit.
+     - serious
+     - Each window is the middle one of three drawn with the same noise, and a cluster that grows across a time face gets the boundary bit. As specified, a lone flagged cut detector in round 0 or 63 still gets no boundary bit, because the left decoder grows no edge inside the cut plane but one to a code boundary. We kept that reading, the heavier one. It leaves 150 and 198 of the 1,000 windows of each set at the round limit on the reference model, against 1 and 8 when the left decoder also grows a cut detector's time-face edges (``sensitivity_cut_time_faces.txt``).
+     - the workload figures counted with the time faces (``tests/cases/throughput/figures.txt``), the directed case ``case_time_face.hex`` in the model tests, and ``make throughput``, which counts a window that does not drain within its limit as a miss at that limit. Open
+   * - W2
+     - With the cut's ends as code boundaries, a flagged seam detector at (0, 20) is already on the cut, so it never grows its edge to the code boundary and is sent odd without a boundary bit. No seam vertex owns that edge.
+     - serious
+     - The left decoder grows a cut detector's edges to a code boundary, and that correction is the decoder's.
+     - ``case_cut_ends.hex`` (one flagged cut detector at each end, set ``ends``), resolved in 0 rounds by the reference model (``make model-test``) and on the RTL by ``make throughput``
+   * - W3
+     - Phenomenological noise has axis edges only, so a single fault that flags (c, r) and (c + 1, r + 1) on the cut is drawn as two. The unit needs two rounds for such a pair, so that choice was the most favourable one at 1% flagged.
+     - moderate
+     - Circuit-level noise, with the bulk stencil and its probabilities from the memory circuit's detector error model. Phenomenological noise is reported as a sensitivity only.
+     - the stencil printed with its probabilities (``stencil.txt``, specification table), and rounds on the model for both noise models (``sensitivity_phenomenological.txt``)
+   * - W4
+     - The open choices could be settled after the model had shown their effect on rounds, so the workload could be fitted to the result.
+     - serious
+     - Every choice is fixed in the specification. Generator, parameters and seeds were committed before any cycle count on the new workload, and both sets are measured. The cut's direction, which the plan left open, was taken as the stencil axis with the larger in-plane share of fault probability, before any window was drawn.
+     - the commit order: generator, parameters, seeds and workload figures in ``9c150e1``, every cycle figure of the new workload later
+   * - W5
+     - A bench that plays 16 windows chosen by model cycles can miss the RTL's worst window, since a cluster running along the time direction keeps its vertices in one bank.
+     - serious
+     - Every window of both sets is played on the RTL, and the bench plays the 16 windows that this measurement ranked slowest. The measurement fails when any window is slower than the bench's figure.
+     - ``make throughput`` (in ``make signoff``) and the bench's ``workload`` run

@@ -16,10 +16,10 @@ For each window the model runs the phases of the specification's section "Proces
 
 A ``union_seed`` shuffles the union order inside each union pass. Membership, figures and full edges stay the same, and only the forest and the exact bits change.
 
-Workload
-~~~~~~~~
+Stress workload
+~~~~~~~~~~~~~~~
 
-``generate_window(seed, index)`` draws each side independently. Along each row, runs of 1 to 6 neighbouring columns share a decoder root, and the run start probability is set so that each vertex is touched with probability 5%. Each root is odd with probability 1/2 and touches a boundary with probability 1/10, and all records have crossing growth 2. Over 1,000 windows of seed 1 a window has 397.8 records on average and 553 at most, with 116.8 decoder roots and 11.6 boundary roots on average.
+``generate_window(seed, index)`` draws each side independently, as the specification's stress workload does (without the bench's 30-round ceiling). Along each row, runs of 1 to 6 neighbouring columns share a decoder root, and the run start probability is set so that each vertex is touched with probability 5%. Each root is odd with probability 1/2 and touches a boundary with probability 1/10, and all records have crossing growth 2. Over 1,000 windows of seed 1 a window has 397.8 records on average and 553 at most, with 116.8 decoder roots and 11.6 boundary roots on average.
 
 Timing assumptions
 ------------------
@@ -252,6 +252,106 @@ The floor assumes that every round overlaps perfectly. It counts the command (2 
      - 0
 
 The frontier scheme with half edges gives the specification's clusters in all 1,000 windows (``--growth frontier --compare``); only the forest, and with it the correction bits, differ, as union order may. With half-edge growth no schedule meets 2,500 cycles in the worst window. Frontier vertices are sparse, about one per four-vertex word, so every growing vertex costs about a word's read and write, and the worst window needs 52 rounds. Latency is not the limit: a round with a join takes 56 cycles through the specification's union (2 + 1 + 6 + 18 for the find + 12 for ``REQ_LINK`` + 12 for the merge-add + 5), and the 52-round window needs 1,820 against the grow budget of 1,250, or 1,040 with links at grow time. With a full edge a round the floor is met once the growth SRAM has its own slot, but the best scheme measured stays at 14,650 cycles, and cluster membership changes from half-edge growth in all 1,000 windows (990 of them pair decoder roots differently). The gap to the floor is work that the floor leaves out: about half of the 3,170 ``REQ_GROW`` of a window reach edges that are already full, and a window also takes 710 size-add merges (1,160 more were merged in the per-bank table), 700 answer lookups and 100 full unions (the event counts that the model prints for the last run).
+
+Design-density workload
+-----------------------
+
+``model/seam_noise.py`` draws the windows of the specification's design-density workload from circuit-level noise and emulates both window decoders. It imports stim (1.16.0) for the detector error model, and ``model/test_seam_noise.py`` rebuilds the first windows of each committed set from their seeds. Its commands print the figures below (``stencil``, ``fit``, ``depth``, ``sets``, ``case``), and their output is kept beside the sets in ``tests/cases/throughput/``.
+
+.. list-table:: Workload figures, 1,000 windows a set (``python3 model/seam_noise.py sets``)
+   :header-rows: 1
+
+   * - Figure
+     - ``ends``
+     - ``far``
+   * - flagged share of the window's detectors
+     - 1.018%
+     - 1.009%
+   * - records a window, left and right, mean (most)
+     - 57.0 (97), 21.2 (67)
+     - 55.7 (93), 20.8 (59)
+   * - decoder roots, left and right, mean (most)
+     - 42.5 (72), 6.8 (19)
+     - 41.8 (72), 6.7 (18)
+   * - odd roots, left and right, mean
+     - 36.3, 6.6
+     - 35.8, 6.5
+   * - boundary roots, left and right, mean
+     - 2.1, 1.0
+     - 0.6, 0.5
+   * - decoder growth rounds, mean (most)
+     - 2.05 (4)
+     - 2.04 (4)
+   * - windows with model rounds of 1, 2, 3 to 10, 11 to 63, and 64
+     - 165, 486, 73, 125, 151
+     - 197, 482, 36, 83, 202
+   * - windows that end at the round limit of 64
+     - 150
+     - 198
+
+Most left roots are single flagged cut detectors, which stop at once because they already touch the cut, and most of them are odd. A window with no unpaired odd root resolves in one or two rounds. The tail comes from odd seam clusters that have no partner in the window and no boundary within reach. The commonest is a lone flagged cut detector in round 0 or 63, whose partner lies in the window beside it in time and which, as specified, gets no boundary bit (review table, W1). When the left decoder also grows a cut detector's edges across a time face, the windows at the round limit fall to 1 and 8 of 1,000 and the mean rounds to 2.27 and 2.53 (``sensitivity_cut_time_faces.txt``). That is a sensitivity, not the workload. Phenomenological noise at 1.0% flagged (q = 0.00169661) gives 116 and 135 windows at the limit (``sensitivity_phenomenological.txt``).
+
+.. list-table:: Model cycles, 1,000 windows a set (``python3 model/wsu_model.py --cases tests/cases/throughput/SET.hex`` with the options shown)
+   :header-rows: 1
+
+   * - Scheme
+     - Set
+     - Load mean / worst
+     - Grow mean / worst
+     - Peel mean / worst
+     - Window mean / worst
+     - Windows over 2,500
+   * - specification
+     - ``ends``
+     - 98 / 167
+     - 15,397 / 137,662
+     - 809 / 3,547
+     - 16,434 / 141,158
+     - 295
+   * - specification
+     - ``far``
+     - 96 / 158
+     - 17,458 / 135,521
+     - 823 / 3,801
+     - 18,507 / 139,573
+     - 297
+   * - ``--growth frontier``
+     - ``ends``
+     - 98 / 167
+     - 1,489 / 10,450
+     - 808 / 3,552
+     - 2,525 / 14,073
+     - 244
+   * - ``--growth frontier``
+     - ``far``
+     - 96 / 158
+     - 1,624 / 11,806
+     - 822 / 3,797
+     - 2,672 / 15,397
+     - 266
+   * - ``--growth frontier --step full --peel merged --update-inputs 4 --record-lanes 2``
+     - ``ends``
+     - 85 / 139
+     - 2,016 / 15,994
+     - 934 / 4,987
+     - 3,165 / 20,732
+     - 230
+   * - ``--growth frontier --step full --peel merged --update-inputs 4 --record-lanes 2``
+     - ``far``
+     - 84 / 141
+     - 2,678 / 17,872
+     - 1,104 / 5,214
+     - 3,995 / 22,591
+     - 250
+   * - specification, stress workload (``--windows 1000 --seed 1``)
+     - stress
+     - 423 / 575
+     - 52,410 / 147,185
+     - 3,746 / 5,621
+     - 56,709 / 152,460
+     - 1,000
+
+The load meets its budget in every window, because the records are about a fifth of the stress workload's. The grow phase dominates every window over 2,500 cycles. The windows at the round limit take 64 rounds in every scheme with half-edge growth, and with a full edge a round the windows still at the limit (41 and 130) cost more, since each round grows twice as far and the forests grow with them. The frontier scheme is the best measured on both sets, and it still leaves about a quarter of the windows over 2,500. Peel is over its budget of 400 cycles in most windows, at about 800 cycles on average.
 
 Open points in the specification
 --------------------------------

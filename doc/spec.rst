@@ -282,7 +282,63 @@ The sequencer runs each window through four phases. The load of window N+1 overl
      - 128 beats
      - 128
 
-The budgets are for the worst window at the design defect density (1% of the window's detectors flagged). For the workload this means that each seam vertex is touched by a left record with probability 5% and by a right record with probability 5%, in runs of one to six neighbouring vertices along the cut that share a decoder root, about 200 records a side. Each root is odd with probability one half, and one root in ten touches a boundary. The total of about 2,230 cycles must stay under the requirement of 2,500, measured from the first accepted record beat to the accepted ``cor_last`` beat.
+The budgets are for the worst window at the design defect density, which is 1% of the window's detectors flagged. The total of about 2,230 cycles must stay under the requirement of 2,500, measured from the first accepted record beat to the accepted ``cor_last`` beat with ``cor_ready`` held high. Two workloads are used. The design-density workload derives the records from a noise model and is the one that the requirement is measured on. The stress workload is release 1.0's, kept as a heavier run and as the activity for power and IR drop.
+
+Design-density workload
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The records of a window come from circuit-level noise and two emulated window decoders (``model/seam_noise.py``). Its parameters and seeds are in ``tests/cases/throughput/workload.toml``, and every choice below was fixed before any cycle count was taken on it.
+
+- Noise. The rotated surface code's memory circuit has uniform depolarizing noise of strength p on every operation (stim's ``rotated_memory_z`` with all four noise settings at p). The edges of the bulk Z detector and their probabilities are read from the circuit's detector error model at distance 9, and this stencil is repeated over the lattice. p = 0.000556683 was fitted on seeds of its own (``fit``) so that 1.0% of the detectors are flagged. The two sets have 1.018% and 1.009% flagged.
+- Geometry. The seam vertices are the detectors of the cut plane, 64 positions along the cut (column) by 64 rounds (row). The cut runs along the stencil axis that carries the larger in-plane share of fault probability, which we took as the heavier choice from the stencil alone. The left window holds the cut plane and 4 planes beside it, the right window 4 planes. Doubling the depth to 8 moves records, decoder roots and model rounds by at most 0.74%.
+- Time. Each window is the middle one of three 64-round windows drawn with the same noise. Only faults on edges that touch the middle window change its detectors, so only those are drawn. A cluster that grows across a time face gets the boundary bit.
+- Sets. In set ``ends`` the cut's two ends are code boundaries. In set ``far`` they are not, the lattice ends there, and the code boundaries lie beyond the windows' far faces. The far face of each window is a boundary in both sets.
+- Decoders. Each side runs union-find with half-edge growth on its own detectors, and a cluster stops growing when it holds a boundary or touches the cut. The left decoder owns the cut plane and never grows an edge inside it, except a cut detector's edge to a code boundary. A right cluster touches a seam vertex when its edge into the cut plane is full, and two right clusters that touch one seam vertex merge there. Growth ends when every cluster is even, holds a boundary or touches the cut.
+- Records. Every cluster that touches the cut sends one record for each seam vertex that it touches, with crossing growth 2, the cluster's parity (flagged detectors in it, mod 2) and its boundary bit. Each side's records are sent in vertex order, and root numbers are given in order of first record.
+
+.. list-table:: Bulk stencil at the fitted p, one edge of each pair (``python3 model/seam_noise.py stencil``)
+   :header-rows: 1
+
+   * - Along the cut
+     - Across the cut
+     - Rounds
+     - Probability
+   * - 0
+     - 0
+     - 1
+     - 1.705e-3
+   * - 1
+     - 0
+     - 0
+     - 1.557e-3
+   * - 1
+     - 0
+     - -1
+     - 2.969e-4
+   * - 0
+     - 1
+     - 0
+     - 6.678e-4
+   * - 0
+     - 1
+     - -1
+     - 5.936e-4
+   * - 1
+     - 1
+     - -1
+     - 2.969e-4
+
+Note that a lone flagged cut detector in round 0 or 63 gets no boundary bit. Its cluster touches the cut from the start, and its edge across the time face lies in the cut plane, which the left decoder does not grow. Such a window ends at the round limit unless growth on the seam meets a partner or a boundary. Each set has 1,000 windows (``tests/cases/throughput/ends.hex`` and ``far.hex``). The reference model also runs 100,000 windows of each set for rounds alone, and a window with more rounds than the worst of the 1,000 joins its set.
+
+Stress workload
+~~~~~~~~~~~~~~~
+
+The stress workload is the one that release 1.0 was measured on. Each seam vertex is touched by a left record with probability 5% and by a right record with probability 5%, in runs of one to six neighbouring vertices along the cut that share a decoder root, about 200 records a side. Each root is odd with probability one half, and one root in ten touches a boundary. The two sides are drawn independently, so odd roots seldom pair up, and a window needs 10 to 52 rounds. The bench draws its windows again until one needs at most 30 rounds.
+
+Throughput measurement
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make throughput`` plays every window of both sets on the RTL and fails when a window takes more than 2,500 cycles, does not drain within its cycle limit (a miss at that limit), or is slower than the bench's ``window_cycles``. The bench's ``workload`` run plays the 16 windows that this measurement ranked slowest and prints ``FIGURE window_cycles``, which the goal of at most 2,500 cycles reads. The ``stress`` run prints ``FIGURE stress_window_cycles``, which sign-off records without a bound. The unit runs at its reset configuration (``CTRL.MAX_ROUNDS`` = 64).
 
 Sequencer steps
 ~~~~~~~~~~~~~~~

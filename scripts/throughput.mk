@@ -5,6 +5,7 @@ THROUGHPUT_DIR := build/throughput
 THROUGHPUT_CASES := tests/cases/throughput
 THROUGHPUT_SETS ?= ends=$(THROUGHPUT_CASES)/ends.hex far=$(THROUGHPUT_CASES)/far.hex
 THROUGHPUT_SLOWEST := $(THROUGHPUT_CASES)/slowest.hex
+THROUGHPUT_CASE_ENDS ?= $(THROUGHPUT_CASES)/case_cut_ends.hex  # one flagged detector at each end of the cut
 THROUGHPUT_JOBS ?= 4
 THROUGHPUT_CHUNKS ?= 4
 THROUGHPUT_DEMO_DIR := $(THROUGHPUT_DIR)/demo
@@ -21,6 +22,16 @@ throughput_check = python3 -B scripts/throughput.py check --binary $(BENCH_BINAR
 throughput:
 	@command -v python3 > /dev/null || { echo "THROUGHPUT FAIL: python3 not found on PATH"; exit 2; }
 	@$(MAKE) -s --no-print-directory $(BENCH_BINARY) || { echo "THROUGHPUT FAIL: bench not built"; exit 2; }
+	@mkdir -p $(THROUGHPUT_DIR)
+	@$(abspath $(BENCH_BINARY)) +test=replay +seed=1 +cases=$(THROUGHPUT_CASE_ENDS) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(THROUGHPUT_DIR)/case_cut_ends.log 2>&1; \
+	verdict=$$(grep -v '^- ' $(THROUGHPUT_DIR)/case_cut_ends.log | grep -v '^$$' | tail -n 1); \
+	window=$$(grep '^WINDOW ' $(THROUGHPUT_DIR)/case_cut_ends.log); \
+	echo "case_cut_ends: $$window, $$verdict"; \
+	case "$$window|$$verdict" in \
+	  "WINDOW 0 cycles "*" rounds 0 exit resolved|BENCH PASS") ;; \
+	  *) echo "THROUGHPUT FAIL: $(THROUGHPUT_CASE_ENDS) did not resolve in 0 rounds"; exit 1;; \
+	esac
 	@$(throughput_check) --work $(THROUGHPUT_DIR) --sets $(THROUGHPUT_SETS) --slowest $(THROUGHPUT_SLOWEST)
 
 # The workload run's windows, from the last measurement of make throughput.

@@ -531,7 +531,7 @@ module wsu_tb;
       if (k < 8) fail($sformatf("window %0d corrections: %s", window.number, messages[k]));
     end
     if (errors > 8) fail($sformatf("window %0d corrections: %0d errors in all", window.number, errors));
-    if (cycles > worst_window_cycles) worst_window_cycles = cycles;
+    if (!window.lead && cycles > worst_window_cycles) worst_window_cycles = cycles;
     note($sformatf("window %0d drained: %0d cycles from first record beat to cor_last, %0d correction bits, %0d correction errors",
                    window.number, cycles, count_bits(data), errors));
     if (window.set_index < 0) return;
@@ -539,7 +539,8 @@ module wsu_tb;
                                                window.number, window.set_index, window.held_cycles));
     if (window.stuck) growth_exit = "stuck";
     if (window.round_limit) growth_exit = "limit";
-    $display("WINDOW %0d cycles %0d rounds %0d exit %s", window.set_index, cycles, window.rounds, growth_exit);
+    if (window.lead) note($sformatf("lead window %0d: %0d cycles, not counted", window.set_index, cycles));
+    else $display("WINDOW %0d cycles %0d rounds %0d exit %s", window.set_index, cycles, window.rounds, growth_exit);
   endfunction
 
   function automatic int count_bits(ref logic [127:0] data[BEATS]);
@@ -882,7 +883,8 @@ module wsu_tb;
 
   // CASE FILES
   // A case file is read with $readmemh, a 64-bit word a line: word 0 is the number of windows, and each window
-  // is a header (bits 63:32 its index in its set, 31:16 its left and 15:0 its right record count) followed by
+  // is a header (bit 63 set for a lead window, which only sets up the window after it and is not counted, bits
+  // 62:32 its index in its set, 31:16 its left and 15:0 its right record count) followed by
   // its left and then its right records, each a record slot of the decoder streams in the order the side sends
   // them. Words that the file does not fill keep CASE_UNREAD, which is neither a header nor a record.
   localparam int CASE_WORDS = 2 ** 20;
@@ -939,11 +941,12 @@ module wsu_tb;
   function automatic window_t case_window(int window);
     int position = case_start[window];
     logic [63:0] header = case_words[position];
-    window_t result = make_window($sformatf("set index %0d", header[63:32]));
+    window_t result = make_window($sformatf("%sset index %0d", header[63] ? "lead, " : "", header[62:32]));
     int count[2];
     count[LEFT] = header[31:16];
     count[RIGHT] = header[15:0];
-    result.set_index = header[63:32];
+    result.set_index = header[62:32];
+    result.lead = header[63];
     for (int side = 0; side < 2; side++) begin
       for (int k = 0; k < count[side]; k++) begin
         logic [63:0] slot = case_words[++position];

@@ -99,6 +99,7 @@ package wsu_tb_model;
     bit clear_sweep;                           // a status clear is aimed at the window's drain
     bit clear_pending;
     int set_index = -1;                        // index in its case file's set, -1 for a drawn window
+    bit lead;                                  // played only to set up the window after it, not counted
     longint hold_from[2] = '{-1, -1};          // first cycle the side's ready last beat was held back
     longint held_cycles;                       // most cycles a last beat was held back for earlier figures
 
