@@ -234,7 +234,7 @@ Power
 -----
 
 - The unit draws 114.6 mW at 800 MHz and 116.9 mW at 833 MHz at the typical corner, with the
-  bench's sustained workload as activity, partitions included.
+  bench's stress run (release 1.0's sustained workload) as activity, partitions included.
 - Static IR drop was analysed with 16 um VDD and VSS bumps in rows 43.2 um apart, each on every other
   M9 strap of its rail. The top's own drop is 1.51% and the worst partition's 0.34%, against 2.2% and
   0.7%. Bumps placed differently need a new analysis, since the drop depends on where they stand.
@@ -242,8 +242,13 @@ Power
 Status
 ------
 
-- A 4,096-vertex seam window at the design defect density takes up to 87,470 cycles in the
-  bench's workload, against 2,500 in the requirement. The growth step or the memories need the
-  customer's decision, and a new scheme is a new revision of the unit.
-- The load phase takes about 930 cycles against its budget of 450.
+- A 4,096-vertex seam window at the design defect density, drawn from circuit-level noise, takes
+  up to 166,389 cycles against 2,500 in the requirement. 703 of the 1,000 windows of each set
+  meet it, and every window that needs five rounds or fewer does. The slow windows hold an odd
+  seam cluster with no partner and no boundary within reach. The growth scheme and the
+  treatment of the cut plane's time faces need the customer's decision, and a new scheme is a
+  new revision of the unit.
+- On the stress workload a window takes up to 87,470 cycles, and the load phase about 930
+  cycles against its budget of 450. On the design-density workload the reference model puts the
+  load at 167 cycles at most.
 - Every other sign-off check passes at both revisions, and so do the project's own checks.

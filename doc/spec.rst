@@ -654,6 +654,8 @@ Revisions
 
 RTL freeze for the 800 MHz base is declared at commit ``a4c8872``, the last commit that changed ``rtl/``. Every level closes timing at 800 MHz on that RTL, and the runs called for no further RTL change. The seam throughput stays below the requirement, with its best figure and cause listed in the pending list and in the reference model's document ("Growth scheme for the next revision"). Three growth schemes were measured there and all miss 2,500 cycles, and a floor shows that no schedule of half-edge rounds on single-port SRAMs of four vertices a word can meet it. A different growth step or memory organisation is a new revision of the architecture, which needs the customer's decision and a review of its own. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
+Release 1.1 keeps the RTL, the flow, the constraints and the layouts of release 1.0. It changes how the throughput requirement is measured: the design-density workload comes from the noise model of "Design-density workload", and release 1.0's workload stays as the stress run. On the new workload 703 of the 1,000 windows of each set meet 2,500 cycles, and the worst window takes 166,389 cycles (run record ``throughput.rst``).
+
 The 833 MHz revision is a timing ECO on the routed databases of the base. Its constraints are the base's with the periods of ``clk`` and ``cfg_clk`` at 1.2 ns and 2.4 ns (``eco/833/constraints.patch``, applied to a copy), and every port budget keeps its share of the period. Each level's round swaps the threshold-voltage flavor of cells only (LVT, RVT and SLVT share one layout), so RTL, floorplan, pins, macros, grid, clock tree and every wire stay as the base has them. Registers, clock gates and cells that drive a clock net keep their flavor, and at most 3% of a level's cells may change. The top's round reads the partitions' views from their own rounds. Each round is judged by the level's sign-off configuration with the variant ``eco833``, which holds the result to the base by its frozen table and proves it equivalent to the frozen RTL.
 
 

@@ -24,8 +24,11 @@ Figures are from the clean run of `make signoff` on commit `2e6c1ab` (`runs/clea
 | SLVT share | at most 32% per level | 19.3% (bank), 8.3% (ingress), 3.2% (top) at 800 MHz | `make physical-slvt-share` |
 | Flat timing across levels | setup at SS and hold at FF met | setup +25.5 ps, hold +5.2 ps; at 833 MHz +11.0 ps and +5.2 ps (one corner a session, `runs/flat_timing_corners.rst`) | `make physical-flat-timing`, `make physical-checks-eco833` |
 | Port register skew | 5% of the period | 8.8 ps (bank), 28.6 ps (ingress), 34.8 ps (top); across levels 38.5 ps at SS and 35.1 ps at FF against 62.5 ps, the same at 833 MHz against 60 ps | sign-off `clocks`, `make physical-port-skew` |
-| Seam window at design density | at most 2,500 cycles | **87,470** cycles (worst workload window) | bench `+test=workload` |
-| Seam window, reference model | at most 2,500 cycles | worst 152,460 as specified; 14,650 with the nearest scheme measured; floor of half-edge growth 3,976 | `doc/model.rst` |
+| Seam window at design density, set `ends` (RTL) | at most 2,500 cycles | **worst 166,389**, mean 18,940; 703 of 1,000 windows meet it (150 end at the round limit) | `make throughput` on `99b91b9` (`runs/throughput.rst`) |
+| Seam window at design density, set `far` (RTL) | at most 2,500 cycles | **worst 166,076**, mean 21,444; 703 of 1,000 windows meet it (198 end at the round limit) | `make throughput` on `99b91b9` |
+| Bench figure `window_cycles` | at most 2,500 cycles | **166,389** (the 16 slowest windows, each after its predecessor) | bench `+test=workload` |
+| Stress workload (release 1.0's) | recorded, no bound | 87,470 cycles (8 windows of at most 30 rounds) | bench `+test=stress` |
+| Seam window, reference model, both sets | at most 2,500 cycles | worst 141,158 and 139,573 as specified; 14,073 and 15,397 with frontier rounds, the best scheme measured on these sets | `doc/model.rst`, "Design-density workload" |
 | Bank cells | 21,000 estimated | 21,111 synthesized with `FIND_CONTEXTS` = 9, 22,963 routed | sign-off `size`, `placement` |
 | Ingress cells | 18,000 estimated | 24,086 synthesized, 23,861 routed | sign-off `size`, `placement` |
 | Top's own cells | 13,000 estimated | 15,017 synthesized, 19,939 routed | sign-off `size`, `placement` |
@@ -34,11 +37,11 @@ Figures are from the clean run of `make signoff` on commit `2e6c1ab` (`runs/clea
 | Static IR drop | 0.7% partition, 2.2% top, under 3% summed | 0.34% (bank), 0.30% (ingress), 1.51% (top); sum 1.85%, 1.90% at 833 MHz | sign-off `ir`, `make physical-ir-sum` |
 | Clock slew at TT | at most 60 ps | 41.0 ps (bank), 26.3 ps (ingress), 52.9 ps (top) | sign-off `clocks` |
 | Router markers, DRC, LVS | none beyond a stock block's | 0, 0, pass at every level | sign-off `routing`, `drc`, `lvs` |
-| Power, top workload | | 22.2 mW (bank), 22.1 mW (ingress), 114.6 mW (top with partitions); 116.9 mW at 833 MHz | sign-off `power` |
+| Power, stress run | | 22.2 mW (bank), 22.1 mW (ingress), 114.6 mW (top with partitions); 116.9 mW at 833 MHz | sign-off `power` |
 | Channels between partitions | under 10 um | 9.504 um (columns), 8.616 um (rows) on the routed top | `make check-floorplan-routed-top` |
 | Find hop | at most 6 cycles without contention | fastest hop 6 cycles for each of the 16 ordered pairs of banks (78,790 hops in three bench runs), on the RTL and with the routed bank netlist | `make find-hop`, `make find-hop-netlist` |
 | Peak rate | four find or union steps a cycle | 4, in 1,748 cycles of the three runs; 1.38 on average in cycles with a step | `make find-hop` |
-| Bench on RTL | every run passes, under 40 s together | 11 of 11 pass in 32.1 s in sign-off's build (clean run, on a loaded machine) | sign-off `bench`, `make sim` |
+| Bench on RTL | every run passes, under 40 s together | 12 of 12 pass; **84.5 s** together in `make sim`, 42.4 s of it the workload run (listed below) | sign-off `bench`, `make sim` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (one exclusion) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; bank 26 of 30 and 19 of 20; ingress 29 of 30 and 18 of 20 (all draws, control draws); 9 survivors, none seen at a port | sign-off `mutants` |
 | Scan chains | 16, each flushed | all pass through the routed top with its routed partitions, at both revisions | `make scan-shift`, `make scan-shift-eco833` |
@@ -47,13 +50,15 @@ Figures are from the clean run of `make signoff` on commit `2e6c1ab` (`runs/clea
 
 ## Using the repository
 
-The project needs these tools on the path: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog (Debian package `iverilog`), KLayout, Python 3 with pytest, and rumur for the protocol models.
+The project needs these tools on the path: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog (Debian package `iverilog`), KLayout, Python 3 with pytest and stim (1.16.0, for the noise model of the design-density workload), and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make sim` | builds the top-level bench with Verilator and runs its eleven runs |
+| `make sim` | builds the top-level bench with Verilator and runs its twelve runs |
 | `make sim-pending` | bench runs that fail on the RTL as it stands, listed in `tb/bench.mk` with the reason (none now) |
-| `make model-test` | tests of the reference model (`model/wsu_model.py`) |
+| `make model-test` | tests of the reference model (`model/wsu_model.py`) and of the noise model (`model/seam_noise.py`, which needs the Python package stim) |
+| `python3 model/seam_noise.py stencil`, `fit`, `depth`, `sets`, `case` | the design-density workload: the noise stencil, the fit of p, the choice of depth, the two sets of `tests/cases/throughput/` and the directed cases |
+| `make throughput`, `make throughput-select` | every window of both design-density sets on the RTL against 2,500 cycles and the workload run's figure, and the workload run's 16 slowest windows from that measurement |
 | `python3 model/window_floor.py` | the floor of a window's cycles under any schedule of the growth rounds |
 | `make model` | the Murphi protocol models as specified now (about 4 minutes, outside CI) |
 | `make model-faults` | the first protocol's counterexamples, which must still show |
@@ -70,7 +75,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make reset-mutants` | the reset runs on copies of the RTL, each without the reset in one gated enable (review R10) |
 | `make top-cells`, `make top-cells-timing`, `make unused-ports` | the routed top's own cells by kind and the hold slack behind its buffers, and the partition ports that the top leaves open or ties |
 | `make handoff-readback` | reads every hand-off folder back in fresh OpenROAD and OpenSTA sessions: abstracts, netlists with SPEF and each mode's SDC, and the Liberty views |
-| `make scan-shift-demo`, `make xcheck-demo`, `make physical-demo`, `make find-hop-demo`, `make find-hop-netlist-demo`, `make reset-mutants-demo`, `make top-cells-demo`, `make unused-ports-demo`, `make handoff-readback-demo`, `make check-floorplan-demo`, `make check-floorplan-demo-top` | each own check on a bad input, where it must fail |
+| `make scan-shift-demo`, `make xcheck-demo`, `make physical-demo`, `make find-hop-demo`, `make find-hop-netlist-demo`, `make reset-mutants-demo`, `make top-cells-demo`, `make unused-ports-demo`, `make handoff-readback-demo`, `make throughput-demo`, `make check-floorplan-demo`, `make check-floorplan-demo-top` | each own check on a bad input, where it must fail |
 | `make ci-flow` | `wsu_bank` through global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros or unconnected supplies |
 | `make check-floorplan-LEVEL`, `make check-floorplan-routed-top` | holds a placed level (or `CHECK_ODB`) to its floorplan and scan targets, and the routed top to them and to its channel widths |
 | `make early` | `signoff run --early` on every level |
@@ -90,8 +95,9 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 
 ## Open items
 
-- **Seam throughput (review M1).** The workload needs 10 to 52 grow rounds, where the plan assumed about four, and each round scans every live word three times and runs a find for every non-root vertex. A window takes about 87,000 cycles in the RTL against 2,500. Three growth schemes were measured on the reference model: as specified (152,460 cycles in the worst window), frontier rounds with the active state held at each root (20,849, the same clusters), and frontier rounds with a full edge a round plus a merged peel, four update inputs and two record lanes (14,650). A floor of any schedule of half-edge rounds on single-port SRAMs of four vertices a word is 3,976 cycles (`model/window_floor.py`), so the requirement cannot be met with the specified growth step. A full edge a round lowers the floor to 2,724 but changes cluster membership in every window. The growth step or the memories need the customer's decision, and a new growth scheme is a new revision with its own review (`doc/model.rst`, "Growth scheme for the next revision").
-- **Load phase.** The RTL's load takes about 930 cycles for 300 records against its budget of 450, because every repeated root runs a full union (review M2). Two record lanes bring the model's worst window to 446.
+- **Seam throughput (review M1, W1).** On the design-density workload drawn from circuit-level noise, 703 of the 1,000 windows of each set meet 2,500 cycles, every window of five rounds or fewer among them, and the worst takes 166,389 cycles (`runs/throughput.rst`). The slow windows hold an odd seam cluster with no partner and no boundary within reach, 150 and 198 of them end at the round limit of 64, and the grow phase dominates them. The commonest cause is a lone flagged cut detector in round 0 or 63: as specified, the left decoder grows no edge inside the cut plane but one to a code boundary, so such a cluster gets no boundary bit. On the reference model, a decoder that also grew those time-face edges would leave 1 and 8 windows of 1,000 at the limit. Both the time faces and the growth scheme need the customer's decision. On release 1.0's workload, now the stress run, the windows need 10 to 52 grow rounds and take up to 87,470 cycles. Three growth schemes were measured on the reference model: as specified (152,460 cycles in the worst window), frontier rounds with the active state held at each root (20,849, the same clusters), and frontier rounds with a full edge a round plus a merged peel, four update inputs and two record lanes (14,650). A floor of any schedule of half-edge rounds on single-port SRAMs of four vertices a word is 3,976 cycles (`model/window_floor.py`), so the requirement cannot be met with the specified growth step. A full edge a round lowers the floor to 2,724 but changes cluster membership in every window. The growth step or the memories need the customer's decision, and a new growth scheme is a new revision with its own review (`doc/model.rst`, "Growth scheme for the next revision").
+- **Bench time.** The twelve bench runs take about 80 to 85 seconds together against sign-off's 40, because the workload run's 16 windows take about 150,000 cycles each. Sign-off's bench check passes with a note, and gate-level runs and mutants take longer; CI's mutant step took 812 s.
+- **Load phase.** On the stress workload the RTL's load takes about 930 cycles for 300 records against its budget of 450, because every repeated root runs a full union (review M2). Two record lanes bring the model's worst window to 446.
 - **Bank network ports** reach 20.7 um from the die's centre line, where the plan asks for 15 um.
 - **Ingress** is a third over its cell estimate, and `rst_n` clears the stream readies directly with 50% of the period left to the top.
 - **Scan chain balance.** The top's own `clk` chain has 3,675 flops against 1,203 in a bank chain and 1,955 in an ingress chain, so it sets the shift time: 3,676 cycles or 36.76 us a pattern at the shift mode's 100 MHz (`doc/integration.rst`, "Scan"). Three more scan port pairs would bring the longest chain to 1,303 flops; the port list is frozen, so this waits for the next revision (`doc/spec.rst`, "Next revision").
