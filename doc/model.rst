@@ -351,7 +351,35 @@ Most left roots are single flagged cut detectors, which stop at once because the
      - 56,709 / 152,460
      - 1,000
 
-The load meets its budget in every window, because the records are about a fifth of the stress workload's. The grow phase dominates every window over 2,500 cycles. The windows at the round limit take 64 rounds in every scheme with half-edge growth, and with a full edge a round the windows still at the limit (41 and 130) cost more, since each round grows twice as far and the forests grow with them. The frontier scheme is the best measured on both sets, and it still leaves about a quarter of the windows over 2,500. Peel is over its budget of 400 cycles in most windows, at about 800 cycles on average.
+.. list-table:: Both sets and the stress workload side by side
+   :header-rows: 1
+
+   * - Figure
+     - ``ends``
+     - ``far``
+     - stress
+   * - windows
+     - 1,000
+     - 1,000
+     - 1,000 on the model, 8 on the RTL
+   * - model rounds, median / mean / worst
+     - 2 / 15.7 / 64
+     - 2 / 17.1 / 64
+     - 18 / 19.3 / 52
+   * - windows at the round limit of 64
+     - 150
+     - 198
+     - 0
+   * - RTL window, mean / worst (cycles)
+     - 18,940 / 166,389
+     - 21,444 / 166,076
+     - 67,357 / 87,470
+   * - RTL windows over 2,500
+     - 297
+     - 297
+     - 8
+
+The RTL figures come from ``make throughput`` for the sets (``runs/throughput.rst``) and from the bench's ``stress`` run, whose 8 windows are drawn again until each needs at most 30 rounds (12 to 24 rounds in this run). The load meets its budget in every window of the sets, because the records are about a fifth of the stress workload's. The grow phase dominates every window over 2,500 cycles. The windows at the round limit take 64 rounds in every scheme with half-edge growth, and with a full edge a round the windows still at the limit (41 and 130) cost more, since each round grows twice as far and the forests grow with them. The frontier scheme is the best measured on both sets, and it still leaves about a quarter of the windows over 2,500. Peel is over its budget of 400 cycles in most windows, at about 800 cycles on average.
 
 Open points in the specification
 --------------------------------
