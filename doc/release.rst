@@ -1,5 +1,87 @@
-Seixal-WSU release 1.0
-======================
+Seixal-WSU releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 measures the throughput requirement on a workload derived from noise. Release 1.0 missed
+it by a factor of 35 on a workload that was set by assumption: the two sides were drawn independently,
+every decoder root was odd with probability one half, and windows needed 10 to 52 grow rounds. Below
+threshold an error chain that crosses the cut leaves an odd cluster on each side of it, close
+together, so that workload was far from what a seam sees. The RTL, the flow scripts, the constraints,
+the layouts and everything that the flow or sign-off's layout checks read are release 1.0's. The
+release is tagged ``v1.1``.
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+- **Design-density workload.** ``model/seam_noise.py`` draws each window from circuit-level noise of
+  the rotated surface code's memory circuit, with the bulk detector's stencil read from its detector
+  error model (stim 1.16.0), p fitted to 1.0% flagged, and two union-find window decoders with
+  half-edge growth that write the records. Two sets of 1,000 windows, one with code boundaries at the
+  cut's ends and one without, are committed in ``tests/cases/throughput/`` with their parameters,
+  seeds and figures, which were committed before any cycle count (specification, "Design-density
+  workload").
+- **Measurement.** ``make throughput`` plays all 2,000 windows on the RTL and is part of ``make
+  signoff``. The bench's ``workload`` run plays the 16 slowest windows, each after its predecessor in
+  its set, and prints ``window_cycles``. Release 1.0's run is now ``stress`` and prints
+  ``stress_window_cycles``, which sign-off records without a bound. Power and IR drop still take
+  their activity from the stress run.
+- **Review.** The design review table has rows W1 to W5 for the new workload.
+- **Locked limits.** The top records ``bench_stress_window_cycles`` beside the throughput goal.
+
+Verdicts
+~~~~~~~~
+
+SIGNOFF_TABLE
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Windows
+     - Worst (cycles)
+     - Mean (cycles)
+     - Windows over 2,500
+   * - design density, set ``ends``
+     - 1,000
+     - 166,389
+     - 18,940
+     - 297 (150 at the round limit)
+   * - design density, set ``far``
+     - 1,000
+     - 166,076
+     - 21,444
+     - 297 (198 at the round limit)
+   * - stress (8 windows of at most 30 rounds)
+     - 8
+     - 87,470
+     -
+     - 8
+
+Every window of five rounds or fewer meets 2,500 cycles, and most windows need one or two. The slow
+windows hold an odd seam cluster with no partner and no boundary within reach, most often a lone
+flagged cut detector in round 0 or 63, which as specified gets no boundary bit (review table, W1).
+On the reference model, a left decoder that also grew a cut detector's time-face edges would leave 1
+and 8 windows of 1,000 at the round limit instead of 150 and 198. The best scheme measured on the
+model for these sets, frontier rounds, still leaves about a quarter of the windows over 2,500
+(``doc/model.rst``, "Design-density workload"). Both the growth scheme and the time faces of the cut
+plane need the customer's decision.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The throughput goal, as above, keeps ``wsu_top`` from passing, so the release is not signed off
+  as a whole.
+- The twelve bench runs take about 80 seconds together against the 40 that sign-off asks for,
+  because the workload's 16 windows take about 150,000 cycles each.
+- Every known limit of release 1.0 below stays as it was, apart from the throughput figures.
+
+Release 1.0
+-----------
 
 Release 1.0 of the seam-window stitching unit is the 800 MHz base and its 833 MHz timing ECO, as the
 clean run of ``make signoff`` built and judged them from an empty build folder on commit ``2e6c1ab``
@@ -10,7 +92,7 @@ the same RTL, outline, pins, macros, supply grid, clock tree and wires, and diff
 threshold-voltage flavor of 12 cells.
 
 Sign-off
---------
+~~~~~~~~
 
 Each level was judged at both revisions in the clean run, and again with ``signoff run --release``,
 which applies the release bars and lets no item stay open.
@@ -124,7 +206,7 @@ customer's decision, and a new scheme is a new revision of the unit (specificati
 revision"). Every other check of the top passes at both revisions, the outline goal among them.
 
 Hand-off set
-------------
+~~~~~~~~~~~~
 
 ``make handoff`` wrote 65 files (885 MB) into ``build/handoff/`` of the clean run, one folder a level
 and revision:
@@ -174,7 +256,7 @@ picks one a corner. The Liberty views give ``VDD`` and ``VSS`` as plain input pi
 them.
 
 Changes since RTL freeze
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 RTL freeze was declared at ``a4c8872``, and no commit since has changed ``rtl/``. The changes are in
 the implementation, the checks and the documents:
@@ -200,7 +282,7 @@ the implementation, the checks and the documents:
   the top's cells by kind and its unused partition ports were added to the own checks.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - **Throughput** (above), and the load phase at about 930 cycles against 450.
 - **Timing views without OCV.** A view's arcs read up to 5% of the unit's internal clock latency and
@@ -223,7 +305,7 @@ Known limits
   ingress and more than one round.
 
 Rebuilding and judging
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` builds every level of both revisions from the committed files, runs the six
 sign-off runs and the own checks, and writes and reads back the hand-off set. On this machine (15

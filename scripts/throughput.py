@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Window cycles of the design-density case sets, measured on the RTL bench.
-
-check   plays every window of each set through the bench's replay run, a few chunks side by side, restarting
-        after a window that times out, writes windows.csv and summary.txt, runs the bench's workload run and
-        judges the measurement.
-select  writes the slowest windows of a measurement as a case file, the workload run's input.
-"""
+"""Window cycles of the design-density case sets, measured on the RTL bench."""
 import argparse
 import concurrent.futures
 import csv
@@ -135,8 +129,8 @@ class Chunk:
 # Windows drain in the order they were loaded, so the k-th WINDOW line of a run belongs to the k-th window
 # from its first. A window's cycles depend on the state that the window before it leaves in the unit, so a
 # chunk starts with the last window of the chunk before as a lead whose result is not taken, and every window is
-# measured after the one before it in its set, as in one run of the whole set. After a timeout the next run starts from reset with the
-# following window, as a run of the whole set would have to.
+# measured after the one before it in its set, as in one run of the whole set. After a timeout the next run
+# starts from reset with the following window, as a run of the whole set would have to.
 def play_chunk(binary, work, chunk, cycle_limit):
     case_set = chunk.set
     position = chunk.first
