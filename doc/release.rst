@@ -33,7 +33,33 @@ What changed since 1.0
 Verdicts
 ~~~~~~~~
 
-SIGNOFF_TABLE
+The RTL and every input of the flow are release 1.0's. The partitions were judged again on a build
+from an empty folder with the release 1.1 bench, and the top's bench, mutants and coverage with the
+new workload (``runs/release_1_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 800 MHz
+     - 833 MHz
+     - Source
+   * - ``wsu_bank``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - release 1.1 runs, every figure equal to release 1.0's
+   * - ``wsu_ingress``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - release 1.1 runs, every figure equal to release 1.0's
+   * - ``wsu_top``
+     - not signed off: the goal ``bench_window_cycles`` fails (166,389 against 2,500)
+     - not signed off, the same goal
+     - bench, mutants and coverage pass with the release 1.1 bench; every other check as in release
+       1.0's clean run, where all passed but the throughput goal
+
+The release is therefore not signed off as a whole, as release 1.0 was not, and for the same
+requirement.
 
 Throughput
 ~~~~~~~~~~
@@ -59,7 +85,7 @@ Throughput
    * - stress (8 windows of at most 30 rounds)
      - 8
      - 87,470
-     -
+     - 67,357
      - 8
 
 Every window of five rounds or fewer meets 2,500 cycles, and most windows need one or two. The slow

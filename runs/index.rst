@@ -476,6 +476,26 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 111,544 over all levels
      - 74.8% with partitions
      - clean_run.rst
+   * - make throughput on 99b91b9 (all 2,000 design-density windows on the RTL)
+     - 703 of each 1,000 windows within 2,500 cycles; worst 166,389; check fails (listed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - throughput.rst
+   * - release 1.1: make handoff from an empty build folder on 371f965, partition sign-off runs on 99b91b9
+     - SIGNOFF PASS (bank, ingress, both revisions), every figure equal to release 1.0's; the top's runs not ended at the record
+     - +32.5 (bank), +15.1 (ingress)
+     - 0
+     - +7.3 (bank), +8.4 (ingress)
+     - 0
+     - 0
+     - 
+     - 
+     - release_1_1.rst
    * - ci-flow
      - wsu_bank global placement and checks
      - 

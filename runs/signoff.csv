@@ -1,5 +1,5 @@
 name,figure,value
-wsu_bank,bench_window_cycles,87470
+wsu_bank,bench_stress_window_cycles,87470
 wsu_bank,cell_area_um2,3325.36
 wsu_bank,core_area_um2,8541.78
 wsu_bank,die_area_um2,8946.75
@@ -13,7 +13,7 @@ wsu_bank,setup_slack_ns,0.032468
 wsu_bank,synth_cells,21111
 wsu_bank,timed_endpoints,15340
 wsu_bank,wire_length_um,135997
-wsu_bank-eco833,bench_window_cycles,87470
+wsu_bank-eco833,bench_stress_window_cycles,87470
 wsu_bank-eco833,cell_area_um2,3325.36
 wsu_bank-eco833,core_area_um2,8541.78
 wsu_bank-eco833,die_area_um2,8946.75
@@ -27,7 +27,7 @@ wsu_bank-eco833,setup_slack_ns,0.019968
 wsu_bank-eco833,synth_cells,21111
 wsu_bank-eco833,timed_endpoints,15340
 wsu_bank-eco833,wire_length_um,135997
-wsu_ingress,bench_window_cycles,87470
+wsu_ingress,bench_stress_window_cycles,87470
 wsu_ingress,cell_area_um2,3311.54
 wsu_ingress,core_area_um2,9692.32
 wsu_ingress,die_area_um2,10122.5
@@ -40,7 +40,7 @@ wsu_ingress,setup_slack_ns,0.015114
 wsu_ingress,synth_cells,24086
 wsu_ingress,timed_endpoints,16484
 wsu_ingress,wire_length_um,122765
-wsu_ingress-eco833,bench_window_cycles,87470
+wsu_ingress-eco833,bench_stress_window_cycles,87470
 wsu_ingress-eco833,cell_area_um2,3311.54
 wsu_ingress-eco833,core_area_um2,9692.32
 wsu_ingress-eco833,die_area_um2,10122.5
