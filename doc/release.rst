@@ -33,9 +33,10 @@ What changed since 1.0
 Verdicts
 ~~~~~~~~
 
-The RTL and every input of the flow are release 1.0's. The partitions were judged again on a build
-from an empty folder with the release 1.1 bench, and the top's bench, mutants and coverage with the
-new workload (``runs/release_1_1.rst``).
+The RTL and every input of the flow are release 1.0's. Every level was built again from an empty
+folder and judged at both revisions with the release 1.1 bench, and every own check was run
+(``runs/release_1_1.rst``). The release bars (``--release``) were not applied again; in release 1.0
+they failed on the top's throughput goal alone.
 
 .. list-table::
    :header-rows: 1
@@ -53,10 +54,10 @@ new workload (``runs/release_1_1.rst``).
      - SIGNOFF PASS
      - release 1.1 runs, every figure equal to release 1.0's
    * - ``wsu_top``
-     - not signed off: the goal ``bench_window_cycles`` fails (166,389 against 2,500)
-     - not signed off, the same goal
-     - bench, mutants and coverage pass with the release 1.1 bench; every other check as in release
-       1.0's clean run, where all passed but the throughput goal
+     - SIGNOFF OPEN (goals)
+     - SIGNOFF OPEN (goals)
+     - release 1.1 runs: 27 and 28 checks pass, the throughput goal fails at 166,389 cycles, every
+       other figure equal to release 1.0's
 
 The release is therefore not signed off as a whole, as release 1.0 was not, and for the same
 requirement.

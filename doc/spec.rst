@@ -582,6 +582,7 @@ The top is a rectangle of three columns. The left decoder enters on the west edg
    * - ``wsu_ingress``
      - 97.632 x 103.68
      - x 102.816, y 6.48
+
 - Both partitions start at 56% utilization counting macros. Channels between partitions are under 10 um (9.504 um between the columns, 8.616 um between the bank rows, where ``place_macro`` puts the mirrored lower banks 24 nm above the 6.48 um strip) and carry the crossbar wires on M3 to M7. A 5 um strip along the west, east and south edges holds the port buffers.
 - The decoder streams cross ``u_bank2`` and ``u_bank3`` on M6 to the ingress's west and east edges. The AXI4-Lite wires cross the ingress on M7 to the spine.
 

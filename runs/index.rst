@@ -486,11 +486,11 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 
      - 
      - throughput.rst
-   * - release 1.1: make handoff from an empty build folder on 371f965, partition sign-off runs on 99b91b9
-     - SIGNOFF PASS (bank, ingress, both revisions), every figure equal to release 1.0's; the top's runs not ended at the record
-     - +32.5 (bank), +15.1 (ingress)
+   * - release 1.1: make handoff from an empty build folder on 371f965, sign-off runs on 99b91b9 and b132633, every own check
+     - SIGNOFF PASS (bank, ingress, both revisions), OPEN for throughput only (top, both); every figure equal to release 1.0's
+     - +48.5 (top), +33.4 (top, 833 MHz)
      - 0
-     - +7.3 (bank), +8.4 (ingress)
+     - +5.2
      - 0
      - 0
      - 

@@ -1,7 +1,7 @@
 Sign-off runs of release 1.1
 ============================
 
-Release 1.1 changes no input of the flow: ``rtl/``, ``flow/``, ``constraints/`` and ``eco/`` are as release 1.0 has them (``git diff a8114de`` on those folders is empty). We built every level again from an empty build folder, in a fresh clone of commit ``371f965`` on this machine, with ``make -j5 handoff``. The clone was then brought to the release 1.1 commits, which change only the bench, the model, test cases, own scripts and documents, and the sign-off runs and own checks below were started by hand on that build. This is not one run of ``make signoff`` from an empty folder, which the release needs only when every window meets 2,500 cycles.
+Release 1.1 changes no input of the flow: ``rtl/``, ``flow/``, ``constraints/`` and ``eco/`` are as release 1.0 has them (``git diff a8114de`` on those folders is empty). We built every level again from an empty build folder, in a fresh clone of commit ``371f965`` on this machine, with ``make -j5 handoff``. The clone was then brought to the release 1.1 commits, which change only the bench, the model, test cases, own scripts and documents, and the sign-off runs and own checks below were started by hand on that build. The build took 4 h 44 min on a machine shared with the measurement and CI. This is not one run of ``make signoff`` from an empty folder, which the release needs only when every window meets 2,500 cycles.
 
 Partitions
 ----------
@@ -40,7 +40,15 @@ CI's sign-off step on commit ``b132633`` ran ``lock``, ``design``, ``bench``, ``
    PASS  mutants      2 of 2 items passed, 812 s
    figures: bench_stress_window_cycles=87470 bench_window_cycles=1.6639e+05
 
-The top's full sign-off runs at both revisions, and the own checks that read the routed top, had not run when this record was written: the top's flow on the release build was still in its scripted ECO round, whose detailed reroute took longer on a machine shared with the partitions' sign-off runs and CI. Until they are recorded, the top's verdict of release 1.0's clean run stands for every check that does not read the bench (``runs/clean_run.rst``), since the top's database is built from the same inputs, and the throughput goal fails on the new figure (``signoff/pending``).
+The top's full sign-off runs at both revisions ran on the same build after the top's flow had ended, on commit ``b132633``, with ``-j 7`` and ``-j 6``::
+
+   SIGNOFF OPEN wsu_top (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN wsu_top-eco833 (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, faults, record
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_window_cycles: 1.6639e+05 (at most 2500) [open: ...]
+           note: bench_stress_window_cycles = 87470, with no bound
+
+The goal ``bench_window_cycles`` is the only item that fails, and it is on the pending list. Every other figure that ``--record`` wrote equals release 1.0's: setup +48.5 ps and +33.4 ps, hold +5.2 ps, power 114.59 mW and 116.94 mW, 15,017 synthesized cells, the die area, the wire length and the endpoints. The top's rows now carry ``bench_window_cycles`` 166,389 from the design-density workload and ``bench_stress_window_cycles`` 87,470. The gate-level runs took 113 s of bench time in all against sign-off's 40 s, and the top's mutants 3,416 s.
 
 Own checks
 ----------
@@ -63,6 +71,11 @@ Own checks
    * - ``xcheck``
      - PASS, no control output unknown in 401 cycles after reset
      - release build, synthesized netlists
-   * - ``scan-shift``, ``scan-shift-eco833``, ``check-floorplan-routed-top``, ``physical-checks``, ``physical-checks-eco833``, ``top-cells``, ``unused-ports``, ``find-hop-netlist``, ``handoff-readback``
-     - not run yet (they read the routed top); all passed in release 1.0's clean run
+   * - ``scan-shift``, ``scan-shift-eco833``, ``check-floorplan-routed-top``, ``top-cells``, ``unused-ports``, ``find-hop-netlist``, ``handoff-readback``
+     - PASS, each with the figures of release 1.0's clean run: 16 chains of 22,085 scan flops at both revisions, 19,939 own cells of the top, 83 partition pins listed, find hop 6 cycles on the routed bank netlist, the hand-off set of 65 files read back
      - release build
+   * - ``physical-checks``, ``physical-checks-eco833``
+     - PASS: flat setup +25.5 ps and +11.0 ps at SS, hold +5.2 ps at FF, IR sum 1.85% and 1.90%
+     - release build, after the top's sign-off runs
+
+The release build's databases and hand-off files could not be compared byte for byte with release 1.0's, because that build is not on this machine. The comparison rests on the flow's inputs, which are unchanged, and on every recorded figure, which is equal.

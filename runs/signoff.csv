@@ -53,7 +53,8 @@ wsu_ingress-eco833,setup_slack_ns,0.015535
 wsu_ingress-eco833,synth_cells,24086
 wsu_ingress-eco833,timed_endpoints,16484
 wsu_ingress-eco833,wire_length_um,122765
-wsu_top,bench_window_cycles,87470
+wsu_top,bench_stress_window_cycles,87470
+wsu_top,bench_window_cycles,166389
 wsu_top,cell_area_um2,3008.22
 wsu_top,core_area_um2,65688.8
 wsu_top,die_area_um2,66815.1
@@ -66,7 +67,8 @@ wsu_top,setup_slack_ns,0.048485
 wsu_top,synth_cells,15017
 wsu_top,timed_endpoints,17180
 wsu_top,wire_length_um,344440
-wsu_top-eco833,bench_window_cycles,87470
+wsu_top-eco833,bench_stress_window_cycles,87470
+wsu_top-eco833,bench_window_cycles,166389
 wsu_top-eco833,cell_area_um2,3008.22
 wsu_top-eco833,core_area_um2,65688.8
 wsu_top-eco833,die_area_um2,66815.1
