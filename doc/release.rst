@@ -104,7 +104,9 @@ What stays open
 - The throughput goal, as above, keeps ``wsu_top`` from passing, so the release is not signed off
   as a whole.
 - The twelve bench runs take about 80 seconds together against the 40 that sign-off asks for,
-  because the workload's 16 windows take about 150,000 cycles each.
+  because the workload's 16 windows take about 150,000 cycles each. Those windows alone take
+  2.4 million cycles, about 33 s at the fastest rate measured, so the limit cannot be met until the
+  throughput is (``runs/bench_time.rst``).
 - Every known limit of release 1.0 below stays as it was, apart from the throughput figures.
 
 Release 1.0

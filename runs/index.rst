@@ -496,6 +496,16 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 
      - 
      - release_1_1.rst
+   * - make sim and sign-off's bench check on dfbfd12 (bench time)
+     - 85.4 s idle and 116 s shared against 40 s; the 16 workload windows alone take 2.4 million cycles, about 33 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_time.rst
    * - ci-flow
      - wsu_bank global placement and checks
      - 

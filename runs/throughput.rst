@@ -62,5 +62,5 @@ What was not run or is weak
 ---------------------------
 
 - The bench holds a window's last record beat until the figures of the window before have been read over AXI4-Lite, which adds up to 81 cycles to 1,977 of the 2,000 windows. It was the same in release 1.0. No window near 2,500 cycles changes its verdict by it, but the figures include it.
-- The twelve bench runs now take about 80 to 85 seconds together, against the 40 seconds that sign-off asks for, because the workload's 16 windows take about 150,000 cycles each. Sign-off's bench check passes with a note, and gate-level runs and mutants take longer.
+- The twelve bench runs now take about 80 to 85 seconds together, against the 40 seconds that sign-off asks for, because the workload's 16 windows take about 150,000 cycles each. They alone take 2.4 million cycles, about 33 s at the fastest rate measured, so the limit cannot be met while they are this slow (``bench_time.rst``). Sign-off's bench check passes with a note, and gate-level runs and mutants take longer.
 - The windows at the round limit are counted with the cycles that they took to that limit. A higher ``CTRL.MAX_ROUNDS`` would make them slower, not faster.

@@ -43,7 +43,7 @@ Throughput, bench and model figures are release 1.1's, from the commits named in
 | Channels between partitions | under 10 um | 9.504 um (columns), 8.616 um (rows) on the routed top | `make check-floorplan-routed-top` |
 | Find hop | at most 6 cycles without contention | fastest hop 6 cycles for each of the 16 ordered pairs of banks (78,790 hops in three bench runs), on the RTL and with the routed bank netlist | `make find-hop`, `make find-hop-netlist` |
 | Peak rate | four find or union steps a cycle | 4, in 1,748 cycles of the three runs; 1.38 on average in cycles with a step | `make find-hop` |
-| Bench on RTL | every run passes, under 40 s together | 12 of 12 pass; **84.5 s** together in `make sim`, 42.4 s of it the workload run (listed below) | sign-off `bench`, `make sim` |
+| Bench on RTL | every run passes, under 40 s together | 12 of 12 pass; **85.4 s** together in `make sim` on an idle machine, 39.7 s of it the workload run, whose 16 windows alone take 2.4 million cycles (listed below; `runs/bench_time.rst`, on `dfbfd12`) | sign-off `bench`, `make sim` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (one exclusion) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; bank 26 of 30 and 19 of 20; ingress 29 of 30 and 18 of 20 (all draws, control draws); 9 survivors, none seen at a port | sign-off `mutants` |
 | Scan chains | 16, each flushed | all pass through the routed top with its routed partitions, at both revisions | `make scan-shift`, `make scan-shift-eco833` |
@@ -98,7 +98,7 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 ## Open items
 
 - **Seam throughput (review M1, W1).** On the design-density workload drawn from circuit-level noise, 703 of the 1,000 windows of each set meet 2,500 cycles, every window of five rounds or fewer among them, and the worst takes 166,389 cycles (`runs/throughput.rst`). The slow windows hold an odd seam cluster with no partner and no boundary within reach, 150 and 198 of them end at the round limit of 64, and the grow phase dominates them. The commonest cause is a lone flagged cut detector in round 0 or 63: as specified, the left decoder grows no edge inside the cut plane but one to a code boundary, so such a cluster gets no boundary bit. On the reference model, a decoder that also grew those time-face edges would leave 1 and 8 windows of 1,000 at the limit. Both the time faces and the growth scheme need the customer's decision. On release 1.0's workload, now the stress run, the windows need 10 to 52 grow rounds and take up to 87,470 cycles. Three growth schemes were measured on the reference model: as specified (152,460 cycles in the worst window), frontier rounds with the active state held at each root (20,849, the same clusters), and frontier rounds with a full edge a round plus a merged peel, four update inputs and two record lanes (14,650). A floor of any schedule of half-edge rounds on single-port SRAMs of four vertices a word is 3,976 cycles (`model/window_floor.py`), so the requirement cannot be met with the specified growth step. A full edge a round lowers the floor to 2,724 but changes cluster membership in every window. The growth step or the memories need the customer's decision, and a new growth scheme is a new revision with its own review (`doc/model.rst`, "Growth scheme for the next revision").
-- **Bench time.** The twelve bench runs take about 80 to 85 seconds together against sign-off's 40, because the workload run's 16 windows take about 150,000 cycles each. Sign-off's bench check passes with a note, and gate-level runs and mutants take longer; CI's mutant step took 812 s.
+- **Bench time.** The twelve bench runs take 85.4 s together on an idle machine against sign-off's 40, because the workload run's 16 windows take about 150,000 cycles each (`runs/bench_time.rst`). Those 16 windows alone take 2,415,863 cycles, about 33 s at the fastest rate measured, and `long_window` (2^20 cycles) and `stress` (the power activity) add 23 s more, so the limit cannot be met on this RTL; it will follow the throughput fix. Sign-off's bench check passes with a note, and gate-level runs and mutants take longer; CI's mutant step took 812 s.
 - **Load phase.** On the stress workload the RTL's load takes about 930 cycles for 300 records against its budget of 450, because every repeated root runs a full union (review M2). Two record lanes bring the model's worst window to 446.
 - **Bank network ports** reach 20.7 um from the die's centre line, where the plan asks for 15 um.
 - **Ingress** is a third over its cell estimate, and `rst_n` clears the stream readies directly with 50% of the period left to the top.
