@@ -35,8 +35,9 @@ Verdicts
 
 The RTL and every input of the flow are release 1.0's. Every level was built again from an empty
 folder and judged at both revisions with the release 1.1 bench, and every own check was run
-(``runs/release_1_1.rst``). The release bars (``--release``) were not applied again; in release 1.0
-they failed on the top's throughput goal alone.
+(``runs/release_1_1.rst``). The release bars (``--release``) were applied after the tag, on the same
+build at commit ``dfbfd12``: both partitions pass at both revisions, and the top fails at both on the
+throughput goal alone, as in release 1.0, with every figure equal to release 1.0's.
 
 .. list-table::
    :header-rows: 1

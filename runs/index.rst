@@ -486,8 +486,8 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 
      - 
      - throughput.rst
-   * - release 1.1: make handoff from an empty build folder on 371f965, sign-off runs on 99b91b9 and b132633, every own check
-     - SIGNOFF PASS (bank, ingress, both revisions), OPEN for throughput only (top, both); every figure equal to release 1.0's
+   * - release 1.1: make handoff from an empty build folder on 371f965, sign-off runs on 99b91b9 and b132633, every own check, release bars on dfbfd12
+     - SIGNOFF PASS (bank, ingress, both revisions, with and without the release bars), OPEN for throughput only (top, both; FAIL on it alone under the release bars); every figure equal to release 1.0's
      - +48.5 (top), +33.4 (top, 833 MHz)
      - 0
      - +5.2

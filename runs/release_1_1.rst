@@ -50,6 +50,45 @@ The top's full sign-off runs at both revisions ran on the same build after the t
 
 The goal ``bench_window_cycles`` is the only item that fails, and it is on the pending list. Every other figure that ``--record`` wrote equals release 1.0's: setup +48.5 ps and +33.4 ps, hold +5.2 ps, power 114.59 mW and 116.94 mW, 15,017 synthesized cells, the die area, the wire length and the endpoints. The top's rows now carry ``bench_window_cycles`` 166,389 from the design-density workload and ``bench_stress_window_cycles`` 87,470. The gate-level runs took 113 s of bench time in all against sign-off's 40 s, and the top's mutants 3,416 s.
 
+Release bars
+------------
+
+The release bars were applied to release 1.1 after the tag, on the same release build, with the clone brought to commit ``dfbfd12`` (since ``b132633`` only documents and the recorded figures changed): ``signoff run signoff/LEVEL.toml [-D variant=eco833] --release -j 3`` for each partition, ``-j 4`` for the top, each with its own ``--out``. Under the release bars nothing may be open, so a pending row counts as a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Mutants (all, control)
+     - Figures against release 1.0
+   * - ``wsu_bank``
+     - SIGNOFF PASS, 28 passed
+     - 26 of 30, 19 of 20
+     - equal
+   * - ``wsu_ingress``
+     - SIGNOFF PASS, 28 passed
+     - 29 of 30, 18 of 20
+     - equal
+   * - ``wsu_bank-eco833``
+     - SIGNOFF PASS, 29 passed
+     - 26 of 30, 19 of 20
+     - equal
+   * - ``wsu_ingress-eco833``
+     - SIGNOFF PASS, 29 passed
+     - 29 of 30, 18 of 20
+     - equal
+   * - ``wsu_top``
+     - SIGNOFF FAIL, 28 passed; failed: goals
+     - 29 of 30, 20 of 20
+     - equal
+   * - ``wsu_top-eco833``
+     - SIGNOFF FAIL, 29 passed; failed: goals
+     - 29 of 30, 20 of 20
+     - equal
+
+At both revisions the top's only failure is the goal ``bench_window_cycles`` (166,389 against at most 2,500), which is on the pending list and therefore open in a normal run; release 1.0 failed the release bars on the throughput goal alone as well. The top's bench note read "the runs took 96 s in all" in the base run and "70 s" in the ECO run, on a machine shared with the other runs. "Equal" means that every figure on the run's ``figures:`` line has the value that ``runs/signoff.csv`` holds for that level.
+
 Own checks
 ----------
 

@@ -4,7 +4,7 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 ![wsu_top routed: four banks at the corners, the ingress below the spine in the middle column](runs/wsu_top_route.png)
 
-**Release 1.1, not signed off as a whole.** Release 1.1 (tag `v1.1`) keeps release 1.0's RTL, flow, constraints and layouts, and measures the throughput requirement on a design-density workload derived from circuit-level noise and two emulated window decoders (`doc/spec.rst`, "Design-density workload"). On it, 703 of the 1,000 windows of each set meet 2,500 cycles, and the worst takes 166,389 cycles (`runs/throughput.rst`), against 87,470 on release 1.0's workload, which stays as the stress run. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks in release 1.1's own runs, with every figure equal to release 1.0's (`runs/release_1_1.rst`). `wsu_top` is SIGNOFF OPEN at both clocks on its throughput goal alone, with 27 and 28 checks passed and every other figure equal to release 1.0's; these top runs ended after the tag, on the same build and code. Every own check passes but `make throughput` and `make reset-mutants`. Release notes are in `doc/release.rst`, and integration notes for the chip in `doc/integration.rst`.
+**Release 1.1, not signed off as a whole.** Release 1.1 (tag `v1.1`) keeps release 1.0's RTL, flow, constraints and layouts, and measures the throughput requirement on a design-density workload derived from circuit-level noise and two emulated window decoders (`doc/spec.rst`, "Design-density workload"). On it, 703 of the 1,000 windows of each set meet 2,500 cycles, and the worst takes 166,389 cycles (`runs/throughput.rst`), against 87,470 on release 1.0's workload, which stays as the stress run. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks in release 1.1's own runs, with every figure equal to release 1.0's (`runs/release_1_1.rst`). `wsu_top` is SIGNOFF OPEN at both clocks on its throughput goal alone, with 27 and 28 checks passed and every other figure equal to release 1.0's; these top runs ended after the tag, on the same build and code. With the release bars (`--release`), applied after the tag on `dfbfd12` on the same build, both partitions pass at both clocks and the top fails at both on the throughput goal alone, as in release 1.0. Every own check passes but `make throughput` and `make reset-mutants`. Release notes are in `doc/release.rst`, and integration notes for the chip in `doc/integration.rst`.
 
 **Release 1.0** is the 800 MHz base and its 833 MHz timing ECO, tagged `v1.0` on commit `a8114de`. Every level was built from an empty build folder and judged by the `signoff` command at both revisions in one clean run of `make signoff` on commit `2e6c1ab` (`runs/clean_run.rst`). `wsu_bank` and `wsu_ingress` gave SIGNOFF PASS at both clocks, with and without the release bars. `wsu_top` passed every other check, among them setup, hold, clock slew, port skew, static IR drop, DRC, LVS, equivalence, the outline goal and the partitions' verdicts, and was OPEN at both clocks (FAIL under `--release`) on the throughput goal alone. RTL freeze for the 800 MHz base is declared at commit `a4c8872` (see `doc/spec.rst`, "Revisions"). Of the project's own checks, every one passes on the clean run's databases but `make reset-mutants`, whose three survivors are listed below, and `make throughput`, which fails on the windows over 2,500 cycles.
 
@@ -16,7 +16,7 @@ Throughput, bench and model figures are release 1.1's, from the commits named in
 |---|---|---|---|
 | Sign-off at 800 MHz | SIGNOFF PASS at every level | bank PASS, ingress PASS, top OPEN on the throughput goal alone (release 1.1 and 1.0; the goal fails at 166,389 in 1.1) | `make signoff-LEVEL` |
 | Sign-off at 833 MHz (ECO) | SIGNOFF PASS at every level | bank PASS, ingress PASS, top OPEN on the throughput goal alone (release 1.1 and 1.0) | `make signoff-eco833-LEVEL` |
-| Release bars | SIGNOFF PASS with `--release` at every level | bank and ingress PASS at both revisions, top FAIL at both on the throughput goal alone (release 1.0; not run for 1.1) | `signoff run --release` |
+| Release bars | SIGNOFF PASS with `--release` at every level | bank and ingress PASS at both revisions, top FAIL at both on the throughput goal alone (release 1.0, and release 1.1 on `dfbfd12`, `runs/release_1_1.rst`) | `signoff run --release` |
 | Outline | top 66,820 um2, bank 8,950, ingress 10,130 | 66,815.1, 8,946.8 and 10,122.5 um2, at both revisions | sign-off goal `die_area_um2` |
 | Core clock, setup at SS | 1.25 ns, func | +32.5 ps (bank), +15.1 ps (ingress), +48.5 ps (top) | sign-off `slack` |
 | ECO clock, setup at SS | 1.20 ns, func | +20.0 ps (bank), +15.5 ps (ingress), +33.4 ps (top) | sign-off `slack`, variant `eco833` |
