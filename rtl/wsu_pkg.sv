@@ -9,10 +9,10 @@ package wsu_pkg;
   localparam int SIZE_W = 12;                  // cluster size, saturating at 4095
   localparam int CTX_W = 4;                    // find contexts, up to 12 per bank
   localparam int MSG_W = 64;                   // request and response networks
-  localparam int CMD_W = 48;                   // sequencer to bank
-  localparam int UPD_W = 32;                   // bank to ingress
-  localparam int REC_W = 48;                   // ingress to sequencer
-  localparam int CTL_W = 8;                    // sequencer to ingress, op in [3:0]
+  localparam int CMD_W = 39;                   // sequencer to bank
+  localparam int UPD_W = 26;                   // bank to ingress
+  localparam int REC_W = 38;                   // ingress to sequencer
+  localparam int CTL_W = 3;                    // sequencer to ingress
 
   // RECEIVER BUFFER DEPTHS, the senders' credits after reset
   localparam int NET_DEPTH = 4;                // bank and crossbar network inputs
@@ -117,17 +117,15 @@ package wsu_pkg;
   localparam logic [3:0] RSP_RET_MERGE = 4'd12;
   localparam logic [3:0] RSP_RET_PEEL = 4'd15;
 
-  // SEQUENCER TO BANK (48 bits)
+  // SEQUENCER TO BANK (39 bits)
   typedef struct packed {
     logic [3:0] op;
     logic [VERTEX_W-1:0] va;
     logic [VERTEX_W-1:0] vb;
     logic side;
     logic [ROOT_ID_W-1:0] rid;
-    logic par;
-    logic bnd;
-    logic [2:0] dir;
-    logic [5:0] spare;
+    logic par;                                 // charge; lower face closed (CMD_WIN_START)
+    logic bnd;                                 // boundary; upper face closed (CMD_WIN_START)
   } cmd_t;
 
   localparam logic [3:0] CMD_WIN_START = 4'd1; // clear live-word map and counters
@@ -141,46 +139,44 @@ package wsu_pkg;
   localparam logic [3:0] CMD_LEAVES = 4'd9;    // peel leaf scan
   localparam logic [3:0] CMD_VPEEL = 4'd10;    // va loses its edge to decoder root (side), charge in par
   localparam logic [3:0] CMD_CHECK = 4'd11;    // residual-charge scan
+  localparam logic [3:0] CMD_RELEASE = 4'd12;  // release the bank's first face edge still in the forest
 
-  // BANK TO INGRESS (32 bits)
+  // BANK TO INGRESS (26 bits)
   typedef struct packed {
-    logic [2:0] op;
+    logic [1:0] op;
     logic [VERTEX_W-1:0] vertex;
     logic [1:0] edge_code;
     logic side;
     logic [ROOT_ID_W-1:0] rid;
     logic charge;
-    logic [4:0] spare;
   } upd_t;
 
-  localparam logic [2:0] UPD_TOGGLE = 3'd1;    // correction bit (vertex, edge_code)
-  localparam logic [2:0] UPD_VDEG = 3'd2;      // decoder root (side, rid) gains forest edge to vertex
-  localparam logic [2:0] UPD_VPEEL = 3'd3;     // decoder root loses that edge, charge added
+  localparam logic [1:0] UPD_TOGGLE = 2'd1;    // correction bit (vertex, edge_code)
+  localparam logic [1:0] UPD_VDEG = 2'd2;      // decoder root (side, rid) gains forest edge to vertex
+  localparam logic [1:0] UPD_VPEEL = 2'd3;     // decoder root loses that edge, charge added
 
-  // INGRESS TO SEQUENCER (48 bits)
+  // INGRESS TO SEQUENCER (38 bits)
   typedef struct packed {
-    logic [3:0] op;
+    logic [2:0] op;
     logic [VERTEX_W-1:0] va;
     logic [VERTEX_W-1:0] vb;
     logic side;
     logic [ROOT_ID_W-1:0] rid;
     logic par;
     logic bnd;
-    logic [2:0] dir;
-    logic [5:0] spare;
   } rec_t;
 
-  localparam logic [3:0] REC_NEWROOT = 4'd2;   // same codes as the bank commands they become
-  localparam logic [3:0] REC_CHILD = 4'd3;
-  localparam logic [3:0] REC_VPEEL = 4'd10;
-  localparam logic [3:0] REC_LOAD_END = 4'd14; // both streams have delivered their last beat
-  localparam logic [3:0] REC_RELEASED = 4'd15; // answer to CTL_RELEASE, par = 1 if a root was released
+  localparam logic [2:0] REC_NEWROOT = 3'd1;   // becomes CMD_NEWROOT
+  localparam logic [2:0] REC_CHILD = 3'd2;     // becomes CMD_CHILD
+  localparam logic [2:0] REC_VPEEL = 3'd3;     // becomes CMD_VPEEL
+  localparam logic [2:0] REC_LOAD_END = 3'd4;  // both streams have delivered their last beat
+  localparam logic [2:0] REC_RELEASED = 3'd5;  // answer to CTL_RELEASE, par = 1 if a root was released
 
   // SEQUENCER TO INGRESS
-  localparam logic [3:0] CTL_WIN_START = 4'd1; // open a window on the free bitmap half
-  localparam logic [3:0] CTL_PEEL = 4'd2;      // decoder-root leaf scan
-  localparam logic [3:0] CTL_RELEASE = 4'd3;   // release one boundary root of degree 1
-  localparam logic [3:0] CTL_DRAIN = 4'd4;     // drain the window's bitmap half
-  localparam logic [3:0] CTL_PREP = 4'd5;      // clear degree and member sums of the seen roots
+  localparam logic [2:0] CTL_WIN_START = 3'd1; // open a window on the free bitmap half
+  localparam logic [2:0] CTL_PEEL = 3'd2;      // decoder-root leaf scan
+  localparam logic [2:0] CTL_RELEASE = 3'd3;   // release one boundary root of degree 1
+  localparam logic [2:0] CTL_DRAIN = 3'd4;     // drain the window's bitmap half
+  localparam logic [2:0] CTL_PREP = 3'd5;      // clear degree and member sums of the seen roots
 
 endpackage
