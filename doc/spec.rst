@@ -1,7 +1,7 @@
 Seixal-WSU specification
 ========================
 
-The seam-window stitching unit (WSU) resolves the clusters that touch the cut between two window decoders running in parallel. Each decoder sends boundary records for the seam vertices that its clusters touch. We keep the seam's 4,096 vertices in four SRAM banks as a union-find forest, join the vertices that one decoder cluster touches, grow the odd clusters round by round until every seam cluster is even or touches a boundary, peel a spanning forest of each cluster into corrections, and send the corrections as a bitmap of 128 beats.
+The seam-window stitching unit (WSU) resolves the clusters that touch the cut between two window decoders running in parallel. Each decoder sends boundary records for the seam vertices that its clusters touch. We keep the seam's 4,096 vertices in four SRAM banks as a union-find forest, join the vertices that one decoder cluster touches, grow the odd clusters round by round until every seam cluster is even or touches a boundary (a decoder root with boundary or a time face of the window), peel a spanning forest of each cluster into corrections, and send the corrections as a bitmap of 128 beats.
 
 The target is ASAP7 at 800 MHz (SS, 0.63 V, 100 C), raised to 833 MHz later by timing ECO on the routed databases. Ports and registers are listed in the interface document (doc/interface.rst). This document gives the function, the protocol between the partitions, the clocks and the resets.
 
@@ -25,7 +25,7 @@ Levels
      - 18,000 cells, 3 SRAMs
    * - ``wsu_top``
      - top
-     - request and response crossbars, sequencer, update arbiter, AXI4-Lite slave and registers
+     - request and response crossbars, sequencer, update arbiter, correction skid buffer, AXI4-Lite slave and registers
      - 13,000 cells of its own
 
 ``FIND_CONTEXTS`` is a parameter of ``wsu_bank`` (4 to 12). It sets how many find, union, merge and peel chains a bank can have in flight. It is 9, the value that brings the synthesized bank nearest its estimate (21,114 cells, against 20,280 at 8).
@@ -54,7 +54,7 @@ A seam vertex is ``v[11:0] = {row[5:0], col[5:0]}``. The column is the position 
      - right crossing, into the right decoder's cluster
      - the vertex is a member of a right decoder root
 
-The E neighbour of a vertex in bank ``b`` lies in bank ``(b + 1) mod 4``, and the N neighbour in the same bank. The W and S edges of a vertex are the E and N edges of its neighbours, and they are stored there.
+The E neighbour of a vertex in bank ``b`` lies in bank ``(b + 1) mod 4``, and the N neighbour in the same bank. The W and S edges of a vertex are the E and N edges of its neighbours, and they are stored there. The vertices of rounds 0 and 63 also have an edge across the window's time face ("Face edges").
 
 .. list-table:: Macros
    :header-rows: 1
@@ -142,7 +142,7 @@ The growth byte has two layouts. The first holds from window start to the end of
      - 0 empty, 1 half, 2 full, 3 full and a forest edge
    * - 5:4
      - N state
-     - as E
+     - as E. In round 63 the state of the upper face edge
    * - 3
      - active
      - answer latched by the last query pass: the cluster is odd and touches no boundary
@@ -154,7 +154,7 @@ The growth byte has two layouts. The first holds from window start to the end of
      - root only
    * - 0
      - N pending
-     - as E pending, for the N edge
+     - as E pending, for the N edge. In round 63 for the upper face edge
 
 .. list-table:: Growth byte, peel phase
    :header-rows: 1
@@ -164,11 +164,11 @@ The growth byte has two layouts. The first holds from window start to the end of
    * - 7
      - forest edge E
    * - 6
-     - forest edge N
+     - forest edge N, in round 63 the upper face edge
    * - 5
      - forest edge W
    * - 4
-     - forest edge S
+     - forest edge S, in round 0 the lower face edge
    * - 3
      - charge still to be moved
    * - 2
@@ -178,7 +178,37 @@ The growth byte has two layouts. The first holds from window start to the end of
    * - 0
      - leaf sent
 
-Record bits 2 and 1 are the forest edges L and R in both phases. The peel degree of a vertex is the number of set bits among E, N, W, S, L and R.
+Record bits 2 and 1 are the forest edges L and R in both phases. The peel degree of a vertex is the number of set bits among E, N, W, S, L and R, so a face edge counts like any other.
+
+Face edges
+~~~~~~~~~~
+
+A window has a lower time face below round 0 and an upper time face above round 63. Both are open unless the window is set up as the first or last of an experiment ("Windows of an experiment"). While the upper face is open, every vertex (63, c) has an upper face edge, and while the lower face is open, every vertex (0, c) has a lower face edge. The far end of each face edge is a face node of its own. A face node never grows, is never a leaf and absorbs any charge, as a decoder root with boundary does. A closed face has no edges.
+
+The growth byte and the bitmap have no spare bit, so the face edges take the places of edges that do not exist at the seam's edges:
+
+.. list-table:: Face-edge state
+   :header-rows: 1
+
+   * - State
+     - Upper face edge of (63, c)
+     - Lower face edge of (0, c)
+   * - edge state, grow and union phases
+     - N state (growth byte bits 5:4)
+     - 2 bits in a bank flop
+   * - pending bit
+     - N pending (growth byte bit 0)
+     - 1 bit in a bank flop
+   * - forest edge, peel phase
+     - forest edge N (bit 6)
+     - forest edge S (bit 4)
+   * - correction bit
+     - N bit of vertex (63, c), edge code 1 of v = 4032 + c
+     - E bit of vertex (c, 63), edge code 0 of v = 64c + 63
+
+Each bank keeps the lower face edges of its 16 round-0 vertices in 48 flops, cleared at ``CMD_WIN_START`` and by ``rst_n``. The correction bit of a lower face edge belongs to a column-63 vertex, which lies in bank 3 whatever the bank of the round-0 vertex, and its toggle goes to the ingress like any other ``UPD_TOGGLE``.
+
+A bank's ``sts_face`` output is 1 while some face edge of the bank is still in the forest. It must be exact during the release (steps 4b and 4c of "Sequencer steps"), the only time that the sequencer reads it. The bank can keep it in a face flop for each of its 16 round-0 and 16 round-63 vertices, set by ``CMD_PREP`` for a face edge in the forest and cleared wherever that edge is removed.
 
 Root map entry
 ~~~~~~~~~~~~~~
@@ -242,17 +272,19 @@ Corrections
 
 Each window's corrections leave on the 128-bit correction stream as exactly 128 beats, beat ``k`` holding the correction bits of vertices ``32k`` to ``32k + 31``, bit ``4i + e`` for edge ``e`` of vertex ``32k + i``. ``cor_last`` marks beat 127. Windows drain in the order they were loaded.
 
-A correction bit on edge E or N flips that in-plane edge. A correction bit on edge L or R flips the crossing edge, which the decoder on that side completes along its own cluster to the decoder root. The decoder roots are therefore nodes of the seam graph. A root has the record's parity as its charge and may absorb a charge when it touches a boundary. Seam vertices carry no charge of their own.
+The stream leaves through a two-entry skid buffer at the top's ports (``wsu_top_skid``). ``cor_valid``, ``cor_data`` and ``cor_last`` come from its registers, and the top-level ``cor_ready`` drives only its flops, so the ingress's drain sees a registered ready. A beat reaches the port one ``clk`` cycle after the drain sends it, and with ``cor_ready`` held high the buffer passes one beat every cycle.
+
+A correction bit on edge E or N flips that in-plane edge. The N bit of a round-63 vertex and the E bit of a column-63 vertex have no in-plane edge, and they carry the corrections of the face edges ("Face edges"). A correction bit on edge L or R flips the crossing edge, which the decoder on that side completes along its own cluster to the decoder root. The decoder roots are therefore nodes of the seam graph. A root has the record's parity as its charge and may absorb a charge when it touches a boundary. Seam vertices and face nodes carry no charge of their own.
 
 Correction property
 ~~~~~~~~~~~~~~~~~~~
 
-Let the syndrome of the corrections be computed on the graph whose nodes are the seam vertices and the decoder roots (per side), where an L or R bit joins its vertex to the vertex's root on that side. For every cluster that the unit resolved:
+Let the syndrome of the corrections be computed on the graph whose nodes are the seam vertices, the decoder roots (per side) and the face nodes, where an L or R bit joins its vertex to the vertex's root on that side, and a face-edge bit joins its vertex to that edge's face node. For every cluster that the unit resolved:
 
 - each seam vertex has syndrome 0,
 - a decoder root without boundary has syndrome equal to its charge,
-- a decoder root with boundary may differ from its charge, and
-- every set bit lies on an edge of the cluster: an in-plane edge that is full at the end of growth with both ends in the cluster, or the crossing edge of a vertex that has an accepted record on that side.
+- a decoder root with boundary may differ from its charge, and so may a face node, and
+- every set bit lies on an edge of the cluster: an in-plane edge that is full at the end of growth with both ends in the cluster, the crossing edge of a vertex that has an accepted record on that side, or a face edge that is full at the end of growth. A face-edge bit of a closed face is therefore 0.
 
 Which vertex of a shared pair gets the member bit depends on the order of the two sides' records, so the property names the crossing edges by the records and not by the member bits.
 
@@ -282,7 +314,7 @@ The sequencer runs each window through four phases. The load of window N+1 overl
      - 128 beats
      - 128
 
-The budgets are for the worst window at the design defect density, which is 1% of the window's detectors flagged. The total of about 2,230 cycles must stay under the requirement of 2,500, measured from the first accepted record beat to the accepted ``cor_last`` beat with ``cor_ready`` held high. Two workloads are used. The design-density workload derives the records from a noise model and is the one that the requirement is measured on. The stress workload is release 1.0's, kept as a heavier run and as the activity for power and IR drop.
+The budgets are for the worst window at the design defect density, which is 1% of the window's detectors flagged. The total of about 2,230 cycles must stay under the requirement of 2,500, measured from the first accepted record beat to the accepted ``cor_last`` beat with ``cor_ready`` held high. The measurement includes the cycle that the correction skid buffer adds. Two workloads are used. The design-density workload derives the records from a noise model and is the one that the requirement is measured on. The stress workload is release 1.0's, kept as a heavier run and as the activity for power and IR drop.
 
 Design-density workload
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,7 +360,7 @@ The records of a window come from circuit-level noise and two emulated window de
      - -1
      - 2.969e-4
 
-Note that a lone flagged cut detector in round 0 or 63 gets no boundary bit. Its cluster touches the cut from the start, and its edge across the time face lies in the cut plane, which the left decoder does not grow. Such a window ends at the round limit unless growth on the seam meets a partner or a boundary. Each set has 1,000 windows (``tests/cases/throughput/ends.hex`` and ``far.hex``). The reference model also runs 100,000 windows of each set for rounds alone, and a window with more rounds than the worst of the 1,000 joins its set.
+A lone flagged cut detector in round 0 or 63 gets no boundary bit in its record. Its cluster touches the cut from the start, and its edge across the time face lies in the cut plane, which the left decoder does not grow. Release 1.x had no edge across the cut plane's time faces, so such a window ran to the round limit unless growth on the seam met a partner or a boundary. Release 2.0 grows the vertex's face edge instead ("Face edges"), and the cluster reaches its face node in two rounds. Each set has 1,000 windows (``tests/cases/throughput/ends.hex`` and ``far.hex``). The reference model also runs 100,000 windows of each set for rounds alone, and a window with more rounds than the worst of the 1,000 joins its set.
 
 Stress workload
 ~~~~~~~~~~~~~~~
@@ -338,14 +370,24 @@ The stress workload is the one that release 1.0 was measured on. Each seam verte
 Throughput measurement
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make throughput`` plays every window of both sets on the RTL and fails when a window takes more than 2,500 cycles, does not drain within its cycle limit (a miss at that limit), or is slower than the bench's ``window_cycles``. The bench's ``workload`` run plays the 16 windows that this measurement ranked slowest and prints ``FIGURE window_cycles``, which the goal of at most 2,500 cycles reads. The ``stress`` run prints ``FIGURE stress_window_cycles``, which sign-off records without a bound. The unit runs at its reset configuration (``CTRL.MAX_ROUNDS`` = 64).
+``make throughput`` plays every window of both sets on the RTL and fails when a window takes more than 2,500 cycles, does not drain within its cycle limit (a miss at that limit), or is slower than the bench's ``window_cycles``. The bench's ``workload`` run plays the 16 windows that this measurement ranked slowest and prints ``FIGURE window_cycles``, which the goal of at most 2,500 cycles reads. The ``stress`` run prints ``FIGURE stress_window_cycles``, which sign-off records without a bound. A window's cycles are counted as the requirement defines them, so the skid buffer's cycle is included. The unit runs at its reset configuration (``CTRL.MAX_ROUNDS`` = 96, ``CTRL.CLOSE_FIRST`` = 0, ``EXPERIMENT.LENGTH`` = 0), so both faces of every window are open, as for the middle window of the three that the noise model draws.
+
+Windows of an experiment
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first window of an experiment has no window below its round 0, and the last has none above its round 63, so software closes those two faces by window number. The core counts the windows that it opens. The count is cleared by ``rst_n`` and while ``CTRL.ENABLE``, as the core sees it, is 0, and the first window opened after that is number 1. The count has 16 bits and saturates at 65,535, so every window opened after that is numbered 65,535 as well. The number of the last window opened is read in ``WINDOW``, and its faces in ``STATUS``.
+
+- The lower face of window n is closed when ``CTRL.CLOSE_FIRST`` = 1 and n = 1.
+- The upper face of window n is closed when ``EXPERIMENT.LENGTH`` is not 0 and n = ``LENGTH``.
+
+``CTRL`` and ``EXPERIMENT`` are sampled when a window opens (step 1 below), so a write during traffic applies from the next window opened. Writing ``LENGTH`` = 3 while window 2 runs still closes the upper face of window 3. A ``LENGTH`` at or below the number of a window already opened closes no face until the count is cleared. ``CMD_WIN_START`` carries the faces to the banks (``par`` = 1 closes the lower face, ``bnd`` = 1 the upper face), and the banks hold them for the window.
 
 Sequencer steps
 ~~~~~~~~~~~~~~~
 
 "Quiescent" means that every bank reports ``sts_idle``, both crossbars and the update arbiter are empty, the ingress reports ``rec_o_idle``, and no command is waiting in the sequencer, for 4 consecutive cycles.
 
-1. Wait for ``CTRL.ENABLE``, a free bitmap half (``rec_o_half_free``) and the end of the previous window's peel. Send ``CMD_WIN_START`` to every bank and ``CTL_WIN_START`` to the ingress. Clear the window's counters.
+1. Wait for ``CTRL.ENABLE``, a free bitmap half (``rec_o_half_free``) and the end of the previous window's peel. Sample ``CTRL`` and ``EXPERIMENT``, count the window and decide its faces. Send ``CMD_WIN_START`` with the faces to every bank and ``CTL_WIN_START`` to the ingress. Clear the window's counters.
 2. Load. Forward every record operation from the ingress to the bank of its vertex ``va``, until ``REC_LOAD_END`` arrives, then wait until quiescent.
 3. Rounds, starting with round count 0:
 
@@ -354,7 +396,12 @@ Sequencer steps
    c. ``CMD_GROW`` and increment the round count, so that the round count is the number of grow passes run. Wait until quiescent. If no bank reports ``sts_grew``, growth ends with the stuck error, because no active cluster can grow further.
    d. ``CMD_UNION``, wait until quiescent, and go to a.
 
-4. Peel. ``CTL_PREP`` to the ingress and wait until quiescent. ``CMD_PREP`` to every bank, wait until quiescent. ``CMD_LINKS``, wait until quiescent. ``CMD_LEAVES`` to every bank and ``CTL_PEEL`` to the ingress, wait until quiescent. Then send ``CTL_RELEASE`` until the ingress answers ``REC_RELEASED`` with ``par = 0``, waiting until quiescent after each answer with ``par = 1``. Last, ``CMD_CHECK`` and wait until quiescent.
+4. Peel, in four steps:
+
+   a. ``CTL_PREP`` to the ingress and wait until quiescent. ``CMD_PREP`` to every bank, wait until quiescent. ``CMD_LINKS``, wait until quiescent. ``CMD_LEAVES`` to every bank and ``CTL_PEEL`` to the ingress, wait until quiescent.
+   b. ``CTL_RELEASE`` to the ingress. If it answers ``REC_RELEASED`` with ``par = 1``, wait until quiescent and repeat b.
+   c. The ingress has answered ``par = 0``. Look at ``sts_face`` of banks 0 to 3 in that order. Send ``CMD_RELEASE`` to the first bank with ``sts_face`` = 1, wait until quiescent and go to b. When no bank has ``sts_face`` = 1, the release ends.
+   d. ``CMD_CHECK`` to every bank and wait until quiescent.
 5. Send ``CTL_DRAIN``, latch the window's counters into the status registers, and return to step 1.
 
 Load
@@ -379,26 +426,39 @@ Grow rounds
 A round has three passes. Each pass is a scan of the bank's live words in address order, one word per cycle when nothing stalls.
 
 - Query pass. For every live vertex, the answer "its cluster is odd and touches no boundary" is latched in the active bit. A root answers from its own growth byte. A non-root runs a find and writes the answer to its growth byte.
-- Grow pass. Every active vertex grows each of its existing in-plane edges by one step: E and N in its own growth byte, W and S by a ``REQ_GROW`` to the owner. An edge goes from empty to half and from half to full. When it becomes full, the owner sets its pending bit. ``sts_grew`` is set when any edge of the bank changed state in the pass. A vertex reached by growth makes its word live, with empty records.
-- Union pass. Every vertex with a pending bit clears it and runs a union of the edge's two ends. If the union links, the edge state becomes 3 (forest).
+- Grow pass. Every active vertex grows each of its existing in-plane edges by one step: E and N in its own growth byte, W and S by a ``REQ_GROW`` to the owner. It grows its face edge, if it has one, in the same way in its own state. An edge goes from empty to half and from half to full. When it becomes full, the owner sets its pending bit. ``sts_grew`` is set when any edge of the bank changed state in the pass, a face edge included. A vertex reached by growth makes its word live, with empty records. No ``REQ_GROW`` crosses a face, because round 63 + 1 does not wrap to round 0.
+- Union pass. Every vertex with a pending bit clears it and runs a union of the edge's two ends. If the union links, the edge state becomes 3 (forest). A vertex whose face edge is pending clears the bit, sets the edge state to 3 and sends a merge-add of size 0, parity 0 and boundary 1 toward its root (``REQ_MERGE`` along the parent pointers, the same chain that ``CMD_NEWROOT`` uses for a boundary record).
 
 Answers are latched and unions deferred, so cluster membership, parity, boundary state and the number of rounds do not depend on message timing. Only the order of unions inside a pass is free, and with it which full edges are forest edges.
 
-The growth phase ends when no vertex is active. It also ends when a grow pass changes no edge (stuck error), for example a single odd cluster without boundary that has grown over the whole seam, or when the round count reaches ``CTRL.MAX_ROUNDS`` (round-limit error). Rounds are not capped at four, and the budget counts all of them.
+A face node grows nothing, so a face edge fills in two rounds of an active cluster. Its face node belongs to no other cluster, so a full face edge needs no link and is always a forest edge, and a cluster with several full face edges has several face nodes. For example, a lone odd decoder root at (63, 5) with the upper face open makes the face edge half in round 1 and full in round 2. The union pass of round 2 sets the root's boundary bit, and the next query pass finds no active cluster, so the window takes 2 rounds. With the upper face closed the lower face lies 128 rounds away, so at the reset value of ``CTRL.MAX_ROUNDS`` the window ends with the round-limit error.
+
+The growth phase ends when no vertex is active. It also ends when a grow pass changes no edge (stuck error), for example a single odd cluster without boundary that has grown over the whole seam with both faces closed, or when the round count reaches ``CTRL.MAX_ROUNDS`` (round-limit error). Rounds are not capped at four, and the budget counts all of them.
+
+A lone odd cluster of one vertex in round r grows by one edge every two rounds, so with both faces open it reaches a face after 2 (min(r, 63 - r) + 1) rounds, which is at most 64 (r = 31 or 32). The reset value of ``CTRL.MAX_ROUNDS`` is 96, which leaves a margin of 32 rounds over those 64. With the nearer face closed the same cluster needs 2 (max(r, 63 - r) + 1) rounds, up to 128. The first and last windows of an experiment can therefore end at the reset round limit where a middle window would not, and software that needs them resolved raises ``MAX_ROUNDS`` before they open.
 
 Peel
 ~~~~
 
 - ``CTL_PREP``: the ingress clears the peel fields of every seen root's entry, keeping charge and boundary.
-- ``CMD_PREP``: every live vertex's growth byte is converted to the peel layout (E and N from states equal to 3, W and S zero, charge 0). For each set member bit, ``UPD_VDEG`` goes to the ingress, which adds 1 to the root's degree and XORs the vertex into the member sum. The bank counts clusters here: a root with size above 1 or a member bit is a cluster, odd when its parity is 1 and its boundary bit 0, and a boundary cluster when its boundary bit is 1.
-- ``CMD_LINKS``: every vertex with forest edge E sends ``REQ_SETWS`` to set W at its E neighbour, and with forest edge N sets S at its N neighbour.
+- ``CMD_PREP``: every live vertex's growth byte is converted to the peel layout (E and N from states equal to 3, W and S zero, charge 0). A round-0 vertex takes S from its lower face state equal to 3, and the face flops are set for the face edges in the forest. For each set member bit, ``UPD_VDEG`` goes to the ingress, which adds 1 to the root's degree and XORs the vertex into the member sum. The bank counts clusters here: a root with size above 1 or a member bit is a cluster, odd when its parity is 1 and its boundary bit 0, and a boundary cluster when its boundary bit is 1.
+- ``CMD_LINKS``: every vertex with forest edge E sends ``REQ_SETWS`` to set W at its E neighbour, and with forest edge N sets S at its N neighbour. A round-63 vertex sends nothing for its forest edge N, which is its face edge.
 - ``CMD_LEAVES`` and ``CTL_PEEL``: every vertex of degree 1 and every decoder root of degree 1 without boundary is a leaf and sends its charge over its only edge, as below.
 
 A leaf removes its last edge from its own state, clears its charge and sends a peel message with the charge to the other end: ``REQ_PEEL`` to a seam vertex, ``UPD_VPEEL`` to a decoder root, and ``REC_VPEEL`` (which becomes ``CMD_VPEEL``) from a decoder root to its remaining member, whose number is the member sum. The receiver of a peel message removes the edge, XORs the charge into its own, and sends ``UPD_TOGGLE`` for the edge when the charge is 1. If its degree is now 1, it is a leaf in turn. A decoder root with boundary is never a leaf, so the charge of its cluster ends there.
 
+A leaf whose only edge is a face edge sends its charge to the face node. It removes the edge, clears its charge and sends ``UPD_TOGGLE`` for the face edge's correction bit when the charge is 1, and no network message is sent. A face node is never a leaf, so no peel message crosses a face.
+
 Both ends of a tree's last edge can be leaves at once, so their peel messages cross. The receiver of a peel message for an edge that it has already removed resolves the crossing: a decoder root, or else the end with the lower vertex number, sends ``UPD_TOGGLE`` when the incoming charge is 1, and the other end does nothing. Neither adds the charge.
 
-A tree with two or more boundary roots stops with all its leaves at boundary roots. ``CTL_RELEASE`` makes the ingress pick one boundary root of degree 1, in root order, left side first, and peel it as an ordinary leaf. It answers ``REC_RELEASED`` with ``par = 1``, or with ``par = 0`` when there is none. Releasing one root at a time keeps at least one boundary root in each tree.
+Face nodes and decoder roots with boundary are the boundary nodes of the peel. A tree with two or more boundary nodes stops with all its leaves at boundary nodes, and the release then takes them one at a time (step 4 of "Sequencer steps"):
+
+- ``CTL_RELEASE`` makes the ingress pick one boundary root of degree 1, in root order, left side first, and peel it as an ordinary leaf. It answers ``REC_RELEASED`` with ``par = 1``, or with ``par = 0`` when there is none.
+- ``CMD_RELEASE`` makes a bank release exactly one face edge, the one of the lowest vertex number among its vertices whose face edge is still in the forest, so round-0 vertices come before round-63 ones. The face node acts as a leaf of charge 0. The vertex removes the face edge, XORs charge 0 into its own, and then, as for any peel message received, is a leaf in turn if its degree is now 1. No ``UPD_TOGGLE`` is sent for the released edge. The bank can do this by injecting a ``REQ_PEEL`` of charge 0 to the vertex with direction S (lower face) or N (upper face).
+
+A face edge is released only once the ingress has no boundary root left to release, and each release runs until quiescent before the next. Releasing one boundary node at a time keeps at least one in each tree.
+
+For example, take lone odd left decoder roots at (63, 10) and (63, 12) with the upper face open. Growth joins them through (63, 11) in round 2 and fills the face edges of (63, 10) and (63, 12), while the face edge of (63, 11) stays empty, because the joined cluster is no longer active. The two decoder roots peel as leaves, which sets both L bits and leaves charge 1 on (63, 10) and on (63, 12). Every vertex then has degree 2 and no boundary root is left, so ``CTL_RELEASE`` answers ``par = 0``. Bank 0 (column 12) is the first with ``sts_face`` = 1 and releases the face edge of (63, 12). Its charge peels through (63, 11) to (63, 10), whose charge becomes 0 and whose only edge left is its face edge, where the peel ends. The corrections are the E bits of (63, 10) and (63, 11) and the two L bits, and the residual is 0. Without the bank's release the window would end with residual 2.
 
 ``CMD_CHECK`` counts the vertices whose charge is still 1. The count is 0 for every window that ended without error.
 
@@ -504,10 +564,10 @@ Both resets are synchronous and active low, and reach the logic only through two
      - What it does alone
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - clears the banks, ingress, crossbars, sequencer and status counters. Open windows are lost, the correction stream stops without ``cor_last``, and no stream accepts a beat until the sequencer opens a window after the reset. The configuration registers keep their values.
+     - clears the banks, ingress, crossbars, sequencer, correction skid buffer, status counters and window count. Open windows are lost, the correction stream stops without ``cor_last``, and no stream accepts a beat until the sequencer opens a window after the reset. The configuration registers keep their values.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
-     - returns the configuration registers to their reset values and clears the AXI4-Lite slave, whose channels accept nothing while it lasts. The core carries on with the window in progress.
+     - returns the configuration registers to their reset values and clears the AXI4-Lite slave, whose channels accept nothing while it lasts. The core carries on with the window in progress and keeps the window count, and the windows opened later see ``CLOSE_FIRST`` and ``LENGTH`` at 0.
 
 While either reset is asserted, the core's copy of each command toggle follows the toggle and no command is taken, so a reset of either domain alone never issues a command. The configuration reset reaches the core as a registered level that changes on the same ``cfg_clk`` edge as the toggles.
 
@@ -532,7 +592,7 @@ The sequencer latches these figures of each window when it sends ``CTL_DRAIN``. 
    * - odd
      - clusters left odd and without boundary (0 unless an error ended growth)
    * - boundary
-     - clusters with a boundary
+     - clusters with a boundary, counting a cluster that reached a face
    * - links
      - vertices that stopped being roots in the window, that is live vertices minus roots. A singleton made a child by ``CMD_CHILD`` counts as a link
    * - residual
@@ -630,7 +690,7 @@ SLVT cells are at most 32% of the cells at every level, and LVT is unrestricted.
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop. There are 16 chains: 3 per bank, 2 in the ingress, 1 on the top's ``clk`` registers and 1 on its ``cfg_clk`` registers, so no chain crosses clocks. The scan enable also enables every clock gate (its test enable), so shift reaches every flop. Clock gates are the kit's integrated clock gate behind ``wsu_clock_gate``. In shift mode both clock ports carry the 100 MHz shift clock.
+Every flop is a scan flop. There are 19 chains: 3 per bank, 3 in the ingress, 3 on the top's ``clk`` registers and 1 on its ``cfg_clk`` registers, so no chain crosses clocks. The flops of a partition or of the top's ``clk`` domain are shared out evenly over its chains, and the longest chain should be about 1,300 flops, since it sets the shift time of every pattern. The scan enable also enables every clock gate (its test enable), so shift reaches every flop. Clock gates are the kit's integrated clock gate behind ``wsu_clock_gate``. In shift mode both clock ports carry the 100 MHz shift clock.
 
 Clock trees
 -----------
@@ -648,26 +708,29 @@ Hold is repaired to 5 ps above zero at both corners. The SRAM inputs need about 
 Partition timing views
 ----------------------
 
-The top reads each partition from Liberty views written by ``write_timing_model``, one corner a session, from an SDC without the input driving cell. These views carry no OCV derate. The ingress's slow view comes out byte-identical with and without the 5% derates, while the ``cor_ready`` path inside it moves by 37.7 ps. A path that starts or ends at a partition therefore reads better at the top than in flat timing by up to 5% of the partition's own clock latency and path. On ``cor_ready`` into the ingress that was 23.7 ps at 1.2 ns, where the top's sign-off read +23.5 ps and flat timing -0.2 ps. Flat timing of all levels with their own netlists and parasitics is the check for those paths, and it is run on both revisions. The 833 MHz round at the top holds every path that starts or ends at a partition to 30 ps more setup margin and 10 ps more hold margin than its own paths.
+The top reads each partition from Liberty views written by ``write_timing_model``, one corner a session, from an SDC without the input driving cell. These views carry no OCV derate. The ingress's slow view comes out byte-identical with and without the 5% derates, while the ``cor_ready`` path inside it moves by 37.7 ps. A path that starts or ends at a partition therefore reads better at the top than in flat timing by up to 5% of the partition's own clock latency and path. On ``cor_ready`` into the ingress of release 1.1 that was 23.7 ps at 1.2 ns, where the top's sign-off read +23.5 ps and flat timing -0.2 ps. Flat timing of all levels with their own netlists and parasitics is the check for those paths, and it is run on both revisions. The 833 MHz round at the top holds every path that starts or ends at a partition to 30 ps more setup margin and 10 ps more hold margin than its own paths.
 
 Revisions
 ---------
 
-RTL freeze for the 800 MHz base is declared at commit ``a4c8872``, the last commit that changed ``rtl/``. Every level closes timing at 800 MHz on that RTL, and the runs called for no further RTL change. The seam throughput stays below the requirement, with its best figure and cause listed in the pending list and in the reference model's document ("Growth scheme for the next revision"). Three growth schemes were measured there and all miss 2,500 cycles, and a floor shows that no schedule of half-edge rounds on single-port SRAMs of four vertices a word can meet it. A different growth step or memory organisation is a new revision of the architecture, which needs the customer's decision and a review of its own. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+Release 1.0 closed timing at 800 MHz on the RTL of commit ``a4c8872``, where the RTL was frozen for the base, and its runs called for no further RTL change. Its seam throughput stayed below the requirement. Release 1.1 kept the RTL, the flow, the constraints and the layouts of release 1.0 and changed how the throughput requirement is measured: the design-density workload comes from the noise model of "Design-density workload", and release 1.0's workload stays as the stress run. On the new workload 703 of the 1,000 windows of each set meet 2,500 cycles in release 1.1, and the worst window takes 166,389 cycles (run record ``throughput.rst``). The tags ``v1.0`` and ``v1.1`` mark the two releases and stay as they are, buildable as tagged.
 
-Release 1.1 keeps the RTL, the flow, the constraints and the layouts of release 1.0. It changes how the throughput requirement is measured: the design-density workload comes from the noise model of "Design-density workload", and release 1.0's workload stays as the stress run. On the new workload 703 of the 1,000 windows of each set meet 2,500 cycles, and the worst window takes 166,389 cycles (run record ``throughput.rst``).
+Revision B (release 2.0) lifts the RTL freeze of release 1.x. The reason is the failing own check ``make throughput``, in which windows with a lone cut detector in round 0 or 63 end at the round limit because no edge crosses the cut plane's time faces, together with the design review's rows W1 and B1 to B6 ("Design-density workload" and "Review of revision B"). Every RTL commit of the revision names this reason. Release 2.0 adds the face edges and their release ("Face edges", "Peel"), the window numbers that close the faces of an experiment ("Windows of an experiment"), and a reset ``CTRL.MAX_ROUNDS`` of 96 ("Grow rounds"). It keeps the half-edge growth scheme, the memories and the outlines of release 1.x. The figures of release 2.0 are in its run records, and the figures in this section are release 1.1's.
 
-The 833 MHz revision is a timing ECO on the routed databases of the base. Its constraints are the base's with the periods of ``clk`` and ``cfg_clk`` at 1.2 ns and 2.4 ns (``eco/833/constraints.patch``, applied to a copy), and every port budget keeps its share of the period. Each level's round swaps the threshold-voltage flavor of cells only (LVT, RVT and SLVT share one layout), so RTL, floorplan, pins, macros, grid, clock tree and every wire stay as the base has them. Registers, clock gates and cells that drive a clock net keep their flavor, and at most 3% of a level's cells may change. The top's round reads the partitions' views from their own rounds. Each round is judged by the level's sign-off configuration with the variant ``eco833``, which holds the result to the base by its frozen table and proves it equivalent to the frozen RTL.
+Release 2.0 also takes up four items that release 1.1 left for the next revision:
 
+- **Correction handshake.** In release 1.1 the worst setup path of both revisions entered at ``cor_ready`` and ended at ``u_ingress/u_bitmap.u_drain.cor_data[24]``, with +25.5 ps at 1.25 ns and +11.0 ps at 1.2 ns in flat timing, because ``cor_ready`` selected the next state of 135 drain registers inside the ingress. Release 2.0 registers ``cor_ready`` in the top's skid buffer ("Corrections"), at one cycle of latency.
+- **Scan chains.** In release 1.1 the top's own ``clk`` registers formed one chain of 3,675 flops, against 1,203 in a bank chain and 1,955 in an ingress chain, so that chain set the shift time of every pattern. Release 2.0 spreads the top's ``clk`` registers and the ingress's flops over three chains each, 19 chains in all ("Scan and clock gating").
+- **Unused partition ports.** In release 1.1 the top left each bank's ``sts_stalled`` and constant output bits unconnected and tied constant input bits to 0, with 76 cells behind them over the unit (run record ``top_unused_ports.rst``). Release 2.0 removes ``sts_stalled`` and the constant bits, so that the command, record, update and control words are 39, 38, 26 and 3 bits wide.
+- **Hold margin.** In release 1.1 about 2,339 of the top's 3,211 hold buffers lay on paths whose hold slack at FF and SS, in both modes, exceeded their delay (run record ``top_cells.rst``). The flow's hold repair had added them with a 10 ps margin on estimated parasitics before detailed routing. The top of release 2.0 repairs hold again after detailed routing and removes the buffers that the routed parasitics no longer need.
+
+The 833 MHz revision is a timing ECO on the routed databases of the base. Its constraints are the base's with the periods of ``clk`` and ``cfg_clk`` at 1.2 ns and 2.4 ns (``eco/833/constraints.patch``, applied to a copy), and every port budget keeps its share of the period. Each level's round swaps the threshold-voltage flavor of cells only (LVT, RVT and SLVT share one layout), so RTL, floorplan, pins, macros, grid, clock tree and every wire stay as the base has them. Registers, clock gates and cells that drive a clock net keep their flavor, and at most 3% of a level's cells may change. The top's round reads the partitions' views from their own rounds. Each round is judged by the level's sign-off configuration with the variant ``eco833``, which holds the result to the base by its frozen table and proves it equivalent to the base's RTL.
 
 Next revision
 ~~~~~~~~~~~~~
 
-The base keeps the items below because each of them needs an RTL or port change. They belong in the same new revision as the growth scheme.
+The items below stay for release 2.1 or later, because each changes the architecture, the partition ports or the bank's outline.
 
-- **Correction handshake.** The worst setup path of both revisions enters at ``cor_ready`` and ends at ``u_ingress/u_bitmap.u_drain.cor_data[24]``. Flat timing gives it +25.5 ps at 1.25 ns and +11.0 ps at 1.2 ns, the latter after the top's 833 MHz round has added 30 ps of margin to partition paths. The port's budget leaves half the period outside the unit, and inside the ingress ``cor_ready`` selects the next state of 135 drain registers (128 data bits, valid, last, both pointers and the count). The next revision registers ``cor_ready`` at the correction stream's output, with a two-entry skid buffer at the top's ``cor_*`` ports, so that the port drives one flop and the drain sees a registered ready.
-- **Scan chains.** The top's own ``clk`` registers form one chain of 3,675 flops, against 1,203 in a bank chain and 1,955 in an ingress chain, so chain 14 sets the shift time of every pattern. The next revision spreads the top's registers over three chains of 1,225 and the ingress's over three of 1,303, which takes three more ``scan_in`` and ``scan_out`` pairs and brings the longest chain to 1,303 flops. The shift cycles and time of both are given in the integration notes ("Scan").
-- **Load lanes.** The load takes about 930 cycles in the RTL against its budget of 450, because every repeated root runs a full union. On the reference model, two record lanes (one a side, from the ingress through the sequencer to the banks) bring the worst window from 575 to 446 cycles.
-- **Bank ports.** The bank's crossbar ports reach 20.7 um from the centre line, against 15 um in the plan. The crossbar stages meet timing with them, so the pin rows stay as they are until the bank's outline changes.
-- **Unused partition ports.** The top leaves each bank's ``sts_stalled`` and constant output bits unconnected and ties ``cmd_data[5:0]``, ``cmd_data[7]`` and parts of the ingress's ``ctl_data`` and ``upd_i_data`` to 0. The cells behind them come to 76 over the unit, among them the five behind each ``sts_stalled`` and two registers in the ingress (run record ``top_unused_ports.rst``). The next revision either reports ``sts_stalled`` in the status registers or removes it, and drops the constant bits from the partitions' ports.
-- **Hold margin.** About 2,339 of the top's 3,211 hold buffers lie on paths whose hold slack at FF and SS, in both modes, exceeds their delay (run record ``top_cells.rst``). They were added by the flow's hold repair, which runs with a 10 ps margin on estimated parasitics before detailed routing. The next layout of the top repairs hold again after detailed routing and removes the buffers that routed parasitics no longer need.
+- **Growth scheme.** Three growth schemes were measured on the reference model for release 1.x, and all miss 2,500 cycles. A floor shows that no schedule of half-edge rounds on single-port SRAMs of four vertices a word can meet it (reference model document, "Growth scheme for the next revision"). A different growth step or memory organisation is a new revision of the architecture with a review of its own. The review of revision B already binds release 2.1 (rows B5 and B6): it keeps the outlines of release 2.0, sets ``FIND_CONTEXTS`` within 4 to 12, and keeps a converted-word map in its merged peel preparation.
+- **Load lanes.** The load took about 930 cycles in the RTL of release 1.1 against its budget of 450, because every repeated root runs a full union. On the reference model, two record lanes (one a side, from the ingress through the sequencer to the banks) bring the worst window from 575 to 446 cycles.
+- **Bank ports.** The bank's crossbar ports reach 20.7 um from the centre line in release 1.1, against 15 um in the plan. The crossbar stages meet timing with them, so the pin rows stay as they are until the bank's outline changes.
