@@ -50,15 +50,15 @@ All ports except the AXI4-Lite channels are sampled and driven on the rising edg
    * - ``cor_valid``, ``cor_ready``
      - out, in
      - 1, 1
-     - correction stream handshake
+     - correction stream handshake. ``cor_valid`` is a register output of the skid buffer, and ``cor_ready`` drives only its flops
    * - ``cor_data``
      - out
      - 128
-     - 32 vertices, 4 edge bits each
+     - 32 vertices, 4 edge bits each, from the skid buffer's registers
    * - ``cor_last``
      - out
      - 1
-     - beat 127 of a window
+     - beat 127 of a window, from the skid buffer's registers
    * - ``s_axil_*``
      - 
      - 
@@ -73,8 +73,8 @@ All ports except the AXI4-Lite channels are sampled and driven on the rising edg
      - 1 during scan test, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 16, 16
-     - scan chains: bits 3b to 3b+2 bank b, 12 and 13 the ingress, 14 the top's ``clk`` registers, 15 its ``cfg_clk`` registers
+     - 19, 19
+     - scan chains: bits 3b to 3b+2 bank b, 12 to 14 the ingress, 15 to 17 the top's ``clk`` registers, 18 its ``cfg_clk`` registers
 
 Stream rules
 ~~~~~~~~~~~~
@@ -82,11 +82,12 @@ Stream rules
 - ``lft_ready`` and ``rgt_ready`` are 0 during ``rst_n`` and until the sequencer opens a window. A beat offered in the first cycle after the reset waits.
 - A side's ``ready`` falls after its ``last`` beat and rises again when the next window opens. The two sides may finish in either order.
 - ``cor_valid`` stays 1 from the first beat of a window's drain to its ``cor_last`` beat, and each beat waits for ``cor_ready``. Back-pressure on ``cor_ready`` stalls only the drain. The next window loads, grows and peels while it waits, up to its own drain, and a third window waits until a bitmap half is free.
+- The ``cor_*`` ports are driven by a two-entry skid buffer in the top. A beat reaches the port one ``clk`` cycle after the ingress's drain sends it, and this cycle counts in the throughput figure (first accepted record beat to the accepted ``cor_last`` beat). With ``cor_ready`` held high a beat leaves every cycle. When ``cor_ready`` falls, the buffer takes the beats already sent, up to two, and the drain stops on the registered ready. Beats keep their order, and ``cor_data`` and ``cor_last`` hold while ``cor_valid`` is 1 and ``cor_ready`` is 0.
 
 Registers
 ---------
 
-Byte addresses on the AXI4-Lite slave. Every register is 32 bits and word aligned. Reads of unmapped addresses return 0, and writes to read-only or unmapped addresses are ignored. Both answer OKAY. Byte strobes are honoured on CTRL.
+Byte addresses on the AXI4-Lite slave. Every register is 32 bits and word aligned. Reads of unmapped addresses return 0, and writes to read-only or unmapped addresses are ignored. Both answer OKAY. Byte strobes are honoured on CTRL and EXPERIMENT.
 
 .. list-table::
    :header-rows: 1
@@ -99,13 +100,13 @@ Byte addresses on the AXI4-Lite slave. Every register is 32 bits and word aligne
    * - 0x000
      - ID
      - RO
-     - 0x5753_0100
-     - unit identifier and version
+     - 0x5753_0200
+     - unit identifier and version (revision B)
    * - 0x004
      - CTRL
      - RW
-     - 0x0000_4001
-     - [0] ENABLE: windows are opened only while 1. [15:8] MAX_ROUNDS: grow rounds before the round-limit error, 1 to 255
+     - 0x0000_6001
+     - [0] ENABLE: windows are opened only while 1, and the window count is cleared while 0. [1] CLOSE_FIRST: 1 closes the lower face of window 1, the first window opened after ENABLE rises. [15:8] MAX_ROUNDS: grow rounds before the round-limit error, 1 to 255, reset 96
    * - 0x008
      - COMMAND
      - WO
@@ -115,7 +116,7 @@ Byte addresses on the AXI4-Lite slave. Every register is 32 bits and word aligne
      - STATUS
      - RO
      - 0
-     - [0] BUSY: a window is between its start and its drain command. [1] DRAINING: a correction stream is in progress
+     - [0] BUSY: a window is between its start and its drain command. [1] DRAINING: a correction stream is in progress. [2] FACE_LOWER_CLOSED and [3] FACE_UPPER_CLOSED: the faces of the last window opened
    * - 0x010
      - WINDOWS
      - RO
@@ -176,8 +177,18 @@ Byte addresses on the AXI4-Lite slave. Every register is 32 bits and word aligne
      - RO
      - 0
      - sticky: [0] a window ended growth stuck, [1] a window hit MAX_ROUNDS, [2] a window had residual charge
+   * - 0x040
+     - EXPERIMENT
+     - RW
+     - 0
+     - [15:0] LENGTH: windows in the experiment. The upper face of window number LENGTH is closed, and 0 closes no upper face
+   * - 0x044
+     - WINDOW
+     - RO
+     - 0
+     - [15:0] number of the last window opened since ENABLE rose or ``rst_n`` ended, saturating at 65,535
 
-The status registers belong to the core domain and reset with ``rst_n``. CTRL and the AXI4-Lite slave reset with ``cfg_rst_n``. A read returns the register's level at the ``cfg_clk`` edge that samples it.
+STATUS, WINDOW and the status registers belong to the core domain and reset with ``rst_n``. CTRL, EXPERIMENT and the AXI4-Lite slave reset with ``cfg_rst_n``. A COMMAND clear leaves STATUS, WINDOW and the window count as they are, so it never moves a face. A read returns the register's level at the ``cfg_clk`` edge that samples it.
 
 Where requests meet
 -------------------
@@ -198,9 +209,15 @@ Where requests meet
    * - Two corrections in one bitmap word
      - Toggles to one word are merged in the ingress's write buffer, and a read compares with it, so no toggle is lost in any order.
    * - Both ends of an edge peel at once
-     - The peel messages cross. The end with the lower vertex number, or the decoder root, applies the toggle once. The outcome satisfies the correction property either way.
+     - The peel messages cross. The end with the lower vertex number, or the decoder root, applies the toggle once. The outcome satisfies the correction property either way. A face edge never crosses, because a face node is never a leaf.
+   * - Two face edges of one tree
+     - Both face nodes are boundaries, so the leaf peel stops at each. After the ingress answers ``CTL_RELEASE`` with ``par = 0``, the first bank in bank order with ``sts_face`` = 1 releases its face edge of the lowest vertex number. The charge then peels to the other face edge and ends there, and that edge is removed when it is its vertex's only edge. The tree keeps one face node, which absorbs the charge. Which face edge is released is fixed by bank order and vertex number, not by message timing.
+   * - A face release against a leaf chain
+     - ``CMD_RELEASE`` is sent only while the unit is quiescent, after the ingress has answered ``par = 0``, and the sequencer waits until quiescent again before it looks at ``sts_face``. No peel message is in flight when a face edge is released, so a release never meets a leaf on an edge, and ``sts_face`` is never read while a face edge is being removed.
+   * - A write of CTRL or EXPERIMENT during traffic
+     - Both are sampled when a window opens, so a write applies from the next window opened. The window in progress keeps its faces, which the banks hold from ``CMD_WIN_START``, and its MAX_ROUNDS. Writing LENGTH = 3 while window 2 runs still closes the upper face of window 3, while a LENGTH or CLOSE_FIRST for a window already opened has no effect. A write stored within a cycle of a window's opening may apply to that window or to the next. ENABLE = 0 lets the window in progress finish, opens no further window and clears the window count, so the next window opened is window 1.
    * - An AXI4-Lite write during a window
-     - ENABLE and MAX_ROUNDS are sampled when a window starts, so a write affects the next window. A COMMAND clear takes effect within 4 ``clk`` cycles. The window in progress still latches its figures when it drains.
+     - A COMMAND clear takes effect within 4 ``clk`` cycles. The window in progress still latches its figures when it drains.
    * - An AXI4-Lite read during a window
      - Returns the registers' current levels. The last-window registers change together when a window drains. A read in the same ``cfg_clk`` cycle may return either the old or the new set for each register.
    * - Both AXI4-Lite channels at once
@@ -248,7 +265,7 @@ The bank's ports are register outputs or register inputs with at most one gate b
      - response network input
    * - ``cmd_valid``, ``cmd_data``, ``cmd_credit``
      - in, in, out
-     - 1, 48, 1
+     - 1, 39, 1
      - commands from the sequencer
    * - ``sts_idle``
      - out
@@ -257,18 +274,18 @@ The bank's ports are register outputs or register inputs with at most one gate b
    * - ``sts_grew``
      - out
      - 1
-     - an edge changed state in the last grow pass
-   * - ``sts_stalled``
+     - an edge changed state in the last grow pass, a face edge included
+   * - ``sts_face``
      - out
      - 1
-     - a scan is waiting for a context
+     - a face edge of the bank is still in the forest, exact during the release
    * - ``sts_active``, ``sts_links``, ``sts_clusters``, ``sts_odd``, ``sts_boundary``, ``sts_residual``
      - out
      - 11, 12, 11, 11, 11, 11
      - the bank's figures: active vertices of the last query pass, links of the window, cluster counts of the last preparation, residual charges of the last check
    * - ``upd_o_valid``, ``upd_o_data``, ``upd_o_credit``
      - out, out, in
-     - 1, 32, 1
+     - 1, 26, 1
      - updates to the ingress
 
 Ingress ports
@@ -281,13 +298,25 @@ Ingress ports
      - Dir
      - Width
      - Meaning
-   * - ``lft_*``, ``rgt_*``, ``cor_*``
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and registered core reset
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 
+     - 1, 1, 3, 3
+     - scan, three chains
+   * - ``lft_*``, ``rgt_*``
      - 
      - 
      - as at the top
+   * - ``cor_*``
+     - 
+     - 
+     - as at the top, to the top's skid buffer. ``cor_ready`` comes from a register in the top
    * - ``rec_o_valid``, ``rec_o_data``, ``rec_o_credit``
      - out, out, in
-     - 1, 48, 1
+     - 1, 38, 1
      - record operations and answers to the sequencer
    * - ``rec_o_idle``
      - out
@@ -303,9 +332,9 @@ Ingress ports
      - counts of the window being loaded
    * - ``ctl_valid``, ``ctl_data``
      - in
-     - 1, 8
+     - 1, 3
      - commands from the sequencer, always accepted
    * - ``upd_i_valid``, ``upd_i_data``, ``upd_i_credit``
      - in, in, out
-     - 1, 32, 1
+     - 1, 26, 1
      - updates from the banks, through the top's arbiter
