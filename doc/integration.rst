@@ -3,8 +3,10 @@ Seixal-WSU integration notes
 
 These notes are for the team that places ``wsu_top`` on the decoder die. The ports and registers
 are specified in "Seixal-WSU interface", and the clocks, resets, floorplan and grid in
-"Seixal-WSU specification". The unit is not signed off: its seam throughput misses the requirement
-(see "Status" below), and every other check passes at both revisions.
+"Seixal-WSU specification". They describe release 2.0, which adds edges across the time faces of
+each window, registers that close those faces in the first and last windows of an experiment, a
+registered correction handshake and 19 scan chains. Figures marked as release 1.1's hold for that
+release, and release 2.0's figures come from its own run records ("Status" below).
 
 Hand-off set
 ------------
@@ -12,7 +14,7 @@ Hand-off set
 ``make handoff`` writes one folder a level and revision under ``build/handoff/``. The chip takes
 ``wsu_top`` for the 800 MHz base or ``wsu_top-eco833`` for the 833 MHz revision. The two have the
 same outline, pins, macros, grid and clock tree, and differ only in the threshold-voltage flavor of
-12 cells (4 in the ingress, 8 in the top).
+a few cells (12 in release 1.1, 4 in the ingress and 8 in the top).
 
 .. list-table::
    :header-rows: 1
@@ -49,14 +51,17 @@ ECO rounds
 The rounds run as scripts on the routed databases (``flow/eco.mk``, ``flow/eco833.mk`` and
 ``flow/scripts/eco_*.tcl``, with the 833 MHz constraints as ``eco/833/constraints.patch``). Each
 round's own session times the database it starts from and the one it writes, at SS for setup and at
-FF for hold, and sign-off then judges the written database. The table is written by
-``make eco-rounds`` from the rounds' logs and the sign-off reports of the clean run of ``2e6c1ab``
-(``runs/clean_run.rst``). Databases are named by their flow variant under the level's results:
-``base`` is the routed database, ``eco`` the base's round and ``eco833`` the 833 MHz round. No round
-had a failing endpoint before or after it, so TNS is 0 throughout. The bank's base needs no round,
-and its sign-off figures are +32.5 ps setup and +7.3 ps hold on ``base/6_final.odb``.
+FF for hold, and sign-off then judges the written database. Databases are named by their flow
+variant under the level's results: ``base`` is the routed database, ``eco`` the base's round and
+``eco833`` the 833 MHz round.
 
-.. list-table::
+The table is written by ``make eco-rounds`` from the rounds' logs and the sign-off reports of a
+clean run. Release 2.0's rows come from its own clean run and replace the rows below, which release
+1.0 and 1.1 share, from the clean run of ``2e6c1ab`` (``runs/clean_run.rst``). In that run no round had
+a failing endpoint before or after it, so TNS is 0 throughout, and the bank's base needed no round,
+with sign-off figures of +32.5 ps setup and +7.3 ps hold on ``base/6_final.odb``.
+
+.. list-table:: ECO rounds, release 1.0 and 1.1
    :header-rows: 1
 
    * - Level and round
@@ -123,7 +128,7 @@ Clocks and resets
 
    * - Port
      - Period (ns)
-     - Mean arrival at the registers on port paths, SS / FF (ps)
+     - Mean arrival at the registers on port paths, SS / FF (ps), release 1.1
      - Note
    * - ``clk``
      - 1.25 (1.20 after the ECO), 10 in shift
@@ -142,6 +147,34 @@ uncertainty. In shift mode both ports carry the same 100 MHz shift clock.
 ``rst_n`` and ``cfg_rst_n`` are synchronous and active low, and each is registered twice in its own
 domain inside the unit. ``rst_n`` must be held for at least 16 ``clk`` cycles and ``cfg_rst_n`` for at
 least 8 ``cfg_clk`` cycles. What each does alone is given in the specification, "Clocks and resets".
+
+Registers
+---------
+
+The unit leaves reset with ``CTRL.ENABLE`` at 1, ``MAX_ROUNDS`` at 96 and both time faces of every
+window open, which suits every window of an experiment but its first and last. Those two have no
+window beside them in time on one side, so the chip closes their outer faces by window number:
+
+1. Write ``CTRL.ENABLE`` = 0 between experiments. No window opens, and the window count is cleared.
+2. Write ``EXPERIMENT.LENGTH`` with the number of windows, or leave it at 0 until the length is
+   known, and then ``CTRL`` with ``CLOSE_FIRST`` = 1 and ``ENABLE`` = 1. The first window opened is
+   window 1, whose lower face is closed.
+3. ``LENGTH`` can still be written during the experiment. A write applies from the next window
+   opened, so it must be stored before window ``LENGTH`` opens. A write that lands within a cycle
+   of a window's opening may apply to that window or to the next.
+
+``WINDOW`` reads the number of the last window opened and ``STATUS[3:2]`` its faces, so software
+can confirm where a face closed. A COMMAND clear leaves both as they are.
+
+With a face closed, a lone odd cluster at that face has to grow to the far face, up to 128 rounds,
+and the reset ``MAX_ROUNDS`` of 96 then ends the window with the round-limit error
+(``ERRORS[1]``). ``MAX_ROUNDS`` is sampled for each window, so the chip can raise it before the
+first and the last window and lower it again after, at the cost of those windows' cycles.
+
+An ``rst_n`` in the middle of an experiment clears the count, so the next window is window 1 again
+and, with ``CLOSE_FIRST`` = 1, has its lower face closed. The chip should start the experiment anew
+after such a reset. A ``cfg_rst_n`` keeps the count but returns ``CLOSE_FIRST`` and ``LENGTH`` to 0
+and ``MAX_ROUNDS`` to 96, so they must be written again.
 
 Port budgets
 ------------
@@ -169,10 +202,10 @@ with the routed parasitics at SS and FF.
    * - ``s_axil_``
      - ``cfg_clk``
      - 50% (1.25 ns, 1.2 ns)
-   * - ``rst_n``, ``scan_in[14:0]``, ``scan_out[14:0]``
+   * - ``rst_n``, ``scan_in[17:0]``, ``scan_out[17:0]``
      - ``clk``
      - 50%
-   * - ``cfg_rst_n``, ``scan_in[15]``, ``scan_out[15]``
+   * - ``cfg_rst_n``, ``scan_in[18]``, ``scan_out[18]``
      - ``cfg_clk``
      - 50%
    * - ``scan_en``, ``test_mode``
@@ -182,25 +215,45 @@ with the routed parasitics at SS and FF.
      - 10 ns shift clock
      - 40%
 
+Correction stream
+-----------------
+
+The ``cor_*`` ports are driven by a two-entry skid buffer in the top. ``cor_valid``, ``cor_data``
+and ``cor_last`` are register outputs, and ``cor_ready`` ends at the buffer's flops alone, so the
+ingress's drain sees a registered ready. A beat leaves one ``clk`` cycle later than in release 1.1,
+and that cycle counts in the unit's throughput figure. While ``cor_ready`` is high a beat leaves
+every cycle, so a window's 128 beats still take 128 cycles. The chip may drop ``cor_ready`` in any
+cycle, and the beats already sent, at most two, wait in the buffer. The budget of the ``cor_``
+ports is unchanged. In release 1.1 the worst setup path of both revisions ran from ``cor_ready``
+into the ingress's drain registers, and in release 2.0 that port drives one register stage.
+
 Timing views
 ------------
 
 The Liberty views are written by ``write_timing_model``, which leaves out the 5% OCV derates
 (specification, "Partition timing views"). An arc of a view therefore reads up to 5% of the unit's
-internal clock latency and port path better than flat timing does, which is at least 28 ps at SS and
-14 ps at FF from the clock latency alone. The chip should either keep that margin on the unit's ports or
+internal clock latency and port path better than flat timing does, which was at least 28 ps at SS and
+14 ps at FF from the clock latency alone in release 1.1. The chip should either keep that margin on the unit's ports or
 time them flat from the hand-off netlists and SPEF files. The SRAM views exist at the typical corner
 only and are derated by 10%, so paths through an SRAM are estimates at every corner.
 
 Scan
 ----
 
-There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` and ``test_mode``
-at 1. Each SDFH scan flop gives only its inverted output, so some chains invert the data they
-shift. The figures below come from ``make scan-shift``, which flushes every chain through the routed
-netlists and reports the same for the 833 MHz revision.
+There are 19 chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` and ``test_mode``
+at 1. No chain crosses clocks. Each SDFH scan flop gives only its inverted output, so some chains
+invert the data they shift. The flops of each partition and of the top's ``clk`` domain are shared
+evenly over their chains, so that the longest chain is about 1,300 flops, against 3,675 in release
+1.1.
 
-.. list-table::
+The longest chain sets the shift time. The shift mode's clocks run at 100 MHz (10 ns), and with L
+flops in the longest chain a pattern takes L shift cycles, while the previous pattern's response
+shifts out, and one capture cycle. N patterns therefore take (N + 1) L + N cycles.
+
+The flop counts and inversions below are filled in from ``make scan-shift`` on the routed netlists
+of release 2.0, which flushes every chain and reports the same for the 833 MHz revision.
+
+.. list-table:: Scan chains, release 2.0 (to be filled from the run)
    :header-rows: 1
 
    * - Chains
@@ -209,46 +262,45 @@ netlists and reports the same for the 833 MHz revision.
      - Inverting
    * - 0 to 11
      - three a bank, ``u_bank0`` to ``u_bank3`` in order
-     - 1,203, 1,203 and 1,202
-     - the first two of each bank
-   * - 12, 13
+     - to be filled from the run
+     - to be filled from the run
+   * - 12 to 14
      - ``u_ingress``
-     - 1,955 and 1,954
-     - 12
-   * - 14
+     - to be filled from the run
+     - to be filled from the run
+   * - 15 to 17
      - the top's ``clk`` registers
-     - 3,675
-     - yes
-   * - 15
+     - to be filled from the run
+     - to be filled from the run
+   * - 18
      - the top's ``cfg_clk`` registers
-     - 69
-     - yes
-
-Chain 14 sets the shift time. The shift mode's clocks run at 100 MHz (10 ns), and a pattern takes
-3,675 shift cycles, while the previous pattern's response shifts out, and one capture cycle. That is
-3,676 cycles or 36.76 us a pattern, and (N + 1) x 3,675 + N cycles for N patterns, so 1,000 patterns
-take 3.68 ms. With the top's registers spread over more chains (specification, "Next revision"),
-the longest chain would be 1,303 flops and a pattern 13.04 us.
+     - to be filled from the run
+     - to be filled from the run
 
 Power
 -----
 
-- The unit draws 114.6 mW at 800 MHz and 116.9 mW at 833 MHz at the typical corner, with the
-  bench's stress run (release 1.0's sustained workload) as activity, partitions included.
+- In release 1.1 the unit drew 114.6 mW at 800 MHz and 116.9 mW at 833 MHz at the typical corner,
+  with the bench's stress run (release 1.0's sustained workload) as activity, partitions included.
 - Static IR drop was analysed with 16 um VDD and VSS bumps in rows 43.2 um apart, each on every other
-  M9 strap of its rail. The top's own drop is 1.51% and the worst partition's 0.34%, against 2.2% and
-  0.7%. Bumps placed differently need a new analysis, since the drop depends on where they stand.
+  M9 strap of its rail. In release 1.1 the top's own drop was 1.51% and the worst partition's 0.34%,
+  against 2.2% and 0.7%. Bumps placed differently need a new analysis, since the drop depends on
+  where they stand.
 
 Status
 ------
 
-- A 4,096-vertex seam window at the design defect density, drawn from circuit-level noise, takes
-  up to 166,389 cycles against 2,500 in the requirement. 703 of the 1,000 windows of each set
-  meet it, and every window that needs five rounds or fewer does. The slow windows hold an odd
-  seam cluster with no partner and no boundary within reach. The growth scheme and the
-  treatment of the cut plane's time faces need the customer's decision, and a new scheme is a
-  new revision of the unit.
-- On the stress workload a window takes up to 87,470 cycles, and the load phase about 930
-  cycles against its budget of 450. On the design-density workload the reference model puts the
+- In release 1.1 a 4,096-vertex seam window at the design defect density, drawn from
+  circuit-level noise, took up to 166,389 cycles against 2,500 in the requirement. 703 of the 1,000
+  windows of each set met it, and every window that needed five rounds or fewer did. The slow
+  windows held an odd seam cluster with no partner and no boundary within reach, most often a lone
+  cut detector in round 0 or 63. Release 2.0 gives every vertex of those rounds an edge across the
+  window's open time face, so such a cluster reaches a boundary in two rounds. Its throughput
+  figures are in its run records.
+- The half-edge growth scheme stays in release 2.0, and a new scheme is left to release 2.1 or
+  later (specification, "Next revision").
+- On the stress workload a window took up to 87,470 cycles in release 1.1, and the load phase about
+  930 cycles against its budget of 450. On the design-density workload the reference model puts the
   load at 167 cycles at most.
-- Every other sign-off check passes at both revisions, and so do the project's own checks.
+- In release 1.1 every other sign-off check passed at both revisions, and so did the project's own
+  checks except ``make throughput`` and ``make reset-mutants`` (3 of 6 mutants caught), both listed.
