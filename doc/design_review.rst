@@ -110,7 +110,7 @@ The plan was reviewed before any design work by readers who had no part in it an
    * - M1
      - The workload needs 10 to 52 grow rounds (mean 19), not about four. Every round scans all live words three times and runs a find for every non-root, so a window takes about 90,000 cycles in the RTL and up to 152,000 in the reference model, against 2,500.
      - serious
-     - None in the RTL. Three schemes were measured on the reference model: the specification's (worst window 152,460 cycles), frontier rounds with the active state held at the root (20,849), and frontier rounds with a full edge a round, a merged peel preparation, four update inputs and two record lanes (14,650). A floor of any schedule of half-edge rounds is 3,976 cycles in the worst window (3,234 with a separate growth SRAM slot), so the requirement's 2,500 cycles cannot be met with half-edge growth on single-port SRAMs of four vertices a word. With a full edge a round the floor is 2,724 (2,020), but cluster membership then differs from half-edge growth in every window. The choice between these needs the customer's decision, and the RTL keeps the specification's scheme until then (``doc/model.rst``, "Growth scheme for the next revision"). RTL freeze for the 800 MHz base is declared with this row open; a new growth scheme is a new revision of the architecture.
+     - None in the RTL. Three schemes were measured on the reference model: the specification's (worst window 152,460 cycles), frontier rounds with the active state held at the root (20,849), and frontier rounds with a full edge a round, a merged peel preparation, four update inputs and two record lanes (14,650). A floor of any schedule of half-edge rounds is 3,976 cycles in the worst window (3,234 with a separate growth SRAM slot), so the requirement's 2,500 cycles cannot be met with half-edge growth on single-port SRAMs of four vertices a word. With a full edge a round the floor is 2,724 (2,020), but cluster membership then differs from half-edge growth in every window. The choice between these needs the customer's decision, and the RTL keeps the specification's scheme until then (``doc/model.rst``, "Growth scheme for the next revision"). RTL freeze for the 800 MHz base is declared with this row open; a new growth scheme is a new revision of the architecture. Release 2.0 keeps the half-edge scheme, and a new scheme is left to release 2.1 or later (rows B5 and B6).
      - ``workload`` (``FIGURE window_cycles``), ``python3 model/wsu_model.py --windows 1000 --seed 1`` with the options of ``doc/model.rst``, and ``python3 model/window_floor.py --windows 1000 --step half`` and ``--step full``. Open
    * - M2
      - ``CMD_CHILD`` made a singleton a child without a union, which could close a cycle when the other side's ``CMD_CHILD`` crossed a waiting ``CMD_NEWROOT``.
@@ -155,8 +155,8 @@ After release 1.0 the workload of the throughput requirement was derived from a 
    * - W1
      - Faults across the window's time faces were never drawn. A measurement fault between round 63 and the next window's round 0 flags seam vertex (30, 63) alone, and its odd root has no partner in the window and no boundary bit.
      - serious
-     - Each window is the middle one of three drawn with the same noise, and a cluster that grows across a time face gets the boundary bit. As specified, a lone flagged cut detector in round 0 or 63 still gets no boundary bit, because the left decoder grows no edge inside the cut plane but one to a code boundary. We kept that reading, the heavier one. It leaves 150 and 198 of the 1,000 windows of each set at the round limit on the reference model, against 1 and 8 when the left decoder also grows a cut detector's time-face edges (``sensitivity_cut_time_faces.txt``).
-     - the workload figures counted with the time faces (``tests/cases/throughput/figures.txt``), the directed case ``case_time_face.hex`` in the model tests, and ``make throughput``, which counts a window that does not drain within its limit as a miss at that limit. Open
+     - Each window is the middle one of three drawn with the same noise, and a cluster that grows across a time face gets the boundary bit. A lone flagged cut detector in round 0 or 63 still gets no boundary bit in its record, because the left decoder grows no edge inside the cut plane but one to a code boundary. We kept that reading, the heavier one. In release 1.x, which had no edge across the cut plane's time faces, it left 150 and 198 of the 1,000 windows of each set at the round limit on the reference model, against 1 and 8 when the left decoder also grows a cut detector's time-face edges (``sensitivity_cut_time_faces.txt``). Release 2.0 gives every vertex of rounds 0 and 63 an edge across the open time face to a face node, which absorbs charge as a boundary does, so such a cluster reaches a boundary in two rounds (rows B1 to B3).
+     - the workload figures counted with the time faces (``tests/cases/throughput/figures.txt``), the directed case ``case_time_face.hex`` in the model tests, ``faces`` (``face_upper_open``, ``face_lower_open``), and ``make throughput``, which counts a window that does not drain within its limit as a miss at that limit. Open in release 1.x, where ``make throughput`` fails on these windows. Release 2.0's result is in its run records
    * - W2
      - With the cut's ends as code boundaries, a flagged seam detector at (0, 20) is already on the cut, so it never grows its edge to the code boundary and is sent odd without a boundary bit. No seam vertex owns that edge.
      - serious
@@ -177,3 +177,48 @@ After release 1.0 the workload of the throughput requirement was derived from a 
      - serious
      - Every window of both sets is played on the RTL, and the bench plays the 16 windows that this measurement ranked slowest. The measurement fails when any window is slower than the bench's figure.
      - ``make throughput`` (in ``make signoff``) and the bench's ``workload`` run
+
+Review of revision B
+--------------------
+
+Revision B adds the time faces to the unit in release 2.0 and plans a new growth scheme for release 2.1. The review of its plan gave the cases below. Rows B1 to B4 are fixed in release 2.0, and rows B5 and B6 bind release 2.1. The directed cases named are those of the bench's ``faces`` run, each compared exactly with the bench's model (rounds, clusters, odd, boundary, links, residual) and checked by the correction property with the face bits mapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - The correction bitmap has four bits a vertex and the growth byte eight, all in use, so neither had room for the state, pending bit, forest edge or correction bit of a face edge.
+     - serious
+     - The upper face edge of (63, c) takes that vertex's N state and N pending bit, since round 63 has no in-plane N edge. The lower face edge of (0, c) is held in flops, two state bits and a pending bit for each of a bank's 16 round-0 vertices, cleared at ``CMD_WIN_START`` and by ``rst_n``. In the peel they are forest edges N and S, and their corrections are the N bit of (63, c) and the E bit of (c, 63) (specification, "Face edges").
+     - ``faces`` (``face_upper_open``, ``face_upper_closed``, ``face_lower_open``, ``face_lower_closed``), and the reference model's tests (``make model-test``)
+   * - B2
+     - Two lone odd roots at (63, 10) and (63, 12), joined through (63, 11) with both face edges full, form a tree with two face nodes. After the leaves peel, every vertex has degree 2 and no boundary root is left, so the window ended with residual 2 for want of a face release.
+     - serious
+     - The banks release face edges. Once the ingress answers ``CTL_RELEASE`` with ``par = 0``, the sequencer sends ``CMD_RELEASE`` to the first bank with ``sts_face`` = 1, which releases one face edge as a leaf of charge 0, and then asks the ingress again (specification, "Peel"). The example ends with residual 0.
+     - ``faces`` (``face_pair_upper``, ``face_boundary_root``), the reference model's tests, and the protocol models (``make model``)
+   * - B3
+     - The plan's estimates treated the vertices of rounds 0 and 63 as touching a boundary at once, though a face edge takes two rounds to fill. A lone odd root in round 31 needs 64 rounds to reach a face, the whole round limit of 64 with no margin.
+     - moderate
+     - The reference model grows the face edges as the RTL does, and its figures replace the estimates. ``CTRL.MAX_ROUNDS`` resets to 96, a margin of 32 rounds over the 64 (specification, "Grow rounds").
+     - ``faces`` (``face_upper_open`` in 2 rounds, ``face_growth``), the reference model's tests, and ``make throughput`` at the reset configuration
+   * - B4
+     - ``CTRL`` is sampled when a window starts, so software could not tell which window a write would reach, and a face closing could not be placed on the first or last window of an experiment.
+     - moderate
+     - The core numbers the windows it opens, from 1 after ``ENABLE`` rises. ``CLOSE_FIRST`` closes the lower face of window 1 and ``EXPERIMENT.LENGTH`` the upper face of window ``LENGTH``, both sampled when a window opens, and ``WINDOW`` and ``STATUS`` show the last window's number and faces (specification, "Windows of an experiment").
+     - ``faces`` (``experiment_three`` with ``LENGTH`` written during window 2, ``experiment_one``)
+   * - B5
+     - Release 2.1's growth scheme would have raised a locked outline goal.
+     - moderate
+     - Release 2.1 keeps the outlines and sets ``FIND_CONTEXTS`` within 4 to 12.
+     - belongs to release 2.1. Not yet covered
+   * - B6
+     - In release 2.1's merged peel-preparation scan, a ``REQ_SETWS`` can land in a word that the scan has not converted yet, and the conversion of that word then loses the forest edge that it set.
+     - moderate
+     - A converted-word map in release 2.1's bank.
+     - release 2.1's pipeline model. Belongs to release 2.1, not yet covered
