@@ -388,7 +388,7 @@ Sequencer steps
 "Quiescent" means that every bank reports ``sts_idle``, both crossbars and the update arbiter are empty, the ingress reports ``rec_o_idle``, and no command is waiting in the sequencer, for 4 consecutive cycles.
 
 1. Wait for ``CTRL.ENABLE``, a free bitmap half (``rec_o_half_free``) and the end of the previous window's peel. Sample ``CTRL`` and ``EXPERIMENT``, count the window and decide its faces. Send ``CMD_WIN_START`` with the faces to every bank and ``CTL_WIN_START`` to the ingress. Clear the window's counters.
-2. Load. Forward every record operation from the ingress to the bank of its vertex ``va``, until ``REC_LOAD_END`` arrives, then wait until quiescent.
+2. Load. Forward every record operation from the ingress to the bank of its vertex ``va`` as the bank command of the same name (``REC_NEWROOT`` as ``CMD_NEWROOT``, ``REC_CHILD`` as ``CMD_CHILD``, and in the peel ``REC_VPEEL`` as ``CMD_VPEEL``), until ``REC_LOAD_END`` arrives, then wait until quiescent.
 3. Rounds, starting with round count 0:
 
    a. ``CMD_QUERY`` to every bank, wait until quiescent. If the sum of ``sts_active`` is 0, growth ends.
@@ -458,7 +458,7 @@ Face nodes and decoder roots with boundary are the boundary nodes of the peel. A
 
 A face edge is released only once the ingress has no boundary root left to release, and each release runs until quiescent before the next. Releasing one boundary node at a time keeps at least one in each tree.
 
-For example, take lone odd left decoder roots at (63, 10) and (63, 12) with the upper face open. Growth joins them through (63, 11) in round 2 and fills the face edges of (63, 10) and (63, 12), while the face edge of (63, 11) stays empty, because the joined cluster is no longer active. The two decoder roots peel as leaves, which sets both L bits and leaves charge 1 on (63, 10) and on (63, 12). Every vertex then has degree 2 and no boundary root is left, so ``CTL_RELEASE`` answers ``par = 0``. Bank 0 (column 12) is the first with ``sts_face`` = 1 and releases the face edge of (63, 12). Its charge peels through (63, 11) to (63, 10), whose charge becomes 0 and whose only edge left is its face edge, where the peel ends. The corrections are the E bits of (63, 10) and (63, 11) and the two L bits, and the residual is 0. Without the bank's release the window would end with residual 2.
+For example, take lone odd left decoder roots at (63, 10) and (63, 12) with the upper face open. Rounds 1 and 2 fill every edge of the two vertices, which joins them through (63, 11), takes in their other neighbours and fills the face edges of (63, 10) and (63, 12). The face edge of (63, 11) stays empty, because the joined cluster is no longer active. The other neighbours peel away as leaves of charge 0, and the two decoder roots peel as leaves, which sets both L bits and leaves charge 1 on (63, 10) and on (63, 12). Every vertex left then has degree 2 and no boundary root is left, so ``CTL_RELEASE`` answers ``par = 0``. Bank 0 (column 12) is the first with ``sts_face`` = 1 and releases the face edge of (63, 12). Its charge peels through (63, 11) to (63, 10), whose charge becomes 0 and whose only edge left is its face edge, where the peel ends. The corrections are the E bits of (63, 10) and (63, 11) and the two L bits, and the residual is 0. Without the bank's release the window would end with residual 2.
 
 ``CMD_CHECK`` counts the vertices whose charge is still 1. The count is 0 for every window that ended without error.
 
@@ -708,7 +708,7 @@ Hold is repaired to 5 ps above zero at both corners. The SRAM inputs need about 
 Partition timing views
 ----------------------
 
-The top reads each partition from Liberty views written by ``write_timing_model``, one corner a session, from an SDC without the input driving cell. These views carry no OCV derate. The ingress's slow view comes out byte-identical with and without the 5% derates, while the ``cor_ready`` path inside it moves by 37.7 ps. A path that starts or ends at a partition therefore reads better at the top than in flat timing by up to 5% of the partition's own clock latency and path. On ``cor_ready`` into the ingress of release 1.1 that was 23.7 ps at 1.2 ns, where the top's sign-off read +23.5 ps and flat timing -0.2 ps. Flat timing of all levels with their own netlists and parasitics is the check for those paths, and it is run on both revisions. The 833 MHz round at the top holds every path that starts or ends at a partition to 30 ps more setup margin and 10 ps more hold margin than its own paths.
+The top reads each partition from Liberty views written by ``write_timing_model``, one corner a session, from an SDC without the input driving cell. These views carry no OCV derate. In release 1.1 the ingress's slow view came out byte-identical with and without the 5% derates, while the ``cor_ready`` path inside it moved by 37.7 ps. A path that starts or ends at a partition therefore reads better at the top than in flat timing by up to 5% of the partition's own clock latency and path. On ``cor_ready`` into the ingress of release 1.1 that was 23.7 ps at 1.2 ns, where the top's sign-off read +23.5 ps and flat timing -0.2 ps. Flat timing of all levels with their own netlists and parasitics is the check for those paths, and it is run on both revisions. The 833 MHz round at the top holds every path that starts or ends at a partition to 30 ps more setup margin and 10 ps more hold margin than its own paths.
 
 Revisions
 ---------
