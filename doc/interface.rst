@@ -106,7 +106,7 @@ Byte addresses on the AXI4-Lite slave. Every register is 32 bits and word aligne
      - CTRL
      - RW
      - 0x0000_6001
-     - [0] ENABLE: windows are opened only while 1, and the window count is cleared while 0. [1] CLOSE_FIRST: 1 closes the lower face of window 1, the first window opened after ENABLE rises. [15:8] MAX_ROUNDS: grow rounds before the round-limit error, 1 to 255, reset 96
+     - [0] ENABLE: windows are opened only while 1, and the window count is cleared while 0. [1] CLOSE_FIRST: 1 closes the lower face of window 1, the first window opened after ENABLE rises or ``rst_n`` ends. [15:8] MAX_ROUNDS: grow rounds before the round-limit error, 1 to 255, reset 96
    * - 0x008
      - COMMAND
      - WO
@@ -211,11 +211,11 @@ Where requests meet
    * - Both ends of an edge peel at once
      - The peel messages cross. The end with the lower vertex number, or the decoder root, applies the toggle once. The outcome satisfies the correction property either way. A face edge never crosses, because a face node is never a leaf.
    * - Two face edges of one tree
-     - Both face nodes are boundaries, so the leaf peel stops at each. After the ingress answers ``CTL_RELEASE`` with ``par = 0``, the first bank in bank order with ``sts_face`` = 1 releases its face edge of the lowest vertex number. The charge then peels to the other face edge and ends there, and that edge is removed when it is its vertex's only edge. The tree keeps one face node, which absorbs the charge. Which face edge is released is fixed by bank order and vertex number, not by message timing.
+     - Both face nodes are boundaries, so the leaf peel stops at each, and with no boundary root the tree left is a path between them. After the ingress answers ``CTL_RELEASE`` with ``par = 0``, the first bank in bank order with ``sts_face`` = 1 releases its face edge of the lowest vertex number. The charge then peels along the path into the other face node, whose edge is removed as its vertex's only edge, so no bank has ``sts_face`` = 1 after it. Which face edge is released is fixed by bank order and vertex number, not by message timing.
    * - A face release against a leaf chain
      - ``CMD_RELEASE`` is sent only while the unit is quiescent, after the ingress has answered ``par = 0``, and the sequencer waits until quiescent again before it looks at ``sts_face``. No peel message is in flight when a face edge is released, so a release never meets a leaf on an edge, and ``sts_face`` is never read while a face edge is being removed.
    * - A write of CTRL or EXPERIMENT during traffic
-     - Both are sampled when a window opens, so a write applies from the next window opened. The window in progress keeps its faces, which the banks hold from ``CMD_WIN_START``, and its MAX_ROUNDS. Writing LENGTH = 3 while window 2 runs still closes the upper face of window 3, while a LENGTH or CLOSE_FIRST for a window already opened has no effect. A write stored within a cycle of a window's opening may apply to that window or to the next. ENABLE = 0 lets the window in progress finish, opens no further window and clears the window count, so the next window opened is window 1.
+     - Both are sampled when a window opens, so a write applies from the next window opened. The window in progress keeps its faces, which the banks hold from ``CMD_WIN_START``, and its MAX_ROUNDS. Writing LENGTH = 3 while window 2 runs still closes the upper face of window 3, while a LENGTH or CLOSE_FIRST for a window already opened has no effect. A write stored within a cycle of a window's opening may apply to that window or to the next. ENABLE = 0 lets the window in progress finish, opens no further window and clears the window count, so the first window opened after ENABLE rises again is window 1.
    * - An AXI4-Lite write during a window
      - A COMMAND clear takes effect within 4 ``clk`` cycles. The window in progress still latches its figures when it drains.
    * - An AXI4-Lite read during a window
