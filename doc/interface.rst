@@ -211,7 +211,7 @@ Where requests meet
    * - Both ends of an edge peel at once
      - The peel messages cross. The end with the lower vertex number, or the decoder root, applies the toggle once. The outcome satisfies the correction property either way. A face edge never crosses, because a face node is never a leaf.
    * - Two face edges of one tree
-     - Both face nodes are boundaries, so the leaf peel stops at each, and with no boundary root the tree left is a path between them. After the ingress answers ``CTL_RELEASE`` with ``par = 0``, the first bank in bank order with ``sts_face`` = 1 releases its face edge of the lowest vertex number. The charge then peels along the path into the other face node, whose edge is removed as its vertex's only edge, so no bank has ``sts_face`` = 1 after it. Which face edge is released is fixed by bank order and vertex number, not by message timing.
+     - Both face nodes are boundaries, so the leaf peel stops at each, and with no boundary root the tree left is a path between them. After the ingress answers ``CTL_RELEASE`` with ``par = 0``, the first bank in bank order with ``sts_face`` = 1 releases its face edge of the lowest vertex number. The charge then peels along the path into the other face node, whose edge is removed as its vertex's only edge, so the tree leaves no face edge in the forest. Which face edge is released is fixed by bank order and vertex number, not by message timing.
    * - A face release against a leaf chain
      - ``CMD_RELEASE`` is sent only while the unit is quiescent, after the ingress has answered ``par = 0``, and the sequencer waits until quiescent again before it looks at ``sts_face``. No peel message is in flight when a face edge is released, so a release never meets a leaf on an edge, and ``sts_face`` is never read while a face edge is being removed.
    * - A write of CTRL or EXPERIMENT during traffic
