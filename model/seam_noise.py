@@ -4,6 +4,7 @@ import os
 import random
 import statistics
 import sys
+import time
 import tomllib
 from collections import Counter
 from multiprocessing import Pool
@@ -12,7 +13,7 @@ import stim
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from wsu_model import LEFT, RIGHT, Record, Window, read_cases, vertex_at
+from wsu_model import LEFT, MAX_ROUNDS, RIGHT, Record, Window, read_cases, vertex_at
 
 # GEOMETRY
 # a runs along the cut (seam column), b across it (b = 0 is the cut plane, the left window is b <= 0),
@@ -534,7 +535,8 @@ def command_sets(parameters, arguments):
     """The committed sets: their windows, then the model's rounds on the extension, whose slower windows join."""
     folder = os.path.dirname(os.path.abspath(arguments.parameters))
     noise = parameters["noise"]
-    summary = [f"p {noise['p']}, depth {parameters['geometry']['depth']}, model MAX_ROUNDS 64"]
+    summary = [f"p {noise['p']}, depth {parameters['geometry']['depth']}, model MAX_ROUNDS {MAX_ROUNDS}, "
+               f"both time faces open"]
     with Pool(arguments.jobs) as pool:
         for set_name, settings in parameters["sets"].items():
             lattice = lattice_of(parameters, set_name)
@@ -552,13 +554,21 @@ def command_sets(parameters, arguments):
             if extension:
                 tasks = [(lattice, seed_of(parameters, set_name, index), False) for index in range(extension)]
                 rounds = Counter()
+                exits = Counter()
+                start = time.monotonic()
                 for index, (figures, _) in enumerate(pool.imap(_set_task, tasks, chunksize=32)):
                     rounds[figures["rounds"]] += 1
+                    exits[figures["exit"]] += 1
                     if index >= count and figures["rounds"] > worst:
                         joined.append(index)
+                print(f"set {set_name}: extension of {extension} windows in {time.monotonic() - start:.0f} s "
+                      f"on {arguments.jobs} processes", flush=True)
                 for index in joined:
                     windows.append((index, window_figures(lattice, seed_of(parameters, set_name, index))[1]))
-                lines.append(f"  extension of {extension} windows: rounds " +
+                mean = sum(value * number for value, number in rounds.items()) / extension
+                lines.append(f"  extension of {extension} windows: model rounds mean {mean:.3f}, most {max(rounds)}, "
+                             f"exits {dict(sorted(exits.items()))}")
+                lines.append(f"  extension rounds histogram: " +
                              ", ".join(f"{value}: {number}" for value, number in sorted(rounds.items())))
                 lines.append(f"  windows with more rounds than the worst of the first {count} ({worst}): "
                              f"{len(joined)} {joined}")

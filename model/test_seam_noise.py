@@ -67,7 +67,9 @@ def test_cut_ends_case_resolves_at_once():
 def test_time_face_case_as_specified():
     (index, left, right), = read_cases(os.path.join(CASES, "case_time_face.hex"))
     assert [(r.vertex, r.parity, r.boundary) for r in left] == [(vertex_at(63, 30), 1, 0)]
-    assert Window(left, right).run().exit == ROUND_LIMIT
+    window = Window(left, right).run()
+    assert window.exit == RESOLVED and window.figures["rounds"] == 2
+    assert Window(left, right, upper_face=False).run().exit == ROUND_LIMIT
 
 
 @pytest.mark.parametrize("set_name", ["ends", "far"])

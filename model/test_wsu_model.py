@@ -4,8 +4,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import wsu_model as model
-from wsu_model import (EDGE_E, EDGE_L, EDGE_N, EDGE_R, RESOLVED, ROUND_LIMIT, STUCK, Record, Window,
-                       check_corrections, vertex_at)
+import pytest
+
+from wsu_model import (EDGE_E, EDGE_L, EDGE_N, EDGE_R, FACE, FOREST, MAX_ROUNDS, RESOLVED, ROUND_LIMIT, STUCK,
+                       Record, Window, check_corrections, vertex_at)
 
 
 def record(row, column, root, parity=0, boundary=0, growth=2):
@@ -101,8 +103,9 @@ def test_round_limit():
     assert figures(window)["odd"] == 2
 
 
-def test_lone_odd_cluster_ends_stuck_over_the_whole_seam():
-    window = Window([record(32, 32, 0, parity=1)], [], max_rounds=255, timed=False).run()
+def test_lone_odd_cluster_ends_stuck_over_the_whole_seam_with_faces_closed():
+    window = Window([record(32, 32, 0, parity=1)], [], max_rounds=255, timed=False,
+                    lower_face=False, upper_face=False).run()
     assert window.exit == STUCK
     assert figures(window)["rounds"] == 129
     assert figures(window)["links"] == model.VERTICES - 1
@@ -146,3 +149,144 @@ def test_figures_do_not_depend_on_union_order():
         assert shuffled.exit == reference.exit
         assert shuffled.full_edges == reference.full_edges
         assert check_corrections(shuffled) == []
+
+
+# TIME FACES
+
+def flip(beats, vertex, edge):
+    flipped = list(beats)
+    flipped[vertex // 32] ^= 1 << (4 * (vertex % 32) + edge)
+    return flipped
+
+
+def test_default_round_limit():
+    assert MAX_ROUNDS == 96
+    assert Window([], []).max_rounds == 96
+
+
+@pytest.mark.parametrize("row, face_bit", [(63, (vertex_at(63, 5), EDGE_N)), (0, (vertex_at(5, 63), EDGE_E))])
+def test_lone_root_at_an_open_face_needs_two_rounds(row, face_bit):
+    vertex = vertex_at(row, 5)
+    window = Window([record(row, 5, 0, parity=1)], []).run()
+    assert window.exit == RESOLVED
+    assert figures(window) == dict(records=1, ignored=0, rounds=2, clusters=1, odd=0, boundary=1,
+                                   links=3, residual=0)
+    assert (vertex, FACE) in window.full_edges
+    assert window.boundary[window.root_of(vertex)]
+    owner, edge = face_bit
+    expected = {vertex: 1 << EDGE_L}
+    expected[owner] = expected.get(owner, 0) | 1 << edge
+    assert bits(window) == expected
+    assert check_corrections(window) == []
+    assert check_corrections(window, window.beats()) == []
+
+
+def test_face_edge_takes_two_rounds_of_growth():
+    window = Window([record(63, 5, 0, parity=1)], [], timed=False)
+    window.load()
+    vertex = vertex_at(63, 5)
+    window.query_pass()
+    window.grow_pass()
+    window.union_pass()
+    assert window.north[vertex] == 1 and not window.boundary[vertex]
+    window.query_pass()
+    window.grow_pass()
+    assert window.north_pending[vertex]
+    window.union_pass()
+    assert window.north[vertex] == FOREST and window.boundary[vertex]
+    assert window.query_pass()[0] == 0
+
+
+@pytest.mark.parametrize("row, faces", [(63, dict(upper_face=False)), (0, dict(lower_face=False))])
+def test_lone_root_at_a_closed_face_runs_to_the_round_limit(row, faces):
+    window = Window([record(row, 5, 0, parity=1)], [], timed=False, **faces).run()
+    assert window.exit == ROUND_LIMIT
+    assert figures(window)["rounds"] == MAX_ROUNDS
+    assert figures(window)["odd"] == 1 and figures(window)["boundary"] == 0
+    assert not any(edge == FACE for _, edge in window.full_edges)
+
+
+def test_only_the_closed_face_is_missing():
+    window = Window([record(0, 5, 0, parity=1)], [], upper_face=False).run()
+    assert window.exit == RESOLVED and figures(window)["rounds"] == 2
+    window = Window([record(63, 5, 0, parity=1)], [], lower_face=False).run()
+    assert window.exit == RESOLVED and figures(window)["rounds"] == 2
+
+
+def test_pair_at_the_upper_face_releases_one_face_edge():
+    left = [record(63, 10, 0, parity=1), record(63, 12, 1, parity=1)]
+    window = Window(left, []).run()
+    assert window.exit == RESOLVED
+    assert figures(window)["rounds"] == 2
+    assert figures(window)["clusters"] == 1 and figures(window)["boundary"] == 1
+    assert figures(window)["residual"] == 0
+    assert {(vertex_at(63, 10), FACE), (vertex_at(63, 12), FACE)} <= window.full_edges
+    # Bank 0 (column 12) is asked before bank 2 (column 10), and one release is enough.
+    assert window.face_releases == [vertex_at(63, 12)]
+    assert bits(window) == {vertex_at(63, 10): (1 << EDGE_L) | (1 << EDGE_E),
+                            vertex_at(63, 11): 1 << EDGE_E,
+                            vertex_at(63, 12): 1 << EDGE_L}
+    assert check_corrections(window) == []
+
+
+def test_face_and_boundary_root_in_one_tree():
+    window = Window([record(62, 20, 0, parity=1)], [record(62, 22, 0, parity=1, boundary=1)]).run()
+    assert window.exit == RESOLVED
+    assert figures(window)["rounds"] == 4
+    assert figures(window)["clusters"] == 1 and figures(window)["boundary"] == 1
+    assert figures(window)["residual"] == 0
+    assert (vertex_at(63, 20), FACE) in window.full_edges
+    assert window.face_releases == []
+    assert bits(window) == {vertex_at(62, 20): (1 << EDGE_L) | (1 << EDGE_E),
+                            vertex_at(62, 21): 1 << EDGE_E,
+                            vertex_at(62, 22): 1 << EDGE_R}
+    assert check_corrections(window) == []
+
+
+def test_cluster_reaches_the_face_by_growth():
+    window = Window([record(60, 20, 0, parity=1)], []).run()
+    assert window.exit == RESOLVED
+    assert figures(window)["rounds"] == 8
+    assert figures(window)["boundary"] == 1 and figures(window)["residual"] == 0
+    assert bits(window) == {vertex_at(60, 20): (1 << EDGE_L) | (1 << EDGE_N),
+                            vertex_at(61, 20): 1 << EDGE_N,
+                            vertex_at(62, 20): 1 << EDGE_N,
+                            vertex_at(63, 20): 1 << EDGE_N}
+    assert check_corrections(window) == []
+
+
+@pytest.mark.parametrize("row", [31, 32])
+def test_middle_root_reaches_a_face_within_the_round_limit(row):
+    window = Window([record(row, 32, 0, parity=1)], [], timed=False).run()
+    assert window.exit == RESOLVED
+    assert figures(window)["rounds"] == 64
+    assert check_corrections(window) == []
+
+
+def test_frontier_growth_reaches_the_faces_as_specified():
+    left = [record(63, 10, 0, parity=1), record(63, 12, 1, parity=1), record(1, 40, 2, parity=1),
+            record(60, 20, 3, parity=1)]
+    reference = Window(left, []).run()
+    for options in (dict(growth="frontier"), dict(growth="frontier", peel="merged")):
+        window = Window(left, [], timing=model.Timing(**options)).run()
+        assert window.exit == RESOLVED
+        assert figures(window) == figures(reference)
+        assert window.full_edges == reference.full_edges
+        assert check_corrections(window) == []
+
+
+def test_checker_rejects_a_flipped_face_bit():
+    window = Window([record(63, 5, 0, parity=1)], [record(0, 9, 0, parity=1)]).run()
+    beats = window.beats()
+    assert check_corrections(window, beats) == []
+    assert check_corrections(window, flip(beats, vertex_at(63, 5), EDGE_N))
+    assert check_corrections(window, flip(beats, vertex_at(9, 63), EDGE_E))
+    # a face bit of a vertex outside every cluster
+    assert check_corrections(window, flip(beats, vertex_at(63, 40), EDGE_N))
+    assert check_corrections(window, flip(beats, vertex_at(40, 63), EDGE_E))
+
+
+def test_checker_rejects_face_bits_of_closed_faces():
+    window = Window([record(63, 5, 0, parity=1)], [], upper_face=False, max_rounds=4).run()
+    beats = window.beats()
+    assert check_corrections(window, flip(beats, vertex_at(63, 5), EDGE_N))

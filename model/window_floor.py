@@ -12,9 +12,20 @@ GROW_LATENCY = 1 + 6 + 1
 MERGE_HOP = 7
 
 
-def window_floor(seed, index, step):
-    left, right = model.generate_window(seed, index)
-    window = model.Window(left, right, timing=model.Timing(step=step), timed=False)
+def grows_in_word(window, vertex):
+    """A growing vertex touches its word unless its only open edge is a lower face edge, which is in flops."""
+    if vertex < model.COLUMNS and window.lower_face:
+        lower = window.lower[vertex]
+        window.lower[vertex] = model.FULL
+        open_edges = window.open_edges(vertex)
+        window.lower[vertex] = lower
+        return open_edges
+    return window.open_edges(vertex)
+
+
+def window_floor(left, right, step, faces=True):
+    window = model.Window(left, right, timing=model.Timing(step=step), timed=False, lower_face=faces,
+                          upper_face=faces)
     window.load()
 
     # LOAD
@@ -33,26 +44,28 @@ def window_floor(seed, index, step):
     shared = 0
     split = 0
     rounds = 0
-    while True:
+    while rounds < window.max_rounds:
         inside = [window.written[vertex] and window.in_cluster(vertex) for vertex in range(model.VERTICES)]
         roots = {vertex: window.root_of(vertex) for vertex in range(model.VERTICES) if inside[vertex]}
         if not any(window.cluster_active(root) for root in set(roots.values())):
             break
         grow = [set() for _ in range(model.BANKS)]
         for vertex, root in roots.items():
-            if window.cluster_active(root) and window.open_edges(vertex):
+            if window.cluster_active(root) and grows_in_word(window, vertex):
                 grow[vertex & 3].add(model.word_index(vertex))
 
         window.query_pass()
         window.grow_pass()
+        faces_filled = sum(window.north_pending[model.UPPER_ROW:]) + sum(window.lower_pending)
         window.union_pass()
         rounds += 1
 
+        # A face edge that fills sends a merge-add of its boundary to the root, like a join.
         join = [set() for _ in range(model.BANKS)]
         for vertex in range(model.VERTICES):
             if not inside[vertex] and window.written[vertex] and window.in_cluster(vertex):
                 join[vertex & 3].add(model.word_index(vertex))
-        latency = GROW_LATENCY + (MERGE_HOP if any(join) else 0)
+        latency = GROW_LATENCY + (MERGE_HOP if any(join) or faces_filled else 0)
         both = max(2 * len(grow[bank] | join[bank]) for bank in range(model.BANKS))
         apart = max(2 * max(len(grow[bank]), len(join[bank])) for bank in range(model.BANKS))
         shared += COMMAND + QUIESCENCE + max(latency, both)
@@ -72,10 +85,18 @@ def main():
     parser = argparse.ArgumentParser(description="floor of the window cycles on the design-density workload")
     parser.add_argument("--windows", type=int, default=1000)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--cases", help="windows from a case file instead of the generator")
     parser.add_argument("--step", choices=("half", "full"), default="half", help="growth of an edge per round")
+    parser.add_argument("--faces", choices=("open", "closed"), default="open", help="both time faces of every window")
     arguments = parser.parse_args()
 
-    results = [window_floor(arguments.seed, index, arguments.step) for index in range(arguments.windows)]
+    if arguments.cases:
+        windows = [(left, right) for _, left, right in model.read_cases(arguments.cases)]
+    else:
+        windows = [model.generate_window(arguments.seed, index) for index in range(arguments.windows)]
+    results = [window_floor(left, right, arguments.step, arguments.faces == "open") for left, right in windows]
+    source = arguments.cases or f"seed {arguments.seed}"
+    print(f"{len(windows)} windows of {source}, faces {arguments.faces}")
     for name, column in (("shared", 1), ("split", 2)):
         values = [result[column] for result in results]
         over = sum(1 for value in values if value > BUDGET)

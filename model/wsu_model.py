@@ -9,13 +9,16 @@ from collections import Counter, OrderedDict, deque, namedtuple
 ROWS = 64
 COLUMNS = 64
 VERTICES = ROWS * COLUMNS
+UPPER_ROW = VERTICES - COLUMNS
 BANKS = 4
 WORDS = 256
 SIZE_MAX = 4095
 BEATS = 128
+MAX_ROUNDS = 96
 
 # EDGE CODES AND STATES
 EDGE_E, EDGE_N, EDGE_L, EDGE_R = range(4)
+FACE = 4                    # key of a vertex's face edge in the pending list and the full edges
 EMPTY, HALF, FULL, FOREST = range(4)
 LEFT, RIGHT = 0, 1
 
@@ -105,6 +108,19 @@ def edge_of(vertex, direction):
     if direction == DIR_S:
         return vertex - COLUMNS, EDGE_N
     return vertex, (EDGE_E, EDGE_N, None, None, EDGE_L, EDGE_R)[direction]
+
+
+def is_face(vertex, direction):
+    return direction in (DIR_N, DIR_S) and neighbour(vertex, direction) is None
+
+
+def correction_bit(vertex, direction):
+    """Vertex and edge code of an edge's correction bit."""
+    # The bitmap has no spare bit, so the lower face edge of (0, c) uses the E bit of (c, 63),
+    # which has no E edge of its own.
+    if direction == DIR_S and vertex < COLUMNS:
+        return vertex_at(vertex, COLUMNS - 1), EDGE_E
+    return edge_of(vertex, direction)
 
 
 # RESOURCE TIMING
@@ -260,9 +276,12 @@ class Pass:
 class Window:
     """One window through load, grow rounds and peel, with the status figures and phase cycles."""
 
-    def __init__(self, left, right, max_rounds=64, union_seed=None, timing=None, timed=True):
+    def __init__(self, left, right, max_rounds=MAX_ROUNDS, union_seed=None, timing=None, timed=True,
+                 lower_face=True, upper_face=True):
         self.streams = (list(left), list(right))
         self.max_rounds = max_rounds
+        self.lower_face = lower_face
+        self.upper_face = upper_face
         self.timed = timed
         self.union_random = random.Random(union_seed) if union_seed is not None else None
         self.timing = timing or Timing()
@@ -278,6 +297,8 @@ class Window:
         self.north = bytearray(VERTICES)
         self.east_pending = bytearray(VERTICES)
         self.north_pending = bytearray(VERTICES)
+        self.lower = bytearray(COLUMNS)
+        self.lower_pending = bytearray(COLUMNS)
         self.active = bytearray(VERTICES)
         self.written = bytearray(VERTICES)
         self.live = bytearray(BANKS * WORDS)
@@ -362,6 +383,42 @@ class Window:
         while parent[vertex] != vertex:
             vertex = parent[vertex]
         return vertex
+
+    # TIME FACES
+
+    def face_of(self, vertex):
+        """State and pending arrays of the vertex's face edge and its slot, or None."""
+        # The upper face edge of a round-63 vertex is kept in its N state, since round 63 has no N edge.
+        if vertex < COLUMNS and self.lower_face:
+            return self.lower, self.lower_pending, vertex
+        if vertex >= UPPER_ROW and self.upper_face:
+            return self.north, self.north_pending, vertex
+        return None
+
+    def grow_face(self, vertex):
+        """One step of the vertex's face edge. Returns None, or whether the edge became full."""
+        face = self.face_of(vertex)
+        if face is None:
+            return None
+        states, pending, slot = face
+        if states[slot] >= FULL:
+            return None
+        states[slot] = FULL if self.timing.step == "full" else states[slot] + 1
+        if states[slot] == FULL:
+            pending[slot] = 1
+            return True
+        return False
+
+    def face_merge(self, vertex):
+        """A full face edge joins the forest and gives the vertex's cluster its boundary."""
+        states, pending, slot = self.face_of(vertex)
+        pending[slot] = 0
+        states[slot] = FOREST
+        if self.parent[vertex] == vertex:
+            self.boundary[vertex] = 1
+            self.write(vertex)
+            return []
+        return self.merge(self.parent[vertex], 0, 0, 1)
 
     def live_words(self):
         return [[index for index in range(bank * WORDS, (bank + 1) * WORDS) if self.live[index]]
@@ -514,7 +571,9 @@ class Window:
             if self.east[vertex] >= FULL:
                 self.full_edges.add((vertex, EDGE_E))
             if self.north[vertex] >= FULL:
-                self.full_edges.add((vertex, EDGE_N))
+                self.full_edges.add((vertex, EDGE_N if vertex < UPPER_ROW else FACE))
+            if vertex < COLUMNS and self.lower[vertex] >= FULL:
+                self.full_edges.add((vertex, FACE))
 
     def pass_floor(self):
         """Cycles of a pass that only scans its live words, one a cycle, with no other work."""
@@ -574,6 +633,8 @@ class Window:
                         if states[owner] == FULL:
                             pending = self.east_pending if edge == EDGE_E else self.north_pending
                             pending[owner] = 1
+                if self.grow_face(vertex) is not None:
+                    changed = True
         if not self.timed:
             return changed, 0
 
@@ -606,9 +667,12 @@ class Window:
                 if self.east_pending[vertex]:
                     pending.append((vertex, EDGE_E))
                     self.east_pending[vertex] = 0
-                if self.north_pending[vertex]:
+                if self.north_pending[vertex] and vertex < UPPER_ROW:
                     pending.append((vertex, EDGE_N))
                     self.north_pending[vertex] = 0
+                face = self.face_of(vertex)
+                if face is not None and face[1][vertex]:
+                    pending.append((vertex, FACE))
         self.pass_floor()
         scan = list(pending)
         if self.union_random is not None:
@@ -616,6 +680,9 @@ class Window:
 
         chains = {}
         for vertex, edge in pending:
+            if edge == FACE:
+                chains[(vertex, edge)] = self.face_merge(vertex)
+                continue
             other = vertex + 1 if edge == EDGE_E else vertex + COLUMNS
             steps, linked = self.union(vertex, other)
             if linked:
@@ -657,7 +724,8 @@ class Window:
             owner, edge = edge_of(vertex, direction)
             if (self.east if edge == EDGE_E else self.north)[owner] < FULL:
                 return True
-        return False
+        face = self.face_of(vertex)
+        return face is not None and face[0][vertex] < FULL
 
     def cluster_active(self, root):
         return self.parity[root] and not self.boundary[root]
@@ -851,6 +919,13 @@ class Window:
                                                          changed_roots, joined)
                         stats[kind] += 1
                         actions.append((direction, other, owner, kind, steps))
+                    grown = self.grow_face(vertex)
+                    if grown is not None:
+                        changed = True
+                        if grown:
+                            steps = self.frontier_face(vertex, hint, changed_roots)
+                            stats["face"] += 1
+                            actions.append((FACE, None, vertex, "face", steps))
                 records.append((vertex, decision, lookup, hint, actions))
             events[index] = records
 
@@ -907,6 +982,12 @@ class Window:
                 elif decision != "interior":
                     written = True
                 for direction, other, owner, kind, steps in actions:
+                    if direction == FACE:
+                        if kind == "face" and steps:
+                            context = clock.acquire(bank, when)
+                            resume = max(resume, context + 1 - (when - read))
+                            clock.release(bank, clock.chain(bank, context, steps))
+                        continue
                     if direction in (DIR_W, DIR_S):
                         stats["grow requests"] += 1
                         if kind == "none":
@@ -966,6 +1047,16 @@ class Window:
         stats["sram cycles"] += sum(sum(port.busy) for port in clock.sram)
         return changed, max(start, clock.finish()) + timing.quiesce, changed_roots
 
+    def frontier_face(self, vertex, hint, changed_roots):
+        """A full face edge at grow time: the boundary merge-add goes to the grower's root hint."""
+        root = self.root_of(vertex)
+        changed_roots.add(root)
+        local = self.parent[vertex] == vertex
+        self.face_merge(vertex)
+        if local:
+            return None
+        return self.merge_path(hint if hint != vertex else self.parent[vertex])
+
     def frontier_join(self, vertex, other, owner, edge, hint, hint_ok, changed_roots, joined):
         """Union of a newly full edge at its far end, with the grower's root hint."""
         states = self.east if edge == EDGE_E else self.north
@@ -1007,6 +1098,7 @@ class Window:
         peel = Peel(self)
         peel.run()
         self.corrections = peel.corrections
+        self.face_releases = peel.face_releases
         self.figures["residual"] = peel.residual
         self.peel_cycles = peel.cycles
         self.cycles["peel"] = sum(peel.cycles.values())
@@ -1043,7 +1135,7 @@ class Window:
                                   for root in self.decoder_roots[side].values()),
             "live words per bank": max(len(words) for words in self.live_words()),
             "largest cluster": max(clusters),
-            "forest edges": self.east.count(FOREST) + self.north.count(FOREST),
+            "forest edges": self.east.count(FOREST) + self.north.count(FOREST) + self.lower.count(FOREST),
             "member edges": sum(self.member[LEFT]) + sum(self.member[RIGHT]),
         }
 
@@ -1111,6 +1203,8 @@ class Peel:
                         bits |= 1 << DIR_E
                     if window.north[vertex] == FOREST:
                         bits |= 1 << DIR_N
+                    if vertex < COLUMNS and window.lower[vertex] == FOREST:
+                        bits |= 1 << DIR_S
                     for side in (LEFT, RIGHT):
                         if window.member[side][vertex]:
                             bits |= 1 << SIDE_DIRECTION[side]
@@ -1126,7 +1220,7 @@ class Peel:
                 for vertex in word_vertices(index):
                     if self.edges[vertex] & (1 << DIR_E):
                         self.edges[vertex + 1] |= 1 << DIR_W
-                    if self.edges[vertex] & (1 << DIR_N):
+                    if self.edges[vertex] & (1 << DIR_N) and vertex < UPPER_ROW:
                         self.edges[vertex + COLUMNS] |= 1 << DIR_S
         if merged:
             self.cycles["bank preparation"] = self.merged_preparation_cycles()
@@ -1146,14 +1240,22 @@ class Peel:
         self.cycles["leaves"] = events.run() + timing.quiesce
 
         # boundary release
+        # Boundary roots of degree 1 go first, then one face edge of the first bank that holds one, and
+        # the ingress is asked again after each.
         release = 0
+        self.face_releases = []
         while True:
             cycles, root = self.release_search()
             release += timing.command + cycles + 2
-            if root is None:
-                break
             events = PeelEvents(self)
-            events.push(timing.command + cycles, events.root_leaf, root)
+            if root is not None:
+                events.push(timing.command + cycles, events.root_leaf, root)
+            else:
+                vertex = self.face_search()
+                if vertex is None:
+                    break
+                self.face_releases.append(vertex)
+                events.push(timing.command + 1, events.face_release, vertex)
             release += events.run() + timing.quiesce
         self.cycles["release"] = release
 
@@ -1168,6 +1270,30 @@ class Peel:
 
     def degree(self, vertex):
         return bin(self.edges[vertex]).count("1")
+
+    def face_edge(self, vertex):
+        """Peel direction of the vertex's face edge if it is still in the forest, else None."""
+        if vertex < COLUMNS and self.edges[vertex] & (1 << DIR_S):
+            return DIR_S
+        if vertex >= UPPER_ROW and self.edges[vertex] & (1 << DIR_N):
+            return DIR_N
+        return None
+
+    def face_flags(self):
+        """sts_face of each bank."""
+        flags = [False] * BANKS
+        for vertex in list(range(COLUMNS)) + list(range(UPPER_ROW, VERTICES)):
+            if self.face_edge(vertex) is not None:
+                flags[bank_of(vertex)] = True
+        return flags
+
+    def face_search(self):
+        """CMD_RELEASE to the first bank with sts_face: its lowest vertex with a face edge in the forest."""
+        for bank in range(BANKS):
+            for vertex in list(range(bank, COLUMNS, BANKS)) + list(range(UPPER_ROW + bank, VERTICES, BANKS)):
+                if self.face_edge(vertex) is not None:
+                    return vertex
+        return None
 
     def release_search(self):
         counts = [len(self.roots[LEFT]), len(self.roots[RIGHT])]
@@ -1206,7 +1332,7 @@ class Peel:
             resume = read + 1
             for vertex in word_vertices(index):
                 for direction, other in ((DIR_E, vertex + 1), (DIR_N, vertex + COLUMNS)):
-                    if self.edges[vertex] & (1 << direction):
+                    if self.edges[vertex] & (1 << direction) and not is_face(vertex, direction):
                         arrival = clock.send(bank, read)
                         clock.modify(bank_of(other), arrival, word_index(other))
                         resume = max(resume, arrival - self.timing.hop - 1)
@@ -1221,7 +1347,7 @@ class Peel:
             resume = read + 1
             for vertex in word_vertices(index):
                 for direction, other in ((DIR_E, vertex + 1), (DIR_N, vertex + COLUMNS)):
-                    if self.edges[vertex] & (1 << direction):
+                    if self.edges[vertex] & (1 << direction) and not is_face(vertex, direction):
                         arrival = clock.send(bank, read)
                         clock.modify(bank_of(other), arrival, word_index(other))
                         resume = max(resume, arrival - self.timing.hop - 1)
@@ -1296,7 +1422,7 @@ class PeelEvents:
             vertex = vertices[slot]
             if peel.degree(vertex) == 1:
                 direction = peel.edges[vertex].bit_length() - 1
-                if direction in (DIR_L, DIR_R):
+                if direction in (DIR_L, DIR_R) or is_face(vertex, direction):
                     if holding:
                         self.busy[bank] -= 1
                         self.wake(bank, cycle)
@@ -1343,12 +1469,19 @@ class PeelEvents:
             if origin is not None:
                 self.release(origin, cycle + self.timing.hop)
             return
+        if is_face(vertex, direction):
+            # The face node absorbs the charge, so nothing crosses the network.
+            if charge:
+                self.toggle(cycle, vertex, direction)
+            if origin is not None:
+                self.release(origin, cycle + 1)
+            return
         other = neighbour(vertex, direction)
         arrival = self.clock.send(bank, cycle)
         self.push(arrival, self.peel_receive, other, OPPOSITE[direction], charge, vertex, origin)
 
     def toggle(self, cycle, vertex, direction):
-        owner, edge = edge_of(vertex, direction)
+        owner, edge = correction_bit(vertex, direction)
         taken = self.clock.update(bank_of(vertex), cycle)
         self.push(taken, self.bitmap_toggle, owner, edge)
 
@@ -1389,13 +1522,31 @@ class PeelEvents:
         if charge:
             self.toggle(cycle, vertex, direction)
         self.clock.write(bank, cycle, word_index(vertex))
-        if peel.degree(vertex) == 1:
-            if peel.edges[vertex] & ((1 << DIR_L) | (1 << DIR_R)):
-                self.leaf_send(cycle, vertex, None)
-            elif self.try_acquire(bank):
-                self.leaf_send(cycle, vertex, bank)
-            else:
-                self.waiting[bank].append((self.leaf_resume, (vertex,)))
+        self.leaf_onward(cycle, vertex)
+
+    def face_release(self, cycle, vertex):
+        """CMD_RELEASE: the face node acts as a leaf of charge 0 toward the vertex."""
+        peel = self.peel
+        bank = bank_of(vertex)
+        if not self.read_slot(self.clock.sram[bank], cycle, self.face_release, vertex):
+            return
+        peel.edges[vertex] &= ~(1 << peel.face_edge(vertex))
+        self.clock.write(bank, cycle, word_index(vertex))
+        self.leaf_onward(cycle, vertex)
+
+    def leaf_onward(self, cycle, vertex):
+        """A vertex of degree 1 after an edge was taken away sends its charge over the last one."""
+        peel = self.peel
+        bank = bank_of(vertex)
+        if peel.degree(vertex) != 1:
+            return
+        direction = peel.edges[vertex].bit_length() - 1
+        if direction in (DIR_L, DIR_R) or is_face(vertex, direction):
+            self.leaf_send(cycle, vertex, None)
+        elif self.try_acquire(bank):
+            self.leaf_send(cycle, vertex, bank)
+        else:
+            self.waiting[bank].append((self.leaf_resume, (vertex,)))
 
     def leaf_resume(self, cycle, vertex):
         bank = bank_of(vertex)
@@ -1450,6 +1601,15 @@ class PeelEvents:
 
 # CORRECTION PROPERTY
 
+def face_of_bit(vertex, edge):
+    """The vertex whose face edge a correction bit stands for, or None for an in-plane or crossing bit."""
+    if edge == EDGE_N and vertex >= UPPER_ROW:
+        return vertex
+    if edge == EDGE_E and vertex & (COLUMNS - 1) == COLUMNS - 1:
+        return vertex >> 6
+    return None
+
+
 def check_corrections(window, beats=None):
     """Returns the violations of the correction property, empty when the corrections hold."""
     if beats is None:
@@ -1474,6 +1634,15 @@ def check_corrections(window, beats=None):
     for vertex in range(VERTICES):
         for edge in range(4):
             if not bits[vertex] >> edge & 1:
+                continue
+            face = face_of_bit(vertex, edge)
+            if face is not None:
+                inside = (face, FACE) in window.full_edges and face in cluster
+                if not inside:
+                    violations.append(f"bit {edge} of vertex {vertex} lies on no face edge of a cluster")
+                    continue
+                # the face node absorbs any charge
+                syndrome[("vertex", face)] ^= 1
                 continue
             if edge in (EDGE_E, EDGE_N):
                 other = neighbour(vertex, DIR_E if edge == EDGE_E else DIR_N)
@@ -1588,7 +1757,8 @@ def root_partition(window):
 
 def compare_clusters(left, right, window):
     """Which of the window's results differ from the reference model's half-edge growth."""
-    reference = Window(left, right, max_rounds=window.max_rounds, timed=False).run()
+    reference = Window(left, right, max_rounds=window.max_rounds, timed=False, lower_face=window.lower_face,
+                       upper_face=window.upper_face).run()
     return {"vertices": cluster_partition(reference) != cluster_partition(window),
             "roots": root_partition(reference) != root_partition(window),
             "corrections": bytes(reference.corrections) != bytes(window.corrections)}
@@ -1605,7 +1775,9 @@ def main(argv=None):
     parser.add_argument("--windows", type=int, default=1000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--contexts", type=int, default=8, help="FIND_CONTEXTS")
-    parser.add_argument("--max-rounds", type=int, default=64, help="CTRL.MAX_ROUNDS")
+    parser.add_argument("--max-rounds", type=int, default=MAX_ROUNDS, help="CTRL.MAX_ROUNDS")
+    parser.add_argument("--lower-face", choices=("open", "closed"), default="open")
+    parser.add_argument("--upper-face", choices=("open", "closed"), default="open")
     parser.add_argument("--hop", type=int, default=6, help="cycles from one find read to the next")
     parser.add_argument("--record-lanes", type=int, choices=(1, 2), default=1,
                         help="record operations a cycle from the ingress to the banks")
@@ -1646,7 +1818,8 @@ def main(argv=None):
     else:
         windows = [generate_window(arguments.seed, index) for index in range(arguments.windows)]
     for left, right in windows:
-        window = Window(left, right, max_rounds=arguments.max_rounds, timing=timing).run()
+        window = Window(left, right, max_rounds=arguments.max_rounds, timing=timing,
+                        lower_face=arguments.lower_face == "open", upper_face=arguments.upper_face == "open").run()
         for phase in phases:
             phases[phase].append(window.cycles[phase])
         for step, cycles in window.peel_cycles.items():
@@ -1672,7 +1845,7 @@ def main(argv=None):
     source = arguments.cases if arguments.cases else f"seed {arguments.seed}"
     print(f"windows {len(windows)}, {source}, FIND_CONTEXTS {arguments.contexts}, "
           f"MAX_ROUNDS {arguments.max_rounds}, hop {arguments.hop} cycles, "
-          f"record lanes {arguments.record_lanes}")
+          f"record lanes {arguments.record_lanes}, faces lower {arguments.lower_face} upper {arguments.upper_face}")
     mean, worst = summary(records)
     print(f"records per window: mean {mean:.1f}, most {worst}")
     for name, values in shapes.items():
