@@ -1859,6 +1859,12 @@ def main(argv=None):
         verdict = "meets" if worst <= budgets[phase] else f"misses by {worst - budgets[phase]}"
         print(f"{phase:<8}{budgets[phase]:>8}{mean:>10.1f}{worst:>9}{over:>7}  {verdict}")
     print(f"FIGURE window_cycles {max(phases['window'])}")
+    within = sum(1 for value in phases["window"] if value <= WINDOW_BUDGET)
+    print(f"windows within {WINDOW_BUDGET} cycles: {within} of {len(windows)} ({100 * within / len(windows):.1f}%)")
+    dominant = Counter(max(("load", "grow", "peel", "drain"), key=lambda phase: phases[phase][number])
+                       for number, value in enumerate(phases["window"]) if value > WINDOW_BUDGET)
+    print(f"longest phase of the windows over {WINDOW_BUDGET}: " + (", ".join(
+        f"{phase} {count}" for phase, count in dominant.most_common()) or "none"))
     mean, worst = summary(floors)
     print(f"grow scan floor: mean {mean:.1f}, worst {worst}")
     print()
