@@ -9,10 +9,23 @@ What the model computes
 For each window the model runs the phases of the specification's section "Processing of a window" in order.
 
 - Load. Records with crossing growth below 2 are counted as ignored. The first record of a root gives ``REC_NEWROOT`` and the others ``REC_CHILD`` with the mapped vertex. The bank rules follow the specification's section "Load": a singleton becomes a child with a merge-add of size 1, any other vertex gets a full union, and a new root on a vertex that is already a child adds its charge and boundary by a merge-add of size 0. The two sides alternate, one record operation at a time.
-- Rounds. The query pass latches the active bit from the state at the start of the round. The grow pass grows E and N of every active vertex and, through the neighbours, W and S, so an edge between two active vertices goes from empty to full in one pass. The union pass unions the ends of every edge that became full, by size with ties linked at the lower vertex number, and marks the edge forest when it links. Finds use path halving as in the specification's section "Union-find protocol". Growth ends resolved, stuck or at ``CTRL.MAX_ROUNDS`` (64 by default).
+- Rounds. The query pass latches the active bit from the state at the start of the round. The grow pass grows E and N of every active vertex and, through the neighbours, W and S, so an edge between two active vertices goes from empty to full in one pass. The union pass unions the ends of every edge that became full, by size with ties linked at the lower vertex number, and marks the edge forest when it links. Finds use path halving as in the specification's section "Union-find protocol". Growth ends resolved, stuck or at ``CTRL.MAX_ROUNDS`` (96 by default).
+- Time faces. A window has a lower face below round 0 and an upper face above round 63, both open unless ``Window(lower_face=False)`` or ``upper_face=False`` closes one (``--lower-face closed``, ``--upper-face closed``). An open face gives each vertex of its round a face edge to a boundary node of its own. The active vertex grows it like its own E and N edges, half an edge a round, so the edge is full after two rounds of an active cluster. The union pass then marks it forest and sends a merge-add of size 0, parity 0 and boundary 1 from the vertex toward its root, so every full face edge is a forest edge and its cluster stops growing. The upper face edge of (63, c) is kept in that vertex's N state. The lower face edges are kept apart, as the banks keep them in flops.
 - Figures. records, ignored, rounds (grow passes run), clusters, odd and boundary (counted as ``CMD_PREP`` counts them), links (live vertices minus roots), residual and cycles.
-- Peel. The preparation, links, leaf peeling with crossing messages, boundary release one root at a time and the residual check run as events in cycle order, so the bitmap comes out of the same protocol that the RTL runs. ``Window.beats()`` gives the 128 beats.
-- Checker. ``check_corrections()`` tests the correction property on the model's bitmap or on any 128 beats. A crossing bit is accepted on any vertex that has an accepted record of that side, because member bits depend on the order in which the two sides' records reach the banks.
+- Peel. The preparation, links, leaf peeling with crossing messages, boundary release and the residual check run as events in cycle order, so the bitmap comes out of the same protocol that the RTL runs. ``Window.beats()`` gives the 128 beats.
+- Face edges in the peel. The upper face edge of (63, c) is forest edge N and the lower face edge of (0, c) forest edge S, and both count in the degree. ``CMD_LINKS`` sends nothing across a face. A leaf whose last edge is a face edge gives its charge to the face node without a network message and toggles the edge's correction bit when the charge is 1. The face node is never a leaf.
+- Release. Boundary roots of degree 1 are released by the ingress one at a time, as before. When the ingress has none left, the first bank in the order 0 to 3 that still holds a face edge in the forest releases the face edge of its lowest-numbered vertex (``CMD_RELEASE``). The face node acts as a leaf of charge 0, so no bit is toggled for the edge itself, and the vertex peels on if its degree is now 1. The ingress is asked again after each face release, and the release ends when neither has anything left. ``Window.face_releases`` lists the vertices released in this way.
+- Checker. ``check_corrections()`` tests the correction property on the model's bitmap or on any 128 beats. A crossing bit is accepted on any vertex that has an accepted record of that side, because member bits depend on the order in which the two sides' records reach the banks. A face bit is accepted only on a full face edge of a cluster vertex and counts in that vertex's syndrome alone, because the face node takes any charge.
+
+.. list-table:: Correction bits of the face edges
+   :header-rows: 1
+
+   * - Edge
+     - Bit
+   * - upper face edge of (63, c)
+     - N of (63, c), edge code 1 of v = 4032 + c
+   * - lower face edge of (0, c)
+     - E of (c, 63), edge code 0 of v = 64c + 63, since column 63 has no E edge
 
 A ``union_seed`` shuffles the union order inside each union pass. Membership, figures and full edges stay the same, and only the forest and the exact bits change.
 
@@ -36,12 +49,13 @@ The timing is cycle-approximate. Each pass is scheduled on its own, from the seq
 - One update a cycle reaches the ingress through the arbiter. A root-map update costs a read and a write unless it hits the entry of the previous update on that side. A bitmap toggle costs a write to an unwritten word and a read and a write otherwise.
 - The ingress preparation takes a read and a write per seen root on the longer side. A release reads the seen roots in order, both sides in parallel with the left preferred.
 - Every pass costs 2 cycles of command issue and 5 cycles of quiescence detection.
+- A face edge costs no SRAM access of its own in the grow pass, since the upper one sits in the vertex's word and the lower one in flops. A boundary merge-add follows the parent pointers like any merge-add. A leaf that gives its charge to a face node sends no message. A face release takes the command, one cycle to pick the vertex, a read-modify-write of its word, the peel that follows and quiescence, and the ingress is searched again after it.
 - The drain takes 128 beats and 2 cycles of bitmap read latency, with ``cor_ready`` high.
 
 Measured phase budgets
 ----------------------
 
-Run: ``python3 model/wsu_model.py --windows 1000 --seed 1 --check``. All 1,000 windows ended resolved and all passed the correction property. The forest and cluster figures in this note come from the same run.
+Run: ``python3 model/wsu_model.py --windows 1000 --seed 1 --check`` at commit 0315702, both faces open and ``MAX_ROUNDS`` 96. All 1,000 windows ended resolved and all passed the correction property. The forest and cluster figures of the stress workload in this note come from the same run.
 
 .. list-table::
    :header-rows: 1
@@ -58,13 +72,13 @@ Run: ``python3 model/wsu_model.py --windows 1000 --seed 1 --check``. All 1,000 w
      - 248
    * - grow
      - 1,250
-     - 52,410
-     - 147,185
+     - 40,929
+     - 102,376
      - 1,000
    * - peel
      - 400
-     - 3,746
-     - 5,621
+     - 4,525
+     - 8,045
      - 1,000
    * - drain
      - 128
@@ -73,11 +87,11 @@ Run: ``python3 model/wsu_model.py --windows 1000 --seed 1 --check``. All 1,000 w
      - 1,000
    * - window
      - 2,500
-     - 56,709
-     - 152,460
+     - 46,008
+     - 109,984
      - 1,000
 
-The model prints ``FIGURE window_cycles 152460``.
+The model prints ``FIGURE window_cycles 109984``.
 
 .. list-table:: Grow phase by round, same run
    :header-rows: 1
@@ -89,23 +103,23 @@ The model prints ``FIGURE window_cycles 152460``.
      - 891
      - 1,182
    * - 2
-     - 1,512
-     - 2,008
+     - 1,514
+     - 2,021
    * - 3
-     - 1,644
-     - 2,291
+     - 1,628
+     - 2,253
    * - 4
-     - 2,308
-     - 3,294
+     - 2,280
+     - 3,099
    * - 10
-     - 3,028
-     - 4,776
+     - 2,830
+     - 4,650
    * - 20
-     - 3,201
-     - 5,836
+     - 3,022
+     - 5,829
    * - closing query pass
-     - 2,381
-     - 4,671
+     - 2,075
+     - 4,203
 
 .. list-table:: Peel steps, same run
    :header-rows: 1
@@ -117,52 +131,50 @@ The model prints ``FIGURE window_cycles 152460``.
      - 132
      - 173
    * - bank preparation
-     - 506
-     - 588
+     - 495
+     - 587
    * - links
-     - 1,034
-     - 1,453
+     - 941
+     - 1,337
    * - leaves
-     - 1,507
-     - 2,852
+     - 1,315
+     - 2,176
    * - release
-     - 338
-     - 1,694
+     - 1,420
+     - 4,509
    * - check
-     - 229
-     - 259
+     - 223
+     - 255
 
 Round counts
 ~~~~~~~~~~~~
 
-The round count does not depend on timing, so these figures are exact for the workload. The worst of the 1,000 windows needs 52 rounds. The mean is 19.3 and the median 18. No window ended stuck or at the round limit.
+The round count does not depend on timing, so these figures are exact for the workload. The worst of the 1,000 windows needs 38 rounds. The mean is 16.4 and the median 16. No window ended stuck or at the round limit.
 
 .. list-table:: Rounds per window, same run
    :header-rows: 1
 
    * - Rounds
      - Windows
-   * - 10 to 12
-     - 54
+   * - 8 to 12
+     - 164
    * - 13 to 16
-     - 330
+     - 458
    * - 17 to 20
-     - 310
+     - 268
    * - 21 to 24
-     - 165
+     - 79
    * - 25 to 30
-     - 112
-   * - 31 to 40
-     - 28
-   * - 52
-     - 1
+     - 26
+   * - 31 to 38
+     - 5
 
-962 windows need an even number of rounds. The last odd cluster of a window usually has no odd partner left and grows alone into a boundary cluster, half an edge a round, so each edge of distance costs two rounds. A window ends stuck only when it has no boundary root at all and an odd total charge, which happens a few times in a million windows. Even then a lone odd cluster needs about 129 grow passes to cover the seam, so at ``MAX_ROUNDS`` 64 such a window ends at the round limit, not stuck.
+961 windows need an even number of rounds. The last odd cluster of a window usually has no odd partner left and grows alone until it meets a boundary cluster or a time face, half an edge a round, so each edge of distance costs two rounds. With a face open no window ends stuck, because a lone odd cluster reaches a face within 64 rounds (exactly 64 from round 31 or 32), which ``MAX_ROUNDS`` 96 covers with a margin of 32. With both faces closed a lone odd cluster needs about 129 grow passes to cover the seam, so it ends at the round limit, or stuck when the limit is above 128.
 
 Sensitivity
 ~~~~~~~~~~~
 
-Same workload and seed, one option changed from the run above.
+Same workload and seed, one option changed from the run above (commit 0315702).
 
 .. list-table::
    :header-rows: 1
@@ -174,39 +186,41 @@ Same workload and seed, one option changed from the run above.
      - Peel worst
    * - ``--contexts 4``
      - 575
-     - 57,813
-     - 164,431
-     - 5,857
+     - 45,286
+     - 115,710
+     - 8,215
    * - ``--contexts 12``
      - 575
-     - 51,620
-     - 143,712
-     - 5,567
+     - 40,342
+     - 100,016
+     - 8,030
    * - ``--record-lanes 2``
      - 446
-     - 52,410
-     - 147,185
-     - 5,621
+     - 40,929
+     - 102,376
+     - 8,045
 
 Verdicts
 --------
 
 - Load misses by 125 cycles in the worst window, and 248 of 1,000 windows are over. All record operations of both sides pass one at a time from the ingress through the sequencer to the banks, so the load takes about one cycle per record plus the tail of the last unions. Two record lanes, one per side, from the ingress through the sequencer to the banks bring the worst window to 446 cycles (``--record-lanes 2``).
-- Grow misses by a factor of about 120 in the worst window. The budget was set for about four rounds, and the workload needs 10 to 52. A round costs 900 to 3,300 cycles, because each of its three passes scans every live word (at the end the fullest bank has 223 of its 256 words live on average) and the query pass runs a find for every non-root. All finds of one cluster read its root, so the root's bank serialises them, and the largest cluster of a window has 859 vertices on average. More contexts do not help. If every pass only read its live words, one a cycle with nothing else, the grow phase would still take 11,753 cycles in the mean window and 31,690 in the worst (the model prints this as the grow scan floor), and the command and quiescence overhead of three passes alone is 1,092 cycles in a window of 52 rounds. No change of contexts, hop latency or port count meets 1,250 cycles. The round count itself has to come down, or a round has to cost about 24 cycles in the worst window, which three quiescent passes cannot do. Both need a change of the growth scheme in the specification, for example rounds that touch only the clusters' frontier with the active state held per cluster, and we keep the workload as it is.
-- Peel misses by 5,221 cycles in the worst window. Its work grows with the forest, which has 1,854 in-plane edges and 393 member edges on average because the clusters grew for about 19 rounds. The links pass sends one ``REQ_SETWS`` per forest edge, the bank preparation sends one ``UPD_VDEG`` per member edge, and the leaf peeling sends a ``UPD_VPEEL`` for most member edges and every toggle, all through the one update input of the ingress, and each release costs a root-map search and a quiescence wait. Deriving W and S from the neighbours' words in the leaf scan, four update inputs with the degrees and member sums held in flops, and a flop map of boundary roots of degree 1 per side would each remove one of these costs. They do not bring the peel near 400 cycles while the forests stay this large.
+- Grow misses by a factor of about 80 in the worst window. The budget was set for about four rounds, and the workload needs 8 to 38. A round costs 900 to 3,300 cycles on average, because each of its three passes scans every live word (the fullest bank has 217 of its 256 words live on average at the end) and the query pass runs a find for every non-root. All finds of one cluster read its root, so the root's bank serialises them, and the largest cluster of a window has 674 vertices on average. If every pass only read its live words, one a cycle with nothing else, the grow phase would still take 9,625 cycles in the mean window and 25,091 in the worst (the model prints this as the grow scan floor), and the command and quiescence overhead of three passes alone is 798 cycles in a window of 38 rounds. No change of contexts, hop latency or port count meets 1,250 cycles. The round count itself has to come down, or a round has to cost about 33 cycles in the worst window, which three quiescent passes cannot do.
+- Peel misses by 7,645 cycles in the worst window. Its work grows with the forest, which has 1,662 in-plane and face edges and 393 member edges on average. The links pass sends one ``REQ_SETWS`` per in-plane forest edge, the bank preparation sends one ``UPD_VDEG`` per member edge, and the leaf peeling sends a ``UPD_VPEEL`` for most member edges and every toggle, all through the one update input of the ingress. The release step has grown most: a window holds 15.0 full face edges on average (37 at most), and 11.0 of them (30 at most) are released by ``CMD_RELEASE``, each followed by another search of the ingress's seen roots and two quiescence waits, so the release takes 1,420 cycles on average against 338 with the faces closed in release 1.1. A flop map of boundary roots of degree 1 per side would let the sequencer skip the ingress search when it is empty. Deriving W and S from the neighbours' words in the leaf scan and four update inputs with the degrees and member sums held in flops would each remove another cost. They do not bring the peel near 400 cycles while the forests stay this large.
 - Drain misses by 2 cycles. The 128 beats take 128 cycles, and the first beat leaves 2 cycles after ``CTL_DRAIN`` because of the bitmap read and the output register. Reading the first word during the residual check, when the bitmap is already final, hides them.
+
+The face counts come from a count of ``Window.face_releases`` and the full face edges over the same 1,000 windows (untimed runs of the model at commit 0315702).
 
 Growth scheme for the next revision
 -----------------------------------
 
-The verdicts above need a change of the growth scheme (review table, M1). The model has options for a frontier scheme, and ``model/window_floor.py`` bounds what any schedule of the present rounds can reach. Neither is in the RTL.
+The verdicts above need a change of the growth scheme (review table, M1). The model has options for a frontier scheme, and ``model/window_floor.py`` bounds what any schedule of the present rounds can reach. Neither is in the RTL. Both grow the face edges as the specification does, and a face edge that fills in a frontier round sends its boundary merge-add to the grower's root hint in the same scan.
 
 - ``--growth frontier``. A round is one pass over the words of vertices that still grow (a 256-bit awake-word map per bank). Each cluster's active state at round start is a bit at its root, which the sequencer rewrites between rounds for every root that changed. Vertices of inactive clusters wait in a per-bank sleeper table keyed by their root and wake when a broadcast names the root active. A vertex learns its answer from its own byte, from the last broadcast, from an 8-entry answer cache or by one ``REQ_PEEK`` to its parent. A fresh single-vertex root is linked in the read-modify-write that grows the edge, and every other join goes through the specification's union. Growth ends when the sequencer's count of active clusters reaches 0, so no closing query pass runs.
 - ``--step full`` grows an edge from empty to full in one round, where the specification grows half an edge.
 - ``--peel merged`` runs the bank preparation and the links in one scan, ``--update-inputs 4`` gives the ingress one update input per bank, and ``--record-lanes 2`` gives each side its own record lane.
 - ``--compare`` counts the windows whose clusters differ from half-edge growth.
 
-.. list-table:: 1,000 windows of seed 1 (cycles)
+.. list-table:: 1,000 windows of seed 1, both faces open (cycles, commit 0315702)
    :header-rows: 1
 
    * - Run
@@ -216,23 +230,23 @@ The verdicts above need a change of the growth scheme (review table, M1). The mo
      - Window mean / worst
    * - specification (the run above)
      - 575
-     - 52,410 / 147,185
-     - 5,621
-     - 56,709 / 152,460
+     - 40,929 / 102,376
+     - 8,045
+     - 46,008 / 109,984
    * - ``--growth frontier``
      - 575
-     - 8,794 / 15,257
-     - 5,566
-     - 13,076 / 20,849
+     - 7,594 / 12,883
+     - 8,062
+     - 12,658 / 19,516
    * - ``--growth frontier --step full --peel merged --update-inputs 4 --record-lanes 2``
      - 446
-     - 5,912 / 9,920
-     - 5,003
-     - 9,543 / 14,650
+     - 5,173 / 8,221
+     - 7,641
+     - 9,707 / 15,699
 
-The floor assumes that every round overlaps perfectly. It counts the command (2 cycles), quiescence (5), one read, ``REQ_GROW`` and read-modify-write (8), a merge-add hop (7) in a round where any vertex joined, and a read and a write of every word that holds a growing or a joined vertex, since the SRAMs have no bit mask. Load, one peel read of every cluster word and the 128 drain beats are added. Shared means one SRAM access a cycle for a bank's three macros, as the model assumes. Split gives the growth SRAM an access slot of its own.
+The floor assumes that every round overlaps perfectly. It counts the command (2 cycles), quiescence (5), one read, ``REQ_GROW`` and read-modify-write (8), a merge-add hop (7) in a round where any vertex joined or any face edge filled, and a read and a write of every word that holds a growing or a joined vertex, since the SRAMs have no bit mask. A vertex whose only open edge is a lower face edge grows in flops and costs no word. Load, one peel read of every cluster word and the 128 drain beats are added. Shared means one SRAM access a cycle for a bank's three macros, as the model assumes. Split gives the growth SRAM an access slot of its own.
 
-.. list-table:: ``python3 model/window_floor.py --windows 1000 --step STEP``
+.. list-table:: ``python3 model/window_floor.py --windows 1000 --step STEP``, both faces open (commit 0315702)
    :header-rows: 1
 
    * - Step
@@ -241,24 +255,24 @@ The floor assumes that every round overlaps perfectly. It counts the command (2 
      - Split mean / worst
      - Windows over 2,500
    * - half (the specification)
-     - 2,683 / 3,976
-     - 674
-     - 2,254 / 3,234
-     - 211
+     - 2,393 / 3,486
+     - 357
+     - 2,027 / 2,867
+     - 39
    * - full
-     - 1,967 / 2,724
-     - 14
-     - 1,514 / 2,020
+     - 1,789 / 2,508
+     - 1
+     - 1,398 / 1,843
      - 0
 
-The frontier scheme with half edges gives the specification's clusters in all 1,000 windows (``--growth frontier --compare``); only the forest, and with it the correction bits, differ, as union order may. With half-edge growth no schedule meets 2,500 cycles in the worst window. Frontier vertices are sparse, about one per four-vertex word, so every growing vertex costs about a word's read and write, and the worst window needs 52 rounds. Latency is not the limit: a round with a join takes 56 cycles through the specification's union (2 + 1 + 6 + 18 for the find + 12 for ``REQ_LINK`` + 12 for the merge-add + 5), and the 52-round window needs 1,820 against the grow budget of 1,250, or 1,040 with links at grow time. With a full edge a round the floor is met once the growth SRAM has its own slot, but the best scheme measured stays at 14,650 cycles, and cluster membership changes from half-edge growth in all 1,000 windows (990 of them pair decoder roots differently). The gap to the floor is work that the floor leaves out: about half of the 3,170 ``REQ_GROW`` of a window reach edges that are already full, and a window also takes 710 size-add merges (1,160 more were merged in the per-bank table), 700 answer lookups and 100 full unions (the event counts that the model prints for the last run).
+The frontier scheme with half edges gives the specification's clusters in every window of the stress workload and of both sets, faces included (``--growth frontier --compare``, commit 0315702). Only the forest, and with it the correction bits, differ, as union order may (995 of the 1,000 stress windows, 931 and 754 of the sets' windows). With half-edge growth no schedule meets 2,500 cycles in the worst window of the stress workload, even with its own slot for the growth SRAM, and the worst window needs 38 rounds. Frontier vertices are sparse, about one per four-vertex word, so every growing vertex costs about a word's read and write. With a full edge a round the floor is met once the growth SRAM has its own slot, but the best scheme measured stays at 15,699 cycles. The gap to the floor is work that the floor leaves out: about half of the 2,753 ``REQ_GROW`` of a window reach edges that are already full, and a window also takes 622 size-add merges (1,050 more were merged in the per-bank table), 610 answer lookups, 96 full unions and 16 face merges (the event counts that the model prints for the last run).
 
 Design-density workload
 -----------------------
 
-``model/seam_noise.py`` draws the windows of the specification's design-density workload from circuit-level noise and emulates both window decoders. It imports stim (1.16.0) for the detector error model, and ``model/test_seam_noise.py`` rebuilds the first windows of each committed set from their seeds. Its commands print the figures below (``stencil``, ``fit``, ``depth``, ``sets``, ``case``), and their output is kept beside the sets in ``tests/cases/throughput/``.
+``model/seam_noise.py`` draws the windows of the specification's design-density workload from circuit-level noise and emulates both window decoders. It imports stim (1.16.0) for the detector error model, and ``model/test_seam_noise.py`` rebuilds the first windows of each committed set from their seeds. Its commands print the figures below (``stencil``, ``fit``, ``depth``, ``sets``, ``case``), and their output is kept beside the sets in ``tests/cases/throughput/``. The decoders and the records are those of release 1.1. Only the model's rounds changed with the time faces, so the first 1,000 windows of each set are the same as before and the extension was run again.
 
-.. list-table:: Workload figures, 1,000 windows a set (``python3 model/seam_noise.py sets``)
+.. list-table:: Workload figures, 1,000 windows a set (``python3 model/seam_noise.py sets --jobs 6``, model at commit c31ef0e, both faces open)
    :header-rows: 1
 
    * - Figure
@@ -282,16 +296,55 @@ Design-density workload
    * - decoder growth rounds, mean (most)
      - 2.05 (4)
      - 2.04 (4)
-   * - windows with model rounds of 1, 2, 3 to 10, 11 to 63, and 64
-     - 165, 486, 73, 125, 151
-     - 197, 482, 36, 83, 202
-   * - windows that end at the round limit of 64
-     - 150
-     - 198
+   * - model rounds, median / mean / worst
+     - 2 / 2.00 / 24
+     - 2 / 1.89 / 30
+   * - windows with model rounds of 1, 2, 3 to 10, and 11 or more
+     - 165, 757, 77, 1
+     - 197, 775, 26, 2
+   * - windows at the round limit of 96
+     - 0
+     - 0
 
-Most left roots are single flagged cut detectors, which stop at once because they already touch the cut, and most of them are odd. A window with no unpaired odd root resolves in one or two rounds. The tail comes from odd seam clusters that have no partner in the window and no boundary within reach. The commonest is a lone flagged cut detector in round 0 or 63, whose partner lies in the window beside it in time and which, as specified, gets no boundary bit (review table, W1). When the left decoder also grows a cut detector's edges across a time face, the windows at the round limit fall to 1 and 8 of 1,000 and the mean rounds to 2.27 and 2.53 (``sensitivity_cut_time_faces.txt``). That is a sensitivity, not the workload. Phenomenological noise at 1.0% flagged (q = 0.00169661) gives 116 and 135 windows at the limit (``sensitivity_phenomenological.txt``).
+.. list-table:: Model rounds on the extension of 100,000 windows a set, same run
+   :header-rows: 1
 
-.. list-table:: Model cycles, 1,000 windows a set (``python3 model/wsu_model.py --cases tests/cases/throughput/SET.hex`` with the options shown)
+   * - Figure
+     - ``ends``
+     - ``far``
+   * - median / mean / worst
+     - 2 / 2.11 / 64
+     - 2 / 1.89 / 62
+   * - windows at the round limit of 96
+     - 0
+     - 0
+   * - windows with more than 4 rounds
+     - 808
+     - 349
+   * - with 10 or more
+     - 502
+     - 125
+   * - with 32 or more
+     - 255
+     - 72
+   * - with 50 or more
+     - 86
+     - 35
+   * - with more rounds than the worst of the first 1,000, joined to the set
+     - 306 (over 24)
+     - 72 (over 30)
+   * - windows in the set
+     - 1,306
+     - 1,072
+   * - at the round limit of 64 with the faces closed (release 1.1's model)
+     - 15,428
+     - 20,188
+
+The ``sets`` command took 1,148 s on 6 processes, of which the two extensions took 453 s and 546 s. Its full output is ``figures.txt``.
+
+Most left roots are single flagged cut detectors, which stop at once because they already touch the cut, and most of them are odd. A window with no unpaired odd root resolves in one or two rounds. A lone flagged cut detector in round 0 or 63, whose partner lies in the window beside it in time, now reaches its face in two rounds (``case_time_face.hex``), where release 1.1 ran it to the round limit. The tail that is left comes from odd seam clusters with no partner and no boundary within reach, away from both faces. Such a cluster grows toward the nearer face, about two rounds a row, so a cluster in round r needs about 2 min(r, 63 - r) + 2 rounds, up to 64. These windows are rare (255 and 72 of 100,000 need 32 rounds or more), but the sets hold all of them now, so the tail counts the joined windows apart from the first 1,000. The sensitivity outputs ``sensitivity_cut_time_faces.txt`` and ``sensitivity_phenomenological.txt`` were made with release 1.1's model (faces closed, ``MAX_ROUNDS`` 64) and were not run again.
+
+.. list-table:: Model cycles on the whole sets, 1,306 and 1,072 windows (``python3 model/wsu_model.py --cases tests/cases/throughput/SET.hex --check`` with the options shown, commit 0315702, both faces open)
    :header-rows: 1
 
    * - Scheme
@@ -300,56 +353,135 @@ Most left roots are single flagged cut detectors, which stop at once because the
      - Grow mean / worst
      - Peel mean / worst
      - Window mean / worst
-     - Windows over 2,500
-   * - specification
+     - Windows within 2,500
+   * - release 2.0, the specification's rounds
      - ``ends``
      - 98 / 167
-     - 15,397 / 137,662
-     - 809 / 3,547
-     - 16,434 / 141,158
-     - 295
-   * - specification
+     - 10,515 / 155,820
+     - 780 / 4,370
+     - 11,523 / 160,431
+     - 994 (76.1%)
+   * - release 2.0, the specification's rounds
      - ``far``
      - 96 / 158
-     - 17,458 / 135,521
-     - 823 / 3,801
-     - 18,507 / 139,573
-     - 297
+     - 4,943 / 126,363
+     - 591 / 3,606
+     - 5,760 / 129,917
+     - 996 (92.9%)
    * - ``--growth frontier``
      - ``ends``
      - 98 / 167
-     - 1,489 / 10,450
-     - 808 / 3,552
-     - 2,525 / 14,073
-     - 244
+     - 1,177 / 10,986
+     - 776 / 4,326
+     - 2,182 / 15,553
+     - 999 (76.5%)
    * - ``--growth frontier``
      - ``far``
      - 96 / 158
-     - 1,624 / 11,806
-     - 822 / 3,797
-     - 2,672 / 15,397
-     - 266
+     - 625 / 9,010
+     - 589 / 3,444
+     - 1,440 / 12,535
+     - 999 (93.2%)
+   * - ``--growth frontier --peel merged``
+     - ``ends``
+     - 98 / 167
+     - 1,177 / 10,986
+     - 518 / 3,686
+     - 1,924 / 14,913
+     - 1,004 (76.9%)
+   * - ``--growth frontier --peel merged``
+     - ``far``
+     - 96 / 158
+     - 625 / 9,010
+     - 353 / 2,897
+     - 1,204 / 11,934
+     - 999 (93.2%)
    * - ``--growth frontier --step full --peel merged --update-inputs 4 --record-lanes 2``
      - ``ends``
      - 85 / 139
-     - 2,016 / 15,994
-     - 934 / 4,987
-     - 3,165 / 20,732
-     - 230
+     - 984 / 8,566
+     - 649 / 4,143
+     - 1,848 / 12,938
+     - 1,024 (78.4%)
    * - ``--growth frontier --step full --peel merged --update-inputs 4 --record-lanes 2``
      - ``far``
      - 84 / 141
-     - 2,678 / 17,872
-     - 1,104 / 5,214
-     - 3,995 / 22,591
-     - 250
-   * - specification, stress workload (``--windows 1000 --seed 1``)
-     - stress
-     - 423 / 575
-     - 52,410 / 147,185
-     - 3,746 / 5,621
-     - 56,709 / 152,460
+     - 598 / 7,060
+     - 488 / 3,166
+     - 1,300 / 10,214
+     - 999 (93.2%)
+
+.. list-table:: The first 1,000 windows of each set and the joined ones apart (the same commands on the first 1,000, written to the build folder)
+   :header-rows: 1
+
+   * - Scheme
+     - Set
+     - First 1,000: window mean / worst
+     - First 1,000 within 2,500
+     - Joined windows within 2,500
+   * - release 2.0, the specification's rounds
+     - ``ends``
+     - 1,310 / 11,149
+     - 994
+     - 0 of 306
+   * - release 2.0, the specification's rounds
+     - ``far``
+     - 1,267 / 26,300
+     - 996
+     - 0 of 72
+   * - ``--growth frontier``
+     - ``ends``
+     - 999 / 2,665
+     - 999
+     - 0 of 306
+   * - ``--growth frontier``
+     - ``far``
+     - 968 / 4,583
+     - 999
+     - 0 of 72
+   * - ``--growth frontier --peel merged``
+     - ``ends``
+     - 774 / 2,380
      - 1,000
+     - 4 of 306
+   * - ``--growth frontier --peel merged``
+     - ``far``
+     - 747 / 4,255
+     - 999
+     - 0 of 72
+
+Every window of both sets ended resolved and passed the correction property in every scheme. The grow phase is the longest phase of every window over 2,500 cycles in every scheme and set. The peel is over its own budget of 400 cycles in 1,138 and 850 windows with the specification's peel, and in 327 and 77 with the merged peel. On the first 1,000 windows release 2.0 meets 2,500 cycles in 994 and 996. The frontier scheme with the merged peel meets it in all 1,000 of ``ends`` and in 999 of ``far``, whose worst window (30 rounds) takes 4,255 cycles. No scheme with half-edge growth brings the joined windows of 24 to 64 rounds under 2,500 cycles.
+
+.. list-table:: ``python3 model/window_floor.py --cases SET`` on the sets, both faces open (commit 0315702)
+   :header-rows: 1
+
+   * - Windows
+     - Shared mean / worst
+     - Windows over 2,500
+     - Split mean / worst
+     - Windows over 2,500
+   * - ``ends``, all 1,306
+     - 630 / 4,272
+     - 48
+     - 555 / 3,270
+     - 16
+   * - ``far``, all 1,072
+     - 416 / 3,936
+     - 33
+     - 382 / 2,983
+     - 12
+   * - ``ends``, first 1,000
+     - 274 / 798
+     - 0
+     - 274 / 741
+     - 0
+   * - ``far``, first 1,000
+     - 270 / 1,342
+     - 0
+     - 270 / 1,105
+     - 0
+
+The floor of the first 1,000 windows is far below 2,500 cycles, so the misses there are the schemes' own cost and not a limit of the memories. The joined windows are different: 48 and 33 of them are over 2,500 cycles under any schedule of half-edge rounds with shared SRAM ports, and 16 and 12 even with the growth SRAM's own slot, because a lone cluster that grows for 50 to 64 rounds to a face has too many words and rounds.
 
 .. list-table:: Both sets and the stress workload side by side
    :header-rows: 1
@@ -359,34 +491,34 @@ Most left roots are single flagged cut detectors, which stop at once because the
      - ``far``
      - stress
    * - windows
+     - 1,306 (1,000 and 306 joined)
+     - 1,072 (1,000 and 72 joined)
      - 1,000
-     - 1,000
-     - 1,000 on the model, 8 on the RTL
-   * - model rounds, median / mean / worst
-     - 2 / 15.7 / 64
-     - 2 / 17.1 / 64
-     - 18 / 19.3 / 52
-   * - windows at the round limit of 64
-     - 150
-     - 198
+   * - model rounds of the first 1,000, median / mean / worst
+     - 2 / 2.00 / 24
+     - 2 / 1.89 / 30
+     - 16 / 16.4 / 38
+   * - windows at the round limit of 96
      - 0
-   * - RTL window, mean / worst (cycles)
+     - 0
+     - 0
+   * - model window with release 2.0's rounds, mean / worst (cycles)
+     - 11,523 / 160,431
+     - 5,760 / 129,917
+     - 46,008 / 109,984
+   * - RTL window of release 1.1 (faces closed, ``MAX_ROUNDS`` 64), mean / worst
      - 18,940 / 166,389
      - 21,444 / 166,076
      - 67,357 / 87,470
-   * - RTL windows over 2,500
-     - 297
-     - 297
-     - 8
 
-The RTL figures come from ``make throughput`` for the sets (``runs/throughput.rst``) and from the bench's ``stress`` run, whose 8 windows are drawn again until each needs at most 30 rounds (12 to 24 rounds in this run). The load meets its budget in every window of the sets, because the records are about a fifth of the stress workload's. The grow phase dominates every window over 2,500 cycles. The windows at the round limit take 64 rounds in every scheme with half-edge growth, and with a full edge a round the windows still at the limit (41 and 130) cost more, since each round grows twice as far and the forests grow with them. The frontier scheme is the best measured on both sets, and it still leaves about a quarter of the windows over 2,500. Peel is over its budget of 400 cycles in most windows, at about 800 cycles on average.
+The RTL figures are release 1.1's, from ``make throughput`` on the first 1,000 windows of each set (``runs/throughput.rst``) and from the bench's ``stress`` run, and were not measured with the time faces. The load meets its budget in every window of the sets, because the records are about a fifth of the stress workload's.
 
 Open points in the specification
 --------------------------------
 
 - Residual depends on timing. The section "Status counters" says that no figure depends on message timing, but after an error the residual does. A single odd root at (row 40, column 0) with ``MAX_ROUNDS`` 1 ends at the round limit. If the bank's leaf scan reaches the vertex before the root's ``CMD_VPEEL`` arrives, the two peel messages cross, neither end adds the charge, and the residual is 0. If 30 even single-vertex roots at column 0 of rows 0 to 29 push the vertex later in the scan, the ``CMD_VPEEL`` arrives first, the vertex keeps the charge, and the residual is 1. The model reports its own order's value, and the bench can compare the residual exactly only for windows that ended without error.
 - Links has two definitions. "Successful links" and "live vertices minus roots" differ when a singleton becomes a child by ``CMD_CHILD`` without a ``REQ_LINK``. One beat of four records of a new root gives 3 by the second definition and 0 successful compare-and-sets. The model uses live vertices minus roots.
-- Rounds in the stuck case. The figure is "grow passes run", while the round count behind ``MAX_ROUNDS`` is incremented after the union pass. A window that ends stuck ran one grow pass more than its round count. The lone odd root at (32, 32) with ``MAX_ROUNDS`` 255 gives 129 grow passes and a round count of 128. The model reports grow passes.
+- Rounds in the stuck case. The figure is "grow passes run", while the round count behind ``MAX_ROUNDS`` is incremented after the union pass. A window that ends stuck ran one grow pass more than its round count. The lone odd root at (32, 32) with both faces closed and ``MAX_ROUNDS`` 255 gives 129 grow passes and a round count of 128. The model reports grow passes.
 - "A crossing edge of a member vertex" in the correction property. Member bits depend on the order in which the two sides' records reach the banks. With left records (5, 5) then (5, 6) of one root and right records (5, 6) then (5, 5) of another, either (5, 6) gets the left member bit or (5, 5) gets the right one, depending on which side's record is handled first. The model's checker therefore accepts a crossing bit on any vertex with an accepted record of that side.
 - Bit 0 of the peel-phase growth byte is "unused, 0" in the specification and ``PEEL_DONE`` in the package.
-- The specification's total of about 2,230 cycles fits about four rounds. The workload needs 19.3 rounds on average.
+- The specification's total of about 2,230 cycles fits about four rounds. The stress workload needs 16.4 rounds on average with the faces open.
