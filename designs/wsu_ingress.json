@@ -50,6 +50,7 @@
       "rtl/wsu_top.sv",
       "rtl/wsu_top_fifo.sv",
       "rtl/wsu_top_rr_arbiter.sv",
+      "rtl/wsu_top_skid.sv",
       "rtl/wsu_top_status.sv",
       "rtl/wsu_upd_arbiter.sv",
       "rtl/wsu_xbar.sv",

@@ -6,8 +6,8 @@ module wsu_ingress
   input  logic rst_n,
   input  logic scan_en,
   input  logic test_mode,
-  input  logic [1:0] scan_in,
-  output logic [1:0] scan_out,
+  input  logic [2:0] scan_in,
+  output logic [2:0] scan_out,
 
   // LEFT DECODER
   input  logic lft_valid,
@@ -54,11 +54,11 @@ module wsu_ingress
   end
 
   // SCAN
-  assign scan_out = 2'b00;
+  assign scan_out = 3'b000;
 
   // SEQUENCER COMMANDS
   logic command_valid;
-  logic [3:0] command_op;
+  logic [CTL_W-1:0] command_op;
   logic window_open;
   logic peel_start;
   logic release_command;
@@ -75,7 +75,7 @@ module wsu_ingress
   end
 
   always_ff @(posedge clk) begin
-    command_op <= ctl_data[3:0];
+    command_op <= ctl_data;
   end
 
   assign window_open = command_valid & (command_op == CTL_WIN_START);

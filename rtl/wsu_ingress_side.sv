@@ -407,14 +407,13 @@ module wsu_ingress_side
 
   always_comb begin
     record = '0;
-    record.op = {head_vpeel, 2'b01, head_child};
+    record.op = head_vpeel ? REC_VPEEL : (head_child ? REC_CHILD : REC_NEWROOT);
     record.va = head_va;
     record.vb = head_vb;
     record.side = SIDE;
     record.rid = head_root;
     record.par = head_parity;
     record.bnd = head_boundary;
-    record.dir = SIDE ? DIR_R : DIR_L;
   end
 
   assign record_data = record;

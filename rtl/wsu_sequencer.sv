@@ -10,7 +10,9 @@ module wsu_sequencer
 
   // CONFIGURATION
   input  logic ctrl_enable,
+  input  logic ctrl_close_first,
   input  logic [7:0] ctrl_max_rounds,
+  input  logic [15:0] experiment_length,
 
   // BANKS
   output logic [3:0] cmd_valid,
@@ -19,6 +21,7 @@ module wsu_sequencer
   input  logic [3:0] sts_idle,
   input  logic [3:0] sts_grew,
   input  logic [3:0][10:0] sts_active,
+  input  logic [3:0] sts_face,
 
   // INGRESS
   input  logic rec_valid,
@@ -44,12 +47,13 @@ module wsu_sequencer
   output logic [CYCLES_W-1:0] window_cycles,
   output logic window_stuck,
   output logic window_round_limit,
+  output logic [15:0] window_number,           // last window opened since ENABLE rose
+  output logic face_lower_closed,              // faces of that window
+  output logic face_upper_closed,
   output logic status_busy,
   output logic status_draining
 );
 
-  localparam int SPARE_W = 6;                  // spare bits of a record operation, not kept
-  localparam int KEEP_W = REC_W - SPARE_W;
   localparam int CREDIT_W = $clog2(CMD_DEPTH + 1);
   localparam logic [2:0] QUIET_CYCLES = 3'd4;
 
@@ -65,7 +69,7 @@ module wsu_sequencer
     STEP_LEAVES,
     STEP_RELEASE,
     STEP_RELEASE_ANSWER,
-    STEP_CHECK,
+    STEP_FACE,
     STEP_DRAIN
   } step_t;
 
@@ -73,17 +77,20 @@ module wsu_sequencer
   step_t step_next;
   logic issue_bank;
   logic issue_ctl;
+  logic [3:0] issue_banks;
   logic [3:0] bank_op;
-  logic [3:0] ctl_op;
+  logic [CTL_W-1:0] ctl_op;
   logic set_stuck;
   logic set_round_limit;
   logic window_start;
   logic drain;
 
   logic head_valid;
-  logic [KEEP_W-1:0] head_bits;
+  logic [REC_W-1:0] head_bits;
   rec_t head;
+  logic [3:0] head_command;
   logic head_forward;
+  cmd_t command;
   logic head_taken;
   logic forward;
   logic load_end;
@@ -100,31 +107,45 @@ module wsu_sequencer
   logic active_any;
   logic grew_any;
 
+  logic [3:0] face_first;
+  logic [15:0] window_following;
+  logic lower_closed;
+  logic upper_closed;
+
   logic [7:0] max_rounds;
   logic counting;
   logic [1:0] drains;
 
   // RECORD BUFFER
   wsu_top_fifo #(
-    .WIDTH(KEEP_W),
+    .WIDTH(REC_W),
     .DEPTH(REC_DEPTH)
   ) u_records (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_valid(rec_valid),
-    .in_data(rec_data[REC_W-1:SPARE_W]),
+    .in_data(rec_data),
     .head_valid(head_valid),
     .head_data(head_bits),
     .head_taken(head_taken),
     .empty()
   );
 
-  assign head = rec_t'({head_bits, {SPARE_W{1'b0}}});
+  assign head = rec_t'(head_bits);
   assign head_forward = head_valid && (head.op == REC_NEWROOT || head.op == REC_CHILD || head.op == REC_VPEEL);
 
-  // A broadcast goes out only while the record buffer is empty, so it never
-  // meets a forward on the command bus.
+  // record operation to bank command
+  always_comb begin
+    case (head.op)
+      REC_NEWROOT: head_command = CMD_NEWROOT;
+      REC_CHILD: head_command = CMD_CHILD;
+      default: head_command = CMD_VPEEL;
+    endcase
+  end
+
+  // A bank command goes out only while the record buffer is empty, so it
+  // never meets a forward on the command bus.
   assign forward = head_forward && bank_credit[head.va[1:0]];
 
   // Answers and unknown operations leave the buffer at once.
@@ -164,6 +185,7 @@ module wsu_sequencer
   always_comb begin
     step_next = step;
     issue_bank = 1'b0;
+    issue_banks = 4'b1111;
     issue_ctl = 1'b0;
     bank_op = CMD_WIN_START;
     ctl_op = CTL_WIN_START;
@@ -256,11 +278,16 @@ module wsu_sequencer
         if (released && head.par) begin
           step_next = STEP_RELEASE;
         end else if (released) begin
-          step_next = STEP_CHECK;
+          step_next = STEP_FACE;
         end
       end
-      STEP_CHECK: begin
-        if (quiet) begin
+      STEP_FACE: begin
+        if (quiet && (|sts_face)) begin
+          issue_bank = 1'b1;
+          issue_banks = face_first;
+          bank_op = CMD_RELEASE;
+          step_next = STEP_RELEASE;
+        end else if (quiet) begin
           issue_bank = 1'b1;
           bank_op = CMD_CHECK;
           step_next = STEP_DRAIN;
@@ -279,6 +306,12 @@ module wsu_sequencer
     endcase
   end
 
+  // first bank holding a face edge
+  assign face_first[0] = sts_face[0];
+  assign face_first[1] = sts_face[1] && !sts_face[0];
+  assign face_first[2] = sts_face[2] && !(|sts_face[1:0]);
+  assign face_first[3] = sts_face[3] && !(|sts_face[2:0]);
+
   assign window_start = (step == STEP_START) && issue_bank;
   assign drain = (step == STEP_DRAIN) && issue_ctl;
 
@@ -292,7 +325,7 @@ module wsu_sequencer
 
   // COMMAND REGISTERS
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    assign sent[b] = issue_bank || (forward && (head.va[1:0] == 2'(b)));
+    assign sent[b] = (issue_bank && issue_banks[b]) || (forward && (head.va[1:0] == 2'(b)));
     assign bank_credit[b] = (credits[b] != '0);
     assign credits_full[b] = (credits[b] == CREDIT_W'(CMD_DEPTH));
 
@@ -315,13 +348,26 @@ module wsu_sequencer
     end
   end
 
-  // Record operations carry the bank command codes, so they pass unchanged.
-  always_ff @(posedge clk) begin
+  // CMD_WIN_START carries the window's closed faces in par (lower) and bnd (upper).
+  always_comb begin
+    command = '0;
     if (issue_bank) begin
-      cmd_data <= {bank_op, {(CMD_W - 4){1'b0}}};
+      command.op = bank_op;
+      command.par = window_start && lower_closed;
+      command.bnd = window_start && upper_closed;
     end else begin
-      cmd_data <= {head_bits, {SPARE_W{1'b0}}};
+      command.op = head_command;
+      command.va = head.va;
+      command.vb = head.vb;
+      command.side = head.side;
+      command.rid = head.rid;
+      command.par = head.par;
+      command.bnd = head.bnd;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_data <= command;
   end
 
   always_ff @(posedge clk) begin
@@ -333,7 +379,35 @@ module wsu_sequencer
   end
 
   always_ff @(posedge clk) begin
-    ctl_data <= {{(CTL_W - 4){1'b0}}, ctl_op};
+    ctl_data <= ctl_op;
+  end
+
+  // WINDOW NUMBER AND FACES
+  // The number of the next window is kept beside the count, so that the face
+  // compare at window start has no adder in front of it.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ctrl_enable) begin
+      window_number <= '0;
+      window_following <= 16'd1;
+    end else if (window_start) begin
+      window_number <= window_following;
+      if (window_following != '1) begin
+        window_following <= window_following + 1'b1;
+      end
+    end
+  end
+
+  assign lower_closed = ctrl_close_first && (window_number == '0);
+  assign upper_closed = (experiment_length == window_following);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      face_lower_closed <= 1'b0;
+      face_upper_closed <= 1'b0;
+    end else if (window_start) begin
+      face_lower_closed <= lower_closed;
+      face_upper_closed <= upper_closed;
+    end
   end
 
   // WINDOW FIGURES

@@ -49,8 +49,8 @@ module wsu_top
   // SCAN
   input  logic scan_en,
   input  logic test_mode,
-  input  logic [15:0] scan_in,
-  output logic [15:0] scan_out
+  input  logic [18:0] scan_in,
+  output logic [18:0] scan_out
 );
 
   localparam int CYCLES_W = 32;                // window cycles, as wide as the CYCLES register
@@ -78,6 +78,7 @@ module wsu_top
   logic [3:0] sts_idle;
   logic [3:0] sts_grew;
   logic [3:0][10:0] sts_active;
+  logic [3:0] sts_face;
   logic [3:0][11:0] sts_links;
   logic [3:0][10:0] sts_clusters;
   logic [3:0][10:0] sts_odd;
@@ -85,13 +86,11 @@ module wsu_top
   logic [3:0][10:0] sts_residual;
   logic [3:0] upd_o_valid;
   logic [3:0][UPD_W-1:0] upd_o_data;
-  upd_t [3:0] upd_taken;
   logic [3:0] upd_o_credit;
 
   // INGRESS
   logic rec_o_valid;
   logic [REC_W-1:0] rec_o_data;
-  rec_t rec_taken;
   logic rec_o_credit;
   logic rec_o_idle;
   logic rec_o_half_free;
@@ -102,6 +101,10 @@ module wsu_top
   logic upd_i_valid;
   logic [UPD_W-1:0] upd_i_data;
   logic upd_i_credit;
+  logic drain_valid;
+  logic drain_ready;
+  logic [127:0] drain_data;
+  logic drain_last;
 
   // NETWORKS AND SEQUENCER
   logic request_idle;
@@ -112,6 +115,9 @@ module wsu_top
   logic [CYCLES_W-1:0] window_cycles;
   logic window_stuck;
   logic window_round_limit;
+  logic [15:0] window_number;
+  logic face_lower_closed;
+  logic face_upper_closed;
   logic status_busy;
   logic status_draining;
 
@@ -123,7 +129,9 @@ module wsu_top
   logic [11:0] read_address;
   logic [31:0] read_data;
   logic ctrl_enable;
+  logic ctrl_close_first;
   logic [7:0] ctrl_max_rounds;
+  logic [15:0] experiment_length;
   logic clear_toggle;
   logic [31:0] status_windows;
   logic [12:0] status_records;
@@ -177,7 +185,7 @@ module wsu_top
     .cmd_credit(cmd_credit[0]),
     .sts_idle(sts_idle[0]),
     .sts_grew(sts_grew[0]),
-    .sts_stalled(),
+    .sts_face(sts_face[0]),
     .sts_active(sts_active[0]),
     .sts_links(sts_links[0]),
     .sts_clusters(sts_clusters[0]),
@@ -214,7 +222,7 @@ module wsu_top
     .cmd_credit(cmd_credit[1]),
     .sts_idle(sts_idle[1]),
     .sts_grew(sts_grew[1]),
-    .sts_stalled(),
+    .sts_face(sts_face[1]),
     .sts_active(sts_active[1]),
     .sts_links(sts_links[1]),
     .sts_clusters(sts_clusters[1]),
@@ -251,7 +259,7 @@ module wsu_top
     .cmd_credit(cmd_credit[2]),
     .sts_idle(sts_idle[2]),
     .sts_grew(sts_grew[2]),
-    .sts_stalled(),
+    .sts_face(sts_face[2]),
     .sts_active(sts_active[2]),
     .sts_links(sts_links[2]),
     .sts_clusters(sts_clusters[2]),
@@ -288,7 +296,7 @@ module wsu_top
     .cmd_credit(cmd_credit[3]),
     .sts_idle(sts_idle[3]),
     .sts_grew(sts_grew[3]),
-    .sts_stalled(),
+    .sts_face(sts_face[3]),
     .sts_active(sts_active[3]),
     .sts_links(sts_links[3]),
     .sts_clusters(sts_clusters[3]),
@@ -306,8 +314,8 @@ module wsu_top
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[13:12]),
-    .scan_out(scan_out[13:12]),
+    .scan_in(scan_in[14:12]),
+    .scan_out(scan_out[14:12]),
     .lft_valid(lft_valid),
     .lft_ready(lft_ready),
     .lft_data(lft_data),
@@ -316,10 +324,10 @@ module wsu_top
     .rgt_ready(rgt_ready),
     .rgt_data(rgt_data),
     .rgt_last(rgt_last),
-    .cor_valid(cor_valid),
-    .cor_ready(cor_ready),
-    .cor_data(cor_data),
-    .cor_last(cor_last),
+    .cor_valid(drain_valid),
+    .cor_ready(drain_ready),
+    .cor_data(drain_data),
+    .cor_last(drain_last),
     .rec_o_valid(rec_o_valid),
     .rec_o_data(rec_o_data),
     .rec_o_credit(rec_o_credit),
@@ -335,7 +343,21 @@ module wsu_top
   );
 
   // The flow stitches the top's own chains onto these outputs.
-  assign scan_out[15:14] = 2'b00;
+  assign scan_out[18:15] = 4'b0000;
+
+  // CORRECTION PORTS
+  wsu_top_skid #(
+    .WIDTH(129)
+  ) u_correction_skid (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .in_valid(drain_valid),
+    .in_ready(drain_ready),
+    .in_data({drain_last, drain_data}),
+    .out_valid(cor_valid),
+    .out_ready(cor_ready),
+    .out_data({cor_last, cor_data})
+  );
 
   // REQUEST NETWORK
   wsu_xbar #(
@@ -369,31 +391,13 @@ module wsu_top
     .idle(response_idle)
   );
 
-  // CONSTANT PARTITION OUTPUTS
-  // Every record op code has bit 1 set and every record dir bit 1 clear, and no update uses op bit 2
-  // or the spare bits. The partitions drive these pins from tie cells, so their timing views have no
-  // arc to them, and the top takes the constants instead of storing the pins.
-  always_comb begin
-    rec_taken = rec_t'(rec_o_data);
-    rec_taken.op[1] = 1'b1;
-    rec_taken.dir[1] = 1'b0;
-  end
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      upd_taken[i] = upd_t'(upd_o_data[i]);
-      upd_taken[i].op[2] = 1'b0;
-      upd_taken[i].spare = '0;
-    end
-  end
-
   // CORRECTION UPDATES
   wsu_upd_arbiter u_upd_arbiter (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .in_valid(upd_o_valid),
-    .in_data(upd_taken),
+    .in_data(upd_o_data),
     .in_credit(upd_o_credit),
     .out_valid(upd_i_valid),
     .out_data(upd_i_data),
@@ -409,15 +413,18 @@ module wsu_top
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .ctrl_enable(ctrl_enable),
+    .ctrl_close_first(ctrl_close_first),
     .ctrl_max_rounds(ctrl_max_rounds),
+    .experiment_length(experiment_length),
     .cmd_valid(cmd_valid),
     .cmd_data(cmd_data),
     .cmd_credit(cmd_credit),
     .sts_idle(sts_idle),
     .sts_grew(sts_grew),
     .sts_active(sts_active),
+    .sts_face(sts_face),
     .rec_valid(rec_o_valid),
-    .rec_data(rec_taken),
+    .rec_data(rec_o_data),
     .rec_credit(rec_o_credit),
     .rec_idle(rec_o_idle),
     .rec_half_free(rec_o_half_free),
@@ -433,6 +440,9 @@ module wsu_top
     .window_cycles(window_cycles),
     .window_stuck(window_stuck),
     .window_round_limit(window_round_limit),
+    .window_number(window_number),
+    .face_lower_closed(face_lower_closed),
+    .face_upper_closed(face_upper_closed),
     .status_busy(status_busy),
     .status_draining(status_draining)
   );
@@ -514,10 +524,15 @@ module wsu_top
     .read_address(read_address),
     .read_data(read_data),
     .ctrl_enable(ctrl_enable),
+    .ctrl_close_first(ctrl_close_first),
     .ctrl_max_rounds(ctrl_max_rounds),
+    .experiment_length(experiment_length),
     .clear_toggle(clear_toggle),
     .status_busy(status_busy),
     .status_draining(status_draining),
+    .face_lower_closed(face_lower_closed),
+    .face_upper_closed(face_upper_closed),
+    .window_number(window_number),
     .windows(status_windows),
     .records(status_records),
     .ignored(status_ignored),

@@ -1,0 +1,56 @@
+// Two-entry skid buffer that registers the correction stream at the top's ports.
+module wsu_top_skid #(
+  parameter int WIDTH = 129
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  // FROM THE INGRESS
+  input  logic in_valid,
+  output logic in_ready,                       // a register, the skid entry is empty
+  input  logic [WIDTH-1:0] in_data,
+
+  // TO THE PORTS
+  output logic out_valid,
+  input  logic out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic [WIDTH-1:0] skid_data;
+  logic take;
+  logic load;
+
+  // A beat is taken only while the skid entry is empty. It goes to the output
+  // register when that register moves, and otherwise into the skid entry.
+  assign take = in_valid && in_ready;
+  assign load = out_ready || !out_valid;
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      in_ready <= 1'b1;
+    end else if (load) begin
+      out_valid <= take || !in_ready;
+      in_ready <= 1'b1;
+    end else if (take) begin
+      in_ready <= 1'b0;
+    end
+  end
+
+  // DATA
+  // The skid entry follows the input while it is empty, so it needs no
+  // handshake term of the port.
+  always_ff @(posedge clk) begin
+    if (in_ready) begin
+      skid_data <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_data <= in_ready ? in_data : skid_data;
+    end
+  end
+
+endmodule
