@@ -351,6 +351,7 @@ module wsu_top
   ) u_correction_skid (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(drain_valid),
     .in_ready(drain_ready),
     .in_data({drain_last, drain_data}),

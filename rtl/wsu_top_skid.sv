@@ -4,6 +4,7 @@ module wsu_top_skid #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // FROM THE INGRESS
   input  logic in_valid,
@@ -17,6 +18,7 @@ module wsu_top_skid #(
 );
 
   logic [WIDTH-1:0] skid_data;
+  logic skid_clk;
   logic take;
   logic load;
 
@@ -39,12 +41,17 @@ module wsu_top_skid #(
   end
 
   // DATA
-  // The skid entry follows the input while it is empty, so it needs no
-  // handshake term of the port.
-  always_ff @(posedge clk) begin
-    if (in_ready) begin
-      skid_data <= in_data;
-    end
+  // The skid entry follows the input while it is empty, so its gate enable
+  // is a register and carries no term of the port.
+  wsu_clock_gate u_gate (
+    .clk(clk),
+    .enable(in_ready),
+    .scan_en(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
   always_ff @(posedge clk) begin
