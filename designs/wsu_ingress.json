@@ -36,6 +36,7 @@
       "rtl/wsu_bank_command.sv",
       "rtl/wsu_bank_contexts.sv",
       "rtl/wsu_bank_emitter.sv",
+      "rtl/wsu_bank_faces.sv",
       "rtl/wsu_bank_fifo.sv",
       "rtl/wsu_bank_lane.sv",
       "rtl/wsu_bank_live_map.sv",
