@@ -8,6 +8,7 @@
     "rtl/wsu_bank_command.sv",
     "rtl/wsu_bank_contexts.sv",
     "rtl/wsu_bank_emitter.sv",
+    "rtl/wsu_bank_faces.sv",
     "rtl/wsu_bank_fifo.sv",
     "rtl/wsu_bank_lane.sv",
     "rtl/wsu_bank_live_map.sv",
@@ -32,6 +33,7 @@
     "rtl/wsu_top.sv",
     "rtl/wsu_top_fifo.sv",
     "rtl/wsu_top_rr_arbiter.sv",
+    "rtl/wsu_top_skid.sv",
     "rtl/wsu_top_status.sv",
     "rtl/wsu_upd_arbiter.sv",
     "rtl/wsu_xbar.sv"
