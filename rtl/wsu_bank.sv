@@ -35,7 +35,7 @@ module wsu_bank
   output logic cmd_credit,
   output logic sts_idle,
   output logic sts_grew,
-  output logic sts_stalled,
+  output logic sts_face,
   output logic [10:0] sts_active,
   output logic [11:0] sts_links,
   output logic [10:0] sts_clusters,
@@ -67,6 +67,7 @@ module wsu_bank
   logic command_take;
   logic scanning;
   logic quiet;
+  logic clear;
 
   // request buffer
   logic request_valid;
@@ -123,7 +124,6 @@ module wsu_bank
   logic start_valid;
   context_t start;
   logic start_ready;
-  logic stalled;
 
   // contexts and outputs
   logic context_valid;
@@ -132,6 +132,21 @@ module wsu_bank
   logic contexts_busy;
   logic query_active;
   logic output_busy;
+
+  // time faces
+  logic upper_open;
+  logic [LANES-1:0] lower_forest;
+  logic [LANES-1:0] lower_pending;
+  logic [WORD_W-1:0] read_word;
+  logic result_valid;
+  logic result_command;
+  logic [3:0] result_op;
+  logic [WORD_W-1:0] result_word;
+  word_t result_data;
+  logic face_grew;
+  logic release_valid;
+  logic [WORD_W-1:0] release_word;
+  logic [1:0] release_lane;
 
   // RESET AND PORT REGISTERS
   always_ff @(posedge clk) begin
@@ -203,12 +218,16 @@ module wsu_bank
     .op_take(command_take),
     .quiet(quiet),
     .scanning(scanning),
+    .clear(clear),
+    .release_valid(release_valid),
+    .release_word(release_word),
+    .release_lane(release_lane),
     .live_set(live_set),
     .live_set_word(live_set_word),
     .live_word(live_word),
     .live(live),
     .count_link(count_link),
-    .count_grew(count_grew),
+    .count_grew(count_grew | face_grew),
     .count_active(count_active),
     .query_active(query_active),
     .count_cluster(count_cluster),
@@ -258,6 +277,15 @@ module wsu_bank
     .update_release(update_release),
     .items_valid(items_valid),
     .items(items),
+    .upper_open(upper_open),
+    .lower_forest(lower_forest),
+    .lower_pending(lower_pending),
+    .read_word(read_word),
+    .result_valid(result_valid),
+    .result_command(result_command),
+    .result_op(result_op),
+    .result_word(result_word),
+    .result_data(result_data),
     .rsp_o_valid(rsp_o_valid),
     .rsp_o_data(rsp_o_data),
     .rsp_o_credit(rsp_o_credit_q),
@@ -321,8 +349,31 @@ module wsu_bank
     .update_ready(emitter_update_ready),
     .start_valid(start_valid),
     .start(start),
-    .start_ready(start_ready),
-    .stalled(stalled)
+    .start_ready(start_ready)
+  );
+
+  // TIME FACES
+  wsu_bank_faces u_faces (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .clear(clear),
+    .lower_closed(command.par),
+    .upper_closed(command.bnd),
+    .upper_open(upper_open),
+    .read_word(read_word),
+    .lower_forest(lower_forest),
+    .lower_pending(lower_pending),
+    .result_valid(result_valid),
+    .result_command(result_command),
+    .result_op(result_op),
+    .result_word(result_word),
+    .result_data(result_data),
+    .grew(face_grew),
+    .sts_face(sts_face),
+    .release_valid(release_valid),
+    .release_word(release_word),
+    .release_lane(release_lane)
   );
 
   // CONTEXTS
@@ -384,10 +435,8 @@ module wsu_bank
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sts_idle <= 1'b0;
-      sts_stalled <= 1'b0;
     end else begin
       sts_idle <= quiet && !command_valid;
-      sts_stalled <= stalled;
     end
   end
 

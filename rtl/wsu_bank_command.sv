@@ -18,6 +18,12 @@ module wsu_bank_command
   input  logic op_take,
   input  logic quiet,
   output logic scanning,
+  output logic clear,
+
+  // FACE RELEASE
+  input  logic release_valid,
+  input  logic [WORD_W-1:0] release_word,
+  input  logic [1:0] release_lane,
 
   // LIVE-WORD MAP
   input  logic live_set,
@@ -46,10 +52,12 @@ module wsu_bank_command
   logic point;
   logic scan;
   logic window_start;
+  logic face_release;
   logic start_scan;
-  logic clear;
+  logic start_release;
   logic [3:0] scan_op;
   logic [WORD_W-1:0] scan_word;
+  logic [1:0] scan_lane;
   logic found;
   logic [WORD_W-1:0] found_word;
 
@@ -59,19 +67,22 @@ module wsu_bank_command
                 command.op == CMD_PREP || command.op == CMD_LINKS || command.op == CMD_LEAVES ||
                 command.op == CMD_CHECK;
   assign window_start = command.op == CMD_WIN_START;
+  assign face_release = command.op == CMD_RELEASE;
 
   // A new window waits until the bank is empty, since its map clear drops every word.
   assign start_scan = !scanning && command_valid && scan;
+  assign start_release = !scanning && command_valid && face_release;
   assign clear = !scanning && command_valid && window_start && quiet;
   assign command_pop = !scanning && command_valid &&
                        (point ? op_take : (window_start ? quiet : 1'b1));
 
   // OPERATION
+  // A release runs as a scan of one vertex, which keeps the face search out of the SRAM address path.
   always_comb begin
     op = '0;
     if (scanning) begin
       op.op = scan_op;
-      op.va = {scan_word, 2'b00, bank_id};
+      op.va = {scan_word, scan_lane, bank_id};
     end else begin
       op.op = command.op;
       op.va = command.va;
@@ -106,12 +117,19 @@ module wsu_bank_command
       scanning <= 1'b0;
       scan_op <= '0;
       scan_word <= '0;
+      scan_lane <= '0;
     end else if (start_scan) begin
       scanning <= found;
       scan_op <= command.op;
       scan_word <= found_word;
+      scan_lane <= '0;
+    end else if (start_release) begin
+      scanning <= release_valid;
+      scan_op <= CMD_RELEASE;
+      scan_word <= release_word;
+      scan_lane <= release_lane;
     end else if (scanning && op_take) begin
-      scanning <= found;
+      scanning <= found && scan_op != CMD_RELEASE;
       scan_word <= found_word;
     end
   end

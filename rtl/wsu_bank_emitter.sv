@@ -26,8 +26,7 @@ module wsu_bank_emitter
   // CONTEXT STARTS
   output logic start_valid,
   output context_t start,
-  input  logic start_ready,
-  output logic stalled
+  input  logic start_ready
 );
 
   item_set_t slot [PENDING_SETS];
@@ -39,7 +38,8 @@ module wsu_bank_emitter
 
   item_set_t set;
   logic [ITEMS-1:0] mask;
-  logic [2:0] index;
+  logic [3:0] index;
+  logic face_item;
   logic [1:0] lane;
   logic k;
   logic [VERTEX_W-1:0] vertex;
@@ -51,6 +51,8 @@ module wsu_bank_emitter
   logic leaf_charge;
   logic [ROOT_ID_W-1:0] leaf_rid;
   logic is_leaf;
+  logic face_leaf;
+  logic drop;
   logic to_request;
   logic to_update;
   logic to_start;
@@ -62,16 +64,17 @@ module wsu_bank_emitter
   assign mask = pending[head];
 
   always_comb begin
-    index = 3'd0;
+    index = 4'd0;
     for (int j = ITEMS - 1; j >= 0; j--) begin
       if (mask[j]) begin
-        index = 3'(j);
+        index = 4'(j);
       end
     end
   end
 
-  assign lane = index[2:1];
-  assign k = index[0];
+  assign face_item = index[3];
+  assign lane = face_item ? index[1:0] : index[2:1];
+  assign k = index[0] & ~face_item;
   assign vertex = {set.va[11:4], lane, set.va[1:0]};
   assign payloads = set.payload;
   assign payload = payloads[lane];
@@ -82,17 +85,22 @@ module wsu_bank_emitter
   assign leaf_rid = payload[7:0];
 
   // DESTINATIONS
-  assign is_leaf = k && (set.op == CMD_LEAVES || set.op == CMD_VPEEL);
+  // A leaf whose only edge is a face edge ends at the face node, with a toggle if it carries charge.
+  assign is_leaf = k && (set.op == CMD_LEAVES || set.op == CMD_VPEEL || set.op == CMD_RELEASE);
+  assign face_leaf = is_leaf && ((leaf_dir == DIR_N && top_row(vertex[11:6])) ||
+                                 (leaf_dir == DIR_S && bottom_row(vertex[11:6])));
+  assign drop = face_leaf & ~leaf_charge;
   assign to_request = set.op == CMD_GROW || set.op == CMD_LINKS;
-  assign to_update = set.op == CMD_PREP || (set.op == CMD_VPEEL && !k) || (is_leaf && leaf_dir[2]);
+  assign to_update = set.op == CMD_PREP || (set.op == CMD_VPEEL && !k) || (is_leaf && leaf_dir[2]) ||
+                     (face_leaf && leaf_charge);
   assign to_start = set.op == CMD_QUERY || set.op == CMD_UNION || set.op == CMD_CHILD ||
-                    set.op == CMD_NEWROOT || (is_leaf && !leaf_dir[2]);
+                    set.op == CMD_NEWROOT || (is_leaf && !leaf_dir[2] && !face_leaf);
 
   assign request_valid = slot_valid[head] & to_request;
   assign update_valid = slot_valid[head] & to_update;
   assign start_valid = slot_valid[head] & to_start;
-  assign stalled = start_valid & ~start_ready;
-  assign taken = (request_valid & request_grant) | (update_valid & update_ready) | (start_valid & start_ready);
+  assign taken = (request_valid & request_grant) | (update_valid & update_ready) | (start_valid & start_ready) |
+                 (slot_valid[head] & drop);
 
   // GROW AND SETWS REQUESTS
   always_comb begin
@@ -116,6 +124,8 @@ module wsu_bank_emitter
       update.edge_code = k ? EDGE_R : EDGE_L;
       update.side = k;
       update.rid = k ? payload[7:0] : payload[15:8];
+    end else if (face_leaf) begin
+      update = face_toggle(vertex);
     end else if (is_leaf) begin
       update.op = UPD_VPEEL;
       update.edge_code = leaf_dir[0] ? EDGE_R : EDGE_L;
@@ -153,7 +163,15 @@ module wsu_bank_emitter
       CMD_UNION, CMD_CHILD: begin
         start.kind = KIND_UNION;
         start.step = STEP_FIND_A;
-        if (payload_root) begin
+        if (face_item) begin
+          start.kind = KIND_MERGE;
+          start.step = STEP_CHAIN;
+          start.request.op = REQ_MERGE;
+          start.request.va = vertex;
+          start.request.vb = '0;
+          start.request.flag = 1'b0;
+          start.request.bnd = 1'b1;
+        end else if (payload_root) begin
           start.step = STEP_FIND_B;
           start.request.va = start.b;
           start.request.vb = start.b;

@@ -9,9 +9,13 @@ module wsu_bank_lane
   input  logic has_north,
   input  logic has_west,
   input  logic has_south,
+  input  logic upper_face,                     // open upper face edge in place of N
+  input  logic lower_forest,                   // lower face edge in the forest
+  input  logic lower_pending,
   output lane_t updated,
   output logic write,
   output logic [1:0] items,
+  output logic face_item,
   output logic [PAYLOAD_W-1:0] payload,
   output logic active,
   output logic grew,
@@ -33,7 +37,7 @@ module wsu_bank_lane
   assign field = current.record[REC_FIELD_HI:REC_FIELD_LO];
   assign answer = current.growth[GRW_CPAR] & ~current.growth[GRW_CBND];
   assign grow_east = current.growth[GRW_ACTIVE] & has_east & ~current.growth[GRW_E_HI];
-  assign grow_north = current.growth[GRW_ACTIVE] & has_north & ~current.growth[GRW_N_HI];
+  assign grow_north = current.growth[GRW_ACTIVE] & (has_north | upper_face) & ~current.growth[GRW_N_HI];
   assign edges = peel_edges(current);
   assign leaf_dir = edge_index(edges);
 
@@ -41,6 +45,7 @@ module wsu_bank_lane
     updated = current;
     write = 1'b0;
     items = 2'b00;
+    face_item = 1'b0;
     payload = '0;
     active = 1'b0;
     grew = 1'b0;
@@ -77,11 +82,15 @@ module wsu_bank_lane
         items = {current.growth[GRW_ACTIVE] & has_south, current.growth[GRW_ACTIVE] & has_west};
       end
 
-      // pending edges become unions
+      // pending edges become unions, pending face edges forest edges with a merge-add
       CMD_UNION: begin
         updated.record[REC_EPEND] = 1'b0;
         updated.growth[GRW_NPEND] = 1'b0;
-        items = {current.growth[GRW_NPEND], current.record[REC_EPEND]};
+        if (current.growth[GRW_NPEND] && !has_north) begin
+          updated.growth[GRW_N_HI:GRW_N_LO] = EDGE_FOREST;
+        end
+        items = {current.growth[GRW_NPEND] & has_north, current.record[REC_EPEND]};
+        face_item = (current.growth[GRW_NPEND] & ~has_north) | lower_pending;
         write = current.growth[GRW_NPEND] | current.record[REC_EPEND];
         payload = {3'd0, root, field};
       end
@@ -91,6 +100,7 @@ module wsu_bank_lane
         updated.growth = 8'd0;
         updated.growth[PEEL_E] = current.growth[GRW_E_HI:GRW_E_LO] == EDGE_FOREST;
         updated.growth[PEEL_N] = current.growth[GRW_N_HI:GRW_N_LO] == EDGE_FOREST;
+        updated.growth[PEEL_S] = lower_forest;
         updated.growth[PEEL_CPAR] = current.growth[GRW_CPAR];
         updated.growth[PEEL_CBND] = current.growth[GRW_CBND];
         write = updated.growth != current.growth;
@@ -101,9 +111,9 @@ module wsu_bank_lane
         boundary = cluster & current.growth[GRW_CBND];
       end
 
-      // W and S at the far ends of forest edges
+      // W and S at the far ends of forest edges, none across the upper face
       CMD_LINKS: begin
-        items = {current.growth[PEEL_N], current.growth[PEEL_E]};
+        items = {current.growth[PEEL_N] & has_north, current.growth[PEEL_E]};
       end
 
       // a leaf sends its charge over its only edge

@@ -46,6 +46,17 @@ module wsu_bank_pipe
   output logic items_valid,
   output item_set_t items,
 
+  // TIME FACES
+  input  logic upper_open,
+  input  logic [LANES-1:0] lower_forest,       // of the word in the read stage
+  input  logic [LANES-1:0] lower_pending,
+  output logic [WORD_W-1:0] read_word,
+  output logic result_valid,
+  output logic result_command,
+  output logic [3:0] result_op,
+  output logic [WORD_W-1:0] result_word,
+  output word_t result_data,
+
   // RESPONSE NETWORK OUTPUT
   output logic rsp_o_valid,
   output logic [MSG_W-1:0] rsp_o_data,
@@ -116,6 +127,7 @@ module wsu_bank_pipe
   msg_t point_response;
   logic [1:0] point_update_valid;
   upd_t [1:0] point_update;
+  logic point_face_update;
   logic [1:0] point_items;
   logic [PAYLOAD_W-1:0] point_payload;
   logic point_linked;
@@ -123,6 +135,7 @@ module wsu_bank_pipe
   word_t lane_updated;
   logic [LANES-1:0] lane_write;
   logic [LANES-1:0][1:0] lane_items;
+  logic [LANES-1:0] lane_face_items;
   logic [LANES-1:0][PAYLOAD_W-1:0] lane_payload;
   logic [LANES-1:0] lane_active;
   logic [LANES-1:0] lane_grew;
@@ -151,6 +164,7 @@ module wsu_bank_pipe
   msg_t s2_response_msg;
   logic [1:0] s2_update_valid;
   upd_t [1:0] s2_update;
+  logic s2_face_update;
   item_set_t s2_items;
   logic s2_linked;
   logic s2_grew;
@@ -287,7 +301,7 @@ module wsu_bank_pipe
 
   // POINT OPERATION
   assign point = !r_op.command || r_op.msg.op == CMD_NEWROOT || r_op.msg.op == CMD_CHILD ||
-                 r_op.msg.op == CMD_VPEEL;
+                 r_op.msg.op == CMD_VPEEL || r_op.msg.op == CMD_RELEASE;
   assign scan_op = r_op.command ? r_op.msg.op : 4'd0;
 
   wsu_bank_vertex_op u_vertex_op (
@@ -303,6 +317,7 @@ module wsu_bank_pipe
     .response(point_response),
     .update_valid(point_update_valid),
     .update(point_update),
+    .face_update(point_face_update),
     .items(point_items),
     .payload(point_payload),
     .linked(point_linked),
@@ -324,9 +339,13 @@ module wsu_bank_pipe
       .has_north(row != 6'd63),
       .has_west(column != 6'd0),
       .has_south(row != 6'd0),
+      .upper_face(row == 6'd63 && upper_open),
+      .lower_forest(lower_forest[i]),
+      .lower_pending(lower_pending[i]),
       .updated(lane_updated[i]),
       .write(lane_write[i]),
       .items(lane_items[i]),
+      .face_item(lane_face_items[i]),
       .payload(lane_payload[i]),
       .active(lane_active[i]),
       .grew(lane_grew[i]),
@@ -361,8 +380,10 @@ module wsu_bank_pipe
       result_payload[i] = point ? point_payload : lane_payload[i];
       if (point) begin
         result_vector[2*i +: 2] = (r_op.command && r_lane == 2'(i)) ? point_items : 2'b00;
+        result_vector[2*LANES + i] = 1'b0;
       end else begin
         result_vector[2*i +: 2] = lane_items[i];
+        result_vector[2*LANES + i] = lane_face_items[i];
       end
     end
   end
@@ -392,6 +413,7 @@ module wsu_bank_pipe
       s2_response_msg <= point_response;
       s2_update_valid <= point_update_valid;
       s2_update <= point_update;
+      s2_face_update <= point_face_update;
       s2_items <= result_items;
       s2_linked <= point_linked;
       s2_grew <= point ? point_grew : |lane_grew;
@@ -411,7 +433,15 @@ module wsu_bank_pipe
   assign halve_valid = s2_valid & s2_halve_valid;
   assign halve = s2_halve;
   assign update_valid = {2{s2_valid}} & s2_update_valid;
-  assign update = s2_update;
+
+  // The face toggle replaces the decoder-root update here, behind the result register.
+  always_comb begin
+    update = s2_update;
+    if (s2_face_update) begin
+      update[1] = face_toggle(s2_update[1].vertex);
+    end
+  end
+
   assign update_release = s2_valid & s2_updates;
   assign items_valid = s2_valid & s2_command & (s2_items.items != '0);
   assign items = s2_items;
@@ -422,6 +452,14 @@ module wsu_bank_pipe
   assign count_odd = s2_valid ? s2_odd : 3'd0;
   assign count_boundary = s2_valid ? s2_boundary : 3'd0;
   assign count_residual = s2_valid ? s2_residual : 3'd0;
+
+  // FACE TRACKING
+  assign read_word = r_word;
+  assign result_valid = s2_valid;
+  assign result_command = s2_command;
+  assign result_op = s2_items.op;
+  assign result_word = s2_word;
+  assign result_data = s2_data;
 
   // RESPONSE OUTPUT
   // A forward without a request credit goes back whole to its origin, op RSP_RET_*.

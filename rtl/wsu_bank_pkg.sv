@@ -5,7 +5,7 @@ package wsu_bank_pkg;
 
   // WORD LAYOUT
   localparam int LANES = 4;                    // vertices per SRAM word
-  localparam int ITEMS = 2 * LANES;            // follow-up item bit 2*lane+k
+  localparam int ITEMS = 3 * LANES;            // item bit 2*lane+k, face item bit 2*LANES+lane
   localparam int PAYLOAD_W = 16;               // per-lane data kept for follow-up items
   localparam int PENDING_SETS = 2;             // item sets that the emitter holds
 
@@ -116,6 +116,30 @@ package wsu_bank_pkg;
       default: row = row - 6'd1;
     endcase
     return {row, column};
+  endfunction
+
+  // TIME FACES
+  function automatic logic top_row(logic [5:0] row);
+    return &row;
+  endfunction
+
+  function automatic logic bottom_row(logic [5:0] row);
+    return ~|row;
+  endfunction
+
+  // The lower face edge of (0, c) has no bit of its own in the bitmap, so it takes E of (c, 63).
+  function automatic upd_t face_toggle(logic [VERTEX_W-1:0] vertex);
+    upd_t update;
+    update = '0;
+    update.op = UPD_TOGGLE;
+    if (top_row(vertex[11:6])) begin
+      update.vertex = vertex;
+      update.edge_code = EDGE_N;
+    end else begin
+      update.vertex = {vertex[5:0], 6'd63};
+      update.edge_code = EDGE_E;
+    end
+    return update;
   endfunction
 
   // root number of the crossing edge of a side

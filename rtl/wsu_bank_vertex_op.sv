@@ -15,6 +15,7 @@ module wsu_bank_vertex_op
   output msg_t response,
   output logic [1:0] update_valid,
   output upd_t [1:0] update,
+  output logic face_update,                    // update 1 is the face edge's toggle
   output logic [1:0] items,
   output logic [PAYLOAD_W-1:0] payload,
   output logic linked,
@@ -40,6 +41,7 @@ module wsu_bank_vertex_op
   logic [5:0] remaining;
   logic leaf;
   logic [2:0] leaf_dir;
+  logic face_leaf;
   lane_t sent;
   upd_t toggle;
   upd_t vpeel;
@@ -54,7 +56,17 @@ module wsu_bank_vertex_op
   assign edge_state = message.flag ? current.growth[GRW_N_HI:GRW_N_LO] : current.growth[GRW_E_HI:GRW_E_LO];
   assign grown_state = edge_state[1] ? edge_state : (edge_state[0] ? EDGE_FULL : EDGE_HALF);
 
-  assign in_dir = op.command ? {2'b10, message.side} : message.num[2:0];
+  // A release takes the face edge away as a peel from the face node, S in round 0 and N in round 63.
+  always_comb begin
+    if (!op.command) begin
+      in_dir = message.num[2:0];
+    end else if (message.op == CMD_RELEASE) begin
+      in_dir = bottom_row(message.va[11:6]) ? DIR_S : DIR_N;
+    end else begin
+      in_dir = {2'b10, message.side};
+    end
+  end
+
   assign edges = peel_edges(current);
   assign present = edges[in_dir];
   assign removed = remove_edge(current, in_dir);
@@ -62,6 +74,8 @@ module wsu_bank_vertex_op
   assign remaining = peel_edges(removed);
   assign leaf = single_edge(remaining);
   assign leaf_dir = edge_index(remaining);
+  assign face_leaf = (top_row(message.va[11:6]) & remaining[DIR_N]) |
+                     (bottom_row(message.va[11:6]) & remaining[DIR_S]);
 
   always_comb begin
     sent = remove_edge(removed, leaf_dir);
@@ -102,6 +116,7 @@ module wsu_bank_vertex_op
     response = message;
     update_valid = 2'b00;
     update = {vpeel, toggle};
+    face_update = 1'b0;
     items = 2'b00;
     payload = '0;
     linked = 1'b0;
@@ -135,8 +150,8 @@ module wsu_bank_vertex_op
           payload = {3'd0, root, field};
         end
 
-        // decoder root peeled its edge to this vertex
-        CMD_VPEEL: begin
+        // decoder root or face node peeled its edge to this vertex
+        CMD_VPEEL, CMD_RELEASE: begin
           if (present) begin
             write = 1'b1;
             updated = removed;
@@ -249,6 +264,9 @@ module wsu_bank_vertex_op
               updated = sent;
               if (leaf_dir[2]) begin
                 update_valid[1] = 1'b1;
+              end else if (face_leaf) begin
+                update_valid[1] = charge;
+                face_update = 1'b1;
               end else begin
                 response_valid = 1'b0;
                 forward_valid = 1'b1;
