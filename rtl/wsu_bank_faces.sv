@@ -51,7 +51,6 @@ module wsu_bank_faces
   logic lower_load;
   logic upper_load;
   logic [LANES-1:0] lower_active;
-  logic [FACE_EDGES-1:0] lower_forest_all;
   logic [2*FACE_EDGES-1:0] in_forest;
   logic [4:0] first;
 
@@ -81,8 +80,9 @@ module wsu_bank_faces
   end
 
   // RESULT STAGE
-  // From the peel preparation on, the flops follow the face bits of every result in rounds 0 and 63,
-  // which keeps them equal to the forest without a removal signal from each peel path.
+  // From the peel preparation on, a flop of each face edge follows its peel bit in every result in
+  // rounds 0 and 63, which keeps it equal to the forest without a removal signal from each peel path.
+  // The lower face edges keep it in their pending bits, which have no other use in the peel.
   assign bottom = result_word[7:2] == 6'd0;
   assign top = result_word[7:2] == 6'd63;
   assign scan_grow = result_valid && result_command && result_op == CMD_GROW;
@@ -131,8 +131,7 @@ module wsu_bank_faces
       end else begin
         for (int i = 0; i < LANES; i++) begin
           if (follow) begin
-            lower_state_q[i] <= {2{result_data[i].growth[PEEL_S]}};
-            lower_pend_q[i] <= 1'b0;
+            lower_pend_q[i] <= result_data[i].growth[PEEL_S];
           end else if (scan_union) begin
             if (lower_pend_q[i]) begin
               lower_state_q[i] <= EDGE_FOREST;
@@ -170,13 +169,7 @@ module wsu_bank_faces
   end
 
   // RELEASE, lowest vertex number first
-  always_comb begin
-    for (int e = 0; e < FACE_EDGES; e++) begin
-      lower_forest_all[e] = lower_state[e] == EDGE_FOREST;
-    end
-  end
-
-  assign in_forest = {upper_forest, lower_forest_all};
+  assign in_forest = {upper_forest, lower_pend};
 
   always_comb begin
     first = 5'd0;
