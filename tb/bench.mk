@@ -8,7 +8,7 @@ BENCH_PERIOD_NS := 1.25
 
 # one run per entry, test:seed
 BENCH_RUNS := stress:1 backpressure:2 collide:3 rounds:4 core_reset:5 cfg_reset:6 reset_min:7 registers:8 dense:9 \
-  clear_drain:10 long_window:11 workload:12
+  faces:10 long_window:11 workload:12
 
 # PENDING RUNS
 # Runs that fail on the RTL as it stands stay out of BENCH_RUNS and design.json until it is fixed.

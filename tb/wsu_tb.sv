@@ -24,9 +24,18 @@ module wsu_tb;
   localparam logic [11:0] REG_CYCLES = 12'h034;
   localparam logic [11:0] REG_MAX_CYCLES = 12'h038;
   localparam logic [11:0] REG_ERRORS = 12'h03C;
-  localparam logic [31:0] ID_VALUE = 32'h5753_0100;
-  localparam logic [31:0] CTRL_RESET = 32'h0000_4001;
-  localparam logic [31:0] CTRL_FIELDS = 32'h0000_FF01;
+  localparam logic [11:0] REG_EXPERIMENT = 12'h040;
+  localparam logic [11:0] REG_WINDOW = 12'h044;
+  localparam logic [31:0] ID_VALUE = 32'h5753_0200;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_6001;
+  localparam logic [31:0] CTRL_FIELDS = 32'h0000_FF03;
+  localparam logic [31:0] CTRL_CLOSE_FIRST = 32'h0000_0002;
+  localparam logic [31:0] EXPERIMENT_FIELDS = 32'h0000_FFFF;
+  localparam logic [31:0] STATUS_FACES = 32'h0000_000C;
+  localparam int MAX_ROUNDS_RESET = wsu_tb_model::MAX_ROUNDS_RESET;
+  localparam int FACE_LOWER = wsu_tb_model::FACE_LOWER;
+  localparam int FACE_UPPER = wsu_tb_model::FACE_UPPER;
+  localparam int SCAN_CHAINS = 19;
 
   // CLOCKS AND RESETS
   real period_ns = 1.25;
@@ -38,6 +47,7 @@ module wsu_tb;
   longint cycle = 0;
   int rst_low_count = 0;
   int cfg_rst_low_count = 0;
+  int rst_high_count = 0;
 
   // PORTS
   logic stream_valid[2];
@@ -67,7 +77,7 @@ module wsu_tb;
   logic [1:0] s_axil_rresp;
   logic s_axil_rvalid;
   logic s_axil_rready;
-  logic [15:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   // TEST STATE
   string test_name = "workload";
@@ -80,8 +90,14 @@ module wsu_tb;
   int epoch_windows = 0;
   int epoch_status_done = 0;
   int window_count = 0;
-  int current_max_rounds = 64;
+  int current_max_rounds = MAX_ROUNDS_RESET;
+  bit current_close_first = 0;
+  int current_length = 0;
+  int next_number = 1;                         // number the unit gives the next window submitted
+  bit number_restart = 0;                      // the window after the next one submitted is number 1
+  window_t last_submitted;
   logic [31:0] ctrl_expected = CTRL_RESET;
+  logic [31:0] experiment_expected = 0;
   int windows_since_clear = 0;
   longint max_cycles_seen = 0;
   logic [2:0] errors_expected = 0;
@@ -129,6 +145,7 @@ module wsu_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     rst_low_count <= rst_n ? 0 : rst_low_count + 1;
+    rst_high_count <= rst_n ? rst_high_count + 1 : 0;
   end
 
   always @(posedge cfg_clk) begin
@@ -174,7 +191,7 @@ module wsu_tb;
     .s_axil_rready(s_axil_rready),
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in(16'd0),
+    .scan_in('0),
     .scan_out(scan_out)
   );
 
@@ -309,6 +326,22 @@ module wsu_tb;
     ctrl_expected = value & CTRL_FIELDS;
   endtask
 
+  task automatic write_experiment(logic [31:0] value);
+    write_reg(REG_EXPERIMENT, value);
+    experiment_expected = value & EXPERIMENT_FIELDS;
+  endtask
+
+  // The configuration that the windows made from here on sample when they open.
+  function automatic void set_configuration(int max_rounds, bit close_first = 0, int length = 0);
+    current_max_rounds = max_rounds;
+    current_close_first = close_first;
+    current_length = length;
+  endfunction
+
+  function automatic logic [31:0] ctrl_value(int max_rounds, bit close_first = 0, bit enable = 1);
+    return {16'd0, 8'(max_rounds), 6'd0, close_first, enable};
+  endfunction
+
   // The clear takes effect within 4 clk cycles of the write.
   task automatic clear_status();
     write_reg(REG_COMMAND, 32'h1);
@@ -329,6 +362,8 @@ module wsu_tb;
     window_t window = new(-1);
     window.label = label;
     window.max_rounds = current_max_rounds;
+    window.close_first = current_close_first;
+    window.experiment_length = current_length;
     return window;
   endfunction
 
@@ -350,19 +385,41 @@ module wsu_tb;
     return window;
   endfunction
 
+  // Window numbers restart at 1 after rst_n and after ENABLE was 0. A window whose own writes clear ENABLE
+  // is the last one opened before that, so the one after it is number 1.
   task automatic submit(window_t window);
     window.pack(LEFT, empty_slot_permille);
     window.pack(RIGHT, empty_slot_permille);
+    if (last_submitted != null && disables(last_submitted)) next_number = 1;
+    window.set_faces(next_number);
+    if (number_restart) next_number = 1;
+    else if (next_number < 65535) next_number++;
+    number_restart = 0;
+    last_submitted = window;
     window.resolve();
+    if (window.expected_rounds >= 0 && window.rounds != window.expected_rounds) fail($sformatf("bench model: %s takes %0d rounds, not the %0d it is written for", window.label, window.rounds, window.expected_rounds));
     window.number = window_count++;
     window.epoch = epoch;
     window.epoch_index = epoch_windows++;
     side_queue[LEFT].push_back(window);
     side_queue[RIGHT].push_back(window);
     drain_queue.push_back(window);
-    note($sformatf("window %0d %s: %0d left and %0d right roots, %s", window.number, window.label,
-                   window.root_count(LEFT), window.root_count(RIGHT), window.summary()));
+    note($sformatf("window %0d %s: number %0d, %0d left and %0d right roots, %s", window.number, window.label,
+                   window.open_number, window.root_count(LEFT), window.root_count(RIGHT), window.summary()));
   endtask
+
+  function automatic bit disables(window_t window);
+    foreach (window.write_address[k]) begin
+      if (window.write_address[k] == REG_CTRL && !window.write_data[k][0]) return 1;
+    end
+    return 0;
+  endfunction
+
+  // ENABLE written 0 while the unit has a window open clears the count, and that window keeps its number.
+  function automatic void count_cleared(bit window_open);
+    if (window_open) number_restart = 1;
+    else next_number = 1;
+  endfunction
 
   function automatic void flush_windows();
     side_queue[LEFT].delete();
@@ -375,7 +432,8 @@ module wsu_tb;
 
   function automatic bit last_released(window_t window);
     if (window.hold_last) return 0;
-    if (window.has_ctrl_write && !window.ctrl_written) return 0;
+    if (window.write_address.size() > 0 && !window.writes_done) return 0;
+    if (window.check_open && !window.open_checked) return 0;
     return window.early_last || epoch_status_done >= window.epoch_index;
   endfunction
 
@@ -525,7 +583,7 @@ module wsu_tb;
   function automatic void finish_window(window_t window, ref logic [127:0] data[BEATS]);
     string messages[$];
     string growth_exit = "resolved";
-    int errors = window.check_corrections(data, messages);
+    int errors = window.check_corrections(data, messages) + window.check_expected_bits(data, messages);
     longint cycles = window.done_cycle - window.first_beat_cycle;
     foreach (messages[k]) begin
       if (k < 8) fail($sformatf("window %0d corrections: %s", window.number, messages[k]));
@@ -636,8 +694,9 @@ module wsu_tb;
   endtask
 
   // CONFIGURATION WRITES TIED TO A WINDOW
-  // The write goes out once the window is open and before its last beats, so the window keeps the values it
-  // sampled at its start and the next window takes the new ones.
+  // The writes go out once the window is open and before its last beats, so the window keeps the values it
+  // sampled at its start and the next window takes the new ones. A window that checks its opening reads its
+  // faces in STATUS and its number in WINDOW first.
   task automatic apply_window_writes();
     bit none = 0;
     forever begin
@@ -645,25 +704,44 @@ module wsu_tb;
       if (none) rest();
       else tick();
       foreach (drain_queue[k]) begin
-        if (found < 0 && drain_queue[k].has_ctrl_write && !drain_queue[k].ctrl_written && drain_queue[k].opened) found = k;
+        if (found < 0 && drain_queue[k].opened && ((drain_queue[k].check_open && !drain_queue[k].open_checked) ||
+                                                   (drain_queue[k].write_address.size() > 0 && !drain_queue[k].writes_done))) found = k;
       end
       none = found < 0;
       if (none) continue;
       begin
         window_t window = drain_queue[found];
-        write_ctrl(window.ctrl_write);
-        window.ctrl_written = 1;
+        int my_epoch = epoch;
+        if (window.check_open && !window.open_checked) begin
+          logic [31:0] value;
+          logic [31:0] faces = {28'd0, window.face_closed[FACE_UPPER], window.face_closed[FACE_LOWER], 2'd0};
+          read_reg(REG_STATUS, value);
+          if (epoch == my_epoch && (value & STATUS_FACES) !== faces)
+            fail($sformatf("window %0d %s: STATUS faces 0x%01h, expected 0x%01h", window.number, window.label, value[3:0] & 4'hC, faces[3:0]));
+          read_reg(REG_WINDOW, value);
+          if (epoch == my_epoch && value !== 32'(window.open_number))
+            fail($sformatf("window %0d %s: WINDOW %0d, expected %0d", window.number, window.label, value, window.open_number));
+          window.open_checked = 1;
+        end
+        foreach (window.write_address[k]) begin
+          if (epoch != my_epoch) break;
+          if (window.write_address[k] == REG_CTRL) write_ctrl(window.write_data[k]);
+          else if (window.write_address[k] == REG_EXPERIMENT) write_experiment(window.write_data[k]);
+          else write_reg(window.write_address[k], window.write_data[k]);
+        end
+        window.writes_done = 1;
       end
     end
   endtask
 
   // RESET RULES
   // A reset passes two registers of its domain before it reaches the logic, so the outputs are judged from
-  // the third rising edge of the reset on.
+  // the third rising edge of the reset on, and the streams stay not ready in the first cycle after it.
   task automatic check_reset_outputs();
     forever begin
-      if (rst_n && cfg_rst_n && rst_low_count == 0 && cfg_rst_low_count == 0) rest();
+      if (rst_n && cfg_rst_n && rst_low_count == 0 && cfg_rst_low_count == 0 && rst_high_count > 1) rest();
       else tick();
+      if (rst_n && rst_high_count <= 1 && (stream_ready[LEFT] !== 0 || stream_ready[RIGHT] !== 0)) fail("stream ready is 1 in the first cycle after rst_n");
       if (rst_low_count >= 3) begin
         if (stream_ready[LEFT] !== 0 || stream_ready[RIGHT] !== 0) fail($sformatf("stream ready is still 1 after %0d clk edges of rst_n", rst_low_count));
         if (cor_valid !== 0) fail($sformatf("cor_valid is still 1 after %0d clk edges of rst_n", rst_low_count));
@@ -674,7 +752,14 @@ module wsu_tb;
     end
   endtask
 
-  task automatic core_reset(int length, int phase, window_t after[$] = {});
+  // With access_after set, the master is kept free through the reset, and a read of WINDOWS and a write of
+  // EXPERIMENT go out in the first cfg_clk cycle after it. The beats of the windows after the reset are offered
+  // from the third cycle of the reset on when offer_in_reset is set.
+  task automatic core_reset(int length, int phase, window_t after[$] = {}, bit access_after = 0);
+    if (access_after) begin
+      u_axil.reserved = 1;
+      while (u_axil.write_busy || u_axil.read_busy) @(negedge clk);
+    end
     align_core(phase);
     note($sformatf("rst_n low for %0d clk cycles, first sampled on clk cycle %0d of the cfg_clk period", length, cfg_clk));
     rst_n = 0;
@@ -685,11 +770,36 @@ module wsu_tb;
     windows_since_clear = 0;
     max_cycles_seen = 0;
     errors_expected = 0;
+    next_number = 1;
+    number_restart = 0;
+    last_submitted = null;
     foreach (after[k]) submit(after[k]);
     repeat (length) @(negedge clk);
     if (rst_low_count != length) $fatal(1, "bench: rst_n was sampled low on %0d edges, not %0d", rst_low_count, length);
     rst_n = 1;
     last_progress_cycle = cycle;
+    if (access_after) access_after_core_reset();
+  endtask
+
+  // The written LENGTH is beyond any window number a run reaches, so no face closes by it.
+  task automatic access_after_core_reset();
+    logic [31:0] value;
+    logic [31:0] length = 32'h0000_8000 | 32'($urandom_range(16'h7FFF));
+    bit read_done;
+    bit write_done;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    if (cfg_clk) @(negedge clk);
+    fork
+      u_axil.read(REG_WINDOWS, value, read_done, read_response, 1);
+      u_axil.write(REG_EXPERIMENT, length, 4'hF, write_done, write_response, 1);
+    join
+    if (!read_done || !write_done || read_response != 0 || write_response != 0) fail("access in the first cfg_clk cycle after rst_n did not complete with OKAY");
+    if (read_done && value !== 0) fail($sformatf("WINDOWS read in the first cycle after rst_n returned %0d", value));
+    experiment_expected = length;
+    u_axil.reserved = 0;
+    expect_reg(REG_EXPERIMENT, experiment_expected, EXPERIMENT_FIELDS, "EXPERIMENT written in the first cycle after rst_n");
+    current_length = length;
   endtask
 
   // With probe set, the master offers a transfer on every channel in the middle of the reset, and none may be
@@ -714,7 +824,8 @@ module wsu_tb;
     if (cfg_rst_low_count != length) $fatal(1, "bench: cfg_rst_n was sampled low on %0d edges, not %0d", cfg_rst_low_count, length);
     cfg_rst_n = 1;
     ctrl_expected = CTRL_RESET;
-    current_max_rounds = 64;
+    experiment_expected = 0;
+    set_configuration(MAX_ROUNDS_RESET);
     if (access_after) begin
       logic [31:0] value;
       bit read_done;
@@ -723,12 +834,12 @@ module wsu_tb;
       logic [1:0] write_response;
       fork
         u_axil.read(REG_CTRL, value, read_done, read_response, 1);
-        u_axil.write(REG_CTRL, 32'h0000_4101, 4'hF, write_done, write_response, 1);
+        u_axil.write(REG_CTRL, ctrl_value(MAX_ROUNDS_RESET + 1), 4'hF, write_done, write_response, 1);
       join
       if (!read_done || !write_done || read_response != 0 || write_response != 0) fail("access in the first cfg_clk cycle after cfg_rst_n did not complete with OKAY");
-      if (value !== CTRL_RESET && value !== 32'h0000_4101) fail($sformatf("CTRL read in the first cycle after cfg_rst_n returned 0x%08h", value));
-      ctrl_expected = 32'h0000_4101;
-      current_max_rounds = 65;
+      if (value !== CTRL_RESET && value !== ctrl_value(MAX_ROUNDS_RESET + 1)) fail($sformatf("CTRL read in the first cycle after cfg_rst_n returned 0x%08h", value));
+      ctrl_expected = ctrl_value(MAX_ROUNDS_RESET + 1);
+      current_max_rounds = MAX_ROUNDS_RESET + 1;
     end
     u_axil.reserved = 0;
     last_progress_cycle = cycle;
@@ -736,7 +847,7 @@ module wsu_tb;
 
   // A reader of the identifier and of unmapped addresses that runs beside the traffic.
   task automatic read_in_background();
-    logic [11:0] unmapped[4] = '{12'h040, 12'h100, 12'h804, 12'hFFC};
+    logic [11:0] unmapped[4] = '{12'h048, 12'h100, 12'h804, 12'hFFC};
     forever begin
       logic [31:0] value;
       bit done;
@@ -783,7 +894,7 @@ module wsu_tb;
     cfg_rst_n = 1;
     if (ctrl_value != CTRL_RESET) begin
       write_ctrl(ctrl_value);
-      current_max_rounds = ctrl_value[15:8];
+      set_configuration(ctrl_value[15:8], ctrl_value[1]);
     end
     @(negedge clk);
     rst_n = 1;
@@ -829,6 +940,57 @@ module wsu_tb;
     for (int vertex = 0; vertex < wsu_tb_model::VERTICES; vertex++) begin
       if (chosen[vertex]) window.add_record(LEFT, vertex, root, 1, 0);
     end
+    return window;
+  endfunction
+
+  // TIME FACES
+  localparam int FACE_ROUND_LIMIT = 10;        // MAX_ROUNDS of the cases that end at the round limit
+
+  function automatic window_t lone_root_window(string label, int row, int col, int side, int rounds = -1);
+    window_t window = make_window(label);
+    window.add_run(side, row, col, 1, $urandom_range(255), 1, 0);
+    window.expected_rounds = rounds;
+    window.check_open = 1;
+    return window;
+  endfunction
+
+  // Lone odd roots two columns apart on a face row join through the vertex between them in two rounds and
+  // fill both face edges, so after the leaves every tree is a path between two face nodes. Each period of
+  // five columns holds one tree, and its corrections are the two in-plane edges and the two crossing edges.
+  function automatic window_t face_pairs_window(string label, bit lower, bit upper);
+    window_t window = make_window(label);
+    for (int col = 0; col + 2 < wsu_tb_model::COLUMNS; col += 5) begin
+      if (upper) begin
+        window.add_run(LEFT, 63, col, 1, window.next_root(LEFT), 1, 0);
+        window.add_run(LEFT, 63, col + 2, 1, window.next_root(LEFT), 1, 0);
+        window.expect_bit(63, col, wsu_tb_model::EDGE_L);
+        window.expect_bit(63, col + 2, wsu_tb_model::EDGE_L);
+        window.expect_bit(63, col, wsu_tb_model::EDGE_E);
+        window.expect_bit(63, col + 1, wsu_tb_model::EDGE_E);
+      end
+      if (lower) begin
+        window.add_run(RIGHT, 0, col, 1, window.next_root(RIGHT), 1, 0);
+        window.add_run(RIGHT, 0, col + 2, 1, window.next_root(RIGHT), 1, 0);
+        window.expect_bit(0, col, wsu_tb_model::EDGE_R);
+        window.expect_bit(0, col + 2, wsu_tb_model::EDGE_R);
+        window.expect_bit(0, col, wsu_tb_model::EDGE_E);
+        window.expect_bit(0, col + 1, wsu_tb_model::EDGE_E);
+      end
+    end
+    window.records[LEFT].shuffle();
+    window.records[RIGHT].shuffle();
+    window.expected_rounds = 2;
+    return window;
+  endfunction
+
+  // One lone odd root at each end of a face row, on one window each, so that the window is stuck at the round
+  // limit whenever one of them meets a closed face.
+  function automatic window_t experiment_window(string label, int rounds);
+    window_t window = make_window(label);
+    window.add_run(RIGHT, 0, 21, 1, 3, 1, 0);
+    window.add_run(LEFT, 63, 50, 1, 4, 1, 0);
+    window.expected_rounds = rounds;
+    window.check_open = 1;
     return window;
   endfunction
 
@@ -1209,9 +1371,10 @@ module wsu_tb;
     if (2 * saved < updates) fail($sformatf("splitting %0d updates between the sides saved %0d cycles, less than %0d", updates, saved, updates / 2));
   endtask
 
+  // CLEAR SWEEP
   // The same window is sent again and again with a status clear started one cycle earlier each time, from the
   // cycle its first correction beat appeared in the measured copy, on both clk cycles of a cfg_clk period.
-  task automatic test_clear_drain();
+  task automatic test_clear_sweep();
     window_t reference = quick_window("clear sweep reference", 8);
     submit(quick_window("before the sweep", 40));
     wait_idle();
@@ -1245,6 +1408,126 @@ module wsu_tb;
     if (clear_after_drain == 0 || clear_before_drain == 0) fail("the clear sweep did not reach across the drain");
   endtask
 
+  // The run starts with CLOSE_FIRST set, so its first window has the lower face closed. Every window checks
+  // its faces in STATUS and its number in WINDOW once it is open, and the cases with one outcome check their
+  // correction bits exactly.
+  task automatic test_faces();
+    window_t window;
+    window_t three[3];
+    localparam int E = wsu_tb_model::EDGE_E;
+    localparam int N = wsu_tb_model::EDGE_N;
+    localparam int L = wsu_tb_model::EDGE_L;
+    localparam int R = wsu_tb_model::EDGE_R;
+
+    // face_lower_closed, face_lower_open
+    window = lone_root_window("face_lower_closed: lone odd root at (0, 37), lower face closed", 0, 37, RIGHT, FACE_ROUND_LIMIT);
+    window.add_write(REG_CTRL, CTRL_RESET);
+    submit(window);
+    set_configuration(MAX_ROUNDS_RESET);
+    window = lone_root_window("face_lower_open: lone odd root at (0, 37)", 0, 37, RIGHT, 2);
+    window.expect_bit(0, 37, R);
+    window.expect_bit(37, 63, E);
+    submit(window);
+
+    // face_upper_open, face_upper_closed
+    window = lone_root_window("face_upper_open: lone odd root at (63, 5)", 63, 5, LEFT, 2);
+    window.expect_bit(63, 5, L);
+    window.expect_bit(63, 5, N);
+    window.add_write(REG_EXPERIMENT, next_number + 1);
+    window.add_write(REG_CTRL, ctrl_value(FACE_ROUND_LIMIT));
+    submit(window);
+    set_configuration(FACE_ROUND_LIMIT, 0, next_number);
+    window = lone_root_window("face_upper_closed: lone odd root at (63, 5), upper face closed", 63, 5, LEFT, FACE_ROUND_LIMIT);
+    window.add_write(REG_CTRL, CTRL_RESET);
+    window.add_write(REG_EXPERIMENT, 0);
+    submit(window);
+    set_configuration(MAX_ROUNDS_RESET);
+
+    // face_pair_upper: both face edges full, one of them released
+    window = make_window("face_pair_upper: lone odd roots at (63, 10) and (63, 12)");
+    window.add_run(LEFT, 63, 10, 1, 10, 1, 0);
+    window.add_run(LEFT, 63, 12, 1, 12, 1, 0);
+    window.expect_bit(63, 10, E);
+    window.expect_bit(63, 11, E);
+    window.expect_bit(63, 10, L);
+    window.expect_bit(63, 12, L);
+    window.expected_rounds = 2;
+    window.check_open = 1;
+    submit(window);
+
+    // face_boundary_root: the ingress releases the boundary root before any face edge, so the charge of
+    // (63, 20) ends at its face node
+    window = make_window("face_boundary_root: lone odd root at (63, 20) beside an even boundary root at (63, 21)");
+    window.add_run(LEFT, 63, 20, 1, 30, 1, 0);
+    window.add_run(RIGHT, 63, 21, 1, 31, 0, 1);
+    window.expect_bit(63, 20, L);
+    window.expect_bit(63, 20, N);
+    window.expected_rounds = 2;
+    window.check_open = 1;
+    submit(window);
+
+    // face_growth: (63, 20) joins in round 6, and its face edge fills in rounds 7 and 8
+    window = lone_root_window("face_growth: lone odd root at (60, 20)", 60, 20, LEFT, 8);
+    submit(window);
+
+    // both faces at all four corners; the lower face bit of (0, 0) is the E bit of (0, 63), whose own face
+    // bit is the E bit of (63, 63)
+    window = make_window("face corners: lone odd roots at (0, 0), (0, 63), (63, 0) and (63, 63)");
+    window.add_run(LEFT, 0, 0, 1, 1, 1, 0);
+    window.add_run(RIGHT, 0, 63, 1, 2, 1, 0);
+    window.add_run(RIGHT, 63, 0, 1, 3, 1, 0);
+    window.add_run(LEFT, 63, 63, 1, 4, 1, 0);
+    window.expect_bit(0, 0, L);
+    window.expect_bit(0, 63, E);
+    window.expect_bit(0, 63, R);
+    window.expect_bit(63, 63, E);
+    window.expect_bit(63, 0, R);
+    window.expect_bit(63, 0, N);
+    window.expect_bit(63, 63, L);
+    window.expect_bit(63, 63, N);
+    window.expected_rounds = 2;
+    window.check_open = 1;
+    submit(window);
+
+    // a face release in every tree, 13 on each face, then ENABLE 0 so that windows count from 1 again
+    window = face_pairs_window("face pairs on both faces", 1, 1);
+    window.check_open = 1;
+    window.add_write(REG_CTRL, ctrl_value(MAX_ROUNDS_RESET, 0, 0));
+    submit(window);
+    wait_idle();
+    expect_reg(REG_WINDOW, 0, '1, "WINDOW with ENABLE 0");
+
+    // experiment_three: LENGTH is written while window 2 runs and closes the upper face of window 3
+    write_ctrl(ctrl_value(FACE_ROUND_LIMIT, 1));
+    set_configuration(FACE_ROUND_LIMIT, 1, 0);
+    three[0] = experiment_window("experiment_three window 1, lower face closed", FACE_ROUND_LIMIT);
+    three[1] = experiment_window("experiment_three window 2, both faces open", 2);
+    three[1].add_write(REG_EXPERIMENT, 3);
+    submit(three[0]);
+    submit(three[1]);
+    set_configuration(FACE_ROUND_LIMIT, 1, 3);
+    three[2] = experiment_window("experiment_three window 3, upper face closed", FACE_ROUND_LIMIT);
+    three[2].add_write(REG_CTRL, ctrl_value(FACE_ROUND_LIMIT, 1, 0));
+    submit(three[2]);
+    wait_idle();
+    if (three[0].open_number != 1 || three[2].open_number != 3 || !three[0].face_closed[FACE_LOWER] || three[0].face_closed[FACE_UPPER] ||
+        three[1].face_closed[FACE_LOWER] || three[1].face_closed[FACE_UPPER] || three[2].face_closed[FACE_LOWER] || !three[2].face_closed[FACE_UPPER])
+      fail("bench model: experiment_three does not close the lower face of window 1 and the upper face of window 3 alone");
+
+    // experiment_one: both faces of window 1 closed
+    write_experiment(1);
+    write_ctrl(ctrl_value(FACE_ROUND_LIMIT, 1));
+    set_configuration(FACE_ROUND_LIMIT, 1, 1);
+    window = experiment_window("experiment_one, both faces closed", FACE_ROUND_LIMIT);
+    window.add_write(REG_CTRL, CTRL_RESET);
+    window.add_write(REG_EXPERIMENT, 0);
+    submit(window);
+    set_configuration(MAX_ROUNDS_RESET);
+    submit(experiment_window("window 2 after experiment_one, both faces open", 2));
+    wait_idle();
+    expect_reg(REG_EXPERIMENT, 0, EXPERIMENT_FIELDS, "EXPERIMENT after the experiments");
+  endtask
+
   // CYCLES and MAX_CYCLES are 32-bit registers, so a window held in its load past 2^20 cycles reads its full count.
   task automatic test_long_window();
     window_t window = quick_window("held in its load past 2^20 cycles", 6);
@@ -1269,17 +1552,28 @@ module wsu_tb;
     submit(pair_window("odd singletons 6 apart, more than four rounds", 30, 10, 30, 16));
 
     window = pair_window("odd singletons 2 apart diagonally", 10, 60, 11, 61);
-    window.has_ctrl_write = 1;
-    window.ctrl_write = 32'h0000_0301;
+    window.add_write(REG_CTRL, ctrl_value(3));
     submit(window);
     current_max_rounds = 3;
     window = pair_window("MAX_ROUNDS 3 against a pair 6 apart", 30, 10, 30, 16);
-    window.has_ctrl_write = 1;
-    window.ctrl_write = CTRL_RESET;
+    window.add_write(REG_CTRL, CTRL_RESET);
     submit(window);
-    current_max_rounds = 64;
-    submit(pair_window("odd singletons 5 apart after the round limit", 0, 0, 0, 5));
-    submit(stuck_window());
+    current_max_rounds = MAX_ROUNDS_RESET;
+
+    // both faces closed, so that the seam has no boundary to reach
+    window = pair_window("odd singletons 5 apart after the round limit", 0, 0, 0, 5);
+    window.add_write(REG_CTRL, ctrl_value(MAX_ROUNDS_RESET, 0, 0));
+    submit(window);
+    wait_idle();
+    write_experiment(1);
+    write_ctrl(ctrl_value(MAX_ROUNDS_RESET, 1));
+    set_configuration(MAX_ROUNDS_RESET, 1, 1);
+    window = stuck_window();
+    window.check_open = 1;
+    window.add_write(REG_CTRL, CTRL_RESET);
+    window.add_write(REG_EXPERIMENT, 0);
+    submit(window);
+    set_configuration(MAX_ROUNDS_RESET);
     submit(quick_window("short window after the errors"));
     wait_idle();
     clear_status();
@@ -1306,8 +1600,7 @@ module wsu_tb;
     longint allowed;
 
     lead = quick_window("sets MAX_ROUNDS for the scan rate windows", 6);
-    lead.has_ctrl_write = 1;
-    lead.ctrl_write = {16'd0, 8'(FIRST_LIMIT), 8'd1};
+    lead.add_write(REG_CTRL, ctrl_value(FIRST_LIMIT));
     submit(lead);
     wait_idle();
 
@@ -1329,15 +1622,14 @@ module wsu_tb;
           end
         end
         window.add_run(LEFT, 4, 30, 1, 255, 1, 0);
-        window.has_ctrl_write = 1;
-        window.ctrl_write = last ? CTRL_RESET : {16'd0, 8'(FIRST_LIMIT + (1 - copy) * EXTRA_ROUNDS), 8'd1};
+        window.add_write(REG_CTRL, last ? CTRL_RESET : ctrl_value(FIRST_LIMIT + (1 - copy) * EXTRA_ROUNDS));
         submit(window);
         wait_idle();
         latency[even_roots][copy] = window.drain_cycle - window.first_beat_cycle;
       end
       extra[even_roots] = latency[even_roots][1] - latency[even_roots][0];
     end
-    current_max_rounds = 64;
+    current_max_rounds = MAX_ROUNDS_RESET;
 
     foreach (words[bank]) if (words[bank] > busiest) busiest = words[bank];
     allowed = longint'(EXTRA_ROUNDS) * busiest * 9 / 2;
@@ -1345,6 +1637,131 @@ module wsu_tb;
                    EXTRA_ROUNDS, extra[0], extra[1], busiest, allowed));
     if (extra[1] - extra[0] > allowed) fail($sformatf("even roots on %0d words a bank added %0d cycles to %0d rounds, more than %0d",
                                                       busiest, extra[1] - extra[0], EXTRA_ROUNDS, allowed));
+  endtask
+
+  // RESETS IN EVERY PHASE
+  // A window of each kind spends most of its time in the phase named: held before its last beats (load), a
+  // lone odd root 8 rows from the lower face (grow), even pairs joined at load (peel), pairs of lone odd
+  // roots on both faces that leave a face edge in every tree (release), and a slow correction stream (drain).
+  // The lone root in row 8 reaches the lower face in 18 rounds, long enough to be met and short enough to
+  // keep the run short, since every round scans its whole cluster three times.
+  // Peel and release are found from a copy sent first on the same cycle of a cfg_clk period, which takes
+  // exactly as long, by a fraction of its time from the last record beat to the first correction beat.
+  localparam int PHASE_LOAD = 0;
+  localparam int PHASE_GROW = 1;
+  localparam int PHASE_PEEL = 2;
+  localparam int PHASE_RELEASE = 3;
+  localparam int PHASE_DRAIN = 4;
+  localparam int PHASES = 5;
+  localparam int RESET_CORE = 0;
+  localparam int RESET_CFG = 1;
+  localparam int RESET_BOTH = 2;
+  localparam string PHASE_NAMES[PHASES] = '{"load", "grow", "peel", "release", "drain"};
+  localparam string RESET_NAMES[3] = '{"rst_n", "cfg_rst_n", "both resets"};
+
+  function automatic longint last_beat(window_t window);
+    return window.last_beat_cycle[LEFT] > window.last_beat_cycle[RIGHT] ? window.last_beat_cycle[LEFT] : window.last_beat_cycle[RIGHT];
+  endfunction
+
+  function automatic window_t phase_window(int phase, string label);
+    window_t window;
+    case (phase)
+      PHASE_GROW: begin
+        window = make_window(label);
+        window.add_run(LEFT, 8, 9, 1, $urandom_range(255), 1, 0);
+        window.add_run(RIGHT, 50, 40, 3, $urandom_range(255), 1, 0);
+        window.add_run(LEFT, 50, 41, 2, $urandom_range(255), 1, 0);
+      end
+      PHASE_PEEL: window = paired_rows_window(label, 20, 3, 2);
+      PHASE_RELEASE: window = face_pairs_window(label, 1, 1);
+      default: window = quick_window(label);
+    endcase
+    return window;
+  endfunction
+
+  // Puts the window in the phase and returns at the cycle the reset should start.
+  task automatic reach_phase(window_t window, int phase, longint tail);
+    case (phase)
+      PHASE_LOAD: begin
+        while (!window.holding[LEFT] || !window.holding[RIGHT]) tick();
+        wait_cycles($urandom_range(40));
+      end
+      PHASE_GROW: begin
+        while (window.last_beat_cycle[LEFT] < 0 || window.last_beat_cycle[RIGHT] < 0) tick();
+        wait_cycles($urandom_range(1000, 100));
+      end
+      PHASE_PEEL, PHASE_RELEASE: begin
+        int low = phase == PHASE_PEEL ? 45 : 70;
+        int high = phase == PHASE_PEEL ? 80 : 90;
+        longint at;
+        while (window.last_beat_cycle[LEFT] < 0 || window.last_beat_cycle[RIGHT] < 0) tick();
+        at = last_beat(window) + tail * $urandom_range(high, low) / 100;
+        while (cycle < at) tick();
+      end
+      default: begin
+        while (window.drain_cycle < 0) tick();
+        wait_cycles($urandom_range(100, 10));
+      end
+    endcase
+  endtask
+
+  // A reset of the core loses the window, and a window on the same roots and vertices follows. The first
+  // window after it is held before its last beats until the cleared status has been read. A reset of the
+  // configuration alone leaves the window to finish with its own figures.
+  task automatic reset_in_phase(int phase, int kind, bit minimum, string tag);
+    window_t target;
+    window_t after[$];
+    longint tail = 0;
+    int core_length = minimum ? 16 : 16 + $urandom_range(8);
+    int cfg_length = minimum ? 8 : 8 + $urandom_range(4);
+    string label = $sformatf("%s %s in its %s", tag, RESET_NAMES[kind], PHASE_NAMES[phase]);
+    offer_in_reset = 1;
+    if (phase == PHASE_PEEL || phase == PHASE_RELEASE) begin
+      window_t measured = phase_window(phase, $sformatf("%s, measured copy", label));
+      submit_aligned(measured, 0);
+      wait_idle();
+      tail = measured.drain_cycle - last_beat(measured);
+      target = make_window($sformatf("%s, copy that meets the reset", label));
+      target.fill_copy(measured);
+      submit_aligned(target, 0);
+    end else begin
+      target = phase_window(phase, label);
+      target.hold_last = phase == PHASE_LOAD;
+      if (phase == PHASE_DRAIN) cor_ready_permille = 250;
+      submit(target);
+    end
+    reach_phase(target, phase, tail);
+    if (kind != RESET_CFG) begin
+      window_t again = make_window($sformatf("same roots and vertices after %s in a %s", RESET_NAMES[kind], PHASE_NAMES[phase]));
+      again.fill_reused(target);
+      again.hold_last = 1;
+      after = '{again, quick_window($sformatf("short window after %s in a %s", RESET_NAMES[kind], PHASE_NAMES[phase]), 10)};
+    end
+    case (kind)
+      RESET_CORE: core_reset(core_length, -1, after, 1);
+      RESET_CFG: cfg_reset(cfg_length, 1, 1);
+      default: begin
+        int offset = $urandom_range(6);
+        fork
+          core_reset(core_length, -1, after);
+          begin
+            repeat (offset) @(negedge clk);
+            cfg_reset(cfg_length, 1, 1);
+          end
+        join
+      end
+    endcase
+    cor_ready_permille = 1000;
+    if (kind != RESET_CFG) begin
+      expect_status_clear($sformatf("after %s", label));
+      expect_reg(REG_WINDOW, 1, '1, $sformatf("WINDOW after %s with the first window after it open", label));
+    end
+    if (kind == RESET_CORE) expect_reg(REG_CTRL, ctrl_expected, CTRL_FIELDS, $sformatf("CTRL kept through %s", label));
+    else expect_reg(REG_EXPERIMENT, 0, EXPERIMENT_FIELDS, $sformatf("EXPERIMENT after %s", label));
+    target.hold_last = 0;
+    foreach (after[k]) after[k].hold_last = 0;
+    wait_idle();
+    offer_in_reset = 0;
   endtask
 
   task automatic test_core_reset();
@@ -1363,7 +1780,7 @@ module wsu_tb;
     window.fill_reused(lost);
     window.hold_last = 1;
     after = '{window};
-    core_reset(16 + $urandom_range(4), -1, after);
+    core_reset(16 + $urandom_range(4), -1, after, 1);
     expect_status_clear("after rst_n in the load");
     expect_reg(REG_CTRL, ctrl_expected, CTRL_FIELDS, "CTRL kept through rst_n");
     window.hold_last = 0;
@@ -1378,7 +1795,7 @@ module wsu_tb;
     window.fill_reused(lost);
     window.hold_last = 1;
     after = '{window, quick_window("short window after a reset in growth")};
-    core_reset(16, 0, after);
+    core_reset(16, 0, after, 1);
     expect_status_clear("after rst_n in growth");
     window.hold_last = 0;
     wait_idle();
@@ -1394,11 +1811,16 @@ module wsu_tb;
     window.fill_reused(lost);
     window.hold_last = 1;
     after = '{window};
-    core_reset(17, 1, after);
+    core_reset(17, 1, after, 1);
     cor_ready_permille = 1000;
     expect_status_clear("after rst_n in a drain");
     window.hold_last = 0;
     wait_idle();
+
+    // every phase, the peel and its release among them
+    for (int phase = 0; phase < PHASES; phase++) reset_in_phase(phase, RESET_CORE, 0, "random-length");
+    reset_in_phase(PHASE_PEEL, RESET_CORE, 0, "second random-length");
+    offer_in_reset = 1;
 
     // odd number of clears, then rst_n alone
     clear_status();
@@ -1430,16 +1852,49 @@ module wsu_tb;
       wait_cycles(40);
       after = '{quick_window($sformatf("first after a held drain %0d", k)),
                 quick_window($sformatf("second after a held drain %0d", k))};
-      core_reset(16, k, after);
+      core_reset(16, k, after, 1);
       cor_hold = 0;
       wait_idle();
     end
+
+    // CLOSE_FIRST closes the lower face of the first window after rst_n, which numbers windows from 1 again
+    write_ctrl(ctrl_value(8, 1));
+    set_configuration(8, 1, current_length);
+    window = make_window("lone odd root at (0, 44), first after rst_n with CLOSE_FIRST");
+    window.add_run(RIGHT, 0, 44, 1, 9, 1, 0);
+    window.check_open = 1;
+    window.add_write(REG_CTRL, CTRL_RESET);
+    after = '{window};
+    core_reset(16, -1, after, 1);
+    set_configuration(MAX_ROUNDS_RESET, 0, current_length);
+    window = make_window("lone odd root at (0, 44), second after rst_n");
+    window.add_run(RIGHT, 0, 44, 1, 9, 1, 0);
+    window.check_open = 1;
+    window.expected_rounds = 2;
+    submit(window);
+    wait_idle();
   endtask
 
   task automatic test_cfg_reset();
     window_t window;
     window_t paused;
     background_reads = 1;
+
+    // the window in growth keeps the MAX_ROUNDS and closed upper face that it sampled
+    window = quick_window("sets LENGTH for the window after it", 6);
+    window.add_write(REG_EXPERIMENT, 2);
+    submit(window);
+    set_configuration(32, 0, 2);
+    window = make_window("lone odd root at (40, 9), upper face closed, MAX_ROUNDS 32");
+    window.add_run(LEFT, 40, 9, 1, 77, 1, 0);
+    window.check_open = 1;
+    submit(window);
+    while (window.last_beat_cycle[LEFT] < 0 || window.last_beat_cycle[RIGHT] < 0) tick();
+    wait_cycles($urandom_range(1000, 200));
+    cfg_reset(8 + $urandom_range(4), 1, 1);
+    wait_idle();
+    if (!window.round_limit || window.rounds != 32) fail($sformatf("bench model: the window kept through cfg_rst_n takes %0d rounds, not the round limit of 32", window.rounds));
+    expect_reg(REG_EXPERIMENT, 0, EXPERIMENT_FIELDS, "EXPERIMENT after cfg_rst_n");
 
     // mid-traffic, with transfers offered during the reset and an access in the first cycle after
     for (int k = 0; k < 4; k++) submit(quick_window("carried through cfg_rst_n"));
@@ -1450,10 +1905,13 @@ module wsu_tb;
     wait_idle();
     expect_windows("window count kept through cfg_rst_n");
 
+    // every phase
+    for (int phase = 0; phase < PHASES; phase++) reset_in_phase(phase, RESET_CFG, 0, "random-length");
+    background_reads = 1;
+
     // ENABLE is 0 until cfg_rst_n returns it to 1
     window = quick_window("last before ENABLE 0");
-    window.has_ctrl_write = 1;
-    window.ctrl_write = 32'h0000_4000;
+    window.add_write(REG_CTRL, ctrl_value(MAX_ROUNDS_RESET, 0, 0));
     submit(window);
     paused = quick_window("waits for ENABLE");
     submit(paused);
@@ -1461,6 +1919,7 @@ module wsu_tb;
     wait_cycles(400);
     if (paused.first_beat_cycle >= 0) fail("a window opened while ENABLE was 0");
     expect_reg(REG_STATUS, 0, 32'h3, "STATUS with ENABLE 0 and nothing in flight");
+    expect_reg(REG_WINDOW, 0, '1, "WINDOW with ENABLE 0");
     cfg_reset(8);
     wait_idle();
     expect_reg(REG_CTRL, CTRL_RESET, CTRL_FIELDS, "CTRL after cfg_rst_n");
@@ -1481,45 +1940,20 @@ module wsu_tb;
     submit(quick_window("after the clear that followed cfg_rst_n"));
   endtask
 
-  // Each reset at its minimum length from a random state: a window in any phase, random configuration and a
-  // random number of clears, with rst_n starting on either clk cycle of a cfg_clk period.
+  // Each reset alone and both together at their minimum lengths, in every phase of a window, from a random
+  // state: random clears and MAX_ROUNDS, with rst_n starting on either clk cycle of a cfg_clk period.
   task automatic test_reset_min();
     background_reads = 1;
-    for (int k = 0; k < 7; k++) begin
-      window_t window;
-      window_t after[$];
-      bit core = k != 2 && k != 6;
-      bit configuration = k >= 2;
-      int phase = k % 2;
-      int offset = k == 5 ? $urandom_range(8) : (k == 4 ? 1 : 0);
-      repeat ($urandom_range(2)) clear_status();
-      if ($urandom_range(1)) write_ctrl({16'd0, 8'($urandom_range(255, 32)), 8'd1});
-      window = quick_window($sformatf("random start state %0d", k));
-      submit(window);
-      if ($urandom_range(1)) submit(quick_window($sformatf("second window of start state %0d", k)));
-      while (window.first_beat_cycle < 0) tick();
-      wait_cycles($urandom_range(2600));
-      after = '{quick_window($sformatf("first after minimum reset %0d", k), 10)};
-      after[0].hold_last = 1;
-      if (core && configuration) begin
-        fork
-          core_reset(16, phase, after);
-          begin
-            repeat (offset) @(negedge clk);
-            cfg_reset(8, 0, 1);
-          end
-        join
-      end else if (core) begin
-        core_reset(16, phase, after);
-      end else begin
-        cfg_reset(8, 0, 1);
-        foreach (after[j]) submit(after[j]);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int phase = 0; phase < PHASES; phase++) begin
+        repeat ($urandom_range(2)) clear_status();
+        if ($urandom_range(1)) write_ctrl(ctrl_value($urandom_range(255, 60)));
+        if ($urandom_range(1)) submit(quick_window("before a minimum reset", 10));
+        wait_idle();
+        reset_in_phase(phase, kind, 1, "minimum");
+        background_reads = 1;
+        expect_windows("window count after a minimum reset");
       end
-      if (core) expect_reg(REG_WINDOWS, 0, '1, "WINDOWS after a minimum rst_n");
-      if (!configuration) expect_reg(REG_CTRL, ctrl_expected, CTRL_FIELDS, "CTRL kept through a minimum rst_n");
-      after[0].hold_last = 0;
-      wait_idle();
-      expect_windows("window count after a minimum reset");
     end
   endtask
 
@@ -1531,30 +1965,47 @@ module wsu_tb;
     bit write_done;
     logic [1:0] read_response;
     logic [1:0] write_response;
-    logic [11:0] unmapped[5] = '{12'h040, 12'h0FC, 12'h400, 12'h804, 12'hFFC};
+    logic [11:0] unmapped[5] = '{12'h048, 12'h0FC, 12'h400, 12'h804, 12'hFFC};
 
     // map
     expect_reg(REG_ID, ID_VALUE, '1, "ID");
     expect_reg(REG_CTRL, CTRL_RESET, '1, "CTRL reset value");
+    expect_reg(REG_EXPERIMENT, 0, '1, "EXPERIMENT reset value");
     expect_reg(REG_COMMAND, 0, '1, "COMMAND read");
     expect_status_clear("status after power-on reset");
     wait_cycles(20);
-    expect_reg(REG_STATUS, 32'h1, 32'h3, "STATUS with an open window and no records");
+    expect_reg(REG_STATUS, 32'h1, 32'hF, "STATUS with an open window, both faces open and no records");
+    expect_reg(REG_WINDOW, 1, '1, "WINDOW with the first window open");
     foreach (unmapped[k]) expect_reg(unmapped[k], 0, '1, "unmapped read");
     write_reg(REG_ID, 32'hFFFF_FFFF);
     write_reg(REG_WINDOWS, 32'h0000_0055);
     write_reg(REG_ERRORS, 32'h0000_0007);
+    write_reg(REG_WINDOW, 32'h0000_0055);
     write_reg(12'h804, 32'h0000_0000);
     write_reg(12'h200, 32'h0000_0000);
     expect_reg(REG_ID, ID_VALUE, '1, "ID after a write");
     expect_status_clear("status after writes to read-only registers");
+    expect_reg(REG_WINDOW, 1, '1, "WINDOW after a write to it");
     expect_reg(REG_CTRL, CTRL_RESET, '1, "CTRL after writes elsewhere");
+    expect_reg(REG_EXPERIMENT, 0, '1, "EXPERIMENT after writes elsewhere");
 
-    // byte strobes
+    // EXPERIMENT, with a LENGTH that no window of the run reaches
+    write_experiment(32'hFFFF_ABCD);
+    expect_reg(REG_EXPERIMENT, 32'h0000_ABCD, EXPERIMENT_FIELDS, "EXPERIMENT after a write");
+    expect_reg(REG_CTRL, CTRL_RESET, '1, "CTRL after a write of EXPERIMENT");
+    write_experiment(0);
+    expect_reg(REG_EXPERIMENT, 0, EXPERIMENT_FIELDS, "EXPERIMENT written back to 0");
+
+    // byte strobes; ENABLE 0 clears the window count, and the open window keeps its number
     write_reg(REG_CTRL, 32'hFFFF_FF00, 4'b0010);
     expect_reg(REG_CTRL, 32'h0000_FF01, CTRL_FIELDS, "CTRL after a byte 1 write");
+    write_reg(REG_CTRL, 32'hFFFF_FF03, 4'b0001);
+    expect_reg(REG_CTRL, 32'h0000_FF03, CTRL_FIELDS, "CTRL after a byte 0 write of CLOSE_FIRST");
     write_reg(REG_CTRL, 32'h0000_0000, 4'b0001);
     expect_reg(REG_CTRL, 32'h0000_FF00, CTRL_FIELDS, "CTRL after a byte 0 write");
+    count_cleared(1);
+    wait_cycles(8);
+    expect_reg(REG_WINDOW, 0, '1, "WINDOW with ENABLE 0");
     write_reg(REG_CTRL, 32'hFFFF_FFFF, 4'b1100);
     expect_reg(REG_CTRL, 32'h0000_FF00, CTRL_FIELDS, "CTRL after a byte 2 and 3 write");
 
@@ -1566,6 +2017,8 @@ module wsu_tb;
     if (!write_done || !read_done || write_response != 0 || read_response != 0 || id_value !== ID_VALUE) fail("write and read at once");
     expect_reg(REG_CTRL, 32'h0000_3001, CTRL_FIELDS, "CTRL after a write beside a read");
     write_ctrl(CTRL_RESET);
+    wait_cycles(8);
+    expect_reg(REG_WINDOW, 0, '1, "WINDOW after ENABLE rose, before a window opened");
 
     // a clear acts exactly once
     submit(quick_window("before the first clear"));
@@ -1620,15 +2073,18 @@ module wsu_tb;
 
     // ENABLE 0 holds the next window back
     window = quick_window("last before ENABLE 0");
-    window.has_ctrl_write = 1;
-    window.ctrl_write = 32'h0000_4000;
+    window.add_write(REG_CTRL, ctrl_value(MAX_ROUNDS_RESET, 0, 0));
     submit(window);
     submit(quick_window("waits for ENABLE 1"));
     while (window.done_cycle < 0) tick();
     wait_cycles(300);
     if (stream_ready[LEFT] !== 0 || stream_ready[RIGHT] !== 0) fail("a stream is ready while ENABLE is 0");
     expect_reg(REG_STATUS, 0, 32'h3, "STATUS with ENABLE 0");
+    expect_reg(REG_WINDOW, 0, '1, "WINDOW with ENABLE 0 after windows");
     write_ctrl(CTRL_RESET);
+    wait_idle();
+
+    test_clear_sweep();
   endtask
 
   // MAIN
@@ -1698,9 +2154,9 @@ module wsu_tb;
         power_on_reset();
         test_dense();
       end
-      "clear_drain": begin
-        power_on_reset();
-        test_clear_drain();
+      "faces": begin
+        power_on_reset(ctrl_value(FACE_ROUND_LIMIT, 1));
+        test_faces();
       end
       "long_window": begin
         power_on_reset();

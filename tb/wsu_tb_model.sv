@@ -13,6 +13,9 @@ package wsu_tb_model;
   localparam int EDGE_N = 1;
   localparam int EDGE_L = 2;
   localparam int EDGE_R = 3;
+  localparam int FACE_LOWER = 0;               // below round 0
+  localparam int FACE_UPPER = 1;               // above round 63
+  localparam int MAX_ROUNDS_RESET = 96;
 
   typedef struct packed {
     logic [11:0] vertex;
@@ -36,6 +39,11 @@ package wsu_tb_model;
     return row * COLUMNS + col;
   endfunction
 
+  // The lower face edge of (0, c) has no bit of its own and is corrected on the unused E bit of (c, 63).
+  function automatic int face_vertex(int face, int col);
+    return face == FACE_LOWER ? col : vertex_of(ROWS - 1, col);
+  endfunction
+
   function automatic string vertex_name(int vertex);
     return $sformatf("v%0d (row %0d, col %0d)", vertex, vertex / COLUMNS, vertex % COLUMNS);
   endfunction
@@ -44,7 +52,11 @@ package wsu_tb_model;
 
     // STIMULUS
     int number;
-    int max_rounds = 64;
+    int max_rounds = MAX_ROUNDS_RESET;
+    bit close_first;                           // CTRL.CLOSE_FIRST sampled when the window opens
+    int experiment_length;                     // EXPERIMENT.LENGTH sampled when the window opens
+    int open_number = -1;                      // the unit's window number, -1 when not predicted
+    bit face_closed[2];
     string label = "";
     record_t records[2][$];
     run_t runs[2][$];
@@ -79,6 +91,11 @@ package wsu_tb_model;
     bit pending[VERTICES][2];
     bit counted[VERTICES];
     bit query[VERTICES];
+    bit [1:0] face_state[2][COLUMNS];
+    bit face_pending[2][COLUMNS];
+    int face_edges;                            // full face edges at the end of growth
+    int expected_rounds = -1;                  // rounds that the case is written for, -1 for none
+    int expected_bits[$];                      // exact correction bits {vertex, edge} of a directed case
 
     // BENCH TIMING
     int epoch;
@@ -92,9 +109,11 @@ package wsu_tb_model;
     bit hold_last;
     bit holding[2];
     int skew;
-    bit has_ctrl_write;
-    logic [31:0] ctrl_write;
-    bit ctrl_written;
+    logic [11:0] write_address[$];             // register writes issued once the window is open
+    logic [31:0] write_data[$];
+    bit writes_done;
+    bit check_open;                            // STATUS faces and WINDOW are read once the window is open
+    bit open_checked;
     bit early_last;                            // the last beat goes out without waiting for earlier figures
     bit clear_sweep;                           // a status clear is aimed at the window's drain
     bit clear_pending;
@@ -111,6 +130,21 @@ package wsu_tb_model;
         end
         root_order[side].shuffle();
       end
+    endfunction
+
+    function void add_write(logic [11:0] address, logic [31:0] data);
+      write_address.push_back(address);
+      write_data.push_back(data);
+    endfunction
+
+    function void set_faces(int window_number);
+      open_number = window_number;
+      face_closed[FACE_LOWER] = close_first && window_number == 1;
+      face_closed[FACE_UPPER] = experiment_length != 0 && window_number == experiment_length;
+    endfunction
+
+    function void expect_bit(int row, int col, int edge_code);
+      expected_bits.push_back(4 * vertex_of(row, col) + edge_code);
     endfunction
 
     // RECORDS
@@ -321,6 +355,14 @@ package wsu_tb_model;
       return 1;
     endfunction
 
+    // The face node never grows, so only the face vertex moves its face edge.
+    function bit grow_face(int face, int col);
+      if (face_closed[face] || face_state[face][col] >= 2) return 0;
+      face_state[face][col]++;
+      if (face_state[face][col] == 2) face_pending[face][col] = 1;
+      return 1;
+    endfunction
+
     // MODEL
     function void resolve();
       record_count = 0;
@@ -342,6 +384,12 @@ package wsu_tb_model;
       end
       for (int side = 0; side < 2; side++) begin
         for (int root = 0; root < ROOTS; root++) seen[side][root] = 0;
+      end
+      for (int face = 0; face < 2; face++) begin
+        for (int col = 0; col < COLUMNS; col++) begin
+          face_state[face][col] = 0;
+          face_pending[face][col] = 0;
+        end
       end
 
       // load
@@ -396,6 +444,8 @@ package wsu_tb_model;
             if (row < ROWS - 1) grew |= grow_edge(vertex, EDGE_N);
             if (col > 0) grew |= grow_edge(vertex - 1, EDGE_E);
             if (row > 0) grew |= grow_edge(vertex - COLUMNS, EDGE_N);
+            if (row == 0) grew |= grow_face(FACE_LOWER, col);
+            if (row == ROWS - 1) grew |= grow_face(FACE_UPPER, col);
           end
           round_count++;
           if (!grew) begin
@@ -407,6 +457,16 @@ package wsu_tb_model;
               if (!pending[vertex][edge_code]) continue;
               pending[vertex][edge_code] = 0;
               if (union_vertices(vertex, vertex + (edge_code == EDGE_E ? 1 : COLUMNS))) edge_state[vertex][edge_code] = 3;
+            end
+          end
+
+          // a full face edge is a forest edge to a boundary node of its own
+          for (int face = 0; face < 2; face++) begin
+            for (int col = 0; col < COLUMNS; col++) begin
+              if (!face_pending[face][col]) continue;
+              face_pending[face][col] = 0;
+              face_state[face][col] = 3;
+              cluster_boundary[find(face_vertex(face, col))] = 1;
             end
           end
         end
@@ -428,6 +488,10 @@ package wsu_tb_model;
         if (cluster_boundary[root]) boundary_count++;
       end
       for (int vertex = 0; vertex < VERTICES; vertex++) in_cluster[vertex] = counted[find(vertex)];
+      face_edges = 0;
+      for (int face = 0; face < 2; face++) begin
+        for (int col = 0; col < COLUMNS; col++) face_edges += face_state[face][col] >= 2;
+      end
     endfunction
 
     function bit resolved(int vertex);
@@ -444,15 +508,19 @@ package wsu_tb_model;
     function string summary();
       string text = $sformatf("records %0d, ignored %0d, rounds %0d, clusters %0d, odd %0d, boundary %0d, links %0d",
                               record_count, ignored_count, rounds, cluster_count, odd_count, boundary_count, link_count);
+      if (face_edges > 0) text = {text, $sformatf(", %0d full face edges", face_edges)};
+      if (face_closed[FACE_LOWER]) text = {text, ", lower face closed"};
+      if (face_closed[FACE_UPPER]) text = {text, ", upper face closed"};
       if (stuck) text = {text, ", stuck"};
       if (round_limit) text = {text, ", round limit"};
       return text;
     endfunction
 
     // CORRECTION PROPERTY
-    // Every set bit must lie on a full in-plane edge or on a crossing edge of a vertex that has a record on that
-    // side. Syndromes are checked for resolved clusters only, since an odd cluster left by an error has no
-    // valid correction.
+    // Every set bit must lie on a full in-plane edge, on a full face edge or on a crossing edge of a vertex that
+    // has a record on that side. A face edge's far end is a boundary node, so it has no syndrome to meet.
+    // Syndromes are checked for resolved clusters only, since an odd cluster left by an error has no valid
+    // correction.
     function int check_corrections(ref logic [127:0] data[BEATS], ref string messages[$]);
       int errors = 0;
       bit vertex_syndrome[VERTICES];
@@ -465,16 +533,23 @@ package wsu_tb_model;
           if (!data[vertex / 32][4 * (vertex % 32) + edge_code]) continue;
           case (edge_code)
             EDGE_E: begin
-              if (col == COLUMNS - 1) problem = "E bit on the last column";
-              else if (edge_state[vertex][EDGE_E] < 2) problem = $sformatf("E bit on an edge in state %0d", edge_state[vertex][EDGE_E]);
+              if (col == COLUMNS - 1) begin
+                if (face_state[FACE_LOWER][row] < 2) problem = $sformatf("E bit of the last column on the lower face edge of (0, %0d) in state %0d", row, face_state[FACE_LOWER][row]);
+                else begin
+                  int face_end = face_vertex(FACE_LOWER, row);
+                  vertex_syndrome[face_end] ^= 1;
+                end
+              end else if (edge_state[vertex][EDGE_E] < 2) problem = $sformatf("E bit on an edge in state %0d", edge_state[vertex][EDGE_E]);
               else begin
                 vertex_syndrome[vertex] ^= 1;
                 vertex_syndrome[vertex + 1] ^= 1;
               end
             end
             EDGE_N: begin
-              if (row == ROWS - 1) problem = "N bit on the last row";
-              else if (edge_state[vertex][EDGE_N] < 2) problem = $sformatf("N bit on an edge in state %0d", edge_state[vertex][EDGE_N]);
+              if (row == ROWS - 1) begin
+                if (face_state[FACE_UPPER][col] < 2) problem = $sformatf("N bit of the last row on an upper face edge in state %0d", face_state[FACE_UPPER][col]);
+                else vertex_syndrome[vertex] ^= 1;
+              end else if (edge_state[vertex][EDGE_N] < 2) problem = $sformatf("N bit on an edge in state %0d", edge_state[vertex][EDGE_N]);
               else begin
                 vertex_syndrome[vertex] ^= 1;
                 vertex_syndrome[vertex + COLUMNS] ^= 1;
@@ -514,6 +589,21 @@ package wsu_tb_model;
                                          root_syndrome[side][root], charge[side][root]));
           end
         end
+      end
+      return errors;
+    endfunction
+
+    // A directed case whose forest and release order leave one outcome also names its bits.
+    function int check_expected_bits(ref logic [127:0] data[BEATS], ref string messages[$]);
+      int errors = 0;
+      bit wanted[VERTICES * 4];
+      if (expected_bits.size() == 0) return 0;
+      foreach (expected_bits[k]) wanted[expected_bits[k]] = 1;
+      for (int bit_index = 0; bit_index < VERTICES * 4; bit_index++) begin
+        bit got = data[bit_index / 128][bit_index % 128];
+        if (got == wanted[bit_index]) continue;
+        errors++;
+        messages.push_back($sformatf("bit %0d of %s is %0d, the case expects %0d", bit_index % 4, vertex_name(bit_index / 4), got, wanted[bit_index]));
       end
       return errors;
     endfunction
