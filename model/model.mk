@@ -20,6 +20,10 @@ MODEL_CONFIGS := \
   messages_round \
   messages_crossing_fixed \
   messages_three_roots_fixed \
+  messages_face_pair \
+  messages_face_boundary_root \
+  messages_peel_crossing \
+  messages_face_two_releases \
   pipeline_fixed
 
 MODEL_FAULT_CONFIGS := \
@@ -32,6 +36,10 @@ messages_crossing := wsu_messages SCENARIO=1
 messages_crossing_fixed := wsu_messages SCENARIO=1 FIX_CHILD_ORDER=true FIX_CHILD_CHARGE=true
 messages_three_roots := wsu_messages SCENARIO=2
 messages_three_roots_fixed := wsu_messages SCENARIO=2 FIX_CHILD_ORDER=true FIX_CHILD_CHARGE=true
+messages_face_pair := wsu_messages SCENARIO=4
+messages_face_boundary_root := wsu_messages SCENARIO=5
+messages_peel_crossing := wsu_messages SCENARIO=6
+messages_face_two_releases := wsu_messages SCENARIO=7
 pipeline := wsu_pipeline
 pipeline_fixed := wsu_pipeline FIX_BUFFER_FULL=true
 
@@ -51,7 +59,7 @@ model_spec = '$(1)|$(firstword $($(1)))|$(subst $(model_space),$(model_comma),$(
 define model_check
 mkdir -p $(MODEL_BUILD); \
 summary=$(MODEL_BUILD)/$(2).txt; \
-printf '%-30s %-12s %12s %10s\n' configuration result states seconds > $$summary; \
+printf '%-30s %-12s %12s %12s %10s\n' configuration result states rules seconds > $$summary; \
 failed=0; \
 for spec in $(foreach c,$(1),$(call model_spec,$(c))); do \
   name=$${spec%%|*}; rest=$${spec#*|}; model=$${rest%%|*}; settings=$${rest#*|}; \
@@ -70,12 +78,13 @@ for spec in $(foreach c,$(1),$(call model_spec,$(c))); do \
   timeout $(3) $$out > $$out.log 2>&1; status=$$?; \
   seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
   states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $$out.log | tail -n 1); \
+  rules=$$(sed -n 's/^[[:space:]]*[0-9]* states, \([0-9]*\) rules fired.*/\1/p' $$out.log | tail -n 1); \
   case $$status in \
     0) result=pass ;; \
     124) result=timeout; failed=1 ;; \
     *) result=fail; failed=1 ;; \
   esac; \
-  printf '%-30s %-12s %12s %10.1f\n' $$name $$result "$${states:-?}" $$seconds >> $$summary; \
+  printf '%-30s %-12s %12s %12s %10.1f\n' $$name $$result "$${states:-?}" "$${rules:-?}" $$seconds >> $$summary; \
   if [ $$result = fail ]; then \
     grep -m 1 -A 2 'error trace for the error' $$out.log | tail -n 1 \
       | sed -E "s|^[[:space:]]*||; s|^Assertion failed: .*[0-9]+: |assertion |; s|^|  |" >> $$summary; \
