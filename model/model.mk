@@ -24,7 +24,8 @@ MODEL_CONFIGS := \
   messages_face_boundary_root \
   messages_peel_crossing \
   messages_face_two_releases \
-  pipeline_fixed
+  pipeline_fixed \
+  pipeline_peel
 
 MODEL_FAULT_CONFIGS := \
   messages_crossing \
@@ -40,8 +41,9 @@ messages_face_pair := wsu_messages SCENARIO=4
 messages_face_boundary_root := wsu_messages SCENARIO=5
 messages_peel_crossing := wsu_messages SCENARIO=6
 messages_face_two_releases := wsu_messages SCENARIO=7
-pipeline := wsu_pipeline
+pipeline := wsu_pipeline PASS=0
 pipeline_fixed := wsu_pipeline FIX_BUFFER_FULL=true
+pipeline_peel := wsu_pipeline FIX_BUFFER_FULL=true PASS=2
 
 # longer than the limit, run by hand
 MODEL_LONG_CONFIGS := messages_full_overlap_fixed

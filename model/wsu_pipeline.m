@@ -19,6 +19,10 @@ const
   WAIT_FOR_ANY: false;
   DRAIN_DROPS_MERGE: false;
 
+  -- 0: the union mix of release 1. 1: the same with the union scan's face
+  -- item on r. 2: the peel of word 0 with face edges, then CMD_RELEASE.
+  PASS: 1;
+
 -- TYPES
 
 type
@@ -31,9 +35,23 @@ type
 
   -- Word 0 holds root r and vertex x, words 1 and 2 are growth words that the
   -- grow scan updates. Word 2 is not live at the start.
-  op_t: enum { MERGE_1, MERGE_2, LINK_1, LINK_2, HALVE, GROW_1, GROW_2 };
+  op_t: enum { MERGE_1, MERGE_2, LINK_1, LINK_2, HALVE, GROW_1, GROW_2, FACE,
+               PEEL_R, VPEEL_R, VPEEL_X, LEAF_0, LEAF_1, RELEASE };
 
-  -- r's record and growth bits, x's parent, and a growth field
+  lane_t: 0..1;
+
+  -- peel layout of one vertex: its forest edges E and L, its face edge and
+  -- its charge
+  peel_t: record
+    e: boolean;
+    l: boolean;
+    face: boolean;
+    charge: boolean;
+  end;
+
+  -- r's record and growth bits with its upper face edge (N state and N
+  -- pending), x's parent, a growth field, and the peel layout of r and x
+  -- (lanes 0 and 1)
   word_t: record
     root: boolean;
     parent: vertex_t;
@@ -42,8 +60,12 @@ type
     boundary: boolean;
     x_parent: vertex_t;
     growth: growth_t;
+    face: growth_t;
+    face_pending: boolean;
+    lane: array [lane_t] of peel_t;
   end;
 
+  -- num is the size that a LINK read, or the lane that a RELEASE peels
   stage_t: record
     valid: boolean;
     op: op_t;
@@ -70,8 +92,11 @@ var
   input: stage_t;
   read: stage_t;
   update: stage_t;
-  scan_next: 0..2;
+  scan_next: 0..3;
   arrived: array [op_t] of boolean;
+
+  -- the bank's face flops behind sts_face, written with the update stage
+  face_flop: array [word_id_t] of array [lane_t] of boolean;
 
   -- sequential reference, updated in the order that operations compute
   reference: array [word_id_t] of word_t;
@@ -81,15 +106,33 @@ var
 function word_of(o: op_t): word_id_t;
 begin
   switch o
-  case GROW_1: return 1;
+  case GROW_1, LEAF_1: return 1;
   case GROW_2: return 2;
   else return 0;
   endswitch;
 end;
 
+function in_pass(o: op_t): boolean;
+begin
+  switch o
+  case MERGE_1, MERGE_2, LINK_1, LINK_2, HALVE, GROW_1, GROW_2:
+    return PASS < 2;
+  case FACE:
+    return PASS = 1;
+  else
+    return PASS = 2;
+  endswitch;
+end;
+
+function scanned(o: op_t): boolean;
+begin
+  return o = GROW_1 | o = GROW_2 | o = FACE | o = LEAF_0 | o = LEAF_1;
+end;
+
+-- from the network or the command input, through the input port register
 function from_network(o: op_t): boolean;
 begin
-  return o != GROW_1 & o != GROW_2;
+  return in_pass(o) & !scanned(o);
 end;
 
 function empty_word(): word_t;
@@ -103,7 +146,65 @@ begin
   w.boundary := false;
   w.x_parent := 0;
   w.growth := 0;
+  w.face := 0;
+  w.face_pending := false;
+  for l: lane_t do
+    w.lane[l].e := false;
+    w.lane[l].l := false;
+    w.lane[l].face := false;
+    w.lane[l].charge := false;
+  end;
   return w;
+end;
+
+-- PEEL
+
+function degree(p: peel_t): 0..3;
+var
+  n: 0..3;
+begin
+  n := 0;
+  if p.e then n := n + 1; endif;
+  if p.l then n := n + 1; endif;
+  if p.face then n := n + 1; endif;
+  return n;
+end;
+
+-- A leaf sends its charge over its only edge: REQ_PEEL over E, UPD_VPEEL
+-- over L, and over the face edge the charge ends at the face node.
+function leaf(p: peel_t): peel_t;
+var
+  q: peel_t;
+begin
+  q := p;
+  if degree(q) = 1 then
+    q.e := false;
+    q.l := false;
+    q.face := false;
+    q.charge := false;
+  endif;
+  return q;
+end;
+
+-- a peel message over edge e (0 E, 1 L, 2 the face node of CMD_RELEASE)
+function receive(p: peel_t; e: 0..2; c: boolean): peel_t;
+var
+  q: peel_t;
+begin
+  q := p;
+  switch e
+  case 0:
+    if !q.e then return q; endif;
+    q.e := false;
+  case 1:
+    if !q.l then return q; endif;
+    q.l := false;
+  else
+    if !q.face then return q; endif;
+    q.face := false;
+  endswitch;
+  q.charge := q.charge != c;
+  return leaf(q);
 end;
 
 -- MERGE_1 adds size 1 and parity, MERGE_2 adds size 2 and boundary. LINK_1
@@ -139,6 +240,25 @@ begin
     w.x_parent := 3;
   case GROW_1, GROW_2:
     if w.growth < 3 then w.growth := w.growth + 1; endif;
+  -- union scan: the pending face edge becomes a forest edge, and a root
+  -- takes the boundary in the same update
+  case FACE:
+    if w.face_pending then
+      w.face_pending := false;
+      w.face := 3;
+      if w.root then w.boundary := true; endif;
+    endif;
+  case PEEL_R:
+    w.lane[0] := receive(w.lane[0], 0, true);
+  case VPEEL_R:
+    w.lane[0] := receive(w.lane[0], 1, true);
+  case VPEEL_X:
+    w.lane[1] := receive(w.lane[1], 1, true);
+  case LEAF_0, LEAF_1:
+    w.lane[0] := leaf(w.lane[0]);
+    w.lane[1] := leaf(w.lane[1]);
+  case RELEASE:
+    w.lane[num] := receive(w.lane[num], 2, false);
   endswitch;
   return w;
 end;
@@ -204,15 +324,55 @@ begin
   return true;
 end;
 
+-- The scans visit words in address order: the growth words 1 and 2 and
+-- then r's word for the face item (r's word taken as the highest address,
+-- so that network operations can reach r first), or the leaf scan words 0
+-- and 1.
+function scan_length(): 0..3;
+begin
+  switch PASS
+  case 0: return 2;
+  case 1: return 3;
+  else return 2;
+  endswitch;
+end;
+
 function scan_op(): op_t;
 begin
-  if scan_next = 0 then return GROW_1; else return GROW_2; endif;
+  switch PASS
+  case 0:
+    if scan_next = 0 then return GROW_1; else return GROW_2; endif;
+  case 1:
+    switch scan_next
+    case 0: return GROW_1;
+    case 1: return GROW_2;
+    else return FACE;
+    endswitch;
+  else
+    if scan_next = 0 then return LEAF_0; else return LEAF_1; endif;
+  endswitch;
+end;
+
+function sts_face(): boolean;
+begin
+  return exists w: word_id_t do exists l: lane_t do face_flop[w][l] end end;
+end;
+
+-- CMD_RELEASE comes after every other operation of the peel has left the
+-- update stage, and only while sts_face is set. Entries may still wait in
+-- the buffer.
+function release_due(): boolean;
+begin
+  return PASS = 2 & !arrived[RELEASE] & sts_face()
+         & !input.valid & !read.valid & !update.valid & scan_next >= scan_length()
+         & forall o: op_t do (from_network(o) & o != RELEASE) -> arrived[o] end;
 end;
 
 function work_left(): boolean;
 begin
   return input.valid | read.valid | update.valid | buffer_fill > 0
-         | scan_next < 2 | exists o: op_t do from_network(o) & !arrived[o] end;
+         | scan_next < scan_length() | release_due()
+         | exists o: op_t do from_network(o) & o != RELEASE & !arrived[o] end;
 end;
 
 -- STARTSTATE
@@ -229,19 +389,40 @@ begin
   buffer_fill := 0;
   scan_next := 0;
   for o: op_t do
-    arrived[o] := false;
+    arrived[o] := !from_network(o);
   end;
 
   for w: word_id_t do
     sram[w] := empty_word();
-    reference[w] := empty_word();
     live[w] := w != 2;
   end;
   sram[0].x_parent := 2;
-  reference[0].x_parent := 2;
+  if PASS = 1 then
+    sram[0].face := 2;
+    sram[0].face_pending := true;
+  endif;
+
+  -- peel: r and x have E, L and their face edges, and word 1's first
+  -- vertex has only its face edge. REQ_PEEL and CMD_VPEEL (charge 1) end r's
+  -- charge at its face node, and CMD_RELEASE then peels x.
+  if PASS = 2 then
+    for l: lane_t do
+      sram[0].lane[l].e := true;
+      sram[0].lane[l].l := true;
+      sram[0].lane[l].face := true;
+    end;
+    sram[1].lane[0].face := true;
+  endif;
+  for w: word_id_t do
+    reference[w] := sram[w];
+    for l: lane_t do
+      face_flop[w][l] := sram[w].lane[l].face;
+    end;
+  end;
 
   -- word 2 holds a previous window's content
   sram[2].root := false;
+  sram[2].lane[0].charge := true;
   sram[2].size := 5;
   sram[2].growth := 3;
 end;
@@ -256,10 +437,11 @@ ruleset source: source_t; arrives: boolean; arrival: op_t; num: size_t do
   rule "cycle"
     work_left()
     & (source = 1 -> (input.valid & can_issue(input.op)))
-    & (source = 2 -> (scan_next < 2 & can_issue(scan_op())))
+    & (source = 2 -> (scan_next < scan_length() & can_issue(scan_op())))
     & (source = 0 -> !((input.valid & can_issue(input.op))
-                       | (scan_next < 2 & can_issue(scan_op()))))
+                       | (scan_next < scan_length() & can_issue(scan_op()))))
     & (arrives -> (from_network(arrival) & !arrived[arrival]
+                   & (arrival = RELEASE -> release_due())
                    & (!input.valid | source = 1)))
     & (!arrives -> arrival = MERGE_1)
     & ((arrives & (arrival = LINK_1 | arrival = LINK_2)) -> (num >= 1 & num <= 4))
@@ -332,6 +514,10 @@ ruleset source: source_t; arrives: boolean; arrival: op_t; num: size_t do
           if reserves(issued) then reserved := reserved + 1; endif;
         endif;
 
+        -- the face flops follow the update stage
+        for l: lane_t do
+          face_flop[word_of(update.op)][l] := result.lane[l].face;
+        end;
         if e < BUFFER_DEPTH then
           buffer[e].data := result;
           if e = drained & !DRAIN_DROPS_MERGE then drained := BUFFER_DEPTH; endif;
@@ -379,12 +565,22 @@ ruleset source: source_t; arrives: boolean; arrival: op_t; num: size_t do
       undefine read.writes;
     endif;
 
-    -- input port register
+    -- input port register. CMD_RELEASE takes the lowest face edge that the
+    -- flops hold, and the flops must equal the face edges as they stand.
     if arrives then
       input.valid := true;
       input.op := arrival;
       input.num := num;
       arrived[arrival] := true;
+      if arrival = RELEASE then
+        for w: word_id_t do
+          for l: lane_t do
+            assert face_flop[w][l] = reference[w].lane[l].face "sts_face differs from the face edges";
+          end;
+        end;
+        assert face_flop[0][0] | face_flop[0][1] "CMD_RELEASE for a face edge outside word 0";
+        if face_flop[0][0] then input.num := 0; else input.num := 1; endif;
+      endif;
     endif;
   end;
 end;
@@ -404,9 +600,18 @@ invariant "buffer holds one entry per word"
     end
   end;
 
+-- The peel writes no word 2, which stays not live.
 invariant "no update lost at the end"
   work_left()
-  | forall w: word_id_t do live[w] & sram[w] = reference[w] end;
+  | forall w: word_id_t do
+      (live[w] & sram[w] = reference[w]) | (PASS = 2 & w = 2 & !live[w])
+    end;
+
+invariant "face flops equal the face edges at the end"
+  work_left()
+  | forall w: word_id_t do
+      forall l: lane_t do face_flop[w][l] = sram[w].lane[l].face end
+    end;
 
 liveness "all operations complete"
   !work_left();
