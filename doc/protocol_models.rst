@@ -1,16 +1,16 @@
 Protocol models
 ===============
 
-We check the union-find protocol of the Seixal-WSU specification with two Murphi models, run with rumur. The message model covers the chains between banks, and the pipeline model covers one bank's read-modify-write path cycle by cycle. Both are at the smallest size at which requests collide. Every run below used 2 threads.
+We check the union-find protocol of the Seixal-WSU specification with two Murphi models, run with rumur. The message model covers the chains between banks, from the load through the last grow round to the peel with its releases, and the pipeline model covers one bank's read-modify-write path cycle by cycle. Both are at the smallest size at which requests collide.
 
-The models found three faults in the protocol as specified. Each one is kept in the model as specified, and a constant switch turns on the proposed fix.
+The models found three faults in the protocol of release 1.0, C1 to C3 below. Each one is kept in the model as first specified, and a constant switch turns on a fix. The specification has since dropped the singleton shortcut of ``CMD_CHILD`` and taken the buffer reservation. The time faces of revision B (face edges, face nodes as boundaries and the release of face edges through the banks) are in both models, and no counterexample was found in them.
 
 Running
 -------
 
-``make model`` builds every configuration with rumur into ``build/model/``, compiles it with ``cc -O2 -mcx16``, runs it with a limit of 300 seconds and prints a summary, which it also writes to ``build/model/summary.txt``. The target fails when any configuration finds an error or reaches the limit. It therefore fails until the specification takes the three fixes below. When it does, the switches default to true and the fixed configurations are no longer needed.
+``make model`` builds every configuration with rumur into ``build/model/``, compiles it with ``cc -O2 -mcx16``, runs it with a limit of 300 seconds and prints a summary of result, states, rules fired and seconds, which it also writes to ``build/model/summary.txt``. The target fails when any configuration finds an error or reaches the limit.
 
-``make model-long`` runs the one configuration that needs longer than five minutes.
+``make model-faults`` runs the protocol as first written (the load without the two ``CMD_CHILD`` fixes, the pipeline of release 1.0 without the buffer reservation) and passes when every one of these configurations stops at its counterexample. ``make model-long`` runs the one configuration that needs longer than five minutes.
 
 Rumur proves two forms of deadlock freedom:
 
@@ -25,9 +25,12 @@ Message model
 - Finds hop with path halving. The halving write is best effort: the model may drop it at any hop, and drops it when the target's input is full.
 - Unions find both roots one after the other. They link the smaller root by a compare-and-set on the size they read, with ties going to the lower vertex number, and restart both finds on ``RSP_LINK_FAIL``.
 - After ``RSP_LINK_OK``, a merge-add goes to the larger root and follows parent pointers. The context is freed on ``RSP_MERGE_OK`` and writes the forest state or member bit.
-- A forward that finds the target's input full returns whole to its origin (``RSP_RET_FIND``, ``RSP_RET_MERGE``), which sends it again.
+- A forward that finds the target's input full returns whole to its origin (``RSP_RET_FIND``, ``RSP_RET_MERGE``, ``RSP_RET_PEEL``), which sends it again.
 - ``CMD_NEWROOT`` and ``CMD_CHILD`` work as in the specification's section Load, with the singleton shortcut.
-- The sequencer waits for quiescence between passes.
+- A face edge grows with its vertex like an E or N edge. When it becomes full, the union scan makes it a forest edge and sends a merge-add of size 0, parity 0 and boundary 1 toward the vertex's root.
+- The peel runs as in the specification's section Peel. Leaves send ``REQ_PEEL`` over in-plane edges, each chain in a context with one message in flight and ending with ``RSP_PEEL_END``. A leaf whose only edge is a face edge ends its charge at the face node without a message. The ingress keeps each decoder root's degree, member sum, charge and leaf-sent bit, takes ``UPD_VPEEL`` and sends ``CMD_VPEEL`` to the bank of the remaining member.
+- Releases follow the sequencer's peel step: ``CTL_RELEASE`` to the ingress until it answers ``par = 0``, then ``CMD_RELEASE`` to the first bank in bank order whose ``sts_face`` is set, each followed by quiescence, and ``CMD_CHECK`` when neither has anything left. ``CMD_RELEASE`` peels the face node of the bank's lowest-numbered face edge in the forest as a leaf of charge 0. ``sts_face`` is the OR of the bank's face flops, which are set at ``CMD_PREP`` and cleared wherever a face edge is removed.
+- The sequencer waits for quiescence between passes and steps.
 
 ``SCENARIO`` selects the work:
 
@@ -44,22 +47,37 @@ Message model
      - Load. Left root touches 0 and 1, right root A (charge 1) touches 0, and right root B touches 1 and 2.
    * - 3
      - Load, as 1 with vertices 0, 1 and 2. This is the long run.
+   * - 4
+     - Face pair. Vertices 0, 1 and 2 are (63, c) to (63, c + 2) with the upper face open, and two odd left roots touch vertices 0 and 2. In the last grow round both in-plane edges and the face edges of 0 and 2 become full. The unions of 0 with 1 and of 1 with 2 collide on root 1 while the two face merge-adds go to their roots, and the merge-add from 2 follows the parent pointer when 2 has been linked first. The peel takes both roots' charges, ``CTL_RELEASE`` answers ``par = 0``, and ``CMD_RELEASE`` to bank 0 releases the face edge of 0, whose chain crosses bank 1 and ends at the face node of 2.
+   * - 5
+     - Face node and boundary root. Vertices 0 to 2 are (0, c) to (0, c + 2) with the lower face open, and vertex 3 is (0, c - 1), which only growth reaches. Odd left roots touch 0 and 2, and a right root with boundary touches 1. Three unions (0 with 1, 1 with 2, 3 with 0) and two face merge-adds meet on roots 0 and 1. The peel has a leaf chain from vertex 3, one ``CTL_RELEASE`` with ``par = 1`` and one ``CMD_RELEASE``.
+   * - 6
+     - Peel only, two trees. A path 0, 1, 2 whose charge from a left root at 0 runs through bank 1 into the face node of 2 (upper face), and an edge 3 to 4 between an odd left root and an odd right root. Both ends of that edge become leaves at once, and the decoder roots' leaf messages cross the vertices' own. The chains meet at bank 0's input, which returns a forward whole.
+   * - 7
+     - Peel only, one odd tree with two face nodes in different banks: a left root at 0 and the path 0, 1, 2 with the upper face edges of 1 and 2. Two releases would lose the charge, so the run checks that one ``CMD_RELEASE`` at a time leaves a boundary.
+
+Scenarios 4 and 5 start after the first grow pass, with the edges of the odd roots half. Scenarios 6 and 7 start at the peel with the forest given.
 
 The model checks these properties:
 
-- **Ownership.** A busy context has exactly one message in flight, and no message names a free context. A response that its chain's state does not expect is an error.
-- **Forest.** The forest is acyclic in every state.
-- **Data.** At the end of each pass and of the load, the forest joins exactly the clusters of a reference that the specification defines. Every root carries its cluster's size, parity and boundary. Forest edges (in-plane forest states and member bits) number the seam vertices plus the decoder roots, minus the clusters. The link count equals the non-roots.
-- **Order.** Each query answer equals the reference answer at the start of its round, so a pass never sees a later pass's unions.
+- **Ownership.** A busy context has exactly one message in flight, and no message names a free context. A response that its chain's state does not expect is an error, and so are a request or command outside its phase (a union-find request in the peel, a ``REQ_PEEL``, ``CMD_VPEEL`` or ``CMD_RELEASE`` outside it) and a ``CMD_RELEASE`` to a bank without a face edge in the forest.
+- **Forest.** The forest is acyclic in every state up to the peel.
+- **Data.** At the end of each pass and of the load, the forest joins exactly the clusters of a reference that the specification defines, in which a full face edge joins a face node with boundary. Every root carries its cluster's size, parity and boundary. Forest edges (in-plane forest states, member bits and face edges in the forest) number the seam vertices, the decoder roots and the face nodes, minus the clusters. The link count equals the non-roots. No face edge is left full after a union pass. At the peel, every cluster is even or has a boundary, with the reference's boundary bit.
+- **Order.** Each query answer equals the reference answer at the start of its round, so a pass never sees a later pass's unions. The query after the face merge-adds finds every cluster with a face node inactive.
+- **Peel.** At every quiescent point of the peel the ingress's degree and member sum equal the member edges still held, and a tree with an odd charge still to place has a boundary (a face edge or a decoder root with boundary). Each release (``CTL_RELEASE`` with ``par = 1`` and each ``CMD_RELEASE``) leaves its tree another boundary. The face flops equal the face edges in every state of the peel, so ``sts_face`` is exact whenever the sequencer looks.
+- **Corrections.** At ``CMD_CHECK`` no vertex and no decoder root without boundary has a charge left (residual 0), every forest edge has been peeled, every correction bit lies on a forest edge, every seam vertex has syndrome 0, and every decoder root without boundary has syndrome equal to its charge. Each charge therefore ends at exactly one boundary, a decoder root with boundary or a face node, or pairs up with another.
+- **No message across a face.** A face edge has no vertex at its far end in the model, so neither ``REQ_PEEL`` nor ``REQ_SETWS`` can name it. Every receiver checks that the edge of a ``REQ_PEEL`` is an in-plane forest edge with the sender at its far end.
 - **Deadlock.** As listed under Running.
 
-Coverage of the events that matter was checked by turning each into an error in a copy of the model:
+Coverage of the events that matter was checked by turning each into an error in a copy of the model (scenarios 0 to 3), and with rumur's ``cover`` statements in a copy, which rumur counts (scenarios 4 to 7):
 
-- ``RSP_LINK_FAIL`` and restart,
-- union ends already in one cluster,
-- both kinds of return to origin,
-- an applied halving write, and
-- a merge-add that follows a parent.
+- ``RSP_LINK_FAIL`` and restart, union ends already in one cluster, both kinds of return to origin, an applied halving write and a merge-add that follows a parent (scenarios 0 to 3),
+- a face merge-add taken by a root in the union scan's update (scenarios 4 and 5, 1,323 and 48,780 times) and one that follows a parent pointer (194 and 13,252 times), with ``RSP_LINK_FAIL`` and ``RSP_RET_MERGE`` in the same passes,
+- a leaf chain from the leaf scan (scenario 5), a ``REQ_PEEL`` forward and ``RSP_RET_PEEL`` (scenario 6, 576 and 96 times),
+- a crossing on an in-plane edge with charge 1, an ``UPD_VPEEL`` to a root that has sent its own leaf message, and a ``CMD_VPEEL`` for a member edge already removed (scenario 6),
+- a leaf whose charge of 1 ends at a face node (scenarios 6 and 7), a ``CTL_RELEASE`` with ``par = 1`` (scenario 5), and a ``CMD_RELEASE`` whose vertex then peels over an in-plane edge (scenarios 4, 5 and 7).
+
+Two events are not reached: a ``CMD_RELEASE`` that leaves its vertex with two or more edges, and a ``CMD_RELEASE`` to bank 1.
 
 We also broke the protocol on purpose in copies, and each break was caught:
 
@@ -76,6 +94,30 @@ We also broke the protocol on purpose in copies, and each break was caught:
      - union pass lost a union or a merge-add
    * - next query pass started before the union pass is quiescent
      - query answer of a root
+   * - face merge-add without the boundary bit
+     - union pass lost a union or a merge-add (scenario 4)
+   * - pending face edge left full by the union scan
+     - forest edges after the union pass (scenarios 4 and 5)
+   * - face edge not counted in the peel degree
+     - face edge released from a tree without another boundary (scenarios 4 to 7)
+   * - leaf to a face node without ``UPD_TOGGLE``
+     - seam vertex with syndrome 1 (scenarios 6 and 7)
+   * - face flop not cleared by a leaf to a face node
+     - sts_face follows the face edges (scenarios 4 to 7)
+   * - ``CMD_RELEASE`` to every bank with ``sts_face`` at once
+     - face edge released from a tree without another boundary (scenario 7)
+   * - ``CMD_RELEASE`` releases every face edge of the bank
+     - face edge released from a tree without another boundary (scenarios 4 and 5)
+   * - release step without waiting for quiescence
+     - face edge released from a tree without another boundary (scenarios 4, 5 and 7)
+   * - both ends of a crossing toggle
+     - seam vertex with syndrome 1 (scenario 6)
+   * - a crossing receiver adds the charge
+     - residual charge after a window without error (scenario 6)
+   * - no ``RSP_PEEL_END`` when a chain ends at a face node
+     - one message per busy context (scenarios 4 to 6)
+
+Releasing face edges before the ingress's boundary roots changes no result in any scenario, and the specification's order is not needed for correctness.
 
 Pipeline model
 --------------
@@ -84,14 +126,27 @@ Pipeline model
 
 - the SRAM of three words, with one port for the word's three macros,
 - the live-word map, where word 2 is not live and holds a previous window's content,
-- a pending-write buffer of two entries that merges writes to one word, and
-- the input port register and the stages issue select, read and update.
+- a pending-write buffer of two entries that merges writes to one word,
+- the input port register and the stages issue select, read and update, and
+- the bank's face flops, written in the update stage together with the buffer entry.
 
-The network delivers two merge-adds and two compare-and-sets on root r, and a halving write of vertex x in r's word, in any order and in consecutive cycles when issue select takes them. The compare-and-sets carry every size from 1 to 4. Between them, the grow scan issues read-modify-writes of words 1 and 2.
+``PASS`` selects the work:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Work
+   * - 0
+     - Union mix of release 1.0. The network delivers two merge-adds and two compare-and-sets on root r, and a halving write of vertex x in r's word, in any order and in consecutive cycles when issue select takes them. The compare-and-sets carry every size from 1 to 4. Between them, the grow scan issues read-modify-writes of words 1 and 2.
+   * - 1
+     - As 0, and r is a round-63 vertex whose face edge (the N state) is full and pending. After words 1 and 2 the union scan reaches r's word and makes the face edge a forest edge, setting the boundary bit in the same update when r is still a root. The face item therefore meets the merge-adds and compare-and-sets on r in every order.
+   * - 2
+     - Peel of word 0. Vertices r and x each have forest edges E and L and a face edge, and word 1's vertex has only its face edge. The leaf scan reads words 0 and 1, and a ``REQ_PEEL`` over r's E edge and ``CMD_VPEEL`` to r and to x (charge 1 each) arrive in any order. The charge of r ends at its face node. ``CMD_RELEASE`` follows when every other operation has left the update stage and ``sts_face`` is set, takes the lowest face edge that the flops hold (x's), and peels it as a leaf of charge 0.
 
 Issue select chooses freely among the ready sources and never idles while one can issue. It stops only for the stall in the specification's section Write forwarding: a read waits while an earlier write to its word is still being computed. A cycle without a read writes the oldest buffer entry to the SRAM.
 
-Each operation's update is checked against a sequential reference applied in pipeline order. This is the no-lost-update check, and it covers the forwarding window between a read and its buffer entry. At the end, every word in the SRAM must equal the reference and be live. Deadlock freedom is checked as for the message model.
+Each operation's update is checked against a sequential reference applied in pipeline order. This is the no-lost-update check, and it covers the forwarding window between a read and its buffer entry. At the end, every word that the pass writes must equal the reference and be live. When ``CMD_RELEASE`` is taken, every face flop must equal the face edge of the reference word, and at the end every flop must equal its word in the SRAM. Deadlock freedom is checked as for the message model.
 
 Coverage was checked the same way. The model reaches:
 
@@ -99,13 +154,19 @@ Coverage was checked the same way. The model reaches:
 - a successful and a failing compare-and-set,
 - a merge-add on a linked root,
 - a halving write dropped,
-- an update merged into the entry being written to the SRAM in the same cycle, and
-- a read of the non-live word.
+- an update merged into the entry being written to the SRAM in the same cycle,
+- a read of the non-live word,
+- the face item on a root, on a root that has taken a merge-add and on a root that a compare-and-set has linked, and a wait between the face item and another update of r's word (pass 1), and
+- a peel that waits for the previous peel's update of word 0, and ``CMD_RELEASE`` (pass 2).
 
-Treating word 2 as live is caught as an update from stale data.
+Pass 2 does not reach a ``CMD_RELEASE`` while an entry still waits in the buffer, nor a peel merged into an entry.
+
+Treating word 2 as live is caught as an update from stale data. Face flops that no update writes are caught when ``CMD_RELEASE`` is taken (11 cycles).
 
 Results
 -------
+
+The figures below are from ``make model`` and ``make model-faults`` on commit 6bbebc6 with ``MODEL_THREADS=4``, on a machine shared with other jobs (load average 11 to 15). Run time is the verifier's own, without compiling. Scenario 3 runs under ``make model-long`` and was not run on this revision's model. Its row, and the split of its time below, are from the previous revision's run with 2 threads. Scenarios 0 to 2 kept their state counts exactly on this revision.
 
 .. list-table::
    :header-rows: 1
@@ -113,39 +174,73 @@ Results
    * - Configuration
      - Result
      - States
+     - Rules fired
      - Run time (s)
    * - messages, scenario 0
      - pass
      - 43,561
-     - 1.1
+     - 132,307
+     - 1.6
    * - messages, scenario 1
      - fails, C1 (15 steps)
      - stops early
-     - 0.1
+     -
+     - 0.0
    * - messages, scenario 1, both fixes
      - pass
      - 44,259
-     - 1.6
+     - 131,902
+     - 1.7
    * - messages, scenario 2
      - fails, C2 (26 steps)
      - stops early
+     -
      - 0.2
    * - messages, scenario 2, both fixes
      - pass
      - 113,709
-     - 3.9
+     - 361,942
+     - 4.3
    * - messages, scenario 3, both fixes
      - pass
      - 21,258,456
+     -
      - 915
-   * - pipeline
+   * - messages, scenario 4 (face pair)
+     - pass
+     - 4,184
+     - 11,096
+     - 0.2
+   * - messages, scenario 5 (face node and boundary root)
+     - pass
+     - 181,133
+     - 600,649
+     - 7.0
+   * - messages, scenario 6 (peel crossings)
+     - pass
+     - 4,723
+     - 17,347
+     - 0.2
+   * - messages, scenario 7 (two face releases)
+     - pass
+     - 92
+     - 200
+     - 0.0
+   * - pipeline, pass 0
      - fails, C3 (5 cycles)
      - stops early
-     - 0.2
-   * - pipeline, fix
+     -
+     - 0.1
+   * - pipeline, pass 1, fix
      - pass
-     - 26,618
-     - 8.9
+     - 47,011
+     - 110,388
+     - 54.4
+   * - pipeline, pass 2, fix
+     - pass
+     - 281
+     - 508
+     - 0.3
 
 Scenario 3 spends 312 s exploring and the rest proving liveness, which rumur does on one thread.
 
@@ -154,7 +249,7 @@ The two load fixes are independent:
 - with only ``FIX_CHILD_ORDER``, scenario 2 still loses the charge;
 - with only ``FIX_CHILD_CHARGE``, scenario 1 still forms the cycle.
 
-Compiling the generated C takes about 25 s a configuration, so ``make model`` takes about 3.5 minutes.
+Compiling the generated C takes about 90 s a configuration on the shared machine (25 s when idle), so ``make model`` took 11.5 minutes for its nine configurations and ``make model-faults`` 3.5 minutes. Every run ends far below the limit of 300 s, so no configuration had to be cut down.
 
 Counterexamples
 ---------------
@@ -267,12 +362,30 @@ Other observations:
 - **Test in REQ_HALVE.** Its "if va is not a root" test never acts, because x is always a node that the find has read as a non-root. It costs nothing, and we keep it.
 - **Size check and tie-break.** Both are needed. Each mutation in the Message model table closes a cycle in scenario 0.
 
+Faces and peel, message model:
+
+- **Face merge-add at a root.** A vertex that is still a root when the union scan reads it takes the boundary in the same update, as ``CMD_NEWROOT`` does. Only a non-root sends ``REQ_MERGE`` and needs a context. A full face edge becomes a forest edge at the scan, since it needs no link.
+- **Union scan items.** The scan takes a vertex's unions and its face item one rule firing at a time, so other traffic can come between them. The bank takes them in one read, so the model allows more orders than the bank has.
+- **Peel commands reserve a context.** ``CMD_VPEEL`` and ``CMD_RELEASE`` are taken only while a context is free, because the vertex may become a leaf over an in-plane edge and start a chain.
+- **Preparation in one step.** ``CTL_PREP``, ``CMD_PREP`` and ``CMD_LINKS`` start no chain and each ends in quiescence, so they are one step. ``REQ_SETWS`` is not sent over the network.
+- **Updates and records.** ``UPD_VPEEL`` and ``UPD_TOGGLE`` take effect at the ingress when sent, because the update path waits on nothing. ``REC_VPEEL`` and the sequencer's ``CMD_VPEEL`` are one entry of the bank's command input, and a decoder-root leaf waits in the ingress until that input has room.
+- **Crossings at the ingress.** A root knows that an ``UPD_VPEEL`` crosses its own leaf message by its leaf-sent bit, which is set when it sends one (also when ``CTL_RELEASE`` releases it). Its degree is then 0.
+- **Release step.** ``CTL_RELEASE`` and the look at ``sts_face`` happen at the same quiescent point. ``CMD_RELEASE`` finds its vertex from the face flops.
+- **Geometry.** Banks are vertex mod 2, and lower and upper faces differ only in the vertex number, which orders the release. On the seam the face-pair case puts (63, 12) in bank 0 and (63, 10) in bank 2, so the bank order releases the face edge of (63, 12) first. Its chain ends at the face node of (63, 10), and the corrections (E of (63, 10) and of (63, 11) and the two L bits) are the same as when (63, 10) is released first.
+
+Faces and peel, pipeline model:
+
+- **Face flops.** The flops are written in the update stage with the value that enters the buffer, so they follow the forwarded data and never lag the word. Pass 2 does not reach a ``CMD_RELEASE`` with an entry still in the buffer, so that case rests on this choice and is not checked. Flops written only when the entry reaches the SRAM would need ``sts_idle`` to wait for the buffer to drain.
+- **Scan order.** In pass 1 the union scan reaches r's word after the growth words, so the network's operations can reach r before the face item. With r's word first, the face item always found r an unlinked root of size 1.
+
 What the models leave out
 -------------------------
 
-- **Peel.** ``REQ_PEEL`` chains and ``RSP_RET_PEEL``, crossing peel messages and the ingress updates are left out. They share the return-to-origin argument but are not checked.
-- **Grow and link passes.** ``REQ_GROW`` and ``REQ_SETWS`` traffic, and the scans' stalls on them, are left out. The grow pass is one step in the message model.
+- **Grow and link passes.** ``REQ_GROW`` and ``REQ_SETWS`` traffic, and the scans' stalls on them, are left out. The grow pass is one step in the message model. The face scenarios start with their face edges half, so the step from empty to half is not exercised, and no scenario closes a face (vertices without a face stand for closed ones).
+- **Windows and faces.** ``CMD_WIN_START`` with its face bits, ``CTRL.CLOSE_FIRST``, ``EXPERIMENT.LENGTH`` and window numbering are left out. The lower-face flops of the grow and union passes are not in the pipeline model, which has the upper face in the growth byte only. The flops are written by the scans alone in those passes.
+- **Correction bits.** The model keeps one correction bit per edge, so the mapping of face edges onto the N bit of (63, c) and the E bit of (c, 63) is not checked.
+- **Peel.** The ingress's leaf maps, its pick pipeline and the update arbiter are single steps. Windows that end growth with an error are left out, so residuals that depend on message order are not checked. ``CMD_CHECK`` is an assertion, not a scan. ``RSP_RET_PEEL`` and crossings are reached only in scenario 6.
 - **Load.** The ingress, its root maps and the record stream's credits are left out. Load has at most three decoder roots and three vertices. The full overlap of three vertices runs only under ``model-long``.
-- **Rounds.** More than one grow round, ``CTRL.MAX_ROUNDS``, the stuck error, window start and a second window are left out.
+- **Rounds.** More than one grow round with unions, ``CTRL.MAX_ROUNDS``, the stuck error, window start and a second window are left out.
 - **Words and ports.** Sharing of one word by four vertices is in the pipeline model only. The three macros of a word are one port there. The request and response output ports, their credits and response back-pressure are left out of the pipeline model. The specification states no stall for them.
 - **Sizes.** Size saturation, the four banks, eight contexts and buffer depths of four are left out. The models use the smallest sizes at which the requests collide.
