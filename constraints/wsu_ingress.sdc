@@ -56,8 +56,10 @@ set_output_delay {*}$outside -max $top_share [get_ports {lft_ready rgt_ready}]
 set_output_delay {*}$outside -min $hold_share [get_ports {lft_ready rgt_ready}]
 
 # CORRECTION STREAM
-# These pins face the top's own cor_ ports across the 6.48 um south strip, so they take the top's 50%
-# plus 40 ps for the port buffer and strip wire. cor_ready fans out to the 128 drain registers.
+# These pins face the top's skid buffer in the 6.48 um south strip: cor_valid, cor_data and cor_last
+# end at its registers through one gate, and cor_ready comes from a register of its own. They keep
+# the 50% plus 40 ps that they had when they faced the top's ports, which more than covers that
+# gate and the strip wire. cor_ready fans out to the 128 drain registers.
 set correction_share [expr {0.50 * $period + 40.0}]
 set_input_delay {*}$outside -max $correction_share [get_ports cor_ready]
 set_input_delay {*}$outside -min $hold_share [get_ports cor_ready]

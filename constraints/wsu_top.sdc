@@ -62,6 +62,7 @@ set_output_delay {*}$core -max $stream_share [get_ports rgt_ready]
 set_output_delay {*}$core -min $hold_share [get_ports rgt_ready]
 
 # CORRECTION STREAM, clk
+# These ports meet only the skid buffer's registers, cor_ready included.
 set correction_share [expr {0.50 * $clk_period}]
 set_input_delay {*}$core -max $correction_share [get_ports cor_ready]
 set_input_delay {*}$core -min $hold_share [get_ports cor_ready]
@@ -87,11 +88,12 @@ set_input_delay {*}$config -max $cfg_reset_share [get_ports cfg_rst_n]
 set_input_delay {*}$config -min $hold_share [get_ports cfg_rst_n]
 
 # SCAN
-# Chains 0 to 14 shift on clk registers and chain 15 on cfg_clk registers.
+# Chains 0 to 17 shift on clk registers (the banks, the ingress and the top) and chain 18 on the
+# top's cfg_clk registers.
 set scan_share [expr {0.50 * $clk_period}] ;# half the period: scan pins meet only the first and last flop of a chain
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
+for {set chain 0} {$chain < 18} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -100,10 +102,10 @@ set_input_delay {*}$core -min $hold_share $core_scan_in
 set_output_delay {*}$core -max $scan_share $core_scan_out
 set_output_delay {*}$core -min $hold_share $core_scan_out
 set cfg_scan_share [expr {0.50 * $cfg_period}]
-set_input_delay {*}$config -max $cfg_scan_share [get_ports {scan_in[15]}]
-set_input_delay {*}$config -min $hold_share [get_ports {scan_in[15]}]
-set_output_delay {*}$config -max $cfg_scan_share [get_ports {scan_out[15]}]
-set_output_delay {*}$config -min $hold_share [get_ports {scan_out[15]}]
+set_input_delay {*}$config -max $cfg_scan_share [get_ports {scan_in[18]}]
+set_input_delay {*}$config -min $hold_share [get_ports {scan_in[18]}]
+set_output_delay {*}$config -max $cfg_scan_share [get_ports {scan_out[18]}]
+set_output_delay {*}$config -min $hold_share [get_ports {scan_out[18]}]
 set test_share 0.0 ;# scan_en and test_mode change only between shift and capture, so their trees get the whole period
 set_input_delay {*}$core -max $test_share [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min $hold_share [get_ports {scan_en test_mode}]

@@ -3,7 +3,8 @@
 
 set ::track_grid {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
 
-# Port names matching the patterns, buses in bit order.
+# Port names matching the patterns, buses in bit order. A pattern that matches no port stops the
+# floorplan, so that a renamed or removed port is not passed over.
 proc ports_matching {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -13,9 +14,28 @@ proc ports_matching {patterns} {
         lappend group [$bterm getName]
       }
     }
+    if {![llength $group]} {
+      utl::error FLW 930 "no port matches the pin row pattern $pattern"
+    }
     lappend names {*}[lsort -dictionary $group]
   }
   return $names
+}
+
+# Every signal port must stand in a row: the pin placer would put a port that no pattern names
+# anywhere on the die.
+proc check_pin_rows {} {
+  set missing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set bpins [$bterm getBPins]
+    if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing]} {
+    utl::error FLW 931 "[llength $missing] ports in no pin row, for example [lindex $missing 0]"
+  }
 }
 
 # Places a port on edge W, E, S or N at the track of its layer nearest to position (um along the edge).

@@ -134,13 +134,14 @@ dict for {clock indices} $chains {
     utl::error FLW 920 "no scan flops on clock $clock"
   }
 
-  # Vertical stripes of equal count, one a chain, west to east.
+  # Vertical stripes, one a chain, west to east, whose counts differ by one flop at most.
   set by_x [lmap entry [lsort -integer -index 0 [lmap inst $flops {list [lindex [center $inst] 0] $inst}]] {lindex $entry 1}]
   set count [llength $indices]
-  set size [expr {int(ceil([llength $by_x] / double($count)))}]
   for {set k 0} {$k < $count} {incr k} {
     set index [lindex $indices $k]
-    set stripe [lrange $by_x [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+    set first [expr {$k * [llength $by_x] / $count}]
+    set last [expr {($k + 1) * [llength $by_x] / $count - 1}]
+    set stripe [lrange $by_x $first $last]
     if {[info exists ::env(WSU_SCAN_FOLD)] && $::env(WSU_SCAN_FOLD)} {
       set order [folded $stripe]
     } else {

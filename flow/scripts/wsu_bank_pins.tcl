@@ -12,3 +12,4 @@ set next [place_pin_row $sequencer E M4 [expr {$next + 0.5}] 2]
 
 set control [ports_matching {clk rst_n bank_id* scan_en test_mode scan_in* scan_out*}]
 place_pin_row $control E M4 [expr {$next + 0.5}] 2
+check_pin_rows

@@ -22,3 +22,4 @@ place_pin_row $corrections S M5 [expr {($core_left + $core_right + $bitmap_width
 # North edge, toward the spine, centred.
 set spine [ports_matching {rec_o_* ctl_* upd_i_* clk rst_n scan_en test_mode scan_in* scan_out*}]
 place_pin_row $spine N M5 [expr {($core_left + $core_right) / 2 - [llength $spine] * 0.048}] 2
+check_pin_rows

@@ -34,3 +34,4 @@ set next [place_pin_row [ports_matching {s_axil_*}] S M7 [expr {[$ingress xMin] 
 set corrections [lmap name [ports_matching {cor_*}] {lindex [pin_center u_ingress $name] 0}]
 set start [expr {[tcl::mathfunc::max {*}$corrections] + 1.0}]
 place_pin_row [ports_matching {clk cfg_clk rst_n cfg_rst_n scan_en test_mode scan_in* scan_out*}] S M5 $start 2
+check_pin_rows

@@ -14,7 +14,7 @@ export WSU_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_
 export DIE_AREA = 0 0 97.632 103.68
 export CORE_AREA = 1.08 1.08 96.552 102.6
 export WSU_UTILIZATION = 56
-export WSU_SCAN_CHAINS = clk 0 clk 1
+export WSU_SCAN_CHAINS = clk 0 clk 1 clk 2
 export MACRO_PLACEMENT_TCL = $(WSU_SCRIPTS)/wsu_ingress_macros.tcl
 # The macro placer still checks the placed SRAMs against its halo, and the stock 10 um on each side
 # does not fit the 84 um bitmap into the 101.52 um core. The keep-outs are the floorplan script's.

@@ -24,7 +24,7 @@ export CORE_AREA = 1.08 1.08 302.184 219.24
 # Utilization counts the partitions: 45,909 um2 of them and about 2,400 um2 of the top's own cells
 # after the scan swap, over a core of 65,689 um2.
 export WSU_UTILIZATION = 74
-export WSU_SCAN_CHAINS = clk 14 cfg_clk 15
+export WSU_SCAN_CHAINS = clk 15 clk 16 clk 17 cfg_clk 18
 export WSU_SCAN_FOLD = 1
 export MACRO_PLACEMENT_TCL = $(WSU_SCRIPTS)/wsu_top_macros.tcl
 export PDN_TCL = $(WSU_SCRIPTS)/top_pdn.tcl
