@@ -27,6 +27,20 @@ FLOW_THREADS := 8
 FLOW_SESSION_THREADS := 1
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+flow_objects = $(FLOW_BUILD)/$(1)/objects/asap7/$(1)/base
+flow_logs = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
+
+# HOLD RECOVERY
+# Hold is repaired after the clock tree on estimated wires. After detailed routing, the levels named
+# here give up the delay cells that their routed paths no longer need and repair hold again where
+# they do, with the sign-off modes timed before and after (5_4_hold.log and 5_4_hold_*_MODE.log).
+# The result becomes 5_route.odb, which the final stage reads.
+FLOW_HOLD_LEVELS := wsu_top
+flow_hold_timing = for mode in func shift; do \
+		$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/mode_timing.tcl RUN_LOG_NAME_STEM=5_4_hold_$(2)_$$$$mode \
+			WSU_TIMING_ODB=$(call flow_results,$(1))/$(3) WSU_TIMING_SPEF=$(call flow_objects,$(1))/$(4) \
+			WSU_TIMING_MODE=$$$$mode WSU_TIMING_LABEL=$(2) || exit 1; \
+	done
 
 # FINAL DATABASE
 # The last misses of the ingress and the top are fixed by an ECO round on the routed database
@@ -56,6 +70,8 @@ flow_floorplan_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_swap.tcl sr
 flow_place_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl supply_connect.tcl)
 flow_cts_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,cts_prepare.tcl post_cts.tcl)
 flow_route_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,global_route_prepare.tcl final_prepare.tcl)
+flow_hold_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,write_spef.tcl mode_timing.tcl eco_common.tcl eco_snapshot.tcl \
+	eco_route.tcl hold_recover.tcl)
 
 define flow_hash
 	@mkdir -p $(dir $(2))
@@ -108,18 +124,35 @@ $(FLOW_BUILD)/$(1)/grt.done: $(FLOW_BUILD)/$(1)/cts.done $(FLOW_BUILD)/$(1)/rout
 	touch $$@
 
 $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
-	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-5_2_route do-5_3_fillcell $(if $(filter $(1),$(FLOW_HOLD_LEVELS)),,do-5_route) do-5_route.sdc
 	touch $$@
 
-$(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/route.done
+$(FLOW_BUILD)/$(1)/hold.hash: FORCE
+	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/constraints/$(1).sdc $(flow_hold_scripts) $(wildcard $(FLOW_ROOT)/flow/scripts/$(1)_route.tcl),$$@)
+
+$(FLOW_BUILD)/$(1)/hold.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/hold.hash
+	rm -f $(call flow_results,$(1))/5_4_hold.* $(call flow_results,$(1))/5_route.odb
+	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_spef.tcl RUN_LOG_NAME_STEM=5_4_hold_spef \
+		WSU_SPEF_ODB=$(call flow_results,$(1))/5_3_fillcell.odb WSU_SPEF_FILE=$(call flow_objects,$(1))/hold_before.spef
+	$(call flow_hold_timing,$(1),before,5_3_fillcell.odb,hold_before.spef)
+	$(call flow_orfs,$(1),$(FLOW_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/hold_recover.tcl RUN_LOG_NAME_STEM=5_4_hold \
+		WSU_ECO_ODB=$(call flow_results,$(1))/5_3_fillcell.odb \
+		$(foreach corner,SLOW FAST TYPICAL,WSU_ECO_SPEF_$(corner)=$(call flow_objects,$(1))/hold_before.spef)
+	grep -q '^WSU: hold recovery complete' $(call flow_logs,$(1))/5_4_hold.log
+	$(call flow_hold_timing,$(1),after,5_4_hold.odb,hold_after.spef)
+	cp $(call flow_results,$(1))/5_4_hold.odb $(call flow_results,$(1))/5_route.odb
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/$(if $(filter $(1),$(FLOW_HOLD_LEVELS)),hold.done,route.done)
 	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-finish
 	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-gds
 	touch $$@
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) hold-$(1) final-$(1)
 cts-$(1): $(FLOW_BUILD)/$(1)/cts.done
 grt-$(1): $(FLOW_BUILD)/$(1)/grt.done
 route-$(1): $(FLOW_BUILD)/$(1)/route.done
+hold-$(1): $(FLOW_BUILD)/$(1)/hold.done
 final-$(1): $(FLOW_BUILD)/$(1)/final.done
 
 # Cell count, utilization, setup at SS and hold at FF of a level's database at one stage. The
