@@ -15,7 +15,7 @@ proc ports_matching {patterns} {
       }
     }
     if {![llength $group]} {
-      utl::error FLW 930 "no port matches the pin row pattern $pattern"
+      utl::error FLW 940 "no port matches the pin row pattern $pattern"
     }
     lappend names {*}[lsort -dictionary $group]
   }
@@ -34,7 +34,7 @@ proc check_pin_rows {} {
     }
   }
   if {[llength $missing]} {
-    utl::error FLW 931 "[llength $missing] ports in no pin row, for example [lindex $missing 0]"
+    utl::error FLW 941 "[llength $missing] ports in no pin row, for example [lindex $missing 0]"
   }
 }
 
