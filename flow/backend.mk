@@ -11,8 +11,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(WSU_SCRIPTS)/post_cts.tcl
 # Hold is repaired to 10 ps. At 5 ps the first routed partitions read +0.8 and +2.9 ps in sign-off.
 # At 20 ps the delay cells added on input port paths, whose budgets start at 0% for hold, made both
-# partitions miss setup at SS on those ports by 46 to 48 ps. The last hold misses are left to the
-# ECO stage on the routed database.
+# partitions miss setup at SS on those ports by 46 to 48 ps. After detailed routing, the hold
+# recovery stage takes out the delay cells that the routed paths do not need (3,197 went down to
+# 2,410 at the top of release 1.1), and the ECO stage takes the last misses.
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
