@@ -22,6 +22,13 @@ scan_shift_parts_wsu_bank = wsu_bank
 scan_shift_parts_wsu_ingress = wsu_ingress
 scan_shift_parts_wsu_top = wsu_top wsu_bank wsu_ingress
 
+# CHAIN LAYOUT
+# Chain indices with the partition and clock port of their flops, as the scan port list numbers them.
+scan_shift_chains_wsu_bank = 0-2:top:clk
+scan_shift_chains_wsu_ingress = 0-2:top:clk
+scan_shift_chains_wsu_top = 0-2:u_bank0:clk 3-5:u_bank1:clk 6-8:u_bank2:clk 9-11:u_bank3:clk \
+	12-14:u_ingress:clk 15-17:top:clk 18:top:cfg_clk
+
 .PHONY: scan-shift scan-shift-eco833 scan-shift-demo $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS))
 
 # CELL MODELS
@@ -54,7 +61,7 @@ scan_shift_check = $(SCAN_SHIFT_PYTHON) $(SCAN_SHIFT_SCRIPTS)/scan_shift.py --ce
 # LEVELS
 $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)): scan-shift-%: $(SCAN_SHIFT_CELLS)
 	$(foreach part,$(scan_shift_parts_$*),$(call scan_shift_write,$*,$(part)))
-	@$(scan_shift_check) --level $* --top $* --work $(SCAN_SHIFT_WORK)/$* \
+	@$(scan_shift_check) --level $* --top $* --work $(SCAN_SHIFT_WORK)/$* --chains "$(scan_shift_chains_$*)" \
 		$(foreach part,$(scan_shift_parts_$*),--netlist $(SCAN_SHIFT_WORK)/$*/$(part).v)
 
 # Every level is run, so one failure does not hide another.
@@ -73,4 +80,5 @@ scan-shift-eco833:
 scan-shift-demo: $(SCAN_SHIFT_CELLS)
 	$(call scan_shift_write,demo,wsu_bank)
 	@$(SCAN_SHIFT_PYTHON) $(SCAN_SHIFT_SCRIPTS)/demo.py --work $(SCAN_SHIFT_WORK)/demo \
-		--netlist $(SCAN_SHIFT_WORK)/demo/wsu_bank.v --cases tests/cases/scan_shift -- $(scan_shift_check)
+		--netlist $(SCAN_SHIFT_WORK)/demo/wsu_bank.v --chains "$(scan_shift_chains_wsu_bank)" --cases tests/cases/scan_shift \
+		-- $(scan_shift_check)

@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--cases", required=True)
+    parser.add_argument("--chains", required=True, help="chain layout of the bank")
     parser.add_argument("check", nargs="+")
     arguments = parser.parse_args()
     check = arguments.check
@@ -89,7 +90,7 @@ def main():
     print(f"demo: chain 0 of wsu_bank now skips {skipped}, and {capturing} on chain 2 has SE tied low")
 
     returncode, lines = run(check + ["--level", "wsu_bank", "--top", "wsu_bank", "--netlist", broken,
-                                     "--work", os.path.join(arguments.work, "wsu_bank")],
+                                     "--chains", arguments.chains, "--work", os.path.join(arguments.work, "wsu_bank")],
                             os.path.join(arguments.work, "wsu_bank.log"))
     passed = expect(lines, [
         r"^FAIL wsu_bank: scan flop " + re.escape(skipped) + " is in no chain$",
@@ -100,22 +101,25 @@ def main():
     ], returncode, "broken wsu_bank")
 
     # SMALL CASES
-    # Each case lists the lines it must print after '// expect ' in its own netlist.
+    # Each case lists the lines it must print after '// expect ' in its own netlist, and may give its
+    # chain layout after '// chains '.
     for path in sorted(os.listdir(arguments.cases)):
         if not path.endswith(".v"):
             continue
         source = os.path.join(arguments.cases, path)
         name = path[:-2]
         with open(source) as stream:
-            patterns = re.findall(r"^// expect (.*)$", stream.read(), re.M)
-            stream.seek(0)
-            top = re.search(r"^module (\w+)", stream.read(), re.M).group(1)
+            text = stream.read()
+        patterns = re.findall(r"^// expect (.*)$", text, re.M)
+        layout = re.findall(r"^// chains (.*)$", text, re.M)
+        top = re.findall(r"^module (\w+)", text, re.M)[-1]
         if not patterns:
             print(f"SCAN_SHIFT_DEMO FAIL: {source} lists no expected lines")
             passed = False
             continue
-        returncode, lines = run(check + ["--level", name, "--top", top, "--netlist", source,
-                                         "--work", os.path.join(arguments.work, name)],
+        options = ["--chains", " ".join(layout)] if layout else []
+        returncode, lines = run(check + options + ["--level", name, "--top", top, "--netlist", source,
+                                                   "--work", os.path.join(arguments.work, name)],
                                 os.path.join(arguments.work, name + ".log"))
         passed &= expect(lines, patterns, returncode, name)
 

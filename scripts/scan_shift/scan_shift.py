@@ -248,6 +248,29 @@ def observed_shift(sent, received, extra):
     return None
 
 
+# CHAIN LAYOUT
+def read_layout(text):
+    """Chain index to (partition, clock port) from entries FIRST[-LAST]:PARTITION:CLOCK."""
+    layout = {}
+    for entry in text.split():
+        match = re.fullmatch(r"(\d+)(?:-(\d+))?:([\w]+):(\w+)", entry)
+        if not match:
+            raise CheckError(f"chain layout entry {entry!r} is not FIRST[-LAST]:PARTITION:CLOCK")
+        first = int(match.group(1))
+        last = int(match.group(2) or first)
+        for index in range(first, last + 1):
+            if index in layout:
+                raise CheckError(f"chain layout names chain {index} twice")
+            layout[index] = (match.group(3), match.group(4))
+    if sorted(layout) != list(range(len(layout))):
+        raise CheckError("chain layout does not number its chains from 0 without a gap")
+    return layout
+
+
+def places_of(flops):
+    return sorted({leaf.name.split("/")[0] if "/" in leaf.name else "top" for leaf in flops})
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -259,6 +282,7 @@ def main():
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--jobs", default="2")
     parser.add_argument("--netlist", dest="netlists", action="append", required=True)
+    parser.add_argument("--chains", default="", help="expected layout, FIRST[-LAST]:PARTITION:CLOCK entries")
     arguments = parser.parse_args()
     level = arguments.level
 
@@ -281,6 +305,7 @@ def check(arguments):
     level = arguments.level
     started = time.time()
     os.makedirs(arguments.work, exist_ok=True)
+    layout = read_layout(arguments.chains)
 
     # NETLISTS
     with open(arguments.cells) as stream:
@@ -300,6 +325,9 @@ def check(arguments):
 
     # TRACE
     failures = 0
+    if layout and len(layout) != width:
+        print(f"FAIL {level}: {width} chains, the chain layout has {len(layout)}")
+        failures += 1
     chains = {}
     reasons = {index: [] for index in range(width)}
     owner = {}
@@ -359,6 +387,21 @@ def check(arguments):
             stream.write(f"chain {index} length {len(flops)} {'inverted' if polarity else 'true'}\n")
             stream.writelines(f"  {leaf.name}\n" for leaf in flops)
 
+    # LAYOUT
+    # Each chain must lie in the partition and on the clock port that the layout gives its index.
+    for index, (flops, _) in chains.items():
+        if not layout:
+            break
+        if index not in layout:
+            reasons[index].append("has no place in the chain layout")
+            continue
+        place, clock = layout[index]
+        places = places_of(flops)
+        if places != [place]:
+            reasons[index].append(f"holds flops of {','.join(places)}, where the layout puts it in {place}")
+        if clocks.get(index) and clocks[index] != {clock}:
+            reasons[index].append(f"shifts on {'+'.join(sorted(clocks[index]))}, where the layout puts it on {clock}")
+
     # SIMULATION
     observed = {}
     if chains:
@@ -382,7 +425,7 @@ def check(arguments):
     for index in range(width):
         flops, polarity = chains.get(index, ([], 0))
         clock = "+".join(sorted(clocks.get(index, []))) or "-"
-        places = sorted({leaf.name.split("/")[0] if "/" in leaf.name else "top" for leaf in flops})
+        places = places_of(flops)
         where = f"  in {','.join(places)}" if len(places) and places != ["top"] else ""
         verdict = "FAIL" if reasons[index] else "PASS"
         line = f"{level}  chain {index:2d}  length {len(flops):5d}  {clock:8s} {verdict}"

@@ -1,6 +1,6 @@
 # Scan shift simulation
 
-Every flop of Seixal-WSU is an SDFH scan flop, stitched into 16 chains after global placement. The scan shift check takes one level's gate-level netlist, traces each chain from its `scan_in` port to its `scan_out` port, and then simulates shift mode with Verilator to show that a pattern comes out of every chain after exactly the traced number of cycles and with the traced polarity. The sign-off command does not trace scan chains, so this check is the only one that does.
+Every flop of Seixal-WSU is an SDFH scan flop, stitched into 19 chains after global placement. The scan shift check takes one level's gate-level netlist, traces each chain from its `scan_in` port to its `scan_out` port, and then simulates shift mode with Verilator to show that a pattern comes out of every chain after exactly the traced number of cycles and with the traced polarity. The sign-off command does not trace scan chains, so this check is the only one that does.
 
 ## Running it
 
@@ -26,13 +26,27 @@ A level fails when any of these holds:
 - the simulated `scan_out[i]` does not match the pattern sent into `scan_in[i]`, shifted by the traced length and with the traced polarity
 - a chain holds flops whose clocks come from different ports (`clk` and `cfg_clk`), or a flop whose clock cannot be traced to a port through buffers, inverters and clock gates
 - a chain ends on the first stage of a reset synchronizer
+- the level has another number of chains than its chain layout, or a chain holds flops of another partition or clock port than the layout gives its index
 - a scan flop is in no chain or in two, or a flop or latch has no scan input
+
+The chain layout of each level is set in `scripts/scan_shift.mk` from the scan port list of release 2.0:
+
+| Level | Chains | Partition | Clock |
+|---|---|---|---|
+| `wsu_bank` | 0 to 2 | | `clk` |
+| `wsu_ingress` | 0 to 2 | | `clk` |
+| `wsu_top` | 3b to 3b+2 | `u_bank`b, b = 0 to 3 | `clk` |
+| `wsu_top` | 12 to 14 | `u_ingress` | `clk` |
+| `wsu_top` | 15 to 17 | top | `clk` |
+| `wsu_top` | 18 | top | `cfg_clk` |
 
 The first stage of a reset synchronizer is found from the netlist rather than by name. It is a flop whose `D` comes from a port named `rst_n` or `cfg_rst_n` through buffers alone and whose output reaches another flop's `D` through buffers alone.
 
 In the simulation `scan_en` and `test_mode` are held at 1, both clock ports carry the shift clock, and every other input is held at 0. Each `scan_in` bit receives a random stream as long as the longest chain plus 256 cycles, and `scan_out` is sampled before each falling edge. A chain that does not match is searched for the length and polarity that would explain its output, which is reported with the failure.
 
 ## Results
+
+The figures below are release 1.1's, with 16 chains (two in the ingress, one for the top's `clk` registers). Release 2.0 has not been shifted yet, because its databases do not exist. It will be held to the chain layout above.
 
 Every chain passes at every level. The bank and the ingress pass on their routed databases (`6_final.odb`) and on `3_place.odb`, `4_cts.odb` (bank) and `5_1_grt.odb`. The top passes on its `3_place.odb` with the routed partitions and with the placed ones. The lengths are the same on every database.
 
@@ -45,11 +59,11 @@ Every chain passes at every level. The bank and the ingress pass on their routed
 | `wsu_top` | 14 | 3,750 | `clk` | top |
 | `wsu_top` | 15 | 69 | `cfg_clk` | top |
 
-The top's `clk` chain holds 3,750 flops, about three times a bank chain, so it sets the shift time of the whole unit. An even split of the 22,160 flops over 16 chains would be about 1,385 flops a chain.
+The top's `clk` chain holds 3,750 flops, about three times a bank chain, so it sets the shift time of the whole unit. An even split of the 22,160 flops over 16 chains would be about 1,385 flops a chain. Release 2.0 splits the ingress and the top's `clk` registers three ways each, which should bring the longest chain to about 1,300 flops.
 
 ## Demonstration
 
-`make scan-shift-demo` breaks a copy of the bank's netlist in two ways. On chain 0 one flop's `SI` is moved to the net of the flop before it, so that flop drops out of the chain. On chain 2 one flop's `SE` is tied low, so it captures `D` while the wiring still traces. The target passes only if the check fails with the skipped flop reported in no chain, chain 2 reported as not matching in simulation, and chain 1 still passing. It then runs the small netlists in `tests/cases/scan_shift`, each of which lists the lines it must print, which cover a chain with two clocks, a chain ending on a reset synchronizer and a chain through a logic gate.
+`make scan-shift-demo` breaks a copy of the bank's netlist in two ways. On chain 0 one flop's `SI` is moved to the net of the flop before it, so that flop drops out of the chain. On chain 2 one flop's `SE` is tied low, so it captures `D` while the wiring still traces. The target passes only if the check fails with the skipped flop reported in no chain, chain 2 reported as not matching in simulation, and chain 1 still passing. It then runs the small netlists in `tests/cases/scan_shift`, each of which lists the lines it must print, which cover a chain with two clocks, a chain ending on a reset synchronizer, a chain through a logic gate, and chains outside the partition or off the clock that their layout gives them, with one chain fewer than the layout.
 
 ## Limits
 
