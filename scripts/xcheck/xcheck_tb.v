@@ -6,7 +6,7 @@ module xcheck_tb;
   localparam CFG_RST_CYCLES = 8;                // cfg_rst_n minimum, cfg_clk cycles
   localparam TIMEOUT_CYCLES = 200;
 
-  localparam CONTROLS = 9;
+  localparam CONTROLS = 14;
 
   // PORTS
   reg clk;
@@ -50,8 +50,8 @@ module xcheck_tb;
 
   reg scan_en;
   reg test_mode;
-  reg [15:0] scan_in;
-  wire [15:0] scan_out;
+  reg [18:0] scan_in;
+  wire [18:0] scan_out;
 
   wsu_top dut (
     .clk(clk), .cfg_clk(cfg_clk), .rst_n(rst_n), .cfg_rst_n(cfg_rst_n),
@@ -68,8 +68,11 @@ module xcheck_tb;
     .scan_en(scan_en), .test_mode(test_mode), .scan_in(scan_in), .scan_out(scan_out)
   );
 
-  wire [CONTROLS-1:0] controls = {s_axil_rvalid, s_axil_arready, s_axil_bvalid, s_axil_wready, s_axil_awready,
-    cor_last, cor_valid, rgt_ready, lft_ready};
+  // The unit's control outputs, then the banks' face status, which steers the sequencer's release, and the
+  // correction ready that the top's skid buffer registers for the ingress.
+  wire [CONTROLS-1:0] controls = {dut.u_ingress.cor_ready, dut.u_bank3.sts_face, dut.u_bank2.sts_face,
+    dut.u_bank1.sts_face, dut.u_bank0.sts_face, s_axil_rvalid, s_axil_arready, s_axil_bvalid, s_axil_wready,
+    s_axil_awready, cor_last, cor_valid, rgt_ready, lft_ready};
 
   // CLOCKS
   // Both clocks are set in one process, so the flops of both domains sample before any of them updates.
@@ -116,7 +119,7 @@ module xcheck_tb;
     s_axil_rready = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
-    scan_in = 16'd0;
+    scan_in = 19'd0;
   end
 
   // RESETS
@@ -163,7 +166,7 @@ module xcheck_tb;
   integer errors;
   integer index;
 
-  function [8*16-1:0] control_name(input integer position);
+  function [8*24-1:0] control_name(input integer position);
     case (position)
       0: control_name = "lft_ready";
       1: control_name = "rgt_ready";
@@ -173,7 +176,12 @@ module xcheck_tb;
       5: control_name = "s_axil_wready";
       6: control_name = "s_axil_bvalid";
       7: control_name = "s_axil_arready";
-      default: control_name = "s_axil_rvalid";
+      8: control_name = "s_axil_rvalid";
+      9: control_name = "u_bank0.sts_face";
+      10: control_name = "u_bank1.sts_face";
+      11: control_name = "u_bank2.sts_face";
+      12: control_name = "u_bank3.sts_face";
+      default: control_name = "u_ingress.cor_ready";
     endcase
   endfunction
 
