@@ -67,30 +67,42 @@ top-cells-timing:
 UNUSED_PORTS_ODB ?= $(TOP_CELLS_ODB)
 UNUSED_PORTS_PARTITIONS ?= wsu_bank $(call top_cells_results,wsu_bank,base)/6_final.odb \
 	wsu_ingress $(call top_cells_results,wsu_ingress,eco)/6_final.odb
-UNUSED_PORTS_EXPECT := u_bank0/sts_stalled u_bank1/sts_stalled u_bank2/sts_stalled u_bank3/sts_stalled
+# Release 2.0 leaves no partition pin open or tied but each bank's bank_id, which the top ties to the
+# bank's own number. Every other pin that the check lists fails it.
+UNUSED_PORTS_EXPECT := u_bank0/bank_id u_bank1/bank_id u_bank2/bank_id u_bank3/bank_id
 UNUSED_PORTS_DEMO_CASE := tests/cases/unused_ports/missing_bank.txt
+UNUSED_PORTS_DEMO_OPEN := tests/cases/unused_ports/open_face.tcl
 unused_ports_run = UNUSED_PORTS_ODB=$(UNUSED_PORTS_ODB) UNUSED_PORTS_PARTITIONS="$(1)" UNUSED_PORTS_EXPECT="$(UNUSED_PORTS_EXPECT)" \
-	openroad -exit -no_splash -threads 1 scripts/unused_ports.tcl
+	UNUSED_PORTS_CASE=$(2) openroad -exit -no_splash -threads 1 scripts/unused_ports.tcl
 
 unused-ports:
 	@mkdir -p $(TOP_CELLS_WORK)
-	@$(call unused_ports_run,$(UNUSED_PORTS_PARTITIONS)) > $(TOP_CELLS_WORK)/unused_ports.log 2>&1; status=$$?; \
-	grep -E '^(top|partition|port|UNUSED_PORTS) ' $(TOP_CELLS_WORK)/unused_ports.log; \
+	@$(call unused_ports_run,$(UNUSED_PORTS_PARTITIONS),) > $(TOP_CELLS_WORK)/unused_ports.log 2>&1; status=$$?; \
+	grep -E '^(top|partition|port|problem|UNUSED_PORTS) ' $(TOP_CELLS_WORK)/unused_ports.log; \
 	grep -q '^UNUSED_PORTS PASS' $(TOP_CELLS_WORK)/unused_ports.log && [ $$status -eq 0 ] \
 	  || { grep -q '^UNUSED_PORTS FAIL' $(TOP_CELLS_WORK)/unused_ports.log || echo "UNUSED_PORTS FAIL openroad exited with $$status, see $(TOP_CELLS_WORK)/unused_ports.log"; exit 1; }
 
 # DEMO
-# The bank's database path of the case does not exist, and the check must fail on exactly that path.
+# Two bad inputs, and the check must fail on each for exactly its reason: the bank's database path of
+# the first case does not exist, and the second case leaves bank 2's sts_face open at the top.
 unused-ports-demo:
 	@mkdir -p $(TOP_CELLS_WORK)
 	@missing=$$(cat $(UNUSED_PORTS_DEMO_CASE)); \
-	$(call unused_ports_run,wsu_bank $$missing wsu_ingress $(call top_cells_results,wsu_ingress,eco)/6_final.odb) \
+	$(call unused_ports_run,wsu_bank $$missing wsu_ingress $(call top_cells_results,wsu_ingress,eco)/6_final.odb,) \
 	  > $(TOP_CELLS_WORK)/unused_ports_demo.log 2>&1; status=$$?; \
 	grep -E '^UNUSED_PORTS ' $(TOP_CELLS_WORK)/unused_ports_demo.log; \
 	if [ $$status -eq 0 ]; then \
 	  echo "UNUSED_PORTS DEMO FAIL: the check passed without the bank's database"; exit 1; \
 	elif ! grep -q -x "UNUSED_PORTS FAIL cannot read $$missing" $(TOP_CELLS_WORK)/unused_ports_demo.log; then \
 	  echo "UNUSED_PORTS DEMO FAIL: the check did not fail on $$missing"; exit 1; \
-	else \
-	  echo "UNUSED_PORTS DEMO PASS: the check failed on the missing database as expected"; \
 	fi
+	@$(call unused_ports_run,$(UNUSED_PORTS_PARTITIONS),$(UNUSED_PORTS_DEMO_OPEN)) > $(TOP_CELLS_WORK)/unused_ports_demo_open.log 2>&1; \
+	status=$$?; \
+	grep -E '^(problem|UNUSED_PORTS) ' $(TOP_CELLS_WORK)/unused_ports_demo_open.log; \
+	problems=$$(grep '^problem ' $(TOP_CELLS_WORK)/unused_ports_demo_open.log); \
+	if [ $$status -eq 0 ]; then \
+	  echo "UNUSED_PORTS DEMO FAIL: the check passed with bank 2's sts_face open"; exit 1; \
+	elif [ "$$problems" != "problem u_bank2/sts_face output open is not an expected entry" ]; then \
+	  echo "UNUSED_PORTS DEMO FAIL: the check did not fail on u_bank2/sts_face alone"; exit 1; \
+	fi
+	@echo "UNUSED_PORTS DEMO PASS: the check failed on the missing database and on the open sts_face, as expected"

@@ -45,6 +45,11 @@ proc constant_of {net} {
 
 # TOP
 set top [open_database $::env(UNUSED_PORTS_ODB)]
+
+# A case may change the top in memory before its pins are read, to show that the check fails.
+if {[info exists ::env(UNUSED_PORTS_CASE)] && $::env(UNUSED_PORTS_CASE) ne ""} {
+  source $::env(UNUSED_PORTS_CASE)
+}
 set listed {}
 foreach inst [$top getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -230,10 +235,42 @@ foreach entry $listed {
 }
 
 # EXPECTED PORTS
-foreach expected [expr {[info exists ::env(UNUSED_PORTS_EXPECT)] ? $::env(UNUSED_PORTS_EXPECT) : {}}] {
-  lassign [split $expected /] inst pin
-  if {![llength [lsearch -all -index 0 [lsearch -all -inline -index 2 $listed $pin] $inst]]} {
-    fail "$inst/$pin is not listed as open or tied"
+# The listed pins must be exactly the bits of the expected ports. Each entry is an instance and a
+# port name, and every bit of that port must be listed.
+set expected [expr {[info exists ::env(UNUSED_PORTS_EXPECT)] ? $::env(UNUSED_PORTS_EXPECT) : {}}]
+set problems {}
+foreach entry $listed {
+  lassign $entry inst level pin direction state
+  if {"$inst/[regsub {\[[0-9]+\]$} $pin {}]" ni $expected} {
+    lappend problems "$inst/$pin $direction $state is not an expected entry"
   }
 }
-puts "UNUSED_PORTS PASS [llength $listed] partition pins listed"
+foreach port $expected {
+  lassign [split $port /] name base
+  set inst [$top findInst $name]
+  if {$inst eq "NULL"} {
+    lappend problems "$port: the top has no instance $name"
+    continue
+  }
+  set bits 0
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[regsub {\[[0-9]+\]$} $pin {}] ne $base} {
+      continue
+    }
+    incr bits
+    if {![llength [lsearch -all -exact -index 0 [lsearch -all -inline -exact -index 2 $listed $pin] $name]]} {
+      lappend problems "$name/$pin is not listed as open or tied"
+    }
+  }
+  if {!$bits} {
+    lappend problems "$port: $name has no such port"
+  }
+}
+foreach problem $problems {
+  puts "problem $problem"
+}
+if {[llength $problems]} {
+  fail "[llength $problems] problems, first: [lindex $problems 0]"
+}
+puts "UNUSED_PORTS PASS [llength $listed] partition pins listed, all of them expected"
