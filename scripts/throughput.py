@@ -13,6 +13,7 @@ import time
 
 PERIOD_NS = '1.25'
 BOUND = 2500
+ROUND_LIMIT = 96                       # CTRL.MAX_ROUNDS after reset
 CYCLE_LIMIT = 400000
 SELECT = 16
 DEFAULT_SLOWEST = 'tests/cases/throughput/slowest.hex'
@@ -26,6 +27,7 @@ FIGURE = re.compile(r'FIGURE window_cycles (\d+)')
 TIMEOUT_FAIL = re.compile(r'BENCH FAIL replay at .*: window \d+ \(set index \d+\) not drained \d+ cycles '
                           r'after its first record beat')
 CLOSING_FAIL = re.compile(r'BENCH FAIL \w+: \d+ mismatches')
+REFERENCE = re.compile(r'// Reference model: (\d+) rounds, exit (resolved|stuck|round limit)\.')
 HEX_WORD = re.compile(r'[0-9a-fA-F]{16}')
 LEAD = 1 << 63                      # header bit of a window that is played but not counted
 CSV_FIELDS = ['set', 'index', 'cycles', 'rounds', 'exit', 'timed_out']
@@ -447,6 +449,11 @@ def check(arguments):
         if window_cycles is not None and row['cycles'] > window_cycles:
             failures.append('FAIL %s %d cycles, slower than the workload run\'s window_cycles %d'
                             % (label, row['cycles'], window_cycles))
+        if row['exit'] == 'limit' and row['rounds'] != arguments.round_limit:
+            failures.append('FAIL %s ended at the round limit after %d rounds, where MAX_ROUNDS is %d'
+                            % (label, row['rounds'], arguments.round_limit))
+        elif row['rounds'] is not None and row['rounds'] > arguments.round_limit:
+            failures.append('FAIL %s took %d rounds, more than MAX_ROUNDS %d' % (label, row['rounds'], arguments.round_limit))
         if row['exit'] in ('stuck', 'limit'):
             print('note: %s ended %s' % (label, 'stuck' if row['exit'] == 'stuck' else 'at the round limit'))
     for name, index in missing:
@@ -513,6 +520,44 @@ def select(arguments):
     return 0
 
 
+# DIRECTED CASES
+# Each case file states the reference model's rounds and exit, and its one window must end so on the RTL.
+def directed(arguments):
+    if not os.access(arguments.binary, os.X_OK):
+        give_up('no bench binary %s' % arguments.binary)
+    os.makedirs(arguments.work, exist_ok=True)
+    failures = 0
+    for path in arguments.cases:
+        name = os.path.splitext(os.path.basename(path))[0]
+        try:
+            case_set = CaseSet(name, path)
+        except (OSError, ValueError) as error:
+            give_up(str(error))
+        with open(path, errors='replace') as handle:
+            stated = [match.groups() for match in map(REFERENCE.fullmatch, (line.strip() for line in handle)) if match]
+        if len(stated) != 1 or len(case_set.windows) != 1:
+            give_up('%s must hold one window and one line of the reference model\'s rounds and exit' % path)
+        rounds, exit = int(stated[0][0]), 'limit' if stated[0][1] == 'round limit' else stated[0][1]
+        log = os.path.join(arguments.work, name + '.log')
+        status, lines = run_binary(arguments.binary, log, ['+test=replay', '+seed=1', '+cases=' + path])
+        verdict = bench_verdict(lines)
+        windows = [match for match in map(WINDOW.fullmatch, lines) if match]
+        if status != 0 or verdict != 'BENCH PASS' or len(windows) != 1:
+            print('FAIL %s: exit status %d, %d window lines, last line %r, see %s'
+                  % (name, status, len(windows), verdict, log))
+            failures += 1
+            continue
+        measured = (int(windows[0].group(3)), windows[0].group(4))
+        agrees = measured == (rounds, exit)
+        print('%s %s: %s cycles, %d rounds, exit %s; reference model %d rounds, exit %s'
+              % ('PASS' if agrees else 'FAIL', name, windows[0].group(2), measured[0], measured[1], rounds, exit))
+        failures += not agrees
+    if failures:
+        print('THROUGHPUT FAIL: %d of %d directed cases' % (failures, len(arguments.cases)))
+        return 1
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest='command_name', required=True)
@@ -526,6 +571,7 @@ def main():
     check_parser.add_argument('--chunks', type=int, default=4, help='chunks of each set')
     check_parser.add_argument('--cycle-limit', type=int, default=CYCLE_LIMIT)
     check_parser.add_argument('--bound', type=int, default=BOUND)
+    check_parser.add_argument('--round-limit', type=int, default=ROUND_LIMIT)
     check_parser.add_argument('--select', type=int, default=SELECT)
     select_parser = commands.add_parser('select')
     select_parser.add_argument('--work', required=True)
@@ -533,7 +579,13 @@ def main():
     select_parser.add_argument('--out', default=DEFAULT_SLOWEST)
     select_parser.add_argument('--count', type=int, default=SELECT)
     select_parser.add_argument('--command', default='make throughput-select', help='named in the file')
+    cases_parser = commands.add_parser('cases')
+    cases_parser.add_argument('--binary', required=True)
+    cases_parser.add_argument('--work', required=True)
+    cases_parser.add_argument('cases', nargs='+', help='case files of one window each')
     arguments = parser.parse_args()
+    if arguments.command_name == 'cases':
+        return directed(arguments)
     if arguments.command_name == 'check':
         if not 1 <= arguments.jobs <= 4:
             give_up('--jobs must be 1 to 4')
