@@ -57,13 +57,12 @@ names = [
   "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
   "s_axil_arprot[0]", "s_axil_arprot[1]", "s_axil_arprot[2]",
   "s_axil_awprot[0]", "s_axil_awprot[1]", "s_axil_awprot[2]",
-  "s_axil_wdata[1]", "s_axil_wdata[2]", "s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]",
-  "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]",
-  "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]",
-  "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]",
-  "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"
+  "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]",
+  "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]",
+  "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]",
+  "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"
 ]
-reason = "registers are word aligned, the protection fields are ignored, and no writable field lies in data bits 7:1 or 31:16, so their strobes 3:2 select nothing"
+reason = "registers are word aligned, the protection fields are ignored, and no writable field lies in data bits 31:16 (CTRL uses bits 15:8, 1 and 0, EXPERIMENT bits 15:0), so their strobes 3:2 select nothing"
 
 # POWER FEED
 # VDD and VSS bumps, 16 um pads in rows 43.2 um apart on every other M9 strap of their rail. The
