@@ -20,23 +20,27 @@ proc um {value} {
 }
 
 # TARGETS
-# Pin edges by port pattern (first match wins), the orientation of each hardened partition, and the
-# ports that must lie near the die's centre line once the bank is placed at the top.
+# Pin edges by port pattern (first match wins), the orientation of each hardened partition, the
+# ports that must lie near the die's centre line once the bank is placed at the top, and the scan
+# port pairs of the level.
 switch $level {
   wsu_bank {
     set pin_edges {* E}
     set centre_ports {req_* rsp_*}
     set orientations {}
+    set scan_pairs 3
   }
   wsu_ingress {
     set pin_edges {lft_* W rgt_* E cor_* S * N}
     set centre_ports {}
     set orientations {}
+    set scan_pairs 3
   }
   wsu_top {
     set pin_edges {lft_* W rgt_* E * S}
     set centre_ports {}
     set orientations {u_bank0 R0 u_bank1 MY u_bank2 MX u_bank3 R180 u_ingress R0}
+    set scan_pairs 19
   }
 }
 # Plain channels between partitions, as west or south partition, east or north partition and axis.
@@ -254,6 +258,17 @@ proc clock_root {flop} {
     set net [$input getNet]
   }
   return ""
+}
+
+foreach direction {scan_in scan_out} {
+  set indices [lsort -integer [lmap bterm [$block getBTerms] {
+    expr {[regexp "^$direction\\\[(\\d+)\\\]\$" [$bterm getName] -> index] ? $index : [continue]}
+  }]]
+  set wanted {}
+  for {set index 0} {$index < $scan_pairs} {incr index} { lappend wanted $index }
+  if {$indices ne $wanted} {
+    fail "$direction has bits [list $indices], the level has $scan_pairs scan port pairs"
+  }
 }
 
 set expected [expr {[llength $::env(WSU_SCAN_CHAINS)] / 2}]
