@@ -16,11 +16,13 @@ handoff-readback:
 	$(handoff_readback) --handoff $(HANDOFF_DIR) --work $(HANDOFF_READBACK_WORK)
 
 # DEMO
-# A copy of the bank's folder with its slow view cut short and a tenth of its nets left without
-# parasitics. Its SHA256SUMS is written anew, so that the check must find both faults by reading.
+# A copy of the bank's folder with its slow view cut short, a tenth of its nets left without
+# parasitics and one scan pin of its abstract renamed. Its SHA256SUMS is written anew, so that the
+# check must find the three faults by reading.
 HANDOFF_READBACK_DEMO := $(HANDOFF_READBACK_WORK)/demo
-HANDOFF_READBACK_DEMO_CASES := truncate_liberty:wsu_bank_slow.lib thin_spef:wsu_bank.spef
-handoff_readback_demo_expect = 'wsu_bank view slow: Error' 'wsu_bank func setup: [0-9]+ loaded drivers without parasitics'
+HANDOFF_READBACK_DEMO_CASES := truncate_liberty:wsu_bank_slow.lib thin_spef:wsu_bank.spef rename_scan_pin:wsu_bank.lef
+handoff_readback_demo_expect = 'wsu_bank view slow: Error' 'wsu_bank func setup: [0-9]+ loaded drivers without parasitics' \
+	'wsu_bank abstract: no scan pin scan_in\[2\]'
 
 handoff-readback-demo:
 	rm -rf $(HANDOFF_READBACK_DEMO)
@@ -42,4 +44,4 @@ handoff-readback-demo:
 		grep -q -E "^HANDOFF_READBACK FAIL $$pattern" $(HANDOFF_READBACK_DEMO)/check.log || { \
 			echo "HANDOFF_READBACK_DEMO FAIL: no failure matching '$$pattern'"; exit 1; }; \
 	done
-	@echo "HANDOFF_READBACK_DEMO PASS: the check failed on the truncated view and the thinned SPEF"
+	@echo "HANDOFF_READBACK_DEMO PASS: the check failed on the truncated view, the thinned SPEF and the renamed scan pin"

@@ -15,12 +15,14 @@ set microns [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
 set pins 0
 set bare {}
+set scan {}
 foreach term [$master getMTerms] {
   if {[$term getSigType] in {POWER GROUND}} continue
   incr pins
   set shapes 0
   foreach pin [$term getMPins] { incr shapes [llength [$pin getGeometry]] }
   if {!$shapes} { lappend bare [$term getName] }
+  if {[regexp {^scan_(in|out)\[} [$term getName]]} { lappend scan [$term getName] }
 }
 set supplies [expr {[llength [$master getMTerms]] - $pins}]
 set obstructions [llength [$master getObstructions]]
@@ -29,4 +31,5 @@ puts [format "READBACK abstract %s %s %.3f %.3f %d %d %d %d" $level [$master get
   [expr {double([$master getWidth]) / $microns}] [expr {double([$master getHeight]) / $microns}] \
   $pins $supplies $obstructions [llength $bare]]
 foreach name $bare { puts "READBACK bare_pin $name" }
+foreach name $scan { puts "READBACK scan_pin $name" }
 puts "READBACK end"

@@ -17,6 +17,7 @@ FOLDERS = ["wsu_bank", "wsu_ingress", "wsu_top", "wsu_bank-eco833", "wsu_ingress
 PARTITIONS = ["wsu_bank", "wsu_ingress"]
 MODES = ["func", "shift"]
 CORNERS = {"slow": "WC", "fast": "BC", "typical": "TC"}
+SCAN_PAIRS = {"wsu_bank": 3, "wsu_ingress": 3, "wsu_top": 19}
 
 # Setup at SS and hold at FF, each mode in a session of its own.
 CHECKS = [("setup", "slow", "max"), ("hold", "fast", "min")]
@@ -271,7 +272,7 @@ def view_figures(session, folder, corner, platform, args, problems):
             "voltage": own.get("nom_voltage"), "temperature": own.get("nom_temperature")}
 
 
-def abstract_figures(session, problems):
+def abstract_figures(session, level, problems):
     found = session.values("abstract")
     if len(found) != 1 or len(found[0]) != 8:
         problems.append(f"{session.step}: no macro line")
@@ -283,6 +284,14 @@ def abstract_figures(session, problems):
         problems.append(f"{session.step}: {bare} pins without shapes")
     if int(supplies) < 2:
         problems.append(f"{session.step}: {supplies} supply pins")
+
+    # The abstract must offer exactly the level's scan port pairs.
+    scan = {entry[0] for entry in session.values("scan_pin") if entry}
+    wanted = {f"{port}[{index}]" for port in ("scan_in", "scan_out") for index in range(SCAN_PAIRS[level])}
+    for pin in sorted(wanted - scan):
+        problems.append(f"{session.step}: no scan pin {pin}")
+    for pin in sorted(scan - wanted):
+        problems.append(f"{session.step}: scan pin {pin} beyond the level's {SCAN_PAIRS[level]} pairs")
     return {"width": float(width), "height": float(height), "pins": int(pins), "supplies": int(supplies),
             "obstructions": int(obstructions)}
 
@@ -316,7 +325,7 @@ def run_folder_checks(folder, sessions, args, platform):
             problems.append(f"{session.step}: the script stopped early, log {session.log}")
         judge(session, args.handoff, problems, messages)
         if session.step == "abstract":
-            figures[session.step] = abstract_figures(session, problems)
+            figures[session.step] = abstract_figures(session, level_of(folder), problems)
         elif session.step.startswith("view "):
             figures[session.step] = view_figures(session, folder, session.step.split()[1], platform, args, problems)
         else:
