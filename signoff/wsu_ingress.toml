@@ -44,8 +44,8 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 # UNUSED FIELDS
-# The decoder record slots carry reserved bits, and the formats from the sequencer and the banks are
-# shared by every level.
+# The decoder record slots carry reserved bits. The control, update and record formats have no spare
+# or constant bit left.
 [[allow]]
 what = "unread_input"
 names = [
@@ -107,13 +107,6 @@ names = [
   "rgt_data[213]", "rgt_data[214]", "rgt_data[215]", "rgt_data[216]", "rgt_data[217]",
   "rgt_data[218]", "rgt_data[219]", "rgt_data[220]", "rgt_data[221]", "rgt_data[222]",
   "rgt_data[223]", "rgt_data[224]", "rgt_data[225]", "rgt_data[226]", "rgt_data[227]",
-  "rgt_data[228]", "rgt_data[229]", "rgt_data[230]", "rgt_data[231]", "ctl_data[4]", "ctl_data[5]",
-  "ctl_data[6]", "ctl_data[7]", "upd_i_data[0]", "upd_i_data[1]", "upd_i_data[2]", "upd_i_data[3]",
-  "upd_i_data[4]", "test_mode"
+  "rgt_data[228]", "rgt_data[229]", "rgt_data[230]", "rgt_data[231]", "test_mode"
 ]
-reason = "bits 38:0 of every record slot are reserved, and of the crossing growth in bits 40:39 only bit 40 decides, since a growth below 2 is ignored; bits 7:4 of the control word and bits 4:0 of an update are spare; test_mode is a declared scan port, and the clock gates take their test enable from scan_en"
-
-[[allow]]
-what = "constant_output"
-names = ["rec_o_data[0]", "rec_o_data[1]", "rec_o_data[2]", "rec_o_data[3]", "rec_o_data[4]", "rec_o_data[5]", "rec_o_data[7]", "rec_o_data[45]"]
-reason = "bits 5:0 of the record format are spare, every record op code has bit 1 set (bit 45), and every record's dir field is DIR_L or DIR_R, whose bit 1 is clear (bit 7)"
+reason = "bits 38:0 of every record slot are reserved, and of the crossing growth in bits 40:39 only bit 40 decides, since a growth below 2 is ignored; test_mode is a declared scan port, and the clock gates take their test enable from scan_en"
