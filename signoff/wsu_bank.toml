@@ -36,20 +36,14 @@ from = ["bank_id"]
 reason = "each copy of the bank has bank_id tied to its own constant at the top"
 
 # UNUSED FIELDS
-# The message and command formats are shared by every level, and a bank reads only the fields that
-# its operations use.
+# The network message format is shared by every level, and a bank reads only the fields that its
+# operations use. The command and update formats have no spare or constant bit left.
 [[allow]]
 what = "unread_input"
 names = [
-  "cmd_data[0]", "cmd_data[1]", "cmd_data[2]", "cmd_data[3]", "cmd_data[4]", "cmd_data[5]",
-  "cmd_data[6]", "cmd_data[7]", "cmd_data[8]", "rsp_i_data[0]", "rsp_i_data[1]", "rsp_i_data[2]",
-  "rsp_i_data[3]", "rsp_i_data[4]", "rsp_i_data[5]", "rsp_i_data[6]", "rsp_i_data[7]",
-  "rsp_i_data[8]", "rsp_i_data[9]", "rsp_i_data[10]", "rsp_i_data[11]", "rsp_i_data[12]",
-  "rsp_i_data[13]", "rsp_i_data[14]", "rsp_i_data[58]", "rsp_i_data[59]", "test_mode"
+  "rsp_i_data[0]", "rsp_i_data[1]", "rsp_i_data[2]", "rsp_i_data[3]", "rsp_i_data[4]", "rsp_i_data[5]",
+  "rsp_i_data[6]", "rsp_i_data[7]", "rsp_i_data[8]", "rsp_i_data[9]", "rsp_i_data[10]",
+  "rsp_i_data[11]", "rsp_i_data[12]", "rsp_i_data[13]", "rsp_i_data[14]", "rsp_i_data[58]",
+  "rsp_i_data[59]", "test_mode"
 ]
-reason = "a command's dir field (bits 8:6) and spare bits (5:0) serve the ingress's records only; a response needs neither its side and root number (bits 14:6) and spare bits nor its origin bank (bits 59:58), which is the bank that receives it; test_mode is a declared scan port, and the clock gates take their test enable from scan_en"
-
-[[allow]]
-what = "constant_output"
-names = ["upd_o_data[0]", "upd_o_data[1]", "upd_o_data[2]", "upd_o_data[3]", "upd_o_data[4]", "upd_o_data[31]"]
-reason = "no update op code uses bit 2 of the op field (bit 31), and bits 4:0 of the update format are spare"
+reason = "a response needs neither its side and root number (bits 14:6) and spare bits (5:0) nor its origin bank (bits 59:58), which is the bank that receives it; test_mode is a declared scan port, and the clock gates take their test enable from scan_en"
