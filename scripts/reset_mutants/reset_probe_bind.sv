@@ -6,3 +6,5 @@ bind wsu_ingress_peel reset_probe #(.WIDTH(512)) u_reset_probe (.clk(clk), .rese
 bind wsu_ingress_side reset_probe #(.WIDTH(256)) u_reset_probe (.clk(clk), .reset_n(reset_n), .state(seen));
 bind wsu_ingress_bitmap reset_probe #(.WIDTH(256)) u_reset_probe (.clk(clk), .reset_n(reset_n),
   .state({g_written[1].written, g_written[0].written}));
+bind wsu_bank_faces reset_probe #(.WIDTH(64)) u_reset_probe (.clk(clk), .reset_n(reset_n),
+  .state({lower_state, lower_pend, upper_forest}));
