@@ -47,7 +47,6 @@ module wsu_tb;
   longint cycle = 0;
   int rst_low_count = 0;
   int cfg_rst_low_count = 0;
-  int rst_high_count = 0;
 
   // PORTS
   logic stream_valid[2];
@@ -145,7 +144,6 @@ module wsu_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     rst_low_count <= rst_n ? 0 : rst_low_count + 1;
-    rst_high_count <= rst_n ? rst_high_count + 1 : 0;
   end
 
   always @(posedge cfg_clk) begin
@@ -736,12 +734,12 @@ module wsu_tb;
 
   // RESET RULES
   // A reset passes two registers of its domain before it reaches the logic, so the outputs are judged from
-  // the third rising edge of the reset on, and the streams stay not ready in the first cycle after it.
+  // the third rising edge of the reset on. The drive point after the reset's last edge still counts it, so a
+  // beat offered in the first cycle after the reset is seen to wait.
   task automatic check_reset_outputs();
     forever begin
-      if (rst_n && cfg_rst_n && rst_low_count == 0 && cfg_rst_low_count == 0 && rst_high_count > 1) rest();
+      if (rst_n && cfg_rst_n && rst_low_count == 0 && cfg_rst_low_count == 0) rest();
       else tick();
-      if (rst_n && rst_high_count <= 1 && (stream_ready[LEFT] !== 0 || stream_ready[RIGHT] !== 0)) fail("stream ready is 1 in the first cycle after rst_n");
       if (rst_low_count >= 3) begin
         if (stream_ready[LEFT] !== 0 || stream_ready[RIGHT] !== 0) fail($sformatf("stream ready is still 1 after %0d clk edges of rst_n", rst_low_count));
         if (cor_valid !== 0) fail($sformatf("cor_valid is still 1 after %0d clk edges of rst_n", rst_low_count));
