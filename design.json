@@ -89,7 +89,7 @@
       "+test=reset_min +seed=7",
       "+test=registers +seed=8",
       "+test=dense +seed=9",
-      "+test=clear_drain +seed=10",
+      "+test=faces +seed=10",
       "+test=long_window +seed=11",
       "+test=workload +seed=12"
     ]

@@ -56,7 +56,7 @@ The plan was reviewed before any design work by readers who had no part in it an
      - Events and commands crossed between ``clk`` and ``cfg_clk`` as pulses and were missed or doubled.
      - moderate
      - Counters read as levels, commands sent as toggles.
-     - ``registers`` and ``reset_min`` (clears in both ``clk`` phases of a ``cfg_clk`` period, a clear acts exactly once), ``clear_drain`` (a clear swept across a window's drain on both ``clk`` cycles of a ``cfg_clk`` period, the window counted once or cleared)
+     - ``registers`` and ``reset_min`` (clears in both ``clk`` phases of a ``cfg_clk`` period, a clear acts exactly once), the clear sweep at the end of ``registers`` (a clear swept across a window's drain on both ``clk`` cycles of a ``cfg_clk`` period, the window counted once or cleared)
    * - R10
      - Gated registers missed the synchronous reset.
      - moderate
