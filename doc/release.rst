@@ -1,6 +1,74 @@
 Seixal-WSU releases
 ===================
 
+Release 2.0
+-----------
+
+Release 2.0 is revision B of the RTL. It fixes a fault of function that release 1.1's measurement
+showed: no edge crossed the cut plane's time faces, so a lone flagged cut detector in round 0 or 63,
+whose partner lies in the window beside it in time, grew until the round limit. The RTL freeze of
+release 1.x was lifted for it, with the failing own check ``make throughput`` and review rows W1 and
+B1 to B6 as the reason (specification, "Revisions"). Tags ``v1.0`` and ``v1.1`` stay as they are.
+
+What changed since 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- **Time faces.** Each vertex of round 0 and round 63 has a face edge that grows half an edge a
+  round from an active cluster and, when full, sets the cluster's boundary bit by a merge-add. The
+  upper face uses round 63's N state and bitmap bit, the lower face keeps its state in 16 flops a
+  bank and reports its correction in the E bit of column 63. Face nodes are boundaries in the peel,
+  and the sequencer releases one face edge at a time through the banks (``CMD_RELEASE``,
+  ``sts_face``) when the ingress has no boundary root left to release (specification, "Face edges",
+  "Peel").
+- **Face closing.** Both faces are open by default. ``CTRL.CLOSE_FIRST`` closes the lower face of the
+  first window after ``ENABLE`` rises and ``EXPERIMENT.LENGTH`` the upper face of the window with that
+  number. ``WINDOW`` reads the window number. ``CTRL.MAX_ROUNDS`` resets to 96.
+- **Ports.** ``cor_ready`` drives only the flops of a two-entry skid buffer at the top's ``cor_*``
+  ports, which adds one cycle to the correction stream. 19 scan chains replace 16. The banks'
+  ``sts_stalled`` is gone and every constant partition port bit is removed (command 39 bits, record
+  38, update 26, control 3).
+- **Hold.** The top's flow repairs hold again after detailed routing with extracted parasitics and
+  removes the hold buffers that no longer serve (``flow/scripts/hold_recover.tcl``).
+- **Verification.** The reference model, the bench's model and both protocol models include the face
+  edges and their release. The bench has a ``faces`` run with the directed cases of the plan (it
+  replaces ``clear_drain``, whose clear sweep moved into ``registers``), and its reset runs reset in
+  every phase of a window, the peel and its release included, with an access in the first cycle
+  after each reset. The model's 100,000-window extension was run again with the faces and joined 306
+  and 72 windows to the sets.
+- **Review.** The design review table has rows B1 to B6 of the review of revision B.
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Windows
+     - Within 2,500 cycles
+     - Worst (cycles)
+     - Mean (cycles)
+   * - ``ends``, first 1,000
+     - 994 (release 1.1: 703)
+     - 12,417
+     - 1,395
+   * - ``far``, first 1,000
+     - 995 (release 1.1: 703)
+     - 28,668
+     - 1,363
+   * - joined by the extension (306 and 72)
+     - 0
+     - 189,417 and 153,795
+     - 51,807 and 79,493
+   * - stress (8 windows)
+     - 0
+     - 72,858
+     -
+
+No window ends at the round limit any more, and every window of five rounds or fewer meets 2,500
+cycles. The joined windows need 24 to 62 rounds, because a decoder cluster that stopped at the cut
+must be grown across the plane to its partner, and the grow phase dominates them
+(``runs/throughput_2_0.rst``). Release 2.1's frontier rounds are the next step.
+
 Release 1.1
 -----------
 

@@ -4,13 +4,15 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 ![wsu_top routed: four banks at the corners, the ingress below the spine in the middle column](runs/wsu_top_route.png)
 
+**Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`). The layouts of release 2.0 are being rebuilt; until their sign-off runs are recorded, every layout and sign-off figure below is release 1.x's, from the RTL tagged `v1.1`.
+
 **Release 1.1, not signed off as a whole.** Release 1.1 (tag `v1.1`) keeps release 1.0's RTL, flow, constraints and layouts, and measures the throughput requirement on a design-density workload derived from circuit-level noise and two emulated window decoders (`doc/spec.rst`, "Design-density workload"). On it, 703 of the 1,000 windows of each set meet 2,500 cycles, and the worst takes 166,389 cycles (`runs/throughput.rst`), against 87,470 on release 1.0's workload, which stays as the stress run. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks in release 1.1's own runs, with every figure equal to release 1.0's (`runs/release_1_1.rst`). `wsu_top` is SIGNOFF OPEN at both clocks on its throughput goal alone, with 27 and 28 checks passed and every other figure equal to release 1.0's; these top runs ended after the tag, on the same build and code. With the release bars (`--release`), applied after the tag on `dfbfd12` on the same build, both partitions pass at both clocks and the top fails at both on the throughput goal alone, as in release 1.0. Every own check passes but `make throughput` and `make reset-mutants`. Release notes are in `doc/release.rst`, and integration notes for the chip in `doc/integration.rst`.
 
 **Release 1.0** is the 800 MHz base and its 833 MHz timing ECO, tagged `v1.0` on commit `a8114de`. Every level was built from an empty build folder and judged by the `signoff` command at both revisions in one clean run of `make signoff` on commit `2e6c1ab` (`runs/clean_run.rst`). `wsu_bank` and `wsu_ingress` gave SIGNOFF PASS at both clocks, with and without the release bars. `wsu_top` passed every other check, among them setup, hold, clock slew, port skew, static IR drop, DRC, LVS, equivalence, the outline goal and the partitions' verdicts, and was OPEN at both clocks (FAIL under `--release`) on the throughput goal alone. RTL freeze for the 800 MHz base is declared at commit `a4c8872` (see `doc/spec.rst`, "Revisions"). Of the project's own checks, every one passes on the clean run's databases but `make reset-mutants`, whose three survivors are listed below, and `make throughput`, which fails on the windows over 2,500 cycles.
 
 ## Targets and measured results
 
-Throughput, bench and model figures are release 1.1's, from the commits named in each row. Every other figure is from the clean run of `make signoff` on commit `2e6c1ab` (`runs/clean_run.rst`, `runs/signoff.csv`), and release 1.1's sign-off runs of every level gave the same values (`runs/release_1_1.rst`): every level built from an empty build folder, judged by sign-off at both revisions, with and without the release bars, and by every own check. Its netlists, databases and figures are identical to those of the earlier clean rebuild (`runs/clean_rebuild.rst`). Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
+Throughput, bench, model and protocol-model figures are release 2.0's, from the commits named in each row. Every other figure, until release 2.0's layouts are judged, is from the clean run of `make signoff` on commit `2e6c1ab` (`runs/clean_run.rst`, `runs/signoff.csv`), and release 1.1's sign-off runs of every level gave the same values (`runs/release_1_1.rst`): every level built from an empty build folder, judged by sign-off at both revisions, with and without the release bars, and by every own check. Its netlists, databases and figures are identical to those of the earlier clean rebuild (`runs/clean_rebuild.rst`). Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -26,11 +28,11 @@ Throughput, bench and model figures are release 1.1's, from the commits named in
 | SLVT share | at most 32% per level | 19.3% (bank), 8.3% (ingress), 3.2% (top) at 800 MHz | `make physical-slvt-share` |
 | Flat timing across levels | setup at SS and hold at FF met | setup +25.5 ps, hold +5.2 ps; at 833 MHz +11.0 ps and +5.2 ps (one corner a session, `runs/flat_timing_corners.rst`) | `make physical-flat-timing`, `make physical-checks-eco833` |
 | Port register skew | 5% of the period | 8.8 ps (bank), 28.6 ps (ingress), 34.8 ps (top); across levels 38.5 ps at SS and 35.1 ps at FF against 62.5 ps, the same at 833 MHz against 60 ps | sign-off `clocks`, `make physical-port-skew` |
-| Seam window at design density, set `ends` (RTL) | at most 2,500 cycles | **worst 166,389**, mean 18,940; 703 of 1,000 windows meet it (150 end at the round limit) | `make throughput` on `99b91b9` (`runs/throughput.rst`) |
-| Seam window at design density, set `far` (RTL) | at most 2,500 cycles | **worst 166,076**, mean 21,444; 703 of 1,000 windows meet it (198 end at the round limit) | `make throughput` on `99b91b9` |
-| Bench figure `window_cycles` | at most 2,500 cycles | **166,389** (the 16 slowest windows, each after its predecessor) | bench `+test=workload` |
-| Stress workload (release 1.0's) | recorded, no bound | 87,470 cycles (8 windows of at most 30 rounds) | bench `+test=stress` |
-| Seam window, reference model, both sets | at most 2,500 cycles | worst 141,158 and 139,573 as specified; 14,073 and 15,397 with frontier rounds, the best scheme measured on these sets | `doc/model.rst`, "Design-density workload" |
+| Seam window at design density, set `ends` (RTL) | at most 2,500 cycles | **worst 189,417**, mean 13,207 over 1,306 windows; 994 of the first 1,000 meet it (worst 12,417, release 1.1: 703), none of the 306 joined windows; none at the round limit | `make throughput` on `3339816` (`runs/throughput_2_0.rst`) |
+| Seam window at design density, set `far` (RTL) | at most 2,500 cycles | **worst 153,795**, mean 6,610 over 1,072 windows; 995 of the first 1,000 meet it (worst 28,668, release 1.1: 703), none of the 72 joined windows; none at the round limit | `make throughput` on `3339816` |
+| Bench figure `window_cycles` | at most 2,500 cycles | **189,421** (the 16 slowest windows of release 2.0's measurement, each after its predecessor) | bench `+test=workload` on `0e57d83` |
+| Stress workload (release 1.0's) | recorded, no bound | 72,858 cycles with both faces open (87,470 in release 1.1; 8 windows of at most 30 rounds) | bench `+test=stress` |
+| Seam window, reference model, both sets | at most 2,500 cycles | worst 160,431 and 129,917 as specified with the faces open; 15,553 and 12,535 with release 2.1's frontier rounds; floor of half-edge rounds 4,272 and 3,936 | `doc/model.rst`, "Design-density workload" |
 | Bank cells | 21,000 estimated | 21,111 synthesized with `FIND_CONTEXTS` = 9, 22,963 routed | sign-off `size`, `placement` |
 | Ingress cells | 18,000 estimated | 24,086 synthesized, 23,861 routed | sign-off `size`, `placement` |
 | Top's own cells | 13,000 estimated | 15,017 synthesized, 19,939 routed | sign-off `size`, `placement` |
@@ -48,7 +50,7 @@ Throughput, bench and model figures are release 1.1's, from the commits named in
 | Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; bank 26 of 30 and 19 of 20; ingress 29 of 30 and 18 of 20 (all draws, control draws); 9 survivors, none seen at a port | sign-off `mutants` |
 | Scan chains | 16, each flushed | all pass through the routed top with its routed partitions, at both revisions | `make scan-shift`, `make scan-shift-eco833` |
 | Four-state reset check | no unknown control output | pass on the synthesized netlists | `make xcheck` |
-| Protocol models | no counterexample | pass as specified now; C1 to C3 found in the first protocol | `make model`, `make model-faults` |
+| Protocol models | no counterexample | pass with face edges and their release in both models (9 configurations, longest 54 s); C1 to C3 of the first protocol still found | `make model`, `make model-faults` |
 
 ## Using the repository
 
@@ -83,7 +85,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make early` | `signoff run --early` on every level |
 | `bash .ci/run` | what CI runs on every landing |
 
-The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, the find-hop check, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On the release commit `7d3a636` (tag `v1.1`) it passed all 12 steps in 48 minutes from a clean checkout with an empty HOME, on a machine shared with the release's sign-off runs; on `30a00b2`, which adds the bench time record, in 36 minutes beside the release bars' runs; on `a8114de` (tag `v1.0`) it passed in 22 minutes.
+The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, the find-hop check, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On the release commit `7d3a636` (tag `v1.1`) it passed all 12 steps in 48 minutes from a clean checkout with an empty HOME, on a machine shared with the release's sign-off runs; on `30a00b2`, which adds the bench time record, in 36 minutes beside the release bars' runs; on `a8114de` (tag `v1.0`) it passed in 22 minutes. On `568f688`, which carries release 2.0's RTL, bench, model and throughput record, it passed all 12 steps in 58 minutes with an empty HOME, on a machine shared with release 2.0's layout runs.
 
 ## Documents
 
@@ -97,15 +99,15 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 
 ## Open items
 
-- **Seam throughput (review M1, W1).** On the design-density workload drawn from circuit-level noise, 703 of the 1,000 windows of each set meet 2,500 cycles, every window of five rounds or fewer among them, and the worst takes 166,389 cycles (`runs/throughput.rst`). The slow windows hold an odd seam cluster with no partner and no boundary within reach, 150 and 198 of them end at the round limit of 64, and the grow phase dominates them. The commonest cause is a lone flagged cut detector in round 0 or 63: as specified, the left decoder grows no edge inside the cut plane but one to a code boundary, so such a cluster gets no boundary bit. On the reference model, a decoder that also grew those time-face edges would leave 1 and 8 windows of 1,000 at the limit. Both the time faces and the growth scheme need the customer's decision. On release 1.0's workload, now the stress run, the windows need 10 to 52 grow rounds and take up to 87,470 cycles. Three growth schemes were measured on the reference model: as specified (152,460 cycles in the worst window), frontier rounds with the active state held at each root (20,849, the same clusters), and frontier rounds with a full edge a round plus a merged peel, four update inputs and two record lanes (14,650). A floor of any schedule of half-edge rounds on single-port SRAMs of four vertices a word is 3,976 cycles (`model/window_floor.py`), so the requirement cannot be met with the specified growth step. A full edge a round lowers the floor to 2,724 but changes cluster membership in every window. The growth step or the memories need the customer's decision, and a new growth scheme is a new revision with its own review (`doc/model.rst`, "Growth scheme for the next revision").
-- **Bench time.** The twelve bench runs take 85.4 s together on an idle machine against sign-off's 40, because the workload run's 16 windows take about 150,000 cycles each (`runs/bench_time.rst`). Those 16 windows alone take 2,415,863 cycles, about 33 s at the fastest rate measured, and `long_window` (2^20 cycles) and `stress` (the power activity) add 23 s more, so the limit cannot be met on this RTL; it will follow the throughput fix. Sign-off's bench check passes with a note, and gate-level runs and mutants take longer; CI's mutant step took 812 s.
+- **Seam throughput (review M1).** Release 2.0 opens the time faces (review W1, B1 to B4), so no window ends at the round limit and 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles (`runs/throughput_2_0.rst`). The windows that the model's 100,000-window extension joined to the sets need 24 to 62 rounds and take up to 189,417 cycles, because each round scans every live word three times; `make throughput` and the top's goal `bench_window_cycles` fail on them. Release 2.1's frontier rounds bring the model's worst window to 15,553 and 12,535 cycles, and the floor of any schedule of half-edge rounds on these memories is 4,272 and 3,936, so some of these windows cannot meet 2,500 with half-edge growth (`doc/model.rst`).
+- **Bench time.** Sign-off's bench check passes with the note that the twelve runs took 101 s against 40 on a shared machine (CI on `568f688`). The workload run plays the 16 slowest windows of release 2.0's measurement, about 2.6 million cycles, and `long_window` holds a window past 2^20 cycles, so the limit follows the throughput fix (`runs/bench_time.rst` gives release 1.1's analysis).
 - **Load phase.** On the stress workload the RTL's load takes about 930 cycles for 300 records against its budget of 450, because every repeated root runs a full union (review M2). Two record lanes bring the model's worst window to 446.
 - **Bank network ports** reach 20.7 um from the die's centre line, where the plan asks for 15 um.
 - **Ingress** is a third over its cell estimate, and `rst_n` clears the stream readies directly with 50% of the period left to the top.
-- **Scan chain balance.** The top's own `clk` chain has 3,675 flops against 1,203 in a bank chain and 1,955 in an ingress chain, so it sets the shift time: 3,676 cycles or 36.76 us a pattern at the shift mode's 100 MHz (`doc/integration.rst`, "Scan"). Three more scan port pairs would bring the longest chain to 1,303 flops; the port list is frozen, so this waits for the next revision (`doc/spec.rst`, "Next revision").
-- **Correction handshake timing.** The worst setup path of both revisions enters at `cor_ready` and selects the next state of 135 drain registers in the ingress: flat +25.5 ps at 1.25 ns and +11.0 ps at 1.2 ns. A registered `cor_ready` at the correction stream's output is the next revision's fix.
-- **Hold buffers beyond need.** About 2,339 of the top's 3,211 hold buffers sit on paths whose hold slack at FF and SS exceeds their delay, and 307 `clkload` cells are the tree builder's dummy loads (`runs/top_cells.rst`). This is an estimate from slack and cell delay; no buffer was removed, and the base keeps them.
-- **Unused partition ports.** Each bank's `sts_stalled` and constant `upd_o_data` bits end unconnected at the top, and parts of `cmd_data`, `ctl_data` and `upd_i_data` are tied to 0: 83 pins with 76 partition cells behind them (`runs/top_unused_ports.rst`). The RTL is frozen, so they are listed for the next revision.
+- **Scan chain balance.** Release 2.0 has 19 chains: 3 in each bank, 3 in the ingress, 3 on the top's `clk` registers and 1 on its `cfg_clk` registers, in stripes that differ by one flop at most (flow settings: 1,230 flops a bank chain and 1,302 an ingress chain at placement). The routed chain lengths and the shift time are measured by `make scan-shift` on the release 2.0 databases.
+- **Correction handshake timing.** Release 2.0 registers `cor_ready` in a two-entry skid buffer at the top's `cor_*` ports, so the port drives only its flops and the drain sees a registered ready. Its effect on the worst setup path is measured on the release 2.0 layouts.
+- **Hold buffers beyond need.** Release 2.0's top flow removes, after detailed routing and with extracted parasitics, each hold buffer whose path keeps 5 ps at FF, TT and SS without it, and repairs hold again. On release 1.1's routed top this took 3,197 hold buffers to 2,410 with hold met in both modes. The banks and the ingress keep release 1.x's hold repair: the bank's stage did not finish in time to be checked, and the ingress's reroutes stopped on unreachable pins in earlier ECO rounds.
+- **Unused partition ports.** Release 2.0 removes `sts_stalled` and every constant bit of the partitions' command, record, update and control ports; only `bank_id` stays tied by design. `make unused-ports` now fails on any other open or tied partition pin.
 - **Reset mutants.** `make reset-mutants` removes the reset from each gated enable in turn (review R10). The status gate and both written-map gates are caught; the live-map, root-seen and peel-map gates survive, because each map is cleared through its own gate at window start or by `CTL_PREP` before it is read, and no run resets during the peel (`runs/reset_mutants.rst`). The check fails and stays in `make signoff` as a listed miss.
 - **Mutant survivors.** Each survivor was applied by hand to a copy of the RTL and all eleven bench runs compared cycle by cycle at the unit's ports, and the bench may not reach inside the unit. The update arbiter's inverted credit bit, the bitmap's inverted `drain_clear` and the bank pipeline's `s2_write` stuck at 1 are now caught, by the update-rate check in `dense`, a window resolved behind a held drain in `registers` and a scan-rate check in `rounds`. Nine survive:
   - with port activity identical to the RTL's in every run: `u_command.scanning` stuck at 0 in the bank's quiet term and `compute_toggle` in the ingress's busy term (one-cycle idle pulses, where the sequencer waits for four quiet cycles), `sts_stalled` stuck at 1 (not connected at the top), the reset of `req_i_credit` (only a crossbar still in reset could see the stray credit), `forward_valid` in the emitter's grant (no forward exists in the passes where the emitter sends), the reset of the ingress's `seen_enable` (the map is cleared when a window opens) and the peel start term (acts only while the pending map is empty);
@@ -114,4 +116,4 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. The unit's own views have the same limit, and `doc/integration.rst` ("Timing views") gives the margin a chip should keep on them.
 - **Find hop and peak rate** are measured without delays, on the RTL and with the four banks from the routed bank netlist, which give the same figures (`runs/find_hop.rst`, `runs/find_hop_netlist.rst`). The 833 MHz bank netlist, the ingress's and the top's netlists are not run that way. The peak of four steps a cycle is reached in 0.4% of the cycles that carry any step, and the mean is 1.38 steps.
 - **Hand-off views.** A hand-off SDC references each port budget to one register for both corners, where sign-off picks one a corner, so port paths read back up to 5.7 ps from sign-off's figures (the ingress's shift hold on `lft_valid` reads 4.2 ps against 8.4 ps). The Liberty views give `VDD` and `VSS` as plain input pins, and OpenSTA's `report_lib_cell` crashes on their clock-tree-path arcs (`runs/handoff_readback.rst`).
-- **Protocol models** leave out peel chains, grow traffic, the ingress and more than one round (`doc/protocol_models.rst`). The frontier growth scheme has no protocol model yet.
+- **Protocol models** include the face edges, their boundary merge-adds and both kinds of release, but leave out peel chains longer than the scenarios, grow traffic beyond one pass, the ingress and more than one round (`doc/protocol_models.rst`). The frontier growth scheme of release 2.1 has no protocol model yet.
