@@ -1,6 +1,52 @@
 Reset mutants of the gated registers
 ====================================
 
+Release 2.0
+-----------
+
+Release 2.0 adds two gates with a reset term in the bank (``wsu_bank_faces``): ``u_lower_gate``
+before the lower face edges' state and pending flops, and ``u_upper_gate`` before the flops that mark
+the upper face edges still in the forest. Each enable is ``!reset_n || clear || load``, where
+``clear`` is ``CMD_WIN_START``, and the patches ``lower_face_gate`` and ``upper_face_gate`` remove the
+reset term. The bench's reset runs now reset in every phase of a window, the peel and the face
+release included, with an access in the first cycle after each reset. We ran ``make reset-mutants
+RESET_MUTANTS_JOBS=2`` on commit ``c4df53a`` in 32 min on a shared machine::
+
+   RESET_MUTANTS FAIL 3 of 8 caught, survived: live_map_gate lower_face_gate peel_map_gate seen_gate upper_face_gate
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Result
+     - Why it survives
+   * - ``status_gate``, ``written_map_gate_0``, ``written_map_gate_1``
+     - caught by ``core_reset`` and ``reset_min``
+     -
+   * - ``live_map_gate``, ``seen_gate``
+     - survive
+     - as in release 1.1: each map is cleared through its own gate when the next window opens, before
+       anything reads it, and no window runs after ``rst_n`` without being opened
+   * - ``peel_map_gate``
+     - survives
+     - the new resets during the peel leave stale leaf bits in the map, but ``CTL_PREP`` clears the map
+       through the same gate before the next peel reads it
+   * - ``lower_face_gate``
+     - survives
+     - the lower face flops are read only by the grow, union and peel passes of a window, and every
+       window after ``rst_n`` starts with ``CMD_WIN_START``, which clears them through the gate
+   * - ``upper_face_gate``
+     - survives
+     - the flops are read only through ``sts_face`` and the release search, both qualified by the
+       bank's ``peel`` flag, which ``rst_n`` clears on the ungated clock, and ``CMD_PREP`` rewrites
+       every flop before the flag is set again
+
+In each surviving case the stale value is overwritten before any read in every order of commands
+that the sequencer can issue, so we argue the mutants are masked at the unit's ports. No bench run
+can tell them apart there, and the bench may not reach inside the unit. The check fails, as it must
+with survivors, and stays in ``make signoff`` as a listed miss.
+
+
 Review row R10 found that registers behind a clock gate missed the synchronous reset, and the fix
 ORs the reset into each gate's enable. ``make reset-mutants`` checks that the bench notices when that
 term is missing. For each patch in ``tests/cases/reset_mutants/`` it builds the top-level bench from a
