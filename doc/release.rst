@@ -69,6 +69,45 @@ cycles. The joined windows need 24 to 62 rounds, because a decoder cluster that 
 must be grown across the plane to its partner, and the grow phase dominates them
 (``runs/throughput_2_0.rst``). Release 2.1's frontier rounds are the next step.
 
+Verdicts
+~~~~~~~~
+
+The partitions were built from an empty build folder and judged at both clocks
+(``runs/release_2_0.rst``). The top was placed on the partitions' placement views and not routed,
+so release 2.0 is not signed off and not tagged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 800 MHz
+     - 833 MHz
+   * - ``wsu_bank``
+     - SIGNOFF PASS, +32.1 ps setup, +7.5 ps hold
+     - SIGNOFF PASS, +19.6 ps setup, no cell changed by the round
+   * - ``wsu_ingress``
+     - SIGNOFF PASS, +14.1 ps setup, +7.0 ps hold
+     - SIGNOFF PASS, +16.6 ps setup, no cell changed by the round
+   * - ``wsu_top``
+     - not run (placed only, +108.7 ps at placement)
+     - not run
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The top's layout at both clocks, its hold recovery, its sign-off runs, the checks across levels
+  (flat timing, port skew, IR-drop sum, scan shift through 19 chains) and the hand-off set of
+  release 2.0, then one clean ``make signoff`` and the tag.
+- ``make xcheck`` fails on release 2.0's synthesized netlists, with an unknown that starts in the
+  ingress's peel compare during the first load. Its cause is not found yet.
+- ``make throughput`` and the top's throughput goal fail on the joined windows, and
+  ``make reset-mutants`` catches 3 of 8 gates, the survivors argued masked.
+- The twelve bench runs take about 100 s against 40.
+- Release 1.x's other limits stand, apart from those that release 2.0 removes: the time faces, the
+  scan chain balance, the correction handshake path, the hold buffers of the top's flow and the
+  unused partition ports.
+
+
 Release 1.1
 -----------
 

@@ -516,5 +516,55 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 
      - 
      - ci_flow.rst
+   * - make throughput on 3339816 (release 2.0 RTL)
+     - 994 and 995 of the first 1,000 windows of each set within 2,500 cycles, 389 of 2,378 over, worst 189,417
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - throughput_2_0.rst
+   * - wsu_ingress, release 2.0
+     - routed, SIGNOFF PASS at 800 and 833 MHz
+     - +14.1, +16.6 (833 MHz)
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 22,406 placed
+     - 54.3% placed, 56.1% routed
+     - release_2_0.rst
+   * - wsu_bank, release 2.0
+     - routed (detailed routing 2 h 05 min), SIGNOFF PASS at 800 MHz, and 833 MHz (+19.6 ps, no cell changed)
+     - +32.1
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 21,156 placed
+     - 56.7% placed, 60.7% routed
+     - release_2_0.rst
+   * - wsu_top, release 2.0
+     - placed on the partitions' placement views
+     - +108.7
+     - 0
+     - -9.6 before the clock tree
+     - not run
+     - not run
+     - 16,887 placed
+     - 74.0%
+     - release_2_0.rst
+   * - make reset-mutants on c4df53a
+     - 3 of 8 caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - reset_mutants.rst
 
 Utilization counts cells, taps and macros over the core. At the top it counts the partitions as macros.

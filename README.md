@@ -4,7 +4,7 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 ![wsu_top routed: four banks at the corners, the ingress below the spine in the middle column](runs/wsu_top_route.png)
 
-**Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`). The layouts of release 2.0 are being rebuilt; until their sign-off runs are recorded, every layout and sign-off figure below is release 1.x's, from the RTL tagged `v1.1`.
+**Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`). Of the release 2.0 layouts, `wsu_ingress` gives SIGNOFF PASS at both clocks (+14.1 ps at 1.25 ns, +16.6 ps at 1.2 ns, hold +7.0 ps) and `wsu_bank` gives SIGNOFF PASS at 800 MHz (+32.1 ps, hold +7.5 ps) and at 833 MHz (+19.6 ps), with its 833 MHz round changing no cell; `wsu_top` was placed on the partitions' placement views (+108.7 ps at placement) but not routed or judged, because the bank's detailed routing took two hours on the shared machine (`runs/release_2_0.rst`). Until the top is built, every other layout and sign-off figure below is release 1.x's, from the RTL tagged `v1.1`, and release 2.0 is not signed off. Of the own checks run on release 2.0, `make find-hop`, `make find-hop-netlist` and the floorplan checks pass, and `make throughput`, `make reset-mutants` and `make xcheck` fail (listed below).
 
 **Release 1.1, not signed off as a whole.** Release 1.1 (tag `v1.1`) keeps release 1.0's RTL, flow, constraints and layouts, and measures the throughput requirement on a design-density workload derived from circuit-level noise and two emulated window decoders (`doc/spec.rst`, "Design-density workload"). On it, 703 of the 1,000 windows of each set meet 2,500 cycles, and the worst takes 166,389 cycles (`runs/throughput.rst`), against 87,470 on release 1.0's workload, which stays as the stress run. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks in release 1.1's own runs, with every figure equal to release 1.0's (`runs/release_1_1.rst`). `wsu_top` is SIGNOFF OPEN at both clocks on its throughput goal alone, with 27 and 28 checks passed and every other figure equal to release 1.0's; these top runs ended after the tag, on the same build and code. With the release bars (`--release`), applied after the tag on `dfbfd12` on the same build, both partitions pass at both clocks and the top fails at both on the throughput goal alone, as in release 1.0. Every own check passes but `make throughput` and `make reset-mutants`. Release notes are in `doc/release.rst`, and integration notes for the chip in `doc/integration.rst`.
 
@@ -48,8 +48,8 @@ Throughput, bench, model and protocol-model figures are release 2.0's, from the 
 | Bench on RTL | every run passes, under 40 s together | 12 of 12 pass; **85.4 s** together in `make sim` on an idle machine, 39.7 s of it the workload run, whose 16 windows alone take 2.4 million cycles (listed below; `runs/bench_time.rst`, on `dfbfd12`) | sign-off `bench`, `make sim` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (one exclusion) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; bank 26 of 30 and 19 of 20; ingress 29 of 30 and 18 of 20 (all draws, control draws); 9 survivors, none seen at a port | sign-off `mutants` |
-| Scan chains | 16, each flushed | all pass through the routed top with its routed partitions, at both revisions | `make scan-shift`, `make scan-shift-eco833` |
-| Four-state reset check | no unknown control output | pass on the synthesized netlists | `make xcheck` |
+| Scan chains | each flushed | release 2.0 has 19 chains, the longest 1,320 flops (3,675 in release 1.1), not yet shifted through a routed top; release 1.1's 16 pass through the routed top at both revisions | `make scan-shift`, `make check-floorplan-LEVEL` |
+| Four-state reset check | no unknown control output | **fails** on release 2.0's synthesized netlists: the ingress's `rec_o_valid` becomes unknown while the first window loads and the unknown spreads to `cmd_valid`, `sts_face` and the stream handshakes (release 1.1: pass) | `make xcheck` on `dae6e99` (`runs/release_2_0.rst`) |
 | Protocol models | no counterexample | pass with face edges and their release in both models (9 configurations, longest 54 s); C1 to C3 of the first protocol still found | `make model`, `make model-faults` |
 
 ## Using the repository
@@ -73,7 +73,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make report-final-LEVEL` | cells, utilization, setup at SS and hold at FF of the routed level |
 | `make views-LEVEL`, `make handoff` | timing views (one corner a session) and abstract LEF, and the hand-off set of every level, base and 833 MHz ECO, with an SDC for each mode and the ECO scripts, in `build/handoff/` |
 | `make signoff-LEVEL`, `make signoff` | the sign-off run of one level, or every level rebuilt, the 833 MHz ECO included, and judged with the own checks below (hours) |
-| `make scan-shift`, `make xcheck`, `make physical-checks` | the own checks: scan shift through all 16 chains, the four-state reset check in Icarus, and flat timing, port skew, SLVT share, utilization and the IR-drop sum |
+| `make scan-shift`, `make xcheck`, `make physical-checks` | the own checks: scan shift through all 19 chains, the four-state reset check in Icarus, and flat timing, port skew, SLVT share, utilization and the IR-drop sum |
 | `make scan-shift-eco833`, `make physical-checks-eco833` | the same scan shift and physical checks on the 833 MHz ECO's databases, with its constraints, its 60 ps port-skew bar and its sign-off runs |
 | `make find-hop`, `make find-hop-netlist` | the find hop length between every pair of banks and the peak step rate, from the bench with a probe in the banks, on the RTL and with the routed bank netlist |
 | `make reset-mutants` | the reset runs on copies of the RTL, each without the reset in one gated enable (review R10) |
@@ -85,7 +85,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make early` | `signoff run --early` on every level |
 | `bash .ci/run` | what CI runs on every landing |
 
-The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, the find-hop check, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On the release commit `7d3a636` (tag `v1.1`) it passed all 12 steps in 48 minutes from a clean checkout with an empty HOME, on a machine shared with the release's sign-off runs; on `30a00b2`, which adds the bench time record, in 36 minutes beside the release bars' runs; on `a8114de` (tag `v1.0`) it passed in 22 minutes. On `568f688`, which carries release 2.0's RTL, bench, model and throughput record, it passed all 12 steps in 58 minutes with an empty HOME, on a machine shared with release 2.0's layout runs.
+The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, the find-hop check, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On the release commit `7d3a636` (tag `v1.1`) it passed all 12 steps in 48 minutes from a clean checkout with an empty HOME, on a machine shared with the release's sign-off runs; on `30a00b2`, which adds the bench time record, in 36 minutes beside the release bars' runs; on `a8114de` (tag `v1.0`) it passed in 22 minutes. On `568f688`, which carries release 2.0's RTL, bench, model and throughput record, it passed all 12 steps in 58 minutes with an empty HOME, on a machine shared with release 2.0's layout runs. On `dae6e99`, which adds the reset-mutant record of release 2.0, it passed all 12 steps in 55 minutes in the same way.
 
 ## Documents
 
@@ -108,12 +108,14 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Correction handshake timing.** Release 2.0 registers `cor_ready` in a two-entry skid buffer at the top's `cor_*` ports, so the port drives only its flops and the drain sees a registered ready. Its effect on the worst setup path is measured on the release 2.0 layouts.
 - **Hold buffers beyond need.** Release 2.0's top flow removes, after detailed routing and with extracted parasitics, each hold buffer whose path keeps 5 ps at FF, TT and SS without it, and repairs hold again. On release 1.1's routed top this took 3,197 hold buffers to 2,410 with hold met in both modes. The banks and the ingress keep release 1.x's hold repair: the bank's stage did not finish in time to be checked, and the ingress's reroutes stopped on unreachable pins in earlier ECO rounds.
 - **Unused partition ports.** Release 2.0 removes `sts_stalled` and every constant bit of the partitions' command, record, update and control ports; only `bank_id` stays tied by design. `make unused-ports` now fails on any other open or tied partition pin.
-- **Reset mutants.** `make reset-mutants` removes the reset from each gated enable in turn (review R10). The status gate and both written-map gates are caught; the live-map, root-seen and peel-map gates survive, because each map is cleared through its own gate at window start or by `CTL_PREP` before it is read, and no run resets during the peel (`runs/reset_mutants.rst`). The check fails and stays in `make signoff` as a listed miss.
+- **Reset mutants.** `make reset-mutants` removes the reset from each gated enable in turn (review R10). On release 2.0 it catches 3 of 8: the status gate and both written-map gates. The live-map, root-seen and peel-map gates survive as in release 1.1, and so do the two new face-edge gates of the bank, although the bench now resets in every phase of a window, the peel and the face release included. Each surviving map is cleared or rewritten through its own gate (window start, `CTL_PREP`, `CMD_PREP`) before anything reads it, so we argue the survivors are masked at the ports (`runs/reset_mutants.rst`). The check fails and stays in `make signoff` as a listed miss.
 - **Mutant survivors.** Each survivor was applied by hand to a copy of the RTL and all eleven bench runs compared cycle by cycle at the unit's ports, and the bench may not reach inside the unit. The update arbiter's inverted credit bit, the bitmap's inverted `drain_clear` and the bank pipeline's `s2_write` stuck at 1 are now caught, by the update-rate check in `dense`, a window resolved behind a held drain in `registers` and a scan-rate check in `rounds`. Nine survive:
   - with port activity identical to the RTL's in every run: `u_command.scanning` stuck at 0 in the bank's quiet term and `compute_toggle` in the ingress's busy term (one-cycle idle pulses, where the sequencer waits for four quiet cycles), `sts_stalled` stuck at 1 (not connected at the top), the reset of `req_i_credit` (only a crossbar still in reset could see the stray credit), `forward_valid` in the emitter's grant (no forward exists in the passes where the emitter sends), the reset of the ingress's `seen_enable` (the map is cleared when a window opens) and the peel start term (acts only while the pending map is empty);
   - with only timing that the specification leaves free: a constant in lane 3's single-edge test (a few cycles, and the correction bits of one window that ends at the round limit) and the halving slot's condition (stale halving writes, which the specification allows as best effort, make windows up to 11% slower).
   The level sign-off runs of `runs/signoff_rerun.rst` and of the clean run include these three bench checks and drew the same survivors.
 - **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. The unit's own views have the same limit, and `doc/integration.rst` ("Timing views") gives the margin a chip should keep on them.
+- **Four-state reset check (release 2.0).** `make xcheck` fails on the synthesized netlists of release 2.0: the ingress's record output becomes unknown 38 cycles after the resets end, while the first window loads, starting at the left side's peel compare and root-map enable, which the head of an empty update queue feeds. The two-state bench passes every run. Whether a register lacks a reset there or the netlist's four-state models are pessimistic was not settled in this session (`runs/release_2_0.rst`).
+- **Release 2.0's top layout** was not built: the top was placed on the partitions' placement views only, so its routing, hold recovery, sign-off at both clocks, flat timing, port skew, the IR-drop sum, scan shift through 19 chains and the hand-off set of release 2.0 are not run, and no clean `make signoff` of release 2.0 exists yet.
 - **Find hop and peak rate** are measured without delays, on the RTL and with the four banks from the routed bank netlist, which give the same figures (`runs/find_hop.rst`, `runs/find_hop_netlist.rst`). The 833 MHz bank netlist, the ingress's and the top's netlists are not run that way. The peak of four steps a cycle is reached in 0.4% of the cycles that carry any step, and the mean is 1.38 steps.
 - **Hand-off views.** A hand-off SDC references each port budget to one register for both corners, where sign-off picks one a corner, so port paths read back up to 5.7 ps from sign-off's figures (the ingress's shift hold on `lft_valid` reads 4.2 ps against 8.4 ps). The Liberty views give `VDD` and `VSS` as plain input pins, and OpenSTA's `report_lib_cell` crashes on their clock-tree-path arcs (`runs/handoff_readback.rst`).
 - **Protocol models** include the face edges, their boundary merge-adds and both kinds of release, but leave out peel chains longer than the scenarios, grow traffic beyond one pass, the ingress and more than one round (`doc/protocol_models.rst`). The frontier growth scheme of release 2.1 has no protocol model yet.
