@@ -73,8 +73,8 @@ Verdicts
 ~~~~~~~~
 
 The partitions were built from an empty build folder and judged at both clocks
-(``runs/release_2_0.rst``). The top was placed on the partitions' placement views and not routed,
-so release 2.0 is not signed off and not tagged.
+(``runs/release_2_0.rst``). The top reached global routing on the routed partitions' views and was
+not judged, so release 2.0 is not signed off and not tagged.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ so release 2.0 is not signed off and not tagged.
      - SIGNOFF PASS, +14.1 ps setup, +7.0 ps hold
      - SIGNOFF PASS, +16.6 ps setup, no cell changed by the round
    * - ``wsu_top``
-     - not run (placed only, +108.7 ps at placement)
+     - not judged (global routing reached: no overflow, +30.7 ps)
      - not run
 
 What stays open

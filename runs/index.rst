@@ -547,7 +547,7 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 56.7% placed, 60.7% routed
      - release_2_0.rst
    * - wsu_top, release 2.0
-     - placed on the partitions' placement views
+     - placed on the partitions' placement views; global routing on their routed views, 0 overflow, +30.7 ps
      - +108.7
      - 0
      - -9.6 before the clock tree

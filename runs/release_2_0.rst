@@ -108,6 +108,29 @@ cycles, 13.21 us at the shift mode's 100 MHz (from 36.76 us). The bank grew by a
 the face edges (``wsu_bank_faces``, 429 cells with 68 flops, and the lanes' face terms), which puts
 its routed utilization 1.2 points above release 1.1's in the same outline.
 
+Top on the routed partitions
+----------------------------
+
+After the partitions were signed off we started the top's flow on their routed views
+(``make eco-wsu_top FLOW_THREADS=12``, at 12:58 UTC), which writes the bank's final views and then
+rebuilds the top from synthesis. Its first stages gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - placement
+     - 16,904 cells of its own, 74.0%, setup +118.7 ps at the slow corner, hold -29.6 ps before the
+       clock tree (1,238 endpoints, repaired with the tree)
+   * - global routing
+     - 0 overflow on M2 to M7 (13.4% of the resources), 399,812 um of wire; setup +30.7 ps after
+       repair on global-route parasitics, hold repaired to +0.09 ps against its 10 ps margin with
+       103 buffers at this stage
+
+Detailed routing started at 13:42 UTC and had not ended when this record was written, so the routed
+top, its hold recovery stage, its ECO rounds and its sign-off are not part of release 2.0's record.
+
 Own checks run on release 2.0
 -----------------------------
 
@@ -135,6 +158,14 @@ Own checks run on release 2.0
        ``cmd_valid`` and every bank's ``sts_face`` and then to ``lft_ready``, ``rgt_ready``,
        ``cor_valid`` and ``cor_last``. The first unknown nets are the left side's peel compare
        (``u_left.hit_compute``) and the root map's address and enable, fed by the head of the left
-       update queue, which holds no update. The RTL bench, which is two-state, passes every run. We
-       did not find in the session whether a register lacks a reset or the netlist's four-state
-       models are pessimistic there, so the check stays a listed miss
+       update queue, which holds no update. The RTL bench, which is two-state, passes every run. A
+       second run with the RTL of the top and the ingress and the banks' netlist passes the check
+       (the window drains its 128 beats), and the same run with the ingress's netlist fails, so the
+       unknown starts in the synthesized ingress. Traced back through the netlist, ``rec_o_idle``
+       turns unknown from the right side's ``pending_any``, whose leaf map bit ``pending[9]`` takes
+       its next state through cells that also read ``pick_root`` and ``write_pending``, registers
+       without a reset that are loaded only under ``pick_load`` and ``compute_rmw``. In the RTL
+       those terms are qualified by the map's update and pick-clear strobes, which are 0 there. We
+       did not settle in the session whether the synthesized logic lets the unknown through where
+       silicon would hold a defined value, or whether it is only the pessimism of the four-state
+       cell models, so the check stays a listed miss

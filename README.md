@@ -4,7 +4,7 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 ![wsu_top routed: four banks at the corners, the ingress below the spine in the middle column](runs/wsu_top_route.png)
 
-**Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`). Of the release 2.0 layouts, `wsu_ingress` gives SIGNOFF PASS at both clocks (+14.1 ps at 1.25 ns, +16.6 ps at 1.2 ns, hold +7.0 ps) and `wsu_bank` gives SIGNOFF PASS at 800 MHz (+32.1 ps, hold +7.5 ps) and at 833 MHz (+19.6 ps), with its 833 MHz round changing no cell; `wsu_top` was placed on the partitions' placement views (+108.7 ps at placement) but not routed or judged, because the bank's detailed routing took two hours on the shared machine (`runs/release_2_0.rst`). Until the top is built, every other layout and sign-off figure below is release 1.x's, from the RTL tagged `v1.1`, and release 2.0 is not signed off. Of the own checks run on release 2.0, `make find-hop`, `make find-hop-netlist` and the floorplan checks pass, and `make throughput`, `make reset-mutants` and `make xcheck` fail (listed below).
+**Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`). Of the release 2.0 layouts, `wsu_ingress` gives SIGNOFF PASS at both clocks (+14.1 ps at 1.25 ns, +16.6 ps at 1.2 ns, hold +7.0 ps) and `wsu_bank` gives SIGNOFF PASS at 800 MHz (+32.1 ps, hold +7.5 ps) and at 833 MHz (+19.6 ps), with its 833 MHz round changing no cell; `wsu_top` was placed on the partitions' placement views (+108.7 ps) and then, on their routed views, globally routed with no overflow and +30.7 ps of setup, but its detailed routing did not finish in the session and it was not judged, because the bank's detailed routing alone took two hours on the shared machine (`runs/release_2_0.rst`). Until the top is built, every other layout and sign-off figure below is release 1.x's, from the RTL tagged `v1.1`, and release 2.0 is not signed off. Of the own checks run on release 2.0, `make find-hop`, `make find-hop-netlist` and the floorplan checks pass, and `make throughput`, `make reset-mutants` and `make xcheck` fail (listed below).
 
 **Release 1.1, not signed off as a whole.** Release 1.1 (tag `v1.1`) keeps release 1.0's RTL, flow, constraints and layouts, and measures the throughput requirement on a design-density workload derived from circuit-level noise and two emulated window decoders (`doc/spec.rst`, "Design-density workload"). On it, 703 of the 1,000 windows of each set meet 2,500 cycles, and the worst takes 166,389 cycles (`runs/throughput.rst`), against 87,470 on release 1.0's workload, which stays as the stress run. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks in release 1.1's own runs, with every figure equal to release 1.0's (`runs/release_1_1.rst`). `wsu_top` is SIGNOFF OPEN at both clocks on its throughput goal alone, with 27 and 28 checks passed and every other figure equal to release 1.0's; these top runs ended after the tag, on the same build and code. With the release bars (`--release`), applied after the tag on `dfbfd12` on the same build, both partitions pass at both clocks and the top fails at both on the throughput goal alone, as in release 1.0. Every own check passes but `make throughput` and `make reset-mutants`. Release notes are in `doc/release.rst`, and integration notes for the chip in `doc/integration.rst`.
 
@@ -115,7 +115,7 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
   The level sign-off runs of `runs/signoff_rerun.rst` and of the clean run include these three bench checks and drew the same survivors.
 - **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. The unit's own views have the same limit, and `doc/integration.rst` ("Timing views") gives the margin a chip should keep on them.
 - **Four-state reset check (release 2.0).** `make xcheck` fails on the synthesized netlists of release 2.0: the ingress's record output becomes unknown 38 cycles after the resets end, while the first window loads, starting at the left side's peel compare and root-map enable, which the head of an empty update queue feeds. The two-state bench passes every run. Whether a register lacks a reset there or the netlist's four-state models are pessimistic was not settled in this session (`runs/release_2_0.rst`).
-- **Release 2.0's top layout** was not built: the top was placed on the partitions' placement views only, so its routing, hold recovery, sign-off at both clocks, flat timing, port skew, the IR-drop sum, scan shift through 19 chains and the hand-off set of release 2.0 are not run, and no clean `make signoff` of release 2.0 exists yet.
+- **Release 2.0's top layout** was not finished: the top reached global routing on the routed partitions' views (no overflow, +30.7 ps), so its routing, hold recovery, sign-off at both clocks, flat timing, port skew, the IR-drop sum, scan shift through 19 chains and the hand-off set of release 2.0 are not run, and no clean `make signoff` of release 2.0 exists yet.
 - **Find hop and peak rate** are measured without delays, on the RTL and with the four banks from the routed bank netlist, which give the same figures (`runs/find_hop.rst`, `runs/find_hop_netlist.rst`). The 833 MHz bank netlist, the ingress's and the top's netlists are not run that way. The peak of four steps a cycle is reached in 0.4% of the cycles that carry any step, and the mean is 1.38 steps.
 - **Hand-off views.** A hand-off SDC references each port budget to one register for both corners, where sign-off picks one a corner, so port paths read back up to 5.7 ps from sign-off's figures (the ingress's shift hold on `lft_valid` reads 4.2 ps against 8.4 ps). The Liberty views give `VDD` and `VSS` as plain input pins, and OpenSTA's `report_lib_cell` crashes on their clock-tree-path arcs (`runs/handoff_readback.rst`).
 - **Protocol models** include the face edges, their boundary merge-adds and both kinds of release, but leave out peel chains longer than the scenarios, grow traffic beyond one pass, the ingress and more than one round (`doc/protocol_models.rst`). The frontier growth scheme of release 2.1 has no protocol model yet.
