@@ -89,13 +89,42 @@ SIGNOFF_RUNS := $(LEVELS) $(addsuffix -eco833,$(LEVELS))
 check-floorplan-routed-top: $(call flow_final_done,wsu_top)
 	$(MAKE) --no-print-directory check-floorplan-wsu_top CHECK_ODB=$(call flow_final_results,wsu_top)/6_final.odb
 
-# Every own check runs, whatever the ones before it gave, and each one that fails fails the target.
+# Every own check runs, whatever the others gave, and each one that fails fails the target. Each check
+# starts as soon as what it reads is built, beside the flow and the sign-off runs, and keeps its output
+# and exit status in build/signoff/own. The bench is built once ahead of the checks that run it.
 SIGNOFF_OWN_CHECKS := scan-shift scan-shift-eco833 xcheck find-hop reset-mutants check-floorplan-routed-top \
 	physical-checks physical-checks-eco833 top-cells unused-ports find-hop-netlist handoff-readback throughput
 
-signoff: signoff-wsu_top signoff-eco833-wsu_top handoff
+signoff_final_all = $(foreach level,$(LEVELS),$(call flow_final_done,$(level)))
+signoff_reads_scan-shift := $(signoff_final_all)
+signoff_reads_scan-shift-eco833 := $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/eco833.done)
+signoff_reads_xcheck := $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/synth.done)
+signoff_reads_find-hop :=
+signoff_reads_reset-mutants := $(BENCH_BINARY)
+signoff_reads_check-floorplan-routed-top := $(call flow_final_done,wsu_top)
+signoff_reads_physical-checks := signoff-wsu_top
+signoff_reads_physical-checks-eco833 := signoff-eco833-wsu_top
+signoff_reads_top-cells := $(signoff_final_all) views-wsu_bank views-wsu_ingress
+signoff_reads_unused-ports := $(signoff_final_all)
+signoff_reads_find-hop-netlist := $(call flow_final_done,wsu_bank)
+signoff_reads_handoff-readback := handoff
+signoff_reads_throughput := $(BENCH_BINARY)
+
+define signoff_own
+.PHONY: signoff-own-$(1)
+signoff-own-$(1): $(signoff_reads_$(1))
+	@mkdir -p build/signoff/own
+	@$(MAKE) --no-print-directory -j1 $(1) > build/signoff/own/$(1).log 2>&1; echo $$$$? > build/signoff/own/$(1).status
+	@echo "$(1): exit status $$$$(cat build/signoff/own/$(1).status)"
+endef
+$(foreach check,$(SIGNOFF_OWN_CHECKS),$(eval $(call signoff_own,$(check))))
+
+signoff: signoff-wsu_top signoff-eco833-wsu_top handoff $(addprefix signoff-own-,$(SIGNOFF_OWN_CHECKS))
 	@failed=""; \
-	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory -j1 $$check || failed="$$failed $$check"; done; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+		echo "$$check: $$(grep -v '^make' build/signoff/own/$$check.log | tail -n 1)"; \
+		[ "$$(cat build/signoff/own/$$check.status)" = 0 ] || failed="$$failed $$check"; \
+	done; \
 	for run in $(SIGNOFF_RUNS); do \
 		echo "$$run: $$(tail -n 1 build/signoff/$$run.log)"; \
 		tail -n 1 build/signoff/$$run.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$run"; \

@@ -60,7 +60,9 @@ flow_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 
 # INPUT HASHES
 # A stage runs again when the content of its inputs changes, never for a date alone: each .hash file
-# is rewritten only when the digest of its inputs differs from the one it holds.
+# is rewritten only when the digest of its inputs differs from the one it holds. The digest goes to a
+# file of the shell's own, because the checks that make signoff runs side by side read the same
+# hashes in make processes of their own.
 flow_settings = $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$(1)/config.mk
 flow_pdn_wsu_bank = partition_pdn.tcl
 flow_pdn_wsu_ingress = partition_pdn.tcl
@@ -75,8 +77,9 @@ flow_hold_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,write_spef.tcl mode_t
 
 define flow_hash
 	@mkdir -p $(dir $(2))
-	@{ echo '$(FLOW_DONT_USE)'; sha256sum $(sort $(wildcard $(1))); } | sha256sum > $(2).new
-	@if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); echo "$(notdir $(2)): inputs changed"; fi
+	@digest=$(2).new.$$$$; \
+	{ echo '$(FLOW_DONT_USE)'; sha256sum $(sort $(wildcard $(1))); } | sha256sum > $${digest}; \
+	if cmp -s $${digest} $(2); then rm $${digest}; else mv $${digest} $(2); echo "$(notdir $(2)): inputs changed"; fi
 endef
 
 FORCE:
