@@ -81,9 +81,17 @@ module wsu_ingress_peel
     end
   end
 
+  // Reset though pick_valid qualifies it, since the gate-level root compare reads it before the first pick.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pick_root <= '0;
+    end else if (pick_load) begin
+      pick_root <= first_root;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pick_load) begin
-      pick_root <= first_root;
       pick_release <= release_wait;
     end
   end
