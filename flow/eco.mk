@@ -16,7 +16,7 @@ $(FLOW_BUILD)/$(1)/eco.hash: FORCE
 
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/final.done $(FLOW_BUILD)/$(1)/eco.hash
 	rm -f $(call flow_eco_results,$(1))/5_route.* $(call flow_eco_results,$(1))/6_*
-	$(call flow_orfs,$(1),$(FLOW_THREADS)) FLOW_VARIANT=$(FLOW_ECO_VARIANT) run RUN_SCRIPT=$(call flow_eco_script,$(1)) RUN_LOG_NAME_STEM=5_eco \
+	$(call flow_orfs,$(1),$(call flow_route_threads,$(1))) FLOW_VARIANT=$(FLOW_ECO_VARIANT) run RUN_SCRIPT=$(call flow_eco_script,$(1)) RUN_LOG_NAME_STEM=5_eco \
 		WSU_ECO_ODB=$(call flow_results,$(1))/6_final.odb
 	grep -q '^WSU: ECO round complete' $(call flow_eco_log,$(1))
 	$(call flow_orfs,$(1),$(FLOW_THREADS)) FLOW_VARIANT=$(FLOW_ECO_VARIANT) do-finish

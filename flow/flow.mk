@@ -26,6 +26,14 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 FLOW_THREADS := 8
 FLOW_SESSION_THREADS := 1
 
+# Detailed routing is most of a level's run. The bank and the ingress route side by side, and the
+# bank's routing takes about twice the ingress's processor time, so they share the cores 10 to 5. The
+# top routes alone once the partitions are done.
+FLOW_ROUTE_THREADS_wsu_bank := 10
+FLOW_ROUTE_THREADS_wsu_ingress := 5
+FLOW_ROUTE_THREADS_wsu_top := 12
+flow_route_threads = $(or $(FLOW_ROUTE_THREADS_$(1)),$(FLOW_THREADS))
+
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 flow_objects = $(FLOW_BUILD)/$(1)/objects/asap7/$(1)/base
 flow_logs = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
@@ -127,7 +135,7 @@ $(FLOW_BUILD)/$(1)/grt.done: $(FLOW_BUILD)/$(1)/cts.done $(FLOW_BUILD)/$(1)/rout
 	touch $$@
 
 $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
-	$(call flow_orfs,$(1),$(FLOW_THREADS)) do-5_2_route do-5_3_fillcell $(if $(filter $(1),$(FLOW_HOLD_LEVELS)),,do-5_route) do-5_route.sdc
+	$(call flow_orfs,$(1),$(call flow_route_threads,$(1))) do-5_2_route do-5_3_fillcell $(if $(filter $(1),$(FLOW_HOLD_LEVELS)),,do-5_route) do-5_route.sdc
 	touch $$@
 
 $(FLOW_BUILD)/$(1)/hold.hash: FORCE
@@ -138,7 +146,7 @@ $(FLOW_BUILD)/$(1)/hold.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/h
 	$(call flow_orfs,$(1),$(FLOW_SESSION_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_spef.tcl RUN_LOG_NAME_STEM=5_4_hold_spef \
 		WSU_SPEF_ODB=$(call flow_results,$(1))/5_3_fillcell.odb WSU_SPEF_FILE=$(call flow_objects,$(1))/hold_before.spef
 	$(call flow_hold_timing,$(1),before,5_3_fillcell.odb,hold_before.spef)
-	$(call flow_orfs,$(1),$(FLOW_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/hold_recover.tcl RUN_LOG_NAME_STEM=5_4_hold \
+	$(call flow_orfs,$(1),$(call flow_route_threads,$(1))) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/hold_recover.tcl RUN_LOG_NAME_STEM=5_4_hold \
 		WSU_ECO_ODB=$(call flow_results,$(1))/5_3_fillcell.odb \
 		$(foreach corner,SLOW FAST TYPICAL,WSU_ECO_SPEF_$(corner)=$(call flow_objects,$(1))/hold_before.spef)
 	grep -q '^WSU: hold recovery complete' $(call flow_logs,$(1))/5_4_hold.log
