@@ -20,7 +20,7 @@ RTL_wsu_top ?= $(filter-out %/wsu_sram_256x64.sv %/wsu_sram_256x32.sv %/wsu_sram
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 # THREADS
-# Placement and repair can differ with the thread count, so every stage runs on 8 threads, and a
+# Placement and repair can differ with the thread count, so each stage runs on a fixed count, and a
 # level's stages run one at a time. The flow's own make gets -j1, so that under make -j the stages
 # named on one command line never run side by side. Reports, checks and pictures read a database on one.
 FLOW_THREADS := 8
@@ -28,7 +28,7 @@ FLOW_SESSION_THREADS := 1
 
 # Detailed routing is most of a level's run. The bank and the ingress route side by side, and the
 # bank's routing takes about twice the ingress's processor time, so they share the cores 10 to 5. The
-# top routes alone once the partitions are done.
+# top routes once the partitions are done, beside their sign-off runs.
 FLOW_ROUTE_THREADS_wsu_bank := 10
 FLOW_ROUTE_THREADS_wsu_ingress := 5
 FLOW_ROUTE_THREADS_wsu_top := 12
