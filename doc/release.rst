@@ -35,6 +35,9 @@ What changed since 1.1
   every phase of a window, the peel and its release included, with an access in the first cycle
   after each reset. The model's 100,000-window extension was run again with the faces and joined 306
   and 72 windows to the sets.
+- **Reset.** The ingress's ``pick_root`` resets to 0. Without it the four-state reset check failed
+  on the synthesized ingress, whose root compare let the unknown register through where silicon
+  holds a defined value (``runs/xcheck_2_0.rst``).
 - **Review.** The design review table has rows B1 to B6 of the review of revision B.
 
 Throughput
@@ -98,8 +101,6 @@ What stays open
 - The top's layout at both clocks, its hold recovery, its sign-off runs, the checks across levels
   (flat timing, port skew, IR-drop sum, scan shift through 19 chains) and the hand-off set of
   release 2.0, then one clean ``make signoff`` and the tag.
-- ``make xcheck`` fails on release 2.0's synthesized netlists, with an unknown that starts in the
-  ingress's peel compare during the first load. Its cause is not found yet.
 - ``make throughput`` and the top's throughput goal fail on the joined windows, and
   ``make reset-mutants`` catches 3 of 8 gates, the survivors argued masked.
 - The twelve bench runs take about 100 s against 40.

@@ -49,7 +49,7 @@ Throughput, bench, model and protocol-model figures are release 2.0's, from the 
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (one exclusion) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; bank 26 of 30 and 19 of 20; ingress 29 of 30 and 18 of 20 (all draws, control draws); 9 survivors, none seen at a port | sign-off `mutants` |
 | Scan chains | each flushed | release 2.0 has 19 chains, the longest 1,320 flops (3,675 in release 1.1), not yet shifted through a routed top; release 1.1's 16 pass through the routed top at both revisions | `make scan-shift`, `make check-floorplan-LEVEL` |
-| Four-state reset check | no unknown control output | **fails** on release 2.0's synthesized netlists: the ingress's `rec_o_valid` becomes unknown while the first window loads and the unknown spreads to `cmd_valid`, `sts_face` and the stream handshakes (release 1.1: pass) | `make xcheck` on `dae6e99` (`runs/release_2_0.rst`) |
+| Four-state reset check | no unknown control output | pass with `pick_root` reset (`59fa8e5`): no control output unknown in 401 cycles, on the ingress synthesized from that RTL with release 2.0's top and bank netlists; release 2.0's netlists before it gave 2,364 unknown samples, all from four-state pessimism at the right side's root compare (`runs/xcheck_2_0.rst`) | `make xcheck` |
 | Protocol models | no counterexample | pass with face edges and their release in both models (9 configurations, longest 54 s); C1 to C3 of the first protocol still found | `make model`, `make model-faults` |
 
 ## Using the repository
@@ -114,7 +114,7 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
   - with only timing that the specification leaves free: a constant in lane 3's single-edge test (a few cycles, and the correction bits of one window that ends at the round limit) and the halving slot's condition (stale halving writes, which the specification allows as best effort, make windows up to 11% slower).
   The level sign-off runs of `runs/signoff_rerun.rst` and of the clean run include these three bench checks and drew the same survivors.
 - **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. The unit's own views have the same limit, and `doc/integration.rst` ("Timing views") gives the margin a chip should keep on them.
-- **Four-state reset check (release 2.0).** `make xcheck` fails on the synthesized netlists of release 2.0: the ingress's record output becomes unknown 38 cycles after the resets end, while the first window loads, starting at the left side's peel compare and root-map enable, which the head of an empty update queue feeds. The two-state bench passes every run. Whether a register lacks a reset there or the netlist's four-state models are pessimistic was not settled in this session (`runs/release_2_0.rst`).
+- **Four-state reset check (release 2.0).** `make xcheck` failed on release 2.0's synthesized netlists because the four-state cell models let the unknown `pick_root`, a register without a reset, through the right side's reconverging root compare at the first update of a window. An exact evaluation of those cones and five two-state runs from random power-up states showed that silicon holds defined values there (`runs/xcheck_2_0.rst`). `pick_root` now resets to 0 (`59fa8e5`), and the check passes on the ingress synthesized from that RTL. The layouts of release 2.0 recorded below predate that commit, so the next build of the ingress and the top carries it.
 - **Release 2.0's top layout** was not finished: the top reached global routing on the routed partitions' views (no overflow, +30.7 ps), so its routing, hold recovery, sign-off at both clocks, flat timing, port skew, the IR-drop sum, scan shift through 19 chains and the hand-off set of release 2.0 are not run, and no clean `make signoff` of release 2.0 exists yet.
 - **Find hop and peak rate** are measured without delays, on the RTL and with the four banks from the routed bank netlist, which give the same figures (`runs/find_hop.rst`, `runs/find_hop_netlist.rst`). The 833 MHz bank netlist, the ingress's and the top's netlists are not run that way. The peak of four steps a cycle is reached in 0.4% of the cycles that carry any step, and the mean is 1.38 steps.
 - **Hand-off views.** A hand-off SDC references each port budget to one register for both corners, where sign-off picks one a corner, so port paths read back up to 5.7 ps from sign-off's figures (the ingress's shift hold on `lft_valid` reads 4.2 ps against 8.4 ps). The Liberty views give `VDD` and `VSS` as plain input pins, and OpenSTA's `report_lib_cell` crashes on their clock-tree-path arcs (`runs/handoff_readback.rst`).
