@@ -72,7 +72,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make eco833-LEVEL`, `make signoff-eco833-LEVEL` | the 833 MHz timing ECO (flow variant `eco833`, constraints from `eco/833/constraints.patch`) and its sign-off run with `-D variant=eco833` |
 | `make report-final-LEVEL` | cells, utilization, setup at SS and hold at FF of the routed level |
 | `make views-LEVEL`, `make handoff` | timing views (one corner a session) and abstract LEF, and the hand-off set of every level, base and 833 MHz ECO, with an SDC for each mode and the ECO scripts, in `build/handoff/` |
-| `make signoff-LEVEL`, `make signoff` | the sign-off run of one level, or every level rebuilt, the 833 MHz ECO included, and judged with the own checks below (hours) |
+| `make signoff-LEVEL`, `make signoff` | the sign-off run of one level, or every level rebuilt, the 833 MHz ECO included, and judged with the own checks below, each of which starts as soon as what it reads is built and keeps its log and exit status in `build/signoff/own` (hours) |
 | `make scan-shift`, `make xcheck`, `make physical-checks` | the own checks: scan shift through all 19 chains, the four-state reset check in Icarus, and flat timing, port skew, SLVT share, utilization and the IR-drop sum |
 | `make scan-shift-eco833`, `make physical-checks-eco833` | the same scan shift and physical checks on the 833 MHz ECO's databases, with its constraints, its 60 ps port-skew bar and its sign-off runs |
 | `make find-hop`, `make find-hop-netlist` | the find hop length between every pair of banks and the peak step rate, from the bench with a probe in the banks, on the RTL and with the routed bank netlist |
