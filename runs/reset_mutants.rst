@@ -46,6 +46,13 @@ that the sequencer can issue, so we argue the mutants are masked at the unit's p
 can tell them apart there, and the bench may not reach inside the unit. The check fails, as it must
 with survivors, and stays in ``make signoff`` as a listed miss.
 
+After ``pick_root`` gained its reset (commit ``59fa8e5``), the case ``peel_map_gate`` no longer
+applied exactly, since the reset moves its line by eight. Its hunk header was moved with it, and
+``make reset-mutants`` on commit ``580372d`` (19 min, three jobs, on a shared machine) gave the same
+verdict and the same survivors::
+
+   RESET_MUTANTS FAIL 3 of 8 caught, survived: live_map_gate lower_face_gate peel_map_gate seen_gate upper_face_gate
+
 
 Review row R10 found that registers behind a clock gate missed the synchronous reset, and the fix
 ORs the reset into each gate's enable. ``make reset-mutants`` checks that the bench notices when that
