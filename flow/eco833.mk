@@ -26,6 +26,8 @@ $(ECO833_DIR)/constraints.done: $(ECO833_DIR)/constraints.hash
 	patch -p1 -d $(ECO833_DIR) < $(ECO833_PATCH)
 	touch $@
 
+# A round that swaps no cell leaves a database equal to the base's, and sign-off's frozen check then
+# stops with an error, so make says so in its log.
 define flow_eco833
 # The top's round is redone when the content of the partitions' views changes, not their dates.
 $(FLOW_BUILD)/$(1)/eco833.hash: FORCE $(eco833_views_$(1))
@@ -38,6 +40,8 @@ $(FLOW_BUILD)/$(1)/eco833.done: $(call flow_final_done,$(1)) $(FLOW_BUILD)/$(1)/
 	grep -q '^WSU: ECO round complete' $(call eco833_log,$(1))
 	$(call eco833_orfs,$(1),$(FLOW_THREADS)) do-finish
 	$(call eco833_orfs,$(1),$(FLOW_THREADS)) do-gds
+	if cmp -s $(call flow_final_results,$(1))/6_final.odb $(call eco833_results,$(1))/6_final.odb; then \
+		echo "ECO833: $(1) unchanged, its database equals the base's byte for byte"; fi
 	touch $$@
 
 $(FLOW_BUILD)/$(1)/views_eco833.done: $(FLOW_BUILD)/$(1)/eco833.done $(FLOW_BUILD)/$(1)/views.hash
