@@ -75,9 +75,9 @@ must be grown across the plane to its partner, and the grow phase dominates them
 Verdicts
 ~~~~~~~~
 
-The partitions were built from an empty build folder and judged at both clocks
-(``runs/release_2_0.rst``). The top reached global routing on the routed partitions' views and was
-not judged, so release 2.0 is not signed off and not tagged.
+Every level was built from an empty build folder at commit ``3339816`` and judged at both clocks,
+the top by a resumed ``make signoff`` at ``93d4d51`` (``runs/release_2_0.rst``). That build predates
+``pick_root``'s reset and the top's hold pass, so release 2.0 is not signed off and not tagged.
 
 .. list-table::
    :header-rows: 1
@@ -92,15 +92,19 @@ not judged, so release 2.0 is not signed off and not tagged.
      - SIGNOFF PASS, +14.1 ps setup, +7.0 ps hold
      - SIGNOFF PASS, +16.6 ps setup, no cell changed by the round
    * - ``wsu_top``
-     - not judged (global routing reached: no overflow, +30.7 ps)
-     - not run
+     - SIGNOFF FAIL: hold -7.9 ps on six ``cfg_clk`` scan inputs, port skew 104.3 ps against 62.5;
+       setup +46.7 ps, every other check passed
+     - SIGNOFF FAIL: the same two items and the frozen check (an error, since the round changed no
+       cell); setup +21.7 ps
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The top's layout at both clocks, its hold recovery, its sign-off runs, the checks across levels
-  (flat timing, port skew, IR-drop sum, scan shift through 19 chains) and the hand-off set of
-  release 2.0, then one clean ``make signoff`` and the tag.
+- The top's hold miss, fixed by the flow's hold pass on a copy of its database but not yet signed
+  off, and its port skew miss on the skid buffer's registers, which needs a change to the clock tree
+  or the ECO round. Flat timing, port skew across levels and the hand-off read-back fail on the same
+  two causes. Scan shift through the 19 chains, the IR-drop sum, top cells and unused ports pass.
+- One clean ``make signoff`` of release 2.0 and the tag.
 - ``make throughput`` and the top's throughput goal fail on the joined windows, and
   ``make reset-mutants`` catches 3 of 8 gates, the survivors argued masked.
 - The twelve bench runs take about 100 s against 40.

@@ -547,17 +547,27 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 56.7% placed, 60.7% routed
      - release_2_0.rst
    * - wsu_top, release 2.0
-     - placed on the partitions' placement views; global routing on their routed views, 0 overflow, +30.7 ps
-     - +108.7
+     - routed on the routed partitions' views, hold recovery, ECO round; SIGNOFF FAIL at 800 and 833 MHz on hold (-7.9 ps, 6 ``cfg_clk`` scan inputs) and port skew (104.3 ps, skid buffer registers), the 833 MHz run also on its frozen check (error, the round changed nothing)
+     - +46.7, +21.7 (833 MHz)
      - 0
-     - -9.6 before the clock tree
-     - not run
-     - not run
-     - 16,887 placed
-     - 74.0%
+     - -7.9
+     - 0
+     - 0
+     - 20,991 of its own
+     - 74.0% placed, 75.1% routed
      - release_2_0.rst
-   * - make reset-mutants on c4df53a
-     - 3 of 8 caught
+   * - hold pass on a copy of the routed top of release 2.0 (``eco_hold.tcl``, 5a25049)
+     - 6 delay cells, 12 nets rerouted; flow timing only, not signed off
+     - +45.2
+     - 0
+     - +5.2
+     - 
+     - 0 router violations
+     - 20,997 of its own
+     - 
+     - release_2_0.rst
+   * - make reset-mutants on c4df53a, and on 580372d
+     - 3 of 8 caught, both
      - 
      - 
      - 

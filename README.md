@@ -4,7 +4,7 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 ![wsu_top routed: four banks at the corners, the ingress below the spine in the middle column](runs/wsu_top_route.png)
 
-**Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`). Of the release 2.0 layouts, `wsu_ingress` gives SIGNOFF PASS at both clocks (+14.1 ps at 1.25 ns, +16.6 ps at 1.2 ns, hold +7.0 ps) and `wsu_bank` gives SIGNOFF PASS at 800 MHz (+32.1 ps, hold +7.5 ps) and at 833 MHz (+19.6 ps), with its 833 MHz round changing no cell; `wsu_top` was placed on the partitions' placement views (+108.7 ps) and then, on their routed views, globally routed with no overflow and +30.7 ps of setup, but its detailed routing did not finish in the session and it was not judged, because the bank's detailed routing alone took two hours on the shared machine (`runs/release_2_0.rst`). Until the top is built, every other layout and sign-off figure below is release 1.x's, from the RTL tagged `v1.1`, and release 2.0 is not signed off. Of the own checks run on release 2.0, `make find-hop`, `make find-hop-netlist` and the floorplan checks pass, and `make throughput`, `make reset-mutants` and `make xcheck` fail (listed below).
+**Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`). Every level of release 2.0 is now routed and judged at both clocks (`runs/release_2_0.rst`): `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at 800 and 833 MHz, and `wsu_top` gives SIGNOFF FAIL at both on two items. Six scan inputs of `cfg_clk` registers miss hold by up to 7.9 ps at FF, because the top's ECO round repairs hold before the clock leaves it splits have wires; the flow now has a hold pass after that round's reroute, which brought them to +5.2 ps on a copy of the routed top (`5a25049`, not yet signed off). The 136 port registers on `clk`, most of them the new skid buffer's along the bottom edge, spread 104.3 ps from the mean against 62.5 ps, and that is not fixed yet. The top's 833 MHz run also stops on its frozen check, because the round changed no cell and the command refuses a database equal to its start (listed as a fault of the command). The four-state reset check now passes, with `pick_root` reset (`runs/xcheck_2_0.rst`). Release 2.0 is not tagged, and no clean `make signoff` of it has been run.
 
 **Release 1.1, not signed off as a whole.** Release 1.1 (tag `v1.1`) keeps release 1.0's RTL, flow, constraints and layouts, and measures the throughput requirement on a design-density workload derived from circuit-level noise and two emulated window decoders (`doc/spec.rst`, "Design-density workload"). On it, 703 of the 1,000 windows of each set meet 2,500 cycles, and the worst takes 166,389 cycles (`runs/throughput.rst`), against 87,470 on release 1.0's workload, which stays as the stress run. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks in release 1.1's own runs, with every figure equal to release 1.0's (`runs/release_1_1.rst`). `wsu_top` is SIGNOFF OPEN at both clocks on its throughput goal alone, with 27 and 28 checks passed and every other figure equal to release 1.0's; these top runs ended after the tag, on the same build and code. With the release bars (`--release`), applied after the tag on `dfbfd12` on the same build, both partitions pass at both clocks and the top fails at both on the throughput goal alone, as in release 1.0. Every own check passes but `make throughput` and `make reset-mutants`. Release notes are in `doc/release.rst`, and integration notes for the chip in `doc/integration.rst`.
 
@@ -12,43 +12,43 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 ## Targets and measured results
 
-Throughput, bench, model and protocol-model figures are release 2.0's, from the commits named in each row. Every other figure, until release 2.0's layouts are judged, is from the clean run of `make signoff` on commit `2e6c1ab` (`runs/clean_run.rst`, `runs/signoff.csv`), and release 1.1's sign-off runs of every level gave the same values (`runs/release_1_1.rst`): every level built from an empty build folder, judged by sign-off at both revisions, with and without the release bars, and by every own check. Its netlists, databases and figures are identical to those of the earlier clean rebuild (`runs/clean_rebuild.rst`). Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
+Figures are release 2.0's unless a row names release 1.x. Layout and sign-off figures come from the build of `runs/release_2_0.rst`: every level built from an empty build folder at commit `3339816`, the top finished and all six runs judged by a resumed `make signoff` at `93d4d51` (same flow, constraints and RTL), and the own checks run on it with their make targets (`runs/signoff.csv`). That build predates `pick_root`'s reset (`59fa8e5`), the top's hold pass (`5a25049`) and the routing thread counts (`47e1855`), and it is not the one clean run that signs a release off. Release 1.x's figures are from the clean run of `make signoff` on `2e6c1ab` (`runs/clean_run.rst`) and release 1.1's runs (`runs/release_1_1.rst`). Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off at 800 MHz | SIGNOFF PASS at every level | bank PASS, ingress PASS, top OPEN on the throughput goal alone (release 1.1 and 1.0; the goal fails at 166,389 in 1.1) | `make signoff-LEVEL` |
-| Sign-off at 833 MHz (ECO) | SIGNOFF PASS at every level | bank PASS, ingress PASS, top OPEN on the throughput goal alone (release 1.1 and 1.0) | `make signoff-eco833-LEVEL` |
-| Release bars | SIGNOFF PASS with `--release` at every level | bank and ingress PASS at both revisions, top FAIL at both on the throughput goal alone (release 1.0, and release 1.1 on `dfbfd12`, `runs/release_1_1.rst`) | `signoff run --release` |
-| Outline | top 66,820 um2, bank 8,950, ingress 10,130 | 66,815.1, 8,946.8 and 10,122.5 um2, at both revisions | sign-off goal `die_area_um2` |
-| Core clock, setup at SS | 1.25 ns, func | +32.5 ps (bank), +15.1 ps (ingress), +48.5 ps (top) | sign-off `slack` |
-| ECO clock, setup at SS | 1.20 ns, func | +20.0 ps (bank), +15.5 ps (ingress), +33.4 ps (top) | sign-off `slack`, variant `eco833` |
-| Hold at FF | at least 0 | +7.3 ps (bank), +8.4 ps (ingress), +5.2 ps (top); the same at 833 MHz within 0.4 ps | sign-off `slack` |
-| Shift mode, 10 ns | setup and hold met | +2.22 ns (bank), +2.20 ns (ingress), +4.08 ns (top); hold as in func | sign-off `slack` |
-| ECO changes | at most 3% of cells, clock tree as the base | 0 (bank), 4 (ingress, 0.02%), 8 (top, 0.04%) flavor swaps; no cell added, moved or rerouted | sign-off `frozen` |
-| SLVT share | at most 32% per level | 19.3% (bank), 8.3% (ingress), 3.2% (top) at 800 MHz | `make physical-slvt-share` |
-| Flat timing across levels | setup at SS and hold at FF met | setup +25.5 ps, hold +5.2 ps; at 833 MHz +11.0 ps and +5.2 ps (one corner a session, `runs/flat_timing_corners.rst`) | `make physical-flat-timing`, `make physical-checks-eco833` |
-| Port register skew | 5% of the period | 8.8 ps (bank), 28.6 ps (ingress), 34.8 ps (top); across levels 38.5 ps at SS and 35.1 ps at FF against 62.5 ps, the same at 833 MHz against 60 ps | sign-off `clocks`, `make physical-port-skew` |
+| Sign-off at 800 MHz | SIGNOFF PASS at every level | release 2.0: bank PASS, ingress PASS, **top FAIL** on hold (-7.9 ps) and port skew (104.3 ps); release 1.1: bank and ingress PASS, top OPEN on the throughput goal alone | `make signoff-LEVEL`, `runs/release_2_0.rst` |
+| Sign-off at 833 MHz (ECO) | SIGNOFF PASS at every level | release 2.0: bank PASS, ingress PASS, **top FAIL** on hold, port skew and its frozen check (an error: the round changed no cell); release 1.1 as at 800 MHz | `make signoff-eco833-LEVEL` |
+| Release bars | SIGNOFF PASS with `--release` at every level | not run on release 2.0; release 1.0 and 1.1: bank and ingress PASS at both revisions, top FAIL at both on the throughput goal alone (`runs/release_1_1.rst`) | `signoff run --release` |
+| Outline | top 66,820 um2, bank 8,950, ingress 10,130 | 66,815.1, 8,946.8 and 10,122.5 um2, at both revisions of releases 1.x and 2.0 | sign-off goal `die_area_um2` |
+| Core clock, setup at SS | 1.25 ns, func | +32.1 ps (bank), +14.1 ps (ingress), +46.7 ps (top); release 1.1: +32.5, +15.1 and +48.5 ps | sign-off `slack` |
+| ECO clock, setup at SS | 1.20 ns, func | +19.6 ps (bank), +16.6 ps (ingress), +21.7 ps (top); release 1.1: +20.0, +15.5 and +33.4 ps | sign-off `slack`, variant `eco833` |
+| Hold at FF | at least 0 | +7.5 ps (bank), +7.0 ps (ingress), **-7.9 ps (top)** on 6 `cfg_clk` scan inputs, at both revisions; the flow's new hold pass gave +5.2 ps on a copy of the top, not yet signed off; release 1.1: +7.3, +8.4 and +5.2 ps | sign-off `slack` |
+| Shift mode, 10 ns | setup and hold met | setup +2.22 ns (bank), +2.20 ns (ingress), +3.88 ns (top); hold as in func, so the top misses by 7.9 ps | sign-off `slack` |
+| ECO changes | at most 3% of cells, clock tree as the base | 0 at every level in release 2.0's 833 MHz rounds (release 1.1: 0, 4 and 8 flavor swaps) | sign-off `frozen` |
+| SLVT share | at most 32% per level | 15.6% (bank), 8.4% (ingress), 5.0% (top) | `make physical-slvt-share` |
+| Flat timing across levels | setup at SS and hold at FF met | setup +52.2 ps, **hold -7.9 ps** (the top's 6 endpoints); at 833 MHz +27.2 ps and -7.9 ps; release 1.1: +25.5 and +5.2 ps | `make physical-flat-timing`, `make physical-checks-eco833` |
+| Port register skew | 5% of the period | 10.6 ps (bank), 26.9 ps (ingress), **104.3 ps (top)**, from the `cor_*` skid buffer's registers; across levels 111.9 ps at SS against 62.5 ps (release 1.1: 34.8 ps at the top, 38.5 ps across levels) | sign-off `clocks`, `make physical-port-skew` |
 | Seam window at design density, set `ends` (RTL) | at most 2,500 cycles | **worst 189,417**, mean 13,207 over 1,306 windows; 994 of the first 1,000 meet it (worst 12,417, release 1.1: 703), none of the 306 joined windows; none at the round limit | `make throughput` on `3339816` (`runs/throughput_2_0.rst`) |
 | Seam window at design density, set `far` (RTL) | at most 2,500 cycles | **worst 153,795**, mean 6,610 over 1,072 windows; 995 of the first 1,000 meet it (worst 28,668, release 1.1: 703), none of the 72 joined windows; none at the round limit | `make throughput` on `3339816` |
 | Bench figure `window_cycles` | at most 2,500 cycles | **189,421** (the 16 slowest windows of release 2.0's measurement, each after its predecessor) | bench `+test=workload` on `0e57d83` |
 | Stress workload (release 1.0's) | recorded, no bound | 72,858 cycles with both faces open (87,470 in release 1.1; 8 windows of at most 30 rounds) | bench `+test=stress` |
 | Seam window, reference model, both sets | at most 2,500 cycles | worst 160,431 and 129,917 as specified with the faces open; 15,553 and 12,535 with release 2.1's frontier rounds; floor of half-edge rounds 4,272 and 3,936 | `doc/model.rst`, "Design-density workload" |
-| Bank cells | 21,000 estimated | 21,111 synthesized with `FIND_CONTEXTS` = 9, 22,963 routed | sign-off `size`, `placement` |
-| Ingress cells | 18,000 estimated | 24,086 synthesized, 23,861 routed | sign-off `size`, `placement` |
-| Top's own cells | 13,000 estimated | 15,017 synthesized, 19,939 routed | sign-off `size`, `placement` |
-| Placed cells in all | about 115,000 | 111,544 over every level, the four banks counted each | sign-off figure `all_levels_cells` |
-| Utilization | 56% at start | bank 56.3% floorplanned, 59.5% routed; ingress 55.2% and 55.9% | `make physical-utilization` |
-| Static IR drop | 0.7% partition, 2.2% top, under 3% summed | 0.34% (bank), 0.30% (ingress), 1.51% (top); sum 1.85%, 1.90% at 833 MHz | sign-off `ir`, `make physical-ir-sum` |
-| Clock slew at TT | at most 60 ps | 41.0 ps (bank), 26.3 ps (ingress), 52.9 ps (top) | sign-off `clocks` |
-| Router markers, DRC, LVS | none beyond a stock block's | 0, 0, pass at every level | sign-off `routing`, `drc`, `lvs` |
-| Power, stress run | | 22.2 mW (bank), 22.1 mW (ingress), 114.6 mW (top with partitions); 116.9 mW at 833 MHz | sign-off `power` |
-| Channels between partitions | under 10 um | 9.504 um (columns), 8.616 um (rows) on the routed top | `make check-floorplan-routed-top` |
+| Bank cells | 21,000 estimated | 22,107 synthesized with `FIND_CONTEXTS` = 9, 24,046 routed (release 1.1: 21,111 and 22,963) | sign-off `size`, `placement` |
+| Ingress cells | 18,000 estimated | 24,079 synthesized, 23,801 routed | sign-off `size`, `placement` |
+| Top's own cells | 13,000 estimated | 16,264 synthesized, 20,991 routed (release 1.1: 15,017 and 19,939) | sign-off `size`, `placement` |
+| Placed cells in all | about 115,000 | 116,283 over every level, the four banks counted each (release 1.1: 111,544) | sign-off figure `all_levels_cells` |
+| Utilization | 56% at start | bank 57.4% floorplanned, 60.7% routed; ingress 55.5% and 56.1% | `make physical-utilization` |
+| Static IR drop | 0.7% partition, 2.2% top, under 3% summed | 0.31% (bank), 0.29% (ingress), 1.52% (top); sum 1.83%, 1.87% at 833 MHz | sign-off `ir`, `make physical-ir-sum` |
+| Clock slew at TT | at most 60 ps | 43.7 ps (bank), 24.6 ps (ingress), 59.6 ps (top, after the ECO round split three `cfg_clk` leaves) | sign-off `clocks` |
+| Router markers, DRC, LVS | none beyond a stock block's | 0, 0, pass at every level and revision | sign-off `routing`, `drc`, `lvs` |
+| Power, stress run | | 22.3 mW (bank), 22.1 mW (ingress), 115.7 mW (top with partitions); 118.1 mW at 833 MHz | sign-off `power` |
+| Channels between partitions | under 10 um | 9.50 um (columns), 8.62 um (rows) on the routed top | `make check-floorplan-routed-top` |
 | Find hop | at most 6 cycles without contention | fastest hop 6 cycles for each of the 16 ordered pairs of banks (78,790 hops in three bench runs), on the RTL and with the routed bank netlist | `make find-hop`, `make find-hop-netlist` |
 | Peak rate | four find or union steps a cycle | 4, in 1,748 cycles of the three runs; 1.38 on average in cycles with a step | `make find-hop` |
 | Bench on RTL | every run passes, under 40 s together | 12 of 12 pass; **85.4 s** together in `make sim` on an idle machine, 39.7 s of it the workload run, whose 16 windows alone take 2.4 million cycles (listed below; `runs/bench_time.rst`, on `dfbfd12`) | sign-off `bench`, `make sim` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (one exclusion) | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; bank 26 of 30 and 19 of 20; ingress 29 of 30 and 18 of 20 (all draws, control draws); 9 survivors, none seen at a port | sign-off `mutants` |
-| Scan chains | each flushed | release 2.0 has 19 chains, the longest 1,320 flops (3,675 in release 1.1), not yet shifted through a routed top; release 1.1's 16 pass through the routed top at both revisions | `make scan-shift`, `make check-floorplan-LEVEL` |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; bank 27 of 30 and 18 of 20; ingress 29 of 30 and 18 of 20 (all draws, control draws) | sign-off `mutants` |
+| Scan chains | each flushed | 19 chains and 22,718 scan flops flushed through the routed top at both revisions, the longest 1,320 flops, 13.21 us a pattern at 100 MHz (release 1.1: 16 chains, 3,675 flops) | `make scan-shift`, `make scan-shift-eco833` |
 | Four-state reset check | no unknown control output | pass with `pick_root` reset (`59fa8e5`): no control output unknown in 401 cycles, on the ingress synthesized from that RTL with release 2.0's top and bank netlists; release 2.0's netlists before it gave 2,364 unknown samples, all from four-state pessimism at the right side's root compare (`runs/xcheck_2_0.rst`) | `make xcheck` |
 | Protocol models | no counterexample | pass with face edges and their release in both models (9 configurations, longest 54 s); C1 to C3 of the first protocol still found | `make model`, `make model-faults` |
 
@@ -104,18 +104,23 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Load phase.** On the stress workload the RTL's load takes about 930 cycles for 300 records against its budget of 450, because every repeated root runs a full union (review M2). Two record lanes bring the model's worst window to 446.
 - **Bank network ports** reach 20.7 um from the die's centre line, where the plan asks for 15 um.
 - **Ingress** is a third over its cell estimate, and `rst_n` clears the stream readies directly with 50% of the period left to the top.
-- **Scan chain balance.** Release 2.0 has 19 chains: 3 in each bank, 3 in the ingress, 3 on the top's `clk` registers and 1 on its `cfg_clk` registers, in stripes that differ by one flop at most (flow settings: 1,230 flops a bank chain and 1,302 an ingress chain at placement). The routed chain lengths and the shift time are measured by `make scan-shift` on the release 2.0 databases.
-- **Correction handshake timing.** Release 2.0 registers `cor_ready` in a two-entry skid buffer at the top's `cor_*` ports, so the port drives only its flops and the drain sees a registered ready. Its effect on the worst setup path is measured on the release 2.0 layouts.
-- **Hold buffers beyond need.** Release 2.0's top flow removes, after detailed routing and with extracted parasitics, each hold buffer whose path keeps 5 ps at FF, TT and SS without it, and repairs hold again. On release 1.1's routed top this took 3,197 hold buffers to 2,410 with hold met in both modes. The banks and the ingress keep release 1.x's hold repair: the bank's stage did not finish in time to be checked, and the ingress's reroutes stopped on unreachable pins in earlier ECO rounds.
+- **Scan chain balance.** Release 2.0 has 19 chains: 3 in each bank, 3 in the ingress, 3 on the top's `clk` registers and 1 on its `cfg_clk` registers. `make scan-shift` flushes all of them through the routed top at both revisions: 1,230 flops a bank chain, 1,302 an ingress chain, 1,319 to 1,320 on the top's `clk` and 93 on `cfg_clk`, so a pattern takes 13.21 us at the shift mode's 100 MHz.
+- **Correction handshake timing.** Release 2.0 registers `cor_ready` in a two-entry skid buffer at the top's `cor_*` ports, so the port drives only its flops and the drain sees a registered ready. Release 1.1's worst path, `cor_ready` into the drain, is gone from the ingress. The worst flat setup path now runs from `cor_ready` into the skid buffer, +52.2 ps at 1.25 ns and +27.2 ps at 1.2 ns. The skid buffer's registers are also the cause of the top's port skew miss (below).
+- **Hold buffers beyond need.** Release 2.0's top flow removes, after detailed routing and with extracted parasitics, each hold buffer whose path keeps 5 ps at FF, TT and SS without it, and repairs hold again. On release 2.0's routed top it took 3,607 hold buffers to 2,934 (905 removed, 232 added), and the ECO round added 81, so the top has 3,015 (release 1.1: 3,197). The banks and the ingress keep release 1.x's hold repair: the bank's stage did not finish in time to be checked, and the ingress's reroutes stopped on unreachable pins in earlier ECO rounds.
 - **Unused partition ports.** Release 2.0 removes `sts_stalled` and every constant bit of the partitions' command, record, update and control ports; only `bank_id` stays tied by design. `make unused-ports` now fails on any other open or tied partition pin.
 - **Reset mutants.** `make reset-mutants` removes the reset from each gated enable in turn (review R10). On release 2.0 it catches 3 of 8: the status gate and both written-map gates. The live-map, root-seen and peel-map gates survive as in release 1.1, and so do the two new face-edge gates of the bank, although the bench now resets in every phase of a window, the peel and the face release included. Each surviving map is cleared or rewritten through its own gate (window start, `CTL_PREP`, `CMD_PREP`) before anything reads it, so we argue the survivors are masked at the ports (`runs/reset_mutants.rst`). The check fails and stays in `make signoff` as a listed miss.
 - **Mutant survivors.** Each survivor was applied by hand to a copy of the RTL and all eleven bench runs compared cycle by cycle at the unit's ports, and the bench may not reach inside the unit. The update arbiter's inverted credit bit, the bitmap's inverted `drain_clear` and the bank pipeline's `s2_write` stuck at 1 are now caught, by the update-rate check in `dense`, a window resolved behind a held drain in `registers` and a scan-rate check in `rounds`. Nine survive:
   - with port activity identical to the RTL's in every run: `u_command.scanning` stuck at 0 in the bank's quiet term and `compute_toggle` in the ingress's busy term (one-cycle idle pulses, where the sequencer waits for four quiet cycles), `sts_stalled` stuck at 1 (not connected at the top), the reset of `req_i_credit` (only a crossbar still in reset could see the stray credit), `forward_valid` in the emitter's grant (no forward exists in the passes where the emitter sends), the reset of the ingress's `seen_enable` (the map is cleared when a window opens) and the peel start term (acts only while the pending map is empty);
   - with only timing that the specification leaves free: a constant in lane 3's single-edge test (a few cycles, and the correction bits of one window that ends at the round limit) and the halving slot's condition (stale halving writes, which the specification allows as best effort, make windows up to 11% slower).
-  The level sign-off runs of `runs/signoff_rerun.rst` and of the clean run include these three bench checks and drew the same survivors.
+  The level sign-off runs of `runs/signoff_rerun.rst` and of the clean run include these three bench checks and drew the same survivors. These are release 1.x's survivors. Release 2.0's draws caught bank 27 of 30, ingress 29 of 30 and top 29 of 30, and their survivors have not been analyzed one by one.
 - **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. The unit's own views have the same limit, and `doc/integration.rst` ("Timing views") gives the margin a chip should keep on them.
-- **Four-state reset check (release 2.0).** `make xcheck` failed on release 2.0's synthesized netlists because the four-state cell models let the unknown `pick_root`, a register without a reset, through the right side's reconverging root compare at the first update of a window. An exact evaluation of those cones and five two-state runs from random power-up states showed that silicon holds defined values there (`runs/xcheck_2_0.rst`). `pick_root` now resets to 0 (`59fa8e5`), and the check passes on the ingress synthesized from that RTL. The layouts of release 2.0 recorded below predate that commit, so the next build of the ingress and the top carries it.
-- **Release 2.0's top layout** was not finished: the top reached global routing on the routed partitions' views (no overflow, +30.7 ps), so its routing, hold recovery, sign-off at both clocks, flat timing, port skew, the IR-drop sum, scan shift through 19 chains and the hand-off set of release 2.0 are not run, and no clean `make signoff` of release 2.0 exists yet.
+- **Four-state reset check (release 2.0).** `make xcheck` failed on release 2.0's synthesized netlists because the four-state cell models let the unknown `pick_root`, a register without a reset, through the right side's reconverging root compare at the first update of a window. An exact evaluation of those cones and five two-state runs from random power-up states showed that silicon holds defined values there (`runs/xcheck_2_0.rst`). `pick_root` now resets to 0 (`59fa8e5`), and the check passes on the ingress synthesized from that RTL. The layouts of release 2.0 in `runs/release_2_0.rst` predate that commit, so the next build of the ingress and the top carries it.
+- **Release 2.0's top.** Sign-off fails at both clocks on two items (`runs/release_2_0.rst`, `signoff/pending`):
+  - hold at FF is -7.9 ps (TT -0.6 ps) on six scan inputs of `cfg_clk` registers, which the ECO round's clock leaf splits make late after its hold repair. The hold pass after the round's reroute (`flow/scripts/eco_hold.tcl`) fixed them on a copy of the database (+5.2 ps at FF, six delay cells), which sign-off has not judged;
+  - port skew is 104.3 ps at SS against 62.5 ps (60 ps at 833 MHz). Release 2.0's skid buffer puts about 130 registers at the `cor_*` ports along the bottom edge, on long leaves of the register tree, and nothing in the clock tree stage holds port registers to the mean. A fix is not written yet;
+  - the 833 MHz run stops on its frozen check with an error, because the round changed no cell and its database equals the base's byte for byte, which we list as a fault of the command. The byte comparison, which make now logs, stands in for it.
+  Flat timing and `make handoff-readback` fail on the same hold miss, and `make physical-checks` also on the port skew across levels (111.9 ps).
+- **Clean run.** No clean `make signoff` of release 2.0 exists. Its critical path is the bank's detailed routing (2 h 05 min on the shared machine), the top's flow with two reroutes after routing (51, 52 and 33 min of detailed routing, 40 more with the hold pass) and the top's sign-off runs (87 and 89 min), about 6 h in all, against the 8 h of a working session. `make signoff` now starts each own check as soon as what it reads is built, and the bank and the ingress route on 10 and 5 threads side by side, to shorten it.
 - **Find hop and peak rate** are measured without delays, on the RTL and with the four banks from the routed bank netlist, which give the same figures (`runs/find_hop.rst`, `runs/find_hop_netlist.rst`). The 833 MHz bank netlist, the ingress's and the top's netlists are not run that way. The peak of four steps a cycle is reached in 0.4% of the cycles that carry any step, and the mean is 1.38 steps.
 - **Hand-off views.** A hand-off SDC references each port budget to one register for both corners, where sign-off picks one a corner, so port paths read back up to 5.7 ps from sign-off's figures (the ingress's shift hold on `lft_valid` reads 4.2 ps against 8.4 ps). The Liberty views give `VDD` and `VSS` as plain input pins, and OpenSTA's `report_lib_cell` crashes on their clock-tree-path arcs (`runs/handoff_readback.rst`).
 - **Protocol models** include the face edges, their boundary merge-adds and both kinds of release, but leave out peel chains longer than the scenarios, grow traffic beyond one pass, the ingress and more than one round (`doc/protocol_models.rst`). The frontier growth scheme of release 2.1 has no protocol model yet.
