@@ -194,7 +194,13 @@ coverage, mutants, crossings and the outline goal::
   cell of its own and reroutes once more (``flow/scripts/eco_hold.tcl``, commit ``5a25049``). Run on
   a copy of this routed database, it added six ``HB2xp67_ASAP7_75t_L`` cells and rerouted 12 nets
   in 40 min, with hold then +5.2 ps at FF, +10.4 ps at TT and +10.0 ps at SS, setup +45.2 ps and
-  clock slew unchanged. Sign-off has not judged that database.
+  clock slew unchanged. We finished that copy with the flow's ``do-finish`` and ``do-gds`` and ran
+  ``signoff run signoff/wsu_top.toml -j 7`` on it in a scratch clone of ``93d4d51`` that reads the
+  partitions' views and reports of this build. Its ``slack`` check passed 30 of 30 items (hold +5.2
+  ps at FF, +10.4 ps at TT and +10.0 ps at SS, setup +46.7 ps as before), and equivalence, LVS,
+  routing, IR drop, power and the bench passed again; ``clocks`` still failed on port skew alone.
+  That run's DRC, mutants and verdict had not ended when this record was written, and the 833 MHz
+  revision was not run on the copy.
 - **Port skew.** Release 2.0's skid buffer puts about 130 registers at the ``cor_*`` ports, so the
   top has 136 port registers on ``clk`` where release 1.1 had few. They sit along the bottom edge
   (x 133 to 229 um, y 2 to 35 um) on leaves of the register tree and arrive 0.50 to 0.62 ns at SS

@@ -4,7 +4,7 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 ![wsu_top routed: four banks at the corners, the ingress below the spine in the middle column](runs/wsu_top_route.png)
 
-**Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`). Every level of release 2.0 is now routed and judged at both clocks (`runs/release_2_0.rst`): `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at 800 and 833 MHz, and `wsu_top` gives SIGNOFF FAIL at both on two items. Six scan inputs of `cfg_clk` registers miss hold by up to 7.9 ps at FF, because the top's ECO round repairs hold before the clock leaves it splits have wires; the flow now has a hold pass after that round's reroute, which brought them to +5.2 ps on a copy of the routed top (`5a25049`, not yet signed off). The 136 port registers on `clk`, most of them the new skid buffer's along the bottom edge, spread 104.3 ps from the mean against 62.5 ps, and that is not fixed yet. The top's 833 MHz run also stops on its frozen check, because the round changed no cell and the command refuses a database equal to its start (listed as a fault of the command). The four-state reset check now passes, with `pick_root` reset (`runs/xcheck_2_0.rst`). Release 2.0 is not tagged, and no clean `make signoff` of it has been run.
+**Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`). Every level of release 2.0 is now routed and judged at both clocks (`runs/release_2_0.rst`): `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at 800 and 833 MHz, and `wsu_top` gives SIGNOFF FAIL at both on two items. Six scan inputs of `cfg_clk` registers miss hold by up to 7.9 ps at FF, because the top's ECO round repairs hold before the clock leaves it splits have wires; the flow now has a hold pass after that round's reroute, and on a copy of the routed top with it sign-off's slack check passed every item (hold +5.2 ps at FF, `5a25049`). The 136 port registers on `clk`, most of them the new skid buffer's along the bottom edge, spread 104.3 ps from the mean against 62.5 ps, and that is not fixed yet. The top's 833 MHz run also stops on its frozen check, because the round changed no cell and the command refuses a database equal to its start (listed as a fault of the command). The four-state reset check now passes, with `pick_root` reset (`runs/xcheck_2_0.rst`). Release 2.0 is not tagged, and no clean `make signoff` of it has been run.
 
 **Release 1.1, not signed off as a whole.** Release 1.1 (tag `v1.1`) keeps release 1.0's RTL, flow, constraints and layouts, and measures the throughput requirement on a design-density workload derived from circuit-level noise and two emulated window decoders (`doc/spec.rst`, "Design-density workload"). On it, 703 of the 1,000 windows of each set meet 2,500 cycles, and the worst takes 166,389 cycles (`runs/throughput.rst`), against 87,470 on release 1.0's workload, which stays as the stress run. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks in release 1.1's own runs, with every figure equal to release 1.0's (`runs/release_1_1.rst`). `wsu_top` is SIGNOFF OPEN at both clocks on its throughput goal alone, with 27 and 28 checks passed and every other figure equal to release 1.0's; these top runs ended after the tag, on the same build and code. With the release bars (`--release`), applied after the tag on `dfbfd12` on the same build, both partitions pass at both clocks and the top fails at both on the throughput goal alone, as in release 1.0. Every own check passes but `make throughput` and `make reset-mutants`. Release notes are in `doc/release.rst`, and integration notes for the chip in `doc/integration.rst`.
 
@@ -22,7 +22,7 @@ Figures are release 2.0's unless a row names release 1.x. Layout and sign-off fi
 | Outline | top 66,820 um2, bank 8,950, ingress 10,130 | 66,815.1, 8,946.8 and 10,122.5 um2, at both revisions of releases 1.x and 2.0 | sign-off goal `die_area_um2` |
 | Core clock, setup at SS | 1.25 ns, func | +32.1 ps (bank), +14.1 ps (ingress), +46.7 ps (top); release 1.1: +32.5, +15.1 and +48.5 ps | sign-off `slack` |
 | ECO clock, setup at SS | 1.20 ns, func | +19.6 ps (bank), +16.6 ps (ingress), +21.7 ps (top); release 1.1: +20.0, +15.5 and +33.4 ps | sign-off `slack`, variant `eco833` |
-| Hold at FF | at least 0 | +7.5 ps (bank), +7.0 ps (ingress), **-7.9 ps (top)** on 6 `cfg_clk` scan inputs, at both revisions; the flow's new hold pass gave +5.2 ps on a copy of the top, not yet signed off; release 1.1: +7.3, +8.4 and +5.2 ps | sign-off `slack` |
+| Hold at FF | at least 0 | +7.5 ps (bank), +7.0 ps (ingress), **-7.9 ps (top)** on 6 `cfg_clk` scan inputs, at both revisions; +5.2 ps in sign-off on a copy of the top with the flow's new hold pass; release 1.1: +7.3, +8.4 and +5.2 ps | sign-off `slack` |
 | Shift mode, 10 ns | setup and hold met | setup +2.22 ns (bank), +2.20 ns (ingress), +3.88 ns (top); hold as in func, so the top misses by 7.9 ps | sign-off `slack` |
 | ECO changes | at most 3% of cells, clock tree as the base | 0 at every level in release 2.0's 833 MHz rounds (release 1.1: 0, 4 and 8 flavor swaps) | sign-off `frozen` |
 | SLVT share | at most 32% per level | 15.6% (bank), 8.4% (ingress), 5.0% (top) | `make physical-slvt-share` |
@@ -85,7 +85,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make early` | `signoff run --early` on every level |
 | `bash .ci/run` | what CI runs on every landing |
 
-The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, the find-hop check, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On the release commit `7d3a636` (tag `v1.1`) it passed all 12 steps in 48 minutes from a clean checkout with an empty HOME, on a machine shared with the release's sign-off runs; on `30a00b2`, which adds the bench time record, in 36 minutes beside the release bars' runs; on `a8114de` (tag `v1.0`) it passed in 22 minutes. On `568f688`, which carries release 2.0's RTL, bench, model and throughput record, it passed all 12 steps in 58 minutes with an empty HOME, on a machine shared with release 2.0's layout runs. On `dae6e99`, which adds the reset-mutant record of release 2.0, it passed all 12 steps in 55 minutes in the same way. On `7077316`, the last commit of this record before this line, it passed all 12 steps in 55 minutes beside the top's routing run.
+The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, the find-hop check, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On the release commit `7d3a636` (tag `v1.1`) it passed all 12 steps in 48 minutes from a clean checkout with an empty HOME, on a machine shared with the release's sign-off runs; on `30a00b2`, which adds the bench time record, in 36 minutes beside the release bars' runs; on `a8114de` (tag `v1.0`) it passed in 22 minutes. On `568f688`, which carries release 2.0's RTL, bench, model and throughput record, it passed all 12 steps in 58 minutes with an empty HOME, on a machine shared with release 2.0's layout runs. On `dae6e99`, which adds the reset-mutant record of release 2.0, it passed all 12 steps in 55 minutes in the same way. On `7077316` it passed all 12 steps in 55 minutes beside the top's routing run. On `cb5e67f`, which adds `pick_root`'s reset and the parallel own checks of `make signoff`, it passed all 12 steps in 52 minutes, and on `255456c`, which adds the top's hold pass, the routing thread counts and release 2.0's layout record, in 50 minutes, both with an empty HOME beside release 2.0's sign-off runs.
 
 ## Documents
 
@@ -116,7 +116,7 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. The unit's own views have the same limit, and `doc/integration.rst` ("Timing views") gives the margin a chip should keep on them.
 - **Four-state reset check (release 2.0).** `make xcheck` failed on release 2.0's synthesized netlists because the four-state cell models let the unknown `pick_root`, a register without a reset, through the right side's reconverging root compare at the first update of a window. An exact evaluation of those cones and five two-state runs from random power-up states showed that silicon holds defined values there (`runs/xcheck_2_0.rst`). `pick_root` now resets to 0 (`59fa8e5`), and the check passes on the ingress synthesized from that RTL. The layouts of release 2.0 in `runs/release_2_0.rst` predate that commit, so the next build of the ingress and the top carries it.
 - **Release 2.0's top.** Sign-off fails at both clocks on two items (`runs/release_2_0.rst`, `signoff/pending`):
-  - hold at FF is -7.9 ps (TT -0.6 ps) on six scan inputs of `cfg_clk` registers, which the ECO round's clock leaf splits make late after its hold repair. The hold pass after the round's reroute (`flow/scripts/eco_hold.tcl`) fixed them on a copy of the database (+5.2 ps at FF, six delay cells), which sign-off has not judged;
+  - hold at FF is -7.9 ps (TT -0.6 ps) on six scan inputs of `cfg_clk` registers, which the ECO round's clock leaf splits make late after its hold repair. The hold pass after the round's reroute (`flow/scripts/eco_hold.tcl`) fixed them on a copy of the database (six delay cells), where sign-off's slack check then passed 30 of 30 items with hold +5.2 ps at FF; that copy's full verdict and its 833 MHz revision were not in when this was written;
   - port skew is 104.3 ps at SS against 62.5 ps (60 ps at 833 MHz). Release 2.0's skid buffer puts about 130 registers at the `cor_*` ports along the bottom edge, on long leaves of the register tree, and nothing in the clock tree stage holds port registers to the mean. A fix is not written yet;
   - the 833 MHz run stops on its frozen check with an error, because the round changed no cell and its database equals the base's byte for byte, which we list as a fault of the command. The byte comparison, which make now logs, stands in for it.
   Flat timing and `make handoff-readback` fail on the same hold miss, and `make physical-checks` also on the port skew across levels (111.9 ps).
