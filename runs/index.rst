@@ -557,7 +557,7 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 74.0% placed, 75.1% routed
      - release_2_0.rst
    * - hold pass on a copy of the routed top of release 2.0 (``eco_hold.tcl``, 5a25049)
-     - 6 delay cells, 12 nets rerouted; flow timing only, not signed off
+     - 6 delay cells, 12 nets rerouted; sign-off's slack check 30 of 30, clocks still failing on port skew
      - +45.2
      - 0
      - +5.2
