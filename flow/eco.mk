@@ -21,7 +21,7 @@ flow_eco_log = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/$(FLOW_ECO_VARIANT)/5_eco.log
 
 define flow_eco
 $(FLOW_BUILD)/$(1)/eco.hash: FORCE
-	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_common.tcl eco_snapshot.tcl eco_route.tcl eco_hold.tcl) $(call flow_eco_script,$(1)) $(wildcard $(FLOW_ROOT)/flow/scripts/$(1)_route.tcl),$$@)
+	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_common.tcl eco_snapshot.tcl eco_port_clock.tcl eco_route.tcl eco_hold.tcl) $(call flow_eco_script,$(1)) $(wildcard $(FLOW_ROOT)/flow/scripts/$(1)_route.tcl),$$@)
 
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/final.done $(FLOW_BUILD)/$(1)/eco.hash
 	rm -f $(call flow_eco_results,$(1))/5_route.* $(call flow_eco_results,$(1))/6_*
