@@ -208,7 +208,17 @@ coverage, mutants, crossings and the outline goal::
   buffer in the clock net: ``out_data[26]`` reaches its leaf buffer through ``wire2973``
   (``BUFx16f_ASAP7_75t_SL``, 33 ps) and gets 82 ps from the leaf's wire, where ``out_data[100]``, on
   the next leaf, arrives 53 ps earlier. The clock tree stage balances partitions and gated branches
-  only, so nothing holds port registers to the mean. No fix has been judged yet.
+  only, so nothing holds port registers to the mean. The top's ECO round now starts with a step
+  for them (``flow/scripts/eco_port_clock.tcl``, commit ``12b222c``): every ``clk`` port register
+  more than 15 ps behind the mean at SS moves to a new leaf of at most 20 registers, the leaves hang
+  on a new buffer for each area, fed from the clock net whose routed arrival brings them nearest the
+  mean plus 10 ps, and emptied leaves lose their buffers. Run with the rest of the round on a copy
+  of the routed base top and measured with OpenSTA one corner a session on the round's extraction,
+  it took port skew from 107.2 to 31.6 ps at SS (TT 99.3 to 22.4 ps, FF 93.9 to 26.8 ps), with none
+  of the 136 over 40 ps, setup +101.4 ps at SS and clock slew 58.8 ps at TT. Hold at FF was then
+  -4.5 ps on 7 endpoints, which the hold pass is there to mend; the round changed 1.60% of the
+  cells (181 hold cells among 210 added). Neither the hold pass nor sign-off has been run on that
+  result yet.
 - **Frozen, 833 MHz.** The round swapped no cell, so its database equals the start that the frozen
   table names, and sign-off stops with ``error run: frozen.start is the final layout itself``. Make
   now logs such a round (``flow/eco833.mk``), and the row stands in ``signoff/pending`` as a fault of
