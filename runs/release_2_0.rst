@@ -218,7 +218,19 @@ coverage, mutants, crossings and the outline goal::
   of the 136 over 40 ps, setup +101.4 ps at SS and clock slew 58.8 ps at TT. Hold at FF was then
   -4.5 ps on 7 endpoints, which the hold pass is there to mend; the round changed 1.60% of the
   cells (181 hold cells among 210 added). Neither the hold pass nor sign-off has been run on that
-  result yet.
+  result yet. Its known weaknesses:
+
+  - no ungated leaf of the register tree arrives early enough (all at 537 ps or later at SS), so the
+    three new trunks hang on ``clknet_0_clk_regs``, the register tree's top net, over feeds of up to
+    about 145 um, and the tree's other 847 registers then arrive 13.5 ps later at SS;
+  - the round repairs hold before the changed clock nets have wires, so about 100 of its 181 hold
+    cells and part of its 119 resizings are likely due to that early view, and the hold cells on the
+    paths from ``cor_ready`` now cost setup only;
+  - the step's estimate of a trunk's arrival was 20 ps early to 14 ps late against the routed
+    result, and its settings (15 ps tolerance, an aim of the mean plus 10 ps) were set on this one
+    design and run;
+  - a tap on a nearby delay-chain net with one load, which could avoid the long feeds, was not
+    tried, and shift mode was not checked.
 - **Frozen, 833 MHz.** The round swapped no cell, so its database equals the start that the frozen
   table names, and sign-off stops with ``error run: frozen.start is the final layout itself``. Make
   now logs such a round (``flow/eco833.mk``), and the row stands in ``signoff/pending`` as a fault of
