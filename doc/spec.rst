@@ -733,4 +733,4 @@ The items below stay for release 2.1 or later, because each changes the architec
 
 - **Growth scheme.** Three growth schemes were measured on the reference model for release 1.x, and all miss 2,500 cycles. A floor shows that no schedule of half-edge rounds on single-port SRAMs of four vertices a word can meet it (reference model document, "Growth scheme for the next revision"). A different growth step or memory organisation is a new revision of the architecture with a review of its own. The review of revision B already binds release 2.1 (rows B5 and B6): it keeps the outlines of release 2.0, sets ``FIND_CONTEXTS`` within 4 to 12, and keeps a converted-word map in its merged peel preparation.
 - **Load lanes.** The load took about 930 cycles in the RTL of release 1.1 against its budget of 450, because every repeated root runs a full union. On the reference model, two record lanes (one a side, from the ingress through the sequencer to the banks) bring the worst window from 575 to 446 cycles.
-- **Bank ports.** The bank's crossbar ports reach 20.7 um from the centre line in release 1.1, against 15 um in the plan. The crossbar stages meet timing with them, so the pin rows stay as they are until the bank's outline changes.
+- **Bank ports.** The bank's crossbar ports reach 20.7 um from the centre line in release 1.1 and 20.62 um in release 2.0 (16.27 um in the lower banks), against 15 um in the plan. The crossbar stages meet timing with them, so the pin rows stay as they are until the bank's outline changes.

@@ -285,5 +285,9 @@ row names another commit.
 
 The figures that the own scripts measure: utilization at start 57.4% (bank) and 55.5% (ingress)
 against 56%, channels 9.50 and 8.62 um against 10 um, and the longest scan chain 1,320 flops with
-13.21 us of shift time. The bank ports' distance from the die's centre line was not measured again;
-the bank's outline and pin script are release 1.1's, which gave 20.7 um.
+13.21 us of shift time. The floorplan check, which now prints the reach of each bank's ``req_*`` and
+``rsp_*`` pins from the die's centre line, gave 20.62 um for ``u_bank0`` and ``u_bank1`` and 16.27 um
+for the mirrored lower banks on this build's routed top (``make check-floorplan-wsu_top`` with
+``CHECK_ODB`` at the ECO round's database, script of the commit that adds the figure), against 15 um
+in the plan and 20.7 um in release 1.1. Inside the bank the farthest of them, ``rsp_o_valid``, lies
+14.14 um from the edge that meets the centre line.

@@ -86,6 +86,31 @@ foreach {name orient} $orientations {
   }
 }
 
+# Bank network pins against the die's centre line, a figure only
+set die_area [$block getDieArea]
+set centre_y [expr {([$die_area yMin] + [$die_area yMax]) / 2.0}]
+foreach {name orient} $orientations {
+  if {![string match u_bank* $name]} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set farthest -1
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match req_* $pin] && ![string match rsp_* $pin]} continue
+    set box [$iterm getBBox]
+    set distance [expr {max(abs([$box yMax] - $centre_y), abs([$box yMin] - $centre_y))}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set far_pin $pin
+    }
+  }
+  if {$farthest < 0} {
+    fail "$name has no network pins"
+  } else {
+    puts "$name network pins reach [um $farthest] um from the die's centre line ($far_pin)"
+  }
+}
+
 # Every macro and partition keeps a halo free of rows.
 foreach inst $macros {
   set box [$inst getBBox]

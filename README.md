@@ -102,7 +102,7 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Seam throughput (review M1).** Release 2.0 opens the time faces (review W1, B1 to B4), so no window ends at the round limit and 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles (`runs/throughput_2_0.rst`). The windows that the model's 100,000-window extension joined to the sets need 24 to 62 rounds and take up to 189,417 cycles, because each round scans every live word three times; `make throughput` and the top's goal `bench_window_cycles` fail on them. Release 2.1's frontier rounds bring the model's worst window to 15,553 and 12,535 cycles, and the floor of any schedule of half-edge rounds on these memories is 4,272 and 3,936, so some of these windows cannot meet 2,500 with half-edge growth (`doc/model.rst`).
 - **Bench time.** Sign-off's bench check passes with the note that the twelve runs took 101 s against 40 on a shared machine (CI on `568f688`). The workload run plays the 16 slowest windows of release 2.0's measurement, about 2.6 million cycles, and `long_window` holds a window past 2^20 cycles, so the limit follows the throughput fix (`runs/bench_time.rst` gives release 1.1's analysis).
 - **Load phase.** On the stress workload the RTL's load takes about 930 cycles for 300 records against its budget of 450, because every repeated root runs a full union (review M2). Two record lanes bring the model's worst window to 446.
-- **Bank network ports** reach 20.7 um from the die's centre line, where the plan asks for 15 um.
+- **Bank network ports** reach 20.62 um from the die's centre line in the upper banks and 16.27 um in the lower ones on release 2.0's routed top (the floorplan check's figure, `runs/release_2_0.rst`), where the plan asks for 15 um. Release 1.1 reached 20.7 um.
 - **Ingress** is a third over its cell estimate, and `rst_n` clears the stream readies directly with 50% of the period left to the top.
 - **Scan chain balance.** Release 2.0 has 19 chains: 3 in each bank, 3 in the ingress, 3 on the top's `clk` registers and 1 on its `cfg_clk` registers. `make scan-shift` flushes all of them through the routed top at both revisions: 1,230 flops a bank chain, 1,302 an ingress chain, 1,319 to 1,320 on the top's `clk` and 93 on `cfg_clk`, so a pattern takes 13.21 us at the shift mode's 100 MHz.
 - **Correction handshake timing.** Release 2.0 registers `cor_ready` in a two-entry skid buffer at the top's `cor_*` ports, so the port drives only its flops and the drain sees a registered ready. Release 1.1's worst path, `cor_ready` into the drain, is gone from the ingress. The worst flat setup path now runs from `cor_ready` into the skid buffer, +52.2 ps at 1.25 ns and +27.2 ps at 1.2 ns. The skid buffer's registers are also the cause of the top's port skew miss (below).
