@@ -981,6 +981,24 @@ module wsu_tb;
     return window;
   endfunction
 
+  // Lone odd roots three columns apart on both face rows never meet, so every tree holds a single face edge
+  // and its charge ends at that face node after two rounds. The three offsets cover every column, and so
+  // every round-0 and round-63 vertex of each bank.
+  function automatic window_t face_columns_window(int offset);
+    window_t window = make_window($sformatf("lone odd roots on both faces, every third column from %0d", offset));
+    for (int col = offset; col < wsu_tb_model::COLUMNS; col += 3) begin
+      int side = (col / 3) % 2;
+      window.add_run(side, 0, col, 1, window.next_root(side), 1, 0);
+      window.add_run(1 - side, 63, col, 1, window.next_root(1 - side), 1, 0);
+      window.expect_bit(0, col, wsu_tb_model::EDGE_L + side);
+      window.expect_bit(col, 63, wsu_tb_model::EDGE_E);
+      window.expect_bit(63, col, wsu_tb_model::EDGE_L + 1 - side);
+      window.expect_bit(63, col, wsu_tb_model::EDGE_N);
+    end
+    window.expected_rounds = 2;
+    return window;
+  endfunction
+
   // One lone odd root at each end of a face row, on one window each, so that the window is stuck at the round
   // limit whenever one of them meets a closed face.
   function automatic window_t experiment_window(string label, int rounds);
@@ -1548,6 +1566,9 @@ module wsu_tb;
     submit(pair_window("odd singleton 3 from a boundary singleton", 40, 30, 40, 33, 1));
     submit(pair_window("odd singletons 2 apart on the last column", 61, 63, 63, 63));
     submit(pair_window("odd singletons 6 apart, more than four rounds", 30, 10, 30, 16));
+
+    // face edges of every column, ahead of the writes that close faces
+    for (int offset = 0; offset < 3; offset++) submit(face_columns_window(offset));
 
     window = pair_window("odd singletons 2 apart diagonally", 10, 60, 11, 61);
     window.add_write(REG_CTRL, ctrl_value(3));
