@@ -576,5 +576,15 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 
      - 
      - reset_mutants.rst
+   * - release 2.0's new bank mutant survivors applied by hand (1, 96, 104), all twelve runs, on e718097 and e31ffb8
+     - all three masked at the unit's ports (104 changes only cycles and the union order); new face windows in rounds fail on the undrawn sibling of 104
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants_2_0.rst
 
 Utilization counts cells, taps and macros over the core. At the top it counts the partitions as macros.
