@@ -1,15 +1,19 @@
 # ECO
 # One repair round on a level's final database, in the flow variant eco of the same work folder:
 # eco_repair.tcl writes 5_route.odb and .sdc there, and ORFS finishes them to 6_final.odb and .gds.
-# It reads the macros of flow.mk, which is included first. The ingress's round swaps threshold
-# voltages only and keeps every wire; the top's repairs by sizing, buffers and delay cells.
-FLOW_ECO_SCRIPT_wsu_ingress := eco_vt_swap.tcl
+# It reads the macros of flow.mk, which is included first. Both rounds split clock leaves over the
+# slew target and repair by sizing, buffers and delay cells. The ingress's round swapped threshold
+# voltages only until release 2.0's ingress kept a 69.8 ps clock leaf and a hold miss of 0.7 ps at FF.
+FLOW_ECO_SCRIPT_wsu_ingress := eco_repair.tcl
 FLOW_ECO_SCRIPT_wsu_top := eco_repair.tcl
 flow_eco_script = $(FLOW_ROOT)/flow/scripts/$(FLOW_ECO_SCRIPT_$(1))
 FLOW_ECO_VARIANT := eco
 
-# The top's round splits clock leaves, so its hold is judged again after the reroute (eco_hold.tcl).
-FLOW_ECO_HOLD_LEVELS := wsu_top
+# Only the top's port registers need their own clock leaves (eco_port_clock.tcl).
+FLOW_ECO_PORT_LEVELS := wsu_top
+
+# Clock leaf splits move sinks after hold repair, so hold is judged again after the reroute (eco_hold.tcl).
+FLOW_ECO_HOLD_LEVELS := wsu_top wsu_ingress
 flow_eco_spef = $(FLOW_BUILD)/$(1)/objects/asap7/$(1)/$(FLOW_ECO_VARIANT)/eco_after.spef
 flow_eco_hold = $(call flow_orfs,$(1),$(call flow_route_threads,$(1))) FLOW_VARIANT=$(FLOW_ECO_VARIANT) run \
 		RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_hold \
@@ -21,12 +25,12 @@ flow_eco_log = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/$(FLOW_ECO_VARIANT)/5_eco.log
 
 define flow_eco
 $(FLOW_BUILD)/$(1)/eco.hash: FORCE
-	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_common.tcl eco_snapshot.tcl eco_port_clock.tcl eco_route.tcl eco_hold.tcl) $(call flow_eco_script,$(1)) $(wildcard $(FLOW_ROOT)/flow/scripts/$(1)_route.tcl),$$@)
+	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/eco.mk $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_common.tcl eco_snapshot.tcl eco_port_clock.tcl eco_route.tcl eco_hold.tcl) $(call flow_eco_script,$(1)) $(wildcard $(FLOW_ROOT)/flow/scripts/$(1)_route.tcl),$$@)
 
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/final.done $(FLOW_BUILD)/$(1)/eco.hash
 	rm -f $(call flow_eco_results,$(1))/5_route.* $(call flow_eco_results,$(1))/6_*
 	$(call flow_orfs,$(1),$(call flow_route_threads,$(1))) FLOW_VARIANT=$(FLOW_ECO_VARIANT) run RUN_SCRIPT=$(call flow_eco_script,$(1)) RUN_LOG_NAME_STEM=5_eco \
-		WSU_ECO_ODB=$(call flow_results,$(1))/6_final.odb
+		WSU_ECO_ODB=$(call flow_results,$(1))/6_final.odb WSU_ECO_PORT_CLOCK=$(if $(filter $(1),$(FLOW_ECO_PORT_LEVELS)),1,0)
 	grep -q '^WSU: ECO round complete' $(call flow_eco_log,$(1))
 	$(if $(filter $(1),$(FLOW_ECO_HOLD_LEVELS)),$(call flow_eco_hold,$(1)))
 	$(call flow_orfs,$(1),$(FLOW_THREADS)) FLOW_VARIANT=$(FLOW_ECO_VARIANT) do-finish

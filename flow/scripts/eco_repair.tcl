@@ -2,7 +2,9 @@ source $::env(WSU_SCRIPTS)/eco_common.tcl
 report_figures before
 
 source $::env(WSU_SCRIPTS)/eco_snapshot.tcl
-source $::env(WSU_SCRIPTS)/eco_port_clock.tcl
+if {$::env(WSU_ECO_PORT_CLOCK)} {
+  source $::env(WSU_SCRIPTS)/eco_port_clock.tcl
+}
 
 # CLOCK SLEW
 # A leaf over the limit hands its far sinks to a new buffer of its own master, fed from the leaf's
