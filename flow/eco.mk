@@ -20,19 +20,31 @@ flow_eco_hold = $(call flow_orfs,$(1),$(call flow_route_threads,$(1))) FLOW_VARI
 		WSU_ECO_ODB=$(call flow_eco_results,$(1))/5_route.odb WSU_ECO_SPEF_SLOW=$(call flow_eco_spef,$(1)) \
 		WSU_ECO_SPEF_FAST=$(call flow_eco_spef,$(1)) WSU_ECO_SPEF_TYPICAL=$(call flow_eco_spef,$(1)); \
 	grep -q '^WSU: hold pass complete' $(dir $(call flow_eco_log,$(1)))5_eco_hold.log
+
+# The ingress's repaired paths lost 6 ps of setup in the reroute, so a round of threshold-voltage
+# swaps follows on the latest extracted parasitics. It keeps every wire (eco_vt_swap.tcl).
+FLOW_ECO_SWAP_LEVELS := wsu_ingress
+flow_eco_objects = $(FLOW_BUILD)/$(1)/objects/asap7/$(1)/$(FLOW_ECO_VARIANT)
+flow_eco_swap = spef=$(call flow_eco_objects,$(1))/eco_hold_after.spef; [ -f $$$$spef ] || spef=$(call flow_eco_spef,$(1)); \
+	$(call flow_orfs,$(1),$(FLOW_THREADS)) FLOW_VARIANT=$(FLOW_ECO_VARIANT) run \
+		RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_eco_swap \
+		WSU_ECO_ODB=$(call flow_eco_results,$(1))/5_route.odb WSU_ECO_SPEF_SLOW=$$$$spef \
+		WSU_ECO_SPEF_FAST=$$$$spef WSU_ECO_SPEF_TYPICAL=$$$$spef; \
+	grep -q '^WSU: ECO round complete' $(dir $(call flow_eco_log,$(1)))5_eco_swap.log
 flow_eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_ECO_VARIANT)
 flow_eco_log = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/$(FLOW_ECO_VARIANT)/5_eco.log
 
 define flow_eco
 $(FLOW_BUILD)/$(1)/eco.hash: FORCE
-	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/eco.mk $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_common.tcl eco_snapshot.tcl eco_port_clock.tcl eco_route.tcl eco_hold.tcl) $(call flow_eco_script,$(1)) $(wildcard $(FLOW_ROOT)/flow/scripts/$(1)_route.tcl),$$@)
+	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/eco.mk $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_common.tcl eco_snapshot.tcl eco_port_clock.tcl eco_route.tcl eco_hold.tcl eco_vt_swap.tcl) $(call flow_eco_script,$(1)) $(wildcard $(FLOW_ROOT)/flow/scripts/$(1)_route.tcl),$$@)
 
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/final.done $(FLOW_BUILD)/$(1)/eco.hash
-	rm -f $(call flow_eco_results,$(1))/5_route.* $(call flow_eco_results,$(1))/6_*
+	rm -f $(call flow_eco_results,$(1))/5_route.* $(call flow_eco_results,$(1))/6_* $(call flow_eco_objects,$(1))/eco*_after.spef
 	$(call flow_orfs,$(1),$(call flow_route_threads,$(1))) FLOW_VARIANT=$(FLOW_ECO_VARIANT) run RUN_SCRIPT=$(call flow_eco_script,$(1)) RUN_LOG_NAME_STEM=5_eco \
 		WSU_ECO_ODB=$(call flow_results,$(1))/6_final.odb WSU_ECO_PORT_CLOCK=$(if $(filter $(1),$(FLOW_ECO_PORT_LEVELS)),1,0)
 	grep -q '^WSU: ECO round complete' $(call flow_eco_log,$(1))
 	$(if $(filter $(1),$(FLOW_ECO_HOLD_LEVELS)),$(call flow_eco_hold,$(1)))
+	$(if $(filter $(1),$(FLOW_ECO_SWAP_LEVELS)),$(call flow_eco_swap,$(1)))
 	$(call flow_orfs,$(1),$(FLOW_THREADS)) FLOW_VARIANT=$(FLOW_ECO_VARIANT) do-finish
 	$(call flow_orfs,$(1),$(FLOW_THREADS)) FLOW_VARIANT=$(FLOW_ECO_VARIANT) do-gds
 	touch $$@
