@@ -586,5 +586,25 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 
      - 
      - mutants_2_0.rst
+   * - clean make signoff of release 2.0 on e718097, bank and ingress
+     - sign-off at both clocks: bank PASS, ingress FAIL on one hold endpoint and one clock pin
+     - +32.1 and +13.1 at SS
+     - 
+     - +7.5 and -0.7 at FF
+     - 
+     - pass
+     - 
+     - 
+     - clean_run_2_0.rst
+   * - ingress ECO round of 1d70074 by hand on a copy of that run's ingress
+     - repair round, hold pass and Vt swaps, flow timing only
+     - +16.7 at SS
+     - 
+     - +5.8 at FF
+     - 
+     - 0 router violations
+     - 24,152
+     - 
+     - clean_run_2_0.rst
 
 Utilization counts cells, taps and macros over the core. At the top it counts the partitions as macros.

@@ -1,0 +1,137 @@
+Clean run of make signoff, release 2.0
+======================================
+
+We started the clean run of release 2.0 at 22:06 UTC on this machine (15 cores, 47 GB), in a fresh
+clone of commit ``e718097`` with an empty build folder under ``/var/cache``::
+
+   make -j8 signoff SIGNOFF_JOBS=3 SIGNOFF_JOBS_wsu_top=7 SIGNOFF_RECORD=1
+
+The bank passed at both clocks. The ingress failed at both, on one hold endpoint and one clock pin,
+because its ECO round could only swap threshold voltages. The flow was changed for it after this
+run began (``b8e00b6``, ``1d70074``), so this run cannot be the one clean run that signs release 2.0
+off, and a new one from the changed flow is needed.
+
+Timeline
+--------
+
+Times are the stage markers of the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis to global route
+     - Detailed route
+     - Final, ECO rounds and views
+   * - ``wsu_bank``
+     - 22:06 to 22:23
+     - 22:23 to 23:42 (10 threads, 28 GB peak)
+     - views at 23:47, 833 MHz views at 23:51
+   * - ``wsu_ingress``
+     - 22:06 to 22:44
+     - 22:44 to 00:03 (5 threads, 21 GB peak)
+     - views at 00:13, 833 MHz views at 00:18
+   * - ``wsu_top``
+     - 00:13 to 00:54
+     - 00:54 to 01:48 (12 threads, 21 GB peak)
+     - hold stage to 02:28, final at 02:32, ECO round from 02:32
+
+The bank's detailed routing took 1 h 19 min here, against 2 h 05 min in the build of
+``release_2_0.rst``, where more jobs shared the machine. Its violation counts per iteration were the
+same in both (9,452, 1,991, 1,596, then down to 0).
+
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - IR drop
+     - Power (mW)
+     - Mutants caught, all and control
+   * - ``wsu_bank``
+     - SIGNOFF PASS, 27 passed
+     - +32.1
+     - +7.5
+     - 0.31%
+     - 22.3
+     - 27 of 30, 18 of 20
+   * - ``wsu_bank-eco833``
+     - SIGNOFF PASS, 28 passed
+     - +19.6
+     - +7.5
+     - 0.32%
+     - 22.8
+     - 27 of 30, 18 of 20
+   * - ``wsu_ingress``
+     - SIGNOFF FAIL on slack and clocks, 25 passed
+     - +13.1
+     - -0.7
+     - 0.34%
+     - 22.2
+     - 29 of 30, 18 of 20
+   * - ``wsu_ingress-eco833``
+     - SIGNOFF FAIL on slack and clocks, 26 passed
+     - +13.0
+     - -0.7
+     - 0.35%
+     - 22.6
+     - 29 of 30, 18 of 20
+
+The bank's figures equal those of ``release_2_0.rst``, since its RTL and flow are the same. The
+ingress is new, because ``pick_root`` now resets, and sign-off found two items::
+
+   fail hold/func/FF: -0.000724 ns (at least 0), u_bitmap.held_bit[3]$_DFFE_PP_/QN to
+        u_left.u_peel.boundary[76]$_SDFFE_PP0P_/SI; 1 of 8032 endpoints miss
+   fail slew/func/TT: 69.855 ps (at most 60), u_right.write_release$_DFFE_PP_/CLK; 1 of 3906 pins over
+
+The same two appear in shift mode. The flow's ECO round saw both exactly as sign-off did (hold
+-0.7 ps at FF, clock slew 69.8 ps at TT) and could mend neither. It swaps threshold voltages only,
+and keeps the flavor of every clock cell. The slow clock pin is one of six sinks of
+``clknet_leaf_40_clk_regs``, placed 21 um from the leaf's buffer, which carries 15.9 fF of wire.
+
+Fix of the ingress's ECO round
+------------------------------
+
+The ingress now takes the top's repair round (``eco_repair.tcl``) without its port register step.
+That round splits clock leaves over the slew target, repairs by sizing, buffers and delay cells, and
+reroutes the changed nets. The hold pass and a round of threshold-voltage swaps on the extracted
+parasitics follow it. We ran the changed round by hand on a copy of this run's routed ingress. It
+split leaf 40 (one sink onto a new BUFx12), added 9 cells and resized 5, and rerouted 31 nets with
+no router violation. The reroute cost the two repaired setup paths about 6 ps, to -1.4 ps at SS in
+the round's own view, which is why the swap round was added. It swapped 5 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ingress, flow timing
+     - Before the round
+     - After the Vt-swap round (``e718097``)
+     - After repair, hold pass and swaps (``1d70074``)
+   * - setup at SS
+     - -26.4 ps
+     - +15.4 ps
+     - +16.7 ps
+   * - hold at FF
+     - -0.7 ps
+     - -0.7 ps
+     - +5.8 ps
+   * - clock slew at TT
+     - 69.8 ps
+     - 69.8 ps
+     - 23.7 ps
+   * - cells changed
+     -
+     - 0.03%
+     - 0.06% and 0.02%
+
+Not yet run
+-----------
+
+When this record was written, the top's ECO round, its hold pass, the 833 MHz round and both top
+sign-off runs were still going. The top reads this run's failing ingress, so its ``levels`` check
+cannot pass. Sign-off has not yet judged the copy of the ingress with the changed round.
