@@ -134,4 +134,18 @@ Not yet run
 
 When this record was written, the top's ECO round, its hold pass, the 833 MHz round and both top
 sign-off runs were still going. The top reads this run's failing ingress, so its ``levels`` check
-cannot pass. Sign-off has not yet judged the copy of the ingress with the changed round.
+cannot pass.
+
+Sign-off of the changed round
+-----------------------------
+
+``signoff run signoff/wsu_ingress.toml`` on that copy, in a scratch clone of ``1d70074``, gave::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   SIGNOFF PASS wsu_ingress: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with setup +16.9 ps at SS, hold +5.1 ps at FF and 22.2 mW. The round's commands were run by hand
+from those of this run's log, with the clone's scripts, not by ``make``, because the flow's digests
+name each input by its path and a copied build folder would have been rebuilt from synthesis. The
+833 MHz revision of that copy had not been judged when this was written.
