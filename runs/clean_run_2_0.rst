@@ -129,6 +129,47 @@ the round's own view, which is why the swap round was added. It swapped 5 cells.
      - 0.03%
      - 0.06% and 0.02%
 
+The top's clock slew
+--------------------
+
+The top's ECO round in this run left 7 ``cfg_clk`` pins over the slew target after its reroute, with
+92.5 ps at TT on ``u_registers.experiment_length[14]`` (131.5 ps on 54 pins before the round). The
+leaf buffer ``clkbuf_3_3__f_cfg_clk`` stands at (140, 5) um, 85.9 um from all 13 of its sinks, which
+lie around (98, 50). The round's split gave the far half of them a new buffer, but the near half
+stayed on the distant one::
+
+   Net clknet_3_3__leaf_cfg_clk
+    Wire capacitance: 17.87-17.87
+    Driver pins
+     clkbuf_3_3__f_cfg_clk/Y output (BUFx12_ASAP7_75t_L) (140, 5)
+    Load pins
+     u_registers.experiment_length[14]$_SDFFE_PN0P_/CLK input (SDFHx1_ASAP7_75t_L) 0.38-0.49 (99, 51)
+
+The split now gives the near half a buffer of its own as well when its centre lies more than 25 um
+from the old buffer, which is then removed. We compared both versions of the split on a copy of this
+run's top, with the port register step first as in the round and with wire estimates from placement
+for every net (the routed reroute of that copy was stopped by the machine's memory limit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, clock slew at TT, placement estimate
+     - Worst
+     - Pins over 56 ps
+   * - before the round
+     - 116.4 ps
+     - 49
+   * - split of ``e718097``
+     - 81.0 ps (``experiment_length[14]``)
+     - 7
+   * - split with the near half moved
+     - 45.4 ps
+     - 0
+
+The old split's seven pins are the same seven that the routed round left over the target, so the
+estimate ranks the two versions as the routed result did. The changed round has not been routed or
+judged by sign-off yet.
+
 Not yet run
 -----------
 

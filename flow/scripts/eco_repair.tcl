@@ -9,7 +9,29 @@ if {$::env(WSU_ECO_PORT_CLOCK)} {
 # CLOCK SLEW
 # A leaf over the limit hands its far sinks to a new buffer of its own master, fed from the leaf's
 # input net and placed among them, so the tree above keeps its depth. The far sinks are one half of
-# a two-way split of the leaf's sinks by location.
+# a two-way split of the leaf's sinks by location. Where the near half also lies far from the leaf's
+# buffer, it gets a new buffer too and the old one goes: on release 2.0's top a cfg_clk leaf buffer
+# stood 85 um from all of its sinks, and the half it kept still saw 92.5 ps at TT.
+set relocate_distance [expr {25.0 * [$block getDbUnitsPerMicron]}]
+proc clock_leaf_buffer {master branch sinks center} {
+  global block split_count
+  while {[$block findInst eco_clkbuf_$split_count] ne "NULL"} { incr split_count }
+  set buffer [odb::dbInst_create $block $master eco_clkbuf_$split_count]
+  set leaf [odb::dbNet_create $block eco_clknet_$split_count]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $leaf
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  $buffer setLocation [expr {int([lindex $center 0]) - [$master getWidth] / 2}] \
+    [expr {int([lindex $center 1]) - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  incr split_count
+  return $leaf
+}
 set leaves {}
 foreach pin [all_registers -clock_pins] {
   if {[typical_slew $pin] > $slew_target} {
@@ -70,28 +92,27 @@ foreach net $leaves {
     continue
   }
 
-  while {[$block findInst eco_clkbuf_$split_count] ne "NULL"} { incr split_count }
   set master [$driver_inst getMaster]
-  set buffer [odb::dbInst_create $block $master eco_clkbuf_$split_count]
-  set leaf [odb::dbNet_create $block eco_clknet_$split_count]
-  $leaf setSigType CLOCK
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $leaf setNonDefaultRule [$net getNonDefaultRule]
+  set groups [list far $far $far_center]
+  set near_distance [expr {abs([lindex $near_center 0] - $driver_x) + abs([lindex $near_center 1] - $driver_y)}]
+  if {$near_distance > $relocate_distance} {
+    lappend groups near $near $near_center
   }
-  [$buffer findITerm A] connect $branch
-  [$buffer findITerm Y] connect $leaf
-  foreach sink $far {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $leaf
+  foreach {group members center} $groups {
+    set leaf [clock_leaf_buffer $master $branch $members $center]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $leaf setNonDefaultRule [$net getNonDefaultRule]
+    }
+    puts [format "WSU: clock net %s split, %d of %d sinks (%s half) on %s (%s) at %.1f %.1f um, fed from %s" \
+      [$net getName] [llength $members] [llength $sinks] $group [[[$leaf getFirstOutput] getInst] getName] [$master getName] \
+      [expr {[lindex $center 0] / 1000.0}] [expr {[lindex $center 1] / 1000.0}] [$branch getName]]
   }
-  $buffer setLocation [expr {int([lindex $far_center 0]) - [$master getWidth] / 2}] \
-    [expr {int([lindex $far_center 1]) - [$master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  puts [format "WSU: clock net %s split, %d of %d sinks on eco_clkbuf_%d (%s) at %.1f %.1f um, fed from %s" \
-    [$net getName] [llength $far] [llength $sinks] $split_count [$master getName] \
-    [expr {[lindex $far_center 0] / 1000.0}] [expr {[lindex $far_center 1] / 1000.0}] [$branch getName]]
-  incr split_count
+  if {$near_distance > $relocate_distance} {
+    puts [format "WSU: clock net %s left without sinks, %s removed, %.1f um from its near half" \
+      [$net getName] [$driver_inst getName] [expr {$near_distance / 1000.0}]]
+    odb::dbInst_destroy $driver_inst
+    odb::dbNet_destroy $net
+  }
 }
 
 # TIMING REPAIR

@@ -120,7 +120,7 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
   - port skew is 104.3 ps at SS against 62.5 ps (60 ps at 833 MHz). Release 2.0's skid buffer puts about 130 registers at the `cor_*` ports along the bottom edge, on long leaves of the register tree, and nothing in the clock tree stage holds port registers to the mean. The ECO round's new port register step (`flow/scripts/eco_port_clock.tcl`) moves the late ones to new leaves fed near the mean, which took the spread to 31.6 ps at SS on a copy of the top in the flow's own timing; the hold pass and sign-off have not been run on that result;
   - the 833 MHz run stops on its frozen check with an error, because the round changed no cell and its database equals the base's byte for byte, which we list as a fault of the command. The byte comparison, which make now logs, stands in for it.
   Flat timing and `make handoff-readback` fail on the same hold miss, and `make physical-checks` also on the port skew across levels (111.9 ps).
-- **Clean run.** The first clean `make signoff` of release 2.0 ran at `e718097` from an empty build folder (`runs/clean_run_2_0.rst`). The bank routed in 1 h 19 min on 10 threads and the whole flow up to the top's ECO round took 4 h 26 min. The bank passed at both clocks and the ingress failed at both, on a hold miss of 0.7 ps at FF and a clock pin at 69.9 ps, because its ECO round could only swap threshold voltages. The flow now gives the ingress the repair round, the hold pass and the swaps (`b8e00b6`, `1d70074`), so the run must be repeated from an empty build folder before release 2.0 can be tagged.
+- **Clean run.** The first clean `make signoff` of release 2.0 ran at `e718097` from an empty build folder (`runs/clean_run_2_0.rst`). The bank routed in 1 h 19 min on 10 threads and the whole flow up to the top's ECO round took 4 h 26 min. The bank passed at both clocks and the ingress failed at both, on a hold miss of 0.7 ps at FF and a clock pin at 69.9 ps, because its ECO round could only swap threshold voltages. The flow now gives the ingress the repair round, the hold pass and the swaps (`b8e00b6`, `1d70074`), The top's ECO round in that run left 7 `cfg_clk` pins at up to 92.5 ps of clock slew, because its leaf split kept the near half of a leaf's sinks on a buffer 85.9 um away. The split now moves that half to a buffer of its own too, which on a copy of the top took the placement estimate from 81.0 ps on 7 pins to 45.4 ps on none; it has not been routed yet. So the run must be repeated from an empty build folder before release 2.0 can be tagged.
 - **Find hop and peak rate** are measured without delays, on the RTL and with the four banks from the routed bank netlist, which give the same figures (`runs/find_hop.rst`, `runs/find_hop_netlist.rst`). The 833 MHz bank netlist, the ingress's and the top's netlists are not run that way. The peak of four steps a cycle is reached in 0.4% of the cycles that carry any step, and the mean is 1.38 steps.
 - **Hand-off views.** A hand-off SDC references each port budget to one register for both corners, where sign-off picks one a corner, so port paths read back up to 5.7 ps from sign-off's figures (the ingress's shift hold on `lft_valid` reads 4.2 ps against 8.4 ps). The Liberty views give `VDD` and `VSS` as plain input pins, and OpenSTA's `report_lib_cell` crashes on their clock-tree-path arcs (`runs/handoff_readback.rst`).
 - **Protocol models** include the face edges, their boundary merge-adds and both kinds of release, but leave out peel chains longer than the scenarios, grow traffic beyond one pass, the ingress and more than one round (`doc/protocol_models.rst`). The frontier growth scheme of release 2.1 has no protocol model yet.
