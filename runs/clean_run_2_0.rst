@@ -170,12 +170,42 @@ The old split's seven pins are the same seven that the routed round left over th
 estimate ranks the two versions as the routed result did. The changed round has not been routed or
 judged by sign-off yet.
 
+The top
+-------
+
+The top's ECO round ran from 02:32. Its port register step gave the late ``clk`` port registers 20
+new leaves and removed four emptied ones, and its repair added 126 cells and resized 92 (1.05%). The
+hold pass then found 12 endpoints short after the reroute, all scan inputs (AXI-Lite slave,
+update arbiter and crossbars, the worst -9.3 ps), and gave each a delay cell. The 833 MHz round swapped 5 cells. Both sign-off runs started
+at 03:47. Their items that had reported when this was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``wsu_top`` at 800 MHz
+     - Sign-off
+   * - setup at SS
+     - +24.0 ps
+   * - hold at FF, func and shift
+     - +0.7 ps
+   * - hold at SS and TT
+     - +8.6 and +8.8 ps
+   * - port skew
+     - passes (the pending row's items no longer fail, so the row was removed)
+   * - clock slew
+     - fails, 92.5 ps at TT on 7 of 4,052 pins
+   * - LVS, equivalence, IR drop, power, routing, SDC, bench, coverage
+     - pass
+
+The 833 MHz run fails the same clock slew item, and its slack check only on the pending row that
+no longer has a failing item.
+
 Not yet run
 -----------
 
-When this record was written, the top's ECO round, its hold pass, the 833 MHz round and both top
-sign-off runs were still going. The top reads this run's failing ingress, so its ``levels`` check
-cannot pass.
+When this record was written, the top's DRC, gate-level simulation, mutant and ``levels`` checks,
+and the own checks that read the routed top, were still going. The top reads this run's failing
+ingress.
 
 Sign-off of the changed round
 -----------------------------

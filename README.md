@@ -106,7 +106,7 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Ingress** is a third over its cell estimate, and `rst_n` clears the stream readies directly with 50% of the period left to the top.
 - **Scan chain balance.** Release 2.0 has 19 chains: 3 in each bank, 3 in the ingress, 3 on the top's `clk` registers and 1 on its `cfg_clk` registers. `make scan-shift` flushes all of them through the routed top at both revisions: 1,230 flops a bank chain, 1,302 an ingress chain, 1,319 to 1,320 on the top's `clk` and 93 on `cfg_clk`, so a pattern takes 13.21 us at the shift mode's 100 MHz.
 - **Correction handshake timing.** Release 2.0 registers `cor_ready` in a two-entry skid buffer at the top's `cor_*` ports, so the port drives only its flops and the drain sees a registered ready. Release 1.1's worst path, `cor_ready` into the drain, is gone from the ingress. The worst flat setup path now runs from `cor_ready` into the skid buffer, +52.2 ps at 1.25 ns and +27.2 ps at 1.2 ns. The skid buffer's registers are also the cause of the top's port skew miss (below).
-- **Hold buffers beyond need.** Release 2.0's top flow removes, after detailed routing and with extracted parasitics, each hold buffer whose path keeps 5 ps at FF, TT and SS without it, and repairs hold again. On release 2.0's routed top it took 3,607 hold buffers to 2,934 (905 removed, 232 added), and the ECO round added 81, so the top has 3,015 (release 1.1: 3,197). The banks and the ingress keep release 1.x's hold repair: the bank's stage did not finish in time to be checked, and the ingress's reroutes stopped on unreachable pins in earlier ECO rounds.
+- **Hold buffers beyond need.** Release 2.0's top flow removes, after detailed routing and with extracted parasitics, each hold buffer whose path keeps 5 ps at FF, TT and SS without it, and repairs hold again. On release 2.0's routed top it took 3,607 hold buffers to 2,934 (905 removed, 232 added), and the ECO round added 81, so the top has 3,015 (release 1.1: 3,197). The banks and the ingress keep release 1.x's hold repair in the flow: the bank's stage did not finish in time to be checked. The ingress's ECO round now reroutes its changes (31 nets, without a router violation, on a copy of the clean run's ingress), where earlier rounds stopped on unreachable pins.
 - **Unused partition ports.** Release 2.0 removes `sts_stalled` and every constant bit of the partitions' command, record, update and control ports; only `bank_id` stays tied by design. `make unused-ports` now fails on any other open or tied partition pin.
 - **Reset mutants.** `make reset-mutants` removes the reset from each gated enable in turn (review R10). On release 2.0 it catches 3 of 8: the status gate and both written-map gates. The live-map, root-seen and peel-map gates survive as in release 1.1, and so do the two new face-edge gates of the bank, although the bench now resets in every phase of a window, the peel and the face release included. Each surviving map is cleared or rewritten through its own gate (window start, `CTL_PREP`, `CMD_PREP`) before anything reads it, so we argue the survivors are masked at the ports (`runs/reset_mutants.rst`). The check fails and stays in `make signoff` as a listed miss.
 - **Mutant survivors.** Each survivor was applied by hand to a copy of the RTL and all eleven bench runs compared cycle by cycle at the unit's ports, and the bench may not reach inside the unit. The update arbiter's inverted credit bit, the bitmap's inverted `drain_clear` and the bank pipeline's `s2_write` stuck at 1 are now caught, by the update-rate check in `dense`, a window resolved behind a held drain in `registers` and a scan-rate check in `rounds`. Nine survive:
@@ -115,11 +115,7 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
   The level sign-off runs of `runs/signoff_rerun.rst` and of the clean run include these three bench checks and drew the same survivors. These are release 1.x's survivors. Release 2.0's draws caught bank 27 of 30 and 18 of 20, ingress 29 of 30 and 18 of 20, and top 29 of 30 and 20 of 20. Their survivors are release 1.x's six, whose arguments still hold on the revision B RTL, and three new ones in the bank's face logic: the lower face term of `grew`, `start_release` inverted in `scan_lane`, and the pending bit of (0, 16) stuck at 0. Each was applied by hand and all twelve runs traced at the ports (`runs/mutants_2_0.rst`). The first two leave every port unchanged, and the third changes only cycle counts and which valid correction a window gets, both of which the specification leaves free, so no test can catch them. The `rounds` run now holds three windows with a lone odd root on every face column, which catch a related face mutant that the draws did not pick.
 - **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. The unit's own views have the same limit, and `doc/integration.rst` ("Timing views") gives the margin a chip should keep on them.
 - **Four-state reset check (release 2.0).** `make xcheck` failed on release 2.0's synthesized netlists because the four-state cell models let the unknown `pick_root`, a register without a reset, through the right side's reconverging root compare at the first update of a window. An exact evaluation of those cones and five two-state runs from random power-up states showed that silicon holds defined values there (`runs/xcheck_2_0.rst`). `pick_root` now resets to 0 (`59fa8e5`), and the check passes on the ingress synthesized from that RTL. The layouts of release 2.0 in `runs/release_2_0.rst` predate that commit, so the next build of the ingress and the top carries it.
-- **Release 2.0's top.** Sign-off fails at both clocks on two items (`runs/release_2_0.rst`, `signoff/pending`):
-  - hold at FF is -7.9 ps (TT -0.6 ps) on six scan inputs of `cfg_clk` registers, which the ECO round's clock leaf splits make late after its hold repair. The hold pass after the round's reroute (`flow/scripts/eco_hold.tcl`) fixed them on a copy of the database (six delay cells), where sign-off's slack check then passed 30 of 30 items with hold +5.2 ps at FF; that copy's full verdict and its 833 MHz revision were not in when this was written;
-  - port skew is 104.3 ps at SS against 62.5 ps (60 ps at 833 MHz). Release 2.0's skid buffer puts about 130 registers at the `cor_*` ports along the bottom edge, on long leaves of the register tree, and nothing in the clock tree stage holds port registers to the mean. The ECO round's new port register step (`flow/scripts/eco_port_clock.tcl`) moves the late ones to new leaves fed near the mean, which took the spread to 31.6 ps at SS on a copy of the top in the flow's own timing; the hold pass and sign-off have not been run on that result;
-  - the 833 MHz run stops on its frozen check with an error, because the round changed no cell and its database equals the base's byte for byte, which we list as a fault of the command. The byte comparison, which make now logs, stands in for it.
-  Flat timing and `make handoff-readback` fail on the same hold miss, and `make physical-checks` also on the port skew across levels (111.9 ps).
+- **Release 2.0's top.** In the clean run at `e718097` (`runs/clean_run_2_0.rst`) the top's hold and port skew items pass at 800 MHz: the hold pass after the ECO round's reroute gave 12 endpoints delay cells, so hold at FF is +0.7 ps, and the port register step brought every `clk` port register within sign-off's bound. Setup is +24.0 ps at SS. The top still fails on clock slew, 92.5 ps at TT against 60 on 7 `cfg_clk` pins of the register file, for the reason given under the clean run below, Its `levels` check, which reads the partitions' verdicts, had not reported when this was written. The 833 MHz round swapped 5 cells, so its frozen check could run this time. The frozen `tool:` row stays, since signoff 1.6d still stops on a round that changes no cell.
 - **Clean run.** The first clean `make signoff` of release 2.0 ran at `e718097` from an empty build folder (`runs/clean_run_2_0.rst`). The bank routed in 1 h 19 min on 10 threads and the whole flow up to the top's ECO round took 4 h 26 min. The bank passed at both clocks and the ingress failed at both, on a hold miss of 0.7 ps at FF and a clock pin at 69.9 ps, because its ECO round could only swap threshold voltages. The flow now gives the ingress the repair round, the hold pass and the swaps (`b8e00b6`, `1d70074`), The top's ECO round in that run left 7 `cfg_clk` pins at up to 92.5 ps of clock slew, because its leaf split kept the near half of a leaf's sinks on a buffer 85.9 um away. The split now moves that half to a buffer of its own too, which on a copy of the top took the placement estimate from 81.0 ps on 7 pins to 45.4 ps on none; it has not been routed yet. So the run must be repeated from an empty build folder before release 2.0 can be tagged.
 - **Find hop and peak rate** are measured without delays, on the RTL and with the four banks from the routed bank netlist, which give the same figures (`runs/find_hop.rst`, `runs/find_hop_netlist.rst`). The 833 MHz bank netlist, the ingress's and the top's netlists are not run that way. The peak of four steps a cycle is reached in 0.4% of the cycles that carry any step, and the mean is 1.38 steps.
 - **Hand-off views.** A hand-off SDC references each port budget to one register for both corners, where sign-off picks one a corner, so port paths read back up to 5.7 ps from sign-off's figures (the ingress's shift hold on `lft_valid` reads 4.2 ps against 8.4 ps). The Liberty views give `VDD` and `VSS` as plain input pins, and OpenSTA's `report_lib_cell` crashes on their clock-tree-path arcs (`runs/handoff_readback.rst`).
