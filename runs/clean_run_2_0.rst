@@ -167,8 +167,33 @@ for every net (the routed reroute of that copy was stopped by the machine's memo
      - 0
 
 The old split's seven pins are the same seven that the routed round left over the target, so the
-estimate ranks the two versions as the routed result did. The changed round has not been routed or
-judged by sign-off yet.
+estimate ranks the two versions as the routed result did.
+
+The whole changed round was then run on another copy of this run's top, with 6 routing threads in
+place of the flow's 12, beside the top's sign-off runs. It rerouted 477 nets without a router
+violation. Its own view after extraction reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, after the changed ECO round, flow timing
+     - Worst
+     - Failing
+   * - clock slew at TT
+     - 46.1 ps (``u_axil_slave.s_axil_rdata[10]``)
+     - 0 of 4,057 pins over 56 ps
+   * - setup at SS
+     - +25.3 ps
+     - 0
+   * - hold at FF
+     - -11.9 ps
+     - 15 endpoints
+   * - hold at TT and SS
+     - -8.2 and -8.5 ps
+     - 6 and 1
+
+The hold misses are what the hold pass after the round mends. In this run it took 12 endpoints from
+-9.3 ps to a passing +0.7 ps at FF. The hold pass and sign-off were not run on that copy.
 
 The top
 -------
@@ -219,4 +244,5 @@ Sign-off of the changed round
 with setup +16.9 ps at SS, hold +5.1 ps at FF and 22.2 mW. The round's commands were run by hand
 from those of this run's log, with the clone's scripts, not by ``make``, because the flow's digests
 name each input by its path and a copied build folder would have been rebuilt from synthesis. The
-833 MHz revision of that copy had not been judged when this was written.
+833 MHz revision of that copy, made by the ingress's 833 MHz round of swaps, gave
+``SIGNOFF PASS wsu_ingress-eco833: 29 passed`` (setup +11.0 ps at SS, hold +5.1 ps at FF).

@@ -85,7 +85,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make early` | `signoff run --early` on every level |
 | `bash .ci/run` | what CI runs on every landing |
 
-The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, the find-hop check, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On the release commit `7d3a636` (tag `v1.1`) it passed all 12 steps in 48 minutes from a clean checkout with an empty HOME, on a machine shared with the release's sign-off runs; on `30a00b2`, which adds the bench time record, in 36 minutes beside the release bars' runs; on `a8114de` (tag `v1.0`) it passed in 22 minutes. On `568f688`, which carries release 2.0's RTL, bench, model and throughput record, it passed all 12 steps in 58 minutes with an empty HOME, on a machine shared with release 2.0's layout runs. On `dae6e99`, which adds the reset-mutant record of release 2.0, it passed all 12 steps in 55 minutes in the same way. On `7077316` it passed all 12 steps in 55 minutes beside the top's routing run. On `43d7d9f`, which changes the ingress's ECO round and records the first clean run of release 2.0, it passed all 12 steps in 49 minutes with an empty HOME, beside that run's top. On `cb5e67f`, which adds `pick_root`'s reset and the parallel own checks of `make signoff`, it passed all 12 steps in 52 minutes, and on `255456c`, which adds the top's hold pass, the routing thread counts and release 2.0's layout record, in 50 minutes, both with an empty HOME beside release 2.0's sign-off runs.
+The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, the find-hop check, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On the release commit `7d3a636` (tag `v1.1`) it passed all 12 steps in 48 minutes from a clean checkout with an empty HOME, on a machine shared with the release's sign-off runs; on `30a00b2`, which adds the bench time record, in 36 minutes beside the release bars' runs; on `a8114de` (tag `v1.0`) it passed in 22 minutes. On `568f688`, which carries release 2.0's RTL, bench, model and throughput record, it passed all 12 steps in 58 minutes with an empty HOME, on a machine shared with release 2.0's layout runs. On `dae6e99`, which adds the reset-mutant record of release 2.0, it passed all 12 steps in 55 minutes in the same way. On `7077316` it passed all 12 steps in 55 minutes beside the top's routing run. On `5e485b1`, which adds the clock leaf split's change and the clean run's top figures, it passed all 12 steps in 53 minutes with an empty HOME. On `43d7d9f`, which changes the ingress's ECO round and records the first clean run of release 2.0, it passed all 12 steps in 49 minutes with an empty HOME, beside that run's top. On `cb5e67f`, which adds `pick_root`'s reset and the parallel own checks of `make signoff`, it passed all 12 steps in 52 minutes, and on `255456c`, which adds the top's hold pass, the routing thread counts and release 2.0's layout record, in 50 minutes, both with an empty HOME beside release 2.0's sign-off runs.
 
 ## Documents
 
@@ -116,7 +116,7 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. The unit's own views have the same limit, and `doc/integration.rst` ("Timing views") gives the margin a chip should keep on them.
 - **Four-state reset check (release 2.0).** `make xcheck` failed on release 2.0's synthesized netlists because the four-state cell models let the unknown `pick_root`, a register without a reset, through the right side's reconverging root compare at the first update of a window. An exact evaluation of those cones and five two-state runs from random power-up states showed that silicon holds defined values there (`runs/xcheck_2_0.rst`). `pick_root` now resets to 0 (`59fa8e5`), and the check passes on the ingress synthesized from that RTL. The layouts of release 2.0 in `runs/release_2_0.rst` predate that commit, so the next build of the ingress and the top carries it.
 - **Release 2.0's top.** In the clean run at `e718097` (`runs/clean_run_2_0.rst`) the top's hold and port skew items pass at 800 MHz: the hold pass after the ECO round's reroute gave 12 endpoints delay cells, so hold at FF is +0.7 ps, and the port register step brought every `clk` port register within sign-off's bound. Setup is +24.0 ps at SS. The top still fails on clock slew, 92.5 ps at TT against 60 on 7 `cfg_clk` pins of the register file, for the reason given under the clean run below, Its `levels` check, which reads the partitions' verdicts, had not reported when this was written. The 833 MHz round swapped 5 cells, so its frozen check could run this time. The frozen `tool:` row stays, since signoff 1.6d still stops on a round that changes no cell.
-- **Clean run.** The first clean `make signoff` of release 2.0 ran at `e718097` from an empty build folder (`runs/clean_run_2_0.rst`). The bank routed in 1 h 19 min on 10 threads and the whole flow up to the top's ECO round took 4 h 26 min. The bank passed at both clocks and the ingress failed at both, on a hold miss of 0.7 ps at FF and a clock pin at 69.9 ps, because its ECO round could only swap threshold voltages. The flow now gives the ingress the repair round, the hold pass and the swaps (`b8e00b6`, `1d70074`), The top's ECO round in that run left 7 `cfg_clk` pins at up to 92.5 ps of clock slew, because its leaf split kept the near half of a leaf's sinks on a buffer 85.9 um away. The split now moves that half to a buffer of its own too, which on a copy of the top took the placement estimate from 81.0 ps on 7 pins to 45.4 ps on none; it has not been routed yet. So the run must be repeated from an empty build folder before release 2.0 can be tagged.
+- **Clean run.** The first clean `make signoff` of release 2.0 ran at `e718097` from an empty build folder (`runs/clean_run_2_0.rst`). The bank routed in 1 h 19 min on 10 threads and the whole flow up to the top's ECO round took 4 h 26 min. The bank passed at both clocks and the ingress failed at both, on a hold miss of 0.7 ps at FF and a clock pin at 69.9 ps, because its ECO round could only swap threshold voltages. The flow now gives the ingress the repair round, the hold pass and the swaps (`b8e00b6`, `1d70074`), The top's ECO round in that run left 7 `cfg_clk` pins at up to 92.5 ps of clock slew, because its leaf split kept the near half of a leaf's sinks on a buffer 85.9 um away. The split now moves that half to a buffer of its own too, which on a copy of the top took the placement estimate from 81.0 ps on 7 pins to 45.4 ps on none, and the routed round's own view to 46.1 ps on none, with 15 hold endpoints left for the hold pass; sign-off has not judged it yet. So the run must be repeated from an empty build folder before release 2.0 can be tagged.
 - **Find hop and peak rate** are measured without delays, on the RTL and with the four banks from the routed bank netlist, which give the same figures (`runs/find_hop.rst`, `runs/find_hop_netlist.rst`). The 833 MHz bank netlist, the ingress's and the top's netlists are not run that way. The peak of four steps a cycle is reached in 0.4% of the cycles that carry any step, and the mean is 1.38 steps.
 - **Hand-off views.** A hand-off SDC references each port budget to one register for both corners, where sign-off picks one a corner, so port paths read back up to 5.7 ps from sign-off's figures (the ingress's shift hold on `lft_valid` reads 4.2 ps against 8.4 ps). The Liberty views give `VDD` and `VSS` as plain input pins, and OpenSTA's `report_lib_cell` crashes on their clock-tree-path arcs (`runs/handoff_readback.rst`).
 - **Protocol models** include the face edges, their boundary merge-adds and both kinds of release, but leave out peel chains longer than the scenarios, grow traffic beyond one pass, the ingress and more than one round (`doc/protocol_models.rst`). The frontier growth scheme of release 2.1 has no protocol model yet.
