@@ -4,7 +4,7 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 ![wsu_top routed: four banks at the corners, the ingress below the spine in the middle column](runs/wsu_top_route.png)
 
-**Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`). Every level of release 2.0 is now routed and judged at both clocks (`runs/release_2_0.rst`): `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at 800 and 833 MHz, and `wsu_top` gives SIGNOFF FAIL at both on two items. Six scan inputs of `cfg_clk` registers miss hold by up to 7.9 ps at FF, because the top's ECO round repairs hold before the clock leaves it splits have wires; the flow now has a hold pass after that round's reroute, and on a copy of the routed top with it sign-off's slack check passed every item (hold +5.2 ps at FF, `5a25049`). The 136 port registers on `clk`, most of them the new skid buffer's along the bottom edge, spread 104.3 ps from the mean against 62.5 ps; a new step of the ECO round gives them leaves of their own near the mean and brought that to 31.6 ps on a copy of the top in the flow's own timing (`12b222c`), which sign-off has not judged yet. The top's 833 MHz run also stops on its frozen check, because the round changed no cell and the command refuses a database equal to its start (listed as a fault of the command). The four-state reset check now passes, with `pick_root` reset (`runs/xcheck_2_0.rst`). Release 2.0 is not tagged. Its first clean `make signoff`, from an empty build folder at `e718097` (`runs/clean_run_2_0.rst`), gave SIGNOFF PASS for the bank at both clocks and SIGNOFF FAIL for the ingress, rebuilt with `pick_root`'s reset, on one hold endpoint (-0.7 ps at FF) and one clock pin (69.9 ps at TT against 60), which its ECO round of threshold-voltage swaps could not mend. The ingress now takes the top's repair round, the hold pass and a round of swaps (`1d70074`), which on a copy of that run's ingress gave SIGNOFF PASS at 800 MHz (setup +16.9 ps, hold +5.1 ps), so the clean run must be repeated.
+**Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`). Every level of release 2.0 is now routed and judged at both clocks (`runs/release_2_0.rst`): `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at 800 and 833 MHz, and `wsu_top` gives SIGNOFF FAIL at both on two items. Six scan inputs of `cfg_clk` registers miss hold by up to 7.9 ps at FF, because the top's ECO round repairs hold before the clock leaves it splits have wires; the flow now has a hold pass after that round's reroute, and on a copy of the routed top with it sign-off's slack check passed every item (hold +5.2 ps at FF, `5a25049`). The 136 port registers on `clk`, most of them the new skid buffer's along the bottom edge, spread 104.3 ps from the mean against 62.5 ps; a new step of the ECO round gives them leaves of their own near the mean and brought that to 31.6 ps on a copy of the top in the flow's own timing (`12b222c`), which sign-off has not judged yet. The top's 833 MHz run also stops on its frozen check, because the round changed no cell and the command refuses a database equal to its start (listed as a fault of the command). The four-state reset check now passes, with `pick_root` reset (`runs/xcheck_2_0.rst`). Release 2.0 is not tagged. Its first clean `make signoff`, from an empty build folder at `e718097` (`runs/clean_run_2_0.rst`), gave SIGNOFF PASS for the bank at both clocks and SIGNOFF FAIL for the ingress, rebuilt with `pick_root`'s reset, on one hold endpoint (-0.7 ps at FF) and one clock pin (69.9 ps at TT against 60), which its ECO round of threshold-voltage swaps could not mend. The ingress now takes the top's repair round, the hold pass and a round of swaps (`1d70074`), which on a copy of that run's ingress gave SIGNOFF PASS at 800 MHz (setup +16.9 ps, hold +5.1 ps) and at 833 MHz (+11.0 ps, +5.1 ps), so the clean run must be repeated.
 
 **Release 1.1, not signed off as a whole.** Release 1.1 (tag `v1.1`) keeps release 1.0's RTL, flow, constraints and layouts, and measures the throughput requirement on a design-density workload derived from circuit-level noise and two emulated window decoders (`doc/spec.rst`, "Design-density workload"). On it, 703 of the 1,000 windows of each set meet 2,500 cycles, and the worst takes 166,389 cycles (`runs/throughput.rst`), against 87,470 on release 1.0's workload, which stays as the stress run. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks in release 1.1's own runs, with every figure equal to release 1.0's (`runs/release_1_1.rst`). `wsu_top` is SIGNOFF OPEN at both clocks on its throughput goal alone, with 27 and 28 checks passed and every other figure equal to release 1.0's; these top runs ended after the tag, on the same build and code. With the release bars (`--release`), applied after the tag on `dfbfd12` on the same build, both partitions pass at both clocks and the top fails at both on the throughput goal alone, as in release 1.0. Every own check passes but `make throughput` and `make reset-mutants`. Release notes are in `doc/release.rst`, and integration notes for the chip in `doc/integration.rst`.
 
