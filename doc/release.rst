@@ -105,11 +105,12 @@ What stays open
   or the ECO round. Flat timing, port skew across levels and the hand-off read-back fail on the same
   two causes. Scan shift through the 19 chains, the IR-drop sum, top cells and unused ports pass.
 - One clean ``make signoff`` of release 2.0 and the tag. The first one, at ``e718097``
-  (``runs/clean_run_2_0.rst``), passed the bank at both clocks and failed the ingress, rebuilt with
-  ``pick_root``'s reset, on a hold miss of 0.7 ps at FF and a clock pin at 69.9 ps against 60. The
-  ingress's ECO round then swapped threshold voltages only. It now splits clock leaves, repairs and
-  reroutes as the top's round does, and ends with the hold pass and a round of swaps, so the clean run
-  must be repeated with that flow.
+  (``runs/clean_run_2_0.rst``), failed the ingress on a hold miss of 0.7 ps at FF and a clock pin at
+  69.9 ps, and the top on 7 ``cfg_clk`` clock pins at 92.5 ps, which led to the changed ECO rounds
+  of ``1d70074`` and ``de91b1a``. The second one, at ``ddff210`` (``runs/clean_run_2_0_second.rst``),
+  passes the bank and the ingress at both clocks, the ingress after its two stale pending rows were
+  removed and its runs repeated on the same databases. The top had not reached its ECO round when
+  this was written, and the run is to be resumed in the same build folder.
 - ``make throughput`` and the top's throughput goal fail on the joined windows, and
   ``make reset-mutants`` catches 3 of 8 gates, the survivors argued masked.
 - The twelve bench runs take about 100 s against 40.

@@ -606,5 +606,35 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 24,152
      - 
      - clean_run_2_0.rst
+   * - second clean make signoff of release 2.0 on ddff210, bank and ingress (ingress runs repeated at b5a70c0 without its two stale pending rows)
+     - sign-off at both clocks: bank PASS, ingress PASS
+     - +32.1 and +16.9 at SS; +19.6 and +11.0 at 833 MHz
+     - 
+     - +7.5 and +5.1 at FF
+     - 
+     - pass
+     - 24,046 and 24,152
+     - 
+     - clean_run_2_0_second.rst
+   * - top's hold stage in that run (flow timing)
+     - hold buffers 3,633 to 3,039
+     - +24.1 at SS
+     - 
+     - -10.3 to +2.8 at FF
+     - 
+     - 0 router violations
+     - 
+     - 
+     - clean_run_2_0_second.rst
+   * - hold stage by hand on a copy of that run's routed bank (flow timing)
+     - hold buffers 2,320 to 1,803
+     - +32.6 at SS
+     - 
+     - +5.5 at FF
+     - 
+     - 0 router violations
+     - 23,531
+     - 
+     - clean_run_2_0_second.rst
 
 Utilization counts cells, taps and macros over the core. At the top it counts the partitions as macros.

@@ -4,7 +4,7 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 ![wsu_top routed: four banks at the corners, the ingress below the spine in the middle column](runs/wsu_top_route.png)
 
-**Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`). Every level of release 2.0 is now routed and judged at both clocks (`runs/release_2_0.rst`): `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at 800 and 833 MHz, and `wsu_top` gives SIGNOFF FAIL at both on two items. Six scan inputs of `cfg_clk` registers miss hold by up to 7.9 ps at FF, because the top's ECO round repairs hold before the clock leaves it splits have wires; the flow now has a hold pass after that round's reroute, and on a copy of the routed top with it sign-off's slack check passed every item (hold +5.2 ps at FF, `5a25049`). The 136 port registers on `clk`, most of them the new skid buffer's along the bottom edge, spread 104.3 ps from the mean against 62.5 ps; a new step of the ECO round gives them leaves of their own near the mean and brought that to 31.6 ps on a copy of the top in the flow's own timing (`12b222c`), which sign-off has not judged yet. The top's 833 MHz run also stops on its frozen check, because the round changed no cell and the command refuses a database equal to its start (listed as a fault of the command). The four-state reset check now passes, with `pick_root` reset (`runs/xcheck_2_0.rst`). Release 2.0 is not tagged. Its first clean `make signoff`, from an empty build folder at `e718097` (`runs/clean_run_2_0.rst`), gave SIGNOFF PASS for the bank at both clocks and SIGNOFF FAIL for the ingress, rebuilt with `pick_root`'s reset, on one hold endpoint (-0.7 ps at FF) and one clock pin (69.9 ps at TT against 60), which its ECO round of threshold-voltage swaps could not mend. The ingress now takes the top's repair round, the hold pass and a round of swaps (`1d70074`), which on a copy of that run's ingress gave SIGNOFF PASS at 800 MHz (setup +16.9 ps, hold +5.1 ps) and at 833 MHz (+11.0 ps, +5.1 ps), so the clean run must be repeated.
+**Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`). Every level of release 2.0 is now routed and judged at both clocks (`runs/release_2_0.rst`): `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at 800 and 833 MHz, and `wsu_top` gives SIGNOFF FAIL at both on two items. Six scan inputs of `cfg_clk` registers miss hold by up to 7.9 ps at FF, because the top's ECO round repairs hold before the clock leaves it splits have wires; the flow now has a hold pass after that round's reroute, and on a copy of the routed top with it sign-off's slack check passed every item (hold +5.2 ps at FF, `5a25049`). The 136 port registers on `clk`, most of them the new skid buffer's along the bottom edge, spread 104.3 ps from the mean against 62.5 ps; a new step of the ECO round gives them leaves of their own near the mean and brought that to 31.6 ps on a copy of the top in the flow's own timing (`12b222c`), which sign-off has not judged yet. The top's 833 MHz run also stops on its frozen check, because the round changed no cell and the command refuses a database equal to its start (listed as a fault of the command). The four-state reset check now passes, with `pick_root` reset (`runs/xcheck_2_0.rst`). Release 2.0 is not tagged. Its first clean `make signoff`, at `e718097` (`runs/clean_run_2_0.rst`), failed the ingress on one hold endpoint and one clock pin, and the top on 7 `cfg_clk` clock pins, which led to changes of both ECO rounds (`1d70074`, `de91b1a`). The second clean `make signoff` started at 06:10 UTC on 2026-12-26 from a fresh clone of `ddff210` and an empty build folder (`runs/clean_run_2_0_second.rst`). In it `wsu_bank` gives SIGNOFF PASS at both clocks, and `wsu_ingress` SIGNOFF PASS at 800 MHz (setup +16.9 ps at SS, hold +5.1 ps at FF, clock slew 23.7 ps at TT) and at 833 MHz (setup +11.0 ps, hold +5.1 ps), once its two pending rows, under which nothing failed any more, were removed (`b5a70c0`) and the two runs repeated on the same databases. At 11:45 UTC, when this was written, that run had finished the top's hold stage after detailed routing (hold buffers 3,633 to 3,039, hold at FF +2.8 ps in the flow's timing), and the top's ECO rounds, its sign-off at both clocks and the own checks on the routed top had not run. The session that started the run ends before they can finish, so the run is to be resumed with the same command in the same clone and build folder, which redoes only the stage that was stopped and those after it. Release 2.0 is signed off and tagged only when the top passes in that run.
 
 **Release 1.1, not signed off as a whole.** Release 1.1 (tag `v1.1`) keeps release 1.0's RTL, flow, constraints and layouts, and measures the throughput requirement on a design-density workload derived from circuit-level noise and two emulated window decoders (`doc/spec.rst`, "Design-density workload"). On it, 703 of the 1,000 windows of each set meet 2,500 cycles, and the worst takes 166,389 cycles (`runs/throughput.rst`), against 87,470 on release 1.0's workload, which stays as the stress run. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks in release 1.1's own runs, with every figure equal to release 1.0's (`runs/release_1_1.rst`). `wsu_top` is SIGNOFF OPEN at both clocks on its throughput goal alone, with 27 and 28 checks passed and every other figure equal to release 1.0's; these top runs ended after the tag, on the same build and code. With the release bars (`--release`), applied after the tag on `dfbfd12` on the same build, both partitions pass at both clocks and the top fails at both on the throughput goal alone, as in release 1.0. Every own check passes but `make throughput` and `make reset-mutants`. Release notes are in `doc/release.rst`, and integration notes for the chip in `doc/integration.rst`.
 
@@ -106,7 +106,7 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Ingress** is a third over its cell estimate, and `rst_n` clears the stream readies directly with 50% of the period left to the top.
 - **Scan chain balance.** Release 2.0 has 19 chains: 3 in each bank, 3 in the ingress, 3 on the top's `clk` registers and 1 on its `cfg_clk` registers. `make scan-shift` flushes all of them through the routed top at both revisions: 1,230 flops a bank chain, 1,302 an ingress chain, 1,319 to 1,320 on the top's `clk` and 93 on `cfg_clk`, so a pattern takes 13.21 us at the shift mode's 100 MHz.
 - **Correction handshake timing.** Release 2.0 registers `cor_ready` in a two-entry skid buffer at the top's `cor_*` ports, so the port drives only its flops and the drain sees a registered ready. Release 1.1's worst path, `cor_ready` into the drain, is gone from the ingress. The worst flat setup path now runs from `cor_ready` into the skid buffer, +52.2 ps at 1.25 ns and +27.2 ps at 1.2 ns. The skid buffer's registers are also the cause of the top's port skew miss (below).
-- **Hold buffers beyond need.** Release 2.0's top flow removes, after detailed routing and with extracted parasitics, each hold buffer whose path keeps 5 ps at FF, TT and SS without it, and repairs hold again. On release 2.0's routed top it took 3,607 hold buffers to 2,934 (905 removed, 232 added), and the ECO round added 81, so the top has 3,015 (release 1.1: 3,197). The banks and the ingress keep release 1.x's hold repair in the flow: the bank's stage did not finish in time to be checked. The ingress's ECO round now reroutes its changes (31 nets, without a router violation, on a copy of the clean run's ingress), where earlier rounds stopped on unreachable pins.
+- **Hold buffers beyond need.** Release 2.0's top flow removes, after detailed routing and with extracted parasitics, each hold buffer whose path keeps 5 ps at FF, TT and SS without it, and repairs hold again. On release 2.0's routed top it took 3,607 hold buffers to 2,934 (905 removed, 232 added), and the ECO round added 81, so the top has 3,015 (release 1.1: 3,197). The banks and the ingress keep release 1.x's hold repair in the flow. We ran the top's hold stage by hand on a copy of the second clean run's routed bank (`runs/clean_run_2_0_second.rst`): it took the bank's hold buffers from 2,320 to 1,803 (726 removed, 209 added), with setup +32.6 ps at SS and hold +5.5 ps at FF in func and +6.8 in shift in the flow's timing, and the reroute ended without a router violation. A sign-off run on that copy had passed 23 checks and failed none when this was written, with five checks still running, so it has no verdict yet. The flow does not run it on the bank in release 2.0, because the clean run started without it. The ingress's ECO round reroutes its changes (31 nets, without a router violation).
 - **Unused partition ports.** Release 2.0 removes `sts_stalled` and every constant bit of the partitions' command, record, update and control ports; only `bank_id` stays tied by design. `make unused-ports` now fails on any other open or tied partition pin.
 - **Reset mutants.** `make reset-mutants` removes the reset from each gated enable in turn (review R10). On release 2.0 it catches 3 of 8: the status gate and both written-map gates. The live-map, root-seen and peel-map gates survive as in release 1.1, and so do the two new face-edge gates of the bank, although the bench now resets in every phase of a window, the peel and the face release included. Each surviving map is cleared or rewritten through its own gate (window start, `CTL_PREP`, `CMD_PREP`) before anything reads it, so we argue the survivors are masked at the ports (`runs/reset_mutants.rst`). The check fails and stays in `make signoff` as a listed miss.
 - **Mutant survivors.** Each survivor was applied by hand to a copy of the RTL and all eleven bench runs compared cycle by cycle at the unit's ports, and the bench may not reach inside the unit. The update arbiter's inverted credit bit, the bitmap's inverted `drain_clear` and the bank pipeline's `s2_write` stuck at 1 are now caught, by the update-rate check in `dense`, a window resolved behind a held drain in `registers` and a scan-rate check in `rounds`. Nine survive:
@@ -115,8 +115,9 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
   The level sign-off runs of `runs/signoff_rerun.rst` and of the clean run include these three bench checks and drew the same survivors. These are release 1.x's survivors. Release 2.0's draws caught bank 27 of 30 and 18 of 20, ingress 29 of 30 and 18 of 20, and top 29 of 30 and 20 of 20. Their survivors are release 1.x's six, whose arguments still hold on the revision B RTL, and three new ones in the bank's face logic: the lower face term of `grew`, `start_release` inverted in `scan_lane`, and the pending bit of (0, 16) stuck at 0. Each was applied by hand and all twelve runs traced at the ports (`runs/mutants_2_0.rst`). The first two leave every port unchanged, and the third changes only cycle counts and which valid correction a window gets, both of which the specification leaves free, so no test can catch them. The `rounds` run now holds three windows with a lone odd root on every face column, which catch a related face mutant that the draws did not pick.
 - **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. The unit's own views have the same limit, and `doc/integration.rst` ("Timing views") gives the margin a chip should keep on them.
 - **Four-state reset check (release 2.0).** `make xcheck` failed on release 2.0's synthesized netlists because the four-state cell models let the unknown `pick_root`, a register without a reset, through the right side's reconverging root compare at the first update of a window. An exact evaluation of those cones and five two-state runs from random power-up states showed that silicon holds defined values there (`runs/xcheck_2_0.rst`). `pick_root` now resets to 0 (`59fa8e5`), and the check passes on the ingress synthesized from that RTL. The layouts of release 2.0 in `runs/release_2_0.rst` predate that commit, so the next build of the ingress and the top carries it.
-- **Release 2.0's top.** In the clean run at `e718097` (`runs/clean_run_2_0.rst`) the top's hold and port skew items pass at 800 MHz: the hold pass after the ECO round's reroute gave 12 endpoints delay cells, so hold at FF is +0.7 ps, and the port register step brought every `clk` port register within sign-off's bound. Setup is +24.0 ps at SS. The top still fails on clock slew, 92.5 ps at TT against 60 on 7 `cfg_clk` pins of the register file, for the reason given under the clean run below, Its `levels` check, which reads the partitions' verdicts, had not reported when this was written. The 833 MHz round swapped 5 cells, so its frozen check could run this time. The frozen `tool:` row stays, since signoff 1.6d still stops on a round that changes no cell.
-- **Clean run.** The first clean `make signoff` of release 2.0 ran at `e718097` from an empty build folder (`runs/clean_run_2_0.rst`). The bank routed in 1 h 19 min on 10 threads and the whole flow up to the top's ECO round took 4 h 26 min. The bank passed at both clocks and the ingress failed at both, on a hold miss of 0.7 ps at FF and a clock pin at 69.9 ps, because its ECO round could only swap threshold voltages. The flow now gives the ingress the repair round, the hold pass and the swaps (`b8e00b6`, `1d70074`), The top's ECO round in that run left 7 `cfg_clk` pins at up to 92.5 ps of clock slew, because its leaf split kept the near half of a leaf's sinks on a buffer 85.9 um away. The split now moves that half to a buffer of its own too, which on a copy of the top took the placement estimate from 81.0 ps on 7 pins to 45.4 ps on none, and the routed round's own view to 46.1 ps on none, with 15 hold endpoints left for the hold pass; sign-off has not judged it yet. So the run must be repeated from an empty build folder before release 2.0 can be tagged.
+- **Release 2.0's top.** In the first clean run, at `e718097` (`runs/clean_run_2_0.rst`), the top passed hold (+0.7 ps at FF, after the hold pass gave 12 scan inputs delay cells) and port skew at 800 MHz, with setup +24.0 ps at SS, and failed clock slew: 92.5 ps at TT against 60 on 7 `cfg_clk` pins of the register file, whose leaf buffer stood 85.9 um from them. The leaf split now moves the near half of such a leaf to a buffer of its own (`de91b1a`); on a copy of that top the routed round's own view reads 46.1 ps with no pin over the target and 15 hold endpoints for the hold pass. Sign-off has not judged the changed split yet: the second clean run had not reached the top's ECO round when this was written. The frozen `tool:` row stays, since signoff 1.6d still stops on a round that changes no cell.
+- **Clean run.** The first clean `make signoff` of release 2.0, at `e718097`, found the two ECO round faults above (`runs/clean_run_2_0.rst`). The second, at `ddff210` (`runs/clean_run_2_0_second.rst`), took the flow up to the top's detailed routing in 4 h 33 min: the bank routed in 1 h 27 min on 10 threads (28.2 GB peak), and the ingress's new ECO round took 38 minutes, so the top started 46 minutes later than in the first run. Both partitions pass at both clocks there. The ingress's two runs by `make` reported SIGNOFF FAIL only on its two pending rows, under which nothing failed; the rows were removed (`b5a70c0`) and the runs repeated by hand on the same databases with `make`'s commands, into the same output folders, which the top's `levels` check reads. The top and the own checks are still to run.
+- **Stage digests.** The flow's stage digests name each input by its absolute path, so a build folder copied to a clone at another path is rebuilt from synthesis, although the inputs' content is the same. A change that names them by their path from the repository's root is written and was seen to redo nothing in a copied build folder and to redo a stage whose script changed; it lands after release 2.0's tag, since the release's clean run uses the flow as it stands.
 - **Find hop and peak rate** are measured without delays, on the RTL and with the four banks from the routed bank netlist, which give the same figures (`runs/find_hop.rst`, `runs/find_hop_netlist.rst`). The 833 MHz bank netlist, the ingress's and the top's netlists are not run that way. The peak of four steps a cycle is reached in 0.4% of the cycles that carry any step, and the mean is 1.38 steps.
 - **Hand-off views.** A hand-off SDC references each port budget to one register for both corners, where sign-off picks one a corner, so port paths read back up to 5.7 ps from sign-off's figures (the ingress's shift hold on `lft_valid` reads 4.2 ps against 8.4 ps). The Liberty views give `VDD` and `VSS` as plain input pins, and OpenSTA's `report_lib_cell` crashes on their clock-tree-path arcs (`runs/handoff_readback.rst`).
 - **Protocol models** include the face edges, their boundary merge-adds and both kinds of release, but leave out peel chains longer than the scenarios, grow traffic beyond one pass, the ingress and more than one round (`doc/protocol_models.rst`). The frontier growth scheme of release 2.1 has no protocol model yet.
