@@ -198,9 +198,12 @@ in a scratch clone of ``ddff210``. The figures are the flow's own timing with ex
 
 The reroute took 1 h 04 min on 4 threads with a peak of 10.6 GB and ended with no router violation.
 We then ran ``signoff run signoff/wsu_bank.toml`` on that copy after its final stage, in the scratch
-clone, with its own output folder. When this was written, 23 of its checks had passed and none had
-failed; its power, IR-drop, gate-level, DRC and mutant checks were still running, so the copy has no
-verdict here.
+clone, with its own output folder::
+
+   SIGNOFF PASS wsu_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with setup +33.3 ps at SS, hold +5.5 ps at FF, clock slew 43.7 ps at TT, IR drop 0.30% and 22.3 mW,
+on 23,531 cells. It was judged at 800 MHz only.
 
 The flow does not run this stage on the bank in release 2.0, because this clean run was started
 without it. Turning it on changes the bank's layout, so it needs a clean run of its own.

@@ -626,9 +626,9 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 
      - 
      - clean_run_2_0_second.rst
-   * - hold stage by hand on a copy of that run's routed bank (flow timing)
-     - hold buffers 2,320 to 1,803
-     - +32.6 at SS
+   * - hold stage by hand on a copy of that run's routed bank, signed off at 800 MHz
+     - hold buffers 2,320 to 1,803; SIGNOFF PASS, 28 passed
+     - +33.3 at SS
      - 
      - +5.5 at FF
      - 
