@@ -68,7 +68,8 @@ flow_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 
 # INPUT HASHES
 # A stage runs again when the content of its inputs changes, never for a date alone: each .hash file
-# is rewritten only when the digest of its inputs differs from the one it holds. The digest goes to a
+# is rewritten only when the digest of its inputs differs from the one it holds. Inputs are named by
+# their path from the repository's root, so that a build folder keeps its stages in a clone elsewhere. The digest goes to a
 # file of the shell's own, because the checks that make signoff runs side by side read the same
 # hashes in make processes of their own.
 flow_settings = $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$(1)/config.mk
@@ -86,7 +87,7 @@ flow_hold_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,write_spef.tcl mode_t
 define flow_hash
 	@mkdir -p $(dir $(2))
 	@digest=$(2).new.$$$$; \
-	{ echo '$(FLOW_DONT_USE)'; sha256sum $(sort $(wildcard $(1))); } | sha256sum > $${digest}; \
+	{ echo '$(FLOW_DONT_USE)'; cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(sort $(wildcard $(1)))); } | sha256sum > $${digest}; \
 	if cmp -s $${digest} $(2); then rm $${digest}; else mv $${digest} $(2); echo "$(notdir $(2)): inputs changed"; fi
 endef
 
