@@ -250,5 +250,12 @@ report_tns -min
 # The SRAM inputs need about 50 ps of hold at every corner. The kit's HB delay cells give that in one
 # or two cells where plain buffers take five or six, but the platform bars them with every *xp* cell.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing_helper
-detailed_placement
+
+# TIMING REPAIR
+# Setup and hold are repaired once, after every clock delay is in place. A level that adds clock
+# delays after this script (the top, wsu_top_cts.tcl) sets ::wsu_clock_delays_follow and repairs
+# when they are in.
+if {![info exists ::wsu_clock_delays_follow]} {
+  repair_timing_helper
+  detailed_placement
+}

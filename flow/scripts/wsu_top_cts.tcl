@@ -1,3 +1,7 @@
+# post_cts.tcl builds the leaves, reads the port budgets and sets cfg_clk's latency; the delay
+# buffers below move launch clocks by up to about 80 ps at SS, so setup and hold are repaired only
+# at the end of this script, once.
+set ::wsu_clock_delays_follow 1
 source $::env(WSU_SCRIPTS)/post_cts.tcl
 
 # PARTITION CLOCK LATENCY
@@ -131,6 +135,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# TIMING REPAIR
+# The one repair of setup and hold, with every clock delay of the top in place.
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
