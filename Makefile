@@ -137,6 +137,8 @@ signoff: signoff-wsu_top signoff-eco833-wsu_top handoff $(addprefix signoff-own-
 # an SDC for each mode, written from the routed database. One SPEF serves every corner because
 # sign-off reads one set of RC rules. The ECO rounds' scripts go beside them with the 833 MHz patch.
 HANDOFF_DIR := build/handoff
+# The scripts of both ECO rounds with every script that they source or run after them.
+HANDOFF_ECO_SCRIPTS = $(sort $(notdir $(foreach level,$(FLOW_ECO_LEVELS),$(call flow_eco_script,$(level)))) $(FLOW_ECO_SCRIPTS) $(notdir $(ECO833_SCRIPTS)))
 HANDOFF_MODES := func shift
 handoff_entries = $(foreach level,$(LEVELS),$(level):$(level):$(call flow_final_results,$(level)):base \
 	$(level)-eco833:$(level):$(call eco833_results,$(level)):eco833)
@@ -166,7 +168,7 @@ handoff: views-wsu_bank views-wsu_ingress views-wsu_top $(foreach level,$(LEVELS
 	done
 	$(foreach entry,$(handoff_entries),$(call handoff_sdc,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry))),$(word 4,$(subst :, ,$(entry)))))
 	mkdir -p $(HANDOFF_DIR)/eco/833
-	cp flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_vt_swap.tcl $(HANDOFF_DIR)/eco/
+	cp $(addprefix flow/scripts/,$(HANDOFF_ECO_SCRIPTS)) $(HANDOFF_DIR)/eco/
 	cp eco/833/constraints.patch $(HANDOFF_DIR)/eco/833/
 	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > ../handoff.sha256 && mv ../handoff.sha256 SHA256SUMS
 	@echo "HANDOFF: $$(find $(HANDOFF_DIR) -type f | wc -l) files in $(HANDOFF_DIR)"

@@ -7,6 +7,8 @@
 FLOW_ECO_SCRIPT_wsu_ingress := eco_repair.tcl
 FLOW_ECO_SCRIPT_wsu_top := eco_repair.tcl
 flow_eco_script = $(FLOW_ROOT)/flow/scripts/$(FLOW_ECO_SCRIPT_$(1))
+# Every script that a round sources or runs after its own; the hand-off set copies them all.
+FLOW_ECO_SCRIPTS := eco_common.tcl eco_snapshot.tcl eco_port_clock.tcl eco_route.tcl eco_hold.tcl eco_vt_swap.tcl
 FLOW_ECO_VARIANT := eco
 
 # Only the top's port registers need their own clock leaves (eco_port_clock.tcl).
@@ -36,7 +38,7 @@ flow_eco_log = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/$(FLOW_ECO_VARIANT)/5_eco.log
 
 define flow_eco
 $(FLOW_BUILD)/$(1)/eco.hash: FORCE
-	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/eco.mk $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_common.tcl eco_snapshot.tcl eco_port_clock.tcl eco_route.tcl eco_hold.tcl eco_vt_swap.tcl) $(call flow_eco_script,$(1)) $(wildcard $(FLOW_ROOT)/flow/scripts/$(1)_route.tcl),$$@)
+	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/eco.mk $(addprefix $(FLOW_ROOT)/flow/scripts/,$(FLOW_ECO_SCRIPTS)) $(call flow_eco_script,$(1)) $(wildcard $(FLOW_ROOT)/flow/scripts/$(1)_route.tcl),$$@)
 
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/final.done $(FLOW_BUILD)/$(1)/eco.hash
 	rm -f $(call flow_eco_results,$(1))/5_route.* $(call flow_eco_results,$(1))/6_* $(call flow_eco_objects,$(1))/eco*_after.spef
