@@ -33,8 +33,8 @@ module wsu_ingress
   input  logic rec_o_credit,
   output logic rec_o_idle,
   output logic rec_o_half_free,
-  output logic [12:0] rec_o_records,
-  output logic [12:0] rec_o_ignored,
+  output logic [13:0] rec_o_records,
+  output logic [13:0] rec_o_ignored,
   input  logic ctl_valid,
   input  logic [CTL_W-1:0] ctl_data,
 
@@ -294,11 +294,11 @@ module wsu_ingress
   // WINDOW COUNTS
   always_ff @(posedge clk) begin
     if (!reset_n || window_open) begin
-      rec_o_records <= 13'd0;
-      rec_o_ignored <= 13'd0;
+      rec_o_records <= 14'd0;
+      rec_o_ignored <= 14'd0;
     end else begin
-      rec_o_records <= rec_o_records + {12'd0, left_taken} + {12'd0, right_taken};
-      rec_o_ignored <= rec_o_ignored + {12'd0, left_ignored} + {12'd0, right_ignored};
+      rec_o_records <= rec_o_records + {13'd0, left_taken} + {13'd0, right_taken};
+      rec_o_ignored <= rec_o_ignored + {13'd0, left_ignored} + {13'd0, right_ignored};
     end
   end
 

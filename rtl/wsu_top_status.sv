@@ -12,8 +12,8 @@ module wsu_top_status #(
 
   // WINDOW FIGURES
   input  logic window_done,
-  input  logic [12:0] window_records,
-  input  logic [12:0] window_ignored,
+  input  logic [13:0] window_records,
+  input  logic [13:0] window_ignored,
   input  logic [7:0] window_rounds,
   input  logic [CYCLES_W-1:0] window_cycles,
   input  logic window_stuck,
@@ -26,8 +26,8 @@ module wsu_top_status #(
 
   // STATUS REGISTERS
   output logic [31:0] windows,
-  output logic [12:0] records,
-  output logic [12:0] ignored,
+  output logic [13:0] records,
+  output logic [13:0] ignored,
   output logic [7:0] rounds,
   output logic [12:0] clusters,
   output logic [12:0] odd,
