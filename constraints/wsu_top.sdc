@@ -79,8 +79,9 @@ set_output_delay {*}$config -max $axi_share $axi_outputs
 set_output_delay {*}$config -min $hold_share $axi_outputs
 
 # RESETS
-# Both resets are registered in their own domain before they reach the logic.
-set reset_share [expr {0.50 * $clk_period}] ;# half of clk, like the correction stream
+# Both resets are registered in their own domain before they reach the logic. rst_n also gates the
+# stream readies on its way to the ports, so it takes the streams' 40%, which leaves that path 20%.
+set reset_share [expr {0.40 * $clk_period}]
 set_input_delay {*}$core -max $reset_share [get_ports rst_n]
 set_input_delay {*}$core -min $hold_share [get_ports rst_n]
 set cfg_reset_share [expr {0.50 * $cfg_period}] ;# half of cfg_clk, like the AXI4-Lite ports

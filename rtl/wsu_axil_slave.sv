@@ -2,6 +2,7 @@
 module wsu_axil_slave (
   input  logic cfg_clk,
   input  logic cfg_rst_n,
+  input  logic port_reset_n,                   // reset pin, ahead of cfg_rst_n by two registers
 
   // AXI4-LITE
   input  logic [11:0] s_axil_awaddr,
@@ -44,7 +45,6 @@ module wsu_axil_slave (
     if (!cfg_rst_n) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
-      s_axil_bvalid <= 1'b0;
     end else begin
       if (s_axil_awvalid && s_axil_awready) begin
         address_held <= 1'b1;
@@ -56,11 +56,17 @@ module wsu_axil_slave (
       end else if (write_enable) begin
         data_held <= 1'b0;
       end
-      if (write_enable) begin
-        s_axil_bvalid <= 1'b1;
-      end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
-      end
+    end
+  end
+
+  // The response valids take the reset pin, so that they are 0 from the second edge of a reset.
+  always_ff @(posedge cfg_clk) begin
+    if (!port_reset_n) begin
+      s_axil_bvalid <= 1'b0;
+    end else if (write_enable) begin
+      s_axil_bvalid <= 1'b1;
+    end else if (s_axil_bready) begin
+      s_axil_bvalid <= 1'b0;
     end
   end
 
@@ -81,7 +87,7 @@ module wsu_axil_slave (
   assign read_address = s_axil_araddr;
 
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
+    if (!port_reset_n) begin
       s_axil_rvalid <= 1'b0;
     end else if (s_axil_arvalid && s_axil_arready) begin
       s_axil_rvalid <= 1'b1;

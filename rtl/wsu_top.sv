@@ -94,8 +94,10 @@ module wsu_top
   logic rec_o_credit;
   logic rec_o_idle;
   logic rec_o_half_free;
-  logic [12:0] rec_o_records;
-  logic [12:0] rec_o_ignored;
+  logic [13:0] rec_o_records;
+  logic [13:0] rec_o_ignored;
+  logic ingress_lft_ready;
+  logic ingress_rgt_ready;
   logic ctl_valid;
   logic [CTL_W-1:0] ctl_data;
   logic upd_i_valid;
@@ -134,8 +136,8 @@ module wsu_top
   logic [15:0] experiment_length;
   logic clear_toggle;
   logic [31:0] status_windows;
-  logic [12:0] status_records;
-  logic [12:0] status_ignored;
+  logic [13:0] status_records;
+  logic [13:0] status_ignored;
   logic [7:0] status_rounds;
   logic [12:0] status_clusters;
   logic [12:0] status_odd;
@@ -317,11 +319,11 @@ module wsu_top
     .scan_in(scan_in[14:12]),
     .scan_out(scan_out[14:12]),
     .lft_valid(lft_valid),
-    .lft_ready(lft_ready),
+    .lft_ready(ingress_lft_ready),
     .lft_data(lft_data),
     .lft_last(lft_last),
     .rgt_valid(rgt_valid),
-    .rgt_ready(rgt_ready),
+    .rgt_ready(ingress_rgt_ready),
     .rgt_data(rgt_data),
     .rgt_last(rgt_last),
     .cor_valid(drain_valid),
@@ -342,15 +344,22 @@ module wsu_top
     .upd_i_credit(upd_i_credit)
   );
 
+  // DECODER STREAM READIES
+  // The readies are gated with the reset pin, so that no beat is taken at any edge that samples
+  // rst_n low. The ingress's own ready falls only once the reset has passed the two registers.
+  assign lft_ready = ingress_lft_ready && rst_n;
+  assign rgt_ready = ingress_rgt_ready && rst_n;
+
   // The flow stitches the top's own chains onto these outputs.
   assign scan_out[18:15] = 4'b0000;
 
   // CORRECTION PORTS
+  // The skid buffer takes the reset pin, so that cor_valid is 0 from the second edge of a reset.
   wsu_top_skid #(
     .WIDTH(129)
   ) u_correction_skid (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .in_valid(drain_valid),
     .in_ready(drain_ready),
@@ -487,6 +496,7 @@ module wsu_top
   wsu_axil_slave u_axil_slave (
     .cfg_clk(cfg_clk),
     .cfg_rst_n(cfg_rst_sync_n),
+    .port_reset_n(cfg_rst_n),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),

@@ -27,10 +27,26 @@ stage = "layout"
 reason = "scan flops are swapped and stitched after placement"
 
 # PORT BUDGETS
-# Resets and scan take half of their clock's period outside in the functional mode, and every port
-# keeps 40% outside in the shift mode.
+# rst_n takes 40% of the period outside in the functional mode, because it gates the stream readies
+# on its way to the ports, and cfg_rst_n and scan take half. Every port keeps 40% outside in the
+# shift mode.
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_rst_n"
+modes = ["func"]
+input_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
 modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
