@@ -47,7 +47,7 @@ module wsu_sequencer
   output logic [CYCLES_W-1:0] window_cycles,
   output logic window_stuck,
   output logic window_round_limit,
-  output logic [15:0] window_number,           // last window opened since ENABLE rose
+  output logic [15:0] window_number,           // window of the latest first beat
   output logic face_lower_closed,              // faces of that window
   output logic face_upper_closed,
   output logic status_busy,
@@ -83,6 +83,7 @@ module wsu_sequencer
   logic set_stuck;
   logic set_round_limit;
   logic window_start;
+  logic start_due;
   logic drain;
 
   logic head_valid;
@@ -146,7 +147,7 @@ module wsu_sequencer
 
   // A bank command goes out only while the record buffer is empty, so it
   // never meets a forward on the command bus.
-  assign forward = head_forward && bank_credit[head.va[1:0]];
+  assign forward = head_forward && bank_credit[head.va[1:0]] && !start_due;
 
   // Answers and unknown operations leave the buffer at once.
   assign head_taken = forward || (head_valid && !head_forward);
@@ -194,12 +195,14 @@ module wsu_sequencer
     case (step)
       STEP_START: begin
         if (ctrl_enable && rec_half_free) begin
-          issue_bank = 1'b1;
           issue_ctl = 1'b1;
           step_next = STEP_LOAD;
         end
       end
       STEP_LOAD: begin
+        if (start_due) begin
+          issue_bank = 1'b1;
+        end
         if (load_end) begin
           step_next = STEP_QUERY;
         end
@@ -312,7 +315,19 @@ module wsu_sequencer
   assign face_first[2] = sts_face[2] && !(|sts_face[1:0]);
   assign face_first[3] = sts_face[3] && !(|sts_face[2:0]);
 
-  assign window_start = (step == STEP_START) && issue_bank;
+  // WINDOW START
+  // The ingress opens the window at STEP_START, but the window is numbered and configured only at its
+  // first beat, so that the registers written between experiments apply to it however long software
+  // takes. CMD_WIN_START goes to the banks the cycle after that beat, ahead of the window's records.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_due <= 1'b0;
+    end else begin
+      start_due <= record_beat && !counting;
+    end
+  end
+
+  assign window_start = start_due;
   assign drain = (step == STEP_DRAIN) && issue_ctl;
 
   always_ff @(posedge clk) begin
