@@ -75,12 +75,13 @@ define signoff_eco833
 .PHONY: signoff-eco833-$(1)
 signoff-eco833-$(1): $(FLOW_BUILD)/$(1)/eco833.done $(2)
 	mkdir -p build/signoff
-	signoff run signoff/$(1).toml -D variant=eco833 $$(call signoff_options,$(1)) --out build/signoff/$(1)-eco833 > build/signoff/$(1)-eco833.log 2>&1; echo $$$$? > build/signoff/$(1)-eco833.status
+	signoff run signoff/$(1).toml -D variant=eco833 $(3) $$(call signoff_options,$(1)) --out build/signoff/$(1)-eco833 > build/signoff/$(1)-eco833.log 2>&1; echo $$$$? > build/signoff/$(1)-eco833.status
 	tail -n 1 build/signoff/$(1)-eco833.log
 endef
 $(eval $(call signoff_eco833,wsu_bank,))
 $(eval $(call signoff_eco833,wsu_ingress,))
-$(eval $(call signoff_eco833,wsu_top,signoff-eco833-wsu_bank signoff-eco833-wsu_ingress views-eco833-wsu_top))
+# The top's frozen table follows its round (flow/eco833.mk).
+$(eval $(call signoff_eco833,wsu_top,signoff-eco833-wsu_bank signoff-eco833-wsu_ingress views-eco833-wsu_top,-D frozen=$$$$(cat $(FLOW_BUILD)/wsu_top/eco833.frozen)))
 
 SIGNOFF_RUNS := $(LEVELS) $(addsuffix -eco833,$(LEVELS))
 

@@ -26,22 +26,27 @@ $(ECO833_DIR)/constraints.done: $(ECO833_DIR)/constraints.hash
 	patch -p1 -d $(ECO833_DIR) < $(ECO833_PATCH)
 	touch $@
 
-# A round that swaps no cell leaves a database equal to the base's, and sign-off's frozen check then
-# stops with an error, so make says so in its log.
+# A round that swaps no cell leaves a database equal to the base's, which sign-off's frozen check
+# can't compare with itself, so eco833.frozen names the table that the check takes: netlist for
+# such a round, layout for one that swapped cells.
 define flow_eco833
 # The top's round is redone when the content of the partitions' views changes, not their dates.
 $(FLOW_BUILD)/$(1)/eco833.hash: FORCE $(eco833_views_$(1))
 	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(ECO833_SCRIPTS) $(eco833_view_files_$(1)),$$@)
 
 $(FLOW_BUILD)/$(1)/eco833.done: $(call flow_final_done,$(1)) $(FLOW_BUILD)/$(1)/eco833.hash $(ECO833_DIR)/constraints.done | $(eco833_views_$(1))
-	rm -f $(call eco833_results,$(1))/5_route.* $(call eco833_results,$(1))/6_*
+	rm -f $(call eco833_results,$(1))/5_route.* $(call eco833_results,$(1))/6_* $(FLOW_BUILD)/$(1)/eco833.frozen
 	$(call eco833_orfs,$(1),$(FLOW_THREADS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_eco \
 		WSU_ECO_ODB=$(call flow_final_results,$(1))/6_final.odb
 	grep -q '^WSU: ECO round complete' $(call eco833_log,$(1))
 	$(call eco833_orfs,$(1),$(FLOW_THREADS)) do-finish
 	$(call eco833_orfs,$(1),$(FLOW_THREADS)) do-gds
 	if cmp -s $(call flow_final_results,$(1))/6_final.odb $(call eco833_results,$(1))/6_final.odb; then \
-		echo "ECO833: $(1) unchanged, its database equals the base's byte for byte"; fi
+		echo "ECO833: $(1) unchanged, its database equals the base's byte for byte"; \
+		echo netlist > $(FLOW_BUILD)/$(1)/eco833.frozen; \
+	else \
+		echo layout > $(FLOW_BUILD)/$(1)/eco833.frozen; \
+	fi
 	touch $$@
 
 $(FLOW_BUILD)/$(1)/views_eco833.done: $(FLOW_BUILD)/$(1)/eco833.done $(FLOW_BUILD)/$(1)/views.hash

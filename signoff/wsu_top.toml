@@ -4,9 +4,11 @@ related_clocks = [["clk", "cfg_clk"]]
 patience = 3                       # about 115,000 placed cells with the partitions
 
 # VARIANTS
-# base is the 800 MHz database; eco833 is the 833 MHz timing ECO on it (-D variant=eco833).
+# base is the 800 MHz database; eco833 is the 833 MHz timing ECO on it (-D variant=eco833), whose
+# frozen table is layout or netlist (-D frozen=netlist).
 [vars]
 variant = "base"
+frozen = "layout"
 
 [[macro]]
 name = "fakeram_256x64"
