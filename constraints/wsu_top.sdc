@@ -62,7 +62,8 @@ set_output_delay {*}$core -max $stream_share [get_ports rgt_ready]
 set_output_delay {*}$core -min $hold_share [get_ports rgt_ready]
 
 # CORRECTION STREAM, clk
-# These ports meet only the skid buffer's registers, cor_ready included.
+# These ports meet only the skid buffer's registers, except that cor_ready also feeds the
+# sequencer's count of drains in progress.
 set correction_share [expr {0.50 * $clk_period}]
 set_input_delay {*}$core -max $correction_share [get_ports cor_ready]
 set_input_delay {*}$core -min $hold_share [get_ports cor_ready]

@@ -38,7 +38,9 @@ a few cells (12 in release 1.1, 4 in the ingress and 8 in the top).
        given against register clock pins (``-reference_pin``)
 
 The partitions' folders hold the same files under their own names. ``eco/`` holds the ECO rounds'
-scripts and ``eco/833/constraints.patch``, and ``SHA256SUMS`` lists every file of the set. The SRAM
+scripts with every script that they source or run after them (``eco_repair.tcl``, ``eco_hold.tcl``,
+``eco_vt_swap.tcl``, ``eco_common.tcl``, ``eco_snapshot.tcl``, ``eco_port_clock.tcl`` and
+``eco_route.tcl``) and ``eco/833/constraints.patch``, and ``SHA256SUMS`` lists every file of the set. The SRAM
 macros' LEF and Liberty come from the platform.
 
 A flat netlist or flat parasitics need the partitions' folders too: each copy of a partition takes
@@ -145,7 +147,10 @@ phase with ``clk`` at its own port, and any skew between the two ports comes out
 uncertainty. In shift mode both ports carry the same 100 MHz shift clock.
 
 ``rst_n`` and ``cfg_rst_n`` are synchronous and active low, and each is registered twice in its own
-domain inside the unit. ``rst_n`` must be held for at least 16 ``clk`` cycles and ``cfg_rst_n`` for at
+domain inside the unit. The port handshakes take the pins themselves: ``lft_ready`` and
+``rgt_ready`` are gated with ``rst_n`` on their way to the ports, so both are 0 at every edge that
+samples ``rst_n`` low, and ``cor_valid``, ``BVALID`` and ``RVALID`` are 0 from the second edge of
+their reset. ``rst_n`` must be held for at least 16 ``clk`` cycles and ``cfg_rst_n`` for at
 least 8 ``cfg_clk`` cycles. What each does alone is given in the specification, "Clocks and resets".
 
 Registers
@@ -155,16 +160,22 @@ The unit leaves reset with ``CTRL.ENABLE`` at 1, ``MAX_ROUNDS`` at 96 and both t
 window open, which suits every window of an experiment but its first and last. Those two have no
 window beside them in time on one side, so the chip closes their outer faces by window number:
 
-1. Write ``CTRL.ENABLE`` = 0 between experiments. No window opens, and the window count is cleared.
+1. Write ``CTRL.ENABLE`` = 0 between experiments. No further window opens, and the window count
+   is cleared.
 2. Write ``EXPERIMENT.LENGTH`` with the number of windows, or leave it at 0 until the length is
-   known, and then ``CTRL`` with ``CLOSE_FIRST`` = 1 and ``ENABLE`` = 1. The first window opened is
-   window 1, whose lower face is closed.
-3. ``LENGTH`` can still be written during the experiment. A write applies from the next window
-   opened, so it must be stored before window ``LENGTH`` opens. A write that lands within a cycle
-   of a window's opening may apply to that window or to the next.
+   known, and then ``CTRL`` with ``CLOSE_FIRST`` = 1 and ``ENABLE`` = 1. The first window to take a
+   beat is window 1, whose lower face is closed.
+3. ``LENGTH`` can still be written during the experiment. A window is numbered and takes the
+   registers at its first accepted beat, so a write applies from the next window to take a beat.
+   A write whose address and data are both taken at least 2 ``clk`` cycles before that beat
+   applies to that window, and one taken later applies to the next.
 
-``WINDOW`` reads the number of the last window opened and ``STATUS[3:2]`` its faces, so software
-can confirm where a face closed. A COMMAND clear leaves both as they are.
+A window that the unit opened before step 1 has taken no beat yet, and it takes the values of
+step 2 at its first beat, however long the procedure lasts. The procedure must therefore end before
+the decoders send the experiment's first beat.
+
+``WINDOW`` reads the number of the window that took the latest first beat (0 while ``ENABLE`` is 0)
+and ``STATUS[3:2]`` its faces, so software can confirm where a face closed. A COMMAND clear leaves both as they are.
 
 With a face closed, a lone odd cluster at that face has to grow to the far face, up to 128 rounds,
 and the reset ``MAX_ROUNDS`` of 96 then ends the window with the round-limit error
@@ -202,7 +213,11 @@ with the routed parasitics at SS and FF.
    * - ``s_axil_``
      - ``cfg_clk``
      - 50% (1.25 ns, 1.2 ns)
-   * - ``rst_n``, ``scan_in[17:0]``, ``scan_out[17:0]``
+   * - ``rst_n``
+     - ``clk``
+     - 40%, because it also gates ``lft_ready`` and ``rgt_ready``, which leaves that path 20% of the
+       period inside the unit
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``
      - ``clk``
      - 50%
    * - ``cfg_rst_n``, ``scan_in[18]``, ``scan_out[18]``
@@ -219,8 +234,9 @@ Correction stream
 -----------------
 
 The ``cor_*`` ports are driven by a two-entry skid buffer in the top. ``cor_valid``, ``cor_data``
-and ``cor_last`` are register outputs, and ``cor_ready`` ends at the buffer's flops alone, so the
-ingress's drain sees a registered ready. A beat leaves one ``clk`` cycle later than in release 1.1,
+and ``cor_last`` are register outputs, and ``cor_ready`` ends at the buffer's flops and the
+sequencer's count of drains in progress (``STATUS.DRAINING``), so the ingress's drain sees a
+registered ready. A beat leaves one ``clk`` cycle later than in release 1.1,
 and that cycle counts in the unit's throughput figure. While ``cor_ready`` is high a beat leaves
 every cycle, so a window's 128 beats still take 128 cycles. The chip may drop ``cor_ready`` in any
 cycle, and the beats already sent, at most two, wait in the buffer. The budget of the ``cor_``
@@ -292,7 +308,8 @@ Status
 
 - In release 1.1 a 4,096-vertex seam window at the design defect density, drawn from
   circuit-level noise, took up to 166,389 cycles against 2,500 in the requirement. 703 of the 1,000
-  windows of each set met it, and every window that needed five rounds or fewer did. The slow
+  windows of each set met it, and so did every window of the two sets that needed five rounds or
+  fewer. The slow
   windows held an odd seam cluster with no partner and no boundary within reach, most often a lone
   cut detector in round 0 or 63. Release 2.0 gives every vertex of those rounds an edge across the
   window's open time face, so such a cluster reaches a boundary in two rounds. Its throughput

@@ -516,9 +516,4 @@ The RTL figures are release 1.1's, from ``make throughput`` on the first 1,000 w
 Open points in the specification
 --------------------------------
 
-- Residual depends on timing. The section "Status counters" says that no figure depends on message timing, but after an error the residual does. A single odd root at (row 40, column 0) with ``MAX_ROUNDS`` 1 ends at the round limit. If the bank's leaf scan reaches the vertex before the root's ``CMD_VPEEL`` arrives, the two peel messages cross, neither end adds the charge, and the residual is 0. If 30 even single-vertex roots at column 0 of rows 0 to 29 push the vertex later in the scan, the ``CMD_VPEEL`` arrives first, the vertex keeps the charge, and the residual is 1. The model reports its own order's value, and the bench can compare the residual exactly only for windows that ended without error.
-- Links has two definitions. "Successful links" and "live vertices minus roots" differ when a singleton becomes a child by ``CMD_CHILD`` without a ``REQ_LINK``. One beat of four records of a new root gives 3 by the second definition and 0 successful compare-and-sets. The model uses live vertices minus roots.
-- Rounds in the stuck case. The figure is "grow passes run", while the round count behind ``MAX_ROUNDS`` is incremented after the union pass. A window that ends stuck ran one grow pass more than its round count. The lone odd root at (32, 32) with both faces closed and ``MAX_ROUNDS`` 255 gives 129 grow passes and a round count of 128. The model reports grow passes.
-- "A crossing edge of a member vertex" in the correction property. Member bits depend on the order in which the two sides' records reach the banks. With left records (5, 5) then (5, 6) of one root and right records (5, 6) then (5, 5) of another, either (5, 6) gets the left member bit or (5, 5) gets the right one, depending on which side's record is handled first. The model's checker therefore accepts a crossing bit on any vertex with an accepted record of that side.
-- Bit 0 of the peel-phase growth byte is "unused, 0" in the specification and ``PEEL_DONE`` in the package.
 - The specification's total of about 2,230 cycles fits about four rounds. The stress workload needs 16.4 rounds on average with the faces open.

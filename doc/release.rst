@@ -67,8 +67,8 @@ Throughput
      - 72,858
      -
 
-No window ends at the round limit any more, and every window of five rounds or fewer meets 2,500
-cycles. The joined windows need 24 to 62 rounds, because a decoder cluster that stopped at the cut
+No window ends at the round limit any more, and every window of the two sets that needs five rounds
+or fewer meets 2,500 cycles. The joined windows need 24 to 62 rounds, because a decoder cluster that stopped at the cut
 must be grown across the plane to its partner, and the grow phase dominates them
 (``runs/throughput_2_0.rst``). Release 2.1's frontier rounds are the next step.
 
@@ -208,7 +208,8 @@ Throughput
      - 67,357
      - 8
 
-Every window of five rounds or fewer meets 2,500 cycles, and most windows need one or two. The slow
+Every window of the two sets that needs five rounds or fewer meets 2,500 cycles, and most windows
+need one or two. The slow
 windows hold an odd seam cluster with no partner and no boundary within reach, most often a lone
 flagged cut detector in round 0 or 63, which as specified gets no boundary bit (review table, W1).
 On the reference model, a left decoder that also grew a cut detector's time-face edges would leave 1
@@ -371,8 +372,10 @@ and revision:
    * - ``wsu_bank-eco833``, ``wsu_ingress-eco833``, ``wsu_top-eco833``
      - the same files of the 833 MHz revision
    * - ``eco``
-     - ``eco_common.tcl``, ``eco_repair.tcl`` (the base's round) and ``eco_vt_swap.tcl`` (the 833 MHz
-       round), and ``eco/833/constraints.patch``
+     - ``eco_repair.tcl`` and ``eco_hold.tcl`` (the base's round), ``eco_vt_swap.tcl`` (the 833 MHz
+       round and the ingress's swaps in the base's), the scripts that they source
+       (``eco_common.tcl``, ``eco_snapshot.tcl``, ``eco_port_clock.tcl`` and ``eco_route.tcl``), and
+       ``eco/833/constraints.patch``
    * - ``SHA256SUMS``
      - a checksum of every other file
 

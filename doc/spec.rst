@@ -259,11 +259,11 @@ Each side sends one window as a sequence of 256-bit beats on a valid/ready strea
    * - 41
      - root touches a boundary
    * - 40:39
-     - growth of the crossing edge as the decoder sees it (0 empty, 1 half, 2 full)
+     - growth of the crossing edge as the decoder sees it (0 empty, 1 half, 2 full, 3 taken as 2)
    * - 38:0
      - reserved, 0
 
-A record whose crossing growth is below 2 is counted as ignored and has no other effect, because the decoder cluster does not yet reach the seam vertex. Every record of one root carries the same parity and boundary bit, and the unit takes them from the root's first record. A side must not send two records for one vertex in a window. If it does, the second is processed as a further member of its root, and the vertex's root number for that side is overwritten.
+A slot with valid 0 is skipped whatever its other bits hold. A record whose crossing growth is below 2 is counted as ignored and has no other effect, because the decoder cluster does not yet reach the seam vertex. Every record of one root carries the same parity and boundary bit, and the unit takes them from the root's first record. A side must not send two records for one vertex in a window. If it does, the second is processed as a further member of its root, and the vertex's root number for that side is overwritten.
 
 The two sides run independently within a window. The ingress accepts beats of a side only while a window is open and that side's ``last`` beat has not been taken, so the next window's beats wait at ``ready`` low until the sequencer opens the next window.
 
@@ -272,7 +272,7 @@ Corrections
 
 Each window's corrections leave on the 128-bit correction stream as exactly 128 beats, beat ``k`` holding the correction bits of vertices ``32k`` to ``32k + 31``, bit ``4i + e`` for edge ``e`` of vertex ``32k + i``. ``cor_last`` marks beat 127. Windows drain in the order they were loaded.
 
-The stream leaves through a two-entry skid buffer at the top's ports (``wsu_top_skid``). ``cor_valid``, ``cor_data`` and ``cor_last`` come from its registers, and the top-level ``cor_ready`` drives only its flops, so the ingress's drain sees a registered ready. A beat reaches the port one ``clk`` cycle after the drain sends it, and with ``cor_ready`` held high the buffer passes one beat every cycle.
+The stream leaves through a two-entry skid buffer at the top's ports (``wsu_top_skid``). ``cor_valid``, ``cor_data`` and ``cor_last`` come from its registers, and the top-level ``cor_ready`` drives its flops and the sequencer's count of drains in progress (``STATUS.DRAINING``), so the ingress's drain sees a registered ready. A beat reaches the port one ``clk`` cycle after the drain sends it, and with ``cor_ready`` held high the buffer passes one beat every cycle.
 
 A correction bit on edge E or N flips that in-plane edge. The N bit of a round-63 vertex and the E bit of a column-63 vertex have no in-plane edge, and they carry the corrections of the face edges ("Face edges"). A correction bit on edge L or R flips the crossing edge, which the decoder on that side completes along its own cluster to the decoder root. The decoder roots are therefore nodes of the seam graph. A root has the record's parity as its charge and may absorb a charge when it touches a boundary. Seam vertices and face nodes carry no charge of their own.
 
@@ -375,20 +375,20 @@ Throughput measurement
 Windows of an experiment
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first window of an experiment has no window below its round 0, and the last has none above its round 63, so software closes those two faces by window number. The core counts the windows that it opens. The count is cleared by ``rst_n`` and while ``CTRL.ENABLE``, as the core sees it, is 0, and the first window opened after that is number 1. The count has 16 bits and saturates at 65,535, so every window opened after that is numbered 65,535 as well. The number of the last window opened is read in ``WINDOW``, and its faces in ``STATUS``.
+The first window of an experiment has no window below its round 0, and the last has none above its round 63, so software closes those two faces by window number. The core numbers each window at its first accepted beat on either stream. The count is cleared by ``rst_n`` and while ``CTRL.ENABLE``, as the core sees it, is 0, and the first window to take a beat after that is number 1. The count has 16 bits and saturates at 65,535, so every later window is numbered 65,535 as well. ``WINDOW`` reads the number of the window that took the latest first beat, and 0 while ``ENABLE`` is 0, and ``STATUS`` reads that window's faces.
 
 - The lower face of window n is closed when ``CTRL.CLOSE_FIRST`` = 1 and n = 1.
 - The upper face of window n is closed when ``EXPERIMENT.LENGTH`` is not 0 and n = ``LENGTH``.
 
-``CTRL`` and ``EXPERIMENT`` are sampled when a window opens (step 1 below), so a write during traffic applies from the next window opened. Writing ``LENGTH`` = 3 while window 2 runs still closes the upper face of window 3. A ``LENGTH`` at or below the number of a window already opened closes no face until the count is cleared. ``CMD_WIN_START`` carries the faces to the banks (``par`` = 1 closes the lower face, ``bnd`` = 1 the upper face), and the banks hold them for the window.
+``CTRL`` and ``EXPERIMENT`` are sampled at the window's first beat (step 2 below). A window whose stream readies are up but which has taken no beat has no number yet, so the registers written between experiments apply to it however long software takes, and a write during traffic applies from the next window to take a beat. A write whose address and data are both taken at least 2 ``clk`` cycles before the first beat applies to that window, and one taken later applies to the next, provided no earlier write response is waiting. Writing ``LENGTH`` = 3 while window 2 runs still closes the upper face of window 3. A ``LENGTH`` at or below the number of a window already numbered closes no face until the count is cleared. An opened window stays open when ``ENABLE`` falls. A window that takes its first beat while ``ENABLE`` is 0 keeps the number 0 but gets the faces of window 1, and the next window after ``ENABLE`` rises is window 1 again, so software finishes the procedure between experiments before the decoders send. ``CMD_WIN_START`` carries the faces to the banks (``par`` = 1 closes the lower face, ``bnd`` = 1 the upper face), and the banks hold them for the window.
 
 Sequencer steps
 ~~~~~~~~~~~~~~~
 
 "Quiescent" means that every bank reports ``sts_idle``, both crossbars and the update arbiter are empty, the ingress reports ``rec_o_idle``, and no command is waiting in the sequencer, for 4 consecutive cycles.
 
-1. Wait for ``CTRL.ENABLE``, a free bitmap half (``rec_o_half_free``) and the end of the previous window's peel. Sample ``CTRL`` and ``EXPERIMENT``, count the window and decide its faces. Send ``CMD_WIN_START`` with the faces to every bank and ``CTL_WIN_START`` to the ingress. Clear the window's counters.
-2. Load. Forward every record operation from the ingress to the bank of its vertex ``va`` as the bank command of the same name (``REC_NEWROOT`` as ``CMD_NEWROOT``, ``REC_CHILD`` as ``CMD_CHILD``, and in the peel ``REC_VPEEL`` as ``CMD_VPEEL``), until ``REC_LOAD_END`` arrives, then wait until quiescent.
+1. Wait for ``CTRL.ENABLE``, a free bitmap half (``rec_o_half_free``) and the end of the previous window's peel. Send ``CTL_WIN_START`` to the ingress, which opens the window and raises the stream readies.
+2. Load. At the window's first accepted beat on either side, sample ``CTRL`` and ``EXPERIMENT``, count the window, decide its faces and clear the window's counters, and in the next cycle send ``CMD_WIN_START`` with the faces to every bank, ahead of the window's first record. Forward every record operation from the ingress to the bank of its vertex ``va`` as the bank command of the same name (``REC_NEWROOT`` as ``CMD_NEWROOT``, ``REC_CHILD`` as ``CMD_CHILD``, and in the peel ``REC_VPEEL`` as ``CMD_VPEEL``), until ``REC_LOAD_END`` arrives, then wait until quiescent.
 3. Rounds, starting with round count 0:
 
    a. ``CMD_QUERY`` to every bank, wait until quiescent. If the sum of ``sts_active`` is 0, growth ends.
@@ -554,7 +554,7 @@ Clocks and resets
 
 ``clk`` drives everything but the AXI4-Lite slave and the configuration registers, which run on ``cfg_clk``. ``cfg_clk`` is ``clk`` divided by two outside the unit, with its rising edges on every other ``clk`` rising edge, and the two are timed as one synchronous family. The core cannot tell which ``clk`` edge coincides with a ``cfg_clk`` edge, so every signal between the domains is a level. The status counters live in the core and are read as levels. Commands from the registers are toggles that the core detects by edge.
 
-Both resets are synchronous and active low, and reach the logic only through two registers of their own domain. A register behind a clock gate gets its reset through the gate's enable.
+Both resets are synchronous and active low, and reach the logic through two registers of their own domain. The port handshakes take the reset pins themselves, so that no port accepts a transfer while the logic behind it is in reset. The stream readies are gated with the ``rst_n`` pin, and the correction skid buffer and the AXI4-Lite response valids are reset from their pins. A register behind a clock gate gets its reset through the gate's enable.
 
 .. list-table::
    :header-rows: 1
@@ -564,10 +564,10 @@ Both resets are synchronous and active low, and reach the logic only through two
      - What it does alone
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - clears the banks, ingress, crossbars, sequencer, correction skid buffer, status counters and window count. Open windows are lost, the correction stream stops without ``cor_last``, and no stream accepts a beat until the sequencer opens a window after the reset. The configuration registers keep their values.
+     - clears the banks, ingress, crossbars, sequencer, correction skid buffer, status counters and window count. Open windows are lost, the correction stream stops without ``cor_last``, and no stream accepts a beat until the sequencer opens a window after the reset. ``lft_ready`` and ``rgt_ready`` are 0 at every ``clk`` edge that samples ``rst_n`` low, and ``cor_valid`` is 0 from the second such edge on. The configuration registers keep their values.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
-     - returns the configuration registers to their reset values and clears the AXI4-Lite slave, whose channels accept nothing while it lasts. The core carries on with the window in progress and keeps the window count, and the windows opened later see ``CLOSE_FIRST`` and ``LENGTH`` at 0.
+     - returns the configuration registers to their reset values and clears the AXI4-Lite slave, whose channels accept nothing while it lasts. ``BVALID`` and ``RVALID`` are 0 from the second ``cfg_clk`` edge that samples ``cfg_rst_n`` low. The core carries on with the window in progress and keeps the window count, and the windows opened later see ``CLOSE_FIRST`` and ``LENGTH`` at 0.
 
 While either reset is asserted, the core's copy of each command toggle follows the toggle and no command is taken, so a reset of either domain alone never issues a command. The configuration reset reaches the core as a registered level that changes on the same ``cfg_clk`` edge as the toggles.
 
@@ -598,7 +598,7 @@ The sequencer latches these figures of each window when it sends ``CTL_DRAIN``. 
    * - residual
      - vertices with charge left after the peel. It is 0 for a window that ended growth without error. After the stuck or round-limit error it depends on the order of peel messages and is not compared
    * - cycles
-     - cycles from the window's first accepted record beat to its ``CTL_DRAIN``
+     - cycles from the window's first accepted beat, with or without a valid record, to its ``CTL_DRAIN``
 
 Floorplan
 ---------

@@ -105,7 +105,7 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Bank network ports** reach 20.62 um from the die's centre line in the upper banks and 16.27 um in the lower ones on release 2.0's routed top (the floorplan check's figure, `runs/release_2_0.rst`), where the plan asks for 15 um. Release 1.1 reached 20.7 um.
 - **Ingress** is a third over its cell estimate, and `rst_n` clears the stream readies directly with 50% of the period left to the top.
 - **Scan chain balance.** Release 2.0 has 19 chains: 3 in each bank, 3 in the ingress, 3 on the top's `clk` registers and 1 on its `cfg_clk` registers. `make scan-shift` flushes all of them through the routed top at both revisions: 1,230 flops a bank chain, 1,302 an ingress chain, 1,319 to 1,320 on the top's `clk` and 93 on `cfg_clk`, so a pattern takes 13.21 us at the shift mode's 100 MHz.
-- **Correction handshake timing.** Release 2.0 registers `cor_ready` in a two-entry skid buffer at the top's `cor_*` ports, so the port drives only its flops and the drain sees a registered ready. Release 1.1's worst path, `cor_ready` into the drain, is gone from the ingress. The worst flat setup path now runs from `cor_ready` into the skid buffer, +52.2 ps at 1.25 ns and +27.2 ps at 1.2 ns. The skid buffer's registers are also the cause of the top's port skew miss (below).
+- **Correction handshake timing.** Release 2.0 registers `cor_ready` in a two-entry skid buffer at the top's `cor_*` ports, so the port drives only the buffer's flops and the sequencer's count of drains in progress, and the drain sees a registered ready. Release 1.1's worst path, `cor_ready` into the drain, is gone from the ingress. The worst flat setup path now runs from `cor_ready` into the skid buffer, +52.2 ps at 1.25 ns and +27.2 ps at 1.2 ns. The skid buffer's registers are also the cause of the top's port skew miss (below).
 - **Hold buffers beyond need.** Release 2.0's top flow removes, after detailed routing and with extracted parasitics, each hold buffer whose path keeps 5 ps at FF, TT and SS without it, and repairs hold again. On release 2.0's routed top it took 3,607 hold buffers to 2,934 (905 removed, 232 added), and the ECO round added 81, so the top has 3,015 (release 1.1: 3,197). The banks and the ingress keep release 1.x's hold repair in the flow. We ran the top's hold stage by hand on a copy of the second clean run's routed bank (`runs/clean_run_2_0_second.rst`): it took the bank's hold buffers from 2,320 to 1,803 (726 removed, 209 added), with setup +32.6 ps at SS and hold +5.5 ps at FF in func and +6.8 in shift in the flow's timing, and the reroute ended without a router violation. Sign-off gave that copy SIGNOFF PASS at 800 MHz (setup +33.3 ps at SS, hold +5.5 ps at FF); its 833 MHz revision was not made. The flow does not run it on the bank in release 2.0, because the clean run started without it. The ingress's ECO round reroutes its changes (31 nets, without a router violation).
 - **Unused partition ports.** Release 2.0 removes `sts_stalled` and every constant bit of the partitions' command, record, update and control ports; only `bank_id` stays tied by design. `make unused-ports` now fails on any other open or tied partition pin.
 - **Reset mutants.** `make reset-mutants` removes the reset from each gated enable in turn (review R10). On release 2.0 it catches 3 of 8: the status gate and both written-map gates. The live-map, root-seen and peel-map gates survive as in release 1.1, and so do the two new face-edge gates of the bank, although the bench now resets in every phase of a window, the peel and the face release included. Each surviving map is cleared or rewritten through its own gate (window start, `CTL_PREP`, `CMD_PREP`) before anything reads it, so we argue the survivors are masked at the ports (`runs/reset_mutants.rst`). The check fails and stays in `make signoff` as a listed miss.
