@@ -1360,8 +1360,27 @@ module wsu_tb;
       previous = window;
     end
 
+    // whole seam on both sides, counted first as records and then as ignored records
+    submit(full_seam_window("every vertex on both sides, crossing growth 2", 2));
+    submit(full_seam_window("every vertex on both sides again, crossing growth 0", 0));
+    wait_idle();
+
     test_update_rate();
   endtask
+
+  // RECORD COUNTS
+  // One even record a side on each of the 4,096 vertices, in vertex order. Left roots are 4 row + col mod 4 and
+  // right roots vertex / 16, so every root has 16 records and every row ends as one even cluster.
+  function automatic window_t full_seam_window(string label, int growth);
+    window_t window = make_window(label);
+    for (int vertex = 0; vertex < wsu_tb_model::VERTICES; vertex++) begin
+      int row = vertex / wsu_tb_model::COLUMNS;
+      int col = vertex % wsu_tb_model::COLUMNS;
+      window.add_record(LEFT, vertex, 4 * row + col % 4, 0, 0, growth);
+      window.add_record(RIGHT, vertex, vertex / 16, 0, 0, growth);
+    end
+    return window;
+  endfunction
 
   // UPDATE RATE
   // Each vertex sends one UPD_VDEG and, as a leaf, one UPD_VPEEL to its boundary root, and the two windows differ
