@@ -451,9 +451,12 @@ module wsu_tb;
 
   // DECODER STREAMS
   // The last beat of a window waits until the figures of the window before it have been read, so that no
-  // later window can overwrite them first.
+  // later window can overwrite them first. A window cut off by rst_n hands over to the next one at the same
+  // drive point, so that with offer_in_reset its first beat is offered to the first edge of the reset. A beat
+  // whose handshake falls on an edge that samples rst_n low is lost with the reset, so it is offered again.
   task automatic drive_side(int side);
     bit empty = 0;
+    bit cut = 0;
     forever begin
       window_t window;
       int my_epoch;
@@ -461,11 +464,12 @@ module wsu_tb;
       bit offered = 0;
       stream_valid[side] = 0;
       stream_last[side] = 0;
-      if (empty) rest();
+      if (cut) cut = 0;
+      else if (empty) rest();
       else tick();
       empty = side_queue[side].size() == 0;
       if (empty) continue;
-      if (!rst_n && !(offer_in_reset && rst_low_count >= 3)) continue;
+      if (!rst_n && !offer_in_reset) continue;
       window = side_queue[side][0];
       my_epoch = epoch;
       for (int k = 0; k < window.skew && epoch == my_epoch; k++) tick();
@@ -491,7 +495,7 @@ module wsu_tb;
           stream_data[side] = window.beats[side][beat];
           stream_last[side] = final_beat;
         end
-        if (stream_ready[side]) begin
+        if (stream_ready[side] && rst_n) begin
           if (window.first_beat_cycle < 0) window.first_beat_cycle = cycle + 1;
           if (final_beat) window.last_beat_cycle[side] = cycle + 1;
           last_progress_cycle = cycle;
@@ -501,7 +505,10 @@ module wsu_tb;
         if (was_offered && offered && was_opened == window.opened) rest();
         else tick();
       end
-      if (epoch != my_epoch) continue;
+      if (epoch != my_epoch) begin
+        cut = 1;
+        continue;
+      end
       void'(side_queue[side].pop_front());
       if (stream_ready[side]) fail($sformatf("%s ready still 1 in the cycle after the last beat of window %0d", side == LEFT ? "lft" : "rgt", window.number));
     end
@@ -733,26 +740,34 @@ module wsu_tb;
   endtask
 
   // RESET RULES
-  // A reset passes two registers of its domain before it reaches the logic, so the outputs are judged from
-  // the third rising edge of the reset on. The drive point after the reset's last edge still counts it, so a
-  // beat offered in the first cycle after the reset is seen to wait.
+  // Each output is judged at the drive point before the edge that samples it. The stream readies are 0 at
+  // every clk edge that samples rst_n low and at the first edge after, so a beat offered in the first cycle
+  // after the reset waits. cor_valid is 0 from the second edge of rst_n on, and the AXI4-Lite response valids
+  // from the second cfg_clk edge of cfg_rst_n on. The drive point after a reset's last edge still counts it,
+  // so the first edge after the reset is judged as well.
   task automatic check_reset_outputs();
     forever begin
+      string core_edge;
+      string cfg_edge;
       if (rst_n && cfg_rst_n && rst_low_count == 0 && cfg_rst_low_count == 0) rest();
       else tick();
-      if (rst_low_count >= 3) begin
-        if (stream_ready[LEFT] !== 0 || stream_ready[RIGHT] !== 0) fail($sformatf("stream ready is still 1 after %0d clk edges of rst_n", rst_low_count));
-        if (cor_valid !== 0) fail($sformatf("cor_valid is still 1 after %0d clk edges of rst_n", rst_low_count));
+      core_edge = rst_n ? "the first clk edge after rst_n" : $sformatf("clk edge %0d of rst_n", rst_low_count + 1);
+      cfg_edge = cfg_rst_n ? "the first cfg_clk edge after cfg_rst_n" : $sformatf("cfg_clk edge %0d of cfg_rst_n", cfg_rst_low_count + 1);
+      if (!rst_n || rst_low_count > 0) begin
+        if (stream_ready[LEFT] !== 0) fail($sformatf("lft_ready is %b at %s", stream_ready[LEFT], core_edge));
+        if (stream_ready[RIGHT] !== 0) fail($sformatf("rgt_ready is %b at %s", stream_ready[RIGHT], core_edge));
       end
-      if (cfg_rst_low_count >= 3 && !cfg_clk) begin
-        if (s_axil_bvalid !== 0 || s_axil_rvalid !== 0) fail($sformatf("AXI4-Lite response valid still 1 after %0d cfg_clk edges of cfg_rst_n", cfg_rst_low_count));
+      if (rst_low_count > 0 && cor_valid !== 0) fail($sformatf("cor_valid is %b at %s", cor_valid, core_edge));
+      if (cfg_rst_low_count > 0 && !cfg_clk) begin
+        if (s_axil_bvalid !== 0) fail($sformatf("s_axil_bvalid is %b at %s", s_axil_bvalid, cfg_edge));
+        if (s_axil_rvalid !== 0) fail($sformatf("s_axil_rvalid is %b at %s", s_axil_rvalid, cfg_edge));
       end
     end
   endtask
 
   // With access_after set, the master is kept free through the reset, and a read of WINDOWS and a write of
   // EXPERIMENT go out in the first cfg_clk cycle after it. The beats of the windows after the reset are offered
-  // from the third cycle of the reset on when offer_in_reset is set.
+  // from the first edge of the reset on when offer_in_reset is set.
   task automatic core_reset(int length, int phase, window_t after[$] = {}, bit access_after = 0);
     if (access_after) begin
       u_axil.reserved = 1;
@@ -1808,6 +1823,23 @@ module wsu_tb;
     window_t after[$];
     offer_in_reset = 1;
 
+    // beats offered from the first edge of rst_n to a window open without a beat
+    while (stream_ready[LEFT] !== 1 || stream_ready[RIGHT] !== 1) tick();
+    wait_cycles($urandom_range(30));
+    window = quick_window("offered from the first edge of rst_n, after a window open without a beat", 10);
+    after = '{window};
+    fork
+      begin
+        wait (!rst_n);
+        if (stream_ready[LEFT] !== 1 || stream_ready[RIGHT] !== 1) fail("bench: no window was open when rst_n fell");
+        @(posedge clk);
+        if (stream_valid[LEFT] !== 1 || stream_valid[RIGHT] !== 1 || stream_last[LEFT] !== 0 || stream_last[RIGHT] !== 0)
+          fail("bench: no first beats without last at the first edge of rst_n");
+      end
+    join_none
+    core_reset(16 + $urandom_range(4), -1, after);
+    wait_idle();
+
     // reset during the load
     lost = quick_window("lost in its load");
     lost.hold_last = 1;
@@ -1976,6 +2008,18 @@ module wsu_tb;
     clear_status();
     expect_status_clear("clear after cfg_rst_n");
     submit(quick_window("after the clear that followed cfg_rst_n"));
+    wait_idle();
+
+    // a write response and a read response left waiting when cfg_rst_n falls
+    background_reads = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      if (channel == 0) u_axil.write_unanswered(REG_EXPERIMENT, 32'h0000_0005);
+      else u_axil.read_unanswered(REG_ID);
+      if ((channel == 0 ? s_axil_bvalid : s_axil_rvalid) !== 1) fail($sformatf("bench: no %s response waiting before cfg_rst_n", channel == 0 ? "write" : "read"));
+      cfg_reset(8 + $urandom_range(4));
+      u_axil.release_unanswered();
+      expect_reg(REG_EXPERIMENT, 0, EXPERIMENT_FIELDS, "EXPERIMENT after cfg_rst_n cut a write response off");
+    end
   endtask
 
   // Each reset alone and both together at their minimum lengths, in every phase of a window, from a random

@@ -193,4 +193,48 @@ module wsu_tb_axil (
     read_busy = 0;
   endtask
 
+  // UNANSWERED ACCESSES
+  // The address and data are taken, and the response is left valid with its ready held 0. The channel stays
+  // busy until release_unanswered, which the caller gives once a configuration reset has cut the access off.
+  task automatic write_unanswered(input logic [11:0] address, input logic [31:0] data);
+    bit address_left = 1;
+    bit data_left = 1;
+    step();
+    while (write_busy || !cfg_rst_n) step();
+    write_busy = 1;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 0;
+    s_axil_awvalid = 1;
+    s_axil_wvalid = 1;
+    while (cfg_rst_n && (address_left || data_left || !s_axil_bvalid)) begin
+      if (s_axil_awready) address_left = 0;
+      if (s_axil_wready) data_left = 0;
+      step();
+      s_axil_awvalid = address_left;
+      s_axil_wvalid = data_left;
+    end
+  endtask
+
+  task automatic read_unanswered(input logic [11:0] address);
+    bit address_left = 1;
+    step();
+    while (read_busy || !cfg_rst_n) step();
+    read_busy = 1;
+    s_axil_araddr = address;
+    s_axil_rready = 0;
+    s_axil_arvalid = 1;
+    while (cfg_rst_n && (address_left || !s_axil_rvalid)) begin
+      if (s_axil_arready) address_left = 0;
+      step();
+      s_axil_arvalid = address_left;
+    end
+  endtask
+
+  task automatic release_unanswered();
+    write_busy = 0;
+    read_busy = 0;
+  endtask
+
 endmodule
