@@ -93,7 +93,6 @@ module wsu_tb;
   bit current_close_first = 0;
   int current_length = 0;
   int next_number = 1;                         // number the unit gives the next window submitted
-  bit number_restart = 0;                      // the window after the next one submitted is number 1
   window_t last_submitted;
   logic [31:0] ctrl_expected = CTRL_RESET;
   logic [31:0] experiment_expected = 0;
@@ -329,7 +328,7 @@ module wsu_tb;
     experiment_expected = value & EXPERIMENT_FIELDS;
   endtask
 
-  // The configuration that the windows made from here on sample when they open.
+  // The configuration that the windows made from here on sample at their first beat.
   function automatic void set_configuration(int max_rounds, bit close_first = 0, int length = 0);
     current_max_rounds = max_rounds;
     current_close_first = close_first;
@@ -383,16 +382,19 @@ module wsu_tb;
     return window;
   endfunction
 
-  // Window numbers restart at 1 after rst_n and after ENABLE was 0. A window whose own writes clear ENABLE
-  // is the last one opened before that, so the one after it is number 1.
+  // A window takes its number, its faces and MAX_ROUNDS at its first accepted beat, so windows are numbered in
+  // the order they are submitted. Numbers restart at 1 after rst_n and after ENABLE was 0. A window whose own
+  // writes clear ENABLE has its number by then, so the one after it is number 1.
+  // A window that must be numbered before its last beats go out, to check its number, write registers or hold
+  // its last beats, gets an empty beat ahead of its records when each side would send a single beat.
   task automatic submit(window_t window);
     window.pack(LEFT, empty_slot_permille);
     window.pack(RIGHT, empty_slot_permille);
+    if ((window.check_open || window.write_address.size() > 0 || window.hold_last) &&
+        window.beats[LEFT].size() == 1 && window.beats[RIGHT].size() == 1) window.beats[LEFT].push_front('0);
     if (last_submitted != null && disables(last_submitted)) next_number = 1;
     window.set_faces(next_number);
-    if (number_restart) next_number = 1;
-    else if (next_number < 65535) next_number++;
-    number_restart = 0;
+    if (next_number < 65535) next_number++;
     last_submitted = window;
     window.resolve();
     if (window.expected_rounds >= 0 && window.rounds != window.expected_rounds) fail($sformatf("bench model: %s takes %0d rounds, not the %0d it is written for", window.label, window.rounds, window.expected_rounds));
@@ -413,10 +415,10 @@ module wsu_tb;
     return 0;
   endfunction
 
-  // ENABLE written 0 while the unit has a window open clears the count, and that window keeps its number.
-  function automatic void count_cleared(bit window_open);
-    if (window_open) number_restart = 1;
-    else next_number = 1;
+  // ENABLE written 0 with no submitted window in flight clears the count. A window that the unit holds open
+  // without a beat has no number yet, so the next window submitted is number 1.
+  function automatic void count_cleared();
+    next_number = 1;
   endfunction
 
   function automatic void flush_windows();
@@ -699,9 +701,12 @@ module wsu_tb;
   endtask
 
   // CONFIGURATION WRITES TIED TO A WINDOW
-  // The writes go out once the window is open and before its last beats, so the window keeps the values it
-  // sampled at its start and the next window takes the new ones. A window that checks its opening reads its
-  // faces in STATUS and its number in WINDOW first.
+  // The writes go out once the window has taken its first beat and before its last beats, so the window keeps
+  // the values it sampled and the next window takes the new ones. A window that checks its opening reads its
+  // faces in STATUS and its number in WINDOW first. Both wait FIRST_BEAT_SETTLE cycles past the first beat,
+  // since the unit may take a few cycles to carry the beat to its registers.
+  localparam int FIRST_BEAT_SETTLE = 8;
+
   task automatic apply_window_writes();
     bit none = 0;
     forever begin
@@ -709,7 +714,7 @@ module wsu_tb;
       if (none) rest();
       else tick();
       foreach (drain_queue[k]) begin
-        if (found < 0 && drain_queue[k].opened && ((drain_queue[k].check_open && !drain_queue[k].open_checked) ||
+        if (found < 0 && drain_queue[k].first_beat_cycle >= 0 && ((drain_queue[k].check_open && !drain_queue[k].open_checked) ||
                                                    (drain_queue[k].write_address.size() > 0 && !drain_queue[k].writes_done))) found = k;
       end
       none = found < 0;
@@ -717,6 +722,7 @@ module wsu_tb;
       begin
         window_t window = drain_queue[found];
         int my_epoch = epoch;
+        while (epoch == my_epoch && cycle < window.first_beat_cycle + FIRST_BEAT_SETTLE) tick();
         if (window.check_open && !window.open_checked) begin
           logic [31:0] value;
           logic [31:0] faces = {28'd0, window.face_closed[FACE_UPPER], window.face_closed[FACE_LOWER], 2'd0};
@@ -784,7 +790,6 @@ module wsu_tb;
     max_cycles_seen = 0;
     errors_expected = 0;
     next_number = 1;
-    number_restart = 0;
     last_submitted = null;
     foreach (after[k]) submit(after[k]);
     repeat (length) @(negedge clk);
@@ -1459,8 +1464,8 @@ module wsu_tb;
   endtask
 
   // The run starts with CLOSE_FIRST set, so its first window has the lower face closed. Every window checks
-  // its faces in STATUS and its number in WINDOW once it is open, and the cases with one outcome check their
-  // correction bits exactly.
+  // its faces in STATUS and its number in WINDOW once it has taken its first beat, and the cases with one
+  // outcome check their correction bits exactly.
   task automatic test_faces();
     window_t window;
     window_t three[3];
@@ -1576,6 +1581,94 @@ module wsu_tb;
     submit(experiment_window("window 2 after experiment_one, both faces open", 2));
     wait_idle();
     expect_reg(REG_EXPERIMENT, 0, EXPERIMENT_FIELDS, "EXPERIMENT after the experiments");
+
+    test_experiment_procedure();
+  endtask
+
+  // EXPERIMENT PROCEDURE
+  // Between experiments software writes ENABLE 0, then LENGTH, then CTRL with CLOSE_FIRST and ENABLE. By then
+  // the unit holds the next window open without a beat, and that window must still become window 1 of the new
+  // experiment, with the faces and MAX_ROUNDS written. Experiment A runs with both faces open, and experiment B
+  // is two windows long, after waits from a few cycles to several hundred and once right after both resets.
+  localparam int PROCEDURE_ROUNDS = 3;
+
+  // A lone odd root on each face row reaches its open face in two rounds, and a closed face holds it to the
+  // round limit.
+  function automatic window_t procedure_window(string label, int rounds);
+    window_t window = make_window(label);
+    window.add_run(LEFT, 0, 10, 1, 1, 1, 0);
+    window.add_run(RIGHT, 63, 40, 1, 2, 1, 0);
+    window.expected_rounds = rounds;
+    window.check_open = 1;
+    return window;
+  endfunction
+
+  task automatic test_experiment_procedure();
+    int waits[4] = '{$urandom_range(8, 2), $urandom_range(80, 20), $urandom_range(300, 100), $urandom_range(900, 400)};
+
+    // right after both resets, with nothing written during them
+    both_resets(0);
+    while (stream_ready[LEFT] !== 1 || stream_ready[RIGHT] !== 1) tick();
+    wait_cycles($urandom_range(20));
+    experiment_procedure();
+    experiment_two_windows("right after both resets");
+
+    // after experiment A, with CTRL and EXPERIMENT written during rst_n
+    both_resets(1, ctrl_value(PROCEDURE_ROUNDS), 0);
+    foreach (waits[k]) begin
+      submit(procedure_window("experiment A, both faces open", 2));
+      submit(procedure_window("experiment A, both faces open", 2));
+      wait_idle();
+      wait_cycles(waits[k]);
+      experiment_procedure();
+      experiment_two_windows($sformatf("%0d cycles after experiment A", waits[k]));
+    end
+  endtask
+
+  // Both resets as at power-up. With write_in_reset, CTRL and EXPERIMENT are written once cfg_rst_n has ended
+  // and while rst_n is still low.
+  task automatic both_resets(bit write_in_reset, logic [31:0] ctrl = CTRL_RESET, logic [31:0] experiment = 0);
+    wait_idle();
+    fork
+      core_reset(write_in_reset ? 64 : 16, -1);
+      begin
+        cfg_reset(8);
+        if (write_in_reset) begin
+          write_ctrl(ctrl);
+          write_experiment(experiment);
+          if (rst_n) fail("bench: CTRL and EXPERIMENT were not written while rst_n was low");
+        end
+      end
+    join
+    set_configuration(ctrl_expected[15:8], ctrl_expected[1], experiment_expected);
+  endtask
+
+  task automatic experiment_procedure();
+    write_ctrl(ctrl_value(PROCEDURE_ROUNDS, 0, 0));
+    count_cleared();
+    expect_reg(REG_WINDOW, 0, '1, "WINDOW with ENABLE 0 between experiments");
+    write_experiment(2);
+    write_ctrl(ctrl_value(PROCEDURE_ROUNDS, 1));
+    set_configuration(PROCEDURE_ROUNDS, 1, 2);
+  endtask
+
+  // The window after the experiment is the first of the next one, and its writes bring back experiment A's
+  // registers.
+  task automatic experiment_two_windows(string when);
+    window_t window[3];
+    window[0] = procedure_window($sformatf("experiment B window 1 %s, lower face closed", when), PROCEDURE_ROUNDS);
+    window[1] = procedure_window($sformatf("experiment B window 2 %s, upper face closed", when), PROCEDURE_ROUNDS);
+    window[2] = procedure_window($sformatf("first window after experiment B %s, both faces open", when), 2);
+    window[2].add_write(REG_CTRL, ctrl_value(PROCEDURE_ROUNDS));
+    window[2].add_write(REG_EXPERIMENT, 0);
+    foreach (window[k]) submit(window[k]);
+    set_configuration(PROCEDURE_ROUNDS);
+    wait_idle();
+    foreach (window[k]) begin
+      if (window[k].open_number != k + 1 || window[k].face_closed[FACE_LOWER] != (k == 0) || window[k].face_closed[FACE_UPPER] != (k == 1))
+        fail($sformatf("bench model: %s is number %0d with lower face %s and upper face %s", window[k].label, window[k].open_number,
+                       window[k].face_closed[FACE_LOWER] ? "closed" : "open", window[k].face_closed[FACE_UPPER] ? "closed" : "open"));
+    end
   endtask
 
   // CYCLES and MAX_CYCLES are 32-bit registers, so a window held in its load past 2^20 cycles reads its full count.
@@ -1807,7 +1900,8 @@ module wsu_tb;
     cor_ready_permille = 1000;
     if (kind != RESET_CFG) begin
       expect_status_clear($sformatf("after %s", label));
-      expect_reg(REG_WINDOW, 1, '1, $sformatf("WINDOW after %s with the first window after it open", label));
+      while (after[0].first_beat_cycle < 0 || cycle < after[0].first_beat_cycle + FIRST_BEAT_SETTLE) tick();
+      expect_reg(REG_WINDOW, 1, '1, $sformatf("WINDOW after %s with the first window after it loading", label));
     end
     if (kind == RESET_CORE) expect_reg(REG_CTRL, ctrl_expected, CTRL_FIELDS, $sformatf("CTRL kept through %s", label));
     else expect_reg(REG_EXPERIMENT, 0, EXPERIMENT_FIELDS, $sformatf("EXPERIMENT after %s", label));
@@ -2057,7 +2151,7 @@ module wsu_tb;
     expect_status_clear("status after power-on reset");
     wait_cycles(20);
     expect_reg(REG_STATUS, 32'h1, 32'hF, "STATUS with an open window, both faces open and no records");
-    expect_reg(REG_WINDOW, 1, '1, "WINDOW with the first window open");
+    expect_reg(REG_WINDOW, 0, '1, "WINDOW with the first window open and no beat taken");
     foreach (unmapped[k]) expect_reg(unmapped[k], 0, '1, "unmapped read");
     write_reg(REG_ID, 32'hFFFF_FFFF);
     write_reg(REG_WINDOWS, 32'h0000_0055);
@@ -2067,7 +2161,7 @@ module wsu_tb;
     write_reg(12'h200, 32'h0000_0000);
     expect_reg(REG_ID, ID_VALUE, '1, "ID after a write");
     expect_status_clear("status after writes to read-only registers");
-    expect_reg(REG_WINDOW, 1, '1, "WINDOW after a write to it");
+    expect_reg(REG_WINDOW, 0, '1, "WINDOW after a write to it");
     expect_reg(REG_CTRL, CTRL_RESET, '1, "CTRL after writes elsewhere");
     expect_reg(REG_EXPERIMENT, 0, '1, "EXPERIMENT after writes elsewhere");
 
@@ -2078,14 +2172,14 @@ module wsu_tb;
     write_experiment(0);
     expect_reg(REG_EXPERIMENT, 0, EXPERIMENT_FIELDS, "EXPERIMENT written back to 0");
 
-    // byte strobes; ENABLE 0 clears the window count, and the open window keeps its number
+    // byte strobes; ENABLE 0 clears the window count, and the open window has no number yet
     write_reg(REG_CTRL, 32'hFFFF_FF00, 4'b0010);
     expect_reg(REG_CTRL, 32'h0000_FF01, CTRL_FIELDS, "CTRL after a byte 1 write");
     write_reg(REG_CTRL, 32'hFFFF_FF03, 4'b0001);
     expect_reg(REG_CTRL, 32'h0000_FF03, CTRL_FIELDS, "CTRL after a byte 0 write of CLOSE_FIRST");
     write_reg(REG_CTRL, 32'h0000_0000, 4'b0001);
     expect_reg(REG_CTRL, 32'h0000_FF00, CTRL_FIELDS, "CTRL after a byte 0 write");
-    count_cleared(1);
+    count_cleared();
     wait_cycles(8);
     expect_reg(REG_WINDOW, 0, '1, "WINDOW with ENABLE 0");
     write_reg(REG_CTRL, 32'hFFFF_FFFF, 4'b1100);

@@ -53,8 +53,8 @@ package wsu_tb_model;
     // STIMULUS
     int number;
     int max_rounds = MAX_ROUNDS_RESET;
-    bit close_first;                           // CTRL.CLOSE_FIRST sampled when the window opens
-    int experiment_length;                     // EXPERIMENT.LENGTH sampled when the window opens
+    bit close_first;                           // CTRL.CLOSE_FIRST sampled at the window's first beat
+    int experiment_length;                     // EXPERIMENT.LENGTH sampled at the window's first beat
     int open_number = -1;                      // the unit's window number, -1 when not predicted
     bit face_closed[2];
     string label = "";
@@ -109,10 +109,10 @@ package wsu_tb_model;
     bit hold_last;
     bit holding[2];
     int skew;
-    logic [11:0] write_address[$];             // register writes issued once the window is open
+    logic [11:0] write_address[$];             // register writes issued after the first beat
     logic [31:0] write_data[$];
     bit writes_done;
-    bit check_open;                            // STATUS faces and WINDOW are read once the window is open
+    bit check_open;                            // STATUS faces and WINDOW are read after the first beat
     bit open_checked;
     bit early_last;                            // the last beat goes out without waiting for earlier figures
     bit clear_sweep;                           // a status clear is aimed at the window's drain
