@@ -210,7 +210,7 @@ Revision B adds the time faces to the unit in release 2.0 and plans a new growth
    * - B4
      - ``CTRL`` is sampled when a window starts, so software could not tell which window a write would reach, and a face closing could not be placed on the first or last window of an experiment.
      - moderate
-     - The core numbers the windows it opens, from 1 after ``ENABLE`` rises. ``CLOSE_FIRST`` closes the lower face of window 1 and ``EXPERIMENT.LENGTH`` the upper face of window ``LENGTH``, both sampled when a window opens, and ``WINDOW`` and ``STATUS`` show the last window's number and faces (specification, "Windows of an experiment").
+     - The core numbers each window at its first beat, from 1 after ``ENABLE`` rises. ``CLOSE_FIRST`` closes the lower face of window 1 and ``EXPERIMENT.LENGTH`` the upper face of window ``LENGTH``, both sampled at that beat, and ``WINDOW`` and ``STATUS`` show that window's number and faces (specification, "Windows of an experiment"). Row C1 gives why the sampling moved from the window's opening to its first beat.
      - ``faces`` (``experiment_three`` with ``LENGTH`` written during window 2, ``experiment_one``)
    * - B5
      - Release 2.1's growth scheme would have raised a locked outline goal.
@@ -222,3 +222,43 @@ Revision B adds the time faces to the unit in release 2.0 and plans a new growth
      - moderate
      - A converted-word map in release 2.1's bank.
      - release 2.1's pipeline model. Belongs to release 2.1, not yet covered
+
+Faults found after release 2.0's layout
+---------------------------------------
+
+These faults were found in release 2.0 after every level had been laid out, and each fix went into one rebuild of the levels that it touches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The sequencer opened the next window, numbered it and sampled ``CTRL`` and ``EXPERIMENT`` as soon as ``ENABLE``, a free bitmap half and the end of the previous peel allowed, and ``ENABLE`` = 0 kept that window. After the procedure between experiments, the experiment's first window was window 3 with both faces open and its second was window 1 with the lower face closed, which ends at the round limit. After power-up, window 1 took ``CLOSE_FIRST`` at its reset value.
+     - serious
+     - The ingress opens the window at step 1, but the window is numbered and takes the registers at its first accepted beat, and ``CMD_WIN_START`` with the faces goes to the banks the cycle after (specification, "Windows of an experiment").
+     - ``faces`` (the procedure right after both resets and after a two-window experiment, with waits from 2 to 900 cycles), ``registers`` (``WINDOW`` before and after a window's first beat)
+   * - C2
+     - Both resets reached the port handshakes only through the two registers of the reset stage, so ``lft_ready`` and ``rgt_ready`` were 1 at the first three edges that sampled ``rst_n`` low and took beats that the ingress reset then discarded, and ``BVALID`` and ``RVALID`` stayed 1 at the second and third ``cfg_clk`` edges of ``cfg_rst_n``.
+     - moderate
+     - The top gates the readies with the ``rst_n`` pin, and the skid buffer and the AXI4-Lite response valids take their reset pins. ``rst_n`` takes 40% of the period outside, so that its path to the ready ports keeps 20%.
+     - every run, from the first edge of each reset; ``core_reset`` (beats offered from that edge to a window open without a beat), ``cfg_reset`` (a write and a read left waiting for their responses)
+   * - C3
+     - ``RECORDS`` and ``IGNORED`` counted in 13 bits, so a window of 4,096 records a side read 0 in both.
+     - moderate
+     - 14-bit counts from the ingress to the register file.
+     - ``dense`` (one record a side on every vertex, with crossing growth 2 and then 0)
+   * - C4
+     - The top's flow repaired setup and hold before it put delay buffers in front of the partitions' clock pins and behind the early clock gates, which move launch clocks by up to about 80 ps at SS, so the first repair's hold cells kept the surplus of the earlier launch clocks.
+     - minor
+     - One repair of setup and hold, after every clock delay is in place.
+     - the top's clock tree stage, with hold buffer counts before and after in the run record
+   * - C5
+     - The hand-off set held three of the ECO rounds' seven scripts, so the base round stopped at its fourth line from the hand-off folder.
+     - minor
+     - The hand-off copies every script that the rounds source or run.
+     - ``make handoff`` and ``make handoff-readback``
