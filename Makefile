@@ -170,6 +170,9 @@ handoff: views-wsu_bank views-wsu_ingress views-wsu_top $(foreach level,$(LEVELS
 	$(foreach entry,$(handoff_entries),$(call handoff_sdc,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry))),$(word 4,$(subst :, ,$(entry)))))
 	mkdir -p $(HANDOFF_DIR)/eco/833
 	cp $(addprefix flow/scripts/,$(HANDOFF_ECO_SCRIPTS)) $(HANDOFF_DIR)/eco/
+	for name in $$(grep -ho 'WSU_SCRIPTS)/[a-z_0-9]*\.tcl' $(HANDOFF_DIR)/eco/*.tcl | sed 's|.*/||' | sort -u); do \
+		test -f $(HANDOFF_DIR)/eco/$$name || { echo "HANDOFF: eco/ lacks $$name, which a round sources"; exit 1; }; \
+	done
 	cp eco/833/constraints.patch $(HANDOFF_DIR)/eco/833/
 	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > ../handoff.sha256 && mv ../handoff.sha256 SHA256SUMS
 	@echo "HANDOFF: $$(find $(HANDOFF_DIR) -type f | wc -l) files in $(HANDOFF_DIR)"
