@@ -456,6 +456,7 @@ module wsu_tb;
   // later window can overwrite them first. A window cut off by rst_n hands over to the next one at the same
   // drive point, so that with offer_in_reset its first beat is offered to the first edge of the reset. A beat
   // whose handshake falls on an edge that samples rst_n low is lost with the reset, so it is offered again.
+  // A window with first_beat_at offers its first beat on both sides for that clk edge and no earlier.
   task automatic drive_side(int side);
     bit empty = 0;
     bit cut = 0;
@@ -480,6 +481,11 @@ module wsu_tb;
         bit was_opened = window.opened;
         bit was_offered = offered;
         if (stream_ready[side] && rst_n) window.opened = 1;
+        if (!offered && beat == 0 && cycle + 1 < window.first_beat_at) begin
+          stream_valid[side] = 0;
+          tick();
+          continue;
+        end
         if (!offered) begin
           if ((stream_gap_permille > 0 && $urandom_range(999) < stream_gap_permille) || (final_beat && !last_released(window))) begin
             bit was_holding = window.holding[side];
@@ -2261,6 +2267,136 @@ module wsu_tb;
     wait_idle();
 
     test_clear_sweep();
+    test_write_timing();
+  endtask
+
+  // WRITE TIMING
+  // A LENGTH write is timed against the first beat of a window held open without a beat, for each offset from
+  // the edge that takes the later of AW and W to the edge that takes the beat. AW and W go at one cfg_clk edge,
+  // or one of them a cfg_clk cycle after the other. The later one is always taken on a cfg_clk edge, so even
+  // offsets put the beat on a cfg_clk edge and odd offsets between two.
+  // LENGTH holds the window's own number n before the write and n + 1 after it. The window's upper face is
+  // therefore open when the write applies to it and closed when it comes too late, and the window after it,
+  // number n + 1, closes its upper face in either case. Each write is the only one in flight, so no earlier
+  // write response is waiting when it is taken.
+  localparam int WRITE_AHEAD = 2;              // clk cycles by which a write must lead the first beat
+  localparam int WRITE_OFFSET_FIRST = -2;
+  localparam int WRITE_OFFSET_LAST = 6;
+  localparam int WRITE_ORDERS = 3;
+  localparam string WRITE_ORDER_NAMES[WRITE_ORDERS] = '{"AW and W at one edge", "W a cfg_clk cycle after AW",
+                                                         "AW a cfg_clk cycle after W"};
+
+  longint timed_address_edge;
+  longint timed_data_edge;
+  longint timed_beat_edge;
+
+  // Handshakes are sampled late in the clk low phase, after every drive point, and dated by the edge that
+  // takes them.
+  task automatic watch_handshakes(longint last_edge);
+    timed_address_edge = -1;
+    timed_data_edge = -1;
+    timed_beat_edge = -1;
+    while (cycle < last_edge) begin
+      @(negedge clk);
+      #(period_ns * 3.0 / 8.0);
+      if (timed_address_edge < 0 && s_axil_awvalid && s_axil_awready) timed_address_edge = cycle + 1;
+      if (timed_data_edge < 0 && s_axil_wvalid && s_axil_wready) timed_data_edge = cycle + 1;
+      if (timed_beat_edge < 0 && rst_n && ((stream_valid[LEFT] && stream_ready[LEFT]) || (stream_valid[RIGHT] && stream_ready[RIGHT])))
+        timed_beat_edge = cycle + 1;
+    end
+  endtask
+
+  task automatic test_write_timing();
+    wait_idle();
+    for (int order = 0; order < WRITE_ORDERS; order++) begin
+      string this_window = "";
+      string next_window = "";
+      for (int offset = WRITE_OFFSET_FIRST; offset <= WRITE_OFFSET_LAST; offset++) begin
+        bit outcome;
+        write_before_beat(order, offset, outcome);
+        if (outcome) this_window = {this_window, $sformatf(" %0d", offset)};
+        else next_window = {next_window, $sformatf(" %0d", offset)};
+      end
+      note($sformatf("LENGTH write with %s, clk cycles ahead of the first beat: applied to that window at%s, to the next at%s",
+                     WRITE_ORDER_NAMES[order], this_window == "" ? " none" : this_window, next_window == "" ? " none" : next_window));
+    end
+    write_experiment(0);
+    set_configuration(MAX_ROUNDS_RESET);
+  endtask
+
+  task automatic write_before_beat(int order, int offset, output bit applied);
+    window_t window;
+    window_t following;
+    int number = next_number;
+    int address_lag = order == 2;
+    int data_lag = order == 1;
+    longint address_edge;
+    longint data_edge;
+    longint later_edge;
+    longint beat_edge;
+    longint measured;
+    logic [31:0] status;
+    logic [31:0] window_value;
+    bit done;
+    logic [1:0] response;
+    string what = $sformatf("LENGTH write with %s, %0d clk cycles ahead of the first beat of window %0d", WRITE_ORDER_NAMES[order], offset, number);
+
+    // window open without a beat, LENGTH at its number
+    write_experiment(number);
+    while (stream_ready[LEFT] !== 1 || stream_ready[RIGHT] !== 1) tick();
+
+    // planned edges
+    // The earlier of AW and W goes two cfg_clk cycles ahead, so that a beat two cycles before the later one
+    // can still be planned.
+    align_cfg();
+    address_edge = cycle + 5 + 2 * address_lag;
+    data_edge = cycle + 5 + 2 * data_lag;
+    later_edge = address_edge > data_edge ? address_edge : data_edge;
+    beat_edge = later_edge + offset;
+
+    set_configuration(MAX_ROUNDS_RESET, 0, offset >= WRITE_AHEAD ? number + 1 : number);
+    window = pair_window(what, 20, 8, 20, 9);
+    window.first_beat_at = beat_edge;
+    window.hold_last = 1;
+    submit(window);
+    set_configuration(MAX_ROUNDS_RESET, 0, number + 1);
+    following = pair_window($sformatf("after the %s", what), 20, 8, 20, 9);
+    submit(following);
+
+    // timed write
+    fork
+      watch_handshakes((beat_edge > later_edge ? beat_edge : later_edge) + 1);
+      begin
+        while (cycle < (address_edge < data_edge ? address_edge : data_edge) - 1) @(negedge clk);
+        u_axil.write(REG_EXPERIMENT, number + 1, 4'hF, done, response, 1, address_lag, data_lag);
+      end
+    join
+    experiment_expected = number + 1;
+    if (!done || response != 2'b00) fail($sformatf("%s: not completed with OKAY", what));
+    if (timed_address_edge != address_edge || timed_data_edge != data_edge || timed_beat_edge != beat_edge)
+      fail($sformatf("bench: %s planned AW, W and beat at edges %0d, %0d and %0d, taken at %0d, %0d and %0d", what,
+                     address_edge, data_edge, beat_edge, timed_address_edge, timed_data_edge, timed_beat_edge));
+    measured = timed_beat_edge - (timed_address_edge > timed_data_edge ? timed_address_edge : timed_data_edge);
+
+    // faces of the window
+    while (window.first_beat_cycle < 0 || cycle < window.first_beat_cycle + FIRST_BEAT_SETTLE) tick();
+    read_reg(REG_STATUS, status);
+    read_reg(REG_WINDOW, window_value);
+    window.hold_last = 0;
+    applied = !status[3];
+    if (window_value !== number) fail($sformatf("%s: WINDOW %0d, expected %0d", what, window_value, number));
+    if (status[2] !== 0) fail($sformatf("%s: lower face closed", what));
+    if (applied != (measured >= WRITE_AHEAD))
+      fail($sformatf("%s: applies to %s window, but a write whose address and data are taken %0d clk cycles ahead of the beat applies to %s",
+                     what, applied ? "that" : "the next", measured, measured >= WRITE_AHEAD ? "that window" : "the next"));
+
+    // faces of the next window
+    wait_idle();
+    read_reg(REG_STATUS, status);
+    read_reg(REG_WINDOW, window_value);
+    if (window_value !== number + 1 || status[3:2] !== 2'b10)
+      fail($sformatf("%s: the next window reads WINDOW %0d and STATUS faces 0x%01h, expected %0d with the upper face closed",
+                     what, window_value, status[3:0] & 4'hC, number + 1));
   endtask
 
   // MAIN

@@ -81,14 +81,16 @@ module wsu_tb_axil (
 
   // WRITE
   // done stays 0 when the configuration reset cuts the transaction off. With immediate set, the caller stands
-  // at the clk falling edge of a timing point and the address and data go out in that cfg_clk cycle.
+  // at the clk falling edge of a timing point and the address and data go out in that cfg_clk cycle, each
+  // after its lag in cfg_clk cycles.
   task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
-                       output bit done, output logic [1:0] response, input bit immediate = 0);
+                       output bit done, output logic [1:0] response, input bit immediate = 0,
+                       input int address_lag = 0, input int data_lag = 0);
     bit address_left = 1;
     bit data_left = 1;
     bit response_left = 1;
-    int address_wait = delay();
-    int data_wait = delay();
+    int address_wait = delay() + address_lag;
+    int data_wait = delay() + data_lag;
     int response_wait = delay();
     done = 0;
     response = 2'b11;

@@ -109,6 +109,7 @@ package wsu_tb_model;
     bit hold_last;
     bit holding[2];
     int skew;
+    longint first_beat_at = -1;                // clk edge that is to take the first beat, -1 for any
     logic [11:0] write_address[$];             // register writes issued after the first beat
     logic [31:0] write_data[$];
     bit writes_done;
