@@ -241,7 +241,7 @@ These faults were found in release 2.0 after every level had been laid out, and 
      - The sequencer opened the next window, numbered it and sampled ``CTRL`` and ``EXPERIMENT`` as soon as ``ENABLE``, a free bitmap half and the end of the previous peel allowed, and ``ENABLE`` = 0 kept that window. After the procedure between experiments, the experiment's first window was window 3 with both faces open and its second was window 1 with the lower face closed, which ends at the round limit. After power-up, window 1 took ``CLOSE_FIRST`` at its reset value.
      - serious
      - The ingress opens the window at step 1, but the window is numbered and takes the registers at its first accepted beat, and ``CMD_WIN_START`` with the faces goes to the banks the cycle after (specification, "Windows of an experiment").
-     - ``faces`` (the procedure right after both resets and after a two-window experiment, with waits from 2 to 900 cycles), ``registers`` (``WINDOW`` before and after a window's first beat)
+     - ``faces`` (the procedure right after both resets and after a two-window experiment, with waits from 2 to 900 cycles), ``registers`` (``WINDOW`` before and after a window's first beat, and a write of ``LENGTH`` swept from 2 cycles after to 6 cycles before the first beat, which applies to the window exactly from 2 cycles before)
    * - C2
      - Both resets reached the port handshakes only through the two registers of the reset stage, so ``lft_ready`` and ``rgt_ready`` were 1 at the first three edges that sampled ``rst_n`` low and took beats that the ingress reset then discarded, and ``BVALID`` and ``RVALID`` stayed 1 at the second and third ``cfg_clk`` edges of ``cfg_rst_n``.
      - moderate
