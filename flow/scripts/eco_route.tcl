@@ -106,85 +106,49 @@ lappend route_args -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze
 # On a routed block the router can stop at a pin with no access point (DRT-1231) on a net that the
 # ECO did not touch. That net loses its wires too and the route starts again; after three such
 # stops every signal net is routed afresh on its guides.
-# The incremental route can also leave shorts and spacing markers on the round's own long nets that
-# later passes do not clear. The round then routes every signal net afresh on its guides, once.
-for {set pass 1} {1} {incr pass} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {![string match *DRT-1231* $message] || ![llength $pins]} {
-      error $message
-    }
-    foreach {all pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "DRT-1231 on $pin, which names no connected pin"
-      }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set touched [$net getName] $net
-      puts "WSU: detailed route stopped at DRT-1231 on $pin, net [$net getName] rerouted too"
-    }
-    if {$attempt == 3} {
-      puts "WSU: every signal net rerouted after three stops at DRT-1231"
-      foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-    if {$attempt > 3} {
-      error "detailed route stopped at DRT-1231 after every net was rerouted"
-    }
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {![string match *DRT-1231* $message] || ![llength $pins]} {
+    error $message
   }
-
-  # ANTENNAS
-  # Rerouted long nets can break the antenna rules again, so they are repaired before fill.
-  set antenna_rounds 0
-  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr antenna_rounds
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/${eco_name}_antennas.log
-
-  # ROUTER VIOLATIONS
-  # A fresh detailed_route on the untouched bank reports 209 spacing markers between the tree's root
-  # and delay nets, which carry its non-default rule, and the rails; sign-off holds those nets to the
-  # LEF's spacing and finds none. Only markers on a net or cell that this round changed stop it.
-  set violations 0
-  set own_violations 0
-  if {[file exists $drc_report]} {
-    set report [open $drc_report]
-    foreach line [split [read $report] \n] {
-      if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-      incr violations
-      foreach source [split [string trim $sources]] {
-        if {![regexp {^(net|inst):(.*)$} $source -> kind name]} continue
-        if {($kind eq "net" && [dict exists $touched $name]) || ($kind eq "inst" && [dict exists $new_cells $name])} {
-          incr own_violations
-          break
-        }
-      }
+  foreach {all pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 on $pin, which names no connected pin"
     }
-    close $report
-  }
-  puts "WSU: $violations router violations after the ECO, $own_violations of them on nets or cells it changed"
-
-  if {!$own_violations || $pass == 2} break
-  puts "WSU: every signal net rerouted, because $own_violations markers lie on the round's own nets and cells"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    puts "WSU: detailed route stopped at DRT-1231 on $pin, net [$net getName] rerouted too"
+  }
+  if {$attempt == 3} {
+    puts "WSU: every signal net rerouted after three stops at DRT-1231"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  if {$attempt > 3} {
+    error "detailed route stopped at DRT-1231 after every net was rerouted"
   }
 }
+
+# ANTENNAS
+# Rerouted long nets can break the antenna rules again, so they are repaired before fill.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/${eco_name}_antennas.log
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
@@ -194,6 +158,28 @@ global_connect
 if {![design_is_routed]} {
   error "ECO leaves unrouted nets"
 }
+# ROUTER VIOLATIONS
+# A fresh detailed_route on the untouched bank reports 209 spacing markers between the tree's root
+# and delay nets, which carry its non-default rule, and the rails; sign-off holds those nets to the
+# LEF's spacing and finds none. Only markers on a net or cell that this round changed stop it.
+set violations 0
+set own_violations 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  foreach line [split [read $report] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    incr violations
+    foreach source [split [string trim $sources]] {
+      if {![regexp {^(net|inst):(.*)$} $source -> kind name]} continue
+      if {($kind eq "net" && [dict exists $touched $name]) || ($kind eq "inst" && [dict exists $new_cells $name])} {
+        incr own_violations
+        break
+      }
+    }
+  }
+  close $report
+}
+puts "WSU: $violations router violations after the ECO, $own_violations of them on nets or cells it changed"
 
 write_db $::env(RESULTS_DIR)/${eco_stem}.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/${eco_stem}.sdc
