@@ -25,3 +25,7 @@ export PDN_TCL = $(WSU_SCRIPTS)/partition_pdn.tcl
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+
+# CLOCK TREE
+# After the shared post-tree steps, long branches of the tree get repeaters.
+export POST_CTS_TCL = $(WSU_SCRIPTS)/wsu_ingress_cts.tcl
