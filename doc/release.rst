@@ -39,6 +39,16 @@ What changed since 1.1
   on the synthesized ingress, whose root compare let the unknown register through where silicon
   holds a defined value (``runs/xcheck_2_0.rst``).
 - **Review.** The design review table has rows B1 to B6 of the review of revision B.
+- **Repairs.** Five faults found after the first layout of release 2.0 are repaired (review rows C1
+  to C5). A window is numbered and takes ``CTRL`` and ``EXPERIMENT`` at its first accepted beat, and
+  ``CMD_WIN_START`` reaches the banks the cycle after it, so the procedure between experiments
+  closes the faces of the experiment's own first and last windows however long software takes.
+  The stream readies are gated with the ``rst_n`` pin, and ``cor_valid``, ``BVALID`` and ``RVALID``
+  take their reset pins, so no port takes a transfer while the logic behind it is in reset;
+  ``rst_n`` now takes 40% of the period outside. ``RECORDS`` and ``IGNORED`` count to 8,192. The
+  top repairs setup and hold once, after every clock delay is in place, and the hand-off set holds
+  every script of the ECO rounds. The 833 MHz top's frozen table is the base's netlist when its
+  round changes no cell.
 
 Throughput
 ~~~~~~~~~~
@@ -77,7 +87,10 @@ Verdicts
 
 Every level was built from an empty build folder at commit ``3339816`` and judged at both clocks,
 the top by a resumed ``make signoff`` at ``93d4d51`` (``runs/release_2_0.rst``). That build predates
-``pick_root``'s reset and the top's hold pass, so release 2.0 is not signed off and not tagged.
+``pick_root``'s reset, the top's hold pass and the repairs, so release 2.0 is not signed off and not
+tagged. The table gives that build's verdicts. In the rebuild after the repairs
+(``runs/release_2_0_repairs.rst``) the bank gave SIGNOFF PASS at both clocks with the same figures,
+and the ingress's base ECO round failed, so neither the ingress nor the top was judged.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +113,11 @@ the top by a resumed ``make signoff`` at ``93d4d51`` (``runs/release_2_0.rst``).
 What stays open
 ~~~~~~~~~~~~~~~
 
+- The ingress after the repairs. Its left stream's port registers hang on a clock leaf fed over
+  72 um and come 102 ps after the mean arrival at FF, so the ``lft_valid`` path into
+  ``u_left.u_stream.stream_ready`` misses hold by 9 to 10.5 ps at FF with setup near 1 ps at SS,
+  and the base round's reroute stops at DRT-1231 on two scan-enable pins that it does not touch.
+  The top follows the ingress.
 - The top's hold miss, fixed by the flow's hold pass on a copy of its database but not yet signed
   off, and its port skew miss on the skid buffer's registers, which needs a change to the clock tree
   or the ECO round. Flat timing, port skew across levels and the hand-off read-back fail on the same
@@ -109,11 +127,13 @@ What stays open
   69.9 ps, and the top on 7 ``cfg_clk`` clock pins at 92.5 ps, which led to the changed ECO rounds
   of ``1d70074`` and ``de91b1a``. The second one, at ``ddff210`` (``runs/clean_run_2_0_second.rst``),
   passes the bank and the ingress at both clocks, the ingress after its two stale pending rows were
-  removed and its runs repeated on the same databases. The top had not reached its ECO round when
-  this was written, and the run is to be resumed in the same build folder.
+  removed and its runs repeated on the same databases. Its machine was replaced before the run
+  could be resumed, so its top was never judged, and the repairs now change the ingress and the
+  top.
 - ``make throughput`` and the top's throughput goal fail on the joined windows, and
   ``make reset-mutants`` catches 3 of 8 gates, the survivors argued masked.
-- The twelve bench runs take about 100 s against 40.
+- The twelve bench runs take about 100 s against 40 on the earlier machine and 57.7 s on the
+  present one.
 - Release 1.x's other limits stand, apart from those that release 2.0 removes: the time faces, the
   scan chain balance, the correction handshake path, the hold buffers of the top's flow and the
   unused partition ports.

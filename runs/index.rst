@@ -636,5 +636,35 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 23,531
      - 
      - clean_run_2_0_second.rst
+   * - rebuild after the repairs of release 2.0 (3f8b522 to 64378f9), bank
+     - sign-off at both clocks: PASS, every figure as before
+     - +32.1 at SS; +19.6 at 833 MHz
+     - 
+     - +7.5 at FF
+     - 
+     - pass
+     - 24,046
+     - 
+     - release_2_0_repairs.rst
+   * - same rebuild, ingress base and its ECO round (round's own timing)
+     - routed; base ECO round fails (DRT-1231, markers on its own nets)
+     - +1.0 at SS before the round, -22.6 after
+     - 
+     - -10.5 at FF before, -8.8 after
+     - 
+     - 0 router violations in the base; 151 after the round
+     - 24,157
+     - 
+     - release_2_0_repairs.rst
+   * - top, clock tree stage on a scratch build: old and new repair order (flow timing)
+     - hold buffers 3,697 and 3,079
+     - +2.6 at SS, both
+     - 
+     - -57.3 (193 endpoints) and -57.2 (281) at FF
+     - 
+     - not routed
+     - 21,408 and 20,790
+     - 
+     - release_2_0_repairs.rst
 
 Utilization counts cells, taps and macros over the core. At the top it counts the partitions as macros.

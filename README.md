@@ -4,7 +4,9 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 ![wsu_top routed: four banks at the corners, the ingress below the spine in the middle column](runs/wsu_top_route.png)
 
-**Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`). Every level of release 2.0 is now routed and judged at both clocks (`runs/release_2_0.rst`): `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at 800 and 833 MHz, and `wsu_top` gives SIGNOFF FAIL at both on two items. Six scan inputs of `cfg_clk` registers miss hold by up to 7.9 ps at FF, because the top's ECO round repairs hold before the clock leaves it splits have wires; the flow now has a hold pass after that round's reroute, and on a copy of the routed top with it sign-off's slack check passed every item (hold +5.2 ps at FF, `5a25049`). The 136 port registers on `clk`, most of them the new skid buffer's along the bottom edge, spread 104.3 ps from the mean against 62.5 ps; a new step of the ECO round gives them leaves of their own near the mean and brought that to 31.6 ps on a copy of the top in the flow's own timing (`12b222c`), which sign-off has not judged yet. The top's 833 MHz run also stops on its frozen check, because the round changed no cell and the command refuses a database equal to its start (listed as a fault of the command). The four-state reset check now passes, with `pick_root` reset (`runs/xcheck_2_0.rst`). Release 2.0 is not tagged. Its first clean `make signoff`, at `e718097` (`runs/clean_run_2_0.rst`), failed the ingress on one hold endpoint and one clock pin, and the top on 7 `cfg_clk` clock pins, which led to changes of both ECO rounds (`1d70074`, `de91b1a`). The second clean `make signoff` started at 06:10 UTC on 2026-12-26 from a fresh clone of `ddff210` and an empty build folder (`runs/clean_run_2_0_second.rst`). In it `wsu_bank` gives SIGNOFF PASS at both clocks, and `wsu_ingress` SIGNOFF PASS at 800 MHz (setup +16.9 ps at SS, hold +5.1 ps at FF, clock slew 23.7 ps at TT) and at 833 MHz (setup +11.0 ps, hold +5.1 ps), once its two pending rows, under which nothing failed any more, were removed (`b5a70c0`) and the two runs repeated on the same databases. At 11:45 UTC, when this was written, that run had finished the top's hold stage after detailed routing (hold buffers 3,633 to 3,039, hold at FF +2.8 ps in the flow's timing), and the top's ECO rounds, its sign-off at both clocks and the own checks on the routed top had not run. The session that started the run ends before they can finish, so the run is to be resumed with the same command in the same clone and build folder, which redoes only the stage that was stopped and those after it. Release 2.0 is signed off and tagged only when the top passes in that run.
+**Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`).
+
+Five faults of release 2.0 were then repaired (review rows C1 to C5): a window is now numbered and takes `CTRL` and `EXPERIMENT` at its first accepted beat, so the procedure between experiments closes the faces of the right windows; the stream readies are gated with the `rst_n` pin and `cor_valid`, `BVALID` and `RVALID` take their reset pins; `RECORDS` and `IGNORED` count to 8,192; the top repairs setup and hold once, after every clock delay is in place; and the hand-off set holds every ECO script. The 833 MHz top's frozen table now follows its round (a netlist start when the round changes no cell), so the former `tool:` row is gone. The bench has a check for each fault, each seen to fail on the RTL before the repairs, and all twelve runs pass on the repaired RTL. The rebuild of 2026-12-26 on a new machine (`runs/release_2_0_repairs.rst`, commits `3f8b522` to `64378f9`) reproduced `wsu_bank` exactly, with SIGNOFF PASS at 800 and 833 MHz. The repaired `wsu_ingress` routed without a router violation, but its base ECO round failed: the port registers of the left stream sit on a clock leaf fed over a long wire, 102 ps after the mean arrival at FF, so the `lft_valid` path into `u_left.u_stream.stream_ready` misses hold by 9 to 10.5 ps at FF with setup at SS near 1 ps, and the round's incremental route stops at DRT-1231 on two scan-enable pins and leaves shorts on the rerouted net. The ingress is therefore neither judged nor given views, and the top was not built in the flow. On a scratch build the top's single hold repair took its hold buffers at the end of the clock tree stage from 3,697 to 3,079. Release 2.0's other layout figures below come from the builds before the repairs (`runs/release_2_0.rst`, `runs/clean_run_2_0.rst`, `runs/clean_run_2_0_second.rst`), whose top was last judged with SIGNOFF FAIL on hold and port skew; the second clean run of `ddff210` was lost with its machine before its top finished. Release 2.0 is not tagged.
 
 **Release 1.1, not signed off as a whole.** Release 1.1 (tag `v1.1`) keeps release 1.0's RTL, flow, constraints and layouts, and measures the throughput requirement on a design-density workload derived from circuit-level noise and two emulated window decoders (`doc/spec.rst`, "Design-density workload"). On it, 703 of the 1,000 windows of each set meet 2,500 cycles, and the worst takes 166,389 cycles (`runs/throughput.rst`), against 87,470 on release 1.0's workload, which stays as the stress run. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks in release 1.1's own runs, with every figure equal to release 1.0's (`runs/release_1_1.rst`). `wsu_top` is SIGNOFF OPEN at both clocks on its throughput goal alone, with 27 and 28 checks passed and every other figure equal to release 1.0's; these top runs ended after the tag, on the same build and code. With the release bars (`--release`), applied after the tag on `dfbfd12` on the same build, both partitions pass at both clocks and the top fails at both on the throughput goal alone, as in release 1.0. Every own check passes but `make throughput` and `make reset-mutants`. Release notes are in `doc/release.rst`, and integration notes for the chip in `doc/integration.rst`.
 
@@ -12,12 +14,12 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 ## Targets and measured results
 
-Figures are release 2.0's unless a row names release 1.x. Layout and sign-off figures come from the build of `runs/release_2_0.rst`: every level built from an empty build folder at commit `3339816`, the top finished and all six runs judged by a resumed `make signoff` at `93d4d51` (same flow, constraints and RTL), and the own checks run on it with their make targets (`runs/signoff.csv`). That build predates `pick_root`'s reset (`59fa8e5`), the top's hold pass (`5a25049`) and the routing thread counts (`47e1855`), and it is not the one clean run that signs a release off. Release 1.x's figures are from the clean run of `make signoff` on `2e6c1ab` (`runs/clean_run.rst`) and release 1.1's runs (`runs/release_1_1.rst`). Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
+Figures are release 2.0's unless a row names release 1.x. The rebuild after the repairs (`runs/release_2_0_repairs.rst`) gave the bank's figures again, equal in every row, and judged no other level. Layout and sign-off figures come from the build of `runs/release_2_0.rst`: every level built from an empty build folder at commit `3339816`, the top finished and all six runs judged by a resumed `make signoff` at `93d4d51` (same flow, constraints and RTL), and the own checks run on it with their make targets (`runs/signoff.csv`). That build predates `pick_root`'s reset (`59fa8e5`), the top's hold pass (`5a25049`) and the routing thread counts (`47e1855`), and it is not the one clean run that signs a release off. Release 1.x's figures are from the clean run of `make signoff` on `2e6c1ab` (`runs/clean_run.rst`) and release 1.1's runs (`runs/release_1_1.rst`). Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off at 800 MHz | SIGNOFF PASS at every level | release 2.0: bank PASS, ingress PASS, **top FAIL** on hold (-7.9 ps) and port skew (104.3 ps); release 1.1: bank and ingress PASS, top OPEN on the throughput goal alone | `make signoff-LEVEL`, `runs/release_2_0.rst` |
-| Sign-off at 833 MHz (ECO) | SIGNOFF PASS at every level | release 2.0: bank PASS, ingress PASS, **top FAIL** on hold, port skew and its frozen check (an error: the round changed no cell); release 1.1 as at 800 MHz | `make signoff-eco833-LEVEL` |
+| Sign-off at 800 MHz | SIGNOFF PASS at every level | release 2.0: bank PASS, ingress PASS, **top FAIL** on hold (-7.9 ps) and port skew (104.3 ps); after the repairs, bank PASS again, the ingress's base ECO round fails and the ingress and top are not judged; release 1.1: bank and ingress PASS, top OPEN on the throughput goal alone | `make signoff-LEVEL`, `runs/release_2_0.rst` |
+| Sign-off at 833 MHz (ECO) | SIGNOFF PASS at every level | release 2.0: bank PASS, ingress PASS, **top FAIL** on hold, port skew and its frozen check (an error: the round changed no cell, since judged from the base's netlist, `1fc4d86`); after the repairs, bank PASS again and ingress and top not judged; release 1.1 as at 800 MHz | `make signoff-eco833-LEVEL` |
 | Release bars | SIGNOFF PASS with `--release` at every level | not run on release 2.0; release 1.0 and 1.1: bank and ingress PASS at both revisions, top FAIL at both on the throughput goal alone (`runs/release_1_1.rst`) | `signoff run --release` |
 | Outline | top 66,820 um2, bank 8,950, ingress 10,130 | 66,815.1, 8,946.8 and 10,122.5 um2, at both revisions of releases 1.x and 2.0 | sign-off goal `die_area_um2` |
 | Core clock, setup at SS | 1.25 ns, func | +32.1 ps (bank), +14.1 ps (ingress), +46.7 ps (top); release 1.1: +32.5, +15.1 and +48.5 ps | sign-off `slack` |
@@ -45,7 +47,7 @@ Figures are release 2.0's unless a row names release 1.x. Layout and sign-off fi
 | Channels between partitions | under 10 um | 9.50 um (columns), 8.62 um (rows) on the routed top | `make check-floorplan-routed-top` |
 | Find hop | at most 6 cycles without contention | fastest hop 6 cycles for each of the 16 ordered pairs of banks (78,790 hops in three bench runs), on the RTL and with the routed bank netlist | `make find-hop`, `make find-hop-netlist` |
 | Peak rate | four find or union steps a cycle | 4, in 1,748 cycles of the three runs; 1.38 on average in cycles with a step | `make find-hop` |
-| Bench on RTL | every run passes, under 40 s together | 12 of 12 pass; **85.4 s** together in `make sim` on an idle machine, 39.7 s of it the workload run, whose 16 windows alone take 2.4 million cycles (listed below; `runs/bench_time.rst`, on `dfbfd12`) | sign-off `bench`, `make sim` |
+| Bench on RTL | every run passes, under 40 s together | 12 of 12 pass on the repaired RTL; **57.7 s** together in `make sim` on the machine of `runs/release_2_0_repairs.rst` (bench of `08b2b66`), 29.8 s of it the workload run; 85.4 s on the earlier machine at `dfbfd12` (listed below; `runs/bench_time.rst`) | sign-off `bench`, `make sim` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (one exclusion) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; bank 27 of 30 and 18 of 20; ingress 29 of 30 and 18 of 20 (all draws, control draws) | sign-off `mutants` |
 | Scan chains | each flushed | 19 chains and 22,718 scan flops flushed through the routed top at both revisions, the longest 1,320 flops, 13.21 us a pattern at 100 MHz (release 1.1: 16 chains, 3,675 flops) | `make scan-shift`, `make scan-shift-eco833` |
@@ -85,7 +87,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make early` | `signoff run --early` on every level |
 | `bash .ci/run` | what CI runs on every landing |
 
-The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, the find-hop check, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On the release commit `7d3a636` (tag `v1.1`) it passed all 12 steps in 48 minutes from a clean checkout with an empty HOME, on a machine shared with the release's sign-off runs; on `30a00b2`, which adds the bench time record, in 36 minutes beside the release bars' runs; on `a8114de` (tag `v1.0`) it passed in 22 minutes. On `568f688`, which carries release 2.0's RTL, bench, model and throughput record, it passed all 12 steps in 58 minutes with an empty HOME, on a machine shared with release 2.0's layout runs. On `dae6e99`, which adds the reset-mutant record of release 2.0, it passed all 12 steps in 55 minutes in the same way. On `7077316` it passed all 12 steps in 55 minutes beside the top's routing run. On `5e485b1`, which adds the clock leaf split's change and the clean run's top figures, it passed all 12 steps in 53 minutes with an empty HOME. On `43d7d9f`, which changes the ingress's ECO round and records the first clean run of release 2.0, it passed all 12 steps in 49 minutes with an empty HOME, beside that run's top. On `cb5e67f`, which adds `pick_root`'s reset and the parallel own checks of `make signoff`, it passed all 12 steps in 52 minutes, and on `255456c`, which adds the top's hold pass, the routing thread counts and release 2.0's layout record, in 50 minutes, both with an empty HOME beside release 2.0's sign-off runs.
+The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, the find-hop check, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On the release commit `7d3a636` (tag `v1.1`) it passed all 12 steps in 48 minutes from a clean checkout with an empty HOME, on a machine shared with the release's sign-off runs; on `30a00b2`, which adds the bench time record, in 36 minutes beside the release bars' runs; on `a8114de` (tag `v1.0`) it passed in 22 minutes. On `568f688`, which carries release 2.0's RTL, bench, model and throughput record, it passed all 12 steps in 58 minutes with an empty HOME, on a machine shared with release 2.0's layout runs. On `dae6e99`, which adds the reset-mutant record of release 2.0, it passed all 12 steps in 55 minutes in the same way. On `7077316` it passed all 12 steps in 55 minutes beside the top's routing run. On `5e485b1`, which adds the clock leaf split's change and the clean run's top figures, it passed all 12 steps in 53 minutes with an empty HOME. On `43d7d9f`, which changes the ingress's ECO round and records the first clean run of release 2.0, it passed all 12 steps in 49 minutes with an empty HOME, beside that run's top. On `cb5e67f`, which adds `pick_root`'s reset and the parallel own checks of `make signoff`, it passed all 12 steps in 52 minutes, and on `255456c`, which adds the top's hold pass, the routing thread counts and release 2.0's layout record, in 50 minutes, both with an empty HOME beside release 2.0's sign-off runs. On `3800452`, which carries the repairs of release 2.0 and their bench checks, it passed all 12 steps in 33 minutes with an empty HOME on the new machine, beside the rebuild's sign-off runs.
 
 ## Documents
 
@@ -100,13 +102,13 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 ## Open items
 
 - **Seam throughput (review M1).** Release 2.0 opens the time faces (review W1, B1 to B4), so no window ends at the round limit and 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles (`runs/throughput_2_0.rst`). The windows that the model's 100,000-window extension joined to the sets need 24 to 62 rounds and take up to 189,417 cycles, because each round scans every live word three times; `make throughput` and the top's goal `bench_window_cycles` fail on them. Release 2.1's frontier rounds bring the model's worst window to 15,553 and 12,535 cycles, and the floor of any schedule of half-edge rounds on these memories is 4,272 and 3,936, so some of these windows cannot meet 2,500 with half-edge growth (`doc/model.rst`).
-- **Bench time.** Sign-off's bench check passes with the note that the twelve runs took 101 s against 40 on a shared machine (CI on `568f688`). The workload run plays the 16 slowest windows of release 2.0's measurement, about 2.6 million cycles, and `long_window` holds a window past 2^20 cycles, so the limit follows the throughput fix (`runs/bench_time.rst` gives release 1.1's analysis).
+- **Bench time.** Sign-off's bench check passes with the note that the twelve runs took 101 s against 40 on a shared machine (CI on `568f688`); on the machine of the rebuild after the repairs they take 57.7 s. The workload run plays the 16 slowest windows of release 2.0's measurement, about 2.6 million cycles, and `long_window` holds a window past 2^20 cycles, so the limit follows the throughput fix (`runs/bench_time.rst` gives release 1.1's analysis).
 - **Load phase.** On the stress workload the RTL's load takes about 930 cycles for 300 records against its budget of 450, because every repeated root runs a full union (review M2). Two record lanes bring the model's worst window to 446.
 - **Bank network ports** reach 20.62 um from the die's centre line in the upper banks and 16.27 um in the lower ones on release 2.0's routed top (the floorplan check's figure, `runs/release_2_0.rst`), where the plan asks for 15 um. Release 1.1 reached 20.7 um.
-- **Ingress** is a third over its cell estimate, and `rst_n` clears the stream readies directly with 50% of the period left to the top.
+- **Ingress** is a third over its cell estimate. The top gates the stream readies with its `rst_n` pin, so `rst_n` takes 40% of the period outside and its path to the ready ports 20% inside; sign-off has not timed that path yet, since the top was not rebuilt.
 - **Scan chain balance.** Release 2.0 has 19 chains: 3 in each bank, 3 in the ingress, 3 on the top's `clk` registers and 1 on its `cfg_clk` registers. `make scan-shift` flushes all of them through the routed top at both revisions: 1,230 flops a bank chain, 1,302 an ingress chain, 1,319 to 1,320 on the top's `clk` and 93 on `cfg_clk`, so a pattern takes 13.21 us at the shift mode's 100 MHz.
 - **Correction handshake timing.** Release 2.0 registers `cor_ready` in a two-entry skid buffer at the top's `cor_*` ports, so the port drives only the buffer's flops and the sequencer's count of drains in progress, and the drain sees a registered ready. Release 1.1's worst path, `cor_ready` into the drain, is gone from the ingress. The worst flat setup path now runs from `cor_ready` into the skid buffer, +52.2 ps at 1.25 ns and +27.2 ps at 1.2 ns. The skid buffer's registers are also the cause of the top's port skew miss (below).
-- **Hold buffers beyond need.** Release 2.0's top flow removes, after detailed routing and with extracted parasitics, each hold buffer whose path keeps 5 ps at FF, TT and SS without it, and repairs hold again. On release 2.0's routed top it took 3,607 hold buffers to 2,934 (905 removed, 232 added), and the ECO round added 81, so the top has 3,015 (release 1.1: 3,197). The banks and the ingress keep release 1.x's hold repair in the flow. We ran the top's hold stage by hand on a copy of the second clean run's routed bank (`runs/clean_run_2_0_second.rst`): it took the bank's hold buffers from 2,320 to 1,803 (726 removed, 209 added), with setup +32.6 ps at SS and hold +5.5 ps at FF in func and +6.8 in shift in the flow's timing, and the reroute ended without a router violation. Sign-off gave that copy SIGNOFF PASS at 800 MHz (setup +33.3 ps at SS, hold +5.5 ps at FF); its 833 MHz revision was not made. The flow does not run it on the bank in release 2.0, because the clean run started without it. The ingress's ECO round reroutes its changes (31 nets, without a router violation).
+- **Hold buffers beyond need.** Release 2.0's top flow removes, after detailed routing and with extracted parasitics, each hold buffer whose path keeps 5 ps at FF, TT and SS without it, and repairs hold again. On release 2.0's routed top it took 3,607 hold buffers to 2,934 (905 removed, 232 added), and the ECO round added 81, so the top has 3,015 (release 1.1: 3,197). The banks and the ingress keep release 1.x's hold repair in the flow. We ran the top's hold stage by hand on a copy of the second clean run's routed bank (`runs/clean_run_2_0_second.rst`): it took the bank's hold buffers from 2,320 to 1,803 (726 removed, 209 added), with setup +32.6 ps at SS and hold +5.5 ps at FF in func and +6.8 in shift in the flow's timing, and the reroute ended without a router violation. Sign-off gave that copy SIGNOFF PASS at 800 MHz (setup +33.3 ps at SS, hold +5.5 ps at FF); its 833 MHz revision was not made. The flow does not run it on the bank in release 2.0, because the clean run started without it. In the builds before the repairs the ingress's ECO round rerouted its changes (31 nets) without a router violation; in the rebuild after them it did not (below).
 - **Unused partition ports.** Release 2.0 removes `sts_stalled` and every constant bit of the partitions' command, record, update and control ports; only `bank_id` stays tied by design. `make unused-ports` now fails on any other open or tied partition pin.
 - **Reset mutants.** `make reset-mutants` removes the reset from each gated enable in turn (review R10). On release 2.0 it catches 3 of 8: the status gate and both written-map gates. The live-map, root-seen and peel-map gates survive as in release 1.1, and so do the two new face-edge gates of the bank, although the bench now resets in every phase of a window, the peel and the face release included. Each surviving map is cleared or rewritten through its own gate (window start, `CTL_PREP`, `CMD_PREP`) before anything reads it, so we argue the survivors are masked at the ports (`runs/reset_mutants.rst`). The check fails and stays in `make signoff` as a listed miss.
 - **Mutant survivors.** Each survivor was applied by hand to a copy of the RTL and all eleven bench runs compared cycle by cycle at the unit's ports, and the bench may not reach inside the unit. The update arbiter's inverted credit bit, the bitmap's inverted `drain_clear` and the bank pipeline's `s2_write` stuck at 1 are now caught, by the update-rate check in `dense`, a window resolved behind a held drain in `registers` and a scan-rate check in `rounds`. Nine survive:
@@ -115,9 +117,10 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
   The level sign-off runs of `runs/signoff_rerun.rst` and of the clean run include these three bench checks and drew the same survivors. These are release 1.x's survivors. Release 2.0's draws caught bank 27 of 30 and 18 of 20, ingress 29 of 30 and 18 of 20, and top 29 of 30 and 20 of 20. Their survivors are release 1.x's six, whose arguments still hold on the revision B RTL, and three new ones in the bank's face logic: the lower face term of `grew`, `start_release` inverted in `scan_lane`, and the pending bit of (0, 16) stuck at 0. Each was applied by hand and all twelve runs traced at the ports (`runs/mutants_2_0.rst`). The first two leave every port unchanged, and the third changes only cycle counts and which valid correction a window gets, both of which the specification leaves free, so no test can catch them. The `rounds` run now holds three windows with a lone odd root on every face column, which catch a related face mutant that the draws did not pick.
 - **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. The unit's own views have the same limit, and `doc/integration.rst` ("Timing views") gives the margin a chip should keep on them.
 - **Four-state reset check (release 2.0).** `make xcheck` failed on release 2.0's synthesized netlists because the four-state cell models let the unknown `pick_root`, a register without a reset, through the right side's reconverging root compare at the first update of a window. An exact evaluation of those cones and five two-state runs from random power-up states showed that silicon holds defined values there (`runs/xcheck_2_0.rst`). `pick_root` now resets to 0 (`59fa8e5`), and the check passes on the ingress synthesized from that RTL. The layouts of release 2.0 in `runs/release_2_0.rst` predate that commit, so the next build of the ingress and the top carries it.
-- **Release 2.0's top.** In the first clean run, at `e718097` (`runs/clean_run_2_0.rst`), the top passed hold (+0.7 ps at FF, after the hold pass gave 12 scan inputs delay cells) and port skew at 800 MHz, with setup +24.0 ps at SS, and failed clock slew: 92.5 ps at TT against 60 on 7 `cfg_clk` pins of the register file, whose leaf buffer stood 85.9 um from them. The leaf split now moves the near half of such a leaf to a buffer of its own (`de91b1a`); on a copy of that top the routed round's own view reads 46.1 ps with no pin over the target and 15 hold endpoints for the hold pass. Sign-off has not judged the changed split yet: the second clean run had not reached the top's ECO round when this was written. The frozen `tool:` row stays, since signoff 1.6d still stops on a round that changes no cell.
-- **Clean run.** The first clean `make signoff` of release 2.0, at `e718097`, found the two ECO round faults above (`runs/clean_run_2_0.rst`). The second, at `ddff210` (`runs/clean_run_2_0_second.rst`), took the flow up to the top's detailed routing in 4 h 33 min: the bank routed in 1 h 27 min on 10 threads (28.2 GB peak), and the ingress's new ECO round took 38 minutes, so the top started 46 minutes later than in the first run. Both partitions pass at both clocks there. The ingress's two runs by `make` reported SIGNOFF FAIL only on its two pending rows, under which nothing failed; the rows were removed (`b5a70c0`) and the runs repeated by hand on the same databases with `make`'s commands, into the same output folders, which the top's `levels` check reads. The top and the own checks are still to run.
-- **Stage digests.** The flow's stage digests name each input by its absolute path, so a build folder copied to a clone at another path is rebuilt from synthesis, although the inputs' content is the same. A change that names them by their path from the repository's root is written and was seen to redo nothing in a copied build folder and to redo a stage whose script changed; it lands after release 2.0's tag, since the release's clean run uses the flow as it stands.
+- **Ingress ECO round after the repairs.** In the rebuild after the repairs (`runs/release_2_0_repairs.rst`) the ingress's base round failed. The tree builder keeps its third-level buffers in the middle of the ingress and drove the leaf of the left stream's port registers over 72 um, so `u_left.u_stream.stream_ready` comes 102 ps after the mean arrival at FF and 44 ps at SS. The `lft_valid` path into it, which has 25% of the period inside the ingress, then missed hold by 10.5 ps at FF with setup at SS at +1.0 ps, and the round's delay cell took setup to -26 ps. Repeaters on clock wires over 40 um (`28bbc83`) changed that only to -9.0 ps and +1.5 ps. The round's incremental route also stopped at DRT-1231 on `u_bitmap.g_written[1].written[122]/SE` and `u_right.u_records.storage[34]/SE`, which the round does not touch, and ended with 151 markers, 109 of them on its own nets, the same after a reroute of every net, with one free site beside each new cell, without `repair_design`, and from `5_route.odb`. The next steps are the top's port-register leaves (`eco_port_clock.tcl`) for the ingress before routing, and a round that swaps flavors in place without a reroute.
+- **Release 2.0's top.** The top has not been built since the repairs. Before them, in the first clean run at `e718097` (`runs/clean_run_2_0.rst`), it passed hold (+0.7 ps at FF) and port skew at 800 MHz with setup +24.0 ps at SS, and failed clock slew on 7 `cfg_clk` pins (92.5 ps at TT against 60); the leaf split now moves the near half of such a leaf to a buffer of its own (`de91b1a`), which on a copy of that top left no pin over the target in the round's own view and which sign-off has not judged. The single hold repair after the clock delays (`eca3586`) was compared on a scratch build only, at the end of the clock tree stage: 3,079 hold buffers against 3,697, with hold at FF -57.2 ps on 281 endpoints against -57.3 ps on 193 before the hold stage after routing, which neither build ran.
+- **Clean run.** The first clean `make signoff` of release 2.0, at `e718097`, found the two ECO round faults above (`runs/clean_run_2_0.rst`). The second, at `ddff210` (`runs/clean_run_2_0_second.rst`), passed the bank and the ingress at both clocks and reached the top's ECO round; its machine was replaced before the run could be resumed, so its top was never judged. The repairs change the ingress and the top, so the next clean run starts from them. On the present machine the flow is about 2.5 times as fast as on the earlier one (the bank's detailed route took 35 minutes on 10 threads against 1 h 27 min), which brings a whole clean run within one session.
+- **Stage digests.** The flow's stage digests name each input by its path from the repository's root (`19fc5aa`), so a build folder copied to a clone elsewhere keeps its stages; the rebuild after the repairs used this to pull each repair into its clone without redoing unchanged stages.
 - **Find hop and peak rate** are measured without delays, on the RTL and with the four banks from the routed bank netlist, which give the same figures (`runs/find_hop.rst`, `runs/find_hop_netlist.rst`). The 833 MHz bank netlist, the ingress's and the top's netlists are not run that way. The peak of four steps a cycle is reached in 0.4% of the cycles that carry any step, and the mean is 1.38 steps.
 - **Hand-off views.** A hand-off SDC references each port budget to one register for both corners, where sign-off picks one a corner, so port paths read back up to 5.7 ps from sign-off's figures (the ingress's shift hold on `lft_valid` reads 4.2 ps against 8.4 ps). The Liberty views give `VDD` and `VSS` as plain input pins, and OpenSTA's `report_lib_cell` crashes on their clock-tree-path arcs (`runs/handoff_readback.rst`).
 - **Protocol models** include the face edges, their boundary merge-adds and both kinds of release, but leave out peel chains longer than the scenarios, grow traffic beyond one pass, the ingress and more than one round (`doc/protocol_models.rst`). The frontier growth scheme of release 2.1 has no protocol model yet.
