@@ -17,19 +17,29 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
 }
 
 # PLACEMENT
-# Unchanged cells are held LOCKED, so that only new and resized cells move.
+# Unchanged cells are held LOCKED, so that only new and resized cells move. A cell placed or sized
+# up against routed cells can leave a pin with no access point (DRT-1231 on scan enables of the
+# rebuilt ingress of release 2.0, and 109 markers on the round's own nets, which a reroute of every
+# net did not clear), so each cell that moves keeps one free site on either side.
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set locked {}
+set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [info exists placed($name)]
       && [lindex $placed($name) 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend padded [get_cells $name]
   }
 }
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 1 -right 1
+}
+puts "WSU: [llength $padded] new and resized cells padded by one site"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
