@@ -12,6 +12,16 @@ source $::env(WSU_SCRIPTS)/post_cts.tcl
 repair_clock_nets -max_wire_length 40
 detailed_placement
 estimate_parasitics -placement
+
+# PORT REGISTER CLOCK
+# The repeaters left the left stream's port registers 9 ps short of hold at FF with setup at SS near
+# 1 ps, since their leaf still came late, and the base ECO round's delay cell then cost 22 ps of
+# setup. Late port registers get leaves of their own near the mean, as in the top's ECO round, but
+# here before routing. The script keeps its state in global variables.
+set ::block [ord::get_db_block]
+uplevel #0 [list source $::env(WSU_SCRIPTS)/eco_port_clock.tcl]
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
