@@ -17,29 +17,19 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
 }
 
 # PLACEMENT
-# Unchanged cells are held LOCKED, so that only new and resized cells move. A cell placed or sized
-# up against routed cells can leave a pin with no access point (DRT-1231 on scan enables of the
-# rebuilt ingress of release 2.0, and 109 markers on the round's own nets, which a reroute of every
-# net did not clear), so each cell that moves keeps one free site on either side.
+# Unchanged cells are held LOCKED, so that only new and resized cells move.
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set locked {}
-set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [info exists placed($name)]
       && [lindex $placed($name) 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend padded [get_cells $name]
   }
 }
-if {[llength $padded]} {
-  set_placement_padding -instances $padded -left 1 -right 1
-}
-puts "WSU: [llength $padded] new and resized cells padded by one site"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -62,6 +52,12 @@ foreach inst [$block getInsts] {
     dict set new_cells $name 1
   } elseif {[lindex $placed($name) 0] ne [lindex $now 0]} {
     incr resized
+    # A flavor swap in place keeps every pin shape, so its wires stay.
+    if {[regsub {_[A-Z]+$} [lindex $placed($name) 0] {} ] eq [regsub {_[A-Z]+$} [lindex $now 0] {}]
+        && [lrange $placed($name) 1 end] eq [lrange $now 1 end]} {
+      unset placed($name)
+      continue
+    }
   } elseif {$placed($name) ne $now} {
     incr moved
   } else {
@@ -116,7 +112,7 @@ lappend route_args -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze
 # On a routed block the router can stop at a pin with no access point (DRT-1231) on a net that the
 # ECO did not touch. That net loses its wires too and the route starts again; after three such
 # stops every signal net is routed afresh on its guides.
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {[dict size $touched]} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
   set text [utl::teeStringEnd]
