@@ -80,6 +80,8 @@ flow_floorplan_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_swap.tcl sr
 	$(flow_pdn_$(1)) $(1)_macros.tcl $(1)_pins.tcl)
 flow_place_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl supply_connect.tcl)
 flow_cts_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,cts_prepare.tcl post_cts.tcl)
+# Scripts that a level's own clock tree script sources besides post_cts.tcl.
+flow_cts_sources_wsu_ingress = eco_port_clock.tcl
 flow_route_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,global_route_prepare.tcl final_prepare.tcl)
 flow_hold_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,write_spef.tcl mode_timing.tcl eco_common.tcl eco_snapshot.tcl \
 	eco_route.tcl hold_recover.tcl)
@@ -122,7 +124,7 @@ $(FLOW_BUILD)/$(1)/place.done: $(FLOW_BUILD)/$(1)/global_place.done
 	touch $$@
 
 $(FLOW_BUILD)/$(1)/cts.hash: FORCE
-	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/constraints/$(1).sdc $(flow_cts_scripts) $(wildcard $(FLOW_ROOT)/flow/scripts/$(1)_cts.tcl),$$@)
+	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/constraints/$(1).sdc $(flow_cts_scripts) $(addprefix $(FLOW_ROOT)/flow/scripts/,$(flow_cts_sources_$(1))) $(wildcard $(FLOW_ROOT)/flow/scripts/$(1)_cts.tcl),$$@)
 
 $(FLOW_BUILD)/$(1)/route.hash: FORCE
 	$$(call flow_hash,$(call flow_settings,$(1)) $(FLOW_ROOT)/flow/backend.mk $(flow_route_scripts) $(wildcard $(FLOW_ROOT)/flow/scripts/$(1)_route.tcl),$$@)

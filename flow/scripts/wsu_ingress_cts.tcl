@@ -14,9 +14,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # PORT REGISTER CLOCK
-# The stream ports' registers stay late on the long branches all the same, and sign-off holds port
-# registers to within 5% of the period of the mean, so late ones get leaves of their own as at the
-# top's ECO round, here before routing.
+# The repeaters left the left stream's port registers 9 ps short of hold at FF with setup at SS near
+# 1 ps, since their leaf still came late, and the base ECO round's delay cell then cost 22 ps of
+# setup. Late port registers get leaves of their own near the mean, as in the top's ECO round, but
+# here before routing. The script keeps its state in global variables.
 set ::block [ord::get_db_block]
 uplevel #0 [list source $::env(WSU_SCRIPTS)/eco_port_clock.tcl]
 detailed_placement
