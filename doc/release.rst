@@ -89,8 +89,11 @@ Every level was built from an empty build folder at commit ``3339816`` and judge
 the top by a resumed ``make signoff`` at ``93d4d51`` (``runs/release_2_0.rst``). That build predates
 ``pick_root``'s reset, the top's hold pass and the repairs, so release 2.0 is not signed off and not
 tagged. The table gives that build's verdicts. In the rebuild after the repairs
-(``runs/release_2_0_repairs.rst``) the bank gave SIGNOFF PASS at both clocks with the same figures,
-and the ingress's base ECO round failed, so neither the ingress nor the top was judged.
+(``runs/release_2_0_repairs.rst``) the bank gave SIGNOFF PASS at both clocks with the same figures.
+The ingress of the first flow after the repairs gave SIGNOFF FAIL at both clocks on one late port
+register, and the ingress with port-register leaves in its clock tree stage (``ec2b333``) failed
+port register skew at both clocks (71.3 ps at SS at another stream register) in the sign-off
+checks that had finished when this was written. The top was started on the latter and has not been judged since the repairs.
 
 .. list-table::
    :header-rows: 1
@@ -113,11 +116,9 @@ and the ingress's base ECO round failed, so neither the ingress nor the top was 
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The ingress after the repairs. Its left stream's port registers hang on a clock leaf fed over
-  72 um and come 102 ps after the mean arrival at FF, so the ``lft_valid`` path into
-  ``u_left.u_stream.stream_ready`` misses hold by 9 to 10.5 ps at FF with setup near 1 ps at SS,
-  and the base round's reroute stops at DRT-1231 on two scan-enable pins that it does not touch.
-  The top follows the ingress.
+- The top after the repairs, which was started on the ingress of ``ec2b333``, and the own checks
+  of ``make signoff`` on it. The ingress's base round stops once at DRT-1231 on a scan-enable pin
+  that it does not touch in every run, and finishes after rerouting that net.
 - The top's hold miss, fixed by the flow's hold pass on a copy of its database but not yet signed
   off, and its port skew miss on the skid buffer's registers, which needs a change to the clock tree
   or the ECO round. Flat timing, port skew across levels and the hand-off read-back fail on the same

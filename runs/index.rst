@@ -656,6 +656,26 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 24,157
      - 
      - release_2_0_repairs.rst
+   * - same rebuild, ingress with repeaters (28bbc83), signed off at both clocks
+     - SIGNOFF FAIL at both: port register skew 83.5 ps at SS; at 833 MHz also setup
+     - +0.5 at SS; -12.0 at 833 MHz
+     - 
+     - +2.7 at FF
+     - 
+     - pass
+     - 24,035
+     - 
+     - release_2_0_repairs.rst
+   * - ingress of ec2b333 (port-register leaves in the clock tree stage), second clone
+     - sign-off still running at 00:35: only port register skew failed, 71.3 ps at SS
+     - +6.0 at SS in the round's timing; slack check passed at both clocks
+     - 
+     - +7.7 at FF in the round's timing
+     - 
+     - 0 router violations
+     - 24,109
+     - 
+     - release_2_0_repairs.rst
    * - top, clock tree stage on a scratch build: old and new repair order (flow timing)
      - hold buffers 3,697 and 3,079
      - +2.6 at SS, both

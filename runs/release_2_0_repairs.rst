@@ -93,8 +93,8 @@ wsu_ingress
 -----------
 
 The repaired ingress (14-bit counts) was synthesized, placed and routed without a router violation
-at ``acaf862``. Its base ECO round then failed in every run of the table below, in the flow and on
-scratch copies, so the ingress has neither views nor sign-off runs in this rebuild.
+at ``acaf862``. Its base ECO round then failed in every run of the table below but the last, in the
+flow and on scratch copies.
 
 Cause in the timing. The round's own view of the routed base read setup +1.0 ps at SS and hold
 -10.5 ps at FF on one endpoint, ``u_left.u_stream.stream_ready``, a port register behind
@@ -142,21 +142,88 @@ that the round does not touch; rerouting their nets let the route finish, with m
      - the same as the flow's
      - stopped at the same two pins; stopped by hand
      -
-   * - after repeaters on clock wires over 40 um (``28bbc83``)
+   * - after repeaters on clock wires over 40 um (``28bbc83``), with the padding of ``a411dca``
      - 7 added, 4 resized (base: +1.5 ps, -9.0 ps)
-     - stopped at the same two pins
-     -
+     - one stop at the first pin, then 0
+     - -21.6 ps, +5.9 ps; after the round's flavor swaps -1.6 ps, +6.0 ps
 
-The padding did not change the outcome and was taken out again (``64378f9``); a net rerouted after a
-DRT-1231 stop now counts as the round's own. The repeaters stay: they removed the 72 um wire and
-improved the base a little, but did not close the hold miss.
+The last run finished the round: the flow at ``28bbc83`` (``e3eb925`` has the same flow) built the
+ingress's base round, its 833 MHz round and both sets of views. The padding had been taken out
+(``64378f9``) on the evidence of the two runs stopped by hand, and went back with ``e3eb925``,
+because the run that finished had it; its share in the clean reroute is not separated from the
+repeaters'. A net rerouted after a DRT-1231 stop counts as the round's own.
+
+The round still pays for the hold miss with setup. Its delay cell at
+``u_left.u_stream.stream_ready/D`` took setup at SS to -21.6 ps, and its flavor swaps brought that
+back to -1.6 ps on that one endpoint in the round's own timing. The 833 MHz round swapped one cell
+and left -14.1 ps on the same endpoint. The cure is the register's clock, not its data path: on a
+scratch build, the top's port-register leaves (``eco_port_clock.tcl``) run in the ingress's clock
+tree stage moved the four late stream port registers onto two new leaves, and the clock tree
+stage's hold repair then ended at +6.6 ps with no such conflict (``u_right.u_stream.stream_ready``
+was the worst endpoint), against -15.7 ps without them.
+
+Sign-off of that ingress, with the bank's runs kept (``make -j8 signoff ... -o signoff-wsu_bank -o
+signoff-eco833-wsu_bank`` at ``e3eb925``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Port register skew (SS, TT)
+   * - ``wsu_ingress``
+     - SIGNOFF FAIL, 26 passed, failed ``clocks``
+     - +0.5 ps
+     - +2.7 ps
+     - 83.5 and 68.6 ps against 62.5, ``u_left.u_stream.stream_ready`` and one more
+   * - ``wsu_ingress-eco833``
+     - SIGNOFF FAIL, failed ``slack`` and ``clocks``, 1 cell changed
+     - -12.0 ps, ``lft_valid`` to ``u_left.u_stream.stream_ready/D``
+     - +2.7 ps
+     - 83.5 and 68.6 ps against 60
+
+Clock slew 27.2 ps at TT, IR drop 0.29%, 22.2 mW, mutants 29 of 30.
+
+Port registers near the mean
+----------------------------
+
+Both misses sit on the left stream's port register, whose leaf still comes late. ``e6822f2`` runs
+the top's port-register step in the ingress's clock tree stage, and ``ec2b333`` lets the round keep
+the wires of a flavor swap in place and skip the reroute when nothing else changed. We built the
+ingress of ``ec2b333`` in a second clone, whose folder took the stages before the clock tree from
+the rebuild's (same inputs), and judged it there
+(``make -j3 signoff-wsu_ingress signoff-eco833-wsu_ingress SIGNOFF_JOBS=3 SIGNOFF_RECORD=1``).
+``9476733`` then put back the clock tree digest of ``e6822f2``, so the next build of the ingress
+redoes its clock tree stage.
+
+- Clock tree stage: four stream port registers, 51 ps behind the mean at SS, moved to two new
+  leaves; the stage's hold repair ended at +6.6 ps (it had stopped at -15.7 ps).
+- Routed base, in the round's own timing: setup +6.0 ps at SS, hold +7.6 ps at FF, no router
+  violation in the base.
+- Base round: 7 cells added and 1 resized, 19 nets rerouted, one DRT-1231 stop at the same pin, no
+  marker after the reroute; after its flavor swaps setup +15.1 ps at SS and hold +7.7 ps at FF.
+
+Sign-off of this ingress, when this record was written (00:35 UTC on 2026-12-27), had failed one
+check group at each clock and was still running the rest:
+
+- ``wsu_ingress``: ``clocks`` failed on port register skew, 71.3 ps at SS against 62.5, at
+  ``u_right.u_stream.beat_valid`` (357.4 ps against a mean of 286.1 ps), 2 of 442 port registers
+  over. ``slack``, ``lvs``, ``equiv``, ``routing`` and 17 more groups had passed.
+- ``wsu_ingress-eco833``: ``clocks`` failed on the same register, 71.3 ps at SS and 61.5 ps at TT
+  against 60. ``slack`` had passed, so setup at 1.2 ns is met.
+
+The left stream's register is no longer among the late ones; the right stream's ``beat_valid`` is,
+because the clock tree stage picks late registers with placement parasitics, and after routing this
+one came 71 ps late. The layout picture ``wsu_ingress_route.png`` is of this build.
 
 The top's hold repair order
 ---------------------------
 
 Issue 30 asked for the top's hold buffer count before and after the change of ``eca3586``, which
 repairs setup and hold once, after the delay buffers in front of the partitions' clock pins and
-behind the early clock gates. The top was not built in the flow (above), so we compared the two
+behind the early clock gates. The top had not been built in the flow when we compared the two
 orders on a scratch build: the same synthesis and placement of the top, with this rebuild's bank
 and with views of the ingress's routed database before its ECO round
 (``make FLOW_ECO_LEVELS=wsu_top cts-wsu_top``), once with ``HEAD``'s clock tree scripts and once with
@@ -189,6 +256,7 @@ run on either build, so the counts after routing are not measured.
 Not run
 -------
 
-- ``wsu_ingress`` and ``wsu_top`` sign-off at either clock, the ingress's 833 MHz round, the top's
-  flow, and every own check of ``make signoff``: they need the ingress's base round.
+- The top: its flow was started on the ingress of ``ec2b333`` at 23:44 in the second clone and was
+  still in its clock tree stage at 00:35; its sign-off runs and every own check of ``make signoff``
+  have not run.
 - The hold stage after detailed routing on either scratch build of the top.
