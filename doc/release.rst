@@ -91,9 +91,8 @@ the top by a resumed ``make signoff`` at ``93d4d51`` (``runs/release_2_0.rst``).
 tagged. The table gives that build's verdicts. In the rebuild after the repairs
 (``runs/release_2_0_repairs.rst``) the bank gave SIGNOFF PASS at both clocks with the same figures.
 The ingress of the first flow after the repairs gave SIGNOFF FAIL at both clocks on one late port
-register, and the ingress with port-register leaves in its clock tree stage (``ec2b333``) failed
-port register skew at both clocks (71.3 ps at SS at another stream register) in the sign-off
-checks that had finished when this was written. The top was started on the latter and has not been judged since the repairs.
+register, and the ingress with port-register leaves in its clock tree stage (``ec2b333``) SIGNOFF
+FAIL at both clocks on port register skew alone (71.3 ps at SS at another stream register). The top was started on the latter and has not been judged since the repairs.
 
 .. list-table::
    :header-rows: 1

@@ -667,10 +667,10 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 
      - release_2_0_repairs.rst
    * - ingress of ec2b333 (port-register leaves in the clock tree stage), second clone
-     - sign-off still running at 00:35: only port register skew failed, 71.3 ps at SS
-     - +6.0 at SS in the round's timing; slack check passed at both clocks
+     - SIGNOFF FAIL at both clocks on port register skew alone, 71.3 ps at SS
+     - +13.3 at SS; +0.8 at 833 MHz
      - 
-     - +7.7 at FF in the round's timing
+     - +7.7 at FF
      - 
      - 0 router violations
      - 24,109

@@ -205,14 +205,29 @@ redoes its clock tree stage.
 - Base round: 7 cells added and 1 resized, 19 nets rerouted, one DRT-1231 stop at the same pin, no
   marker after the reroute; after its flavor swaps setup +15.1 ps at SS and hold +7.7 ps at FF.
 
-Sign-off of this ingress, when this record was written (00:35 UTC on 2026-12-27), had failed one
-check group at each clock and was still running the rest:
+Sign-off of this ingress gave SIGNOFF FAIL at both clocks on ``clocks`` alone:
 
-- ``wsu_ingress``: ``clocks`` failed on port register skew, 71.3 ps at SS against 62.5, at
-  ``u_right.u_stream.beat_valid`` (357.4 ps against a mean of 286.1 ps), 2 of 442 port registers
-  over. ``slack``, ``lvs``, ``equiv``, ``routing`` and 17 more groups had passed.
-- ``wsu_ingress-eco833``: ``clocks`` failed on the same register, 71.3 ps at SS and 61.5 ps at TT
-  against 60. ``slack`` had passed, so setup at 1.2 ns is met.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Port register skew
+   * - ``wsu_ingress``
+     - SIGNOFF FAIL, 26 passed, failed ``clocks``
+     - +13.3 ps
+     - +7.7 ps
+     - 71.3 ps at SS against 62.5, ``u_right.u_stream.beat_valid`` (357.4 ps, mean 286.1 ps), 2 of 442
+   * - ``wsu_ingress-eco833``
+     - SIGNOFF FAIL, 27 passed, failed ``clocks``, 2 cells changed
+     - +0.8 ps
+     - +7.7 ps
+     - 71.3 ps at SS and 61.5 ps at TT against 60
+
+Clock slew 26.4 ps at TT, IR drop 0.32%, 22.2 mW, 24,195 synthesized and 24,109 placed cells,
+mutants 29 of 30.
 
 The left stream's register is no longer among the late ones; the right stream's ``beat_valid`` is,
 because the clock tree stage picks late registers with placement parasitics, and after routing this
