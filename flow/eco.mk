@@ -11,8 +11,9 @@ flow_eco_script = $(FLOW_ROOT)/flow/scripts/$(FLOW_ECO_SCRIPT_$(1))
 FLOW_ECO_SCRIPTS := eco_common.tcl eco_snapshot.tcl eco_port_clock.tcl eco_route.tcl eco_hold.tcl eco_vt_swap.tcl
 FLOW_ECO_VARIANT := eco
 
-# Only the top's port registers need their own clock leaves (eco_port_clock.tcl).
-FLOW_ECO_PORT_LEVELS := wsu_top
+# Port registers more than 15 ps behind the mean get clock leaves of their own (eco_port_clock.tcl).
+# The ingress runs the step in its clock tree stage too, but only the routed tree shows every late one.
+FLOW_ECO_PORT_LEVELS := wsu_top wsu_ingress
 
 # Clock leaf splits move sinks after hold repair, so hold is judged again after the reroute (eco_hold.tcl).
 FLOW_ECO_HOLD_LEVELS := wsu_top wsu_ingress
