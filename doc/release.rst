@@ -92,7 +92,8 @@ tagged. The table gives that build's verdicts. In the rebuild after the repairs
 (``runs/release_2_0_repairs.rst``) the bank gave SIGNOFF PASS at both clocks with the same figures.
 The ingress of the first flow after the repairs gave SIGNOFF FAIL at both clocks on one late port
 register, and the ingress with port-register leaves in its clock tree stage (``ec2b333``) SIGNOFF
-FAIL at both clocks on port register skew alone (71.3 ps at SS at another stream register). The top was started on the latter and has not been judged since the repairs.
+FAIL at both clocks on port register skew alone (71.3 ps at SS at another stream register). Its base ECO round now also gives late port registers leaves on the routed tree (``d43954c``), which on that ingress gave setup +32.0 ps at SS and hold +0.1 ps at FF in the round's timing; its sign-off had not finished when
+this was written. The top has not been judged since the repairs.
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +116,7 @@ FAIL at both clocks on port register skew alone (71.3 ps at SS at another stream
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The top after the repairs, which was started on the ingress of ``ec2b333``, and the own checks
-  of ``make signoff`` on it. The ingress's base round stops once at DRT-1231 on a scan-enable pin
+- The top after the repairs and the own checks of ``make signoff`` on it. The ingress's base round stops once at DRT-1231 on a scan-enable pin
   that it does not touch in every run, and finishes after rerouting that net.
 - The top's hold miss, fixed by the flow's hold pass on a copy of its database but not yet signed
   off, and its port skew miss on the skid buffer's registers, which needs a change to the clock tree

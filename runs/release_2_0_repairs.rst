@@ -233,6 +233,22 @@ The left stream's register is no longer among the late ones; the right stream's 
 because the clock tree stage picks late registers with placement parasitics, and after routing this
 one came 71 ps late. The layout picture ``wsu_ingress_route.png`` is of this build.
 
+Port registers after routing
+----------------------------
+
+``d43954c`` lets the ingress's base ECO round run the port-register step on the routed tree, as the
+top's round does. We ran it in the second clone on the ingress of ``ec2b333`` with that one change
+(``make -j3 signoff-wsu_ingress signoff-eco833-wsu_ingress SIGNOFF_JOBS=3 SIGNOFF_RECORD=1``), the
+earlier runs' logs kept aside.
+
+- The round moved 52 port registers, 15 to 71 ps behind the mean of 285.8 ps at SS, onto 10 new
+  leaves under two new buffers, and changed 0.41% of the cells (82 added, 2 removed, 14 resized).
+- The reroute of 161 nets stopped once at DRT-1231 at the same pin and then ended without a marker.
+  Hold at FF read -15.9 ps on 5 scan inputs of the drain, which the hold pass gave delay cells.
+- After the flavor swaps the round read setup +32.0 ps at SS and hold +0.1 ps at FF.
+
+Its two sign-off runs had not finished when this record was written.
+
 The top's hold repair order
 ---------------------------
 
@@ -271,7 +287,7 @@ run on either build, so the counts after routing are not measured.
 Not run
 -------
 
-- The top: its flow was started on the ingress of ``ec2b333`` at 23:44 in the second clone and was
-  still in its clock tree stage at 00:35; its sign-off runs and every own check of ``make signoff``
-  have not run.
+- The top: its flow was started on the ingress of ``ec2b333`` at 23:44 in the second clone and
+  stopped by hand in its clock tree stage at 00:35, since that ingress was to change; its sign-off
+  runs and every own check of ``make signoff`` have not run.
 - The hold stage after detailed routing on either scratch build of the top.

@@ -6,7 +6,7 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 **Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`).
 
-Five faults of release 2.0 were then repaired (review rows C1 to C5): a window is now numbered and takes `CTRL` and `EXPERIMENT` at its first accepted beat, so the procedure between experiments closes the faces of the right windows; the stream readies are gated with the `rst_n` pin and `cor_valid`, `BVALID` and `RVALID` take their reset pins; `RECORDS` and `IGNORED` count to 8,192; the top repairs setup and hold once, after every clock delay is in place; and the hand-off set holds every ECO script. The 833 MHz top's frozen table now follows its round (a netlist start when the round changes no cell), so the former `tool:` row is gone. The bench has a check for each fault, each seen to fail on the RTL before the repairs, and all twelve runs pass on the repaired RTL. The rebuild of 2026-12-26 on a new machine (`runs/release_2_0_repairs.rst`, commits `3f8b522` to `64378f9`) reproduced `wsu_bank` exactly, with SIGNOFF PASS at 800 and 833 MHz. The repaired `wsu_ingress` routed without a router violation, but the left stream's port register `u_left.u_stream.stream_ready` sat on a clock leaf fed over a long wire, 102 ps after the mean arrival at FF, so its `lft_valid` path missed hold at FF with setup at SS near 1 ps, and its base ECO round failed or paid for hold with setup. With repeaters on long clock wires the round finished, and sign-off of that ingress gave SIGNOFF FAIL at both clocks on port register skew (83.5 ps at SS against 62.5) and, at 833 MHz, setup (-12.0 ps), both at that register. Port registers now get leaves of their own near the mean in the ingress's clock tree stage (`e6822f2`): the ingress built that way at `ec2b333` routed with setup +6.0 ps at SS and hold +7.6 ps at FF, its round needed no delay cell, and its sign-off gave SIGNOFF FAIL at both clocks on port register skew alone, now 71.3 ps at SS at the right stream's `u_right.u_stream.beat_valid` (setup +13.3 ps at 800 MHz and +0.8 ps at 833 MHz, hold +7.7 ps at FF). The top was started on that ingress and had not finished when this was written. On a scratch build the top's single hold repair took its hold buffers at the end of the clock tree stage from 3,697 to 3,079. Release 2.0's other layout figures below come from the builds before the repairs (`runs/release_2_0.rst`, `runs/clean_run_2_0.rst`, `runs/clean_run_2_0_second.rst`), whose top was last judged with SIGNOFF FAIL on hold and port skew; the second clean run of `ddff210` was lost with its machine before its top finished. Release 2.0 is not tagged.
+Five faults of release 2.0 were then repaired (review rows C1 to C5): a window is now numbered and takes `CTRL` and `EXPERIMENT` at its first accepted beat, so the procedure between experiments closes the faces of the right windows; the stream readies are gated with the `rst_n` pin and `cor_valid`, `BVALID` and `RVALID` take their reset pins; `RECORDS` and `IGNORED` count to 8,192; the top repairs setup and hold once, after every clock delay is in place; and the hand-off set holds every ECO script. The 833 MHz top's frozen table now follows its round (a netlist start when the round changes no cell), so the former `tool:` row is gone. The bench has a check for each fault, each seen to fail on the RTL before the repairs, and all twelve runs pass on the repaired RTL. The rebuild of 2026-12-26 on a new machine (`runs/release_2_0_repairs.rst`, commits `3f8b522` to `64378f9`) reproduced `wsu_bank` exactly, with SIGNOFF PASS at 800 and 833 MHz. The repaired `wsu_ingress` routed without a router violation, but the left stream's port register `u_left.u_stream.stream_ready` sat on a clock leaf fed over a long wire, 102 ps after the mean arrival at FF, so its `lft_valid` path missed hold at FF with setup at SS near 1 ps, and its base ECO round failed or paid for hold with setup. With repeaters on long clock wires the round finished, and sign-off of that ingress gave SIGNOFF FAIL at both clocks on port register skew (83.5 ps at SS against 62.5) and, at 833 MHz, setup (-12.0 ps), both at that register. Port registers now get leaves of their own near the mean in the ingress's clock tree stage (`e6822f2`): the ingress built that way at `ec2b333` routed with setup +6.0 ps at SS and hold +7.6 ps at FF, its round needed no delay cell, and its sign-off gave SIGNOFF FAIL at both clocks on port register skew alone, now 71.3 ps at SS at the right stream's `u_right.u_stream.beat_valid` (setup +13.3 ps at 800 MHz and +0.8 ps at 833 MHz, hold +7.7 ps at FF). The base ECO round now gives late port registers clock leaves on the routed tree as well (`d43954c`); on that ingress it moved 52 port registers onto 10 new leaves with setup +32.0 ps at SS and hold +0.1 ps at FF in the round's timing, and its sign-off runs had not finished when this was written. The top's flow was started on the ingress of `ec2b333` and stopped in its clock tree stage, so the top has not been judged since the repairs. On a scratch build the top's single hold repair took its hold buffers at the end of the clock tree stage from 3,697 to 3,079. Release 2.0's other layout figures below come from the builds before the repairs (`runs/release_2_0.rst`, `runs/clean_run_2_0.rst`, `runs/clean_run_2_0_second.rst`), whose top was last judged with SIGNOFF FAIL on hold and port skew; the second clean run of `ddff210` was lost with its machine before its top finished. Release 2.0 is not tagged.
 
 **Release 1.1, not signed off as a whole.** Release 1.1 (tag `v1.1`) keeps release 1.0's RTL, flow, constraints and layouts, and measures the throughput requirement on a design-density workload derived from circuit-level noise and two emulated window decoders (`doc/spec.rst`, "Design-density workload"). On it, 703 of the 1,000 windows of each set meet 2,500 cycles, and the worst takes 166,389 cycles (`runs/throughput.rst`), against 87,470 on release 1.0's workload, which stays as the stress run. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks in release 1.1's own runs, with every figure equal to release 1.0's (`runs/release_1_1.rst`). `wsu_top` is SIGNOFF OPEN at both clocks on its throughput goal alone, with 27 and 28 checks passed and every other figure equal to release 1.0's; these top runs ended after the tag, on the same build and code. With the release bars (`--release`), applied after the tag on `dfbfd12` on the same build, both partitions pass at both clocks and the top fails at both on the throughput goal alone, as in release 1.0. Every own check passes but `make throughput` and `make reset-mutants`. Release notes are in `doc/release.rst`, and integration notes for the chip in `doc/integration.rst`.
 
@@ -118,7 +118,7 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. The unit's own views have the same limit, and `doc/integration.rst` ("Timing views") gives the margin a chip should keep on them.
 - **Four-state reset check (release 2.0).** `make xcheck` failed on release 2.0's synthesized netlists because the four-state cell models let the unknown `pick_root`, a register without a reset, through the right side's reconverging root compare at the first update of a window. An exact evaluation of those cones and five two-state runs from random power-up states showed that silicon holds defined values there (`runs/xcheck_2_0.rst`). `pick_root` now resets to 0 (`59fa8e5`), and the check passes on the ingress synthesized from that RTL. The layouts of release 2.0 in `runs/release_2_0.rst` predate that commit, so the next build of the ingress and the top carries it.
 - **Ingress after the repairs.** In the rebuild after the repairs (`runs/release_2_0_repairs.rst`) the tree builder kept its third-level buffers in the middle of the ingress and drove the leaf of the left stream's port registers over 72 um, so `u_left.u_stream.stream_ready` came 102 ps after the mean arrival at FF and 44 ps at SS. The `lft_valid` path into it, with 25% of the period inside the ingress, missed hold by 10.5 ps at FF with setup at SS at +1.0 ps, and the base ECO round's delay cell cost setup. Repeaters on clock wires over 40 um (`28bbc83`) let the round finish, and that ingress gave SIGNOFF FAIL at both clocks on port register skew at that register (83.5 ps at SS) and at 833 MHz on setup (-12.0 ps). The port-register step in the clock tree stage (`e6822f2`) fixes the cause: built at `ec2b333`, the ingress met setup and hold at both clocks and failed sign-off on port register skew alone (71.3 ps at SS at `u_right.u_stream.beat_valid`, whose lateness the clock tree stage's placement estimate did not see). Every run of the round's incremental route still stops once at DRT-1231 on `u_bitmap.g_written[1].written[122]/SE`, a pin that it does not touch, and finishes after rerouting that net; earlier placements left markers there, so this stays watched.
-- **Release 2.0's top.** The top was started on the ingress of `ec2b333` and had not finished when this was written, so it has not been judged since the repairs. Before them, in the first clean run at `e718097` (`runs/clean_run_2_0.rst`), it passed hold (+0.7 ps at FF) and port skew at 800 MHz with setup +24.0 ps at SS, and failed clock slew on 7 `cfg_clk` pins (92.5 ps at TT against 60); the leaf split now moves the near half of such a leaf to a buffer of its own (`de91b1a`), which on a copy of that top left no pin over the target in the round's own view and which sign-off has not judged. The single hold repair after the clock delays (`eca3586`) was compared on a scratch build only, at the end of the clock tree stage: 3,079 hold buffers against 3,697, with hold at FF -57.2 ps on 281 endpoints against -57.3 ps on 193 before the hold stage after routing, which neither build ran.
+- **Release 2.0's top.** The top's flow was started on the ingress of `ec2b333` and stopped in its clock tree stage, since that ingress was changing, so it has not been judged since the repairs. Before them, in the first clean run at `e718097` (`runs/clean_run_2_0.rst`), it passed hold (+0.7 ps at FF) and port skew at 800 MHz with setup +24.0 ps at SS, and failed clock slew on 7 `cfg_clk` pins (92.5 ps at TT against 60); the leaf split now moves the near half of such a leaf to a buffer of its own (`de91b1a`), which on a copy of that top left no pin over the target in the round's own view and which sign-off has not judged. The single hold repair after the clock delays (`eca3586`) was compared on a scratch build only, at the end of the clock tree stage: 3,079 hold buffers against 3,697, with hold at FF -57.2 ps on 281 endpoints against -57.3 ps on 193 before the hold stage after routing, which neither build ran.
 - **Clean run.** The first clean `make signoff` of release 2.0, at `e718097`, found the two ECO round faults above (`runs/clean_run_2_0.rst`). The second, at `ddff210` (`runs/clean_run_2_0_second.rst`), passed the bank and the ingress at both clocks and reached the top's ECO round; its machine was replaced before the run could be resumed, so its top was never judged. The repairs change the ingress and the top, so the next clean run starts from them. On the present machine the flow is about 2.5 times as fast as on the earlier one (the bank's detailed route took 35 minutes on 10 threads against 1 h 27 min), which brings a whole clean run within one session.
 - **Stage digests.** The flow's stage digests name each input by its path from the repository's root (`19fc5aa`), so a build folder copied to a clone elsewhere keeps its stages; the rebuild after the repairs used this to pull each repair into its clone without redoing unchanged stages.
 - **Find hop and peak rate** are measured without delays, on the RTL and with the four banks from the routed bank netlist, which give the same figures (`runs/find_hop.rst`, `runs/find_hop_netlist.rst`). The 833 MHz bank netlist, the ingress's and the top's netlists are not run that way. The peak of four steps a cycle is reached in 0.4% of the cycles that carry any step, and the mean is 1.38 steps.
