@@ -92,8 +92,8 @@ tagged. The table gives that build's verdicts. In the rebuild after the repairs
 (``runs/release_2_0_repairs.rst``) the bank gave SIGNOFF PASS at both clocks with the same figures.
 The ingress of the first flow after the repairs gave SIGNOFF FAIL at both clocks on one late port
 register, and the ingress with port-register leaves in its clock tree stage (``ec2b333``) SIGNOFF
-FAIL at both clocks on port register skew alone (71.3 ps at SS at another stream register). Its base ECO round now also gives late port registers leaves on the routed tree (``d43954c``), which on that ingress gave setup +32.0 ps at SS and hold +0.1 ps at FF in the round's timing; its sign-off had not finished when
-this was written. The top has not been judged since the repairs.
+FAIL at both clocks on port register skew alone (71.3 ps at SS at another stream register). Its base ECO round now also gives late port registers leaves on the routed tree (``d43954c``), which on that ingress gave setup +32.0 ps at SS and hold +0.1 ps at FF in the round's timing; SIGNOFF PASS at 800 MHz, and at
+833 MHz every check but the frozen one, an error since its round swapped no cell. The top has not been judged since the repairs.
 
 .. list-table::
    :header-rows: 1

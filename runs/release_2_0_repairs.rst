@@ -247,7 +247,29 @@ earlier runs' logs kept aside.
   Hold at FF read -15.9 ps on 5 scan inputs of the drain, which the hold pass gave delay cells.
 - After the flavor swaps the round read setup +32.0 ps at SS and hold +0.1 ps at FF.
 
-Its two sign-off runs had not finished when this record was written.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Port register skew
+   * - ``wsu_ingress``
+     - SIGNOFF PASS, 27 passed
+     - +33.8 ps
+     - +0.1 ps
+     - 46.6 ps at SS against 62.5
+   * - ``wsu_ingress-eco833``
+     - SIGNOFF FAIL, 27 passed, ``frozen`` an error
+     - +21.3 ps
+     - +0.1 ps
+     - 46.6 ps against 60
+
+Clock slew 26.4 ps at TT, IR drop 0.31% and 0.32%, 22.3 and 22.7 mW, 24,187 placed cells. The
+833 MHz round swapped no cell, so its database equals the frozen table's start and the command stops
+with "frozen.start is the final layout itself", as the top's did before ``1fc4d86``; the ingress's
+833 MHz configuration needs the same netlist start for such a round. Every other check passed.
 
 The top's hold repair order
 ---------------------------

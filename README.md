@@ -6,7 +6,7 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 **Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`).
 
-Five faults of release 2.0 were then repaired (review rows C1 to C5): a window is now numbered and takes `CTRL` and `EXPERIMENT` at its first accepted beat, so the procedure between experiments closes the faces of the right windows; the stream readies are gated with the `rst_n` pin and `cor_valid`, `BVALID` and `RVALID` take their reset pins; `RECORDS` and `IGNORED` count to 8,192; the top repairs setup and hold once, after every clock delay is in place; and the hand-off set holds every ECO script. The 833 MHz top's frozen table now follows its round (a netlist start when the round changes no cell), so the former `tool:` row is gone. The bench has a check for each fault, each seen to fail on the RTL before the repairs, and all twelve runs pass on the repaired RTL. The rebuild of 2026-12-26 on a new machine (`runs/release_2_0_repairs.rst`, commits `3f8b522` to `64378f9`) reproduced `wsu_bank` exactly, with SIGNOFF PASS at 800 and 833 MHz. The repaired `wsu_ingress` routed without a router violation, but the left stream's port register `u_left.u_stream.stream_ready` sat on a clock leaf fed over a long wire, 102 ps after the mean arrival at FF, so its `lft_valid` path missed hold at FF with setup at SS near 1 ps, and its base ECO round failed or paid for hold with setup. With repeaters on long clock wires the round finished, and sign-off of that ingress gave SIGNOFF FAIL at both clocks on port register skew (83.5 ps at SS against 62.5) and, at 833 MHz, setup (-12.0 ps), both at that register. Port registers now get leaves of their own near the mean in the ingress's clock tree stage (`e6822f2`): the ingress built that way at `ec2b333` routed with setup +6.0 ps at SS and hold +7.6 ps at FF, its round needed no delay cell, and its sign-off gave SIGNOFF FAIL at both clocks on port register skew alone, now 71.3 ps at SS at the right stream's `u_right.u_stream.beat_valid` (setup +13.3 ps at 800 MHz and +0.8 ps at 833 MHz, hold +7.7 ps at FF). The base ECO round now gives late port registers clock leaves on the routed tree as well (`d43954c`); on that ingress it moved 52 port registers onto 10 new leaves with setup +32.0 ps at SS and hold +0.1 ps at FF in the round's timing, and its sign-off runs had not finished when this was written. The top's flow was started on the ingress of `ec2b333` and stopped in its clock tree stage, so the top has not been judged since the repairs. On a scratch build the top's single hold repair took its hold buffers at the end of the clock tree stage from 3,697 to 3,079. Release 2.0's other layout figures below come from the builds before the repairs (`runs/release_2_0.rst`, `runs/clean_run_2_0.rst`, `runs/clean_run_2_0_second.rst`), whose top was last judged with SIGNOFF FAIL on hold and port skew; the second clean run of `ddff210` was lost with its machine before its top finished. Release 2.0 is not tagged.
+Five faults of release 2.0 were then repaired (review rows C1 to C5): a window is now numbered and takes `CTRL` and `EXPERIMENT` at its first accepted beat, so the procedure between experiments closes the faces of the right windows; the stream readies are gated with the `rst_n` pin and `cor_valid`, `BVALID` and `RVALID` take their reset pins; `RECORDS` and `IGNORED` count to 8,192; the top repairs setup and hold once, after every clock delay is in place; and the hand-off set holds every ECO script. The 833 MHz top's frozen table now follows its round (a netlist start when the round changes no cell), so the former `tool:` row is gone. The bench has a check for each fault, each seen to fail on the RTL before the repairs, and all twelve runs pass on the repaired RTL. The rebuild of 2026-12-26 on a new machine (`runs/release_2_0_repairs.rst`, commits `3f8b522` to `64378f9`) reproduced `wsu_bank` exactly, with SIGNOFF PASS at 800 and 833 MHz. The repaired `wsu_ingress` routed without a router violation, but the left stream's port register `u_left.u_stream.stream_ready` sat on a clock leaf fed over a long wire, 102 ps after the mean arrival at FF, so its `lft_valid` path missed hold at FF with setup at SS near 1 ps, and its base ECO round failed or paid for hold with setup. With repeaters on long clock wires the round finished, and sign-off of that ingress gave SIGNOFF FAIL at both clocks on port register skew (83.5 ps at SS against 62.5) and, at 833 MHz, setup (-12.0 ps), both at that register. Port registers now get leaves of their own near the mean in the ingress's clock tree stage (`e6822f2`): the ingress built that way at `ec2b333` routed with setup +6.0 ps at SS and hold +7.6 ps at FF, its round needed no delay cell, and its sign-off gave SIGNOFF FAIL at both clocks on port register skew alone, now 71.3 ps at SS at the right stream's `u_right.u_stream.beat_valid` (setup +13.3 ps at 800 MHz and +0.8 ps at 833 MHz, hold +7.7 ps at FF). The base ECO round now gives late port registers clock leaves on the routed tree as well (`d43954c`); on that ingress it moved 52 port registers onto 10 new leaves with setup +32.0 ps at SS and hold +0.1 ps at FF in the round's timing, and that ingress gives SIGNOFF PASS at 800 MHz (setup +33.8 ps, hold +0.1 ps, port skew 46.6 ps) and at 833 MHz fails only its frozen check, an error because its round swapped no cell, as the top's did before `1fc4d86`. The top's flow was started on the ingress of `ec2b333` and stopped in its clock tree stage, so the top has not been judged since the repairs. On a scratch build the top's single hold repair took its hold buffers at the end of the clock tree stage from 3,697 to 3,079. Release 2.0's other layout figures below come from the builds before the repairs (`runs/release_2_0.rst`, `runs/clean_run_2_0.rst`, `runs/clean_run_2_0_second.rst`), whose top was last judged with SIGNOFF FAIL on hold and port skew; the second clean run of `ddff210` was lost with its machine before its top finished. Release 2.0 is not tagged.
 
 **Release 1.1, not signed off as a whole.** Release 1.1 (tag `v1.1`) keeps release 1.0's RTL, flow, constraints and layouts, and measures the throughput requirement on a design-density workload derived from circuit-level noise and two emulated window decoders (`doc/spec.rst`, "Design-density workload"). On it, 703 of the 1,000 windows of each set meet 2,500 cycles, and the worst takes 166,389 cycles (`runs/throughput.rst`), against 87,470 on release 1.0's workload, which stays as the stress run. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks in release 1.1's own runs, with every figure equal to release 1.0's (`runs/release_1_1.rst`). `wsu_top` is SIGNOFF OPEN at both clocks on its throughput goal alone, with 27 and 28 checks passed and every other figure equal to release 1.0's; these top runs ended after the tag, on the same build and code. With the release bars (`--release`), applied after the tag on `dfbfd12` on the same build, both partitions pass at both clocks and the top fails at both on the throughput goal alone, as in release 1.0. Every own check passes but `make throughput` and `make reset-mutants`. Release notes are in `doc/release.rst`, and integration notes for the chip in `doc/integration.rst`.
 
