@@ -70,18 +70,18 @@ $(eval $(call signoff_level,wsu_bank,))
 $(eval $(call signoff_level,wsu_ingress,))
 $(eval $(call signoff_level,wsu_top,signoff-wsu_bank signoff-wsu_ingress views-wsu_top))
 
-# The 833 MHz ECO is judged by the same configurations with the variant eco833.
+# The 833 MHz ECO is judged by the same configurations with the variant eco833. Each level's frozen
+# table follows its round (flow/eco833.mk).
 define signoff_eco833
 .PHONY: signoff-eco833-$(1)
 signoff-eco833-$(1): $(FLOW_BUILD)/$(1)/eco833.done $(2)
 	mkdir -p build/signoff
-	signoff run signoff/$(1).toml -D variant=eco833 $(3) $$(call signoff_options,$(1)) --out build/signoff/$(1)-eco833 > build/signoff/$(1)-eco833.log 2>&1; echo $$$$? > build/signoff/$(1)-eco833.status
+	signoff run signoff/$(1).toml -D variant=eco833 -D frozen=$$$$(cat $(FLOW_BUILD)/$(1)/eco833.frozen) $$(call signoff_options,$(1)) --out build/signoff/$(1)-eco833 > build/signoff/$(1)-eco833.log 2>&1; echo $$$$? > build/signoff/$(1)-eco833.status
 	tail -n 1 build/signoff/$(1)-eco833.log
 endef
 $(eval $(call signoff_eco833,wsu_bank,))
 $(eval $(call signoff_eco833,wsu_ingress,))
-# The top's frozen table follows its round (flow/eco833.mk).
-$(eval $(call signoff_eco833,wsu_top,signoff-eco833-wsu_bank signoff-eco833-wsu_ingress views-eco833-wsu_top,-D frozen=$$$$(cat $(FLOW_BUILD)/wsu_top/eco833.frozen)))
+$(eval $(call signoff_eco833,wsu_top,signoff-eco833-wsu_bank signoff-eco833-wsu_ingress views-eco833-wsu_top))
 
 SIGNOFF_RUNS := $(LEVELS) $(addsuffix -eco833,$(LEVELS))
 

@@ -3,6 +3,10 @@
 # with the constraints of eco/833/constraints.patch.
 name = "wsu_bank-eco833"
 
+# The frozen table follows the round's result (-D frozen=layout or netlist, which make takes from
+# flow/eco833.mk): a database that equals the base's byte for byte can't be compared with itself.
+include = "signoff/wsu_bank.eco833.$frozen.toml"
+
 [files]
 synth = "build/flow/wsu_bank/results/asap7/wsu_bank/base/1_2_yosys.v"
 odb = "build/flow/wsu_bank/results/asap7/wsu_bank/eco833/6_final.odb"
@@ -15,14 +19,6 @@ sdc = ["build/eco833/constraints/wsu_bank.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["build/eco833/constraints/wsu_bank.sdc"]
-
-# The bank meets 1.2 ns as it stands, so its round swaps no cell and writes the base database again,
-# byte for byte. A layout can't be compared with itself, so the start is the base's netlist, which
-# holds every cell, connection and clock tree cell to it.
-[frozen]
-start = "build/flow/wsu_bank/results/asap7/wsu_bank/base/6_final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "a timing ECO of the second stepping: RTL, floorplan, pins, macros, grid and clock tree are frozen"
 
 # Power and IR drop take their activity from the stress run, release 1.0's workload, at the ECO's period.
 [power]

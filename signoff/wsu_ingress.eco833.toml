@@ -3,6 +3,10 @@
 # with the constraints of eco/833/constraints.patch.
 name = "wsu_ingress-eco833"
 
+# The frozen table follows the round's result (-D frozen=layout or netlist, which make takes from
+# flow/eco833.mk): a database that equals the base's byte for byte can't be compared with itself.
+include = "signoff/wsu_ingress.eco833.$frozen.toml"
+
 [files]
 synth = "build/flow/wsu_ingress/results/asap7/wsu_ingress/base/1_2_yosys.v"
 odb = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco833/6_final.odb"
@@ -15,13 +19,6 @@ sdc = ["build/eco833/constraints/wsu_ingress.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["build/eco833/constraints/wsu_ingress.sdc"]
-
-# Only cell flavors change, so placement, clock tree and every wire stay as they were.
-[frozen]
-start = "build/flow/wsu_ingress/results/asap7/wsu_ingress/eco/6_final.odb"
-keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
-reason = "a timing ECO of the second stepping: RTL, floorplan, pins, macros, grid and clock tree are frozen"
 
 # Power and IR drop take their activity from the stress run, release 1.0's workload, at the ECO's period.
 [power]

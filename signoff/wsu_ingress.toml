@@ -2,9 +2,11 @@ include = ["signoff/wsu_ingress.limits.toml", "signoff/wsu_ingress.$variant.toml
 design = "designs/wsu_ingress.json"
 
 # VARIANTS
-# base is the 800 MHz database; eco833 is the 833 MHz timing ECO on it (-D variant=eco833).
+# base is the 800 MHz database; eco833 is the 833 MHz timing ECO on it (-D variant=eco833), whose
+# frozen table is layout or netlist (-D frozen=netlist).
 [vars]
 variant = "base"
+frozen = "layout"
 
 [[macro]]
 name = "fakeram_256x128"
