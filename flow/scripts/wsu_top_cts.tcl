@@ -84,7 +84,11 @@ proc wsu_gated_registers {net} {
       }
       set inst [$iterm getInst]
       if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
+        # The tree builder's dummy loads (clkload*) leave their output open.
+        set buffer_output [[$inst findITerm Y] getNet]
+        if {$buffer_output ne "NULL"} {
+          lappend nets $buffer_output
+        }
       } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
         lappend found [get_pins [$inst getName]/CLK]
       }
