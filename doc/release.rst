@@ -47,7 +47,7 @@ What changed since 1.1
   take their reset pins, so no port takes a transfer while the logic behind it is in reset;
   ``rst_n`` now takes 40% of the period outside. ``RECORDS`` and ``IGNORED`` count to 8,192. The
   top repairs setup and hold once, after every clock delay is in place, and the hand-off set holds
-  every script of the ECO rounds. The 833 MHz top's frozen table is the base's netlist when its
+  every script of the ECO rounds. Each level's 833 MHz frozen table is the base's netlist when its
   round changes no cell.
 
 Throughput
@@ -85,17 +85,33 @@ must be grown across the plane to its partner, and the grow phase dominates them
 Verdicts
 ~~~~~~~~
 
-Every level was built from an empty build folder at commit ``3339816`` and judged at both clocks,
-the top by a resumed ``make signoff`` at ``93d4d51`` (``runs/release_2_0.rst``). That build predates
-``pick_root``'s reset, the top's hold pass and the repairs, so release 2.0 is not signed off and not
-tagged. The table gives that build's verdicts. In the rebuild after the repairs
-(``runs/release_2_0_repairs.rst``) the bank gave SIGNOFF PASS at both clocks with the same figures.
-The ingress of the first flow after the repairs gave SIGNOFF FAIL at both clocks on one late port
-register, and the ingress with port-register leaves in its clock tree stage (``ec2b333``) SIGNOFF
-FAIL at both clocks on port register skew alone (71.3 ps at SS at another stream register). Its base ECO round now also gives late port registers leaves on the routed tree (``d43954c``), which on that ingress gave setup +32.0 ps at SS and hold +0.1 ps at FF in the round's timing; SIGNOFF PASS at 800 MHz, and at
-833 MHz every check but the frozen one, an error since its round swapped no cell. The top has not been judged since the repairs.
+The third clean run of ``make signoff``, at ``077a2fb`` with ``2e9b989``
+(``runs/clean_run_2_0_third.rst``), built every level from an empty build folder on the repaired
+RTL and flow. Both partitions gave SIGNOFF PASS at both clocks. The top routed, but its hold stage
+after routing left 558 router violations on the nets it rerouted, so the top was not finished or
+judged. Release 2.0 is therefore not signed off and not tagged.
 
-.. list-table::
+.. list-table:: Third clean run
+   :header-rows: 1
+
+   * - Level
+     - 800 MHz
+     - 833 MHz
+   * - ``wsu_bank``
+     - SIGNOFF PASS, +32.1 ps setup, +7.5 ps hold
+     - SIGNOFF PASS, +19.6 ps setup, no cell changed by the round
+   * - ``wsu_ingress``
+     - SIGNOFF PASS, +33.8 ps setup, +0.1 ps hold, port skew 46.6 ps
+     - SIGNOFF PASS, +21.3 ps setup, no cell changed by the round
+   * - ``wsu_top``
+     - not run: the hold stage after routing failed (558 router violations, setup -77.9 ps at SS
+       in the flow's timing)
+     - not run
+
+The build before the repairs (``runs/release_2_0.rst``, every level from an empty build folder at
+``3339816``, judged by a resumed ``make signoff`` at ``93d4d51``) gave these verdicts.
+
+.. list-table:: Build before the repairs
    :header-rows: 1
 
    * - Level
@@ -116,20 +132,17 @@ FAIL at both clocks on port register skew alone (71.3 ps at SS at another stream
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The top after the repairs and the own checks of ``make signoff`` on it. The ingress's base round stops once at DRT-1231 on a scan-enable pin
-  that it does not touch in every run, and finishes after rerouting that net.
-- The top's hold miss, fixed by the flow's hold pass on a copy of its database but not yet signed
-  off, and its port skew miss on the skid buffer's registers, which needs a change to the clock tree
-  or the ECO round. Flat timing, port skew across levels and the hand-off read-back fail on the same
-  two causes. Scan shift through the 19 chains, the IR-drop sum, top cells and unused ports pass.
-- One clean ``make signoff`` of release 2.0 and the tag. The first one, at ``e718097``
-  (``runs/clean_run_2_0.rst``), failed the ingress on a hold miss of 0.7 ps at FF and a clock pin at
-  69.9 ps, and the top on 7 ``cfg_clk`` clock pins at 92.5 ps, which led to the changed ECO rounds
-  of ``1d70074`` and ``de91b1a``. The second one, at ``ddff210`` (``runs/clean_run_2_0_second.rst``),
-  passes the bank and the ingress at both clocks, the ingress after its two stale pending rows were
-  removed and its runs repeated on the same databases. Its machine was replaced before the run
-  could be resumed, so its top was never judged, and the repairs now change the ingress and the
-  top.
+- The top after the repairs. Its hold stage after routing must reroute its changes cleanly: in the
+  third clean run it stopped twice at DRT-1231 on pins that it had not touched and then left 558
+  violations, most of them on the stream data nets into the ingress whose hold buffers it had
+  removed. The top's ECO rounds, both top sign-off runs, its 833 MHz frozen check from the base's
+  netlist, the hand-off set and the own checks that read the routed top follow it and have not run
+  on the repaired design.
+- The top's hold and port skew misses of the build before the repairs. Flat timing, port skew
+  across levels and the hand-off read-back failed on the same two causes there. Scan shift through
+  the 19 chains, the IR-drop sum, top cells and unused ports passed.
+- The ingress's base round stops once at DRT-1231 on a scan-enable pin that it does not touch in
+  every run, and finishes after rerouting that net. The ingress's hold at FF is +0.1 ps.
 - ``make throughput`` and the top's throughput goal fail on the joined windows, and
   ``make reset-mutants`` catches 3 of 8 gates, the survivors argued masked.
 - The twelve bench runs take about 100 s against 40 on the earlier machine and 57.7 s on the

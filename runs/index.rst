@@ -686,5 +686,35 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 21,408 and 20,790
      - 
      - release_2_0_repairs.rst
+   * - third clean run of make signoff (077a2fb, 2e9b989), bank
+     - sign-off at both clocks: PASS, final database identical to the rebuild's
+     - +32.1 at SS; +19.6 at 833 MHz
+     - 0
+     - +7.5 at FF
+     - 
+     - pass
+     - 24,046
+     - 
+     - clean_run_2_0_third.rst
+   * - same run, ingress with its base ECO round
+     - sign-off at both clocks: PASS (27 and 28 passed); port skew 46.6 ps
+     - +33.8 at SS; +21.3 at 833 MHz
+     - 0
+     - +0.1 at FF
+     - 
+     - pass
+     - 24,187
+     - 
+     - clean_run_2_0_third.rst
+   * - same run, top
+     - routed; hold stage after routing failed with 558 router violations on its own nets
+     - +29.8 at SS before the stage, -77.9 after (flow timing)
+     - 
+     - -17.7 at FF before, +3.9 after (flow timing)
+     - 0 at global route
+     - 0 after detailed route; 558 after the hold stage
+     - 21,388 before the stage
+     - 
+     - clean_run_2_0_third.rst
 
 Utilization counts cells, taps and macros over the core. At the top it counts the partitions as macros.

@@ -28,31 +28,31 @@ wsu_bank-eco833,synth_cells,22107
 wsu_bank-eco833,timed_endpoints,15684
 wsu_bank-eco833,wire_length_um,139205
 wsu_ingress,bench_stress_window_cycles,72858
-wsu_ingress,cell_area_um2,3327.8
+wsu_ingress,cell_area_um2,3351.65
 wsu_ingress,core_area_um2,9692.32
 wsu_ingress,die_area_um2,10122.5
 wsu_ingress,excepted_endpoints,0
 wsu_ingress,exceptions,2
-wsu_ingress,hold_slack_ns,0.00703
+wsu_ingress,hold_slack_ns,0.000122
 wsu_ingress,period_ns,1.25
-wsu_ingress,power_mw,22.1439
-wsu_ingress,setup_slack_ns,0.014088
-wsu_ingress,synth_cells,24079
-wsu_ingress,timed_endpoints,16470
-wsu_ingress,wire_length_um,125877
+wsu_ingress,power_mw,22.3088
+wsu_ingress,setup_slack_ns,0.033776
+wsu_ingress,synth_cells,24195
+wsu_ingress,timed_endpoints,16482
+wsu_ingress,wire_length_um,124647
 wsu_ingress-eco833,bench_stress_window_cycles,72858
-wsu_ingress-eco833,cell_area_um2,3327.8
+wsu_ingress-eco833,cell_area_um2,3351.65
 wsu_ingress-eco833,core_area_um2,9692.32
 wsu_ingress-eco833,die_area_um2,10122.5
 wsu_ingress-eco833,excepted_endpoints,0
 wsu_ingress-eco833,exceptions,2
-wsu_ingress-eco833,hold_slack_ns,0.00703
+wsu_ingress-eco833,hold_slack_ns,0.000122
 wsu_ingress-eco833,period_ns,1.2
-wsu_ingress-eco833,power_mw,22.5487
-wsu_ingress-eco833,setup_slack_ns,0.016595
-wsu_ingress-eco833,synth_cells,24079
-wsu_ingress-eco833,timed_endpoints,16470
-wsu_ingress-eco833,wire_length_um,125877
+wsu_ingress-eco833,power_mw,22.7205
+wsu_ingress-eco833,setup_slack_ns,0.021276
+wsu_ingress-eco833,synth_cells,24195
+wsu_ingress-eco833,timed_endpoints,16482
+wsu_ingress-eco833,wire_length_um,124647
 wsu_top,bench_stress_window_cycles,72858
 wsu_top,bench_window_cycles,189421
 wsu_top,cell_area_um2,3205.57

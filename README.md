@@ -6,7 +6,9 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 **Release 2.0, in progress, not signed off.** Release 2.0 is revision B of the RTL (`doc/spec.rst`, "Revisions"). It opens the cut plane's time faces, so that a cluster that grows across round 0 or round 63 touches a boundary, releases the face edges through the banks in the peel, ties the closing of the outer faces of an experiment to window numbers, and takes the port items of the specification's "Next revision": a registered `cor_ready` behind a two-entry skid buffer, 19 scan chains, `sts_face` in place of `sts_stalled` and no constant partition port bits. On the release 2.0 RTL, 994 and 995 of the first 1,000 windows of each design-density set meet 2,500 cycles, against 703 in release 1.1, and no window ends at the round limit; the windows that the model's 100,000-window extension joined to the sets still take up to 189,417 cycles, so `make throughput` fails (`runs/throughput_2_0.rst`).
 
-Five faults of release 2.0 were then repaired (review rows C1 to C5): a window is now numbered and takes `CTRL` and `EXPERIMENT` at its first accepted beat, so the procedure between experiments closes the faces of the right windows; the stream readies are gated with the `rst_n` pin and `cor_valid`, `BVALID` and `RVALID` take their reset pins; `RECORDS` and `IGNORED` count to 8,192; the top repairs setup and hold once, after every clock delay is in place; and the hand-off set holds every ECO script. The 833 MHz top's frozen table now follows its round (a netlist start when the round changes no cell), so the former `tool:` row is gone. The bench has a check for each fault, each seen to fail on the RTL before the repairs, and all twelve runs pass on the repaired RTL. The rebuild of 2026-12-26 on a new machine (`runs/release_2_0_repairs.rst`, commits `3f8b522` to `64378f9`) reproduced `wsu_bank` exactly, with SIGNOFF PASS at 800 and 833 MHz. The repaired `wsu_ingress` routed without a router violation, but the left stream's port register `u_left.u_stream.stream_ready` sat on a clock leaf fed over a long wire, 102 ps after the mean arrival at FF, so its `lft_valid` path missed hold at FF with setup at SS near 1 ps, and its base ECO round failed or paid for hold with setup. With repeaters on long clock wires the round finished, and sign-off of that ingress gave SIGNOFF FAIL at both clocks on port register skew (83.5 ps at SS against 62.5) and, at 833 MHz, setup (-12.0 ps), both at that register. Port registers now get leaves of their own near the mean in the ingress's clock tree stage (`e6822f2`): the ingress built that way at `ec2b333` routed with setup +6.0 ps at SS and hold +7.6 ps at FF, its round needed no delay cell, and its sign-off gave SIGNOFF FAIL at both clocks on port register skew alone, now 71.3 ps at SS at the right stream's `u_right.u_stream.beat_valid` (setup +13.3 ps at 800 MHz and +0.8 ps at 833 MHz, hold +7.7 ps at FF). The base ECO round now gives late port registers clock leaves on the routed tree as well (`d43954c`); on that ingress it moved 52 port registers onto 10 new leaves with setup +32.0 ps at SS and hold +0.1 ps at FF in the round's timing, and that ingress gives SIGNOFF PASS at 800 MHz (setup +33.8 ps, hold +0.1 ps, port skew 46.6 ps) and at 833 MHz fails only its frozen check, an error because its round swapped no cell, as the top's did before `1fc4d86`. The top's flow was started on the ingress of `ec2b333` and stopped in its clock tree stage, so the top has not been judged since the repairs. On a scratch build the top's single hold repair took its hold buffers at the end of the clock tree stage from 3,697 to 3,079. Release 2.0's other layout figures below come from the builds before the repairs (`runs/release_2_0.rst`, `runs/clean_run_2_0.rst`, `runs/clean_run_2_0_second.rst`), whose top was last judged with SIGNOFF FAIL on hold and port skew; the second clean run of `ddff210` was lost with its machine before its top finished. Release 2.0 is not tagged.
+Five faults of release 2.0 were then repaired (review rows C1 to C5): a window is now numbered and takes `CTRL` and `EXPERIMENT` at its first accepted beat, so the procedure between experiments closes the faces of the right windows; the stream readies are gated with the `rst_n` pin and `cor_valid`, `BVALID` and `RVALID` take their reset pins; `RECORDS` and `IGNORED` count to 8,192; the top repairs setup and hold once, after every clock delay is in place; and the hand-off set holds every ECO script. Each level's 833 MHz frozen table follows its round, from the base's netlist when the round changes no cell. The bench has a check for each fault, each seen to fail on the RTL before the repairs, and all twelve runs pass on the repaired RTL.
+
+The third clean run of `make signoff` (2026-12-27, commit `077a2fb` with `2e9b989`, `runs/clean_run_2_0_third.rst`) gave **SIGNOFF PASS for `wsu_bank` and `wsu_ingress` at 800 and 833 MHz**, each 833 MHz round judged from the base's netlist by its frozen check. **The top is not finished**: it routed without a router violation, but its hold stage after detailed routing left 558 router violations on the nets it had rerouted and setup at -77.9 ps at SS, so its ECO rounds, both top sign-off runs, the hand-off and the own checks that read the routed top did not run (pending row `flow-wsu_top`). The top's figures below therefore still come from the builds before the repairs, whose top was last judged with SIGNOFF FAIL on hold and port skew. Release 2.0 is not signed off and not tagged.
 
 **Release 1.1, not signed off as a whole.** Release 1.1 (tag `v1.1`) keeps release 1.0's RTL, flow, constraints and layouts, and measures the throughput requirement on a design-density workload derived from circuit-level noise and two emulated window decoders (`doc/spec.rst`, "Design-density workload"). On it, 703 of the 1,000 windows of each set meet 2,500 cycles, and the worst takes 166,389 cycles (`runs/throughput.rst`), against 87,470 on release 1.0's workload, which stays as the stress run. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks in release 1.1's own runs, with every figure equal to release 1.0's (`runs/release_1_1.rst`). `wsu_top` is SIGNOFF OPEN at both clocks on its throughput goal alone, with 27 and 28 checks passed and every other figure equal to release 1.0's; these top runs ended after the tag, on the same build and code. With the release bars (`--release`), applied after the tag on `dfbfd12` on the same build, both partitions pass at both clocks and the top fails at both on the throughput goal alone, as in release 1.0. Every own check passes but `make throughput` and `make reset-mutants`. Release notes are in `doc/release.rst`, and integration notes for the chip in `doc/integration.rst`.
 
@@ -14,39 +16,39 @@ Five faults of release 2.0 were then repaired (review rows C1 to C5): a window i
 
 ## Targets and measured results
 
-Figures are release 2.0's unless a row names release 1.x. The rebuild after the repairs (`runs/release_2_0_repairs.rst`) gave the bank's figures again, equal in every row; its ingress runs are in that record, and its top was not judged. Layout and sign-off figures come from the build of `runs/release_2_0.rst`: every level built from an empty build folder at commit `3339816`, the top finished and all six runs judged by a resumed `make signoff` at `93d4d51` (same flow, constraints and RTL), and the own checks run on it with their make targets (`runs/signoff.csv`). That build predates `pick_root`'s reset (`59fa8e5`), the top's hold pass (`5a25049`) and the routing thread counts (`47e1855`), and it is not the one clean run that signs a release off. Release 1.x's figures are from the clean run of `make signoff` on `2e6c1ab` (`runs/clean_run.rst`) and release 1.1's runs (`runs/release_1_1.rst`). Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
+Figures are release 2.0's unless a row names release 1.x. The partitions' figures come from the third clean run of `make signoff` on `077a2fb` with `2e9b989` (`runs/clean_run_2_0_third.rst`, `runs/signoff.csv`), on the repaired RTL and flow. The top's layout and sign-off figures, and the own checks that read the routed top, come from the build of `runs/release_2_0.rst` (every level from an empty build folder at `3339816`, all six runs judged by a resumed `make signoff` at `93d4d51`), on the RTL before the repairs, because the third clean run stopped in the top's hold stage. Release 1.x's figures are from the clean run of `make signoff` on `2e6c1ab` (`runs/clean_run.rst`) and release 1.1's runs (`runs/release_1_1.rst`). Slacks are sign-off's, with extracted parasitics, 5% OCV and 10% on the SRAMs; the SRAM views are typical only, so every slack through an SRAM is an estimate, and the top reads the partitions through their timing views.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off at 800 MHz | SIGNOFF PASS at every level | release 2.0: bank PASS, ingress PASS, **top FAIL** on hold (-7.9 ps) and port skew (104.3 ps); after the repairs, bank PASS again, **ingress FAIL** on port register skew (83.5 ps, then 71.3 ps at `ec2b333`), top not judged; release 1.1: bank and ingress PASS, top OPEN on the throughput goal alone | `make signoff-LEVEL`, `runs/release_2_0.rst` |
-| Sign-off at 833 MHz (ECO) | SIGNOFF PASS at every level | release 2.0: bank PASS, ingress PASS, **top FAIL** on hold, port skew and its frozen check (an error: the round changed no cell, since judged from the base's netlist, `1fc4d86`); after the repairs, bank PASS again, **ingress FAIL** on port register skew (and setup, -12.0 ps, before `ec2b333`), top not judged; release 1.1 as at 800 MHz | `make signoff-eco833-LEVEL` |
+| Sign-off at 800 MHz | SIGNOFF PASS at every level | third clean run: bank PASS, ingress PASS, **top not built** (hold stage failed); release 2.0 before the repairs: **top FAIL** on hold (-7.9 ps) and port skew (104.3 ps); release 1.1: bank and ingress PASS, top OPEN on the throughput goal alone | `make signoff-LEVEL`, `runs/clean_run_2_0_third.rst` |
+| Sign-off at 833 MHz (ECO) | SIGNOFF PASS at every level | third clean run: bank PASS, ingress PASS, both frozen checks from the base's netlist, **top not built**; release 2.0 before the repairs: **top FAIL** on hold, port skew and its frozen check (an error, the round changed no cell); release 1.1 as at 800 MHz | `make signoff-eco833-LEVEL` |
 | Release bars | SIGNOFF PASS with `--release` at every level | not run on release 2.0; release 1.0 and 1.1: bank and ingress PASS at both revisions, top FAIL at both on the throughput goal alone (`runs/release_1_1.rst`) | `signoff run --release` |
 | Outline | top 66,820 um2, bank 8,950, ingress 10,130 | 66,815.1, 8,946.8 and 10,122.5 um2, at both revisions of releases 1.x and 2.0 | sign-off goal `die_area_um2` |
-| Core clock, setup at SS | 1.25 ns, func | +32.1 ps (bank), +14.1 ps (ingress), +46.7 ps (top); release 1.1: +32.5, +15.1 and +48.5 ps | sign-off `slack` |
-| ECO clock, setup at SS | 1.20 ns, func | +19.6 ps (bank), +16.6 ps (ingress), +21.7 ps (top); release 1.1: +20.0, +15.5 and +33.4 ps | sign-off `slack`, variant `eco833` |
-| Hold at FF | at least 0 | +7.5 ps (bank), +7.0 ps (ingress), **-7.9 ps (top)** on 6 `cfg_clk` scan inputs, at both revisions; +5.2 ps in sign-off on a copy of the top with the flow's new hold pass; release 1.1: +7.3, +8.4 and +5.2 ps | sign-off `slack` |
+| Core clock, setup at SS | 1.25 ns, func | +32.1 ps (bank), +33.8 ps (ingress), +46.7 ps (top, before the repairs); release 1.1: +32.5, +15.1 and +48.5 ps | sign-off `slack` |
+| ECO clock, setup at SS | 1.20 ns, func | +19.6 ps (bank), +21.3 ps (ingress), +21.7 ps (top, before the repairs); release 1.1: +20.0, +15.5 and +33.4 ps | sign-off `slack`, variant `eco833` |
+| Hold at FF | at least 0 | +7.5 ps (bank), +0.1 ps (ingress), **-7.9 ps (top, before the repairs)** on 6 `cfg_clk` scan inputs, at both revisions; +5.2 ps in sign-off on a copy of the top with the flow's new hold pass; release 1.1: +7.3, +8.4 and +5.2 ps | sign-off `slack` |
 | Shift mode, 10 ns | setup and hold met | setup +2.22 ns (bank), +2.20 ns (ingress), +3.88 ns (top); hold as in func, so the top misses by 7.9 ps | sign-off `slack` |
-| ECO changes | at most 3% of cells, clock tree as the base | 0 at every level in release 2.0's 833 MHz rounds (release 1.1: 0, 4 and 8 flavor swaps) | sign-off `frozen` |
+| ECO changes | at most 3% of cells, clock tree as the base | 0 in both partitions' 833 MHz rounds of the third clean run, and at every level in release 2.0's before the repairs (release 1.1: 0, 4 and 8 flavor swaps); the ingress's base round changed 0.41% | sign-off `frozen` |
 | SLVT share | at most 32% per level | 15.6% (bank), 8.4% (ingress), 5.0% (top) | `make physical-slvt-share` |
 | Flat timing across levels | setup at SS and hold at FF met | setup +52.2 ps, **hold -7.9 ps** (the top's 6 endpoints); at 833 MHz +27.2 ps and -7.9 ps; release 1.1: +25.5 and +5.2 ps | `make physical-flat-timing`, `make physical-checks-eco833` |
-| Port register skew | 5% of the period | 10.6 ps (bank), 26.9 ps (ingress), **104.3 ps (top)**, from the `cor_*` skid buffer's registers; across levels 111.9 ps at SS against 62.5 ps (release 1.1: 34.8 ps at the top, 38.5 ps across levels) | sign-off `clocks`, `make physical-port-skew` |
+| Port register skew | 5% of the period | 10.6 ps (bank), 46.6 ps (ingress), **104.3 ps (top, before the repairs)**, from the `cor_*` skid buffer's registers; across levels 111.9 ps at SS against 62.5 ps (release 1.1: 34.8 ps at the top, 38.5 ps across levels) | sign-off `clocks`, `make physical-port-skew` |
 | Seam window at design density, set `ends` (RTL) | at most 2,500 cycles | **worst 189,417**, mean 13,207 over 1,306 windows; 994 of the first 1,000 meet it (worst 12,417, release 1.1: 703), none of the 306 joined windows; none at the round limit | `make throughput` on `3339816` (`runs/throughput_2_0.rst`) |
 | Seam window at design density, set `far` (RTL) | at most 2,500 cycles | **worst 153,795**, mean 6,610 over 1,072 windows; 995 of the first 1,000 meet it (worst 28,668, release 1.1: 703), none of the 72 joined windows; none at the round limit | `make throughput` on `3339816` |
 | Bench figure `window_cycles` | at most 2,500 cycles | **189,421** (the 16 slowest windows of release 2.0's measurement, each after its predecessor) | bench `+test=workload` on `0e57d83` |
 | Stress workload (release 1.0's) | recorded, no bound | 72,858 cycles with both faces open (87,470 in release 1.1; 8 windows of at most 30 rounds) | bench `+test=stress` |
 | Seam window, reference model, both sets | at most 2,500 cycles | worst 160,431 and 129,917 as specified with the faces open; 15,553 and 12,535 with release 2.1's frontier rounds; floor of half-edge rounds 4,272 and 3,936 | `doc/model.rst`, "Design-density workload" |
 | Bank cells | 21,000 estimated | 22,107 synthesized with `FIND_CONTEXTS` = 9, 24,046 routed (release 1.1: 21,111 and 22,963) | sign-off `size`, `placement` |
-| Ingress cells | 18,000 estimated | 24,079 synthesized, 23,801 routed | sign-off `size`, `placement` |
+| Ingress cells | 18,000 estimated | 24,195 synthesized, 24,187 routed | sign-off `size`, `placement` |
 | Top's own cells | 13,000 estimated | 16,264 synthesized, 20,991 routed (release 1.1: 15,017 and 19,939) | sign-off `size`, `placement` |
 | Placed cells in all | about 115,000 | 116,283 over every level, the four banks counted each (release 1.1: 111,544) | sign-off figure `all_levels_cells` |
 | Utilization | 56% at start | bank 57.4% floorplanned, 60.7% routed; ingress 55.5% and 56.1% | `make physical-utilization` |
-| Static IR drop | 0.7% partition, 2.2% top, under 3% summed | 0.31% (bank), 0.29% (ingress), 1.52% (top); sum 1.83%, 1.87% at 833 MHz | sign-off `ir`, `make physical-ir-sum` |
-| Clock slew at TT | at most 60 ps | 43.7 ps (bank), 24.6 ps (ingress), 59.6 ps (top, after the ECO round split three `cfg_clk` leaves) | sign-off `clocks` |
+| Static IR drop | 0.7% partition, 2.2% top, under 3% summed | 0.31% (bank), 0.31% (ingress), 1.52% (top, before the repairs); sum 1.83%, 1.87% at 833 MHz | sign-off `ir`, `make physical-ir-sum` |
+| Clock slew at TT | at most 60 ps | 43.7 ps (bank), 26.4 ps (ingress), 59.6 ps (top before the repairs, after the ECO round split three `cfg_clk` leaves) | sign-off `clocks` |
 | Router markers, DRC, LVS | none beyond a stock block's | 0, 0, pass at every level and revision | sign-off `routing`, `drc`, `lvs` |
-| Power, stress run | | 22.3 mW (bank), 22.1 mW (ingress), 115.7 mW (top with partitions); 118.1 mW at 833 MHz | sign-off `power` |
+| Power, stress run | | 22.3 mW (bank), 22.3 mW (ingress), 115.7 mW (top with partitions, before the repairs); 118.1 mW at 833 MHz | sign-off `power` |
 | Channels between partitions | under 10 um | 9.50 um (columns), 8.62 um (rows) on the routed top | `make check-floorplan-routed-top` |
-| Find hop | at most 6 cycles without contention | fastest hop 6 cycles for each of the 16 ordered pairs of banks (78,790 hops in three bench runs), on the RTL and with the routed bank netlist | `make find-hop`, `make find-hop-netlist` |
-| Peak rate | four find or union steps a cycle | 4, in 1,748 cycles of the three runs; 1.38 on average in cycles with a step | `make find-hop` |
+| Find hop | at most 6 cycles without contention | fastest hop 6 cycles for each of the 16 ordered pairs of banks (80,895 hops in three bench runs of the repaired RTL, third clean run), on the RTL and with the routed bank netlist | `make find-hop`, `make find-hop-netlist` |
+| Peak rate | four find or union steps a cycle | 4, in 1,874 cycles of the three runs; 1.43 on average in cycles with a step (third clean run) | `make find-hop` |
 | Bench on RTL | every run passes, under 40 s together | 12 of 12 pass on the repaired RTL; **57.7 s** together in `make sim` on the machine of `runs/release_2_0_repairs.rst` (bench of `08b2b66`), 29.8 s of it the workload run; 85.4 s on the earlier machine at `dfbfd12` (listed below; `runs/bench_time.rst`) | sign-off `bench`, `make sim` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (one exclusion) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; bank 27 of 30 and 18 of 20; ingress 29 of 30 and 18 of 20 (all draws, control draws) | sign-off `mutants` |
@@ -117,9 +119,9 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
   The level sign-off runs of `runs/signoff_rerun.rst` and of the clean run include these three bench checks and drew the same survivors. These are release 1.x's survivors. Release 2.0's draws caught bank 27 of 30 and 18 of 20, ingress 29 of 30 and 18 of 20, and top 29 of 30 and 20 of 20. Their survivors are release 1.x's six, whose arguments still hold on the revision B RTL, and three new ones in the bank's face logic: the lower face term of `grew`, `start_release` inverted in `scan_lane`, and the pending bit of (0, 16) stuck at 0. Each was applied by hand and all twelve runs traced at the ports (`runs/mutants_2_0.rst`). The first two leave every port unchanged, and the third changes only cycle counts and which valid correction a window gets, both of which the specification leaves free, so no test can catch them. The `rounds` run now holds three windows with a lone odd root on every face column, which catch a related face mutant that the draws did not pick.
 - **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. The unit's own views have the same limit, and `doc/integration.rst` ("Timing views") gives the margin a chip should keep on them.
 - **Four-state reset check (release 2.0).** `make xcheck` failed on release 2.0's synthesized netlists because the four-state cell models let the unknown `pick_root`, a register without a reset, through the right side's reconverging root compare at the first update of a window. An exact evaluation of those cones and five two-state runs from random power-up states showed that silicon holds defined values there (`runs/xcheck_2_0.rst`). `pick_root` now resets to 0 (`59fa8e5`), and the check passes on the ingress synthesized from that RTL. The layouts of release 2.0 in `runs/release_2_0.rst` predate that commit, so the next build of the ingress and the top carries it.
-- **Ingress after the repairs.** In the rebuild after the repairs (`runs/release_2_0_repairs.rst`) the tree builder kept its third-level buffers in the middle of the ingress and drove the leaf of the left stream's port registers over 72 um, so `u_left.u_stream.stream_ready` came 102 ps after the mean arrival at FF and 44 ps at SS. The `lft_valid` path into it, with 25% of the period inside the ingress, missed hold by 10.5 ps at FF with setup at SS at +1.0 ps, and the base ECO round's delay cell cost setup. Repeaters on clock wires over 40 um (`28bbc83`) let the round finish, and that ingress gave SIGNOFF FAIL at both clocks on port register skew at that register (83.5 ps at SS) and at 833 MHz on setup (-12.0 ps). The port-register step in the clock tree stage (`e6822f2`) fixes the cause: built at `ec2b333`, the ingress met setup and hold at both clocks and failed sign-off on port register skew alone (71.3 ps at SS at `u_right.u_stream.beat_valid`, whose lateness the clock tree stage's placement estimate did not see). Every run of the round's incremental route still stops once at DRT-1231 on `u_bitmap.g_written[1].written[122]/SE`, a pin that it does not touch, and finishes after rerouting that net; earlier placements left markers there, so this stays watched.
-- **Release 2.0's top.** The top's flow was started on the ingress of `ec2b333` and stopped in its clock tree stage, since that ingress was changing, so it has not been judged since the repairs. Before them, in the first clean run at `e718097` (`runs/clean_run_2_0.rst`), it passed hold (+0.7 ps at FF) and port skew at 800 MHz with setup +24.0 ps at SS, and failed clock slew on 7 `cfg_clk` pins (92.5 ps at TT against 60); the leaf split now moves the near half of such a leaf to a buffer of its own (`de91b1a`), which on a copy of that top left no pin over the target in the round's own view and which sign-off has not judged. The single hold repair after the clock delays (`eca3586`) was compared on a scratch build only, at the end of the clock tree stage: 3,079 hold buffers against 3,697, with hold at FF -57.2 ps on 281 endpoints against -57.3 ps on 193 before the hold stage after routing, which neither build ran.
-- **Clean run.** The first clean `make signoff` of release 2.0, at `e718097`, found the two ECO round faults above (`runs/clean_run_2_0.rst`). The second, at `ddff210` (`runs/clean_run_2_0_second.rst`), passed the bank and the ingress at both clocks and reached the top's ECO round; its machine was replaced before the run could be resumed, so its top was never judged. The repairs change the ingress and the top, so the next clean run starts from them. On the present machine the flow is about 2.5 times as fast as on the earlier one (the bank's detailed route took 35 minutes on 10 threads against 1 h 27 min), which brings a whole clean run within one session.
+- **Ingress port registers.** The ingress's clock tree stage and its base ECO round give port registers that come more than 15 ps after the mean clock arrival leaves of their own near the mean (`e6822f2`, `d43954c`), as the top's round does. In the third clean run the round moved 52 such registers onto 10 new leaves, and sign-off read port skew 46.6 ps against 62.5 and hold +0.1 ps at FF, so the ingress meets hold with almost no margin. Every run of the round's incremental route stops once at DRT-1231 on `u_bitmap.g_written[1].written[122]/SE`, a pin that it does not touch, and finishes after rerouting that net.
+- **Release 2.0's top.** In the third clean run (`runs/clean_run_2_0_third.rst`) the top's single hold repair in the clock tree stage met hold in the placement estimate, and the top routed without overflow or router violation, with setup +29.8 ps at SS and hold -17.7 ps at FF on 13 endpoints in the flow's timing and 3,644 hold buffers. The hold stage after routing then removed 896 hold buffers and added 300 cells, and its reroute of 1,859 nets stopped twice at DRT-1231 on pins that it had not touched and ended with 558 router violations on those nets (most of them cut spacing on V6 on the stream data nets into the ingress, and shorts) and setup -77.9 ps at SS, so the run stopped there. The same stage passed on the RTL before the repairs in the clean run at `ddff210`. The top's clock slew before its ECO round read 82.8 ps on 41 pins, which the round's leaf split (`de91b1a`) is meant to mend and sign-off has not judged. Before the repairs, in the first clean run at `e718097` (`runs/clean_run_2_0.rst`), the top passed hold (+0.7 ps at FF) and port skew at 800 MHz and failed clock slew on 7 `cfg_clk` pins (92.5 ps at TT).
+- **Clean run.** Three clean runs of `make signoff` of release 2.0 have been made: at `e718097` (`runs/clean_run_2_0.rst`), at `ddff210` (`runs/clean_run_2_0_second.rst`, whose machine was replaced before its top finished) and at `077a2fb` with `2e9b989` (`runs/clean_run_2_0_third.rst`), which passed both partitions at both clocks and stopped in the top's hold stage. On this machine kind a clean run needs about 50 GB of memory and swap together, because both partitions reach detailed routing together (28 GB and 20 GB); the third run's first bank route was killed by the kernel with 47 GB and no swap.
 - **Stage digests.** The flow's stage digests name each input by its path from the repository's root (`19fc5aa`), so a build folder copied to a clone elsewhere keeps its stages; the rebuild after the repairs used this to pull each repair into its clone without redoing unchanged stages.
 - **Find hop and peak rate** are measured without delays, on the RTL and with the four banks from the routed bank netlist, which give the same figures (`runs/find_hop.rst`, `runs/find_hop_netlist.rst`). The 833 MHz bank netlist, the ingress's and the top's netlists are not run that way. The peak of four steps a cycle is reached in 0.4% of the cycles that carry any step, and the mean is 1.38 steps.
 - **Hand-off views.** A hand-off SDC references each port budget to one register for both corners, where sign-off picks one a corner, so port paths read back up to 5.7 ps from sign-off's figures (the ingress's shift hold on `lft_valid` reads 4.2 ps against 8.4 ps). The Liberty views give `VDD` and `VSS` as plain input pins, and OpenSTA's `report_lib_cell` crashes on their clock-tree-path arcs (`runs/handoff_readback.rst`).
