@@ -169,13 +169,24 @@ keep-outs, 20 metal spacing and 11 end-of-line spacing. The nets with most of th
 data nets from the input buffers to the ingress's pins (``net440``, from ``input441`` to
 ``u_ingress/rgt_data[240]``, and ``net274``, ``net155``, ``net307``, each 40 to 44 violations), which
 the stage rerouted after it removed their hold buffers; others are shorts with ``VDD`` on M3 beside
-new hold buffers. The setup miss at SS is read with those nets' wires as the router left them.
+new hold buffers. Of the 538 markers that name a net, 306 lie on a net that reaches a partition's
+pin, 86 on a net of a hold buffer and 146 on other nets. The setup miss at SS is read with those
+nets' wires as the router left them.
 
 The clean run at ``ddff210`` on the earlier machine ran the same stage on the top of the RTL before
 the repairs (3,633 to 3,039 hold buffers) with no router violation. The same pattern, two DRT-1231
 stops on untouched pins followed by violations that further passes did not clear, stopped the
 ingress's base round in ``release_2_0_repairs.rst`` until its clock tree was changed; rerouting
 every signal net once more did not clear it there (``e51b226``, reverted).
+
+A run of the hold stage on the same routed top with a scratch change to
+``flow/scripts/hold_recover.tcl``, which kept every hold buffer on a net that reaches a partition's
+pin, tested whether those nets were the cause. It removed 835 hold buffers in place of 896, added
+268 cells and rerouted 1,769 nets, stopped at the same two DRT-1231 pins, and ended with 416 router
+violations on its own nets (389 markers: 161 shorts and 137 cut spacing, 118 of them on V6) and
+setup -70.4 ps at SS on 17 endpoints, hold +4.2 ps at FF. Of the markers that name a net, 170 still
+lie on nets that reach a partition's pin, which the stage's new and resized cells and the router's
+rip-up touch as well. The change mends only part of it, so it was not committed.
 
 Item 4 of the repairs asked for the top's hold buffer count before and after the change. At the end
 of the clock tree stage the scratch builds of ``release_2_0_repairs.rst`` gave 3,697 (old order)
