@@ -188,6 +188,15 @@ setup -70.4 ps at SS on 17 endpoints, hold +4.2 ps at FF. Of the markers that na
 lie on nets that reach a partition's pin, which the stage's new and resized cells and the router's
 rip-up touch as well. The change mends only part of it, so it was not committed.
 
+A second scratch run of the stage removed no hold buffer at all and only repaired hold: it added 47
+cells, resized 313 and rerouted 714 nets, stopped once at DRT-1231 on
+``u_request_xbar.out_data[170]/SE``, and still ended with 267 router violations on its own nets
+(261 markers: 194 cut spacing, 181 of them on V6, and 53 shorts), setup -14.1 ps at SS on 7
+endpoints and hold +6.0 ps at FF. The incremental reroute of this top therefore fails however small
+the change, and most of what it leaves is V6 cut spacing. That points at how the incremental route
+places V6 cuts beside the fixed wires, not at the removal of hold buffers; it is the next thing to
+find.
+
 Item 4 of the repairs asked for the top's hold buffer count before and after the change. At the end
 of the clock tree stage the scratch builds of ``release_2_0_repairs.rst`` gave 3,697 (old order)
 and 3,079 (new order). After detailed routing this run has 3,644 with the new order, against 3,633

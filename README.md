@@ -89,7 +89,7 @@ The project needs these tools on the path: the installed `signoff` command (the 
 | `make early` | `signoff run --early` on every level |
 | `bash .ci/run` | what CI runs on every landing |
 
-The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, the find-hop check, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On the release commit `7d3a636` (tag `v1.1`) it passed all 12 steps in 48 minutes from a clean checkout with an empty HOME, on a machine shared with the release's sign-off runs; on `30a00b2`, which adds the bench time record, in 36 minutes beside the release bars' runs; on `a8114de` (tag `v1.0`) it passed in 22 minutes. On `568f688`, which carries release 2.0's RTL, bench, model and throughput record, it passed all 12 steps in 58 minutes with an empty HOME, on a machine shared with release 2.0's layout runs. On `dae6e99`, which adds the reset-mutant record of release 2.0, it passed all 12 steps in 55 minutes in the same way. On `7077316` it passed all 12 steps in 55 minutes beside the top's routing run. On `5e485b1`, which adds the clock leaf split's change and the clean run's top figures, it passed all 12 steps in 53 minutes with an empty HOME. On `43d7d9f`, which changes the ingress's ECO round and records the first clean run of release 2.0, it passed all 12 steps in 49 minutes with an empty HOME, beside that run's top. On `cb5e67f`, which adds `pick_root`'s reset and the parallel own checks of `make signoff`, it passed all 12 steps in 52 minutes, and on `255456c`, which adds the top's hold pass, the routing thread counts and release 2.0's layout record, in 50 minutes, both with an empty HOME beside release 2.0's sign-off runs. On `3800452`, which carries the repairs of release 2.0 and their bench checks, it passed all 12 steps in 33 minutes with an empty HOME on the new machine, beside the rebuild's sign-off runs, and on `e6822f2`, which adds the ingress's port-register leaves, in 36 minutes in the same way.
+The test command that CI runs is `bash .ci/run`. It runs the reference model's tests, the find-hop check, `signoff run signoff/wsu_top.toml --only lock,design,bench,mutants,coverage`, the design checks of both partitions, the bank's flow through global placement with its checks, the floorplan check, synthesis of the ingress and the top, and `signoff run --early` on every level, and it ends with a line that counts the steps passed and failed. On the release commit `7d3a636` (tag `v1.1`) it passed all 12 steps in 48 minutes from a clean checkout with an empty HOME, on a machine shared with the release's sign-off runs; on `30a00b2`, which adds the bench time record, in 36 minutes beside the release bars' runs; on `a8114de` (tag `v1.0`) it passed in 22 minutes. On `568f688`, which carries release 2.0's RTL, bench, model and throughput record, it passed all 12 steps in 58 minutes with an empty HOME, on a machine shared with release 2.0's layout runs. On `dae6e99`, which adds the reset-mutant record of release 2.0, it passed all 12 steps in 55 minutes in the same way. On `7077316` it passed all 12 steps in 55 minutes beside the top's routing run. On `5e485b1`, which adds the clock leaf split's change and the clean run's top figures, it passed all 12 steps in 53 minutes with an empty HOME. On `43d7d9f`, which changes the ingress's ECO round and records the first clean run of release 2.0, it passed all 12 steps in 49 minutes with an empty HOME, beside that run's top. On `cb5e67f`, which adds `pick_root`'s reset and the parallel own checks of `make signoff`, it passed all 12 steps in 52 minutes, and on `255456c`, which adds the top's hold pass, the routing thread counts and release 2.0's layout record, in 50 minutes, both with an empty HOME beside release 2.0's sign-off runs. On `3800452`, which carries the repairs of release 2.0 and their bench checks, it passed all 12 steps in 33 minutes with an empty HOME on the new machine, beside the rebuild's sign-off runs, and on `e6822f2`, which adds the ingress's port-register leaves, in 36 minutes in the same way. On `077a2fb`, which gives every level's 833 MHz run the frozen table of its round, it passed all 12 steps in 46 minutes beside the third clean run, and on `567be41` and `2406ece`, which add that run's record, in 32 and 29 minutes.
 
 ## Documents
 
@@ -120,7 +120,7 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. The unit's own views have the same limit, and `doc/integration.rst` ("Timing views") gives the margin a chip should keep on them.
 - **Four-state reset check (release 2.0).** `make xcheck` failed on release 2.0's synthesized netlists because the four-state cell models let the unknown `pick_root`, a register without a reset, through the right side's reconverging root compare at the first update of a window. An exact evaluation of those cones and five two-state runs from random power-up states showed that silicon holds defined values there (`runs/xcheck_2_0.rst`). `pick_root` now resets to 0 (`59fa8e5`), and the check passes on the ingress synthesized from that RTL. The layouts of release 2.0 in `runs/release_2_0.rst` predate that commit, so the next build of the ingress and the top carries it.
 - **Ingress port registers.** The ingress's clock tree stage and its base ECO round give port registers that come more than 15 ps after the mean clock arrival leaves of their own near the mean (`e6822f2`, `d43954c`), as the top's round does. In the third clean run the round moved 52 such registers onto 10 new leaves, and sign-off read port skew 46.6 ps against 62.5 and hold +0.1 ps at FF, so the ingress meets hold with almost no margin. Every run of the round's incremental route stops once at DRT-1231 on `u_bitmap.g_written[1].written[122]/SE`, a pin that it does not touch, and finishes after rerouting that net.
-- **Release 2.0's top.** In the third clean run (`runs/clean_run_2_0_third.rst`) the top's single hold repair in the clock tree stage met hold in the placement estimate, and the top routed without overflow or router violation, with setup +29.8 ps at SS and hold -17.7 ps at FF on 13 endpoints in the flow's timing and 3,644 hold buffers. The hold stage after routing then removed 896 hold buffers and added 300 cells, and its reroute of 1,859 nets stopped twice at DRT-1231 on pins that it had not touched and ended with 558 router violations on those nets (most of them cut spacing on V6 on the stream data nets into the ingress, and shorts) and setup -77.9 ps at SS, so the run stopped there. A scratch run of the stage that kept the hold buffers on nets into the partitions' pins still left 416 violations, so those nets are only part of the cause. The same stage passed on the RTL before the repairs in the clean run at `ddff210`. The top's clock slew before its ECO round read 82.8 ps on 41 pins, which the round's leaf split (`de91b1a`) is meant to mend and sign-off has not judged. Before the repairs, in the first clean run at `e718097` (`runs/clean_run_2_0.rst`), the top passed hold (+0.7 ps at FF) and port skew at 800 MHz and failed clock slew on 7 `cfg_clk` pins (92.5 ps at TT).
+- **Release 2.0's top.** In the third clean run (`runs/clean_run_2_0_third.rst`) the top's single hold repair in the clock tree stage met hold in the placement estimate, and the top routed without overflow or router violation, with setup +29.8 ps at SS and hold -17.7 ps at FF on 13 endpoints in the flow's timing and 3,644 hold buffers. The hold stage after routing then removed 896 hold buffers and added 300 cells, and its reroute of 1,859 nets stopped twice at DRT-1231 on pins that it had not touched and ended with 558 router violations on those nets (most of them cut spacing on V6 on the stream data nets into the ingress, and shorts) and setup -77.9 ps at SS, so the run stopped there. Scratch runs of the stage that kept the hold buffers on nets into the partitions' pins, or removed none and only repaired hold (47 cells added, 714 nets rerouted), still left 416 and 267 violations, most of them V6 cut spacing, so the top's incremental reroute fails however small the change and the cause is still to be found. The same stage passed on the RTL before the repairs in the clean run at `ddff210`. The top's clock slew before its ECO round read 82.8 ps on 41 pins, which the round's leaf split (`de91b1a`) is meant to mend and sign-off has not judged. Before the repairs, in the first clean run at `e718097` (`runs/clean_run_2_0.rst`), the top passed hold (+0.7 ps at FF) and port skew at 800 MHz and failed clock slew on 7 `cfg_clk` pins (92.5 ps at TT).
 - **Clean run.** Three clean runs of `make signoff` of release 2.0 have been made: at `e718097` (`runs/clean_run_2_0.rst`), at `ddff210` (`runs/clean_run_2_0_second.rst`, whose machine was replaced before its top finished) and at `077a2fb` with `2e9b989` (`runs/clean_run_2_0_third.rst`), which passed both partitions at both clocks and stopped in the top's hold stage. On this machine kind a clean run needs about 50 GB of memory and swap together, because both partitions reach detailed routing together (28 GB and 20 GB); the third run's first bank route was killed by the kernel with 47 GB and no swap.
 - **Stage digests.** The flow's stage digests name each input by its path from the repository's root (`19fc5aa`), so a build folder copied to a clone elsewhere keeps its stages; the rebuild after the repairs used this to pull each repair into its clone without redoing unchanged stages.
 - **Find hop and peak rate** are measured without delays, on the RTL and with the four banks from the routed bank netlist, which give the same figures (`runs/find_hop.rst`, `runs/find_hop_netlist.rst`). The 833 MHz bank netlist, the ingress's and the top's netlists are not run that way. The peak of four steps a cycle is reached in 0.4% of the cycles that carry any step, and the mean is 1.38 steps.
