@@ -142,7 +142,9 @@ set eco_name hold
 set eco_stem 5_4_hold
 source $::env(WSU_SCRIPTS)/eco_route.tcl
 puts [format "WSU: hold buffers %d before, %d after, SLVT %.1f%%" $hold_before [llength [hold_buffers]] [slvt_share]]
-if {$own_violations} {
-  error "hold recovery leaves $own_violations router violations on its own nets and cells"
+# The top's route hook routes every signal net again (wsu_top_route.tcl), so every marker is the
+# stage's own.
+if {$violations} {
+  error "hold recovery leaves $violations router violations"
 }
 puts "WSU: hold recovery complete"

@@ -15,3 +15,21 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# ROUTED TOP
+# The hold stage and the ECO rounds source this hook on the routed top, before their incremental
+# global route (eco_snapshot.tcl). Release 2.0's hold stage rerouted only the nets it changed, and
+# the router then stopped at 267 to 558 markers, most of them V6 cut spacing, that no later pass
+# removed, while the first detailed route of the same top ended with none. Every signal net therefore
+# loses its wires here and is routed again on its guides, as in that first route; the nets that a
+# stage changes get new guides from the incremental global route.
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+if {$destroyed} {
+  puts "WSU: wires of $destroyed signal nets removed, every signal net is routed again on its guides"
+}
