@@ -82,6 +82,7 @@ flow_place_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl supp
 flow_cts_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,cts_prepare.tcl post_cts.tcl)
 # Scripts that a level's own clock tree script sources besides post_cts.tcl.
 flow_cts_sources_wsu_ingress = eco_port_clock.tcl
+flow_cts_sources_wsu_top = eco_port_clock.tcl
 flow_route_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,global_route_prepare.tcl final_prepare.tcl)
 flow_hold_scripts = $(addprefix $(FLOW_ROOT)/flow/scripts/,write_spef.tcl mode_timing.tcl eco_common.tcl eco_snapshot.tcl \
 	eco_route.tcl hold_recover.tcl)

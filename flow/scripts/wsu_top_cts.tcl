@@ -139,6 +139,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# PORT REGISTER CLOCK
+# On the routed top of release 2.0 with its repairs, 137 port registers on clk came 15 to 90 ps
+# behind the mean at the slow corner. The base ECO round, which first moved them, then had hold
+# misses of up to 139 ps at FF to repair on the paths from them into the registers that stayed, and
+# its hold repair stopped (RSZ-3009). Late port registers get leaves of their own near the mean here,
+# before the one repair, as in the ingress's clock tree stage; the ECO round moves only those that
+# are still late once routed. The script keeps its state in global variables.
+detailed_placement
+estimate_parasitics -placement
+set ::block [ord::get_db_block]
+uplevel #0 [list source $::env(WSU_SCRIPTS)/eco_port_clock.tcl]
+
 # TIMING REPAIR
 # The one repair of setup and hold, with every clock delay of the top in place.
 detailed_placement
