@@ -33,3 +33,21 @@ foreach net [[ord::get_db_block] getNets] {
 if {$destroyed} {
   puts "WSU: wires of $destroyed signal nets removed, every signal net is routed again on its guides"
 }
+
+# The top's four scan_out port buffers are kept out of timing repair (scan_stitch.tcl). When such a
+# buffer is the only load of its net short of the hold margin, repair_timing -hold finds no load that
+# it may delay and stops with RSZ-3009: a scratch build's base ECO round stopped so on the net from
+# u_correction_skid.out_data[101] to scan_out[17], 4.5 ps above 0 at SS. On a routed top the net into
+# each kept port buffer is kept as well, which let that round's hold repair finish; sign-off judges
+# those paths like every other.
+if {$destroyed} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    $input setDoNotTouch 1
+    lappend kept [$input getName]
+  }
+  puts "WSU: [llength $kept] nets into kept port buffers kept as well: $kept"
+}
