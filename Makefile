@@ -138,8 +138,11 @@ signoff: signoff-wsu_top signoff-eco833-wsu_top handoff $(addprefix signoff-own-
 # an SDC for each mode, written from the routed database. One SPEF serves every corner because
 # sign-off reads one set of RC rules. The ECO rounds' scripts go beside them with the 833 MHz patch.
 HANDOFF_DIR := build/handoff
-# The scripts of both ECO rounds with every script that they source or run after them.
-HANDOFF_ECO_SCRIPTS = $(sort $(notdir $(foreach level,$(FLOW_ECO_LEVELS),$(call flow_eco_script,$(level)))) $(FLOW_ECO_SCRIPTS) $(notdir $(ECO833_SCRIPTS)))
+# The scripts of both ECO rounds with every script that they source or run after them, the levels'
+# global-route hooks among them: eco_snapshot.tcl sources PRE_GLOBAL_ROUTE_TCL, which on a routed
+# top removes the wires and keeps the nets into the scan-out port buffers (wsu_top_route.tcl).
+HANDOFF_ECO_SCRIPTS = $(sort $(notdir $(foreach level,$(FLOW_ECO_LEVELS),$(call flow_eco_script,$(level)))) $(FLOW_ECO_SCRIPTS) $(notdir $(ECO833_SCRIPTS)) \
+	$(notdir $(wildcard $(foreach level,$(FLOW_ECO_LEVELS),$(FLOW_ROOT)/flow/scripts/$(level)_route.tcl))) global_route_prepare.tcl)
 HANDOFF_MODES := func shift
 handoff_entries = $(foreach level,$(LEVELS),$(level):$(level):$(call flow_final_results,$(level)):base \
 	$(level)-eco833:$(level):$(call eco833_results,$(level)):eco833)

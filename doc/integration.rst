@@ -39,8 +39,12 @@ a few cells (12 in release 1.1, 4 in the ingress and 8 in the top).
 
 The partitions' folders hold the same files under their own names. ``eco/`` holds the ECO rounds'
 scripts with every script that they source or run after them (``eco_repair.tcl``, ``eco_hold.tcl``,
-``eco_vt_swap.tcl``, ``eco_common.tcl``, ``eco_snapshot.tcl``, ``eco_port_clock.tcl`` and
-``eco_route.tcl``) and ``eco/833/constraints.patch``, and ``SHA256SUMS`` lists every file of the set. The SRAM
+``eco_vt_swap.tcl``, ``eco_common.tcl``, ``eco_snapshot.tcl``, ``eco_port_clock.tcl``,
+``eco_route.tcl``, and the top's global-route hook ``wsu_top_route.tcl`` with
+``global_route_prepare.tcl``, which it sources) and ``eco/833/constraints.patch``. The rounds read
+the hook through the flow's ``PRE_GLOBAL_ROUTE_TCL``: on the routed top it removes every signal
+net's wires, so that the round's detailed route starts from the guides, and keeps the nets into the
+four scan-out port buffers out of timing repair, and ``SHA256SUMS`` lists every file of the set. The SRAM
 macros' LEF and Liberty come from the platform.
 
 A flat netlist or flat parasitics need the partitions' folders too: each copy of a partition takes

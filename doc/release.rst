@@ -407,8 +407,9 @@ and revision:
    * - ``eco``
      - ``eco_repair.tcl`` and ``eco_hold.tcl`` (the base's round), ``eco_vt_swap.tcl`` (the 833 MHz
        round and the ingress's swaps in the base's), the scripts that they source
-       (``eco_common.tcl``, ``eco_snapshot.tcl``, ``eco_port_clock.tcl`` and ``eco_route.tcl``), and
-       ``eco/833/constraints.patch``
+       (``eco_common.tcl``, ``eco_snapshot.tcl``, ``eco_port_clock.tcl`` and ``eco_route.tcl``), the
+       top's global-route hook that ``eco_snapshot.tcl`` sources (``wsu_top_route.tcl``, with
+       ``global_route_prepare.tcl``), and ``eco/833/constraints.patch``
    * - ``SHA256SUMS``
      - a checksum of every other file
 
