@@ -13,7 +13,11 @@ FLOW_ECO_VARIANT := eco
 
 # Port registers more than 15 ps behind the mean get clock leaves of their own (eco_port_clock.tcl).
 # The ingress runs the step in its clock tree stage too, but only the routed tree shows every late one.
-FLOW_ECO_PORT_LEVELS := wsu_top wsu_ingress
+# The top runs it in its clock tree stage only. On its routed tree at c00c484 the port registers came
+# at most 34 ps behind the mean, inside sign-off's 62.5 ps, and a second step in the round fed two
+# more trunk buffers from the tap of the first step's, which once routed put 42 ps more delay at SS
+# before the first step's leaves, unseen by the round's repair, and left hold 46.4 ps short at FF.
+FLOW_ECO_PORT_LEVELS := wsu_ingress
 
 # Clock leaf splits move sinks after hold repair, so hold is judged again after the reroute (eco_hold.tcl).
 FLOW_ECO_HOLD_LEVELS := wsu_top wsu_ingress
@@ -24,9 +28,11 @@ flow_eco_hold = $(call flow_orfs,$(1),$(call flow_route_threads,$(1))) FLOW_VARI
 		WSU_ECO_SPEF_FAST=$(call flow_eco_spef,$(1)) WSU_ECO_SPEF_TYPICAL=$(call flow_eco_spef,$(1)); \
 	grep -q '^WSU: hold pass complete' $(dir $(call flow_eco_log,$(1)))5_eco_hold.log
 
-# The ingress's repaired paths lost 6 ps of setup in the reroute, so a round of threshold-voltage
-# swaps follows on the latest extracted parasitics. It keeps every wire (eco_vt_swap.tcl).
-FLOW_ECO_SWAP_LEVELS := wsu_ingress
+# Repaired paths lose setup in the reroute, since their new nets have no wires in the repair: 6 ps on
+# the ingress, and on the top at c00c484 from +6.4 ps in the round's estimate to -24.1 ps at SS. A
+# round of threshold-voltage swaps follows on the latest extracted parasitics. It keeps every wire
+# (eco_vt_swap.tcl).
+FLOW_ECO_SWAP_LEVELS := wsu_ingress wsu_top
 flow_eco_objects = $(FLOW_BUILD)/$(1)/objects/asap7/$(1)/$(FLOW_ECO_VARIANT)
 flow_eco_swap = spef=$(call flow_eco_objects,$(1))/eco_hold_after.spef; [ -f $$$$spef ] || spef=$(call flow_eco_spef,$(1)); \
 	$(call flow_orfs,$(1),$(FLOW_THREADS)) FLOW_VARIANT=$(FLOW_ECO_VARIANT) run \

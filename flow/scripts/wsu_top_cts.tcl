@@ -144,8 +144,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # behind the mean at the slow corner. The base ECO round, which first moved them, then had hold
 # misses of up to 139 ps at FF to repair on the paths from them into the registers that stayed, and
 # its hold repair stopped (RSZ-3009). Late port registers get leaves of their own near the mean here,
-# before the one repair, as in the ingress's clock tree stage; the ECO round moves only those that
-# are still late once routed. The script keeps its state in global variables.
+# before the one repair, as in the ingress's clock tree stage; the top's ECO round does not run the
+# step again (flow/eco.mk). The script keeps its state in global variables.
 detailed_placement
 estimate_parasitics -placement
 set ::block [ord::get_db_block]
