@@ -39,6 +39,7 @@ set rules [list \
   clock_tree_cts   {^clkload[0-9]+$}                                  {^(BUFx|INVx|CKINVDCx)} \
   clock_tree_cts   {^delaybuf_[0-9]+_}                                {^BUFx} \
   clock_tree_fix   {^(clkbuf_(sram|mixed|split)|eco_clkbuf)_[0-9]+$}  {^BUFx} \
+  clock_tree_fix   {^eco_portclk_(leaf_)?[0-9]+$}                     {^BUFx} \
   clock_delay      {^(cfg_clk_delay|gate_clk_delay)_[0-9]+$}          {^BUFx} \
   clock_delay      {^partition_clk_delay_u_(bank[0-3]|ingress)_[0-9]+$} {^BUFx} \
   scan_flop        {\$_[A-Z0-9_]*DFF}                                 {^SDFHx} \
