@@ -88,8 +88,13 @@ Verdicts
 The third clean run of ``make signoff``, at ``077a2fb`` with ``2e9b989``
 (``runs/clean_run_2_0_third.rst``), built every level from an empty build folder on the repaired
 RTL and flow. Both partitions gave SIGNOFF PASS at both clocks. The top routed, but its hold stage
-after routing left 558 router violations on the nets it rerouted, so the top was not finished or
-judged. Release 2.0 is therefore not signed off and not tagged.
+after routing left 558 router violations on the nets it rerouted. The top was then resumed in the
+same build with four flow changes that touch only the top (``04f8a34`` to ``aa44518``,
+``runs/top_2_0_resumed.rst``). Its first sign-off runs passed every check but the throughput goal
+(open), ``clocks``, which failed only on a pending row with nothing left failing under it, and at
+800 MHz ``levels``, which found the ingress's GDS written again from a byte-identical database after
+the ingress's own run. ``d19d52c`` removes the stale rows, and both top runs were being repeated
+when this was written. Release 2.0 is therefore not signed off and not tagged.
 
 .. list-table:: Third clean run
    :header-rows: 1
@@ -103,10 +108,12 @@ judged. Release 2.0 is therefore not signed off and not tagged.
    * - ``wsu_ingress``
      - SIGNOFF PASS, +33.8 ps setup, +0.1 ps hold, port skew 46.6 ps
      - SIGNOFF PASS, +21.3 ps setup, no cell changed by the round
-   * - ``wsu_top``
-     - not run: the hold stage after routing failed (558 router violations, setup -77.9 ps at SS
-       in the flow's timing)
-     - not run
+   * - ``wsu_top``, resumed, first runs
+     - SIGNOFF FAIL on ``clocks`` (a stale pending row) and ``levels`` (the ingress's GDS written
+       again), goal open, 25 passed: +23.8 ps setup, +4.5 ps hold, port skew 30.0 ps, clock slew
+       50.9 ps at TT
+     - SIGNOFF FAIL on ``clocks`` (the same row), goal open, 27 passed: +17.1 ps setup, frozen
+       check passed on the round's layout (15 threshold-voltage swaps)
 
 The build before the repairs (``runs/release_2_0.rst``, every level from an empty build folder at
 ``3339816``, judged by a resumed ``make signoff`` at ``93d4d51``) gave these verdicts.
@@ -132,15 +139,13 @@ The build before the repairs (``runs/release_2_0.rst``, every level from an empt
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The top after the repairs. Its hold stage after routing must reroute its changes cleanly: in the
-  third clean run it stopped twice at DRT-1231 on pins that it had not touched and then left 558
-  violations, most of them on the stream data nets into the ingress whose hold buffers it had
-  removed. The top's ECO rounds, both top sign-off runs, its 833 MHz frozen check from the base's
-  netlist, the hand-off set and the own checks that read the routed top follow it and have not run
-  on the repaired design.
-- The top's hold and port skew misses of the build before the repairs. Flat timing, port skew
-  across levels and the hand-off read-back failed on the same two causes there. Scan shift through
-  the 19 chains, the IR-drop sum, top cells and unused ports passed.
+- The throughput goal keeps the top open at both clocks. The repeated top runs at ``d19d52c``, after
+  the stale rows were removed, had not finished when this was written.
+- ``make physical-checks`` fails at both revisions on port skew across levels alone: the ingress's
+  stream port registers come 72.3 ps ahead of the mean of every level's ``clk`` registers at SS,
+  against 62.5 ps. Flat timing passes (+23.8 and +17.1 ps setup, +0.1 ps hold).
+- No single clean run at one commit has built and judged every level with the top's present flow:
+  the top was finished by resuming the third clean run's build (``runs/top_2_0_resumed.rst``).
 - The ingress's base round stops once at DRT-1231 on a scan-enable pin that it does not touch in
   every run, and finishes after rerouting that net. The ingress's hold at FF is +0.1 ps.
 - ``make throughput`` and the top's throughput goal fail on the joined windows, and

@@ -206,7 +206,8 @@ differ in RTL as well as in order.
 Not run
 -------
 
-The top's final stage, its base and 833 MHz ECO rounds, its views, both top sign-off runs, the
+The top was finished afterwards by resuming this build with four flow changes that touch only the
+top (``runs/top_2_0_resumed.rst``). In this run itself, the top's final stage, its base and 833 MHz ECO rounds, its views, both top sign-off runs, the
 hand-off set and the own checks that read the routed top (``scan-shift``, ``scan-shift-eco833``,
 ``check-floorplan-routed-top``, ``physical-checks``, ``physical-checks-eco833``, ``top-cells``,
 ``unused-ports``, ``handoff-readback``) did not run, because they all follow the top's hold stage.

@@ -716,5 +716,39 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 21,388 before the stage
      - 
      - clean_run_2_0_third.rst
+   * - scratch copy of that run, top, hold stage with every signal net rerouted (``04f8a34``)
+     - hold stage: 896 hold buffers removed, 300 cells added; base ECO round then stopped in its
+       hold repair (RSZ-3009)
+     - -27.9 at SS after the stage (flow timing)
+     - 
+     - +4.1 at FF after the stage (flow timing)
+     - 
+     - 0 after the hold stage
+     - 20,792 after the stage
+     - 
+     - top_2_0_resumed.rst
+   * - third clean run's build, top resumed at ``c00c484``
+     - base ECO round with a second port register step: hold -46.4 ps at FF once rerouted, -28.4
+       after its hold pass; stopped before sign-off
+     - -24.0 at SS after the round (flow timing)
+     - 
+     - -28.4 at FF on 85 endpoints (flow timing)
+     - 0
+     - 0
+     - 21,099 after the round
+     - 
+     - top_2_0_resumed.rst
+   * - same build, top resumed at ``aa44518``, judged at ``d19d52c``
+     - first sign-off runs: every check passed but the throughput goal (open), ``clocks`` (a stale
+       pending row) and, at 800 MHz, ``levels`` (the ingress's GDS written again); port skew
+       30.0 ps, clock slew 50.9 ps
+     - +23.8 at SS; +17.1 at 833 MHz
+     - 0
+     - +4.5 at FF
+     - 0
+     - pass
+     - 20,803
+     - 75.0%
+     - top_2_0_resumed.rst
 
 Utilization counts cells, taps and macros over the core. At the top it counts the partitions as macros.

@@ -55,29 +55,29 @@ wsu_ingress-eco833,timed_endpoints,16482
 wsu_ingress-eco833,wire_length_um,124647
 wsu_top,bench_stress_window_cycles,72858
 wsu_top,bench_window_cycles,189421
-wsu_top,cell_area_um2,3205.57
+wsu_top,cell_area_um2,3186.53
 wsu_top,core_area_um2,65688.8
 wsu_top,die_area_um2,66815.1
 wsu_top,excepted_endpoints,0
 wsu_top,exceptions,2
-wsu_top,hold_slack_ns,-0.007903
+wsu_top,hold_slack_ns,0.004485
 wsu_top,period_ns,1.25
-wsu_top,power_mw,115.682
-wsu_top,setup_slack_ns,0.046665
-wsu_top,synth_cells,16264
-wsu_top,timed_endpoints,18422
-wsu_top,wire_length_um,355093
+wsu_top,power_mw,93.7258
+wsu_top,setup_slack_ns,0.023801
+wsu_top,synth_cells,16100
+wsu_top,timed_endpoints,18434
+wsu_top,wire_length_um,348429
 wsu_top-eco833,bench_stress_window_cycles,72858
 wsu_top-eco833,bench_window_cycles,189421
-wsu_top-eco833,cell_area_um2,3205.57
+wsu_top-eco833,cell_area_um2,3186.53
 wsu_top-eco833,core_area_um2,65688.8
 wsu_top-eco833,die_area_um2,66815.1
 wsu_top-eco833,excepted_endpoints,0
 wsu_top-eco833,exceptions,2
-wsu_top-eco833,hold_slack_ns,-0.007903
+wsu_top-eco833,hold_slack_ns,0.004485
 wsu_top-eco833,period_ns,1.2
-wsu_top-eco833,power_mw,118.077
-wsu_top-eco833,setup_slack_ns,0.021665
-wsu_top-eco833,synth_cells,16264
-wsu_top-eco833,timed_endpoints,18422
-wsu_top-eco833,wire_length_um,355093
+wsu_top-eco833,power_mw,118.444
+wsu_top-eco833,setup_slack_ns,0.017096
+wsu_top-eco833,synth_cells,16100
+wsu_top-eco833,timed_endpoints,18434
+wsu_top-eco833,wire_length_um,348429
