@@ -62,10 +62,64 @@ variant under the level's results: ``base`` is the routed database, ``eco`` the 
 ``eco833`` the 833 MHz round.
 
 The table is written by ``make eco-rounds`` from the rounds' logs and the sign-off reports of a
-clean run. Release 2.0's rows come from its own clean run and replace the rows below, which release
-1.0 and 1.1 share, from the clean run of ``2e6c1ab`` (``runs/clean_run.rst``). In that run no round had
-a failing endpoint before or after it, so TNS is 0 throughout, and the bank's base needed no round,
-with sign-off figures of +32.5 ps setup and +7.3 ps hold on ``base/6_final.odb``.
+build. A round's "after" figures come from its last step: the hold pass after the reroute, where it
+ran, and the threshold-voltage swaps, which the ingress's and the top's base rounds end with; its
+changed cells sum all its steps. Release 2.0's rows come from the third clean run with the top
+resumed (``runs/clean_run_2_0_third.rst``, ``runs/top_2_0_resumed.rst``), at ``d19d52c``. The bank's
+base needed no round, with sign-off figures of +32.1 ps setup and +7.5 ps hold on
+``base/6_final.odb``. The top's base round started 21.0 ps short of setup at SS, from its hold stage
+after routing, and the 833 MHz round's "before" is the base's database timed at 1.2 ns.
+
+.. list-table:: ECO rounds, release 2.0
+   :header-rows: 1
+
+   * - Level and round
+     - Database
+     - Cells changed
+     - Setup at SS, before and after (ps)
+     - Hold at FF, before and after (ps)
+     - TNS after (ps)
+     - Sign-off: verdict, setup at SS, hold at FF (ps)
+   * - ``wsu_ingress``, base
+     - ``base/6_final.odb`` to ``eco/6_final.odb``
+     - 0.43%
+     - +6.0, +32.0
+     - +7.6, +0.1
+     - 0
+     - PASS, +33.8, +0.1
+   * - ``wsu_top``, base
+     - ``base/6_final.odb`` to ``eco/6_final.odb``
+     - 0.59%
+     - -21.0, +23.8
+     - +3.5, +4.5
+     - 0
+     - OPEN, +23.8, +4.5
+   * - ``wsu_bank``, 833 MHz
+     - ``base/6_final.odb`` to ``eco833/6_final.odb``
+     - 0.00%
+     - +19.5, +19.5
+     - +7.5, +7.5
+     - 0
+     - PASS, +19.6, +7.5
+   * - ``wsu_ingress``, 833 MHz
+     - ``eco/6_final.odb`` to ``eco833/6_final.odb``
+     - 0.00%
+     - +19.5, +19.5
+     - +0.1, +0.1
+     - 0
+     - PASS, +21.3, +0.1
+   * - ``wsu_top``, 833 MHz
+     - ``eco/6_final.odb`` to ``eco833/6_final.odb``
+     - 0.07%
+     - -26.2, +17.1
+     - +4.5, +4.5
+     - 0
+     - OPEN, +17.1, +4.5
+
+Release 1.0 and 1.1 share the rows below, from the clean run of ``2e6c1ab`` (``runs/clean_run.rst``).
+In that run no round had a failing endpoint before or after it, so TNS is 0 throughout, and the
+bank's base needed no round, with sign-off figures of +32.5 ps setup and +7.3 ps hold on
+``base/6_final.odb``.
 
 .. list-table:: ECO rounds, release 1.0 and 1.1
    :header-rows: 1

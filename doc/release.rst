@@ -90,11 +90,8 @@ The third clean run of ``make signoff``, at ``077a2fb`` with ``2e9b989``
 RTL and flow. Both partitions gave SIGNOFF PASS at both clocks. The top routed, but its hold stage
 after routing left 558 router violations on the nets it rerouted. The top was then resumed in the
 same build with four flow changes that touch only the top (``04f8a34`` to ``aa44518``,
-``runs/top_2_0_resumed.rst``). Its first sign-off runs passed every check but the throughput goal
-(open), ``clocks``, which failed only on a pending row with nothing left failing under it, and at
-800 MHz ``levels``, which found the ingress's GDS written again from a byte-identical database after
-the ingress's own run. ``d19d52c`` removes the stale rows, and both top runs were being repeated
-when this was written. Release 2.0 is therefore not signed off and not tagged.
+``runs/top_2_0_resumed.rst``) and judged at ``d19d52c``: SIGNOFF OPEN at both clocks on the
+throughput goal alone. Release 2.0 is therefore not signed off and not tagged.
 
 .. list-table:: Third clean run
    :header-rows: 1
@@ -108,12 +105,11 @@ when this was written. Release 2.0 is therefore not signed off and not tagged.
    * - ``wsu_ingress``
      - SIGNOFF PASS, +33.8 ps setup, +0.1 ps hold, port skew 46.6 ps
      - SIGNOFF PASS, +21.3 ps setup, no cell changed by the round
-   * - ``wsu_top``, resumed, first runs
-     - SIGNOFF FAIL on ``clocks`` (a stale pending row) and ``levels`` (the ingress's GDS written
-       again), goal open, 25 passed: +23.8 ps setup, +4.5 ps hold, port skew 30.0 ps, clock slew
-       50.9 ps at TT
-     - SIGNOFF FAIL on ``clocks`` (the same row), goal open, 27 passed: +17.1 ps setup, frozen
-       check passed on the round's layout (15 threshold-voltage swaps)
+   * - ``wsu_top``, resumed
+     - SIGNOFF OPEN on the throughput goal alone, 27 passed: +23.8 ps setup, +4.5 ps hold, port
+       skew 30.0 ps, clock slew 50.9 ps at TT
+     - SIGNOFF OPEN on the throughput goal alone, 28 passed: +17.1 ps setup, frozen check passed
+       on the round's layout (15 threshold-voltage swaps)
 
 The build before the repairs (``runs/release_2_0.rst``, every level from an empty build folder at
 ``3339816``, judged by a resumed ``make signoff`` at ``93d4d51``) gave these verdicts.
@@ -139,8 +135,7 @@ The build before the repairs (``runs/release_2_0.rst``, every level from an empt
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The throughput goal keeps the top open at both clocks. The repeated top runs at ``d19d52c``, after
-  the stale rows were removed, had not finished when this was written.
+- The throughput goal keeps the top OPEN at both clocks; every other check of both top runs passed.
 - ``make physical-checks`` fails at both revisions on port skew across levels alone: the ingress's
   stream port registers come 72.3 ps ahead of the mean of every level's ``clk`` registers at SS,
   against 62.5 ps. Flat timing passes (+23.8 and +17.1 ps setup, +0.1 ps hold).

@@ -739,9 +739,8 @@ Each row is a run that decided something. Placement rows give setup at the slow 
      - 
      - top_2_0_resumed.rst
    * - same build, top resumed at ``aa44518``, judged at ``d19d52c``
-     - first sign-off runs: every check passed but the throughput goal (open), ``clocks`` (a stale
-       pending row) and, at 800 MHz, ``levels`` (the ingress's GDS written again); port skew
-       30.0 ps, clock slew 50.9 ps
+     - sign-off at both clocks: OPEN on the throughput goal alone; port skew 30.0 ps, clock slew
+       50.9 ps
      - +23.8 at SS; +17.1 at 833 MHz
      - 0
      - +4.5 at FF

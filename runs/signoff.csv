@@ -62,7 +62,7 @@ wsu_top,excepted_endpoints,0
 wsu_top,exceptions,2
 wsu_top,hold_slack_ns,0.004485
 wsu_top,period_ns,1.25
-wsu_top,power_mw,93.7258
+wsu_top,power_mw,116.035
 wsu_top,setup_slack_ns,0.023801
 wsu_top,synth_cells,16100
 wsu_top,timed_endpoints,18434

@@ -217,7 +217,8 @@ Verdicts
      - SIGNOFF FAIL, 25 passed; failed ``clocks`` (stale row) and ``levels`` (ingress GDS); goals
        open. Setup +23.8 ps at SS, hold +4.5 ps at FF in both modes, shift setup +1.78 ns, port
        skew 30.0 ps on 138 ``clk`` port registers, clock slew 50.9 ps at TT, IR drop 1.52%, power
-       93.7 mW, mutants 29 of 30 and 20 of 20, 20,803 placed cells, no DRC or router marker
+       93.7 mW without the ingress's 22.3 mW (whose report it did not accept), mutants 29 of 30
+       and 20 of 20, 20,803 placed cells, no DRC or router marker
    * - ``wsu_top`` at 833 MHz, first run (13:49, ``aa44518``)
      - SIGNOFF FAIL, 27 passed; failed ``clocks`` (the same row); goals open. Setup +17.1 ps at SS,
        hold +4.5 ps, frozen 24 of 24 items, power 118.4 mW
@@ -226,5 +227,9 @@ Verdicts
    * - ``wsu_top`` at 800 MHz, second run (14:49, ``d19d52c``)
      - SIGNOFF FAIL, 26 passed; failed ``levels`` only (it started before the ingress's repeated
        run had written its report); goals open
-   * - ``wsu_top`` at 833 MHz and 800 MHz, repeated at ``d19d52c``
-     - not finished when this was written
+   * - ``wsu_top`` at 833 MHz, repeated (14:47, ``d19d52c``)
+     - SIGNOFF OPEN, 28 passed; goals open. Every figure as in the first run; 116,270 cells over
+       all levels
+   * - ``wsu_top`` at 800 MHz, third run (15:36, ``d19d52c``)
+     - SIGNOFF OPEN, 27 passed; goals open. Every figure as in the first run but power, 116.0 mW
+       with the ingress's run counted

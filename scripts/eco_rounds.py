@@ -23,7 +23,7 @@ def fail(message):
     sys.exit(1)
 
 
-def round_figures(log):
+def round_figures(log, completion=None):
     if not log.is_file():
         fail(f"no log {log}")
     figures = {}
@@ -37,7 +37,7 @@ def round_figures(log):
         match = CHANGED.match(line)
         if match:
             changed = float(match.group(1))
-        complete |= line == "WSU: ECO round complete"
+        complete |= line == (completion or "WSU: ECO round complete")
     wanted = [(when, "setup", "slow") for when in ("before", "after")] + [(when, "hold", "fast") for when in ("before", "after")]
     missing = [" ".join(key) for key in wanted if key not in figures]
     if missing or changed is None or not complete:
@@ -70,8 +70,16 @@ def main():
 
     rows = []
     for level, name, variant, start, run in ROUNDS:
-        log = flow / level / "logs" / "asap7" / level / variant / "5_eco.log"
-        figures, changed = round_figures(log)
+        # A round may go on in a hold pass and a round of swaps, each in a log of its own with its
+        # own figures; the table gives the first log's before, the last log's after and the sum
+        # of their changed cells.
+        logs = flow / level / "logs" / "asap7" / level / variant
+        figures, changed = round_figures(logs / "5_eco.log")
+        for step in ("5_eco_hold.log", "5_eco_swap.log"):
+            if (logs / step).is_file() and "WSU: after setup slow" in (logs / step).read_text():
+                step_figures, step_changed = round_figures(logs / step, "WSU: hold pass complete" if step == "5_eco_hold.log" else None)
+                figures.update({key: value for key, value in step_figures.items() if key[0] == "after"})
+                changed += step_changed
         verdict, setup, hold = signoff_figures(Path(args.signoff) / run / "report.json")
         rows.append([
             f"``{level}``, {name}",

@@ -8,7 +8,7 @@ Seixal-WSU is the seam-window stitching unit of a surface-code decoder ASIC. It 
 
 Five faults of release 2.0 were then repaired (review rows C1 to C5): a window is now numbered and takes `CTRL` and `EXPERIMENT` at its first accepted beat, so the procedure between experiments closes the faces of the right windows; the stream readies are gated with the `rst_n` pin and `cor_valid`, `BVALID` and `RVALID` take their reset pins; `RECORDS` and `IGNORED` count to 8,192; the top repairs setup and hold once, after every clock delay is in place; and the hand-off set holds every ECO script. Each level's 833 MHz frozen table follows its round, from the base's netlist when the round changes no cell. The bench has a check for each fault, each seen to fail on the RTL before the repairs, and all twelve runs pass on the repaired RTL.
 
-The third clean run of `make signoff` (2026-12-27, commit `077a2fb` with `2e9b989`, `runs/clean_run_2_0_third.rst`) gave **SIGNOFF PASS for `wsu_bank` and `wsu_ingress` at 800 and 833 MHz**, each 833 MHz round judged from the base's netlist by its frozen check, and stopped in the top's hold stage. The top was then resumed in the same build with four flow changes that touch only the top (`04f8a34`, `dedaec5`, `c00c484`, `aa44518`; `runs/top_2_0_resumed.rst`): its ECO sessions route every signal net again on its guides, its clock tree stage gives late port registers leaves of their own, and its base ECO round ends with threshold-voltage swaps in place of a second port register step. **The top's first sign-off runs passed every check but three**: the throughput goal, which stays open; `clocks`, which failed only because the pending row for clock slew had nothing left failing under it; and at 800 MHz `levels`, because the ingress's final GDS had been written again, from a byte-identical database, after the ingress's own run. Setup was +23.8 and +17.1 ps at SS, hold +4.5 ps at FF, port skew 30.0 ps and clock slew 50.9 ps at TT, and the 833 MHz frozen check passed on the round's layout. `d19d52c` removes the rows with nothing failing; the ingress's run was repeated and passed, and both top runs were being repeated at `d19d52c` when this was written (`runs/top_2_0_resumed.rst`). Of the own checks, `physical-checks` fails on port skew across levels (72.3 ps at SS from the ingress's stream registers, against 62.5), and `throughput` and `reset-mutants` fail as listed. Release 2.0 is not signed off and not tagged.
+The third clean run of `make signoff` (2026-12-27, commit `077a2fb` with `2e9b989`, `runs/clean_run_2_0_third.rst`) gave **SIGNOFF PASS for `wsu_bank` and `wsu_ingress` at 800 and 833 MHz**, each 833 MHz round judged from the base's netlist by its frozen check, and stopped in the top's hold stage. The top was then resumed in the same build with four flow changes that touch only the top (`04f8a34`, `dedaec5`, `c00c484`, `aa44518`; `runs/top_2_0_resumed.rst`): its ECO sessions route every signal net again on its guides, its clock tree stage gives late port registers leaves of their own, and its base ECO round ends with threshold-voltage swaps in place of a second port register step. Judged at `d19d52c`, **`wsu_top` gave SIGNOFF OPEN at 800 and 833 MHz on the throughput goal alone** (27 and 28 checks passed): setup +23.8 and +17.1 ps at SS, hold +4.5 ps at FF, port skew 30.0 ps, clock slew 50.9 ps at TT, and the 833 MHz frozen check passed on the round's layout. The first runs had also failed `clocks` on a pending row with nothing left failing under it, which `d19d52c` removes, and `levels`, because the ingress's final GDS had been written again from a byte-identical database; the ingress's run was repeated and passed (`runs/top_2_0_resumed.rst`). Of the own checks, `physical-checks` fails on port skew across levels (72.3 ps at SS from the ingress's stream registers, against 62.5), and `throughput` and `reset-mutants` fail as listed. Release 2.0 is not signed off and not tagged.
 
 **Release 1.1, not signed off as a whole.** Release 1.1 (tag `v1.1`) keeps release 1.0's RTL, flow, constraints and layouts, and measures the throughput requirement on a design-density workload derived from circuit-level noise and two emulated window decoders (`doc/spec.rst`, "Design-density workload"). On it, 703 of the 1,000 windows of each set meet 2,500 cycles, and the worst takes 166,389 cycles (`runs/throughput.rst`), against 87,470 on release 1.0's workload, which stays as the stress run. `wsu_bank` and `wsu_ingress` give SIGNOFF PASS at both clocks in release 1.1's own runs, with every figure equal to release 1.0's (`runs/release_1_1.rst`). `wsu_top` is SIGNOFF OPEN at both clocks on its throughput goal alone, with 27 and 28 checks passed and every other figure equal to release 1.0's; these top runs ended after the tag, on the same build and code. With the release bars (`--release`), applied after the tag on `dfbfd12` on the same build, both partitions pass at both clocks and the top fails at both on the throughput goal alone, as in release 1.0. Every own check passes but `make throughput` and `make reset-mutants`. Release notes are in `doc/release.rst`, and integration notes for the chip in `doc/integration.rst`.
 
@@ -20,8 +20,8 @@ Figures are release 2.0's unless a row names release 1.x. The partitions' figure
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off at 800 MHz | SIGNOFF PASS at every level | third clean run with the top resumed: bank PASS, ingress PASS, top: every check but the throughput goal (open), `clocks` and `levels` passed (both mended, run being repeated); release 2.0 before the repairs: top FAIL on hold (-7.9 ps) and port skew (104.3 ps); release 1.1: bank and ingress PASS, top OPEN on the throughput goal alone | `make signoff-LEVEL`, `runs/clean_run_2_0_third.rst`, `runs/top_2_0_resumed.rst` |
-| Sign-off at 833 MHz (ECO) | SIGNOFF PASS at every level | third clean run with the top resumed: bank PASS and ingress PASS, their frozen checks from the base's netlist; top: every check but the throughput goal (open) and `clocks` (mended, run being repeated) passed, its frozen check on the round's layout among them; release 2.0 before the repairs: top FAIL on hold, port skew and its frozen check; release 1.1 as at 800 MHz | `make signoff-eco833-LEVEL` |
+| Sign-off at 800 MHz | SIGNOFF PASS at every level | third clean run with the top resumed: bank PASS, ingress PASS, **top OPEN** on the throughput goal alone (27 passed); release 2.0 before the repairs: top FAIL on hold (-7.9 ps) and port skew (104.3 ps); release 1.1: bank and ingress PASS, top OPEN on the throughput goal alone | `make signoff-LEVEL`, `runs/clean_run_2_0_third.rst`, `runs/top_2_0_resumed.rst` |
+| Sign-off at 833 MHz (ECO) | SIGNOFF PASS at every level | third clean run with the top resumed: bank PASS and ingress PASS, their frozen checks from the base's netlist, **top OPEN** on the throughput goal alone (28 passed), its frozen check passed on the round's layout; release 2.0 before the repairs: top FAIL on hold, port skew and its frozen check; release 1.1 as at 800 MHz | `make signoff-eco833-LEVEL` |
 | Release bars | SIGNOFF PASS with `--release` at every level | not run on release 2.0; release 1.0 and 1.1: bank and ingress PASS at both revisions, top FAIL at both on the throughput goal alone (`runs/release_1_1.rst`) | `signoff run --release` |
 | Outline | top 66,820 um2, bank 8,950, ingress 10,130 | 66,815.1, 8,946.8 and 10,122.5 um2, at both revisions of releases 1.x and 2.0 | sign-off goal `die_area_um2` |
 | Core clock, setup at SS | 1.25 ns, func | +32.1 ps (bank), +33.8 ps (ingress), +23.8 ps (top); release 1.1: +32.5, +15.1 and +48.5 ps | sign-off `slack` |
@@ -40,12 +40,12 @@ Figures are release 2.0's unless a row names release 1.x. The partitions' figure
 | Bank cells | 21,000 estimated | 22,107 synthesized with `FIND_CONTEXTS` = 9, 24,046 routed (release 1.1: 21,111 and 22,963) | sign-off `size`, `placement` |
 | Ingress cells | 18,000 estimated | 24,195 synthesized, 24,187 routed | sign-off `size`, `placement` |
 | Top's own cells | 13,000 estimated | 16,100 synthesized, 20,803 routed (release 1.1: 15,017 and 19,939) | sign-off `size`, `make top-cells` |
-| Placed cells in all | about 115,000 | 116,283 over every level, the four banks counted each (release 1.1: 111,544) | sign-off figure `all_levels_cells` |
+| Placed cells in all | about 115,000 | 116,270 over every level, the four banks counted each (release 2.0 before the repairs: 116,283; release 1.1: 111,544) | sign-off figure `all_levels_cells` |
 | Utilization | 56% at start | bank 57.4% floorplanned, 60.7% routed; ingress 55.5% and 56.1% | `make physical-utilization` |
 | Static IR drop | 0.7% partition, 2.2% top, under 3% summed | 0.31% (bank), 0.31% (ingress), 1.52% (top); sum 1.83%, 1.87% at 833 MHz | sign-off `ir`, `make physical-ir-sum` |
 | Clock slew at TT | at most 60 ps | 43.7 ps (bank), 26.4 ps (ingress), 50.9 ps (top, after the base ECO round split the skid buffer's seven leaves) | sign-off `clocks` |
 | Router markers, DRC, LVS | none beyond a stock block's | 0, 0, pass at every level and revision | sign-off `routing`, `drc`, `lvs` |
-| Power, stress run | | 22.3 mW (bank), 22.3 mW (ingress), 93.7 mW (top with partitions); 118.4 mW at 833 MHz | sign-off `power` |
+| Power, stress run | | 22.3 mW (bank), 22.3 mW (ingress), 116.0 mW (top with partitions); 118.4 mW at 833 MHz | sign-off `power` |
 | Channels between partitions | under 10 um | 9.50 um (columns), 8.62 um (rows) on the routed top | `make check-floorplan-routed-top` |
 | Find hop | at most 6 cycles without contention | fastest hop 6 cycles for each of the 16 ordered pairs of banks (80,895 hops in three bench runs of the repaired RTL, third clean run), on the RTL and with the routed bank netlist | `make find-hop`, `make find-hop-netlist` |
 | Peak rate | four find or union steps a cycle | 4, in 1,874 cycles of the three runs; 1.43 on average in cycles with a step (third clean run) | `make find-hop` |
@@ -120,7 +120,7 @@ The test command that CI runs is `bash .ci/run`. It runs the reference model's t
 - **Partition views carry no OCV.** `write_timing_model` leaves the 5% derates out of the partitions' Liberty views, so the top's sign-off reads a path that starts or ends at a partition better than flat timing does, by 23.7 ps on `cor_ready` at 1.2 ns (`doc/spec.rst`, "Partition timing views"). Flat timing of all levels is the check of those paths at both revisions, and the 833 MHz round at the top keeps 30 ps more margin on them. The unit's own views have the same limit, and `doc/integration.rst` ("Timing views") gives the margin a chip should keep on them.
 - **Four-state reset check (release 2.0).** `make xcheck` failed on release 2.0's synthesized netlists because the four-state cell models let the unknown `pick_root`, a register without a reset, through the right side's reconverging root compare at the first update of a window. An exact evaluation of those cones and five two-state runs from random power-up states showed that silicon holds defined values there (`runs/xcheck_2_0.rst`). `pick_root` now resets to 0 (`59fa8e5`), and the check passes on the ingress synthesized from that RTL. The third clean run's layouts carry it.
 - **Ingress port registers.** The ingress's clock tree stage and its base ECO round give port registers that come more than 15 ps after the mean clock arrival leaves of their own near the mean (`e6822f2`, `d43954c`), as the top's clock tree stage does (`dedaec5`). In the third clean run the round moved 52 such registers onto 10 new leaves, and sign-off read port skew 46.6 ps against 62.5 and hold +0.1 ps at FF, so the ingress meets hold with almost no margin. Every run of the round's incremental route stops once at DRT-1231 on `u_bitmap.g_written[1].written[122]/SE`, a pin that it does not touch, and finishes after rerouting that net.
-- **Release 2.0's top.** The third clean run stopped in the top's hold stage, whose incremental reroute left 558 router violations, most of them V6 cut spacing that no later pass removed (`runs/clean_run_2_0_third.rst`). We resumed the top in the same build with four changes that touch only the top (`runs/top_2_0_resumed.rst`): the top's ECO sessions remove every signal net's wires, so that the router starts from the guides as in the first route (`04f8a34`); the clock tree stage moves late port registers onto leaves of their own before its one repair (`dedaec5`); the nets into the four kept scan-out port buffers are kept out of repair in routed sessions, where a hold repair had stopped with RSZ-3009 (`c00c484`); and the base ECO round runs no second port register step and ends with threshold-voltage swaps (`aa44518`). The hold stage and both rounds then rerouted without a router violation, and sign-off passed every check of the top at both clocks but the throughput goal and two items that the repeated runs address (above). Each full reroute of the top takes about 20 minutes. The run record gives two scratch builds that led to the changes, and the build was resumed with `-o` for two stages whose inputs changed only in a comment or in a line that names another level; a scratch copy reproduced the ingress's ECO round at the new commit byte for byte.
+- **Release 2.0's top.** The third clean run stopped in the top's hold stage, whose incremental reroute left 558 router violations, most of them V6 cut spacing that no later pass removed (`runs/clean_run_2_0_third.rst`). We resumed the top in the same build with four changes that touch only the top (`runs/top_2_0_resumed.rst`): the top's ECO sessions remove every signal net's wires, so that the router starts from the guides as in the first route (`04f8a34`); the clock tree stage moves late port registers onto leaves of their own before its one repair (`dedaec5`); the nets into the four kept scan-out port buffers are kept out of repair in routed sessions, where a hold repair had stopped with RSZ-3009 (`c00c484`); and the base ECO round runs no second port register step and ends with threshold-voltage swaps (`aa44518`). The hold stage and both rounds then rerouted without a router violation, and sign-off gave the top OPEN at both clocks on the throughput goal alone. Each full reroute of the top takes about 20 minutes. The run record gives two scratch builds that led to the changes, and the build was resumed with `-o` for two stages whose inputs changed only in a comment or in a line that names another level; a scratch copy reproduced the ingress's ECO round at the new commit byte for byte.
 - **Clean run.** Three clean runs of `make signoff` of release 2.0 have been made: at `e718097` (`runs/clean_run_2_0.rst`), at `ddff210` (`runs/clean_run_2_0_second.rst`, whose machine was replaced before its top finished) and at `077a2fb` with `2e9b989` (`runs/clean_run_2_0_third.rst`), which passed both partitions at both clocks and stopped in the top's hold stage; its top was finished by the resumed build at `aa44518`. No single clean run at one commit has yet built and judged every level with the top's present flow. On this machine kind a clean run needs about 50 GB of memory and swap together, because both partitions reach detailed routing together (28 GB and 20 GB); the third run's first bank route was killed by the kernel with 47 GB and no swap.
 - **Port skew across levels.** `make physical-checks` at both revisions fails on port skew across levels alone: the ingress's stream port registers come 72.3 ps ahead of the mean of every level's `clk` registers at SS (ingress mean 602.3 ps, all levels 654.0 ps), against 62.5 ps. The top's clock tree stage delays the ingress's `clk` pin to within 9.6 ps of its own registers' estimated mean, and the routed top's registers then came later; each level passes its own port skew (ingress 46.6 ps, top 30.0 ps). Flat timing passes at both revisions.
 - **Stage digests.** The flow's stage digests name each input by its path from the repository's root (`19fc5aa`), so a build folder copied to a clone elsewhere keeps its stages; the rebuild after the repairs used this to pull each repair into its clone without redoing unchanged stages.
